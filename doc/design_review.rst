@@ -1,0 +1,147 @@
+.. ============================================================================
+.. design_review.rst : review of the plan and its fixes
+.. ============================================================================
+
+=====================
+sfdec design review
+=====================
+
+1 Method
+========
+
+The plan was reviewed by engineers who had no part in it and got only the
+requirements and the plan. They worked concrete cases through it step by
+step, recomputed its budgets, and reported only faults that they could
+show with a failing case. The plan was then fixed. After the fixes had
+refined the architecture, it was reviewed again in the same way, which
+found three more cases (R10 to R12).
+
+2 Results
+=========
+
+The cases, their fixes and the runs or records that cover them are listed
+below. A case is closed when its covering run or record passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A codeword with ten corrections. The Chien search (120 cycles) and
+       Forney (2 cycles), followed by ten write-backs at one request every
+       two cycles, take 142 cycles, over the lane interval of 128.
+     - high
+     - Stage C puts the corrections in a buffer, and stage D writes them
+       back during the next codeword's Chien search. A lane's write-backs
+       go ahead of its reads.
+     - Bench run corrections, and workload for ``codeword_cycles`` and
+       ``correction_cycles``
+   * - R2
+     - A lane request granted at E1 is still held in the next cycle, so the
+       hub grants it again. The word returns twice without a tag, and
+       every later syndrome input is shifted by one byte.
+     - medium
+     - The hub masks a requester in the cycle after its grant
+     - Murphi model of the bank pipeline, bench run conflicts with an
+       assertion that every grant is for a new request
+   * - R3
+     - An enabled subchannel receives no bytes in a CIF. Its frame is
+       padded with erased zero bytes, whose Fire code equals bytes 0 and
+       1, so the search locks on padding and keeps matching in lock.
+     - high
+     - The header test also requires that none of bytes 0 to 10 is erased
+       and that bytes 3 and 4 are not both zero
+     - Bench run absent
+   * - R4
+     - A lane of more than about 14,000 cells makes one lane the count
+       nearest 31,000 cells, and one lane needs over 3,000 cycles for a
+       24-codeword superframe against the limit of 2,000.
+     - medium
+     - Only two or three lanes are candidates. If neither comes near
+       31,000 cells, the planned size is corrected.
+     - Trial synthesis record
+   * - R5
+     - A core reset of eight cycles during a status transfer. The core's
+       next request rises inside the ring's commit window, the ring
+       commits stale status, and its acknowledge closes the new transfer,
+       which is lost.
+     - high
+     - Minimum reset lengths of 40 ``clk`` and 8 ``ring_clk`` cycles. The
+       receiver commits only if its synchronized request stayed high in
+       every cycle of the window.
+     - Bench run resets
+   * - R6
+     - An apply disables subchannel 0 while its superframe is in decode
+       and enables subchannel 3 at the same base. The enabled regions do
+       not overlap, so the apply passes and the writer overwrites words
+       that the lanes and the reader still use. A size change during
+       decode re-strides the reader, and sizes 0 and 25 to 31 pass.
+     - high
+     - Sizes outside 1 to 24 and overlaps with a region still owned by
+       decode or readout are refused. A changed subchannel switches only
+       after its owned superframe has been read out.
+     - Bench run applies, Murphi model of the slot messages
+   * - R7
+     - The freeze gate of placed timing within 5% of the period admits a
+       placed WNS of −0.43 ns. With up to 0.87 ns lost in each later
+       stage, sign-off can end far below zero after the RTL is frozen.
+     - medium
+     - The RTL is frozen after the first full pass, once every failing
+       path can be closed within the recorded stage margins
+     - First full pass record
+   * - R8
+     - In func, ``scan_out[5:0]`` has no output delay, so the CI check for
+       unconstrained endpoints fails.
+     - low
+     - The scan outputs are gated by ``scan_en`` in func or carry a false
+       path with its written reason
+     - CI flow check on the func constraints
+   * - R9
+     - The SRAM input hold at realistic slews is 0.42 ns at the fast corner
+       and 0.94 ns at the slow corner, above the figures in the plan.
+     - low
+     - Figures corrected. The delay cells on the bank inputs are sized for
+       them.
+     - Hold at both corners in the first full pass
+   * - R10
+     - Stage A folded one byte a cycle. At full correction load the
+       previous codeword's write-backs take 20 cycles ahead of its reads,
+       the first read returns 4 cycles later, and 120 cycles of folding
+       follow, which makes 144 cycles against the interval of 128.
+     - high
+     - Stage A folds a word of three bytes a cycle. Its 40 reads (80
+       cycles) and the 10 write-backs (20 cycles) fit in 128.
+     - Bench runs corrections and workload
+   * - R11
+     - In lock the uncorrected header was tested. A header with one
+       correctable error or erased byte fails, so a few such superframes
+       in a row drop the lock on data that the lanes would correct.
+     - high
+     - In lock the corrected header is tested after decode. The
+       uncorrected header is used only to acquire lock.
+     - Bench run lockloss
+   * - R12
+     - A subchannel that owns a superframe moves to a region overlapping
+       its own current one. The overlap rule refuses the apply while the
+       per-subchannel rule defers the change, so the apply is refused and
+       accepted at once.
+     - medium
+     - Only overlaps with a region owned by a different subchannel are
+       refused. A change that overlaps the subchannel's own owned region
+       is deferred.
+     - Bench run applies, Murphi model of the slot messages
+
+3 Budgets that held
+===================
+
+The reviewers also recomputed the budgets below and found them closed:
+utilization and the outline (once the outline was recomputed for an
+average cell of 19 µm²), the fit of the banks and
+the keep-out, pins per edge, the bank read path, the crossbar paths, the
+key-equation iteration, the port budgets, bank bandwidth, scan balance on
+one shift clock, and the 0.87 ns cap on stage margins.

@@ -1,0 +1,804 @@
+.. ============================================================================
+.. specification.rst : sfdec design specification and floorplan
+.. ============================================================================
+
+=====================
+sfdec specification
+=====================
+
+1 Design overview
+=================
+
+The block ``sfdec`` recovers DAB+ audio superframes from the byte stream
+behind the SoC's Viterbi decoder and corrects them with the RS(120,110)
+outer code (ETSI TS 102 563, clauses 5.2 and 6). It is built on IHP SG13G2
+as one flat level with eight RM_IHPSG13_1P_512x32_c2_bm_bist banks and runs
+at 115 MHz (8.70 ns). Each car radio SoC carries one instance.
+
+Bytes arrive on a valid/ready link together with an erasure flag, a
+subchannel tag and a CIF strobe. The input writer stores them for up to
+eight subchannels, 576 kbps in aggregate, in six logical-frame slots per
+subchannel. The superframe search tests the Fire code on every logical
+frame until it finds a subchannel's superframe boundary and locks. When the
+fifth logical frame of a locked superframe is complete, its s codewords
+(s = bit rate / 8 kbps, 1 to 24) are handed to the RS lanes. Each lane
+reads one virtual column, corrects up to 2e + f ≤ 10 (e errors, f
+erasures) and writes the corrections back into the banks. The output reader
+then sends the 110·s data bytes of the superframe on a 32-bit AXI4-Stream.
+Configuration and status travel on a daisy-chained register ring with its
+own clock.
+
+The ports, registers and the outcome of every collision between requests
+are given in *sfdec interface*. This document gives the structure, the
+derivation of the main sizes and budgets, and the floorplan and clocking.
+
+2 Units
+=======
+
+The units below make up the whole design. The floorplan and constraint
+scripts find cells by these instance names, so the names are fixed. The
+cell counts are estimates for the first synthesis and are replaced by its
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 44 16
+
+   * - Instance
+     - Module
+     - Function
+     - Cells (estimate)
+   * - ``u_clkrst``
+     - ``sfdec_clkrst``
+     - Reset synchronizers and the test clock mux
+     - 100
+   * - ``u_ring``
+     - ``sfdec_ring``
+     - Ring node
+     - 1,800 with ``u_regs``
+   * - ``u_regs``
+     - ``sfdec_regs``
+     - Registers, apply checks, clock-domain crossings
+     -
+   * - ``u_writer``
+     - ``sfdec_writer``
+     - Input writer, frame padding and drop rules
+     - 1,200
+   * - ``u_search``
+     - ``sfdec_search``
+     - Superframe search and lock for every subchannel
+     - 900
+   * - ``u_sched``
+     - ``sfdec_sched``
+     - Bank hub and crossbar, job queue, lane dispatch, slot ownership
+     - 3,500
+   * - ``u_bank[0..7]``
+     - ``sfdec_bank``
+     - Command register, clock gate, hold delay cells, read register,
+       SRAM wrapper
+     - 8 × 150
+   * - ``u_lane[0..LANES-1]``
+     - ``sfdec_lane``
+     - RS lane: syndromes and erasures, key equation, Chien search and
+       Forney, write-back
+     - 2 × 10,500
+   * - ``u_reader``
+     - ``sfdec_reader``
+     - Output reader and AXI4-Stream master
+     - 1,200
+
+The total is about 30,900 cells, of which the two lanes take two thirds.
+The SRAM, clock gates, the clock mux and the synchronizers sit behind the
+wrappers ``sfdec_sram``, ``sfdec_clkgate``, ``sfdec_clkmux``, ``sfdec_sync``
+and ``sfdec_rstsync``. The clock gate wrapper contains one sg13g2_slgcp_1
+and the clock mux wrapper one sg13g2_mux2_2.
+
+3 Memory organization
+=====================
+
+3.1 Words and bytes
+-------------------
+
+The eight banks form one memory of 4,096 words with a 12-bit word address
+W. A word holds three bytes of one column as 9-bit fields, where bit 8 of a
+field is the erasure flag and bits 7:0 the data. Byte lane 0 is in bits
+8:0, lane 1 in bits 17:9 and lane 2 in bits 26:18. Bits 31:27 are never
+written. A byte is written alone through the bank's bit mask, so no
+read-modify-write is needed.
+
+3.2 Slots and columns
+---------------------
+
+Subchannel c of size s (1 to 24) owns 48·s words from a base address B,
+which is a multiple of 8. The layout of its region is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Location
+   * - Slot f (0 to 5)
+     - Starts at word B + 8·s·f
+   * - Column j (0 to s − 1) of slot f
+     - Words B + 8·s·f + 8·j + q, with q = 0 to 7
+   * - Row r (0 to 23) of a logical frame
+     - Word q = r / 3, byte lane r mod 3
+   * - Logical-frame byte m (0 to 24·s − 1, in arrival order)
+     - Row r = m / s, column j = m mod s
+   * - Superframe byte n (0 to 120·s − 1), superframe at first slot p
+     - Row k = n / s in slot (p + k / 24) mod 6 at frame row k mod 24,
+       column j = n mod s
+   * - Codeword j (0 to s − 1)
+     - Column j of the five slots of the superframe. Byte k (0 to 119) is
+       superframe byte k·s + j.
+
+All divisions are integer divisions. Bytes 0 to 109 of a codeword are data
+and bytes 110 to 119 parity. The reader sends superframe bytes 0 to
+110·s − 1, which are rows 0 to 109, in order of n.
+
+3.3 Bank mapping
+----------------
+
+Word W lies in bank (W[2:0] + W[11:3]) mod 8 at bank row W[11:3]. Because B
+and every column start are multiples of 8, the eight words of a column have
+q = W[2:0] = 0 to 7 at one bank row, and therefore fall in eight different
+banks. The next column is one bank row higher, so its bank sequence is
+rotated by one. Two lanes working on neighbouring columns thus meet on a
+bank at most in passing, even for sizes that are multiples of eight, where
+a plain W mod 8 map would put the same row of every column on one bank.
+
+The example below uses a subchannel with B = 96 and s = 8 (a multiple of
+the bank count) and shows columns 2 and 3 of slot 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - q
+     - Column 2 word
+     - Bank
+     - Column 3 word
+     - Bank
+     - Rows r
+   * - 0
+     - 176
+     - 6
+     - 184
+     - 7
+     - 0 to 2
+   * - 1
+     - 177
+     - 7
+     - 185
+     - 0
+     - 3 to 5
+   * - 2
+     - 178
+     - 0
+     - 186
+     - 1
+     - 6 to 8
+   * - 3
+     - 179
+     - 1
+     - 187
+     - 2
+     - 9 to 11
+   * - 4
+     - 180
+     - 2
+     - 188
+     - 3
+     - 12 to 14
+   * - 5
+     - 181
+     - 3
+     - 189
+     - 4
+     - 15 to 17
+   * - 6
+     - 182
+     - 4
+     - 190
+     - 5
+     - 18 to 20
+   * - 7
+     - 183
+     - 5
+     - 191
+     - 6
+     - 21 to 23
+
+Column 2 starts at 96 + 64·1 + 16 = 176 (bank row 22) and visits every bank
+once. Column 3 starts at bank row 23 and visits the same banks rotated by
+one.
+
+3.4 Region sizes
+----------------
+
+A region holds six slots of 8·s words, so a subchannel of size s uses 48·s
+words. At the full 576 kbps the sizes add up to Σs = 72, and the regions
+use 3,456 of the 4,096 words. The base addresses are set over the register
+ring. The rules under which a new set of regions is accepted, deferred or
+refused are given in *sfdec interface*, section 6.
+
+A superframe locked at slot p occupies slots p to p + 4 (mod 6). The sixth
+slot, p + 5, receives the next logical frame while the superframe is
+decoded and read out.
+
+4 Codes
+=======
+
+The figures that the reference model and the testbench need are listed
+below (ETSI TS 102 563, clauses 5.2 and 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Definition
+   * - Field
+     - GF(2^8) with p(x) = x^8 + x^4 + x^3 + x^2 + 1 (0x11D), α = 0x02
+   * - RS code
+     - RS(255,245) shortened by 135 leading zeros to RS(120,110).
+       Generator g(x) = (x − α^0)(x − α^1)···(x − α^9).
+   * - Codeword polynomial
+     - c(x) = Σ byte_k · x^(119 − k), so byte 0 is the coefficient of x^119
+   * - Syndromes
+     - S_i = c(α^i), i = 0 to 9
+   * - Locator of byte k
+     - X = α^(119 − k)
+   * - Correctable
+     - 2e + f ≤ 10 and the number of roots found equals the locator degree.
+       More than 10 erasures is uncorrectable.
+   * - Fire code
+     - g(x) = x^16 + x^14 + x^13 + x^12 + x^11 + x^5 + x^3 + x^2 + x + 1
+       (0x782F without the x^16 term), computed MSB first over superframe
+       bytes 2 to 10 (72 bits) from a zero register, with no final XOR.
+       Byte 0 holds bits 15:8 and byte 1 bits 7:0.
+   * - Header test
+     - Passes when the Fire code matches, none of bytes 0 to 10 has its
+       erasure flag set, and bytes 3 and 4 are not both zero
+
+An uncorrectable codeword is left as received. For a corrected codeword,
+every located position, error or erasure, is written back as the corrected
+byte with its erasure flag cleared, even where the error value is zero.
+
+A frame of zero bytes has a Fire code of 0x0000, which equals its bytes 0
+and 1, so it would pass on the Fire code alone. Padding is rejected by its
+erasure flags, and an all-zero frame that arrives without erasure flags is
+rejected by the test of bytes 3 and 4.
+
+5 Frames, search and lock
+=========================
+
+Every enabled subchannel receives one logical frame of 24·s bytes per CIF.
+A frame starts at a CIF strobe, and frames cut short by the next strobe are
+completed with erased zero bytes. The writer reports a frame as done only
+after its last write (data or padding) has been granted. The exact rules
+for the strobe, padding and dropped bytes are part of the Viterbi link in
+*sfdec interface*, section 4.
+
+A subchannel that is not locked is in search. The search then tests bytes
+0 to 10 of every completed frame as received. Testing every frame covers
+all five logical-frame phases. A pass locks the subchannel with that frame
+as the first of a superframe, in slot p.
+
+In lock, the search counts frames. When the fifth frame (slot p + 4) is
+complete, the superframe is handed to the scheduler, and the next
+superframe starts at slot p + 5 (mod 6). Every superframe formed in lock is
+decoded. When all its codewords are done, the search reads bytes 0 to 10 of
+slot p back from the banks and tests the corrected header. A pass clears
+the miss counter and a fail increments it. When the counter reaches the
+applied miss count (the LOCK_MISSES register, default 3, where 0 acts as 1)
+the lock is dropped. The superframe is read out in either case. After a
+drop, the superframe being formed is abandoned and the search tests every
+frame completed from then on.
+
+The uncorrected header is used only to acquire lock. Testing the corrected
+header in lock keeps a subchannel locked through headers with correctable
+errors or erasures. Only superframes that start while their subchannel is
+locked are decoded and sent.
+
+6 Bank scheduler
+================
+
+6.1 Requests and priority
+-------------------------
+
+LANES + 3 requesters share the eight single-port banks. The writer is
+requester 0, the search 1, lane i is 2 + i and the reader LANES + 2. A
+requester presents one request at a time, either a read of a word or a
+write of one byte, from flip-flops and holds it unchanged until it is
+granted. Each bank grants at most one request a cycle. The order is writer,
+search, lanes, then reader, with a round robin among the lanes kept per
+bank. A requester that loses holds its request and is arbitrated again in
+the next cycle.
+
+A grant is registered in the hub, so the requester sees it during the cycle
+after the arbitration edge and loads its next request at the following
+edge. In that one cycle it still holds the request just granted, so the hub
+masks a requester in the cycle after granting it. Without the mask the
+same request would be granted twice and its data returned twice. Each
+requester therefore issues at most one request every two cycles.
+
+6.2 Bank pipeline
+-----------------
+
+An uncontended request returns its data four cycles after it was issued.
+The pipeline and the place of each register are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Edge
+     - Event
+     - Placed at
+   * - E0
+     - Request registered in the requester
+     - Requester
+   * - E1
+     - Arbitration. The winner is registered in the bank's command
+       register and the grant in the hub.
+     - Hub in the centre of the logic band, command register at the bank
+   * - E2
+     - The SRAM captures the command on its gated clock
+     - Bank pins
+   * - E3
+     - SRAM data registered in the bank's read register
+     - Within 50 µm of the bank's data pins
+   * - E4
+     - Data through the return crossbar registered in the requester
+     - Requester
+
+Reads of one requester return in issue order, because every read has the
+same latency after its grant. A write granted before a read of the same
+word is seen by that read, because a bank performs its commands in grant
+order. A unit reports a step done only after its last write has been
+granted, so any read that follows the report sees the written data.
+
+6.3 Lane bandwidth
+------------------
+
+A codeword has 120 bytes in 40 words (eight words in each of five slots),
+so a lane reads 40 words per codeword. A corrected codeword has at most 10
+located positions, so the lane writes at most 10 bytes back. At one request
+every two cycles these 50 requests take 100 of the lane's 128 cycles.
+Within a lane, write-backs go ahead of reads.
+
+7 RS lane
+=========
+
+7.1 Stages
+----------
+
+A lane takes a new codeword every 128 cycles through four stages. Each stage
+has its own clock gate, so an idle stage draws no clock power.
+
+Stage A reads the 40 words of the column and folds a whole word, three
+bytes, into the syndromes S0 to S9 in one cycle, which is three steps of
+Horner's rule with constant multipliers. It also collects up to 10 erasure
+positions. A codeword with more than 10 erasures is marked uncorrectable.
+
+Stage B forms the erasure locator and solves the key equation with an
+inversionless Berlekamp-Massey variant at one iteration a cycle. The
+iteration path must be one GF(256) multiply followed by one XOR level. The
+discrepancy sum across the lane is therefore carried as shifted partial
+results in the manner of the reformulated inversionless algorithm (RiBM),
+and it never sits in one cycle behind a multiply.
+
+Stage C runs the Chien search over positions 0 to 119 at one position a
+cycle and evaluates Forney's formula in a two-cycle pipeline with an
+inverse table. It counts the roots and puts up to 10 corrections into a
+buffer. The codeword is corrected only if it is correctable as defined in
+section 4.
+
+Stage D writes the buffered corrections back while stage C searches the
+next codeword. The address of a located byte k of codeword j is
+B + 8·s·((p + k / 24) mod 6) + 8·j + (k mod 24) / 3, in byte lane
+(k mod 24) mod 3. The lane reports the codeword done only after its last
+write-back has been granted.
+
+7.2 Schedule
+------------
+
+Each stage needs at most 128 cycles per codeword, as listed below. The
+figure marked as an estimate is replaced by the bench's measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Stage
+     - Work per codeword
+     - Cycles
+   * - A
+     - 40 reads, one word folded a cycle, sharing the lane's port with the
+       previous codeword's write-backs
+     - ≤ 100 of port time plus 4 of latency
+   * - B
+     - Erasure locator and 10 key-equation iterations
+     - About 25 (estimate)
+   * - C
+     - Chien search over 120 positions, Forney in two stages
+     - 122
+   * - D
+     - Up to 10 write-backs during the next codeword's stage C
+     - ≤ 20
+
+7.3 Correction limit
+--------------------
+
+The first output beat of a 24-codeword superframe must follow the
+acceptance of its last byte within 2,000 cycles. With two lanes each lane
+takes 12 codewords. At
+one codeword every 128 cycles, stage A of the last codeword ends about
+12 × 128 = 1,536 cycles after the superframe is handed over. Stages B, C and
+D of that codeword add about 170 cycles. The header check (11 reads) and
+the reader's first reads add about 40 cycles. The total is about 1,750
+cycles (estimate), which leaves about 250 cycles for bank conflicts with
+the writer, the search and the reader.
+
+7.4 Number of lanes
+-------------------
+
+The number of lanes is the parameter ``LANES`` (default 2). One lane needs
+24 × 128 = 3,072 cycles for a 24-codeword superframe, over the 2,000-cycle
+limit, so only two and three lanes qualify. After the trial synthesis
+``LANES`` is set to whichever of two and three gives the cell count nearest
+31,000. If the count is still far from 31,000, the planned size is
+corrected rather than the lane count.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+The block has two clocks, listed below. The SDC clock names equal the port
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 46
+
+   * - Port
+     - Period
+     - Reset
+     - Logic
+   * - ``clk``
+     - 8.70 ns in func, 40 ns in shift
+     - ``rst_n``
+     - Everything except the ring node and the ring-side registers
+   * - ``ring_clk``
+     - 40 ns, asynchronous to ``clk``
+     - ``ring_rst_n``
+     - Ring node and ring-side registers
+
+In shift the ring domain is clocked from ``clk`` through the test clock mux
+(``ring_clk_mux``), so every flip-flop shifts on one clock. Every bank port
+and every lane stage (A, B, C and D) has its own clock gate, which gives
+8 + 4·LANES gates.
+
+8.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. A core reset alone clears all core state,
+including the applied configuration, the counters and every lock. A ring
+reset alone clears the ring node and the ring-side registers while the core
+keeps decoding. What each reset does at the ports is given in *sfdec
+interface*, section 8.
+
+The minimum lengths are 40 ``clk`` cycles (348 ns) for ``rst_n`` and 8
+``ring_clk`` cycles (320 ns) for ``ring_rst_n``. Both clocks must run
+during a reset. A reset of one domain returns its half of both clock-domain
+handshakes to idle, and the other domain must see that. The slower ring
+domain needs two cycles in its synchronizer and three in its commit window
+to see a change of the core's request, plus up to one cycle of phase, which
+is six ``ring_clk`` cycles (240 ns). A shorter core reset can fall inside
+the ring's commit window, in which case the ring commits stale status and
+its acknowledge closes the core's next transfer, which is then lost. Both
+resets are therefore at least eight ``ring_clk`` periods long.
+
+8.3 Clock-domain crossings
+--------------------------
+
+Configuration crosses from the ring to the core and status from the core to
+the ring by two four-phase handshakes with bundled data, and every request
+and acknowledge passes a ``sfdec_sync`` synchronizer. The receiver captures
+the data in the cycle in which its synchronized request rises. It commits
+the capture only if the synchronized request stays high in each of the next
+three cycles. Otherwise the capture is discarded and the receiver waits for
+the next rise. A capture made while the sender is being reset is therefore
+never committed.
+
+8.4 Modes
+---------
+
+The modes are ``func`` and ``shift``. In func, ``test_mode`` and
+``scan_en`` are 0. In shift both are 1 and ``clk`` runs at 40 ns. Reset
+synchronizers are bypassed by ``test_mode``, so in shift the reset pins act
+on the flip-flops directly.
+
+9 Test
+======
+
+The design has full scan. Every flip-flop is a scan flip-flop in one of six
+chains, whose lengths differ by at most 5% of the longest chain. Scan
+flip-flops are swapped in and the chains stitched in the layout, ordered by
+placement, so the RTL ties ``scan_out[5:0]`` to 0. The clock gates take
+``scan_en`` on their SCE input, so every gated clock runs during shift.
+The bank memory enables are held low while ``scan_en`` is high, so shift
+never writes or reads a bank. The ring domain shifts on ``clk`` through the
+test clock mux. In func the scan outputs carry no function. They are either
+gated by ``scan_en`` or given a false path with its written reason, so
+that no endpoint is left unconstrained. Which of the two is used is
+settled with the scan stitching.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is 1.4:1, wider than high, because data flows from west to
+east. The starting utilization of 53% counts standard cells and banks over
+the core area less the keep-out. The first estimate is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Standard cells (31,000 at about 19 µm², with 15% scan flip-flops at
+       63.5 µm²), estimate
+     - 590,000 µm²
+   * - Banks (eight of 416.64 × 191.34 µm)
+     - 637,760 µm²
+   * - Core less keep-out at 53%
+     - 2,316,500 µm²
+   * - Outline (the keep-out is a twelfth of it)
+     - 2.53 mm²
+   * - Width × height at 1.4:1
+     - About 1,881 × 1,344 µm
+
+The outline is recomputed from the trial synthesis and fixed at RTL freeze.
+
+10.2 Keep-out
+-------------
+
+The north-east corner, one quarter of the width by one third of the height
+(about 470 × 448 µm, a twelfth of the outline), is kept free for the SoC's
+process monitor. It holds no cell, wire or strap of the block.
+
+10.3 Banks
+----------
+
+The banks block Metal1 to Metal4 and carry their pins on one long edge, so
+every bank faces its pins to one central logic band. The placement is given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Banks
+     - Place
+     - Orientation
+     - Pins
+   * - 0 to 3
+     - South edge, west to east, with a gap of about 100 µm between banks 1
+       and 2 for the ring and test pins
+     - MX
+     - Up
+   * - 4 to 6
+     - North edge, west of the keep-out
+     - R0
+     - Down
+   * - 7
+     - Directly below the keep-out
+     - R0
+     - Down
+
+The south row is 4 × 416.64 + 100 = 1,767 µm wide and the three northern
+banks 1,250 µm, which fits west of the keep-out at 1,411 µm. Each bank port
+(``u_bank[i]``) is placed in a strip about 40 µm deep along its bank's pin
+edge, which keeps the read register within 50 µm of the data pins.
+
+10.4 Logic
+----------
+
+The band between the bank rows holds the logic in data-flow order. The
+writer and the search sit at the west end by the Viterbi link pins, the hub
+of ``u_sched`` in the centre, lane 0 west and lane 1 east of it, and the
+reader at the east end by the stream pins. The ring node sits by the gap in
+the south row. The pin sides are west for ``clk``, ``rst_n`` and the
+Viterbi link, east for the stream, and south for the ring and test ports.
+
+10.5 Power grid
+---------------
+
+Signals use Metal1 to Metal5. The grid is built from Metal1 rails under the
+cells, Metal5 straps over the banks that reach the banks' Metal4 supply
+pins, and TopMetal1 straps that are the block's supply pins. TopMetal2
+belongs to the SoC and carries nothing of the block. The TopMetal1 straps
+are fed from the SoC's TopMetal2 grid at their crossings. The static IR
+drop of the block is at most 2.5% per rail.
+
+11 Timing budgets
+=================
+
+Setup is closed at the slow corner (1.08 V, 125 °C) with 5% OCV and 260 ps
+of setup uncertainty, and hold at both the slow and the fast corner with
+50 ps. The binding paths and their budgets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Path
+     - Budget
+   * - Bank ``A_CLK`` to read register
+     - The slow-corner access of 6.55 ns, times 1.05 for OCV, with the
+       uncertainty and the read register's setup leaves about 1.2 ns for
+       wire and clock skew
+   * - Command register to bank inputs
+     - SRAM setup up to 0.85 ns. SRAM input hold of 0.42 ns at the fast
+       corner and 0.94 ns at the slow corner, met with delay cells in the
+       bank port.
+   * - Requester to hub to command register
+     - Two long wires, arbitration and a 5:1 mux in one cycle (about 4 ns
+       spare over 2.2 mm, estimate)
+   * - Read register to hub to requester
+     - Two long wires and an 8:1 mux in one cycle
+   * - Key-equation iteration
+     - One GF(256) multiply and one XOR level (about 3.5 ns spare,
+       estimate)
+   * - Viterbi link inputs
+     - Registered at the pins, 8.70 − 3.5 − 0.26 = 4.94 ns inside
+   * - Stream outputs
+     - Registered at the pins, 8.70 − 3.9 − 0.26 = 4.54 ns inside
+   * - Ring ports
+     - 40 − 20 − 0.26 = 19.74 ns inside
+
+The port budgets and the assumed drivers and loads are listed in *sfdec
+integration notes*, section 4.
+
+Long paths are fixed in the RTL until placed timing at the slow corner,
+with scan flip-flops, clock gates, OCV and uncertainty included, comes
+within about 5% of the period. The RTL is frozen after the first full
+pass, once every path that still fails can be closed by the flow within the
+recorded stage margins. Each stage's margin (placement, clock tree and
+global route, each against sign-off) is recorded and is at most 0.87 ns,
+10% of the period.
+
+12 Verification
+===============
+
+12.1 Reference model and testbench
+----------------------------------
+
+A reference model in Python turns an input stream and a configuration into
+the expected output stream and status, including lock, uncorrectable
+codewords and refused applies. The self-checking top-level testbench is
+written from this specification and *sfdec interface* by an engineer other
+than the RTL's author. It generates encoded superframes, injects errors and
+erasures, drives the ring, and checks the stream and the registers against
+the model. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - Sustained traffic on eight subchannels with Σs = 72, one of them
+       s = 24. Measures the figures below and gives the activity for power.
+   * - sizes
+     - Every size from 1 to 24, including the multiples of 8
+   * - corrections
+     - Ten located positions, errors and erasures mixed, in every codeword
+       of s = 24 superframes
+   * - conflicts
+     - Directed bank conflicts among all requesters, with an assertion that
+       every grant is for a new request
+   * - absent
+     - A subchannel enabled with no traffic, then real data at another
+       phase. No lock before the true boundary.
+   * - applies
+     - Applies during decode and during readout, each refuse reason, and
+       deferred changes
+   * - resets
+     - Each reset alone and both together at the minimum length, from a
+       random start state, in mid-traffic, in every cycle of a
+       configuration and a status transfer, and an access in the first
+       cycle after each reset ends
+   * - uncorrectable
+     - Codewords beyond 2e + f ≤ 10 and with more than 10 erasures
+   * - frames
+     - Short and long frames, missing strobes, bytes before the first
+       strobe and bytes for disabled subchannels
+   * - backpressure
+     - ``m_axis_tready`` random and held low, and the writer stalling on an
+       owned slot
+   * - vectors
+     - Fixed codewords and headers with known syndromes, locators and Fire
+       codes
+   * - lockloss
+     - Correctable header errors in lock, then failing headers until the
+       lock drops, and lock regained
+
+The workload run prints two figures, which are held to the limits below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``correction_cycles``
+     - Cycles from acceptance of the last byte of a 24-codeword superframe
+       to its first output beat, with ``m_axis_tready`` high and no other
+       superframe queued, ``LANES`` = 2
+     - ≤ 2,000
+   * - ``codeword_cycles``
+     - Mean interval of a lane between codewords
+     - ≤ 128
+
+12.2 Protocol models
+--------------------
+
+Two small Murphi models of the protocol are checked with ``make model``,
+outside CI. The first covers
+the messages of slot ownership between the writer, the search, the
+scheduler, the lanes, the reader and the registers, and treats a message
+that a state does not expect as an error. The second covers the bank
+pipeline cycle by cycle with the grant mask, the priority and the edges E0
+to E4 of section 6.2. Both run at the smallest size at which requests
+collide and check ownership, data, order and deadlock.
+
+12.3 Project scripts
+--------------------
+
+The targets that the sign-off command does not measure are measured by the
+project's own scripts. These cover utilization and outline, the keep-out,
+pin sides, bank orientation, scan chain balance, a scan shift simulation
+through every chain, a four-state reset simulation, RC correlation (routed
+nets over 100 µm, stage-estimated against extracted wire delay, median
+within ±5% and 95th percentile within ±15%), stage margins and the
+TopMetal2 spacing rule of *sfdec integration notes*, section 6.
+
+13 Protocol model results
+=========================
+
+13.1 Decisions
+--------------
+
+The points below were decided in writing the protocol and are what the
+models check.
+
+* The hub masks a requester in the cycle after granting it, so a held
+  request is never granted twice.
+* Within a lane, write-backs go ahead of reads, so stage D finishes within
+  the next codeword's stage C.
+* A subchannel is restarted (``cfg_restart``) only in a cycle in which it
+  owns no superframe, queued ones included. The restart clears everything
+  held for the subchannel and takes priority over any other event for it
+  in that cycle.
+* A changed subchannel that owns a superframe defers its change until the
+  readout of that superframe ends. A later accepted apply replaces the
+  deferred value.
+
+13.2 Findings
+-------------
+
+No model results are recorded yet. The findings of each model, what each
+one leaves out to stay within five minutes, and the tests made from their
+counterexamples are entered here when the models have run.
