@@ -146,6 +146,7 @@ module sfdec
   logic [SUBCHANNELS-1:0][2:0]   own_slot;
 
   logic        frame_done_valid;
+  logic        frame_done_ready;
   logic [2:0]  frame_done_subch;
   logic [2:0]  frame_done_slot;
 
@@ -219,6 +220,7 @@ module sfdec
     .req_wdata        (req_wdata[REQ_WRITER]),
     .req_grant        (req_grant[REQ_WRITER]),
     .frame_done_valid (frame_done_valid),
+    .frame_done_ready (frame_done_ready),
     .frame_done_subch (frame_done_subch),
     .frame_done_slot  (frame_done_slot),
     .ev_dropped       (ev_dropped)
@@ -237,6 +239,7 @@ module sfdec
     .cfg_misses       (cfg_misses),
     .cfg_restart      (cfg_restart),
     .frame_done_valid (frame_done_valid),
+    .frame_done_ready (frame_done_ready),
     .frame_done_subch (frame_done_subch),
     .frame_done_slot  (frame_done_slot),
     .sf_start_valid   (sf_start_valid),
