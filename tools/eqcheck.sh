@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# =============================================================================
+# eqcheck.sh : eqcheck of a layout netlist against the RTL
+# =============================================================================
+# Usage: eqcheck.sh NETLIST WORK_DIR LANES THREADS
+set -euo pipefail
+
+netlist=$1
+lanes=$3
+threads=$4
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+bank_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+rtl=(rtl/sfdec_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/sfdec_pkg.sv$'))
+
+# eqcheck refuses paths through links and inputs in its own folder
+work=$(realpath -m "$2")
+rm -rf "$work"
+mkdir -p "$work/ref" "$work/net"
+
+# Reference without the scan outputs, which the RTL ties low
+gatesyn ref --top sfdec --lib "$cell_lib" --lib "$bank_lib" -G LANES="$lanes" --threads "$threads" \
+  --remove-port scan_out --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" "${rtl[@]}"
+
+# Netlist copy with the scan outputs turned into wires
+python3 - "$netlist" "$work/net/net.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+head, body = text.split(";", 1)
+head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", head)
+body = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", body)
+if "scan_out" in head or "output" in body and re.search(r"output\s+(\[[^\]]*\]\s*)?scan_out", body):
+    sys.exit("eqcheck.sh: could not take scan_out off the netlist")
+open(sys.argv[2], "w").write(head + ";" + body)
+PYTHON
+
+hints=""
+if [ -d build/synth/stages ]; then
+  cp -r build/synth/stages "$work/stages"
+  hints="hints: ['stages']"
+fi
+
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['ref/ref.v', 'ref/ref.v.boxes']
+  - ['net/net.v', 'ref/ref.v.boxes']
+verilog_design1_top: 'sfdec'
+verilog_design2_top: 'sfdec'
+liberty_files: ['$cell_lib', '$bank_lib']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'ring_clk']
+constants: {scan_en: 0}
+control_rule: off
+budget_wall_s: 900
+threads: $threads
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+$hints
+JOB
+
+cd "$work"
+eqcheck --config job.yaml

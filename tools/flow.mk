@@ -1,0 +1,107 @@
+# =============================================================================
+# flow.mk : synthesis, layout and check targets with the team's tools
+# =============================================================================
+
+include flow/flow.mk
+
+PYTHON     ?= python3
+LANES      ?= 2
+STAGE      := $(PYTHON) tools/stage.py
+KIT_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEFS   := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+              $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+KIT_LIBS   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+RTL        := rtl/sfdec_pkg.sv $(filter-out rtl/sfdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_IN   := $(RTL) tools/synth.tcl flow/tech/kit.tcl flow/tech/cells.tcl constraints/func.sdc
+LAYPNR     := laypnr -exit -no_init -threads $(FLOW_THREADS)
+export FLOW_THREADS
+
+.PHONY: synth synth-trial $(FLOW_STAGES) flow flow-ci flow-check layout-image equiv early \
+        check-floorplan
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth:
+	$(STAGE) synth --in $(SYNTH_IN) --out $(SYNTH_DIR)/sfdec.v --log $(SYNTH_DIR)/synth.log -- \
+	  gatesyn tools/synth.tcl out=$(SYNTH_DIR) lanes=$(LANES) threads=$(FLOW_THREADS)
+	$(PYTHON) tools/cell_count.py $(SYNTH_DIR)/sfdec.v $(KIT_LEFS) --label "LANES=$(LANES)" \
+	  | tee $(SYNTH_DIR)/counts.txt
+
+# Lane count trial: the same RTL with LANES overridden on the command line only
+synth-trial:
+	for lanes in 2 3; do \
+	  $(STAGE) synth_lanes$$lanes --in $(SYNTH_IN) --out $(SYNTH_DIR)/lanes$$lanes/sfdec.v \
+	    --log $(SYNTH_DIR)/lanes$$lanes/synth.log -- \
+	    gatesyn tools/synth.tcl out=$(SYNTH_DIR)/lanes$$lanes lanes=$$lanes threads=$(FLOW_THREADS) \
+	  || exit 1; \
+	  $(PYTHON) tools/cell_count.py $(SYNTH_DIR)/lanes$$lanes/sfdec.v $(KIT_LEFS) --label "LANES=$$lanes" \
+	    | tee $(SYNTH_DIR)/lanes$$lanes/counts.txt; \
+	done
+
+# -----------------------------------------------------------------------------
+# Layout stages, each redone only when its inputs' content changed
+# -----------------------------------------------------------------------------
+
+define layout_stage
+$(1): $(2)
+	$$(STAGE) $(1) --in $$(STAGE_INPUT_$(1)) $$(STAGE_SCRIPT_$(1)) $$(FLOW_COMMON) \
+	  --out $$(PNR_DIR)/$(1).odb $$(PNR_DIR)/$(1).def $$(PNR_DIR)/$(1).v --log $$(PNR_DIR)/logs/$(1).log -- \
+	  $$(LAYPNR) $$(STAGE_SCRIPT_$(1))
+endef
+
+$(eval $(call layout_stage,1_floorplan,synth))
+$(eval $(call layout_stage,2_grid,1_floorplan))
+$(eval $(call layout_stage,3_scan,2_grid))
+$(eval $(call layout_stage,4_global,3_scan))
+$(eval $(call layout_stage,5_stitch,4_global))
+$(eval $(call layout_stage,6_place,5_stitch))
+
+flow: 6_place layout-image
+
+layout-image: 6_place
+	IMAGE_DEF=$(PNR_DIR)/6_place.def IMAGE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/image.tcl > $(PNR_DIR)/logs/image.log 2>&1
+
+# -----------------------------------------------------------------------------
+# CI: flow through scan stitching, with its checks
+# -----------------------------------------------------------------------------
+
+# Fails on a constraint that matches nothing, an unconstrained endpoint, an
+# illegal macro placement or an unconnected supply, in both modes.
+flow-ci: $(CI_STAGE)
+	$(MAKE) -f tools/flow.mk flow-check CHECK_STAGE=$(CI_STAGE)
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/$(CI_STAGE).def
+
+CHECK_STAGE ?= 6_place
+flow-check:
+	@for mode in func shift; do \
+	  CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$$mode $(LAYPNR) flow/check_layout.tcl \
+	    > $(PNR_DIR)/logs/check_$(CHECK_STAGE)_$$mode.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/check_$(CHECK_STAGE)_$$mode.log; exit 1; }; \
+	  if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(PNR_DIR)/logs/check_$(CHECK_STAGE)_$$mode.log; then \
+	    echo "flow-check: constraints of $$mode name objects that do not exist"; exit 1; \
+	  fi; \
+	  tail -1 $(PNR_DIR)/logs/check_$(CHECK_STAGE)_$$mode.log; \
+	done
+
+check-floorplan: 6_place
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/6_place.def
+
+# -----------------------------------------------------------------------------
+# Equivalence of the CI flow's last netlist with the RTL
+# -----------------------------------------------------------------------------
+
+equiv: $(CI_STAGE)
+	tools/eqcheck.sh $(PNR_DIR)/$(CI_STAGE).v $(FLOW_DIR)/eqcheck $(LANES) $(FLOW_THREADS)
+
+# -----------------------------------------------------------------------------
+# Sign-off command, early checks on a placed stage
+# -----------------------------------------------------------------------------
+
+EARLY_STAGE  ?= $(CI_STAGE)
+EARLY_CONFIG ?= signoff/sfdec.toml
+early: $(EARLY_STAGE)
+	signoff run $(EARLY_CONFIG) -j $(FLOW_THREADS) --out $(FLOW_DIR)/signoff_early --early $(PNR_DIR)/$(EARLY_STAGE).def

@@ -1,0 +1,68 @@
+# =============================================================================
+# synth.tcl : gatesyn synthesis of sfdec
+# =============================================================================
+
+# Words: out=DIR lanes=N threads=N
+array set opt {out build/synth lanes 2 threads 6}
+foreach word $argv {
+  lassign [split $word =] key value
+  set opt($key) $value
+}
+file mkdir $opt(out)
+
+source flow/tech/kit.tcl
+source flow/tech/cells.tcl
+
+# -----------------------------------------------------------------------------
+# Libraries and layout views
+# -----------------------------------------------------------------------------
+
+set_thread_count $opt(threads)
+
+# The standard cells come first because the first library sets the time unit
+read_liberty $cell_lib
+read_liberty $bank_lib
+
+# Without the LEFs the estimate falls back to the wire-load model
+read_lef -tech $tech_lef
+read_lef $cell_lef $bank_lef
+
+set_dont_use $synth_dont_use
+set_tie_cells -high $tie_high_cell -low $tie_low_cell
+
+# -----------------------------------------------------------------------------
+# Register rules
+# -----------------------------------------------------------------------------
+
+# Registers keep their names and polarity so that the register-level checks
+# against the RTL can pair them, and constant or equal registers stay.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+set sources [list rtl/sfdec_pkg.sv]
+foreach file [lsort [glob rtl/*.sv]] {
+  if {$file ni $sources} { lappend sources $file }
+}
+
+read_rtl -top sfdec -parameter LANES=$opt(lanes) {*}$sources
+link_design sfdec
+
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# -----------------------------------------------------------------------------
+# Synthesis and reports
+# -----------------------------------------------------------------------------
+
+synthesize -stages $opt(out)/stages
+
+write_netlist -flat $opt(out)/sfdec.v
+report_cell_usage -flat > $opt(out)/cells.rpt
+report_design_area      > $opt(out)/area.rpt
+report_checks -path_count 20 -format end > $opt(out)/timing.rpt
+report_wns              >> $opt(out)/timing.rpt
+report_tns              >> $opt(out)/timing.rpt
