@@ -1,0 +1,31 @@
+# =============================================================================
+# flow.mk : layout stages, their scripts and their inputs
+# =============================================================================
+
+FLOW_THREADS := 6
+SYNTH_DIR    := build/synth
+PNR_DIR      := build/pnr
+FLOW_DIR     := build/flow
+
+# Files every stage reads
+FLOW_COMMON  := flow/load.tcl flow/settings.tcl flow/tech/kit.tcl flow/tech/cells.tcl \
+                flow/tech/rc.tcl flow/tech/rc.csv flow/tech/tracks.tcl
+
+# Stages in order: name, script and the database it starts from
+FLOW_STAGES  := 1_floorplan 2_grid 3_scan 4_global 5_stitch 6_place
+STAGE_SCRIPT_1_floorplan := flow/floorplan.tcl
+STAGE_SCRIPT_2_grid      := flow/grid.tcl
+STAGE_SCRIPT_3_scan      := flow/scan_swap.tcl
+STAGE_SCRIPT_4_global    := flow/global_place.tcl
+STAGE_SCRIPT_5_stitch    := flow/scan_stitch.tcl
+STAGE_SCRIPT_6_place     := flow/place.tcl
+
+STAGE_INPUT_1_floorplan  := $(SYNTH_DIR)/sfdec.v
+STAGE_INPUT_2_grid       := $(PNR_DIR)/1_floorplan.odb
+STAGE_INPUT_3_scan       := $(PNR_DIR)/2_grid.odb
+STAGE_INPUT_4_global     := $(PNR_DIR)/3_scan.odb constraints/func.sdc
+STAGE_INPUT_5_stitch     := $(PNR_DIR)/4_global.odb
+STAGE_INPUT_6_place      := $(PNR_DIR)/5_stitch.odb constraints/func.sdc
+
+# Last stage of the flow that CI runs
+CI_STAGE     := 5_stitch

@@ -1,0 +1,48 @@
+# =============================================================================
+# place.tcl : placement with design and timing repair
+# =============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+load_design 5_stitch
+load_timing
+
+# -----------------------------------------------------------------------------
+# Electrical repair
+# -----------------------------------------------------------------------------
+
+# scan_en is held by case analysis in this mode, yet it reaches every flop:
+# repair buffers the nets of such ports only when asked.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# -----------------------------------------------------------------------------
+# Timing-driven placement and timing repair
+# -----------------------------------------------------------------------------
+
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Supply pins of the new buffers
+global_connect
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_dir build/pnr/reports
+file mkdir $report_dir
+report_worst_slack -max         >  $report_dir/6_place_timing.rpt
+report_tns                      >> $report_dir/6_place_timing.rpt
+report_worst_slack -min         >> $report_dir/6_place_timing.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $report_dir/6_place_timing.rpt
+report_checks -path_delay min -digits 3 >> $report_dir/6_place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_place_drv.rpt
+report_design_area              >  $report_dir/6_place_area.rpt
+report_failing_paths -format tsv -max_count 200 -file $report_dir/6_place_failing.tsv
+
+save_stage 6_place

@@ -1,0 +1,46 @@
+# =============================================================================
+# scan_swap.tcl : replace every flop by its scan twin
+# =============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+load_design 2_grid
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# The flow's scan replacement crashes on this kit once the grid is built, so
+# each flop is swapped here by hand: the scan twin takes the same name and
+# pins, and its scan enable goes to scan_en. The scan data pins stay open
+# until the chains are stitched after global placement.
+array set twin $scan_twins
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![info exists twin($name)]} continue
+  set scan_master [$db findMaster $twin($name)]
+
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  set inst_name [$inst getName]
+  odb::dbInst_destroy $inst
+
+  set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+  foreach {pin net} $connections {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm $scan_enable_pin] connect $scan_enable
+  incr swapped
+}
+puts "scan: $swapped flops swapped"
+
+# Supply pins of the new cells
+global_connect
+
+save_stage 3_scan

@@ -1,0 +1,54 @@
+# =============================================================================
+# settings.tcl : layout settings by stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set utilization      0.53     ;# cells and banks over the core less the keep-out
+set aspect_ratio     1.4      ;# die width over height
+set core_space_x     4.80     ;# ten sites
+set core_space_y     3.78     ;# one row
+set keepout_width    0.25     ;# share of the die width, north-east corner
+set keepout_height   [expr {1.0 / 3.0}]
+set bank_halo        10.0     ;# rows cut around each bank
+set bank_gap_ring    100.0    ;# between banks 1 and 2, for the ring and test pins
+set pin_layer_hor    Metal3
+set pin_layer_ver    Metal2
+set pin_edge_margin  15.0     ;# pins stay this far from the banks on their edge
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+set signal_layers    Metal1-Metal5
+set block_layers     {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width       0.44
+set strap_width      4.0      ;# TopMetal1, the block's supply pins
+set strap_pitch      50.4
+set strap_offset     12.6
+set bank_strap_width 2.0      ;# Metal5 over the banks
+set bank_strap_pitch 15.0
+set bank_strap_offset 5.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_chains      6
+set scan_band        40.0     ;# height of the bands of the stitching order
+set sync_first_stage {*stage1*}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density    0.65
+set place_seed       1
+set threads          [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]

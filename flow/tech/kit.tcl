@@ -1,0 +1,12 @@
+# =============================================================================
+# kit.tcl : paths into the installed IHP SG13G2 kit
+# =============================================================================
+
+set kit_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef     $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef     $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set bank_master  RM_IHPSG13_1P_512x32_c2_bm_bist
+set bank_lef     $kit_ref/sg13g2_sram/lef/$bank_master.lef
+set bank_lib     $kit_ref/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib
+set place_site   CoreSite

@@ -1,0 +1,7 @@
+run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+synth_trial_lanes2,synthesis,0.06,0.00,,,,1275854,"first full RTL; 43,060 cells; synthesis estimate; chosen"
+synth_trial_lanes3,synthesis,0.03,0.00,,,,1499166,"first full RTL; 59,178 cells; synthesis estimate"
+synth_rerun_lanes2,synthesis,0.02,0.00,,,,1208870,"RTL after the units shrank; 36,885 cells; synthesis estimate"
+synth_rerun_lanes3,synthesis,0.02,0.00,,,,1398393,"RTL after the units shrank; 49,825 cells; synthesis estimate"
+placement_a,placement,0.98,0.00,-0.15,0.10 (density),not run,1382445,"43,109 cells; ideal clocks; hold before the tree; area with banks"
+placement_b,placement,1.10,0.00,-0.08,0.10 (density),not run,1312328,"36,885 cells; row below the keep-out cut; ideal clocks"
