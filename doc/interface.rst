@@ -571,6 +571,9 @@ outcome is as listed below.
      - The bank grants one, in the order writer, search, lanes, reader.
        Every other requester holds its request and is arbitrated again in
        the next cycle.
+   * - The reader has lost three cycles in a row
+     - Its request goes ahead of the lanes in the next cycle (still after
+       the writer and the search).
    * - Two lanes on one bank in one cycle
      - The bank grants the lanes in turn. Of the lanes requesting, it
        picks the first one after the lane it granted last.
@@ -583,15 +586,15 @@ outcome is as listed below.
      - The read returns the written data, because a bank performs its
        commands in grant order
    * - A lane's write-backs and its own next reads
-     - The write-backs go first. They address a different column, so the
-       data read is not affected.
+     - Stage D's read-backs and writes go first. They address a different
+       column, so the data read by stage A is not affected.
    * - Two lanes on one word
      - Cannot occur, because the lanes work on different columns and a word
        holds bytes of one column only
 
-The fixed priority gives no bound on the wait of the reader on one bank.
-Each lane moves to another bank with every read of a column, so a conflict
-on one bank is not expected to persist, but this is not proven.
+The reader waits at most three cycles behind the lanes on one bank, and
+the writer and the search each issue at most one request every two cycles,
+so every requester is granted within a bounded number of cycles.
 
 7.2 Write-back and readout
 --------------------------

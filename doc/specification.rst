@@ -315,7 +315,9 @@ write of one byte, from flip-flops and holds it unchanged until it is
 granted. Each bank grants at most one request a cycle. The order is writer,
 search, lanes, then reader, with a round robin among the lanes kept per
 bank. A requester that loses holds its request and is arbitrated again in
-the next cycle.
+the next cycle. A reader request that has lost three cycles in a row goes
+ahead of the lanes in the next cycle, because two lanes that alternate on
+one bank could otherwise hold the reader off without limit.
 
 A grant is registered in the hub, so the requester sees it during the cycle
 after the arbitration edge and loads its next request at the following
@@ -364,10 +366,14 @@ granted, so any read that follows the report sees the written data.
 ------------------
 
 A codeword has 120 bytes in 40 words (eight words in each of five slots),
-so a lane reads 40 words per codeword. A corrected codeword has at most 10
-located positions, so the lane writes at most 10 bytes back. At one request
-every two cycles these 50 requests take 100 of the lane's 128 cycles.
-Within a lane, write-backs go ahead of reads.
+so a lane reads 40 words per codeword. A corrected codeword has e errors
+and f erasures with 2e + f ≤ 10. The lane keeps only the syndromes, so
+stage D reads each error's word back once to add the error value, while an
+erased byte entered the syndromes as zero and its decoded value is already
+the corrected byte. Stage D therefore makes e reads and e + f writes, at
+most 2e + f ≤ 10 requests. At one request every two cycles the 40 + 10
+requests take 100 of the lane's 128 cycles. Within a lane, stage D's
+requests go ahead of stage A's reads.
 
 7 RS lane
 =========
@@ -397,7 +403,10 @@ buffer. The codeword is corrected only if it is correctable as defined in
 section 4.
 
 Stage D writes the buffered corrections back while stage C searches the
-next codeword. The address of a located byte k of codeword j is
+next codeword. For an error it first reads the word back and writes the
+received byte plus the error value; for an erasure it writes the decoded
+value directly. Every located position is written with its erasure flag
+cleared, even where the error value is zero. The address of a located byte k of codeword j is
 B + 8·s·((p + k / 24) mod 6) + 8·j + (k mod 24) / 3, in byte lane
 (k mod 24) mod 3. The lane reports the codeword done only after its last
 write-back has been granted.
@@ -426,8 +435,9 @@ figure marked as an estimate is replaced by the bench's measurement.
      - Chien search over 120 positions, Forney in two stages
      - 122
    * - D
-     - Up to 10 write-backs during the next codeword's stage C
-     - ≤ 20
+     - Up to 10 requests (e read-backs and e + f writes, 2e + f ≤ 10)
+       during the next codeword's stage C
+     - ≤ 20 of port time
 
 7.3 Correction limit
 --------------------
@@ -786,8 +796,20 @@ models check.
 
 * The hub masks a requester in the cycle after granting it, so a held
   request is never granted twice.
-* Within a lane, write-backs go ahead of reads, so stage D finishes within
-  the next codeword's stage C.
+* Within a lane, stage D's requests go ahead of stage A's reads, so stage D
+  finishes within the next codeword's stage C.
+* The writer waits while its frame event for a subchannel has not been taken
+  by the search (``frame_done_ready``). The search keeps one pending event
+  per subchannel, and a short frame can complete while the search tests
+  the frames of seven other subchannels padded at the same strobe.
+* The configuration registers decide a restart from ``sf_owned`` in one cycle
+  and drive ``cfg_restart`` in the next. The job queue therefore also takes
+  back a superframe that it accepted in the cycle between, before any of
+  its codewords leaves for a lane.
+* A superframe start is always accepted (``sf_start_ready`` is high),
+  because a subchannel can never complete a second superframe while it
+  owns one. The writer's view of ownership therefore covers every
+  superframe that the search has handed over.
 * A subchannel is restarted (``cfg_restart``) only in a cycle in which it
   owns no superframe, queued ones included. The restart clears everything
   held for the subchannel and takes priority over any other event for it
@@ -799,6 +821,35 @@ models check.
 13.2 Findings
 -------------
 
-No model results are recorded yet. The findings of each model, what each
-one leaves out to stay within five minutes, and the tests made from their
-counterexamples are entered here when the models have run.
+The slot model holds two subchannels (sizes 2 and 1), six slots, two lanes,
+a miss limit of two and restarts at any moment, and explores 1,143,217
+states. The pipeline model holds two lanes and the reader on two banks of
+one word each, one rule per clock edge from E0 to E4, and explores
+1,065,600 states. Neither leaves anything out to meet the five-minute
+limit. Frame contents, Fire results and check results are free choices,
+and a lane holds one job at a time.
+
+The findings and what followed from them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Finding
+     - Outcome
+   * - The writer can reach slot p of a superframe before the scheduler
+       accepts its start.
+     - The scheduler always accepts a start, so the ownership view covers
+       the superframe from the cycle it is handed over.
+   * - With two superframes held, the order of their readout follows the
+       order in which the search hands them over.
+     - The order between subchannels is free (see the interface
+       specification). Within a subchannel superframes leave in order.
+   * - The frame event has no handshake, and a second event of one
+       subchannel could overwrite the first.
+     - ``frame_done_ready`` added, the writer waits.
+   * - Two lanes alternating on one bank hold the reader off without limit.
+     - The reader goes ahead of the lanes after three lost cycles.
+   * - The grant mask prevents a second grant of a held request, and a write
+       granted before a read of the same word is seen by the read.
+     - Confirmed, no change.
