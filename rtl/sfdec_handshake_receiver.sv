@@ -1,0 +1,108 @@
+// =============================================================================
+// sfdec_handshake_receiver.sv : four-phase handshake, acknowledge side
+// =============================================================================
+
+module sfdec_handshake_receiver #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Crossing
+  input  logic             req,
+  input  logic [WIDTH-1:0] bundle,
+  output logic             ack,
+
+  // Owner
+  output logic [WIDTH-1:0] data,
+  output logic             commit,
+  input  logic             done
+);
+
+  logic       req_sync;
+  logic [1:0] req_count;
+  logic       hold;
+  logic       dropped;
+  logic       listen;
+  logic       capture;
+
+  sfdec_sync #(
+    .WIDTH (1)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_sync)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Capture and commit
+  // ---------------------------------------------------------------------------
+
+  // The bundle is captured when the request is first seen and committed only
+  // if the request is still high in each of the next three cycles. A request
+  // that falls inside that window came from a sender in reset, and its
+  // bundle may already have changed.
+  assign listen  = ~hold & ~ack;
+  assign capture = listen & req_sync & (req_count == 2'd0);
+  assign commit  = listen & req_sync & (req_count == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_count <= 2'd0;
+    end else if (listen && req_sync) begin
+      req_count <= req_count + 2'd1;
+    end else begin
+      req_count <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data <= '0;
+    end else if (capture) begin
+      data <= bundle;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Acknowledge
+  // ---------------------------------------------------------------------------
+
+  // A request that fell while the owner was busy belongs to a sender that was
+  // reset. It gets no acknowledge, because a new request may already be up and
+  // would take this one as its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold    <= 1'b0;
+      dropped <= 1'b0;
+      ack     <= 1'b0;
+    end else if (commit) begin
+      hold    <= 1'b1;
+    end else if (hold && done) begin
+      hold    <= 1'b0;
+      dropped <= 1'b0;
+      ack     <= ~dropped & req_sync;
+    end else if (hold && !req_sync) begin
+      dropped <= 1'b1;
+    end else if (ack && !req_sync) begin
+      ack     <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Handshake rules
+  // ---------------------------------------------------------------------------
+
+  // Reset is sampled here only to disable the checks
+  /* verilator lint_off SYNCASYNCNET */
+  data_held : assert property (
+    @(posedge clk) disable iff (!rst_n) (hold || ack) |-> $stable(data)
+  );
+
+  ack_with_request : assert property (
+    @(posedge clk) disable iff (!rst_n) $rose(ack) |-> $past(req_sync)
+  );
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -1,0 +1,103 @@
+// =============================================================================
+// sfdec_handshake_sender.sv : four-phase handshake, request side
+// =============================================================================
+
+module sfdec_handshake_sender #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Owner
+  input  logic             send,
+  input  logic [WIDTH-1:0] data,
+  output logic             busy,
+  output logic             capture,
+  output logic             done,
+
+  // Crossing
+  output logic             req,
+  output logic [WIDTH-1:0] bundle,
+  input  logic             ack
+);
+
+  logic       ack_sync;
+  logic       pending;
+  logic [1:0] ack_count;
+  logic       load;
+
+  sfdec_sync #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ack),
+    .q     (ack_sync)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Request
+  // ---------------------------------------------------------------------------
+
+  assign busy = pending | req;
+  assign load = send & ~busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bundle <= '0;
+    end else if (load) begin
+      bundle <= data;
+    end
+  end
+
+  // The request waits until the acknowledge of the previous transfer has
+  // fallen, which after a reset of this side may take a while.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      req     <= 1'b0;
+    end else if (load) begin
+      pending <= 1'b1;
+    end else if (pending && !ack_sync) begin
+      pending <= 1'b0;
+      req     <= 1'b1;
+    end else if (done) begin
+      req     <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Acknowledge commit
+  // ---------------------------------------------------------------------------
+
+  // The acknowledge must stay high for three cycles after its rise, so an
+  // acknowledge cut short by a reset of the other side is discarded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_count <= 2'd0;
+    end else if (req && ack_sync) begin
+      ack_count <= ack_count + 2'd1;
+    end else begin
+      ack_count <= 2'd0;
+    end
+  end
+
+  assign capture = req & ack_sync & (ack_count == 2'd0);
+  assign done    = req & ack_sync & (ack_count == 2'd3);
+
+  // ---------------------------------------------------------------------------
+  // Handshake rules
+  // ---------------------------------------------------------------------------
+
+  // Reset is sampled here only to disable the checks
+  /* verilator lint_off SYNCASYNCNET */
+  bundle_held : assert property (
+    @(posedge clk) disable iff (!rst_n) req |-> $stable(bundle)
+  );
+
+  request_after_ack_low : assert property (
+    @(posedge clk) disable iff (!rst_n) $rose(req) |-> !$past(ack_sync)
+  );
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
