@@ -48,30 +48,33 @@ module sfdec_lane
   logic chien_enable;
   logic writeback_enable;
 
+  // The stage clocks also run while reset is asserted. A simulation that
+  // starts with reset already low gives no reset edge, and a stopped clock
+  // would then keep the start state of a stage past reset.
   sfdec_clkgate u_syndrome_clkgate (
     .clk     (clk),
-    .enable  (syndrome_enable),
+    .enable  (syndrome_enable | ~rst_n),
     .scan_en (scan_en),
     .gclk    (syndrome_clk)
   );
 
   sfdec_clkgate u_keyeq_clkgate (
     .clk     (clk),
-    .enable  (keyeq_enable),
+    .enable  (keyeq_enable | ~rst_n),
     .scan_en (scan_en),
     .gclk    (keyeq_clk)
   );
 
   sfdec_clkgate u_chien_clkgate (
     .clk     (clk),
-    .enable  (chien_enable),
+    .enable  (chien_enable | ~rst_n),
     .scan_en (scan_en),
     .gclk    (chien_clk)
   );
 
   sfdec_clkgate u_writeback_clkgate (
     .clk     (clk),
-    .enable  (writeback_enable),
+    .enable  (writeback_enable | ~rst_n),
     .scan_en (scan_en),
     .gclk    (writeback_clk)
   );

@@ -341,8 +341,14 @@ module sfdec_lane_chien
   // Assertions
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk)
+  // The checks are off during reset. This use of rst_n is no synchronous
+  // reset, so the lint warning on it is waived.
+  /* verilator lint_off SYNCASYNCNET */
+
+  assert property (@(posedge clk) disable iff (!rst_n)
     inverted_valid |-> root_count < 4'(MAX_ERASURES))
     else $error("more than ten roots");
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

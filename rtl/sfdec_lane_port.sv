@@ -141,12 +141,18 @@ module sfdec_lane_port
   // Assertions
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk)
+  // The checks are off during reset. This use of rst_n is no synchronous
+  // reset, so the lint warning on it is waived.
+  /* verilator lint_off SYNCASYNCNET */
+
+  assert property (@(posedge clk) disable iff (!rst_n)
     owner_push & ~rsp_valid |-> owner_count != 2'd2)
     else $error("more than two reads in flight");
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     rsp_valid |-> owner_count != 2'd0)
     else $error("returned word without a granted read");
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -281,8 +281,14 @@ module sfdec_lane_syndrome
   // Assertions
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk)
+  // The checks are off during reset. This use of rst_n is no synchronous
+  // reset, so the lint warning on it is waived.
+  /* verilator lint_off SYNCASYNCNET */
+
+  assert property (@(posedge clk) disable iff (!rst_n)
     word_valid |-> state == READ)
     else $error("returned word outside a column read");
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

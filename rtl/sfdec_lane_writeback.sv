@@ -171,9 +171,15 @@ module sfdec_lane_writeback
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks are off during reset. This use of rst_n is no synchronous
+  // reset, so the lint warning on it is waived.
+  /* verilator lint_off SYNCASYNCNET */
+
   // Erased bytes are corrected from the erasure list and never read back
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     fetched |-> ~received_erased)
     else $error("read-back of an erased byte");
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

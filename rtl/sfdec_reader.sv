@@ -264,6 +264,19 @@ module sfdec_reader
   assign pack_move     = pack_full & (~m_axis_tvalid | m_axis_tready);
   assign beat_complete = byte_valid & ((pack_count == 2'd3) | byte_final);
 
+  // Byte placed in the beat, upper bytes cleared at a beat's start
+  logic [31:0] pack_next;
+
+  always_comb begin
+    pack_next = pack_data;
+    case (pack_count)
+      2'd0:    pack_next         = {24'd0, byte_data};
+      2'd1:    pack_next[15:8]   = byte_data;
+      2'd2:    pack_next[23:16]  = byte_data;
+      default: pack_next[31:24]  = byte_data;
+    endcase
+  end
+
   // The credit keeps a byte from arriving while a full beat waits, so the
   // byte path never looks at tready.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,11 +284,8 @@ module sfdec_reader
       pack_data  <= 32'd0;
       pack_count <= 2'd0;
     end else if (byte_valid) begin
-      pack_data[8*pack_count +: 8] <= byte_data;
-      pack_count                   <= byte_final ? 2'd0 : pack_count + 2'd1;
-      if (pack_count == 2'd0) begin
-        pack_data[31:8] <= 24'd0;
-      end
+      pack_data  <= pack_next;
+      pack_count <= byte_final ? 2'd0 : pack_count + 2'd1;
     end
   end
 
