@@ -89,7 +89,7 @@ $(SIM_TARGETS): sim-%: $(VERILATOR_BIN)
 	$(VERILATOR_BIN) $(RUN_$*) +verilator+rand+reset+2 +verilator+seed+$(SEED) \
 	  +period_ns=$(PERIOD_NS) > $(SIM_DIR)/logs/$*.log 2>&1; \
 	  grep '^FIGURE\|^SUMMARY' $(SIM_DIR)/logs/$*.log; \
-	  tail -1 $(SIM_DIR)/logs/$*.log | grep -qx 'BENCH PASS' \
+	  grep -v '^- ' $(SIM_DIR)/logs/$*.log | tail -1 | grep -qx 'BENCH PASS' \
 	  || (grep -m 20 'ERROR\|Error\|FAIL' $(SIM_DIR)/logs/$*.log; exit 1)
 endif
 
