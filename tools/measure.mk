@@ -1,0 +1,39 @@
+# =============================================================================
+# measure.mk : four-state reset simulation in Poppy
+# =============================================================================
+
+RESET_X_DIR     := build/measure/reset_x
+RESET_X_SEED    ?= 1
+RESET_X_ARGS    ?=
+RESET_X_NETLIST ?= build/pnr/10_final.v
+RESET_X_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RESET_X_BANK    := $(RESET_X_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(RESET_X_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+RESET_X_CELLS   := $(RESET_X_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(RESET_X_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+RESET_X_RTL     := rtl/sfdec_pkg.sv $(filter-out rtl/sfdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RESET_X_BENCH   := tests/reset_x/tb_reset_x.sv
+
+.PHONY: measure-reset-x measure-reset-x-rtl measure-reset-x-netlist
+
+measure-reset-x: measure-reset-x-rtl measure-reset-x-netlist
+
+# A run passes only with exit 0 and the bench's own PASS line, so a run that
+# stops early or never reaches its checks fails.
+define reset_x_run
+	@mkdir -p $(RESET_X_DIR)
+	printf '%s\n' --timescale 1ns/1ps $(2) > $(RESET_X_DIR)/$(1).f
+	poppy sim -f $(RESET_X_DIR)/$(1).f --top tb_reset_x --seed $(RESET_X_SEED) --threads 2 $(RESET_X_ARGS) \
+	  > $(RESET_X_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -E '^reset_x:|Error|error:' $(RESET_X_DIR)/$(1).log | head -20; \
+	if [ $$status -ne 0 ] || ! grep -q '^reset_x: PASS' $(RESET_X_DIR)/$(1).log; then \
+	  echo "measure-reset-x-$(1): FAIL, see $(RESET_X_DIR)/$(1).log"; exit 1; fi
+endef
+
+measure-reset-x-rtl:
+	$(call reset_x_run,rtl,-DFUNCTIONAL $(RESET_X_CELLS) $(RESET_X_BANK) $(RESET_X_RTL) $(RESET_X_BENCH))
+
+# The netlist runs on the kit's cell models with their timing paths off
+measure-reset-x-netlist:
+	@test -f $(RESET_X_NETLIST) || { echo "measure-reset-x-netlist: $(RESET_X_NETLIST) is missing"; exit 1; }
+	$(call reset_x_run,netlist,-nospecify -DFUNCTIONAL $(RESET_X_CELLS) $(RESET_X_BANK) $(RESET_X_NETLIST) $(RESET_X_BENCH))
