@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/sfdec.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "build/pnr/10_final.def"
+gds   = "build/pnr/10_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -38,3 +38,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into six chains after the floorplan"
+
+# -----------------------------------------------------------------------------
+# Views: the kit's technology LEF carries the grid's via rules
+# -----------------------------------------------------------------------------
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]

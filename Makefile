@@ -1,0 +1,47 @@
+# =============================================================================
+# Makefile : build, test and sign-off targets of sfdec
+# =============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/flow.mk
+include tools/sim.mk
+include model/model.mk
+include scripts/measure.mk
+
+SIGNOFF_CONFIG := signoff/sfdec.toml
+
+.PHONY: help ci check-bench check-mutants signoff
+
+help:
+	@echo "make ci         checks that run on every landing (about 20 minutes)"
+	@echo "make sim        testbench runs on the RTL"
+	@echo "make flow       synthesis to placement, with the layout picture"
+	@echo "make signoff    the whole sign-off run on the routed layout"
+	@echo "make model      protocol models (outside CI)"
+
+# -----------------------------------------------------------------------------
+# Landing checks
+# -----------------------------------------------------------------------------
+
+check-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+check-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+ci:
+	scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Rebuilds every stage from the sources, runs every check of the sign-off
+# command, then the project's own measurements; both verdicts are kept.
+signoff:
+	$(MAKE) layout
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) measure || status=1; \
+	exit $$status
