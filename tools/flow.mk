@@ -17,8 +17,13 @@ SYNTH_IN   := $(RTL) tools/synth.tcl flow/tech/kit.tcl flow/tech/cells.tcl const
 LAYPNR     := laypnr -exit -no_init -threads $(FLOW_THREADS)
 export FLOW_THREADS
 
+# Options of laypnr's own, which the layout scripts take from this hook
+FLOW_HOOKS   := tools/hooks.tcl
+FLOW_COMMON  += $(FLOW_HOOKS)
+export FLOW_HOOKS
+
 .PHONY: synth synth-trial $(FLOW_STAGES) flow flow-ci flow-check layout-image equiv early \
-        check-floorplan
+        check-floorplan gds layout routed-image
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -58,8 +63,35 @@ $(eval $(call layout_stage,3_scan,2_grid))
 $(eval $(call layout_stage,4_global,3_scan))
 $(eval $(call layout_stage,5_stitch,4_global))
 $(eval $(call layout_stage,6_place,5_stitch))
+$(eval $(call layout_stage,7_cts,6_place))
+$(eval $(call layout_stage,8_groute,7_cts))
+$(eval $(call layout_stage,9_route,8_groute))
+$(eval $(call layout_stage,10_final,9_route))
 
 flow: 6_place layout-image
+
+# -----------------------------------------------------------------------------
+# GDS and the picture of the routed design
+# -----------------------------------------------------------------------------
+
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+KIT_TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_GDS      := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+GDS_MAP      := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+gds: 10_final
+	$(STAGE) gds --in $(PNR_DIR)/10_final.def flow/merge_gds.py $(KIT_GDS) $(GDS_MAP) \
+	  --out $(PNR_DIR)/10_final.gds --log $(PNR_DIR)/logs/gds.log -- \
+	  $(PYTHON_KLAYOUT) flow/merge_gds.py $(PNR_DIR)/10_final.def $(PNR_DIR)/10_final.gds \
+	  --map $(GDS_MAP) --lef $(KIT_TECH_LEF) $(KIT_LEFS) --cells $(KIT_GDS)
+
+routed-image: 10_final
+	IMAGE_DEF=$(PNR_DIR)/10_final.def IMAGE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/image.tcl > $(PNR_DIR)/logs/routed_image.log 2>&1
+
+# Every stage from the netlist to the GDS, each redone only when its inputs changed
+layout: gds routed-image
 
 layout-image: 6_place
 	IMAGE_DEF=$(PNR_DIR)/6_place.def IMAGE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
@@ -89,6 +121,9 @@ flow-check:
 
 check-floorplan: 6_place
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/6_place.def
+
+# Setup slack lost from each stage to sign-off, against flow/tech/margins.csv
+SIGNOFF_REPORT ?= build/signoff/sfdec/report.json
 
 # -----------------------------------------------------------------------------
 # Equivalence of the CI flow's last netlist with the RTL

@@ -55,6 +55,9 @@ def main():
         print(f"stage {args.name}: inputs unchanged, kept")
         return 0
 
+    # Inputs are read before the run: a file changed while the stage runs
+    # then leaves the stamp stale, and the next run repeats the stage.
+    before = record(args.inputs, [], command)
     stamp.unlink(missing_ok=True)
     print(f"stage {args.name}: {' '.join(command)}", flush=True)
     if args.log:
@@ -74,7 +77,11 @@ def main():
         if not os.path.isfile(path):
             print(f"stage {args.name}: output {path} was not written", file=sys.stderr)
             return 1
-    stamp.write_text(record(args.inputs, args.outputs, command))
+    after = record(args.inputs, args.outputs, command)
+    if after.startswith(before):
+        stamp.write_text(after)
+    else:
+        print(f"stage {args.name}: an input changed during the run, so no stamp is kept", file=sys.stderr)
     return 0
 
 
