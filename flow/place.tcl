@@ -10,10 +10,13 @@ load_timing
 # Electrical repair
 # -----------------------------------------------------------------------------
 
+# Sign-off asks for a buffer between every switching port and the logic
+buffer_ports -inputs -outputs
+
 # scan_en is held by case analysis in this mode, yet it reaches every flop:
 # repair buffers the nets of such ports only when asked.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$tool_args(design_repair)
 
 # -----------------------------------------------------------------------------
 # Timing-driven placement and timing repair
@@ -43,6 +46,5 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $report_dir
 report_checks -path_delay min -digits 3 >> $report_dir/6_place_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_place_drv.rpt
 report_design_area              >  $report_dir/6_place_area.rpt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/6_place_failing.tsv
 
 save_stage 6_place

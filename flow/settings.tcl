@@ -52,3 +52,22 @@ set sync_first_stage {*stage1*}
 set place_density    0.65
 set place_seed       1
 set threads          [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set cts_cluster_size     8        ;# the kit's fanout limit binds the leaves
+set cts_cluster_diameter 60.0
+set cts_max_skew         0.25
+set hold_margin          0.10     ;# the banks ask up to 0.94 ns of hold at slow
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set route_adjustments    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell         sg13g2_antennanp
+set antenna_margin       10        ;# percent below the antenna ratio
+set route_iterations     40
+set route_time_limit     2700      ;# seconds

@@ -38,8 +38,7 @@ measure-rc-calibrate:
 	$(PYTHON) scripts/rc_calibrate.py --rc-dir $(MEASURE_DIR)/rc --out $(MEASURE_DIR)/rc_calibrated
 
 measure-margins:
-	$(PYTHON) scripts/stage_margins.py --report $(MEASURE_SIGNOFF)/report.json \
-	  --reports $(MEASURE_PNR)/reports --routed-def $(MEASURE_PNR)/10_final.def
+	$(PYTHON) scripts/check_margins.py $(MEASURE_SIGNOFF)/report.json --reports $(MEASURE_PNR)/reports
 
 measure-clock-slew:
 	$(PYTHON) scripts/clock_slew.py --def $(MEASURE_PNR)/10_final.def \

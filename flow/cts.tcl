@@ -1,0 +1,64 @@
+# =============================================================================
+# cts.tcl : clock trees, constraints behind the tree, timing repair
+# =============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+load_design 6_place
+load_timing
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# The trees of clk and ring_clk run through the test clock mux and every
+# clock gate. The kit has no clock buffers and a fanout limit of 8 on every
+# cell, which holds the leaf clusters to eight sinks.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  {*}$tool_args(cts)
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Constraints behind the tree
+# -----------------------------------------------------------------------------
+
+# Port delays now count from the registers' mean clock arrival, so the
+# constraints are read again with the tree in place.
+load_timing 1
+estimate_parasitics -placement
+
+set report_dir build/pnr/reports
+file mkdir $report_dir
+report_worst_slack -max -digits 3 >  $report_dir/7_cts_before_repair.rpt
+report_worst_slack -min -digits 3 >> $report_dir/7_cts_before_repair.rpt
+report_clock_latency -digits 3    >> $report_dir/7_cts_before_repair.rpt
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 >  $report_dir/7_cts_timing.rpt
+report_tns -digits 3              >> $report_dir/7_cts_timing.rpt
+report_worst_slack -min -digits 3 >> $report_dir/7_cts_timing.rpt
+report_tns -min -digits 3         >> $report_dir/7_cts_timing.rpt
+report_clock_latency -digits 3    >> $report_dir/7_cts_timing.rpt
+report_clock_skew -digits 3       >> $report_dir/7_cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report_dir/7_cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_dir/7_cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_cts_drv.rpt
+report_design_area                >  $report_dir/7_cts_area.rpt
+
+save_stage 7_cts
