@@ -18,7 +18,9 @@ help:
 	@echo "make ci         checks that run on every landing (about 20 minutes)"
 	@echo "make sim        testbench runs on the RTL"
 	@echo "make flow       synthesis to placement, with the layout picture"
-	@echo "make signoff    the whole sign-off run on the routed layout"
+	@echo "make layout     every stage to the routed GDS and its picture"
+	@echo "make signoff    layout, the whole sign-off run and the own measurements"
+	@echo "make measure    the own measurements on the last layout"
 	@echo "make model      protocol models (outside CI)"
 
 # -----------------------------------------------------------------------------
@@ -26,10 +28,10 @@ help:
 # -----------------------------------------------------------------------------
 
 check-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench
 
 check-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants
 
 ci:
 	scripts/ci.sh
@@ -42,6 +44,6 @@ ci:
 # command, then the project's own measurements; both verdicts are kept.
 signoff:
 	$(MAKE) layout
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 6; status=$$?; \
 	$(MAKE) measure || status=1; \
 	exit $$status

@@ -46,3 +46,35 @@ reason = "scan flops are swapped in and stitched into six chains after the floor
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings between clk and ring_clk
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_core_side.u_apply_rx.ack", "u_regs.u_core_side.u_status_tx.req",
+          "u_regs.u_ring_side.u_apply_tx.req", "u_regs.u_ring_side.u_status_rx.ack"]
+reason = "handshake request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_ring_side.u_apply_tx.bundle", "u_regs.u_core_side.u_status_tx.bundle",
+          "u_regs.u_core_side.apply_result"]
+to     = ["u_regs.u_core_side.u_apply_rx.data", "u_regs.u_ring_side.u_status_rx.data",
+          "u_regs.u_ring_side.result_held"]
+reason = "bundled data held stable while the request crosses, captured on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clkrst.u_core_rst.stage1", "u_clkrst.u_core_rst.stage2"]
+modes  = ["func"]
+reason = "asynchronous assertion, release synchronized on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_clkrst.u_ring_rst.stage1", "u_clkrst.u_ring_rst.stage2"]
+modes  = ["func"]
+reason = "asynchronous assertion, release synchronized on ring_clk"
