@@ -14,7 +14,8 @@ requirements and the plan. They worked concrete cases through it step by
 step, recomputed its budgets, and reported only faults that they could
 show with a failing case. The plan was then fixed. After the fixes had
 refined the architecture, it was reviewed again in the same way, which
-found three more cases (R10 to R12).
+found three more cases (R10 to R12). The two protocol models found two
+more (R13 and R14).
 
 2 Results
 =========
@@ -39,7 +40,7 @@ below. A case is closed when its covering run or record passes.
      - Stage C puts the corrections in a buffer, and stage D writes them
        back during the next codeword's Chien search. A lane's write-backs
        go ahead of its reads.
-     - Bench run corrections, and workload for ``codeword_cycles`` and
+     - Bench run full_load, and workload for ``codeword_cycles`` and
        ``correction_cycles``
    * - R2
      - A lane request granted at E1 is still held in the next cycle, so the
@@ -47,8 +48,8 @@ below. A case is closed when its covering run or record passes.
        every later syndrome input is shifted by one byte.
      - medium
      - The hub masks a requester in the cycle after its grant
-     - Murphi model of the bank pipeline, bench run conflicts with an
-       assertion that every grant is for a new request
+     - Murphi model of the bank pipeline, bench run conflicts, and an
+       assertion in the hub that every grant is for a new request
    * - R3
      - An enabled subchannel receives no bytes in a CIF. Its frame is
        padded with erased zero bytes, whose Fire code equals bytes 0 and
@@ -56,7 +57,7 @@ below. A case is closed when its covering run or record passes.
      - high
      - The header test also requires that none of bytes 0 to 10 is erased
        and that bytes 3 and 4 are not both zero
-     - Bench run absent
+     - Bench run padding
    * - R4
      - A lane of more than about 14,000 cells makes one lane the count
        nearest 31,000 cells, and one lane needs over 3,000 cycles for a
@@ -74,7 +75,7 @@ below. A case is closed when its covering run or record passes.
      - Minimum reset lengths of 40 ``clk`` and 8 ``ring_clk`` cycles. The
        receiver commits only if its synchronized request stayed high in
        every cycle of the window.
-     - Bench run resets
+     - Bench runs resets and reset_sweep
    * - R6
      - An apply disables subchannel 0 while its superframe is in decode
        and enables subchannel 3 at the same base. The enabled regions do
@@ -116,7 +117,7 @@ below. A case is closed when its covering run or record passes.
      - high
      - Stage A folds a word of three bytes a cycle. Its 40 reads (80
        cycles) and the 10 write-backs (20 cycles) fit in 128.
-     - Bench runs corrections and workload
+     - Bench runs full_load and workload
    * - R11
      - In lock the uncorrected header was tested. A header with one
        correctable error or erased byte fails, so a few such superframes
@@ -124,7 +125,7 @@ below. A case is closed when its covering run or record passes.
      - high
      - In lock the corrected header is tested after decode. The
        uncorrected header is used only to acquire lock.
-     - Bench run lockloss
+     - Bench run lock_loss
    * - R12
      - A subchannel that owns a superframe moves to a region overlapping
        its own current one. The overlap rule refuses the apply while the
@@ -135,6 +136,23 @@ below. A case is closed when its covering run or record passes.
        refused. A change that overlaps the subchannel's own owned region
        is deferred.
      - Bench run applies, Murphi model of the slot messages
+   * - R13
+     - Two lanes that alternate on one bank, each masked only in the cycle
+       after its own grant, keep the lowest-priority reader waiting without
+       limit (found by the bank pipeline model).
+     - medium
+     - A reader that has lost three cycles in a row goes ahead of the lanes
+       once
+     - Murphi model of the bank pipeline, bench run conflicts
+   * - R14
+     - The frame event from the writer to the search had no handshake. With
+       eight frames padded at one strobe, a short frame of one subchannel
+       can complete again before the search has taken its first event,
+       which is then lost (found by the slot message model).
+     - medium
+     - The search drives ``frame_done_ready`` and the writer holds its next
+       write until the event is taken
+     - Murphi model of the slot messages, bench runs padding and sizes
 
 3 Budgets that held
 ===================
