@@ -835,7 +835,7 @@ module sfdec_tb;
 
   // Queue one packet; returns its number
   function automatic int ring_post(bit write, logic [7:0] addr, logic [31:0] wdata,
-                                   logic [7:0] header, int bytes = 6);
+                                   logic [7:0] header, int bytes = 6, bit spaced = 1);
     int         packet;
     logic [7:0] content [6];
     ring_byte_t b;
@@ -854,7 +854,7 @@ module sfdec_tb;
     for (int i = 0; i < bytes; i++) begin
       b.first = i == 0;
       b.data = content[i];
-      b.gap = rng_ring.chance(15) ? rng_ring.range(1, 3) : 0;
+      b.gap = spaced && rng_ring.chance(15) ? rng_ring.range(1, 3) : 0;
       b.packet = packet;
       b.index = i;
       ring_tx.push_back(b);
@@ -1387,7 +1387,8 @@ module sfdec_tb;
     OP_DRAIN,
     OP_SEND_PLAN,
     OP_CHECK_REST,
-    OP_SWEEP_POINT
+    OP_SWEEP_POINT,
+    OP_DECISION_RESET
   } op_t;
 
   op_t     op_code;
@@ -1409,6 +1410,7 @@ module sfdec_tb;
       OP_SEND_PLAN:       do_send_plan(op_arg[0]);
       OP_CHECK_REST:      do_check_rest(op_text);
       OP_SWEEP_POINT:     do_sweep_point(op_arg[0], op_arg[1], op_arg[2][0]);
+      OP_DECISION_RESET:  do_decision_reset(op_arg[0], op_arg[1]);
       default:            fail("bench: unknown operation");
     endcase
     op_done = 1;
@@ -1456,6 +1458,10 @@ module sfdec_tb;
 
   task automatic sweep_point(int kind, int offset, bit config_transfer);
     run_op(OP_SWEEP_POINT, kind, offset, config_transfer);
+  endtask
+
+  task automatic decision_reset(int release_offset, int reset_offset);
+    run_op(OP_DECISION_RESET, release_offset, reset_offset);
   endtask
 
   // ===========================================================================
@@ -1892,6 +1898,79 @@ module sfdec_tb;
     end
     send_plan();
     check_rest("after the apply across the core reset");
+
+    // Ring reset inside an apply decision, swept over the stream release. The
+    // held readout needs about 850 cycles to finish, so the middle points end
+    // it within the 64 check cycles and restart them.
+    for (int point = 0; point < 8; point++)
+      decision_reset(744 + 8 * point, 14);
+  endtask
+
+  // The deferred change of subchannel 0 lands during the checks of a refused
+  // apply and restarts them, so the ring's next request can rise before that
+  // decision ends. It must wait for a decision of its own and be accepted.
+  task automatic do_decision_reset(int release_offset, int reset_offset);
+    logic [31:0] word;
+    status_t     status;
+    int          packet;
+    bit          ok;
+    bit          enable [8];
+    int          size [8];
+    int          base [8];
+
+    // Subchannel 0 in readout, held after its first beat
+    ready_pct = 100;
+    stage_clear();
+    stage_set(0, 1, 4, 0);
+    stage_misses = 3;
+    do_stage_write();
+    do_apply(0, "decision reset: configuration");
+    plan_superframe(0, 4, faults_light(4, 30));
+    cif_order = '{0};
+    hold_subch = 0;
+    hold_active = 0;
+    hold_armed = 1;
+    do_send_plan();
+    while (!hold_active)
+      @(posedge clk);
+
+    // A size change that waits for the readout, then an apply refused for size
+    stage_set(0, 1, 3, 0);
+    do_stage_write();
+    do_apply(0, "decision reset: size change during readout");
+    stage_set(5, 1, 0, 2048);
+    do_stage_write();
+
+    // Release the stream, request the apply and reset the ring at set cycles
+    hold_armed = 0;
+    repeat (release_offset)
+      @(posedge clk);
+    packet = ring_post(1, REG_CONTROL, 32'h1, 8'h80, 6, 0);
+    while (!sampled_last[packet])
+      @(posedge clk);
+    repeat (reset_offset)
+      @(posedge clk);
+    ring_strays_allowed = 1;
+    start_ring_reset(8);
+    wait_resets();
+
+    // The next apply comes at once and carries the ring's reset values
+    packet = ring_post(1, REG_CONTROL, 32'h1, 8'h80, 6, 0);
+    ring_wait(packet, word, ok);
+    ring_strays_allowed = 0;
+    checks++;
+    if (!ok)
+      fail("decision reset: apply write lost");
+    do_wait_apply_done(status);
+    expect_equal("decision reset: LAST_ACCEPTED of the apply after the ring reset", status.accepted, 1);
+    expect_equal("decision reset: LAST_REFUSED of the apply after the ring reset", status.refused, 0);
+    for (int c = 0; c < 8; c++) begin
+      enable[c] = 0;
+      size[c] = 0;
+      base[c] = 0;
+    end
+    model_apply(enable, size, base, 3);
+    do_check_rest("decision reset");
   endtask
 
   // Minimum-length resets swept across a configuration and a status transfer
