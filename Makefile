@@ -12,7 +12,7 @@ include scripts/measure.mk
 
 SIGNOFF_CONFIG := signoff/sfdec.toml
 
-.PHONY: help ci check-bench check-mutants signoff
+.PHONY: help ci check-bench check-function signoff
 
 help:
 	@echo "make ci         checks that run on every landing (about 20 minutes)"
@@ -30,8 +30,8 @@ help:
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench
 
-check-mutants:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants
+check-function:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage
 
 ci:
 	scripts/ci.sh

@@ -30,8 +30,8 @@ step() {
 step model-test   make model-test
 step cases-check  make cases-check
 
-# Sources, testbench and mutants
-step signoff-bench make check-mutants
+# Sources, testbench, mutants and coverage
+step signoff-function make check-function
 
 # Flow through scan stitching, its checks and equivalence
 step flow-ci      make flow-ci
