@@ -23,7 +23,7 @@ FLOW_COMMON  += $(FLOW_HOOKS)
 export FLOW_HOOKS
 
 .PHONY: synth synth-trial $(FLOW_STAGES) flow flow-ci flow-check layout-image equiv early \
-        check-floorplan gds layout routed-image
+        check-floorplan gds layout routed-image handoff
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -140,3 +140,36 @@ EARLY_STAGE  ?= $(CI_STAGE)
 EARLY_CONFIG ?= signoff/sfdec.toml
 early: $(EARLY_STAGE)
 	signoff run $(EARLY_CONFIG) -j $(FLOW_THREADS) --out $(FLOW_DIR)/signoff_early --early $(PNR_DIR)/$(EARLY_STAGE).def
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the final database for the SoC
+# -----------------------------------------------------------------------------
+
+HANDOFF_DIR   := build/handoff/views
+HANDOFF_CHECK := build/handoff/check
+HANDOFF_LOGS  := build/handoff/logs
+HANDOFF_RUN   := HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) flow/handoff.tcl
+
+# Timing views take the functional SDC without set_driving_cell, so that no
+# driver delay is folded into the arcs. Each corner runs in a session of its
+# own, because with several corners loaded the fast view takes slow delays.
+handoff: gds
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_CHECK) $(HANDOFF_LOGS)
+	cp $(PNR_DIR)/10_final.gds $(HANDOFF_DIR)/sfdec.gds
+	HANDOFF_STEP=views HANDOFF_MODE=func $(HANDOFF_RUN) > $(HANDOFF_LOGS)/views.log 2>&1
+	HANDOFF_STEP=sdc HANDOFF_MODE=shift $(HANDOFF_RUN) > $(HANDOFF_LOGS)/sdc_shift.log 2>&1
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_CHECK)/func_no_driver.sdc
+	for corner in slow typ fast; do \
+	  HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_CHECK)/func_no_driver.sdc \
+	    $(HANDOFF_RUN) > $(HANDOFF_LOGS)/model_$$corner.log 2>&1 || exit 1; \
+	done
+	abstract=1; for corner in slow typ fast; do \
+	  log=$(HANDOFF_LOGS)/check_$$corner.log; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_ABSTRACT=$$abstract \
+	    openroad -exit -no_init -no_splash flow/handoff_check.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $$log; [ $$status -eq 0 ] || exit 1; abstract=0; \
+	done
+	HANDOFF_DIR=$(HANDOFF_DIR) sta -exit -no_init -no_splash flow/handoff_lib_check.tcl \
+	  > $(HANDOFF_LOGS)/check_libs.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/check_libs.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(HANDOFF_LOGS)/check_libs.log
+	ls -l $(HANDOFF_DIR)
