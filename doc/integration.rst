@@ -214,38 +214,129 @@ power straps and rings as well as signals.
 ---------
 
 The supply pins are VDD and VSS. The banks' array supply (VDDARRAY) is
-connected to VDD inside the block. The block's TopMetal1 straps are fed
-from the SoC's TopMetal2 grid through vias at their crossings, so the SoC
-grid must cross every TopMetal1 strap. The pitch of the TopMetal1 straps
-is to be fixed by the power grid script and recorded here at RTL freeze.
+connected to VDD inside the block. The block's TopMetal1 straps run north
+to south over the whole height, except east of x = 1,456.8 µm where they
+stop below the keep-out. The SoC feeds them from its TopMetal2 grid through
+vias at their crossings, so every TopMetal1 strap must be crossed by at
+least one SoC strap of its own net. The grids are given below in the
+block's coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Grid
+     - Width
+     - Place
+   * - Block, TopMetal1
+     - 4.0 µm
+     - Vertical, 50.4 µm pitch from x = 12.6 µm, nets alternating, so each
+       net repeats every 100.8 µm (38 VDD and 39 VSS straps)
+   * - SoC, TopMetal2
+     - 10 µm expected
+     - Horizontal, one VDD and one VSS strap every 200 µm, VDD at
+       y = 100 µm and VSS at y = 200 µm plus multiples of 200 µm
+
+The VDD and VSS straps of the SoC are 100 µm apart, well clear of the 5 µm
+of rule TM2.bR. The target ``power-sources`` of ``scripts/measure.mk``
+writes the feed points of the sign-off IR check
+(``signoff/sfdec_power.toml``) from the final DEF, and a SoC grid of
+another pitch or offset is entered there.
 
 The block is designed for a static IR drop of at most 2.5% per rail,
-measured from its TopMetal1 pins. In a hierarchy the drops of the levels
-add, so the SoC's own drop down to the block's pins comes on top of the
-block's 2.5%.
+measured from the crossings of its TopMetal1 straps with the SoC grid. In a
+hierarchy the drops of the levels add, so the SoC's own drop down to these
+crossings comes on top of the block's. With the grid above, the rebuilt
+layout of run handoff (*Hand-off views and power feed points*) gave the
+drops below, at 17.22 mW of the sign-off workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Rail
+     - Feed points
+     - Drop
+     - Worst place
+   * - VDD
+     - 246
+     - 0.023% (0.271 mV)
+     - ``_42707_`` at (1,671.95, 385.89) µm
+   * - VSS
+     - 214
+     - 0.030% (0.358 mV)
+     - ``clkbuf_leaf_0_clk`` at (940.08, 759.39) µm
 
 7 Hand-off views
 ================
 
-The views listed below are built by make from a clean checkout, and none
-of them is kept in the repository.
+``make handoff`` builds the views listed below from the final database
+into ``build/handoff/views``, in about a minute. None of them is kept in
+the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 26 60
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``sfdec.gds``
      - Routed layout of the block, merged with the kit's cells and the
        banks
    * - LEF
-     - Abstract with outline, pins, obstructions and the keep-out
+     - ``sfdec.lef``
+     - Abstract of 1,942.08 × 1,387.26 µm with 96 signal pins on Metal2
+       and Metal3, VDD and VSS as their TopMetal1 straps, and obstructions
+       on Metal1 to TopMetal1. Nothing is on TopMetal2.
    * - Liberty
-     - Timing abstract of the block at the slow and the fast corner
+     - ``sfdec_slow.lib``, ``sfdec_typ.lib``, ``sfdec_fast.lib``
+     - Timing abstract of the block in the functional mode at the slow
+       (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V,
+       −40 °C) corners
    * - Netlist
+     - ``sfdec.v``
      - Gate-level Verilog of the routed block, scan chains included
    * - SPEF
-     - Extracted parasitics of the routed block
+     - ``sfdec_slow.spef``, ``sfdec_typ.spef``, ``sfdec_fast.spef``
+     - Parasitics extracted with the kit's OpenRCX rules
    * - SDC
-     - Constraints of the block for func and for shift
+     - ``sfdec_func.sdc``, ``sfdec_shift.sdc``
+     - Constraints of each mode as the timer read them on the routed
+       block, with the port delays referred to a register's clock pin
+
+Each timing view is written in a session of its own and from the
+functional constraints without ``set_driving_cell``, so that no driver
+delay is folded into the arcs. The bounds between ``clk`` and
+``ring_clk`` (``set_max_delay`` with ``-to``) are left out of the views,
+so the views can be tighter than the block on paths between the two
+clocks. The kit's extraction
+rules hold one model, so the three SPEF files carry the same RC, and the
+SoC applies its own RC corners.
+
+The abstract carries the keep-out as obstructions on Metal1 to TopMetal1,
+written from the block's routing blockages. Because the outline in the
+abstract is a rectangle, a SoC flow that places the process monitor in the
+keep-out must take that obstruction out of its copy of the abstract.
+
+Every view was read back once in run handoff (*Hand-off views and power
+feed points*), with the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - View
+     - Check
+     - Result
+   * - LEF
+     - Read in OpenROAD, pins against the final DEF
+     - 98 pins with the same names, directions and uses, VDD and VSS on
+       TopMetal1
+   * - Liberty
+     - Read in OpenSTA, ports against the final DEF
+     - 96 signal ports with their directions at every corner
+   * - SPEF
+     - Read in OpenROAD on the final DEF, one file a session
+     - Every loaded driver annotated at every corner

@@ -87,7 +87,16 @@ figures.
      - Output reader and AXI4-Stream master
      - 1,200
 
-The total is about 30,900 cells, of which the two lanes take two thirds.
+The planned total was about 30,900 cells, of which the two lanes take two
+thirds. The first synthesis of the full design with two lanes gave 43,060
+cells and, after the units were reworked, 36,885 (three lanes: 49,825).
+At RTL freeze the design has 36,906 cells, 34,587 without buffers and tie
+cells, so the planned size is corrected to about 37,000 cells. Synthesis of
+the units alone gave about 10,700 cells per lane, 3,300 for the scheduler,
+3,600 for the ring node and registers (over twice the estimate, because the
+applied, deferred and in-flight copies of the configuration and status
+take about 1,000 flip-flops), 1,300 each for the writer and the search and
+800 for the reader.
 The SRAM, clock gates, the clock mux and the synchronizers sit behind the
 wrappers ``sfdec_sram``, ``sfdec_clkgate``, ``sfdec_clkmux``, ``sfdec_sync``
 and ``sfdec_rstsync``. The clock gate wrapper contains one sg13g2_slgcp_1
@@ -577,7 +586,26 @@ the core area less the keep-out. The first estimate is derived below.
    * - Width × height at 1.4:1
      - About 1,881 × 1,344 µm
 
-The outline is recomputed from the trial synthesis and fixed at RTL freeze.
+The outline was recomputed from every synthesis until RTL freeze and is now
+fixed. At freeze the cells take 653,511 µm² (scan flip-flops included) and
+the banks 637,759 µm², which at 53% of the core less the keep-out gives
+the outline below. The floorplan script keeps this die height and derives
+the rest from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value at RTL freeze
+   * - Die
+     - 1,942.08 × 1,387.26 µm (2.694 mm²)
+   * - Core (die less 4.80 µm and 3.78 µm margins)
+     - 1,932.48 × 1,379.70 µm, 365 rows of 4,026 sites
+   * - Keep-out, north-east
+     - from (1,456.80, 926.10) µm to the die corner
+   * - Utilization (cells and banks over the core less the keep-out)
+     - 52.78% at the floorplan
 
 10.2 Keep-out
 -------------
@@ -853,3 +881,28 @@ The findings and what followed from them are listed below.
    * - The grant mask prevents a second grant of a held request, and a write
        granted before a read of the same word is seen by the read.
      - Confirmed, no change.
+
+14 RTL freeze
+=============
+
+The RTL was frozen at commit 815531c, after the first full passes had
+closed setup at sign-off with every stage inside its recorded margin. The
+frozen design is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Lanes (``LANES``)
+     - 2
+   * - Cells after synthesis
+     - 36,906 (34,587 without buffers and tie cells)
+   * - Die
+     - 1,942.08 × 1,387.26 µm
+   * - Core
+     - 1,932.48 × 1,379.70 µm
+
+From then on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message.

@@ -63,11 +63,16 @@ proc outline_for {die_height} {
   return [list $rows $sites $die_width $die_height $keepout_x $keepout_y [expr {$core_area - $cut_area}]]
 }
 
+# Smallest outline that holds the netlist at the target utilization, unless
+# the outline was fixed at RTL freeze
 set low 100.0
 set high 10000.0
 while {$high - $low > 0.5 * $row_height} {
   set middle [expr {($low + $high) / 2}]
   if {[lindex [outline_for $middle] end] < $usable_area} { set low $middle } else { set high $middle }
+}
+if {$frozen_height > 0} {
+  set high $frozen_height
 }
 lassign [outline_for $high] rows sites die_width die_height keepout_x keepout_y usable
 puts [format "floorplan: die %.2f x %.2f um, %d rows of %d sites, keep-out from (%.2f, %.2f), utilization %.2f%%" \
@@ -144,7 +149,9 @@ cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
 
 # Reserved for the SoC's process monitor: no rows, a placement blockage and a
 # routing blockage on every layer of the block. The row just below it is cut
-# too, because the grid trims that row's upper rail at the blockage.
+# too, because the grid trims that row's upper rail at the blockage. Rows end
+# one site short of it, because a fill cell's n-well and p+ implant reach
+# 0.24 um past the cell's edge.
 proc dbu {value} { global dbu; expr {int(round($value * $dbu))} }
 
 set keepout [list [dbu $keepout_x] [dbu $keepout_y] [dbu $die_width] [dbu $die_height]]
@@ -157,7 +164,8 @@ foreach row [$block getRows] {
   set x0 [$bounds xMin]
   set y0 [$bounds yMin]
   odb::dbRow_destroy $row
-  set kept [expr {([lindex $keepout 0] - $x0) / [$site getWidth]}]
+  # One site short of the keep-out, because a cell's wells reach past its edge
+  set kept [expr {([lindex $keepout 0] - $x0) / [$site getWidth] - 1}]
   if {$kept > 0} {
     odb::dbRow_create $block $name $site $x0 $y0 $orient HORIZONTAL $kept [$site getWidth]
   }

@@ -8,6 +8,7 @@
 
 set utilization      0.53     ;# cells and banks over the core less the keep-out
 set aspect_ratio     1.4      ;# die width over height
+set frozen_height    1387.26  ;# die height fixed at RTL freeze, 0 to size from the netlist
 set core_space_x     4.80     ;# ten sites
 set core_space_y     3.78     ;# one row
 set keepout_width    0.25     ;# share of the die width, north-east corner

@@ -7,3 +7,4 @@ placement_a,placement,0.98,0.00,-0.15,0.10 (density),not run,1382445,"43,109 cel
 placement_b,placement,1.10,0.00,-0.08,0.10 (density),not run,1312328,"36,885 cells; row below the keep-out cut; ideal clocks"
 full_pass_a,sign-off,1.19,0.00,0.03,0 (14 tracks over the cut capacity),0,1337335,"first whole sign-off run; 37,012 cells; slack and hold from sign-off; fails port buffers, crossings and the testbench build"
 full_pass_b,sign-off,1.21,0.00,0.05,0 (3 tracks over the cut capacity),0,1336243,"36,906 cells; every port buffered; all checks pass but crossings (no entries in the configuration) and record (no runs/signoff.csv row)"
+handoff,final stage,1.14,0.00,0.055,0 (9 tracks over the cut capacity),0,1337778,"36,906 cells; die height frozen, rows one site short of the keep-out; flow reports, hold over both corners; DRC from the router check only"

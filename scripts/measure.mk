@@ -14,7 +14,7 @@ PYTHON_KLAYOUT  ?= $(or $(PYTHON_EXE),python3)
 MEASURE_TARGETS := measure-rc measure-margins measure-clock-slew measure-topmetal2 \
                    measure-scan-shift measure-reset-x
 
-.PHONY: measure $(MEASURE_TARGETS) measure-rc-calibrate
+.PHONY: measure $(MEASURE_TARGETS) measure-rc-calibrate power-sources
 
 # Every measurement runs, and the target fails if one of them failed
 measure:
@@ -46,6 +46,12 @@ measure-clock-slew:
 
 measure-topmetal2:
 	$(PYTHON_KLAYOUT) scripts/topmetal2_keepout.py $(MEASURE_PNR)/10_final.gds --def $(MEASURE_PNR)/10_final.def
+
+# Feed points of the IR-drop check where the SoC's TopMetal2 straps cross the
+# block's TopMetal1 straps, with the SoC grid of the integration notes
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(MEASURE_PNR)/10_final.def --out signoff/sfdec_power.toml \
+	  --pitch 200 --vdd-offset 100 --vss-offset 200
 
 # -----------------------------------------------------------------------------
 # Simulation

@@ -2,7 +2,7 @@
 # sfdec.toml : sign-off configuration of the flat block
 # =============================================================================
 
-include = "signoff/sfdec.limits.toml"
+include = ["signoff/sfdec.limits.toml", "signoff/sfdec_power.toml"]
 design  = "design.json"
 
 [files]
