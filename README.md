@@ -1,0 +1,106 @@
+# sfdec: DAB+ superframe recovery and RS(120,110) decoder
+
+sfdec takes the byte stream behind a car radio SoC's Viterbi decoder, stores
+up to eight DAB+ subchannels in eight single-port 512x32 SRAM banks, finds
+each subchannel's superframe boundary with the Fire code, corrects every
+RS(120,110) codeword with errors and erasures (2e + f ≤ 10) in two decoder
+lanes, and sends the corrected superframes on a 32-bit AXI4-Stream.
+Configuration and status ride a daisy-chained register ring on a clock of
+its own. The block is placed flat on IHP SG13G2 and runs at 115 MHz
+(8.70 ns). The specification is `doc/specification.rst`, the ports and
+registers are in `doc/interface.rst`, and the integration notes in
+`doc/integration.rst`.
+
+![Routed layout](runs/routed.png)
+
+## Targets and results
+
+The table holds the targets of the specification against the figures of the
+whole sign-off run full_pass_c (`runs/full_pass_c.rst`), made on the layout of
+commit abaea5a with the RTL of commit 815531c, and of the project's own
+measurements on the same layout. The testbench figures come from its workload
+runs in that sign-off run.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full_pass_c |
+| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | ≥ 0 at 8.70 ns | +1.161 ns | full_pass_c |
+| Hold, fast and slow corners, 50 ps uncertainty | ≥ 0 | +0.058 ns (fast), +0.223 ns (slow) | full_pass_c |
+| Scan shift at 25 MHz, setup and hold | ≥ 0 | +12.60 ns, +0.061 ns | full_pass_c |
+| Port budgets (3.5 ns Viterbi link, 3.9 ns stream, 20 ns ring) | in the constraints, met | met, port skew 69 ps | full_pass_c |
+| Correction time of a 24-codeword superframe | ≤ 2,000 cycles | 1,659 (1,676 at 10 corrections a codeword) | bench workload, full_load |
+| Lane interval | ≤ 128 cycles | 123 | bench workload |
+| Size | about 31,000 cells (ceiling 62,000) | 36,906 (34,587 without buffers and ties) | synthesis at RTL freeze |
+| Starting utilization on a 1.4:1 outline | 53% | 52.78%, die 1,942.08 × 1,387.26 µm | floorplan at RTL freeze |
+| Static IR drop per rail, fed at the SoC's TopMetal2 straps | ≤ 2.5% | 0.023% VDD, 0.030% VSS at 17.2 mW | full_pass_c |
+| Six scan chains, balanced | within 5% | 939 to 940 flops (0.1%), all six flushed | scan shift simulation |
+| RC correlation, routed nets over 100 µm | median ±5%, 95th percentile ±15% | median 1.355 / 1.007, 95th percentile 269.5% / 220.5% (placement / global route) | `make measure`, **miss** |
+| Stage margins (placement, clock tree, global route to sign-off) | each within its margin, ≤ 0.87 ns | lost 0.009, −0.026, −0.058 ns against 0.80, 0.45, 0.30 ns | `make measure` |
+| DRC (kit deck, extra rules) and LVS | no marker, pass | 0 markers, pass | full_pass_c |
+| Keep-out, TopMetal2 | nothing of the block | none | `make measure` |
+| Line and branch coverage | ≥ 90% | 99.5%, 98.8% | full_pass_c |
+| Mutants caught | 85% all, 70% control | 96.7%, 90% | full_pass_c |
+
+## Closed and open
+
+The RTL is frozen at commit 815531c with two lanes, 36,906 cells and a die
+of 1,942.08 × 1,387.26 µm (`doc/specification.rst`, section 14). The
+routed layout signs off with the sign-off command (SIGNOFF PASS in
+full_pass_c), and the project's own scan flush, reset check, stage margins,
+keep-out and TopMetal2 checks pass on it.
+
+Open items, each listed in `signoff/pending` where it is a miss:
+
+* RC correlation misses its target. The stages still use the first-estimate
+  RC table, which overestimates long wires on Metal3 to Metal5. A fitted
+  table improves the estimates but, by the analysis so far, no per-layer
+  table meets the 95th-percentile limit, because capacitance follows each
+  net's neighbours. **Because this target is not met, the block is not
+  signed off.**
+* Three mutants survive in the lanes (a read counter that never exceeds one,
+  and a key-equation flag whose inverted value is overwritten before it is
+  read); no port-level test can tell them apart, so they stay listed as a
+  weakness of the design rather than of the bench.
+* Not checked: the DRC density rules, the inside of the banks (taken as black
+  boxes by DRC and LVS), the kit's stricter antenna deck, and glitch power.
+* The assumed SoC grid (10 µm TopMetal2 straps every 200 µm) must be
+  confirmed by the SoC team (`doc/integration.rst`, section 6.2).
+* The block is one flat level, so flat timing across a hierarchy does not
+  apply to it.
+* The size target of about 31,000 cells is exceeded by 19%; the planned size
+  is corrected to 37,000 cells in the specification.
+
+## Building and testing
+
+The project needs these tools on the machine: the sign-off command
+`signoff` (the project's sign-off; only its SIGNOFF PASS signs off), the
+team's synthesis, layout, simulation and equivalence tools (named, with
+versions and the steps they run, in `tools/README.rst`), OpenROAD, Yosys,
+Verilator, KLayout with its Python module, Python 3, and Rumur for the
+protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
+
+| Command | Work |
+|---|---|
+| `make ci` | the landing checks: reference model, vectors, testbench and mutants, flow to scan stitching with its checks, equivalence, early sign-off (this is the test command that CI runs) |
+| `make sim` | the twelve testbench runs on the RTL |
+| `make flow` | synthesis, floorplan, grid, scan, placement, and the layout picture |
+| `make model` | the two protocol models (outside CI) |
+| `make signoff` | the whole sign-off run |
+
+Build output goes to `build/`, which is never committed.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `sfdec.sv` is the top |
+| `tb/` | the self-checking testbench |
+| `model/` | the Python reference model and the Murphi protocol models |
+| `tests/cases/` | vectors generated by the reference model |
+| `constraints/` | SDC of the modes func and shift |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing and finishing scripts, and the technology set-up |
+| `tools/` | everything that names the team's tools |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, integration notes and the review table |
+| `runs/` | the run table, run records and layout pictures |
