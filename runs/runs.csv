@@ -9,3 +9,4 @@ full_pass_a,sign-off,1.19,0.00,0.03,0 (14 tracks over the cut capacity),0,133733
 full_pass_b,sign-off,1.21,0.00,0.05,0 (3 tracks over the cut capacity),0,1336243,"36,906 cells; every port buffered; all checks pass but crossings (no entries in the configuration) and record (no runs/signoff.csv row)"
 handoff,final stage,1.14,0.00,0.055,0 (9 tracks over the cut capacity),0,1337778,"36,906 cells; die height frozen, rows one site short of the keep-out; flow reports, hold over both corners; DRC from the router check only"
 full_pass_c,sign-off,1.16,0.00,0.058,0 (9 tracks over the cut capacity),0,1337778,"SIGNOFF PASS at RTL freeze (commit abaea5a); 36,906 cells; IR fed at the SoC straps 0.030%; RC correlation misses (own measurement)"
+full_pass_d,sign-off,1.19,0.00,0.012,0 (1 edge over the cut capacity),0,1332721,"SIGNOFF PASS with the calibrated RC table (commit 3398a1e); hold +0.012 ns in shift at fast; RC correlation still misses (own measurement)"

@@ -16,47 +16,50 @@ registers are in `doc/interface.rst`, and the integration notes in
 ## Targets and results
 
 The table holds the targets of the specification against the figures of the
-whole sign-off run full_pass_c (`runs/full_pass_c.rst`), made on the layout of
-commit abaea5a with the RTL of commit 815531c, and of the project's own
+whole sign-off run full_pass_d (`runs/full_pass_d.rst`), made on the layout of
+commit 3398a1e with the RTL of commit 815531c, and of the project's own
 measurements on the same layout. The testbench figures come from its workload
-runs in that sign-off run.
+runs in that sign-off run. `runs/runs.csv` lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full_pass_c |
-| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | ≥ 0 at 8.70 ns | +1.161 ns | full_pass_c |
-| Hold, fast and slow corners, 50 ps uncertainty | ≥ 0 | +0.058 ns (fast), +0.223 ns (slow) | full_pass_c |
-| Scan shift at 25 MHz, setup and hold | ≥ 0 | +12.60 ns, +0.061 ns | full_pass_c |
-| Port budgets (3.5 ns Viterbi link, 3.9 ns stream, 20 ns ring) | in the constraints, met | met, port skew 69 ps | full_pass_c |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full_pass_d |
+| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | ≥ 0 at 8.70 ns | +1.186 ns | full_pass_d |
+| Hold, fast and slow corners, 50 ps uncertainty | ≥ 0 | +0.079 ns (fast), +0.331 ns (slow) | full_pass_d |
+| Scan shift at 25 MHz, setup and hold | ≥ 0 | +12.30 ns, +0.012 ns | full_pass_d |
+| Port budgets (3.5 ns Viterbi link, 3.9 ns stream, 20 ns ring) | in the constraints, met | met, port skew 78 ps | full_pass_d |
 | Correction time of a 24-codeword superframe | ≤ 2,000 cycles | 1,659 (1,676 at 10 corrections a codeword) | bench workload, full_load |
 | Lane interval | ≤ 128 cycles | 123 | bench workload |
 | Size | about 31,000 cells (ceiling 62,000) | 36,906 (34,587 without buffers and ties) | synthesis at RTL freeze |
 | Starting utilization on a 1.4:1 outline | 53% | 52.78%, die 1,942.08 × 1,387.26 µm | floorplan at RTL freeze |
-| Static IR drop per rail, fed at the SoC's TopMetal2 straps | ≤ 2.5% | 0.023% VDD, 0.030% VSS at 17.2 mW | full_pass_c |
+| Static IR drop per rail, fed at the SoC's TopMetal2 straps | ≤ 2.5% | 0.025% worst rail at 16.9 mW | full_pass_d |
 | Six scan chains, balanced | within 5% | 939 to 940 flops (0.1%), all six flushed | scan shift simulation |
-| RC correlation, routed nets over 100 µm | median ±5%, 95th percentile ±15% | median 1.355 / 1.007, 95th percentile 269.5% / 220.5% (placement / global route) | `make measure`, **miss** |
-| Stage margins (placement, clock tree, global route to sign-off) | each within its margin, ≤ 0.87 ns | lost 0.009, −0.026, −0.058 ns against 0.80, 0.45, 0.30 ns | `make measure` |
-| DRC (kit deck, extra rules) and LVS | no marker, pass | 0 markers, pass | full_pass_c |
+| RC correlation, routed nets over 100 µm | median ±5%, 95th percentile ±15% | median 1.036 / 0.921, 95th percentile 134.6% / 56.3% (placement / global route) | `make measure`, **miss** |
+| Stage margins (placement, clock tree, global route to sign-off) | each within its margin, ≤ 0.87 ns | lost −0.006, 0.018, 0.003 ns against 0.80, 0.45, 0.30 ns | `make measure` |
+| DRC (kit deck, extra rules) and LVS | no marker, pass | 0 markers, pass | full_pass_d |
 | Keep-out, TopMetal2 | nothing of the block | none | `make measure` |
-| Line and branch coverage | ≥ 90% | 99.5%, 98.8% | full_pass_c |
-| Mutants caught | 85% all, 70% control | 96.7%, 90% | full_pass_c |
+| Line and branch coverage | ≥ 90% | 99.5%, 98.8% | full_pass_d |
+| Mutants caught | 85% all, 70% control | 96.7%, 90% | full_pass_d |
 
 ## Closed and open
 
 The RTL is frozen at commit 815531c with two lanes, 36,906 cells and a die
 of 1,942.08 × 1,387.26 µm (`doc/specification.rst`, section 14). The
-routed layout signs off with the sign-off command (SIGNOFF PASS in
-full_pass_c), and the project's own scan flush, reset check, stage margins,
+routed layout passes every check of the sign-off command (SIGNOFF PASS in
+full_pass_d), and the project's own scan flush, reset check, stage margins,
 keep-out and TopMetal2 checks pass on it.
 
 Open items, each listed in `signoff/pending` where it is a miss:
 
-* RC correlation misses its target. The stages still use the first-estimate
-  RC table, which overestimates long wires on Metal3 to Metal5. A fitted
-  table improves the estimates but, by the analysis so far, no per-layer
-  table meets the 95th-percentile limit, because capacitance follows each
-  net's neighbours. **Because this target is not met, the block is not
-  signed off.**
+* RC correlation misses its target. The RC table is now fitted to the
+  routed layout's extraction (`runs/rc_calibration.rst`), which brought the
+  placement median within 5%, but the 95th-percentile error stays far over
+  15%: a per-layer table cannot follow each net's coupling, and the global
+  route's trees and via counts differ from the final routes. The router's
+  own extraction also gives vias a tenth of the resistance that the kit's
+  technology file gives, which must be settled with the kit. **Because this
+  target is not met, the block is not signed off.**
+* Hold in shift mode at the fast corner is thin (+0.012 ns).
 * Three mutants survive in the lanes (a read counter that never exceeds one,
   and a key-equation flag whose inverted value is overwritten before it is
   read); no port-level test can tell them apart, so they stay listed as a
