@@ -761,8 +761,9 @@ at most once. The cases of an apply are listed below.
        reads 0 after the next snapshot, so the master must apply again.
    * - Ring reset while an apply is in flight
      - APPLY_BUSY and the result are cleared. The core keeps the apply if
-       it had committed the bundle, and otherwise nothing changes. The
-       master should apply again.
+       it had committed the bundle, and otherwise nothing changes. A kept
+       apply takes effect, but its result never reaches the ring, so only
+       CONFIGURED and DEFERRED show it. The master should apply again.
    * - Either reset during a status transfer
      - The snapshot in flight is either discarded or taken after the reset
        ends. A complete snapshot arrives once both sides are out of reset,
