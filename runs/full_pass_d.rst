@@ -41,9 +41,12 @@ Cell area                       700,019 um2      694,962 um2
 Wire                            2,233,085 um     2,258,544 um
 ==============================  ===============  ===============
 
-Hold in shift mode at the fast corner is now the thinnest margin of the
-block, +0.012 ns on a scan path. The repair of the stages holds a margin of
-0.10 ns, which the extraction at sign-off spends.
+The thinnest margin of the block is now in shift mode at the fast corner,
++0.012 ns, on the removal check of the ring reset synchronizer against the
+ring_rst_n port. In shift the ring domain runs on clk through the test clock
+mux, so that flop's clock arrives late and the port's zero minimum delay
+meets it with little room. The stages repair hold in the functional mode
+only, so this path got no hold buffer.
 
 3. Own measurements
 ===================

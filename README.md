@@ -59,7 +59,9 @@ Open items, each listed in `signoff/pending` where it is a miss:
   own extraction also gives vias a tenth of the resistance that the kit's
   technology file gives, which must be settled with the kit. **Because this
   target is not met, the block is not signed off.**
-* Hold in shift mode at the fast corner is thin (+0.012 ns).
+* Hold in shift mode at the fast corner is thin (+0.012 ns, the removal
+  check of the ring reset synchronizer against ring_rst_n), because the
+  stages repair hold in the functional mode only.
 * Three mutants survive in the lanes (a read counter that never exceeds one,
   and a key-equation flag whose inverted value is overwritten before it is
   read); no port-level test can tell them apart, so they stay listed as a
