@@ -71,8 +71,21 @@ still misses, as ``runs/rc_calibration.rst`` foresaw: a per-layer table
 cannot follow each net's coupling, and the global route's trees and via
 counts differ from the final routes. It stays in ``signoff/pending``.
 
-4. Not checked
+4. Stricter antenna check
+=========================
+
+The kit's antenna deck counts a diode that only a higher metal joins as
+protecting the lower layers. ``make measure-antenna-strict`` runs a copy of
+the deck, made at run time, that drops that credit, on the GDS of this run.
+It took 16 minutes and found nothing. ::
+
+    antenna markers: 0
+
+The marker count was seen to fail on a copy of the report with one marker
+added.
+
+5. Not checked
 ==============
 
-The DRC density rules, the inside of the banks, the kit's stricter antenna
-deck and glitch power were not checked, as in full_pass_c.
+The DRC density rules, the inside of the banks and glitch power were not
+checked, as in full_pass_c.

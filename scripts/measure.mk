@@ -14,7 +14,7 @@ PYTHON_KLAYOUT  ?= $(or $(PYTHON_EXE),python3)
 MEASURE_TARGETS := measure-rc measure-margins measure-clock-slew measure-topmetal2 \
                    measure-scan-shift measure-reset-x
 
-.PHONY: measure $(MEASURE_TARGETS) measure-rc-calibrate power-sources
+.PHONY: measure $(MEASURE_TARGETS) measure-rc-calibrate measure-antenna-strict power-sources
 
 # Every measurement runs, and the target fails if one of them failed
 measure:
@@ -60,3 +60,21 @@ power-sources:
 measure-scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(MEASURE_PNR)/10_final.v \
 	  --stitch-log $(MEASURE_PNR)/logs/5_stitch.log --out $(MEASURE_DIR)/scan_shift
+
+# -----------------------------------------------------------------------------
+# Antennas, with diodes that only a higher metal joins not counted
+# -----------------------------------------------------------------------------
+
+# The kit's deck counts a diode that only a higher metal joins as protecting
+# the lower layers, so a run-time copy drops that credit. About 16 minutes.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+measure-antenna-strict:
+	@mkdir -p $(MEASURE_DIR)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(MEASURE_DIR)/antenna/strict.drc
+	klayout -b -r $(MEASURE_DIR)/antenna/strict.drc -rd input=$(MEASURE_PNR)/10_final.gds -rd topcell=sfdec \
+	  -rd report=$(MEASURE_DIR)/antenna/antenna.lyrdb > $(MEASURE_DIR)/antenna/antenna.log 2>&1
+	@test -s $(MEASURE_DIR)/antenna/antenna.lyrdb || { echo "measure-antenna-strict: no report"; exit 2; }
+	@items=$$(grep -c '<item>' $(MEASURE_DIR)/antenna/antenna.lyrdb); \
+	echo "antenna markers: $$items"; test "$$items" -eq 0

@@ -67,7 +67,9 @@ Open items, each listed in `signoff/pending` where it is a miss:
   read); no port-level test can tell them apart, so they stay listed as a
   weakness of the design rather than of the bench.
 * Not checked: the DRC density rules, the inside of the banks (taken as black
-  boxes by DRC and LVS), the kit's stricter antenna deck, and glitch power.
+  boxes by DRC and LVS), and glitch power. The stricter antenna check (the
+  kit's deck without credit for diodes that only a higher metal joins) found
+  no marker on the layout of full_pass_d.
 * The assumed SoC grid (10 µm TopMetal2 straps every 200 µm) must be
   confirmed by the SoC team (`doc/integration.rst`, section 6.2).
 * The block is one flat level, so flat timing across a hierarchy does not
@@ -93,6 +95,7 @@ protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/views/` |
 | `make signoff` | `make layout`, the whole sign-off run, then `make measure` |
 | `make measure` | the project's own measurements on the last layout |
+| `make measure-antenna-strict` | the stricter antenna check on the last GDS (about 16 minutes) |
 | `make model` | the two protocol models (outside CI, needs Rumur) |
 
 Build output goes to `build/`, which is never committed.
