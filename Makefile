@@ -28,10 +28,10 @@ help:
 # -----------------------------------------------------------------------------
 
 check-bench:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/bench --only lock,design,bench
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/function --only lock,design,bench,mutants,coverage
 
 ci:
 	scripts/ci.sh
