@@ -1469,14 +1469,46 @@ module sfdec_tb;
   // ===========================================================================
 
   // Eight subchannels, 72 units, continuous traffic; correction time figures
+  // Correction time of the slowest lone superframe of 24 codewords, and the
+  // mean lane interval: a lone superframe of 24 codewords on two lanes takes
+  // 11 lane intervals more than one of 2 codewords.
+  function automatic void report_latency(string what, string prefix);
+    int t24;
+    int t2;
+    int codeword;
+
+    checks++;
+    if (latency_24.size() == 0 || latency_2.size() == 0) begin
+      fail($sformatf("%s: no lone superframe of size 24 and 2 to measure", what));
+      return;
+    end
+    t24 = 0;
+    foreach (latency_24[i])
+      t24 = latency_24[i] > t24 ? latency_24[i] : t24;
+    t2 = 0;
+    foreach (latency_2[i])
+      t2 += latency_2[i];
+    t2 = t2 / latency_2.size();
+    codeword = 0;
+    foreach (latency_24[i])
+      codeword += latency_24[i];
+    codeword = (codeword / latency_24.size() - t2 + 10) / 11;
+    note($sformatf("%s: lone superframes measured: %0d of size 24, %0d of size 2, mean T2 %0d",
+                   what, latency_24.size(), latency_2.size(), t2));
+    $display("FIGURE %scorrection_cycles %0d", prefix, t24);
+    $display("FIGURE %scodeword_cycles %0d", prefix, codeword);
+    checks += 2;
+    if (t24 > CORRECTION_LIMIT)
+      fail($sformatf("%s: correction_cycles %0d over %0d", what, t24, CORRECTION_LIMIT));
+    if (codeword > CODEWORD_LIMIT)
+      fail($sformatf("%s: codeword_cycles %0d over %0d", what, codeword, CODEWORD_LIMIT));
+  endfunction
+
   task automatic test_workload();
     int sizes [8] = '{24, 2, 8, 16, 6, 4, 7, 5};
     int phase [8] = '{0, 2, 3, 3, 3, 3, 3, 3};
     int rounds;
     int total;
-    int t24;
-    int t2;
-    int codeword;
 
     rounds = 3;
     void'($value$plusargs("rounds=%d", rounds));
@@ -1502,34 +1534,7 @@ module sfdec_tb;
     ready_pct = 100;
     send_plan();
     check_rest("workload");
-
-    checks++;
-    if (latency_24.size() == 0 || latency_2.size() == 0) begin
-      fail("workload: no lone superframe of size 24 and 2 to measure");
-      return;
-    end
-    t24 = 0;
-    foreach (latency_24[i])
-      t24 = latency_24[i] > t24 ? latency_24[i] : t24;
-    t2 = 0;
-    foreach (latency_2[i])
-      t2 += latency_2[i];
-    t2 = t2 / latency_2.size();
-    // The mean lane interval: a lone superframe of 24 codewords on two lanes
-    // takes 11 lane intervals more than one of 2 codewords.
-    codeword = 0;
-    foreach (latency_24[i])
-      codeword += latency_24[i];
-    codeword = (codeword / latency_24.size() - t2 + 10) / 11;
-    note($sformatf("workload: lone superframes measured: %0d of size 24, %0d of size 2, mean T2 %0d",
-                   latency_24.size(), latency_2.size(), t2));
-    $display("FIGURE correction_cycles %0d", t24);
-    $display("FIGURE codeword_cycles %0d", codeword);
-    checks += 2;
-    if (t24 > CORRECTION_LIMIT)
-      fail($sformatf("correction_cycles %0d over %0d", t24, CORRECTION_LIMIT));
-    if (codeword > CODEWORD_LIMIT)
-      fail($sformatf("codeword_cycles %0d over %0d", codeword, CODEWORD_LIMIT));
+    report_latency("workload", "");
   endtask
 
   // Sizes 1, 8, 16 and 24 side by side, with back-pressure
@@ -1552,10 +1557,6 @@ module sfdec_tb;
 
   // Ten corrections in every codeword
   task automatic test_full_load();
-    int t24;
-    int t2;
-    int codeword;
-
     stage_clear();
     stage_set(0, 1, 24, 0);
     stage_set(1, 1, 2, 1152);
@@ -1575,30 +1576,7 @@ module sfdec_tb;
     ready_pct = 100;
     send_plan();
     check_rest("full load");
-
-    checks++;
-    if (latency_24.size() == 0 || latency_2.size() == 0) begin
-      fail("full load: no lone superframe to measure");
-      return;
-    end
-    t24 = 0;
-    foreach (latency_24[i])
-      t24 = latency_24[i] > t24 ? latency_24[i] : t24;
-    t2 = 0;
-    foreach (latency_2[i])
-      t2 += latency_2[i];
-    t2 = t2 / latency_2.size();
-    codeword = 0;
-    foreach (latency_24[i])
-      codeword += latency_24[i];
-    codeword = (codeword / latency_24.size() - t2 + 10) / 11;
-    $display("FIGURE full_load_correction_cycles %0d", t24);
-    $display("FIGURE full_load_codeword_cycles %0d", codeword);
-    checks += 2;
-    if (t24 > CORRECTION_LIMIT)
-      fail($sformatf("full load: correction time %0d over %0d", t24, CORRECTION_LIMIT));
-    if (codeword > CODEWORD_LIMIT)
-      fail($sformatf("full load: lane interval %0d over %0d", codeword, CODEWORD_LIMIT));
+    report_latency("full load", "full_load_");
   endtask
 
   // Sizes that are multiples of the bank count, bases on one bank phase
