@@ -19,6 +19,7 @@ help:
 	@echo "make sim        testbench runs on the RTL"
 	@echo "make flow       synthesis to placement, with the layout picture"
 	@echo "make layout     every stage to the routed GDS and its picture"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of the block"
 	@echo "make signoff    layout, the whole sign-off run and the own measurements"
 	@echo "make measure    the own measurements on the last layout"
 	@echo "make model      protocol models (outside CI)"
