@@ -64,3 +64,28 @@ load_ff = 20
 [[goal]]
 figure = "bench_correction_cycles"
 max    = 2000
+
+[[goal]]
+figure = "bench_full_load_correction_cycles"   # ten corrections in every codeword
+max    = 2000
+
+# Lane interval: cycles per codeword
+[[goal]]
+figure = "bench_codeword_cycles"
+max    = 128
+
+[[goal]]
+figure = "bench_full_load_codeword_cycles"
+max    = 128
+
+# Outline fixed at RTL freeze: 1,942.08 x 1,387.26 um, 1.4:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 2694160
+max    = 2694180
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.39
+max    = 1.41
