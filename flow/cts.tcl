@@ -25,7 +25,7 @@ detailed_placement
 
 # Port delays now count from the registers' mean clock arrival, so the
 # constraints are read again with the tree in place.
-load_timing 1
+read_constraints 1
 estimate_parasitics -placement
 
 set report_dir build/pnr/reports
@@ -38,8 +38,9 @@ report_clock_latency -digits 3    >> $report_dir/7_cts_before_repair.rpt
 # Timing repair
 # -----------------------------------------------------------------------------
 
+# Hold is repaired in every scene, shift included
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin [stage_margin clock_tree]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -49,7 +50,9 @@ global_connect
 # Reports
 # -----------------------------------------------------------------------------
 
-estimate_parasitics -placement
+estimate_parasitics -placement -spef_file $pnr_dir/7_cts.spef
+report_scenes $report_dir/7_cts_scenes.rpt [stage_margin clock_tree]
+write_endpoint_slacks $report_dir/7_cts_endpoints.tsv func_slow
 report_worst_slack -max -digits 3 >  $report_dir/7_cts_timing.rpt
 report_tns -digits 3              >> $report_dir/7_cts_timing.rpt
 report_worst_slack -min -digits 3 >> $report_dir/7_cts_timing.rpt

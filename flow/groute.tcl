@@ -31,7 +31,7 @@ report_worst_slack -min -digits 3 >> $report_dir/8_groute_before_repair.rpt
 
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin [stage_margin global_route]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -50,7 +50,9 @@ check_placement
 # Reports
 # -----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $pnr_dir/8_groute.spef
+report_scenes $report_dir/8_groute_scenes.rpt [stage_margin global_route]
+write_endpoint_slacks $report_dir/8_groute_endpoints.tsv func_slow
 report_worst_slack -max -digits 3 >  $report_dir/8_groute_timing.rpt
 report_tns -digits 3              >> $report_dir/8_groute_timing.rpt
 report_worst_slack -min -digits 3 >> $report_dir/8_groute_timing.rpt

@@ -25,7 +25,7 @@ repair_design {*}$tool_args(design_repair)
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin [stage_margin placement]
 detailed_placement
 check_placement
 
@@ -36,9 +36,12 @@ global_connect
 # Reports
 # -----------------------------------------------------------------------------
 
-estimate_parasitics -placement
+# The estimate that the stage timed with is kept for the wire correlation
 set report_dir build/pnr/reports
 file mkdir $report_dir
+estimate_parasitics -placement -spef_file $pnr_dir/6_place.spef
+report_scenes $report_dir/6_place_scenes.rpt [stage_margin placement]
+write_endpoint_slacks $report_dir/6_place_endpoints.tsv func_slow
 report_worst_slack -max         >  $report_dir/6_place_timing.rpt
 report_tns                      >> $report_dir/6_place_timing.rpt
 report_worst_slack -min         >> $report_dir/6_place_timing.rpt

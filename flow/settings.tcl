@@ -62,6 +62,7 @@ set cts_cluster_size     8        ;# the kit's fanout limit binds the leaves
 set cts_cluster_diameter 60.0
 set cts_max_skew         0.25
 set hold_margin          0.10     ;# the banks ask up to 0.94 ns of hold at slow
+set eco_setup_margin     0.0      ;# the ECO times on the sign-off extraction itself
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -72,3 +73,11 @@ set antenna_cell         sg13g2_antennanp
 set antenna_margin       10        ;# percent below the antenna ratio
 set route_iterations     40
 set route_time_limit     2700      ;# seconds
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+# Sign-off scales the nominal capacitance at its slow and fast corners
+set rc_scale_slow        1.12
+set rc_scale_fast        0.88
