@@ -38,7 +38,7 @@ measure-rc-calibrate:
 	$(PYTHON) scripts/rc_calibrate.py --rc-dir $(MEASURE_DIR)/rc --out $(MEASURE_DIR)/rc_calibrated
 
 measure-margins:
-	$(PYTHON) scripts/check_margins.py $(MEASURE_SIGNOFF)/report.json --reports $(MEASURE_PNR)/reports
+	$(PYTHON) scripts/check_margins.py $(MEASURE_SIGNOFF) --reports $(MEASURE_PNR)/reports --pnr $(MEASURE_PNR)
 
 measure-clock-slew:
 	$(PYTHON) scripts/clock_slew.py --def $(MEASURE_PNR)/10_final.def \

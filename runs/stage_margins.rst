@@ -1,0 +1,177 @@
+.. =============================================================================
+.. stage_margins.rst : setup slack lost per endpoint from stage to sign-off
+.. =============================================================================
+
+==========================================
+Stage margins measured per endpoint
+==========================================
+
+1. Measurement
+==============
+
+Each of the placement, clock tree and global route stages keeps a setup
+margin in hand for what the later stages and the sign-off extraction take
+away. The margin was first held against the worst slack of the stage and of
+sign-off. In this block both are set by the bank read path, which has about
+1.2 ns of slack at every stage, so that comparison says nothing about the
+other endpoints. The check now compares each endpoint with itself.
+
+The loss of an endpoint is its late slack at the stage less its late slack at
+sign-off, in the functional mode at the slow corner (slow_1p08V_125C). Both
+sides take every late check, which is setup, recovery and the output delay
+checks of the ports. Where an endpoint is timed by two path groups (a clock
+crossing under ``set_max_delay``), the worse slack is taken. An endpoint timed
+on one side only is counted and listed, and an endpoint of the population
+that a stage did not time fails that stage.
+
+The population is the 1,000 endpoints with the least slack at sign-off, out
+of 14,046 late endpoints. In this run they reach 2.946 ns, which is within
+1.76 ns of the worst endpoint, twice the largest allowed margin. An endpoint
+outside the set has at least 2.946 ns at sign-off, whatever it lost.
+
+The sign-off side is ``timing/func/slow_1p08V_125C/sta.tsv`` of the whole
+sign-off run. The stage side is written by ``write_endpoint_slacks`` in
+``flow/endpoint_slacks.tcl`` at the end of each stage, with the stage's own
+estimate loaded, into ``build/pnr/reports/N_endpoints.tsv``. It takes
+0.3 to 0.6 s for the 14,046 endpoints. The check refuses a sign-off run whose
+report lists another ``10_final.def`` than the one in the layout folder, and
+an endpoint file whose worst slack differs from the stage's scene report.
+
+2. Run
+======
+
+Every figure below comes from the present layout, build/pnr of the run
+before closure, and its whole sign-off run full_pass_d. The sign-off report
+lists the final DEF with the SHA-256 digest beginning 767e0aa921a30cf6, which
+is that of ``build/pnr/10_final.def``. The stage databases of this run
+predate the endpoint files and the margins in the repair, so the files were
+written in separate sessions of the layout tool on copies of
+``6_place.odb``, ``7_cts.odb`` and ``8_groute.odb``, with ``flow/load.tcl``
+of the working tree and the estimate of each stage (placement for the first
+two, global routes for the third). Their worst slacks (1.178, 1.204 and
+1.189 ns) equal the stage reports of the run. The repair of that run applied
+no setup margin.
+
+3. Losses
+=========
+
+The losses of the 1,000 endpoints are given below in ns. The 95th percentile
+is the nearest rank. Every endpoint of the set was timed at every stage, and
+the endpoint sets of each stage and of sign-off are the same.
+
+=============  ======  ===============  =======  ======================================
+Stage          Median  95th percentile  Largest  Endpoint of the largest loss
+=============  ======  ===============  =======  ======================================
+placement      0.237   1.342            3.340    ``u_search.lock[4]`` (recovery)
+clock tree     0.158   0.393            0.958    ``u_reader.byte_data[7]``
+global route   0.119   0.451            1.080    ``u_reader.byte_data[7]``
+=============  ======  ===============  =======  ======================================
+
+The largest loss depends on the size of the set as follows. The eight
+``u_reader.byte_data`` endpoints enter at rank 233 (1.697 ns at sign-off).
+
+===========  ============  =========  ==========  ============
+Endpoints    Slack up to   Placement  Clock tree  Global route
+===========  ============  =========  ==========  ============
+100          1.311         0.269      0.095       0.020
+250          1.788         2.028      0.958       1.080
+500          2.282         2.544      0.958       1.080
+1,000        2.946         3.340      0.958       1.080
+all 14,046   39.801        3.340      0.958       1.080
+===========  ============  =========  ==========  ============
+
+4. Causes
+=========
+
+The reader's byte register is loaded from ``u_bank[2].rd_valid`` through ten
+gates of drive strength 1, which the repair left alone with 2.8 ns of slack.
+The load capacitance of eight of the path's eleven nets reads 17 to 60 %
+higher with the extraction, and the weak cells turn it into slew. The path
+was timed in the layout tool on ``8_groute.odb`` with the global route
+estimate and on ``10_final.odb`` with the sign-off's slow SPEF (1.607 ns of
+slack there, against 1.731 ns at sign-off). Two of its nets are quoted
+below, the estimate first (fanout, capacitance, slew, delay, time). ::
+
+     5    0.057    1.035    0.961    2.959 v _31732_/Y (sg13g2_nand4_1)
+     5    0.085    1.531    1.366    3.473 v _31732_/Y (sg13g2_nand4_1)
+     1    0.060    0.324    0.580    5.981 v _33816_/X (sg13g2_or2_1)
+     1    0.096    0.506    0.717    7.048 v _33816_/X (sg13g2_or2_1)
+
+No cell changes after the global route stage, so the 1.08 ns is the
+difference between the global route estimate and the extraction, the same
+spread that the wire correlation measures (*RC table calibration and wire
+correlation*, section 2).
+
+At placement the clocks are ideal. The recovery checks of the core reset
+tree lose most. From ``u_clkrst.u_core_rst.stage2`` to ``u_search.lock[4]``
+the net passes four buffers at placement and thirteen after the clock tree
+stage, and 6.086 ns of recovery slack becomes 2.872 ns there. The clock gate
+enables lose up to 2.544 ns (``u_lane[1].u_chien_clkgate``). Behind the tree
+their worst path starts at the same synchronizer and runs through that
+buffer chain, and the gate's clock arrives about 1 ns before the launching
+register's.
+
+5. Margins
+==========
+
+``scripts/derive_margins.py`` sets each margin to the largest loss of the set,
+rounded up to 0.05 ns, and holds it at the cap of 0.87 ns (10 % of the
+period). It rewrites ``flow/tech/margins.csv`` and writes the losses of every
+endpoint of the set to ``runs/data/margins_endpoints.csv``. Every largest loss
+of this run is over the cap, so every margin is 0.87 ns. The margins are
+listed below.
+
+=============  ==========  =============  =============================
+Stage          Margin ns   Stage slack    Stage slack less the margin
+=============  ==========  =============  =============================
+placement      0.87        1.178          0.308
+clock tree     0.87        1.204          0.334
+global route   0.87        1.189          0.319
+=============  ==========  =============  =============================
+
+The check ``scripts/check_margins.py`` (``make measure-margins``) gives the
+lines below on these data and ends with exit 1. ::
+
+    population: the 1000 worst of 14046 late endpoints at sign-off (func, slow_1p08V_125C), slack up to 2.946 ns
+    stage          median     p95  largest  margin  applied   slack less margin  verdict
+    placement       0.237   1.342    3.340    0.87     0.87   1.178       0.308  FAIL lost more than the margin at u_search.lock[4]$_DFFE_PP0P_/RESET_B
+    clock_tree      0.158   0.393    0.958    0.87     0.87   1.204       0.334  FAIL lost more than the margin at u_reader.byte_data[7]$_DFFE_PP0P_/D
+    global_route    0.119   0.451    1.080    0.87     0.87   1.189       0.319  FAIL lost more than the margin at u_reader.byte_data[7]$_DFFE_PP0P_/D
+
+The target is therefore missed at all three stages in this run. A margin
+cannot cover these losses, because the endpoints that lose most have well
+over 0.87 ns of slack at the stage, so no setup repair works on them. The
+losses must be made smaller at their source, through the global route
+estimate of long nets and a placement that sees the clock tree's latency at
+the clock gates and the reset tree's buffering.
+
+6. Failing inputs
+=================
+
+The check was run on bad inputs made from the same data. Each was set
+against a passing set of 100 endpoints, with margins derived from those
+endpoints (0.30, 0.10 and 0.05 ns) and stage reports made with them, which
+ends with exit 0. The results are listed below.
+
+============================================================  ====  =====================================================
+Input                                                         Exit  Message
+============================================================  ====  =====================================================
+global route margin of 0.01 ns, under its loss of 0.020 ns    1     lost more than the margin at u_bank[4].rd_data[21]
+placement margin of 0.90 ns                                   1     margin over 0.87 ns
+stage reports made with 0.87 ns against the set's table       1     the stage ran with another margin than the table's
+one endpoint of the set removed from the clock tree file      1     not timed at the stage, listed by name
+a late slack row of the sign-off table cut to six fields      2     unparsed line
+a final DEF with one byte more than the signed-off one        2     the sign-off run checked another layout
+scene report of the global route stage missing                2     the report is missing
+global route endpoint file in place of the clock tree file    2     scene report and endpoint file disagree
+============================================================  ====  =====================================================
+
+7. Not checked
+==============
+
+The check ties the sign-off run to the final DEF, and each endpoint file to
+the scene report of its own stage session, but not the stage files to the
+final DEF. Only the functional mode at the slow corner is compared. The
+shift mode has over 12 ns of setup slack at every stage. A stage that
+changes the netlist after the global route adds its own loss to that of the
+global route stage.
