@@ -66,7 +66,8 @@ $(eval $(call layout_stage,6_place,5_stitch))
 $(eval $(call layout_stage,7_cts,6_place))
 $(eval $(call layout_stage,8_groute,7_cts))
 $(eval $(call layout_stage,9_route,8_groute))
-$(eval $(call layout_stage,10_final,9_route))
+$(eval $(call layout_stage,9_eco,9_route))
+$(eval $(call layout_stage,10_final,9_eco))
 
 flow: 6_place layout-image
 
