@@ -23,6 +23,35 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Decks: the kit's density rules on the filled GDS
+# -----------------------------------------------------------------------------
+
+[decks]
+density = true
+
+# -----------------------------------------------------------------------------
+# Corners: the cells' Liberty of the installed kit, which the flow times with
+# -----------------------------------------------------------------------------
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc   = "max"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc   = "nom"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc   = "min"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
