@@ -13,41 +13,144 @@ sfdec integration notes
 512x32 SRAM banks inside. Each car radio SoC carries one instance. It sits
 behind the SoC's Viterbi decoder, sends corrected superframes to the audio
 path on an AXI4-Stream, and is one node of the SoC's register ring. The
-parameter ``LANES`` is fixed at RTL freeze (default 2) and is not a choice
-at integration. The ports and registers are specified in *sfdec
-interface*.
+parameter ``LANES`` is fixed at RTL freeze (2) and is not a choice at
+integration. The ports and registers are specified in *sfdec interface*.
 
-2 Clocks and resets
-===================
+The outline is 1,942.08 × 1,387.26 µm. Unless a table names another run,
+the figures in these notes come from the whole sign-off run full_pass_d
+(*Whole sign-off run with the calibrated RC table*), made on the layout of
+commit 3398a1e, whose final DEF has the SHA-256 767e0aa921a30cf6 (first 16
+digits). That run ended in SIGNOFF PASS. It read the standard cells'
+Liberty views from the flow install's copy, an older revision than the
+kit's that the layout flow reads. On the same layout the kit's views read
++0.921 ns of setup slack against +1.186 ns (commit 4a370e6), so the figures
+here will change with the next whole sign-off run.
 
-The block needs the clocks and resets listed below.
+2 Clocks, resets and constraints
+================================
+
+2.1 Clocks
+----------
+
+The block has two clock ports, listed below with the constraints that it
+was closed to. Both clocks have 0.26 ns of setup and 0.05 ns of hold
+uncertainty, and every cell and net delay is derated by 0.95 (early) and
+1.05 (late). The insertion delay is the mean clock arrival at the block's
+registers at the slow, typical and fast corners in run full_pass_d.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 38 46
+   :widths: 14 30 26 30
 
    * - Port
-     - Requirement
+     - Period
+     - Insertion delay
      - Note
    * - ``clk``
-     - 115 MHz (8.70 ns) in func, 25 MHz (40 ns) in shift
+     - 8.70 ns (115 MHz) in func, 40 ns (25 MHz) in shift
+     - 1.490, 0.944, 0.631 ns
      - Also clocks the ring domain in shift
    * - ``ring_clk``
-     - 25 MHz (40 ns), asynchronous to ``clk``
+     - 40 ns (25 MHz) in func, asynchronous to ``clk``
+     - 1.176, 0.740, 0.494 ns
      - Unused in shift
-   * - ``rst_n``
-     - Low for at least 40 ``clk`` cycles (348 ns)
-     - Asserted asynchronously, released inside through a synchronizer
-   * - ``ring_rst_n``
-     - Low for at least 8 ``ring_clk`` cycles (320 ns)
-     - Asserted asynchronously, released inside through a synchronizer
 
-Both clocks must run while either reset is asserted. The two resets may be
-asserted and released in any order. A core reset clears the applied
-configuration, so the ring master must apply the configuration again after
-every core reset. A core reset ends a superframe on the stream without
-``m_axis_tlast``, so the stream sink should be reset together with the
-block or discard a superframe without its last beat.
+The port delays of section 4.1 count from the clock arrival at a register
+near that mean, so the block's insertion delay is already inside the
+budgets. The skew among the port registers in run full_pass_d was at most
+48 ps on ``clk`` and 22 ps on ``ring_clk`` in func at the slow corner, and
+78 ps on ``clk`` in shift.
+
+2.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Both clocks must run while either reset is
+asserted. The two resets may be asserted and released in any order. The
+minimum lengths and what each reset clears are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Port
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 40 ``clk`` cycles (348 ns)
+     - All core state, including the applied configuration, every lock,
+       owned superframe and counter. ``vit_ready`` and ``m_axis_tvalid``
+       are low from the assertion until the synchronized reset is
+       released, two or three ``clk`` edges after ``rst_n`` rises.
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles (320 ns)
+     - The ring node and the ring-side registers. The core keeps decoding
+       with its applied configuration. The node ignores ``ring_in_*`` and
+       keeps ``ring_out_valid`` low until two or three ``ring_clk`` edges
+       after ``ring_rst_n`` rises.
+
+A core reset clears the applied configuration, so the ring master must
+apply the configuration again after every core reset. A core reset ends a
+superframe on the stream without ``m_axis_tlast``, so the stream sink
+should be reset together with the block or discard a superframe without
+its last beat. After a ring reset the master must write the SUBCH and
+LOCK_MISSES registers again before it applies. The reason for the lengths
+is given in *sfdec specification*, section 8.2, and the outcome of each
+reset at the ports in *sfdec interface*, section 8.
+
+2.3 Timing exceptions
+---------------------
+
+The functional constraints hold the exceptions listed below and nothing
+more. Each bound is counted without clock latency, and the worst slack is
+that of run full_pass_d at the slow corner. The bounds between the clocks
+cover 164 endpoints from ``clk`` to ``ring_clk`` and 204 from ``ring_clk``
+to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 36 22
+
+   * - Exception
+     - Paths
+     - Worst slack
+   * - ``set_max_delay 8.70`` between ``clk`` and ``ring_clk`` in both
+       directions, and ``set_false_path -hold`` between them
+     - bundled configuration and status data, handshake requests and
+       acknowledges
+     - +7.53 ns
+   * - ``set_max_delay 8.70`` from ``rst_n``, and ``set_false_path
+       -hold`` from it
+     - reset assertion into the core
+     - +7.46 ns
+   * - ``set_max_delay 40.0`` from ``ring_rst_n``, and ``set_false_path
+       -hold`` from it
+     - reset assertion into the ring domain
+     - +39.80 ns
+
+The bounds between the clocks keep the bundled data of both handshakes
+ahead of the synchronized request, within one core period. They are paths
+inside the block and are closed there. The timing views of the hand-off
+leave these bounds out (*Hand-off views and power feed points*, section 3),
+so a view can be tighter than the block between the two clocks, and a SoC
+that times the block from the views carries nothing for them. A
+SoC that times the block flat, from its netlist and parasitics, must apply
+these bounds to the instance as the block's functional SDC gives them. It
+must not cut the two clocks apart with a clock group or a false path in
+both directions at the instance, because that drops the bound that holds
+the bundled data.
+
+The reset ports are asynchronous. The SoC carries its reset nets to them
+the same way, as a delay bound without clock latency and with no hold
+check, because the release is synchronized inside the block. In shift the
+synchronizers are bypassed, and both resets are then timed as ordinary
+inputs against ``clk`` (section 4.1).
+
+In func the constraints set ``test_mode`` and ``scan_en`` to 0 by case
+analysis, and in shift to 1. The SoC must hold the same values in its own
+timing of each mode. No other false path is needed. Both ends of every scan
+chain pass an AND gate with ``scan_en``, so in func the scan ports are
+constant and carry no timing.
 
 3 Modes and scan
 ================
@@ -56,7 +159,8 @@ block or discard a superframe without its last beat.
 ---------
 
 The block has two modes, listed below. No other combination of
-``test_mode`` and ``scan_en`` is used.
+``test_mode`` and ``scan_en`` is constrained, so a capture cycle with
+``test_mode`` = 1 and ``scan_en`` = 0 is not covered by the block's timing.
 
 .. list-table::
    :header-rows: 1
@@ -96,13 +200,28 @@ lengths.
 ---------------
 
 The block has full scan in six chains, one from each ``scan_in[i]`` to
-``scan_out[i]``, with lengths within 5% of the longest. With about 15% of
-31,000 cells being flip-flops, a chain holds about 780 flip-flops
-(estimate). The lengths are recorded at RTL freeze. All chains shift on
-``clk`` at 25 MHz. The clock gates pass the clock while ``scan_en`` is
-high. The bank memory enables are held low during shift, so the banks are
-not covered by scan, and their BIST ports are tied off. In func the scan
-outputs carry no function.
+``scan_out[i]``, stitched in the layout by placement. The chain lengths of
+run full_pass_d are listed below. They differ by one flip-flop, 0.11% of
+the longest chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chain
+     - Flip-flops
+   * - 0
+     - 939
+   * - 1 to 5
+     - 940 each
+
+All 5,639 flip-flops are in the chains, and every chain shifts on ``clk``
+at 25 MHz. The ring domain shifts on ``clk`` through the test clock mux. A
+synchronizer's first stage always shifts straight into its second stage.
+The clock gates pass the clock while ``scan_en`` is high. The bank memory
+enables are held low during shift, so the banks are not covered by scan,
+and their BIST ports are tied off. The scan shift simulation on the routed
+netlist of run full_pass_d passed through every chain.
 
 4 Ports
 =======
@@ -161,24 +280,90 @@ registered at the pins.
      - 20 ns
      - 20 ns
 
-In shift every port is held to 20 ns in and out against ``clk``. The SoC
-must meet these delays at its side of the pins, including its wire to the
-pin. The ring and test ports are on the south edge between banks 1 and 2,
-in a gap of about 100 µm.
+In shift every port but ``clk`` is held to 20 ns in and out against
+``clk``, the resets included. The SoC must meet these delays at its side of
+the pins, including its wire to the pin.
+
+4.2 Pins
+--------
+
+The 96 signal pins lie on three edges, as listed below from the final DEF
+of run full_pass_d. Each pin is a 0.72 × 0.20 µm rectangle at the edge,
+its long side across the edge. The span is the range of the pin centres
+along the edge, measured from the block's south-west corner. The north
+edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 8 22
+
+   * - Edge
+     - Layer
+     - Pins
+     - Count
+     - Span
+   * - West
+     - Metal3
+     - ``clk``, ``rst_n``, ``vit_valid``, ``vit_data[7:0]``,
+       ``vit_erasure``, ``vit_subch[2:0]``, ``vit_cif`` in, ``vit_ready``
+       out
+     - 17
+     - y = 288.54 to 496.02 µm
+   * - East
+     - Metal3
+     - ``m_axis_tready`` in, ``m_axis_tvalid``, ``m_axis_tdata[31:0]``,
+       ``m_axis_tkeep[3:0]``, ``m_axis_tlast``, ``m_axis_tuser[3:0]`` out
+     - 43
+     - y = 511.14 to 713.58 µm
+   * - South
+     - Metal2
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_first``, ``ring_in_data[7:0]``, ``test_mode``,
+       ``scan_en``, ``scan_in[5:0]`` in, ``ring_out_valid``,
+       ``ring_out_first``, ``ring_out_data[7:0]``, ``scan_out[5:0]`` out
+     - 36
+     - x = 936.48 to 1,005.60 µm
+
+The west pins lie between the two bank rows, the east pins between bank 3
+and bank 7, and the south pins in the gap between banks 1 and 2. The supply
+pins VDD and VSS are the block's TopMetal1 straps (section 6.2).
+
+4.3 Register ring
+-----------------
+
+The block is one node of the SoC's register ring, on ``ring_clk``. A ring
+packet is six bytes long: a header byte marked by ``ring_*_first`` with
+write, served and hop count fields, an address byte and four data bytes.
+The node forwards every byte exactly two ``ring_clk`` cycles later and
+serves the packet whose hop count reaches 0 at it. A packet that returns to
+the master with served = 0 had a hop count beyond the last node. The packet
+fields and the register map are given in *sfdec interface*, sections 2
+and 3. The master should start the first packet no earlier than the fourth
+``ring_clk`` edge after ``ring_rst_n`` is released.
 
 5 Floorplan
 ===========
 
-The outline is 1.4:1, wider than high, at about 1,881 × 1,344 µm
-(estimate). It is recomputed from the trial synthesis and fixed at RTL
-freeze, and the figure here is then updated. The banks lie along the north
-and south edges.
+The outline is 1.4:1, 1,942.08 × 1,387.26 µm, fixed at RTL freeze. Banks 0
+to 3 lie along the south edge and banks 4 to 6 along the north edge, all
+with their pins facing the band of logic between the rows, and bank 7
+directly below the keep-out.
 
-The north-east corner, one quarter of the width by one third of the
-height (a twelfth of the outline, about 470 × 448 µm), is a keep-out for
-the SoC's process monitor. The block places no cell, wire or strap there,
-so the SoC may place the monitor and route to it from the north or the
-east.
+The north-east corner, from (1,456.80, 926.10) µm to the corner of the die,
+is a keep-out for the SoC's process monitor. It measures 485.28 × 461.16 µm,
+8.3% of the die, which is the twelfth of the outline that the
+specification reserves. The block places no cell, wire or strap there. The
+rows beside it end one site short of its edge, it carries routing blockages
+on Metal1 to TopMetal1, and the TopMetal1 straps east of x = 1,451.8 µm stop
+at y = 924.46 µm. The project's check of the final GDS found no shape of the
+block inside the keep-out in run full_pass_d. The SoC may place the monitor
+there and route to it on any layer from the north or the east.
+
+The abstract of the hand-off carries the keep-out as obstructions on Metal1
+to TopMetal1, written from the block's routing blockages (*Hand-off views
+and power feed points*, section 4). Because the outline in the abstract is
+a rectangle, a SoC flow that places the monitor in the keep-out must take
+that obstruction out of its copy of the abstract.
 
 6 Layers and power
 ==================
@@ -210,16 +395,18 @@ Where a TopMetal2 line is wider than 5 µm and runs side by side with
 another for over 50 µm, the two must keep 5 µm apart. This applies to
 power straps and rings as well as signals.
 
-6.2 Power
----------
+6.2 Power grid
+--------------
 
 The supply pins are VDD and VSS. The banks' array supply (VDDARRAY) is
 connected to VDD inside the block. The block's TopMetal1 straps run north
-to south over the whole height, except east of x = 1,456.8 µm where they
-stop below the keep-out. The SoC feeds them from its TopMetal2 grid through
-vias at their crossings, so every TopMetal1 strap must be crossed by at
-least one SoC strap of its own net. The grids are given below in the
-block's coordinates.
+to south over the whole height, except the ten VDD and ten VSS straps east
+of x = 1,451.8 µm, which stop below the keep-out. The SoC feeds them from
+its TopMetal2 grid through vias at their crossings, so every TopMetal1
+strap must be crossed by at least one SoC strap of its own net. The grids
+are given below in the block's coordinates, from the final DEF of run
+full_pass_d for the block and from ``scripts/power_sources.py`` for the
+SoC.
 
 .. list-table::
    :header-rows: 1
@@ -230,25 +417,30 @@ block's coordinates.
      - Place
    * - Block, TopMetal1
      - 4.0 µm
-     - Vertical, 50.4 µm pitch from x = 12.6 µm, nets alternating, so each
-       net repeats every 100.8 µm (38 VDD and 39 VSS straps)
+     - Vertical. VSS at x = 17.4 µm and VDD at x = 42.6 µm, each net
+       repeating every 50.4 µm (39 VSS and 38 VDD straps)
    * - SoC, TopMetal2
-     - 10 µm expected
+     - 10 µm (assumed)
      - Horizontal, one VDD and one VSS strap every 200 µm, VDD at
        y = 100 µm and VSS at y = 200 µm plus multiples of 200 µm
 
 The VDD and VSS straps of the SoC are 100 µm apart, well clear of the 5 µm
-of rule TM2.bR. The target ``power-sources`` of ``scripts/measure.mk``
-writes the feed points of the sign-off IR check
+of rule TM2.bR. The IR check feeds each crossing as a point, so the width
+of the SoC's straps does not enter its figures. The target
+``power-sources`` of ``scripts/measure.mk`` writes the feed points
 (``signoff/sfdec_power.toml``) from the final DEF, and a SoC grid of
-another pitch or offset is entered there.
+another pitch or offset is entered there. For run full_pass_d it gave 246
+feed points on VDD and 214 on VSS.
 
-The block is designed for a static IR drop of at most 2.5% per rail,
-measured from the crossings of its TopMetal1 straps with the SoC grid. In a
-hierarchy the drops of the levels add, so the SoC's own drop down to these
-crossings comes on top of the block's. With the grid above, the rebuilt
-layout of run handoff (*Hand-off views and power feed points*) gave the
-drops below, at 17.22 mW of the sign-off workload.
+6.3 IR drop
+-----------
+
+The specification's limit on the block's static IR drop is 2.5% per rail,
+measured from the crossings of its TopMetal1 straps with the SoC grid. In
+a hierarchy the drops of the levels add, so this 2.5% is the block's share
+of the SoC's budget, and the SoC's own drop down to the crossings comes on
+top. The drops of run full_pass_d, at the workload power of section 6.4,
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -260,83 +452,56 @@ drops below, at 17.22 mW of the sign-off workload.
      - Worst place
    * - VDD
      - 246
-     - 0.023% (0.271 mV)
-     - ``_42707_`` at (1,671.95, 385.89) µm
+     - 0.025% (0.299 mV)
+     - ``clkbuf_5_3_0_clk`` at (1,335.6, 354.8) µm
    * - VSS
      - 214
-     - 0.030% (0.358 mV)
-     - ``clkbuf_leaf_0_clk`` at (940.08, 759.39) µm
+     - 0.022% (0.260 mV)
+     - ``_38911_`` at (1,400.5, 533.2) µm
 
-7 Hand-off views
-================
+The block therefore uses about one hundredth of its 2.5% share with the SoC
+grid above. The figure is an estimate, because the banks' current comes
+from their compiler model (section 6.4).
 
-``make handoff`` builds the views listed below from the final database
-into ``build/handoff/views``, in about a minute. None of them is kept in
-the repository.
+6.4 Workload power
+------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 26 60
-
-   * - View
-     - File
-     - Content
-   * - GDS
-     - ``sfdec.gds``
-     - Routed layout of the block, merged with the kit's cells and the
-       banks
-   * - LEF
-     - ``sfdec.lef``
-     - Abstract of 1,942.08 × 1,387.26 µm with 96 signal pins on Metal2
-       and Metal3, VDD and VSS as their TopMetal1 straps, and obstructions
-       on Metal1 to TopMetal1. Nothing is on TopMetal2.
-   * - Liberty
-     - ``sfdec_slow.lib``, ``sfdec_typ.lib``, ``sfdec_fast.lib``
-     - Timing abstract of the block in the functional mode at the slow
-       (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V,
-       −40 °C) corners
-   * - Netlist
-     - ``sfdec.v``
-     - Gate-level Verilog of the routed block, scan chains included
-   * - SPEF
-     - ``sfdec_slow.spef``, ``sfdec_typ.spef``, ``sfdec_fast.spef``
-     - Parasitics extracted with the kit's OpenRCX rules
-   * - SDC
-     - ``sfdec_func.sdc``, ``sfdec_shift.sdc``
-     - Constraints of each mode as the timer read them on the routed
-       block, with the port delays referred to a register's clock pin
-
-Each timing view is written in a session of its own and from the
-functional constraints without ``set_driving_cell``, so that no driver
-delay is folded into the arcs. The bounds between ``clk`` and
-``ring_clk`` (``set_max_delay`` with ``-to``) are left out of the views,
-so the views can be tighter than the block on paths between the two
-clocks. The kit's extraction
-rules hold one model, so the three SPEF files carry the same RC, and the
-SoC applies its own RC corners.
-
-The abstract carries the keep-out as obstructions on Metal1 to TopMetal1,
-written from the block's routing blockages. Because the outline in the
-abstract is a rectangle, a SoC flow that places the process monitor in the
-keep-out must take that obstruction out of its copy of the abstract.
-
-Every view was read back once in run handoff (*Hand-off views and power
-feed points*), with the results below.
+The power of the block in the testbench's workload run, at the typical
+corner (1.20 V, 25 °C) in func with ``clk`` at 8.70 ns and ``ring_clk`` at
+40 ns, is listed below from run full_pass_d. The run lasted 934.6 µs and
+took 15.80 µJ.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 40 20 40
 
-   * - View
-     - Check
-     - Result
-   * - LEF
-     - Read in OpenROAD, pins against the final DEF
-     - 98 pins with the same names, directions and uses, VDD and VSS on
-       TopMetal1
-   * - Liberty
-     - Read in OpenSTA, ports against the final DEF
-     - 96 signal ports with their directions at every corner
-   * - SPEF
-     - Read in OpenROAD on the final DEF, one file a session
-     - Every loaded driver annotated at every corner
+   * - Part
+     - Power
+     - Share
+   * - Total
+     - 16.91 mW
+     - 100%
+   * - Clock network
+     - 5.09 mW
+     - 30%
+   * - Flip-flops
+     - 10.85 mW
+     - 64%
+   * - Combinational cells
+     - 0.63 mW
+     - 4%
+   * - Banks
+     - 0.34 mW
+     - 2%
+   * - Leakage, included above
+     - 0.010 mW
+     - 0.06%
+
+The figure is an estimate. The banks' power comes from the internal power
+tables of their Liberty view, and the activity comes from a run without
+cell delays, so glitch power is left out.
+
+7 Reading the views
+===================
+
+How the SoC reads the block's hand-off views is described in this section.

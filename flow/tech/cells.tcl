@@ -2,9 +2,11 @@
 # cells.tcl : standard cell lists of the IHP SG13G2 kit
 # =============================================================================
 
-# Kept out of synthesis: clock gates come only from the wrappers, scan flops
-# from the scan swap, delay cells from hold repair. dfrbp_2 and sighold stay
-# out as in the kit's own flow, tristate and probe cells have no use here.
+# Kept out of synthesis. Clock gates come only from the wrappers, scan flops
+# from the scan swap, delay cells from hold repair and diodes from antenna
+# repair. The kit has no scan latch, so latches stay out to keep full scan,
+# and the block has no tristate bus. dfrbp_2, sdfbbp_1 and sighold are on the
+# kit's own exclusion lists.
 set synth_dont_use {
   sg13g2_lgcp_1
   sg13g2_slgcp_1
@@ -24,7 +26,7 @@ set synth_dont_use {
   sg13g2_antennanp
 }
 
-# Layout repairs may use delay cells and size scan flops
+# Layout repairs may add delay cells and diodes and size scan flops
 set layout_dont_use {
   sg13g2_lgcp_1
   sg13g2_slgcp_1
