@@ -79,7 +79,7 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 KIT_TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 KIT_GDS      := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                 $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
-GDS_MAP      := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+GDS_MAP      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 gds: 10_final
 	$(STAGE) gds --in $(PNR_DIR)/10_final.def flow/merge_gds.py $(KIT_GDS) $(GDS_MAP) \
@@ -146,31 +146,53 @@ early: $(EARLY_STAGE)
 # Hand-off views of the final database for the SoC
 # -----------------------------------------------------------------------------
 
-HANDOFF_DIR   := build/handoff/views
-HANDOFF_CHECK := build/handoff/check
-HANDOFF_LOGS  := build/handoff/logs
-HANDOFF_RUN   := HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) flow/handoff.tcl
+HANDOFF_SOURCE  ?= $(PNR_DIR)
+HANDOFF_SIGNOFF ?= build/signoff/sfdec/parasitics
+HANDOFF_ROOT    ?= build/handoff
+HANDOFF_DIR     := $(HANDOFF_ROOT)/views
+HANDOFF_WORK    := $(HANDOFF_ROOT)/check
+HANDOFF_LOGS    := $(HANDOFF_ROOT)/logs
+HANDOFF_ENV     := HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_CASES   := func:slow func:typ func:fast shift:slow shift:typ shift:fast
+HANDOFF_STA     := sta -exit -no_init -no_splash -threads 1
+HANDOFF_LAYPNR  := laypnr -exit -no_init -threads 2
+HANDOFF_JOBS    := 3
 
-# Timing views take the functional SDC without set_driving_cell, so that no
-# driver delay is folded into the arcs. Each corner runs in a session of its
-# own, because with several corners loaded the fast view takes slow delays.
+# The layout tool writes the abstract, the netlists and one timing view per
+# corner, each corner in a session of its own. The extraction runs in plain
+# OpenROAD on the final DEF, as sign-off runs it. The constraints and every
+# check run in plain OpenSTA. Each check leaves a log and its exit status,
+# and a check that stops without a verdict fails.
 handoff: gds
-	mkdir -p $(HANDOFF_DIR) $(HANDOFF_CHECK) $(HANDOFF_LOGS)
-	cp $(PNR_DIR)/10_final.gds $(HANDOFF_DIR)/sfdec.gds
-	HANDOFF_STEP=views HANDOFF_MODE=func $(HANDOFF_RUN) > $(HANDOFF_LOGS)/views.log 2>&1
-	HANDOFF_STEP=sdc HANDOFF_MODE=shift $(HANDOFF_RUN) > $(HANDOFF_LOGS)/sdc_shift.log 2>&1
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_CHECK)/func_no_driver.sdc
-	for corner in slow typ fast; do \
-	  HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_CHECK)/func_no_driver.sdc \
-	    $(HANDOFF_RUN) > $(HANDOFF_LOGS)/model_$$corner.log 2>&1 || exit 1; \
-	done
-	abstract=1; for corner in slow typ fast; do \
-	  log=$(HANDOFF_LOGS)/check_$$corner.log; \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_ABSTRACT=$$abstract \
-	    openroad -exit -no_init -no_splash flow/handoff_check.tcl > $$log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL)' $$log; [ $$status -eq 0 ] || exit 1; abstract=0; \
-	done
-	HANDOFF_DIR=$(HANDOFF_DIR) sta -exit -no_init -no_splash flow/handoff_lib_check.tcl \
-	  > $(HANDOFF_LOGS)/check_libs.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/check_libs.log; exit 1; }
-	grep -E '^(PASS|FAIL)' $(HANDOFF_LOGS)/check_libs.log
-	ls -l $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_LOGS)
+	cp $(HANDOFF_SOURCE)/10_final.gds $(HANDOFF_DIR)/sfdec.gds
+	HANDOFF_STEP=views $(HANDOFF_ENV) $(HANDOFF_LAYPNR) flow/handoff.tcl > $(HANDOFF_LOGS)/views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/views.log; exit 1; }
+	$(PYTHON) scripts/handoff_abstract.py $(HANDOFF_WORK)/sfdec_pins.lef $(HANDOFF_SOURCE)/10_final.def $(HANDOFF_DIR)/sfdec.lef
+	HANDOFF_STEP=extract $(HANDOFF_ENV) openroad -exit -no_init -no_splash -threads 1 flow/handoff.tcl \
+	  > $(HANDOFF_LOGS)/extract.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/extract.log; exit 1; }
+	printf '%s\n' $(HANDOFF_CASES) | xargs -P $(HANDOFF_JOBS) -I{} sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
+	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff.tcl \
+	    > $(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log; exit 1; }' - {}
+	printf '%s\n' slow typ fast | xargs -P $(HANDOFF_JOBS) -I{} sh -c \
+	  'HANDOFF_STEP=model HANDOFF_CORNER=$$1 $(HANDOFF_ENV) $(HANDOFF_LAYPNR) flow/handoff.tcl \
+	    > $(HANDOFF_LOGS)/model_$$1.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/model_$$1.log; exit 1; }' - {}
+	$(HANDOFF_ENV) openroad -exit -no_init -no_splash flow/handoff_check.tcl > $(HANDOFF_LOGS)/check_abstract.log 2>&1; \
+	  echo $$? > $(HANDOFF_LOGS)/check_abstract.status
+	$(PYTHON) scripts/handoff_spef_compare.py --layout $(HANDOFF_SOURCE)/10_final.def \
+	  --pair slow $(HANDOFF_DIR)/sfdec_slow.spef $(HANDOFF_SIGNOFF)/slow_1p08V_125C.spef \
+	  --pair typ $(HANDOFF_DIR)/sfdec_typ.spef $(HANDOFF_SIGNOFF)/typ_1p20V_25C.spef \
+	  --pair fast $(HANDOFF_DIR)/sfdec_fast.spef $(HANDOFF_SIGNOFF)/fast_1p32V_m40C.spef \
+	  > $(HANDOFF_LOGS)/check_spef.log 2>&1; echo $$? > $(HANDOFF_LOGS)/check_spef.status
+	printf '%s\n' $(HANDOFF_CASES) | xargs -P $(HANDOFF_JOBS) -I{} sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
+	  log=$(HANDOFF_LOGS)/check_sdc_$${mode}_$$corner; \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff_sdc_check.tcl \
+	    > $$log.log 2>&1; echo $$? > $$log.status' - {}
+	printf '%s\n' slow typ fast | xargs -P $(HANDOFF_JOBS) -I{} sh -c 'log=$(HANDOFF_LOGS)/check_lib_$$1; \
+	  { HANDOFF_SIDE=flat HANDOFF_CORNER=$$1 $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff_lib_check.tcl \
+	    && HANDOFF_SIDE=view HANDOFF_CORNER=$$1 $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff_lib_check.tcl; } \
+	    > $$log.log 2>&1; echo $$? > $$log.status' - {}
+	$(PYTHON) scripts/handoff_verdict.py $(HANDOFF_LOGS)/check_abstract.log $(HANDOFF_LOGS)/check_spef.log \
+	  $(foreach case,$(HANDOFF_CASES),$(HANDOFF_LOGS)/check_sdc_$(subst :,_,$(case)).log) \
+	  $(foreach corner,slow typ fast,$(HANDOFF_LOGS)/check_lib_$(corner).log)
