@@ -29,13 +29,14 @@ measure:
 # Layout
 # -----------------------------------------------------------------------------
 
+# Each stage's own estimate against the sign-off extraction of the final layout
 measure-rc:
-	$(PYTHON) scripts/rc_correlation.py --stage-def $(MEASURE_PNR)/8_groute.def \
-	  --routed-def $(MEASURE_PNR)/10_final.def --out $(MEASURE_DIR)/rc
+	$(PYTHON) scripts/rc_correlation.py --pnr $(MEASURE_PNR) --out $(MEASURE_DIR)/rc
 
-# Proposes a new RC table from the last correlation run; flow/tech/rc.csv is not changed
+# Writes flow/tech/rc.csv and runs/data/rc_correlation.csv from the last measure-rc run
 measure-rc-calibrate:
-	$(PYTHON) scripts/rc_calibrate.py --rc-dir $(MEASURE_DIR)/rc --out $(MEASURE_DIR)/rc_calibrated
+	$(PYTHON) scripts/rc_calibrate.py --rc-dir $(MEASURE_DIR)/rc --out $(MEASURE_DIR)/rc_calibrated \
+	  --table flow/tech/rc.csv --data runs/data/rc_correlation.csv
 
 measure-margins:
 	$(PYTHON) scripts/check_margins.py $(MEASURE_SIGNOFF) --reports $(MEASURE_PNR)/reports --pnr $(MEASURE_PNR)

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # =============================================================================
-# rc_correlation.py : estimated against extracted wire delay
+# rc_correlation.py : stage wire estimates against the sign-off extraction
 # =============================================================================
 
 import argparse
 import csv
+import hashlib
+import json
 import os
 import statistics
 import subprocess
@@ -14,52 +16,44 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 MEDIAN_LIMIT = 0.05
 P95_LIMIT = 0.15
-ESTIMATES = {"placement": "placement_ps", "global_route": "global_route_ps"}
+STAGES = {"6_place": "placement", "7_cts": "clock_tree", "8_groute": "global_route"}
+SPEF_SCENES = ("func_slow", "slow", None)
 
 
 class InputError(Exception):
     pass
 
 
-def run_pass(name, def_file, out_dir, spef=None, rc_script=None):
-    if not Path(def_file).is_file():
-        raise InputError(f"{def_file} is missing")
-    env = dict(os.environ, RC_PASS=name, RC_DEF=str(def_file), RC_OUT=str(out_dir))
-    if spef:
-        env["RC_SPEF"] = str(spef)
-    if rc_script:
-        env["RC_SCRIPT"] = str(rc_script)
-    log = out_dir / f"{name}.log"
+def plain(name):
+    return name.replace("\\", "")
+
+
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()[:16]
+
+
+def run_tcl(step, def_file, out_file, log, spefs=(), nets=None, timeout=1800):
+    for path in (def_file, nets, *spefs):
+        if path is not None and not Path(path).is_file():
+            raise InputError(f"{path} is missing")
+    env = dict(os.environ, RC_PASS=step, RC_DEF=str(def_file), RC_OUT=str(out_file))
+    if spefs:
+        env["RC_SPEF"] = " ".join(str(path) for path in spefs)
+    if nets:
+        env["RC_NETS"] = str(nets)
     with open(log, "w") as handle:
         result = subprocess.run(
             ["openroad", "-exit", "-no_init", "-no_splash", str(ROOT / "scripts/rc_correlation.tcl")],
-            cwd=ROOT, env=env, stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
-    done = {"estimate": "loads estimated", "extract": "loads extracted"}[name]
-    if result.returncode != 0 or done not in log.read_text():
-        raise InputError(f"the {name} pass failed, see {log}")
-
-
-def read_table(path):
-    if not path.is_file():
-        raise InputError(f"{path} is missing")
-    table = {}
-    with open(path, newline="") as handle:
-        for row in csv.DictReader(handle, delimiter="\t"):
-            try:
-                key = (row["net"].replace("\\", ""), row["load"])
-                table[key] = {name: float(value) for name, value in row.items() if name.endswith("_ps")}
-            except (KeyError, TypeError, ValueError):
-                raise InputError(f"{path}: unreadable row {row}")
-    if not table:
-        raise InputError(f"{path} has no rows")
-    return table
+            cwd=ROOT, env=env, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    done = {"lengths": "lengths written", "extract": "extraction written", "delays": "loads timed"}[step]
+    finished = [line for line in Path(log).read_text().splitlines() if line.startswith("rc_correlation:")]
+    if result.returncode != 0 or not any(line.endswith(done) for line in finished):
+        raise InputError(f"the {step} step failed, see {log}")
 
 
 # Lines of report_wire_length: "drt: NET TOTAL PINS VIAS Metal1 ... TopMetal2"
 def read_lengths(path):
-    if not path.is_file():
-        raise InputError(f"{path} is missing")
-    lines = path.read_text().splitlines()
+    lines = Path(path).read_text().splitlines()
     if not lines or not lines[0].startswith("tool net total_wl"):
         raise InputError(f"{path} has no header")
     layers = [name[:-3] for name in lines[0].split()[5:]]
@@ -68,10 +62,52 @@ def read_lengths(path):
         fields = line.split()
         if len(fields) != 5 + len(layers) or fields[0] != "drt:":
             raise InputError(f"{path}: unparsed line '{line}'")
-        lengths[fields[1].replace("\\", "")] = {
-            "total": float(fields[2]),
-            **{layer: float(value) for layer, value in zip(layers, fields[5:])}}
-    return layers, lengths
+        lengths[plain(fields[1])] = {
+            "total": float(fields[2]), "pins": int(fields[3]), "vias": int(fields[4]),
+            "layers": {layer: float(value) for layer, value in zip(layers, fields[5:])}}
+    if not lengths:
+        raise InputError(f"{path} has no nets")
+    return lengths
+
+
+# Per net, its driver and every load with the wire delay in ps
+def read_delays(path):
+    nets = {}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        if next(reader, None) != ["net", "driver", "load", "delay_ps"]:
+            raise InputError(f"{path} has no header")
+        for fields in reader:
+            if len(fields) != 4:
+                raise InputError(f"{path}: unparsed line {fields}")
+            net, driver, load, delay = (plain(field) for field in fields)
+            try:
+                value = None if delay == "none" else float(delay)
+            except ValueError:
+                raise InputError(f"{path}: unparsed delay in {fields}")
+            nets.setdefault(net, {"drivers": set(), "loads": {}})
+            nets[net]["drivers"].add(driver)
+            nets[net]["loads"][(driver, load)] = value
+    return nets
+
+
+# Driver pins that the SPEF left without parasitics, wholly or in part, from
+# report_parasitic_annotation
+def read_unannotated(path):
+    if not Path(path).is_file():
+        raise InputError(f"{path} is missing")
+    summaries = 0
+    drivers = set()
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("Found ") and line.rstrip().endswith("drivers."):
+            summaries += 1
+        elif line.startswith(" ") and line.strip():
+            drivers.add(plain(line.strip()))
+        elif line.strip():
+            raise InputError(f"{path}: unparsed line '{line}'")
+    if summaries != 2:
+        raise InputError(f"{path} lacks its summary lines")
+    return drivers
 
 
 def percentile(values, share):
@@ -80,97 +116,162 @@ def percentile(values, share):
     return ordered[index]
 
 
+# The slow corner's estimate of each mode. Nets held constant in one mode are
+# estimated only in the other, and func is read last so that it prevails.
+def stage_spefs(pnr_dir, stage):
+    for names in ([f"{stage}_shift_slow.spef", f"{stage}_func_slow.spef"], [f"{stage}_slow.spef"], [f"{stage}.spef"]):
+        paths = [Path(pnr_dir) / name for name in names]
+        if any(path.is_file() for path in paths):
+            missing = [str(path) for path in paths if not path.is_file()]
+            if missing:
+                raise InputError(f"{missing[0]} is missing")
+            return paths
+    raise InputError(f"{pnr_dir} has no SPEF of {stage} ({stage}_func_slow.spef or {stage}.spef)")
+
+
+def time_nets(name, def_file, spefs, population, out_dir):
+    table = out_dir / f"{name}_delays.tsv"
+    run_tcl("delays", def_file, table, out_dir / f"{name}_delays.log", spefs=spefs, nets=out_dir / "nets.txt")
+    delays = read_delays(table)
+    drivers = read_unannotated(f"{table}.annotation")
+    unannotated = {net for net in population if net in delays and delays[net]["drivers"] & drivers}
+    return delays, unannotated
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--stage-def", default=ROOT / "build/pnr/8_groute.def")
-    parser.add_argument("--routed-def", default=ROOT / "build/pnr/10_final.def")
-    parser.add_argument("--spef", help="sign-off SPEF instead of a fresh extraction")
+    parser.add_argument("--pnr", default=ROOT / "build/pnr", help="folder of the stage and final databases")
+    parser.add_argument("--final-def", help="routed DEF, by default 10_final.def in --pnr")
+    parser.add_argument("--reference", help="nominal sign-off SPEF of the final DEF, instead of extracting here")
+    parser.add_argument("--compare-reference", action="store_true",
+                        help="extract here as well and count the lines that differ from --reference")
+    parser.add_argument("--stages", nargs="+", default=list(STAGES), choices=list(STAGES))
     parser.add_argument("--out", default=ROOT / "build/measure/rc")
-    parser.add_argument("--csv", default=ROOT / "runs/data/rc_correlation.csv")
     parser.add_argument("--min-length", type=float, default=100.0)
-    parser.add_argument("--rc-script", help="RC set-up to estimate with instead of flow/tech/rc.tcl")
-    parser.add_argument("--extracted", help="folder of an earlier extraction pass to reuse")
-    parser.add_argument("--reuse", action="store_true", help="read the tables of an earlier run")
     args = parser.parse_args()
+    pnr_dir = Path(args.pnr)
     out_dir = Path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
+    final_def = Path(args.final_def) if args.final_def else pnr_dir / "10_final.def"
 
     try:
-        extracted_dir = Path(args.extracted) if args.extracted else out_dir
-        if not args.reuse:
-            run_pass("estimate", args.stage_def, out_dir, rc_script=args.rc_script)
-            if not args.extracted:
-                run_pass("extract", args.routed_def, out_dir, spef=args.spef)
-        estimated = read_table(out_dir / "estimated.tsv")
-        extracted = read_table(extracted_dir / "extracted.tsv")
-        layers, lengths = read_lengths(extracted_dir / "wire_length.csv")
-    except (InputError, subprocess.TimeoutExpired) as error:
+        # Population from the routed lengths of the final layout
+        run_tcl("lengths", final_def, out_dir / "lengths.txt", out_dir / "lengths.log")
+        lengths = read_lengths(out_dir / "lengths.txt")
+        population = sorted(net for net, length in lengths.items() if length["total"] > args.min_length)
+        if not population:
+            raise InputError(f"no routed net of {final_def} is longer than {args.min_length:g} um")
+        (out_dir / "nets.txt").write_text("\n".join(population) + "\n")
+
+        # Reference: the sign-off extraction of the final layout
+        own_spef = out_dir / "extracted.spef"
+        if not args.reference or args.compare_reference:
+            run_tcl("extract", final_def, own_spef, out_dir / "extract.log")
+        reference = Path(args.reference) if args.reference else own_spef
+        if args.compare_reference:
+            if not args.reference:
+                raise InputError("--compare-reference needs --reference")
+            theirs = Path(args.reference).read_text().splitlines()
+            ours = own_spef.read_text().splitlines()
+            # The header holds the date of writing
+            differ = sum(a != b for a, b in zip(theirs, ours) if not a.startswith("*DATE"))
+            differ += abs(len(theirs) - len(ours))
+            print(f"extraction here against {reference.name}: {len(ours)} lines, {differ} differ")
+            if differ:
+                raise InputError(f"the extraction here does not agree with {reference}")
+        final, unannotated = time_nets("reference", final_def, [reference], population, out_dir)
+        if unannotated:
+            raise InputError(f"{reference} has no parasitics for {len(unannotated)} long nets, "
+                             f"such as {sorted(unannotated)[0]}")
+
+        # The load of each net with the longest extracted delay. Antenna diodes
+        # are not timing loads and are passed over.
+        chosen = {}
+        for net in population:
+            if net not in final:
+                raise InputError(f"{net} of the final layout was not timed")
+            candidates = [(delay, pair) for pair, delay in final[net]["loads"].items()
+                          if delay is not None and not pair[1].startswith("ANTENNA")]
+            if not candidates:
+                raise InputError(f"{net} has no timed load on the final layout")
+            delay, pair = max(candidates)
+            if delay <= 0.0:
+                raise InputError(f"{net} has no extracted wire delay to {pair[1]}")
+            chosen[net] = (pair, delay)
+
+        estimates = {}
+        for stage in args.stages:
+            estimates[stage] = time_nets(stage, pnr_dir / f"{stage}.def", stage_spefs(pnr_dir, stage),
+                                         population, out_dir)
+    except (InputError, subprocess.TimeoutExpired, OSError) as error:
         print(f"rc_correlation: {error}", file=sys.stderr)
         return 2
 
-    # Per net, the load with the longest extracted wire delay
-    worst = {}
-    diodes = 0
-    for key, delays in extracted.items():
-        net = key[0]
-        if net not in lengths or lengths[net]["total"] <= args.min_length:
-            continue
-        # Diodes added by the detailed router are not in the stage database
-        if key not in estimated:
-            if not key[1].startswith("ANTENNA_"):
-                print(f"rc_correlation: {net} to {key[1]} has no estimate", file=sys.stderr)
-                return 2
-            diodes += 1
-            continue
-        if net not in worst or delays["extracted_ps"] > worst[net][1]["extracted_ps"]:
-            worst[net] = (key[1], delays, estimated[key])
-    if not worst:
-        print(f"rc_correlation: no routed net is longer than {args.min_length} um", file=sys.stderr)
-        return 2
+    # -------------------------------------------------------------------------
+    # Per-net table and figures of each stage
+    # -------------------------------------------------------------------------
 
-    rows = []
-    for net, (load, extracted_delays, estimated_delays) in sorted(worst.items()):
-        reference = extracted_delays["extracted_ps"]
-        if reference <= 0.0:
-            print(f"rc_correlation: {net} has no extracted delay", file=sys.stderr)
-            return 2
-        row = {"net": net, "load": load, "length_um": lengths[net]["total"]}
-        row.update({f"{layer}_um": lengths[net][layer] for layer in layers})
-        row["extracted_ps"] = reference
-        for name, column in ESTIMATES.items():
-            row[f"{name}_ps"] = estimated_delays[column]
-            row[f"{name}_ratio"] = estimated_delays[column] / reference
-        rows.append(row)
-
-    full = out_dir / "rc_correlation.csv"
-    with open(full, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=list(rows[0]), lineterminator="\n")
-        writer.writeheader()
-        for row in rows:
-            writer.writerow({name: f"{value:.4g}" if isinstance(value, float) else value
-                             for name, value in row.items()})
-
-    # Committed copy: one row per net without its name and layers, to stay small
-    Path(args.csv).parent.mkdir(parents=True, exist_ok=True)
-    columns = ["length_um", "extracted_ps"] + [f"{name}_ps" for name in ESTIMATES]
-    with open(args.csv, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=columns, extrasaction="ignore", lineterminator="\n")
-        writer.writeheader()
-        for row in sorted(rows, key=lambda row: row["length_um"]):
-            writer.writerow({name: f"{row[name]:.4g}" for name in columns})
-
+    layer_names = [layer for layer in next(iter(lengths.values()))["layers"]
+                   if any(lengths[net]["layers"][layer] for net in population)]
+    origin = f"{final_def.name} (SHA-256 {digest(final_def)}), reference {reference.name}"
+    summary = {"final_def": final_def.name, "final_digest": digest(final_def), "reference": str(reference.resolve()),
+               "tech_lef": os.path.join(os.environ.get("PDK_ROOT", ""),
+                                        "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"),
+               "min_length": args.min_length, "nets": len(population), "stages": {}}
     failed = False
-    print(f"{len(rows)} routed nets over {args.min_length:g} um, worst load of each, "
-          f"{diodes} loads on the router's diodes left out")
-    print(f"{'estimate':14s} {'median':>8s} {'p95 error':>10s}  limits +-{MEDIAN_LIMIT:.0%}, {P95_LIMIT:.0%}")
-    for name in ESTIMATES:
-        ratios = [row[f"{name}_ratio"] for row in rows]
+    print(f"{len(population)} routed nets over {args.min_length:g} um in {origin}")
+    print(f"{'stage':14s} {'matched':>8s} {'unmatched':>10s} {'median':>8s} {'p95 error':>10s}  "
+          f"limits +-{MEDIAN_LIMIT:.0%}, {P95_LIMIT:.0%}")
+    for stage in args.stages:
+        delays, unannotated = estimates[stage]
+        rows = []
+        for net in population:
+            (driver, load), reference_ps = chosen[net]
+            length = lengths[net]
+            row = {"net": net, "length_um": length["total"],
+                   "layers": " ".join(f"{layer}:{length['layers'][layer]:g}" for layer in layer_names
+                                      if length["layers"][layer]),
+                   "vias": length["vias"], "loads": len(final[net]["loads"]), "load": load,
+                   "stage_ps": "", "reference_ps": reference_ps, "ratio": "", "status": "matched"}
+            if net not in delays:
+                row["status"] = "unmatched: net not at this stage"
+            elif (driver, load) not in delays[net]["loads"]:
+                row["status"] = "unmatched: driver or load not on this net at this stage"
+            elif net in unannotated:
+                row["status"] = "unmatched: no parasitics at this stage"
+            elif delays[net]["loads"][(driver, load)] is None:
+                row["status"] = "unmatched: no wire arc at this stage"
+            else:
+                row["stage_ps"] = delays[net]["loads"][(driver, load)]
+                row["ratio"] = row["stage_ps"] / reference_ps
+            rows.append(row)
+
+        table = out_dir / f"rc_{STAGES[stage]}.csv"
+        with open(table, "w", newline="") as handle:
+            handle.write(f"# Generated by scripts/rc_correlation.py from {stage}.def and its SPEF "
+                         f"against {origin}\n")
+            writer = csv.DictWriter(handle, fieldnames=list(rows[0]), lineterminator="\n")
+            writer.writeheader()
+            for row in rows:
+                writer.writerow({name: f"{value:.5g}" if isinstance(value, float) else value
+                                 for name, value in row.items()})
+
+        # Unmatched nets stay in the table and the count, and the figures are
+        # taken over the matched nets alone.
+        ratios = [row["ratio"] for row in rows if row["status"] == "matched"]
+        unmatched = len(rows) - len(ratios)
+        if not ratios:
+            print(f"rc_correlation: no net of {stage} matches the final layout", file=sys.stderr)
+            return 2
         median = statistics.median(ratios)
         error95 = percentile([abs(ratio - 1.0) for ratio in ratios], 0.95)
-        verdict = "ok" if abs(median - 1.0) <= MEDIAN_LIMIT and error95 <= P95_LIMIT else "FAIL"
-        failed |= verdict != "ok"
-        print(f"{name:14s} {median:8.3f} {error95:10.1%}  {verdict}")
-    print(f"per-net data: {full}")
+        verdict = "PASS" if abs(median - 1.0) <= MEDIAN_LIMIT and error95 <= P95_LIMIT else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{STAGES[stage]:14s} {len(ratios):8d} {unmatched:10d} {median:8.3f} {error95:10.1%}  {verdict}")
+        summary["stages"][STAGES[stage]] = {"matched": len(ratios), "unmatched": unmatched, "median": median,
+                                           "p95_error": error95, "verdict": verdict}
+    (out_dir / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")
+    print(f"per-net tables: {out_dir}/rc_*.csv")
     return 1 if failed else 0
 
 
