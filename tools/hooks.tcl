@@ -10,3 +10,6 @@ set tool_args(cts) [list -max_skew $cts_max_skew]
 
 # Wall-time bound on the detailed route besides the iteration limit
 set tool_args(route) [list -droute_time_limit $route_time_limit]
+
+# Estimates forecast the extraction from the kit's rules
+set tool_args(estimate) [list set_extraction_rules_file $rcx_rules]
