@@ -12,7 +12,7 @@ include scripts/measure.mk
 
 SIGNOFF_CONFIG := signoff/sfdec.toml
 
-.PHONY: help ci check-bench check-function signoff
+.PHONY: help ci check-bench check-function mutant-proofs signoff
 
 help:
 	@echo "make ci         checks that run on every landing (about 20 minutes)"
@@ -22,6 +22,7 @@ help:
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of the block"
 	@echo "make signoff    layout, the whole sign-off run and the own measurements"
 	@echo "make measure    the own measurements on the last layout"
+	@echo "make mutant-proofs  equivalence proofs of the surviving mutants"
 	@echo "make model      protocol models (outside CI)"
 
 # -----------------------------------------------------------------------------
@@ -33,6 +34,10 @@ check-bench:
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/function --only lock,design,bench,mutants,coverage
+
+# Equivalence of the mutants that no bench run can catch
+mutant-proofs:
+	python3 formal/mutant_proofs.py --out build/formal
 
 ci:
 	scripts/ci.sh

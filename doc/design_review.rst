@@ -15,7 +15,9 @@ step, recomputed its budgets, and reported only faults that they could
 show with a failing case. The plan was then fixed. After the fixes had
 refined the architecture, it was reviewed again in the same way, which
 found three more cases (R10 to R12). The two protocol models found two
-more (R13 and R14).
+more (R13 and R14). The mutation run of the sign-off command left three
+mutants that no bench run catches (R15 to R17), and each was proved to
+change no output that the design uses.
 
 2 Results
 =========
@@ -153,6 +155,32 @@ below. A case is closed when its covering run or record passes.
      - The search drives ``frame_done_ready`` and the writer holds its next
        write until the event is taken
      - Murphi model of the slot messages, bench runs padding and sizes
+   * - R15
+     - The mutation run leaves lane 0's port alive with bit 1 of
+       ``owner_count`` stuck at 0 at the input of its increment.
+     - low
+     - None needed. The hub masks a requester in the cycle after its
+       grant and a read returns two cycles after the port sees the grant,
+       so a port never has two reads in flight and the increment only sees 0.
+     - Equivalence proof ``owner_count_add_a1_zero``
+       (``python3 formal/mutant_proofs.py``)
+   * - R16
+     - The mutation run leaves lane 0's port alive with bit 0 of
+       ``owner_count + 2'd1`` stuck at 1.
+     - low
+     - None needed, for the reason of R15
+     - Equivalence proof ``owner_count_add_y0_one``
+   * - R17
+     - The mutation run leaves lane 1 alive with the key equation stage's
+       ``bound_ok`` register inverted. The inverted value also feeds the
+       register's hold path, so the stored bit flips at every stage clock
+       that does not load it.
+     - low
+     - None needed. The stage clock runs for exactly eleven edges between
+       the load and ``FULL`` and is gated off in ``FULL`` until the take,
+       so the Chien stage always loads the true value. The mutant shows
+       only with ``scan_en`` high.
+     - Equivalence proof ``bound_ok_inverted``
 
 3 Budgets that held
 ===================

@@ -32,6 +32,7 @@ step cases-check  make cases-check
 
 # Sources, testbench, mutants and coverage
 step signoff-function make check-function
+step mutant-proofs make mutant-proofs
 
 # Flow through scan stitching, its checks and equivalence
 step flow-ci      make flow-ci
