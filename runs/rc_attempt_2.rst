@@ -113,10 +113,30 @@ on the present layout. Every median now lies within 5 %, but no stage meets
 the 15 % limit at the 95th percentile, and the global route estimate spreads
 a little more than with the table.
 
-6. Open points
+6. In the flow
 ==============
 
-The figures come from the scratch run and not from a layout of the flow.
+The hook was then committed (commit 6f44a8b) and the whole layout was run
+with ``make layout`` from synthesis on. This layout run is closure_a in
+``runs/runs.csv`` (final DEF SHA-256 f2b15e00f1c1eacc). A second run of the
+same commit gave the same final DEF. ``make measure-rc`` on it gave the
+figures below.
+
+============  =========  ======  ============
+Stage         Nets       Median  p95 of error
+============  =========  ======  ============
+placement     4087/1065  0.934   55.3 %
+clock tree    4496/656   0.965   53.4 %
+global route  5120/32    1.009   58.2 %
+============  =========  ======  ============
+
+The clock tree and global route medians lie within 5 %, and the placement
+median is 6.6 % low. Every stage misses the 15 % limit at the 95th
+percentile. This set-up is the one that the flow keeps.
+
+7. Open points
+==============
+
 The layout tool's extraction with the older engine was not tried in the
 stages. A stage SPEF that lacks nets through a fault, rather than through
 case analysis, would show as unmatched nets and not as a failure.

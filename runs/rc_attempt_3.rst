@@ -64,10 +64,46 @@ spread, routes without violations and keeps the slack, but puts the median
 router lays. The 15 % limit is still missed by both, and a target missed by
 three attempts stays listed with its best figure.
 
-4. Open points
+4. In the flow
 ==============
 
-The held layers were not run through a layout of the flow, and the
-placement and clock tree stages were not rerun with them. The median offset
-of the held nets was not corrected. Sign-off was not run on any scratch
-layout.
+The held layers were then run through the whole layout of the flow, on top
+of attempt 2. The change added a list of the nets whose pins span more than
+80 um to the global route stage and handed it to the router's layer setting
+through the tool hook. This layout run is closure_b in ``runs/runs.csv``
+(final DEF SHA-256 5b0717b98f627647). 6,671 nets were held. ``make
+measure-rc`` on it gave the figures below, next to closure_a.
+
+============  ==============  ===============  ==============  ===============
+Stage         closure_a       closure_a        closure_b       closure_b
+              median          p95 of error     median          p95 of error
+============  ==============  ===============  ==============  ===============
+placement     0.934           55.3 %           0.722           62.4 %
+clock tree    0.965           53.4 %           0.748           58.6 %
+global route  1.009           58.2 %           0.901           44.3 %
+============  ==============  ===============  ==============  ===============
+
+The global route spread falls by a quarter, but every median moves out of
+5 %. The held nets are routed on Metal4 and Metal5 with stacks of vias at
+each pin (375,574 vias against 318,607), which the placement and clock tree
+estimates do not foresee, since they see the layers as the router would
+choose them. Slack at the final stage stayed at 1.158 ns. The change was
+not kept. The flow stays at attempt 2, which is the closest on five of the
+six figures.
+
+5. Limit
+========
+
+With vias at 20 ohm a cut holding most of a long net's resistance, the
+delay to a load follows the number of vias on its path, which no estimate
+before detailed routing knows net by net. The layer choice and the via
+count of the detailed route would have to be fixed at global route for
+every net, not only the long ones, and the estimates of the earlier stages
+would have to know it. After three attempts the target stays listed in
+``signoff/pending`` with the figures of closure_a.
+
+6. Open points
+==============
+
+The median offset of the held nets was not corrected. Sign-off was not run
+on closure_b.

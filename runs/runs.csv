@@ -10,3 +10,6 @@ full_pass_b,sign-off,1.21,0.00,0.05,0 (3 tracks over the cut capacity),0,1336243
 handoff,final stage,1.14,0.00,0.055,0 (9 tracks over the cut capacity),0,1337778,"36,906 cells; die height frozen, rows one site short of the keep-out; flow reports, hold over both corners; DRC from the router check only"
 full_pass_c,sign-off,1.16,0.00,0.058,0 (9 tracks over the cut capacity),0,1337778,"SIGNOFF PASS at RTL freeze (commit abaea5a); 36,906 cells; IR fed at the SoC straps 0.030%; RC correlation misses (own measurement)"
 full_pass_d,sign-off,1.19,0.00,0.012,0 (1 edge over the cut capacity),0,1332721,"SIGNOFF PASS with the calibrated RC table (commit 3398a1e); hold +0.012 ns in shift at fast; RC correlation still misses (own measurement)"
+full_pass_e,sign-off,1.21,0.00,0.139,not read,61 (density rules),1343352,"first whole run with both modes in every stage, the ECO stage (1,034 hold buffers) and the kit's cell Liberty in sign-off; working tree ahead of commit cfafce9; fails drc (density, no metal fill) and record (figures moved)"
+closure_a,final stage,1.16,0.00,0.134,0 (4 tracks over the cut capacity),0,1342024,"commit 6f44a8b; estimates from the kit's extraction rules (RC attempt 2); ECO added 1,121 hold buffers; slack and hold from the sign-off timing group; RC correlation p95 55.3 / 53.4 / 58.2%"
+closure_b,final stage,1.16,0.00,0.130,not read,0,not read,"closure_a with nets over 80 um held to Metal4 and Metal5 (RC attempt 3, not kept); flow's final stage timing; RC correlation p95 62.4 / 58.6 / 44.3%"
