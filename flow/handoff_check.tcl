@@ -1,105 +1,188 @@
 # =============================================================================
-# handoff_check.tcl : reads the abstract and parasitics back
+# handoff_check.tcl : reads the abstract back against the final DEF
 # =============================================================================
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/tech/kit.tcl
-set view_dir $::env(HANDOFF_DIR)
-set corner   $::env(HANDOFF_CORNER)
-set failures 0
+set source_dir $::env(HANDOFF_SOURCE)
+set view_dir   $::env(HANDOFF_DIR)
+set work_dir   $::env(HANDOFF_WORK)
+set abstract   [expr {[info exists ::env(HANDOFF_LEF)] ? $::env(HANDOFF_LEF) : "$view_dir/sfdec.lef"}]
+set failures   0
 
-# Signal and supply pins of the final design
+proc verdict {passed text} {
+  if {$passed} {
+    puts "PASS  $text"
+  } else {
+    puts "FAIL  $text"
+    incr ::failures
+  }
+}
+
+# Boxes as {layer x0 y0 x1 y1}, sorted
+proc box_list {boxes} {
+  set found {}
+  foreach box $boxes {
+    lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lsort $found
+}
+
+proc overlap_area {a b} {
+  lassign $a - ax0 ay0 ax1 ay1
+  lassign $b - bx0 by0 bx1 by1
+  set width  [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  expr {$width > 0 && $height > 0 ? wide($width) * $height : 0}
+}
+
+proc area {box} {
+  lassign $box - x0 y0 x1 y1
+  expr {wide($x1 - $x0) * ($y1 - $y0)}
+}
+
+# -----------------------------------------------------------------------------
+# Final design: outline, keep-out and pins
+# -----------------------------------------------------------------------------
+
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $bank_lef
-read_def build/pnr/10_final.def
-set design_pins {}
-foreach term [[ord::get_db_block] getBTerms] {
-  dict set design_pins [$term getName] [list [$term getIoType] [$term getSigType]]
+read_def $source_dir/10_final.def
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+set keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set keepout [list keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-
-# -----------------------------------------------------------------------------
-# Abstract, checked in the first session only
-# -----------------------------------------------------------------------------
-
-if {[info exists ::env(HANDOFF_ABSTRACT)] && $::env(HANDOFF_ABSTRACT)} {
-  read_lef $view_dir/sfdec.lef
-  set master [[ord::get_db] findMaster sfdec]
-  if {$master eq "NULL"} {
-    puts "FAIL  abstract: no macro sfdec in $view_dir/sfdec.lef"
-    exit 1
-  }
-  set abstract_pins {}
-  foreach term [$master getMTerms] {
-    dict set abstract_pins [$term getName] [list [$term getIoType] [$term getSigType]]
-    set layers {}
-    foreach pin [$term getMPins] {
-      foreach box [$pin getGeometry] { lappend layers [[$box getTechLayer] getName] }
-    }
-    dict set pin_layers [$term getName] [lsort -unique $layers]
-  }
-
-  set missing [lmap name [dict keys $design_pins] { expr {[dict exists $abstract_pins $name] ? [continue] : $name} }]
-  set extra   [lmap name [dict keys $abstract_pins] { expr {[dict exists $design_pins $name] ? [continue] : $name} }]
-  set changed [lmap name [dict keys $design_pins] {
-    expr {[dict exists $abstract_pins $name] && [dict get $abstract_pins $name] ne [dict get $design_pins $name] ? $name : [continue]}
-  }]
-  if {[llength $missing] || [llength $extra] || [llength $changed]} {
-    puts "FAIL  abstract pins: missing {$missing}, extra {$extra}, direction or use changed {$changed}"
-    incr failures
-  } else {
-    puts "PASS  abstract pins: [dict size $abstract_pins] pins, names, directions and uses as in the design"
-  }
-  foreach supply {VDD VSS} {
-    if {![dict exists $pin_layers $supply] || [dict get $pin_layers $supply] ne "TopMetal1"} {
-      puts "FAIL  abstract $supply is not on TopMetal1 alone"
-      incr failures
-    }
-  }
-  puts [format "PASS  abstract size %.2f x %.2f um" [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
-
-  # Port list for the check of the timing views
-  set handle [open $view_dir/../check/ports.txt w]
-  foreach name [lsort [dict keys $design_pins]] {
-    lassign [dict get $design_pins $name] direction use
-    if {$use eq "SIGNAL"} { puts $handle "$name $direction" }
-  }
-  close $handle
-}
-
-# -----------------------------------------------------------------------------
-# Parasitics of one corner
-# -----------------------------------------------------------------------------
-
-# One file a session, so that nets of a file read before cannot stand in
-read_liberty $cell_lib
-read_liberty $bank_lib
-if {[catch {read_spef $view_dir/sfdec_$corner.spef} message]} {
-  puts "FAIL  sfdec_$corner.spef: $message"
+if {$keepout eq ""} {
+  puts "FAIL  abstract: no placement blockage, so no keep-out, in $source_dir/10_final.def"
   exit 1
 }
 
-# A driver without parasitics passes only where its net has no load, as at
-# the bank outputs that the design leaves unused.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set loaded {}
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  set net [get_nets -of_objects [get_pins $name]]
-  if {[llength [get_pins -of_objects $net -filter "direction == input"]] || [llength [get_ports -quiet -of_objects $net]]} {
-    lappend loaded $name
-  }
-}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> open_drivers]} {
-  puts "FAIL  sfdec_$corner.spef: no annotation report"
-  incr failures
-} elseif {[llength $loaded]} {
-  puts "FAIL  sfdec_$corner.spef leaves loaded drivers without parasitics: [lrange $loaded 0 9]"
-  incr failures
-} else {
-  puts "PASS  sfdec_$corner.spef read back, every loaded driver annotated ($open_drivers drivers of unloaded nets have none)"
+set design_pins {}
+set design_shapes {}
+foreach term [$block getBTerms] {
+  dict set design_pins [$term getName] [list [$term getIoType] [$term getSigType]]
+  set boxes {}
+  foreach pin [$term getBPins] { lappend boxes {*}[$pin getBoxes] }
+  dict set design_shapes [$term getName] [box_list $boxes]
 }
 
+# -----------------------------------------------------------------------------
+# Abstract as read by the layout tool
+# -----------------------------------------------------------------------------
+
+if {[catch {read_lef $abstract} message]} {
+  puts "FAIL  abstract: $abstract does not read: $message"
+  exit 1
+}
+set master [[ord::get_db] findMaster sfdec]
+if {$master eq "NULL"} {
+  puts "FAIL  abstract: no macro sfdec in $abstract"
+  exit 1
+}
+
+set abstract_pins {}
+set abstract_shapes {}
+foreach term [$master getMTerms] {
+  dict set abstract_pins [$term getName] [list [$term getIoType] [$term getSigType]]
+  set boxes {}
+  foreach pin [$term getMPins] { lappend boxes {*}[$pin getGeometry] }
+  dict set abstract_shapes [$term getName] [box_list $boxes]
+}
+set obstructions [box_list [$master getObstructions]]
+
+# Size
+verdict [expr {[$master getWidth] == [$die dx] && [$master getHeight] == [$die dy]}] \
+  [format "abstract size %.2f x %.2f um, die %.2f x %.2f um" \
+    [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] \
+    [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}]]
+
+# Pins: names, directions, uses and shapes against the DEF
+set missing [lmap name [dict keys $design_pins] { expr {[dict exists $abstract_pins $name] ? [continue] : $name} }]
+set extra   [lmap name [dict keys $abstract_pins] { expr {[dict exists $design_pins $name] ? [continue] : $name} }]
+set changed [lmap name [dict keys $design_pins] {
+  expr {[dict exists $abstract_pins $name] && [dict get $abstract_pins $name] ne [dict get $design_pins $name] ? $name : [continue]}
+}]
+verdict [expr {![llength $missing] && ![llength $extra] && ![llength $changed]}] \
+  "abstract pins: [dict size $abstract_pins] in the abstract, [dict size $design_pins] in the DEF, missing {$missing}, extra {$extra}, direction or use changed {$changed}"
+
+set moved {}
+set signal_shapes 0
+dict for {name shapes} $design_shapes {
+  if {![dict exists $abstract_shapes $name]} continue
+  if {[dict get $abstract_shapes $name] ne $shapes} { lappend moved $name }
+  if {$name ni {VDD VSS}} { incr signal_shapes [llength $shapes] }
+}
+verdict [expr {![llength $moved]}] \
+  "abstract signal pins: $signal_shapes shapes with the DEF's layer and rectangle, differing: [lrange $moved 0 9]"
+
+foreach supply {VDD VSS} {
+  set shapes [expr {[dict exists $abstract_shapes $supply] ? [dict get $abstract_shapes $supply] : {}}]
+  set layers [lsort -unique [lmap shape $shapes { lindex $shape 0 }]]
+  verdict [expr {$layers eq "TopMetal1" && $supply ni $moved}] \
+    "abstract $supply: [llength $shapes] shapes on {$layers}, as the DEF's $supply pin"
+}
+
+# Keep-out and TopMetal2
+set inside {}
+foreach shape [concat $obstructions {*}[dict values $abstract_shapes]] {
+  if {[overlap_area $shape $keepout] > 0} { lappend inside $shape }
+}
+verdict [expr {![llength $inside]}] \
+  [format "abstract keep-out (%.2f %.2f) to (%.2f %.2f): %d obstructions or pin shapes inside %s" \
+    {*}[lmap value [lrange $keepout 1 end] { expr {$value / 1000.0} }] [llength $inside] [lrange $inside 0 3]]
+
+set top [lsearch -all -inline -regexp [concat $obstructions {*}[dict values $abstract_shapes]] {^(TopMetal2|TopVia2) }]
+verdict [expr {![llength $top]}] "abstract TopMetal2 and TopVia2: [llength $top] shapes over the block"
+
+# Outline: the OVERLAP obstruction covers exactly the die less the keep-out
+set outline_area [expr {[area [list die 0 0 [$die dx] [$die dy]]] - [area $keepout]}]
+set overlap [lsearch -all -inline -index 0 $obstructions OVERLAP]
+set overlap_area 0
+foreach box $overlap { incr overlap_area [area $box] }
+set overlap_inside 0
+foreach box $overlap { incr overlap_inside [overlap_area $box $keepout] }
+verdict [expr {$overlap_area == $outline_area && $overlap_inside == 0}] \
+  [format "abstract outline: OVERLAP of %d boxes, %.1f um2, die less the keep-out %.1f um2" \
+    [llength $overlap] [expr {$overlap_area / 1e6}] [expr {$outline_area / 1e6}]]
+
+# Every routing layer is obstructed over the outline, except within 2 um of
+# its own pins, which stay clear of any obstruction
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set boxes [lsearch -all -inline -index 0 $obstructions $layer]
+  set pins {}
+  dict for {name shapes} $abstract_shapes { lappend pins {*}[lsearch -all -inline -index 0 $shapes $layer] }
+  set blocked 0
+  foreach box $boxes { incr blocked [area $box] }
+  set allowance 0
+  foreach pin $pins {
+    lassign $pin - x0 y0 x1 y1
+    incr allowance [overlap_area [list pin [expr {$x0 - 2000}] [expr {$y0 - 2000}] [expr {$x1 + 2000}] [expr {$y1 + 2000}]] \
+      [list die 0 0 [$die dx] [$die dy]]]
+  }
+  set overlaps 0
+  for {set i 0} {$i < [llength $boxes]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+      incr overlaps [overlap_area [lindex $boxes $i] [lindex $boxes $j]]
+    }
+    foreach pin $pins { incr overlaps [overlap_area [lindex $boxes $i] $pin] }
+  }
+  verdict [expr {$overlaps == 0 && $blocked >= $outline_area - $allowance}] \
+    [format "abstract %s: %d obstruction boxes over %.2f%% of the outline, %d pin shapes clear of them" \
+      $layer [llength $boxes] [expr {100.0 * $blocked / $outline_area}] [llength $pins]]
+}
+
+# Port list for the check of the timing views
+set handle [open $work_dir/ports.txt w]
+foreach name [lsort [dict keys $design_pins]] {
+  lassign [dict get $design_pins $name] direction use
+  if {$use eq "SIGNAL"} { puts $handle "$name $direction" }
+}
+close $handle
+
 if {$failures} { puts "handoff_check: $failures failed"; exit 1 }
-puts "handoff_check: $corner passed"
+puts "handoff_check: abstract passed"
