@@ -170,8 +170,10 @@ handoff: gds
 	HANDOFF_STEP=views $(HANDOFF_ENV) $(HANDOFF_LAYPNR) flow/handoff.tcl > $(HANDOFF_LOGS)/views.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/views.log; exit 1; }
 	$(PYTHON) scripts/handoff_abstract.py $(HANDOFF_WORK)/sfdec_pins.lef $(HANDOFF_SOURCE)/10_final.def $(HANDOFF_DIR)/sfdec.lef
-	HANDOFF_STEP=extract $(HANDOFF_ENV) openroad -exit -no_init -no_splash -threads 1 flow/handoff.tcl \
-	  > $(HANDOFF_LOGS)/extract.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/extract.log; exit 1; }
+	EXTRACT_DEF=$(HANDOFF_SOURCE)/10_final.def EXTRACT_DIR=$(HANDOFF_WORK)/rc \
+	  openroad -exit -no_init -no_splash -threads 1 flow/extract.tcl > $(HANDOFF_LOGS)/extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/extract.log; exit 1; }
+	for corner in slow typ fast; do cp $(HANDOFF_WORK)/rc/$$corner.spef $(HANDOFF_DIR)/sfdec_$$corner.spef; done
 	printf '%s\n' $(HANDOFF_CASES) | xargs -P $(HANDOFF_JOBS) -I{} sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
 	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff.tcl \
 	    > $(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log; exit 1; }' - {}
