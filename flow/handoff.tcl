@@ -117,5 +117,14 @@ if {$step eq "model"} {
   close $output
   read_sdc $work_dir/sfdec_func_${corner}_undriven.sdc
 
+  # Sign-off times each input of a gate on its own, while the layout tool
+  # lets two inputs that carry one signal (a mux select and its complement)
+  # switch together, which shortens early arcs. The view would then ask more
+  # hold at the inputs than sign-off finds, so the tool's hook turns it off.
+  source $flow_dir/settings.tcl
+  array set tool_args {timing_model {}}
+  if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
+  {*}$tool_args(timing_model)
+
   write_timing_model -library_name sfdec_$corner -cell_name sfdec $view_dir/sfdec_$corner.lib
 }

@@ -6,19 +6,30 @@
 Hand-off views read back and checked
 =====================================
 
-1. Run
-======
+1. Runs
+=======
 
 ``make handoff`` writes the views of the routed block from the final
 database and checks each one against the layout or against sign-off's own
-files. The run recorded here (run handoff_views) used copies of the final
-database, DEF, netlist and GDS of run full_pass_d, taken together with the
-sign-off parasitics of that run, through ``HANDOFF_SOURCE`` and
-``HANDOFF_SIGNOFF``. The whole target took 96 s with three sessions at a
-time, and every check printed PASS. ::
+files. Two layouts are recorded here, named by the SHA-256 of their final
+DEF (first 16 digits).
 
-    make -o gds handoff HANDOFF_SOURCE=build/handoff_work/snap \
-      HANDOFF_SIGNOFF=build/handoff_work/snap/spef HANDOFF_ROOT=build/handoff_work/make
+* Layout ``767e0aa921a30cf6`` is that of run full_pass_d. The run
+  handoff_views used copies of its final database, DEF, netlist and GDS,
+  taken together with the sign-off parasitics of that run, through
+  ``HANDOFF_SOURCE`` and ``HANDOFF_SIGNOFF``. Every check printed PASS.
+* Layout ``8a88d9a0cf2b55fc`` comes from the flow with the ECO stage, which
+  inserted 1,121 hold buffers, and from stages that repair hold in both
+  modes. The first ``make handoff`` on it failed the
+  Liberty hold check at every corner. Section 5 gives the cause and the fix.
+  The run after the fix used a copy of the final files of ``build/pnr``,
+  equal in SHA-256 to them, and took 2.2 minutes with two sessions at a
+  time. The hook entry of section 5 came from a copy of the tools' hook
+  file, given through ``FLOW_HOOKS``. ::
+
+    make -o gds handoff HANDOFF_SOURCE=build/libview_work/snap \
+      HANDOFF_ROOT=build/libview_work/make HANDOFF_JOBS=2 \
+      FLOW_HOOKS=build/libview_work/hooks.tcl
 
 The earlier views of run handoff had four faults, which are fixed as
 follows.
@@ -34,7 +45,8 @@ follows.
 2. Views
 ========
 
-The views are written to ``build/handoff/views`` and are listed below.
+The views are written to ``build/handoff/views`` and are listed below,
+with the counts of layout ``8a88d9a0cf2b55fc``.
 
 =========================  ====================================================
 File                       Content
@@ -43,10 +55,10 @@ File                       Content
                            ``10_final.gds``)
 ``sfdec.lef``              Abstract, with 98 pins and obstructions over the
                            outline less the keep-out
-``sfdec_lvs.v``            Netlist for LVS, with the fill cells (94,226) and
+``sfdec_lvs.v``            Netlist for LVS, with the fill cells (94,150) and
                            the VDD and VSS connections of every cell and bank
 ``sfdec.v``                Netlist for timing, without fill cells, with the
-                           tie cells (714) and antenna diodes (4)
+                           tie cells (714) and antenna diodes (3)
 ``sfdec_CORNER.lib``       Timing view of the functional mode at slow, typ
                            and fast
 ``sfdec_CORNER.spef``      Parasitics of sign-off's extraction at each corner
@@ -67,22 +79,27 @@ The SPEF files come from one extraction on the final DEF in plain
 OpenROAD, with the kit's rules and the cut resistances that sign-off sets
 (Cont 22, Via1 to Via4 20, TopVia1 4 and TopVia2 2.2 ohm). The corners
 differ only in the ``*C_UNIT`` line, 1.12 PF at slow, 1 PF at typ and
-0.88 PF at fast, as in sign-off's files. The extraction lines sit in
-``flow/handoff.tcl`` for now.
+0.88 PF at fast, as in sign-off's files.
 
 Each SDC is the project's constraints as the timer read them on the routed
 block at that corner. Every port delay is written as the budget plus the
 reference register's clock arrival at the inputs, and the budget less that
 arrival at the outputs, late for ``-max`` and early for ``-min``. The
-arrivals taken are shown below.
+arrivals taken on layout ``8a88d9a0cf2b55fc`` are shown below (late /
+early).
 
 =======  ===================  ===================  ===================
 Corner   clk, func            ring_clk, func       clk, shift
 =======  ===================  ===================  ===================
-slow     1.5891 / 1.3886 ns   1.2522 / 1.0983 ns   1.5874 / 1.3934 ns
-typ      1.0065 / 0.8787 ns   0.7896 / 0.6876 ns   1.0107 / 0.8768 ns
-fast     0.6769 / 0.5828 ns   0.5286 / 0.4578 ns   0.6776 / 0.5853 ns
+slow     1.6272 / 1.4221 ns   1.1287 / 0.9894 ns   1.6281 / 1.4228 ns
+typ      1.0397 / 0.9021 ns   0.7160 / 0.6232 ns   1.0395 / 0.9020 ns
+fast     0.6956 / 0.6061 ns   0.4849 / 0.4195 ns   0.6997 / 0.6029 ns
 =======  ===================  ===================  ===================
+
+Each timing view is written by the layout tool in a session of its own
+corner, from the functional SDC of that corner without
+``set_driving_cell``. The session times every input of a gate on its own,
+as sign-off does (section 5).
 
 3. How each view is checked
 ===========================
@@ -115,27 +132,27 @@ FAIL line per item, and a check that stops without a verdict fails.
        variable or sourced file, and no message on reading.
      - 0.5 ps
    * - Liberty
-     - Flat timing of the routed block with the same constraints and
-       parasitics: slack at every input (setup, hold) and output (late and
-       early clock to output), and the capacitance of ``clk`` and
-       ``ring_clk``.
+     - Flat timing of the routed block in plain OpenSTA, as sign-off
+       times it, with the same constraints and parasitics: slack at every
+       input (setup, hold) and output (late and early clock to output),
+       and the capacitance of ``clk`` and ``ring_clk``.
      - 10 ps, and 2% of the capacitance
 
 The Liberty tolerance is a fifth of the hold uncertainty. The views hold
-their checks and arcs as tables over slew and load, and the residue of
-interpolating them grows with the corner's delays. Both sides keep the 5%
-derates, because the views fold the block's derate into their setup and
-hold values while the SoC derates their arcs like any cell. The inputs
-``rst_n`` and ``ring_rst_n`` are left out of the comparison, since their
-bound (``set_max_delay -ignore_clock_latency``) cannot be carried by a
-view.
+their checks and arcs as tables over slew and load, which leaves a small
+residue of interpolation. Both sides keep the 5% derates, because the
+views fold the block's derate into their setup and hold values while the
+SoC derates their arcs like any cell. The inputs ``rst_n`` and
+``ring_rst_n`` are left out of the comparison, since their bound
+(``set_max_delay -ignore_clock_latency``) cannot be carried by a view.
 
 4. Results
 ==========
 
-Lines from the abstract and parasitics checks of run handoff_views. ::
+Lines from the abstract check on layout ``8a88d9a0cf2b55fc``, and from the
+parasitics check on layout ``767e0aa921a30cf6``. ::
 
-    PASS  abstract signal pins: 96 shapes with the DEF's layer and rectangle
+    PASS  abstract signal pins: 96 shapes with the DEF's layer and rectangle, differing:
     PASS  abstract VDD: 38 shapes on {TopMetal1}, as the DEF's VDD pin
     PASS  abstract keep-out (1456.80 926.10) to (1942.08 1387.26): 0 obstructions or pin shapes inside
     PASS  abstract outline: OVERLAP of 2 boxes, 2470378.2 um2, die less the keep-out 2470378.2 um2
@@ -143,42 +160,112 @@ Lines from the abstract and parasitics checks of run handoff_views. ::
     PASS  sfdec_slow.spef against sign-off's: 42388 and 42388 nets, 942 compared (every 50th
           and the ports), 0 missing, worst difference 0.0000%
 
-The files below the ``*DATE`` line were byte for byte equal to sign-off's
-at all three corners. The largest differences of the other checks are
-listed below.
+On layout ``767e0aa921a30cf6`` the files below the ``*DATE`` line were
+byte for byte equal to sign-off's at all three corners. On layout
+``8a88d9a0cf2b55fc`` the three SPEF checks failed, as they must until a
+whole sign-off run of that layout exists. ::
+
+    FAIL  sfdec_slow.spef against sign-off's: build/signoff/sfdec/parasitics/slow_1p08V_125C.spef
+          is older than build/libview_work/snap/10_final.def, so it belongs to another layout
+
+The largest differences of the other checks on layout
+``8a88d9a0cf2b55fc``, after the fix, are listed below.
 
 ===================================  =========  =========  =========
 Item (largest difference)            slow       typ        fast
 ===================================  =========  =========  =========
-SDC, port slack, func                0.0 ps     0.0 ps     0.1 ps
-SDC, port slack, shift               0.0 ps     0.0 ps     0.0 ps
-Liberty, setup at the inputs         0.8 ps     0.4 ps     0.5 ps
-Liberty, hold at the inputs          8.6 ps     4.5 ps     2.4 ps
-Liberty, clock to output, late       1.4 ps     1.8 ps     1.0 ps
-Liberty, clock to output, early      0.9 ps     0.8 ps     0.6 ps
-Liberty, clk capacitance (pF)        0.02258    0.02324    0.02424
+SDC, port slack, func                0.0 ps     0.0 ps     0.0 ps
+SDC, port slack, shift               0.1 ps     0.0 ps     0.0 ps
+Liberty, setup at the inputs         0.4 ps     0.4 ps     0.4 ps
+Liberty, hold at the inputs          0.5 ps     1.7 ps     0.4 ps
+Liberty, clock to output, late       1.1 ps     1.3 ps     0.8 ps
+Liberty, clock to output, early      0.7 ps     0.3 ps     0.5 ps
+Liberty, clk capacitance (pF)        0.02542    0.02578    0.02647
 ===================================  =========  =========  =========
 
-Every hold difference leaves the view's slack smaller than the flat one
-(``vit_subch[2]`` at slow, 1.028 against 1.037 ns). The worst slacks of
-the hand-off SDC equalled those of the project's SDC, as shown below.
+The worst slacks of the hand-off SDC on layout ``8a88d9a0cf2b55fc``
+equalled those of the project's SDC within 0.1 ps, as shown below.
 
 ======  ================  ================  ================  ================
 Corner  func setup        func hold         shift setup       shift hold
 ======  ================  ================  ================  ================
-slow    0.9219 ns         0.3189 ns         12.2124 ns        0.0968 ns
-typ     3.1071 ns         0.1516 ns         15.1210 ns        0.0193 ns
-fast    3.6009 ns         0.0653 ns         16.7855 ns        -0.0170 ns
+slow    1.1522 ns         0.3968 ns         12.2932 ns        0.3969 ns
+typ     2.9811 ns         0.2331 ns         15.1267 ns        0.2330 ns
+fast    3.6057 ns         0.1356 ns         16.7843 ns        0.1355 ns
 ======  ================  ================  ================  ================
 
-These figures are read with the kit's cell Liberty, while the sign-off of
-run full_pass_d read the flow platform's older copy of it and reported
-+0.012 ns of hold in shift at fast. With the kit's view, the removal
-check of ``u_clkrst.u_ring_rst.stage2`` from ``ring_rst_n`` misses by
-17 ps in shift at fast. Read with the platform's copy, the same session
-gave +0.0118 ns.
+These figures are read with the kit's cell Liberty. On layout
+``767e0aa921a30cf6`` the sign-off of run full_pass_d read the flow
+platform's older copy of it and reported +0.012 ns of hold in shift at
+fast, while with the kit's view the removal check of
+``u_clkrst.u_ring_rst.stage2`` from ``ring_rst_n`` missed by 17 ps there.
 
-5. Checks seen to fail
+5. Hold at the inputs on the ECO layout
+=======================================
+
+The first ``make handoff`` on layout ``8a88d9a0cf2b55fc`` failed at every
+corner, always at ``vit_valid``. ::
+
+    FAIL  sfdec_slow.lib hold at the inputs: 25 of 33 ports timed, largest difference 0.0370 ns vit_valid (view 0.529810, flat 0.566838)
+    FAIL  sfdec_typ.lib hold at the inputs: 25 of 33 ports timed, largest difference 0.0243 ns vit_valid (view 0.313720, flat 0.338002)
+    FAIL  sfdec_fast.lib hold at the inputs: 25 of 33 ports timed, largest difference 0.0159 ns vit_valid (view 0.184600, flat 0.200531)
+
+The view's slack is the smaller one, so the view asked about 37 ps more
+hold than flat timing finds. That side is safe for the SoC, but it would
+cost it hold buffers on a port that sign-off does not need, and the gap is
+over the tolerance.
+
+Flat timing sets the hold of a rising ``vit_valid`` on
+``u_writer.in_erasure`` (slack 0.5668 ns at slow) and of a falling one on
+``u_writer.in_data[5]`` (0.5674 ns). The view's rising hold value at zero
+slew equals the flat one (0.80521 ns against 0.8052 ns), so the clock tree's latency to
+the capturing registers is counted alike on both sides. Only the falling
+check differed, 0.84229 ns in the view against 0.8047 ns flat. No hold
+buffer lies on these paths. The layout tool, timing the same database,
+SPEF and SDC as the view's session, reported the falling path to
+``u_writer.in_data[0]`` with 0.5298 ns, which is the view's figure. The
+path runs through the input buffer, the accept strobe ``_36893_`` and the
+write mux ``_38725_`` (``sg13g2_a22oi_1``) of that bit. ::
+
+    flat      0.1702    0.0016    1.7339 v _38725_/B2 (sg13g2_a22oi_1)
+              0.0970    0.1271    1.8610 ^ _38725_/Y (sg13g2_a22oi_1)
+    tool      0.1701    0.0016    1.7339 v _38725_/B2 (sg13g2_a22oi_1)
+              0.0785    0.0939    1.8279 ^ _38725_/Y (sg13g2_a22oi_1)
+
+The mux's select ``B2`` and its complement ``A1`` both come from
+``_36893_``, the complement through the inverter ``rebuffer8844`` that the
+layout's repair added. By default the layout tool lets two inputs that
+carry one signal switch together, and its delay report showed the early arc
+``B2 v -> Y ^`` shortened by 35 ps before the derate. Plain
+OpenSTA, which sign-off runs, times each input on its own. With that
+option turned off in the same session, the tool gave 0.5675 ns for
+``u_writer.in_data[5]``, against 0.5674 ns flat. The check's flat side is
+therefore the right one, and the view was at fault.
+
+The view's session now turns the joint switching of inputs off before
+``write_timing_model``. The command is the layout tool's own, so it comes
+from the tools' hook (``tool_args(timing_model)``), which
+``flow/handoff.tcl`` reads from ``FLOW_HOOKS``. The results before and
+after the fix are compared below, as the largest difference of the hold
+check at the inputs.
+
+==============================  =========  =========  =========
+Layout, views                   slow       typ        fast
+==============================  =========  =========  =========
+8a88d9a0cf2b55fc, before        37.0 ps    24.3 ps    15.9 ps
+8a88d9a0cf2b55fc, after         0.5 ps     1.7 ps     0.4 ps
+767e0aa921a30cf6, before        8.6 ps     4.5 ps     2.4 ps
+767e0aa921a30cf6, after         1.2 ps     2.2 ps     1.0 ps
+==============================  =========  =========  =========
+
+The fix also removed the 8.6 ps at ``vit_subch[2]`` on layout
+``767e0aa921a30cf6``, which had been put down to interpolation. The
+largest hold difference there is now 2.2 ps at typ (``ring_in_data[2]``),
+where the view's slack is the larger one. On layout ``8a88d9a0cf2b55fc``
+the fix changed the pins ``vit_valid``, ``vit_subch`` and seven bits of
+``vit_data`` in each view, and every other pin stayed as it was.
+
+6. Checks seen to fail
 ======================
 
 Each check failed once on a bad input, with the lines below.
@@ -206,23 +293,32 @@ Each check failed once on a bad input, with the lines below.
       FAIL  sfdec_fast.lib clock to output, late, at the outputs: largest difference 1.8034 ns vit_ready
       FAIL  sfdec_fast.lib clk capacitance 0.02258 pF, flat 0.02424 pF
 
+* The views written with the inputs switching together, given through
+  ``HANDOFF_LIB`` to the check of the fixed run on layout
+  ``8a88d9a0cf2b55fc``, failed with the lines of section 5 at all three
+  corners.
+
 A timing view written by plain OpenSTA from the same session also failed
 the comparison (setup at the inputs 170 ps off, early clock to output
 45 ps off), because it leaves the derates out of its checks. The views
 stay with the layout tool.
 
-6. Not checked
+7. Not checked
 ==============
 
-* ``make handoff`` was not run on ``build/pnr`` itself, which the ECO stage
-  was rewriting at the time, so the figures above are of full_pass_d.
+* No whole sign-off run of layout ``8a88d9a0cf2b55fc`` existed, so its
+  SPEF files were not compared with sign-off's and the three SPEF checks
+  failed.
+* The GDS in ``build/pnr`` was older than the final DEF of layout
+  ``8a88d9a0cf2b55fc``, and ``make -o gds`` copies it as it is, so the
+  hand-off GDS of that run may belong to the layout before.
 * The SPEF comparison covers one net in 50 and the port nets.
 * The LVS netlist was not run through LVS, and the GDS was only copied.
 * No SoC-level timing with the views was run. The abstract was read back in
   OpenROAD only.
 * The reset inputs were not compared between the views and flat timing.
 
-7. Constraints the SoC applies
+8. Constraints the SoC applies
 ==============================
 
 The text below is for the integration notes. The timing views carry no
@@ -232,8 +328,9 @@ SoC times the block flat (netlist and SPEF), or drives its ports from the
 other clock, it applies the project's bounds between the two clocks. The
 reset inputs keep their bounds of one receiving period less the block's
 own share, which flat timing gave as 1.31 ns for ``rst_n`` and 0.41 ns for
-``ring_rst_n`` at slow. Here ``CORE`` and ``RING`` are the SoC's clocks at
-the block's ``clk`` and ``ring_clk`` pins, and ``sfdec`` is its instance. ::
+``ring_rst_n`` at slow on layout ``767e0aa921a30cf6``. Here ``CORE`` and
+``RING`` are the SoC's clocks at the block's ``clk`` and ``ring_clk``
+pins, and ``sfdec`` is its instance. ::
 
     # Configuration and status crossings inside the block
     set_max_delay 8.70 -ignore_clock_latency -from [get_clocks CORE] -to [get_clocks RING]
