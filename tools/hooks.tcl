@@ -13,3 +13,9 @@ set tool_args(route) [list -droute_time_limit $route_time_limit]
 
 # Estimates forecast the extraction from the kit's rules
 set tool_args(estimate) [list set_extraction_rules_file $rcx_rules]
+
+# Timing views take a gate's inputs one by one, as sign-off times them. The
+# stages keep the tool's joint switching: with it off there, the global route
+# repair chose weaker cells and the final setup slack fell from 1.152 to
+# 0.930 ns (u_sched.u_jobs.dispatch_pointer).
+set tool_args(timing_model) {set_joint_inputs 0}
