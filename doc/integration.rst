@@ -16,15 +16,21 @@ path on an AXI4-Stream, and is one node of the SoC's register ring. The
 parameter ``LANES`` is fixed at RTL freeze (2) and is not a choice at
 integration. The ports and registers are specified in *sfdec interface*.
 
-The outline is 1,942.08 × 1,387.26 µm. Unless a table names another run,
-the figures in these notes come from the whole sign-off run full_pass_d
-(*Whole sign-off run with the calibrated RC table*), made on the layout of
-commit 3398a1e, whose final DEF has the SHA-256 767e0aa921a30cf6 (first 16
-digits). That run ended in SIGNOFF PASS. It read the standard cells'
-Liberty views from the flow install's copy, an older revision than the
-kit's that the layout flow reads. On the same layout the kit's views read
-+0.921 ns of setup slack against +1.186 ns (commit 4a370e6), so the figures
-here will change with the next whole sign-off run.
+The outline is 1,942.08 × 1,387.26 µm. Unless a table or a sentence names
+another run, the figures in sections 2 to 6 come from the whole sign-off run
+full_pass_d (*Whole sign-off run with the calibrated RC table*), made on the
+layout of commit 3398a1e, whose final DEF has the SHA-256 767e0aa921a30cf6
+(first 16 digits). That run ended in SIGNOFF PASS. It read the standard
+cells' Liberty views from the flow install's copy (revision 0.1.3), an older
+revision than the kit's that the layout flow reads. Sign-off now reads the
+kit's cell Liberty at every corner. On the same layout the kit's views read
++0.921 ns of setup slack against +1.186 ns (commit 4a370e6), and with them
+the removal check of ``u_clkrst.u_ring_rst.stage2`` from ``ring_rst_n``
+misses hold by 17 ps in shift at the fast corner (*Hand-off views read back
+and checked*, section 4). The layout flow has since gained an ECO stage and
+hold repair in both modes, so the figures of full_pass_d will be replaced by
+those of the next whole sign-off run. The hand-off views of section 7 were
+checked on a later layout, which is named there.
 
 2 Clocks, resets and constraints
 ================================
@@ -131,20 +137,19 @@ to ``clk``.
 The bounds between the clocks keep the bundled data of both handshakes
 ahead of the synchronized request, within one core period. They are paths
 inside the block and are closed there. The timing views of the hand-off
-leave these bounds out (*Hand-off views and power feed points*, section 3),
-so a view can be tighter than the block between the two clocks, and a SoC
-that times the block from the views carries nothing for them. A
-SoC that times the block flat, from its netlist and parasitics, must apply
-these bounds to the instance as the block's functional SDC gives them. It
-must not cut the two clocks apart with a clock group or a false path in
-both directions at the instance, because that drops the bound that holds
-the bundled data.
+carry no path between the two clocks (section 7.5), so a SoC that times the
+block from the views carries nothing for them. A SoC that times the block
+flat, from its netlist and parasitics, or that drives the block's ports
+from the other clock, must apply these bounds to the instance as section
+7.7 gives them. It must not cut the two clocks apart with a clock group or
+a false path in both directions at the instance, because that drops the
+bound that holds the bundled data.
 
 The reset ports are asynchronous. The SoC carries its reset nets to them
 the same way, as a delay bound without clock latency and with no hold
-check, because the release is synchronized inside the block. In shift the
-synchronizers are bypassed, and both resets are then timed as ordinary
-inputs against ``clk`` (section 4.1).
+check, because the release is synchronized inside the block (section 7.7).
+In shift the synchronizers are bypassed, and both resets are then timed as
+ordinary inputs against ``clk`` (section 4.1).
 
 In func the constraints set ``test_mode`` and ``scan_en`` to 0 by case
 analysis, and in shift to 1. The SoC must hold the same values in its own
@@ -359,11 +364,9 @@ at y = 924.46 µm. The project's check of the final GDS found no shape of the
 block inside the keep-out in run full_pass_d. The SoC may place the monitor
 there and route to it on any layer from the north or the east.
 
-The abstract of the hand-off carries the keep-out as obstructions on Metal1
-to TopMetal1, written from the block's routing blockages (*Hand-off views
-and power feed points*, section 4). Because the outline in the abstract is
-a rectangle, a SoC flow that places the monitor in the keep-out must take
-that obstruction out of its copy of the abstract.
+The abstract of the hand-off leaves the keep-out free on every layer. Its
+outline is the die less the keep-out, so the SoC can place the monitor
+there from the abstract as it is (section 7.3).
 
 6 Layers and power
 ==================
@@ -393,7 +396,9 @@ The block's layers are given below.
 The SoC's TopMetal2 straps above the block follow the kit's rule TM2.bR.
 Where a TopMetal2 line is wider than 5 µm and runs side by side with
 another for over 50 µm, the two must keep 5 µm apart. This applies to
-power straps and rings as well as signals.
+power straps and rings as well as signals. Because the block draws nothing
+on TopMetal2, the density of TopMetal2 over the block is left to the SoC's
+grid and fill.
 
 6.2 Power grid
 --------------
@@ -504,4 +509,263 @@ cell delays, so glitch power is left out.
 7 Reading the views
 ===================
 
-How the SoC reads the block's hand-off views is described in this section.
+7.1 Files
+---------
+
+``make handoff`` writes the views of the routed block from its final
+database into ``build/handoff/views`` and checks each view against the
+block. The files are listed below, with the counts of the layout whose final
+DEF has the SHA-256 8a88d9a0cf2b55fc, the layout of the flow with the ECO
+stage at commit 5a4b13f (*Hand-off views read back and checked*, sections 1
+and 2). No whole sign-off run of that layout is recorded yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``sfdec.gds``
+     - Merged GDS of the routed block, a copy of the flow's final GDS
+   * - ``sfdec.lef``
+     - Abstract with 98 pins (96 signal pins, VDD and VSS) and obstructions
+       over the outline less the keep-out
+   * - ``sfdec_lvs.v``
+     - Netlist for LVS, with the fill cells (94,150) and the VDD and VSS
+       connections of every cell and bank
+   * - ``sfdec.v``
+     - Netlist for timing, without the fill cells, with the tie cells (714)
+       and the antenna diodes (3)
+   * - ``sfdec_CORNER.lib``
+     - Timing view of the functional mode at the corner
+   * - ``sfdec_CORNER.spef``
+     - Parasitics of the sign-off extraction at the corner
+   * - ``sfdec_MODE_CORNER.sdc``
+     - Constraints of ``func`` or ``shift`` at the corner, with numeric port
+       delays
+
+7.2 Corners
+-----------
+
+Each of the timing views, parasitics and constraints is written at the three
+corners listed below. The kit has no bank view at −40 °C, so the fast corner
+pairs the cells at −40 °C with the banks at −55 °C. The extraction has one
+nominal model, and the slow and fast files scale its capacitance as sign-off
+does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Cells
+     - Banks
+     - Wire capacitance
+   * - slow
+     - 1.08 V, 125 °C
+     - 1.08 V, 125 °C
+     - nominal × 1.12
+   * - typ
+     - 1.20 V, 25 °C
+     - 1.20 V, 25 °C
+     - nominal
+   * - fast
+     - 1.32 V, −40 °C
+     - 1.32 V, −55 °C
+     - nominal × 0.88
+
+Sign-off times setup and hold in both modes at the slow and fast corners,
+and power at the typical corner.
+
+7.3 Abstract
+------------
+
+The abstract keeps the pins of the layout, with their antenna figures. Its
+OVERLAP polygon follows the outline less the north-east keep-out, from
+(1,456.80, 926.10) µm to the corner of the die. Metal1 to Metal5 are
+obstructed over the same area, except a gap of 0.24 µm around each signal
+pin. TopMetal1 is obstructed except a gap of 1.64 µm around each VDD and VSS
+strap, so the SoC reaches the straps from TopMetal2. Nothing is drawn on
+TopVia2 or TopMetal2, and nothing inside the keep-out on any layer. The
+supply pins are the TopMetal1 straps of section 6.2.
+
+7.4 Parasitics
+--------------
+
+The three SPEF files come from one extraction of the final DEF, made as
+sign-off makes it. It reads the kit's extraction rules with the cut
+resistances of the kit's technology LEF (Cont 22 Ω, Via1 to Via4 20 Ω,
+TopVia1 4 Ω and TopVia2 2.2 Ω). The files differ only in the ``*C_UNIT``
+line, which is 1.12 PF at slow, 1 PF at typ and 0.88 PF at fast, so the SoC
+reads the file of its corner and scales nothing again. On the layout of run
+full_pass_d the three files were equal, byte for byte below the ``*DATE``
+line, to sign-off's parasitics of that run.
+
+7.5 Timing views
+----------------
+
+The timing views cover the functional mode. Each is written in a session of
+its own corner, from the functional constraints of that corner without
+``set_driving_cell``, so that no driver's delay is added to its arcs. The session times every
+input of a gate on its own, as sign-off does. The views already contain the
+block's 5% derate in their setup and hold values, so the SoC derates their
+arcs like those of any cell and does not derate their checks again.
+
+The views carry no path between ``clk`` and ``ring_clk`` and no arc between
+the two clocks' ports. They also carry no bound on ``rst_n`` and
+``ring_rst_n``, because a ``set_max_delay -ignore_clock_latency`` cannot be
+written into a view. Section 7.7 gives the constraints that the SoC applies
+for both. The shift mode has no timing view. Its constraints serve flat
+timing of the block from the netlist and parasitics.
+
+7.6 Constraints
+---------------
+
+Each SDC is the project's constraints of one mode as the timer reads them on
+the routed block at one corner. The project's constraints refer the port
+delays to a register's clock pin. The hand-off SDC writes each delay as a
+number instead, the budget of section 4.1 plus the reference register's
+clock arrival at the inputs and the budget less that arrival at the
+outputs, late for ``-max`` and early for ``-min``. A file therefore holds
+for its own corner only. The arrivals on layout 8a88d9a0cf2b55fc are listed
+below (late / early).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``clk``, func
+     - ``ring_clk``, func
+     - ``clk``, shift
+   * - slow
+     - 1.6272 / 1.4221 ns
+     - 1.1287 / 0.9894 ns
+     - 1.6281 / 1.4228 ns
+   * - typ
+     - 1.0397 / 0.9021 ns
+     - 0.7160 / 0.6232 ns
+     - 1.0395 / 0.9020 ns
+   * - fast
+     - 0.6956 / 0.6061 ns
+     - 0.4849 / 0.4195 ns
+     - 0.6997 / 0.6029 ns
+
+7.7 Constraints that the SoC applies
+------------------------------------
+
+Where the SoC times the block flat, from its netlist and parasitics, or
+drives the block's ports from the other clock, it applies the block's bounds
+between the two clocks. The reset inputs keep their bound of one receiving
+period less the block's own share, which flat timing gave as 1.31 ns for
+``rst_n`` and 0.41 ns for ``ring_rst_n`` at the slow corner on the layout of
+run full_pass_d. The lines below state them, where ``CORE`` and ``RING`` are
+the SoC's clocks at the block's ``clk`` and ``ring_clk`` pins and ``sfdec``
+is the instance. ::
+
+    # Configuration and status crossings inside the block
+    set_max_delay 8.70 -ignore_clock_latency -from [get_clocks CORE] -to [get_clocks RING]
+    set_max_delay 8.70 -ignore_clock_latency -from [get_clocks RING] -to [get_clocks CORE]
+    set_false_path -hold -from [get_clocks CORE] -to [get_clocks RING]
+    set_false_path -hold -from [get_clocks RING] -to [get_clocks CORE]
+
+    # Reset assertion up to the block's pins
+    set_max_delay 7.39 -ignore_clock_latency -to [get_pins sfdec/rst_n]
+    set_max_delay 39.59 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
+    set_false_path -hold -to [get_pins {sfdec/rst_n sfdec/ring_rst_n}]
+
+7.8 Checks of the views
+-----------------------
+
+Every ``make handoff`` checks each view as listed below. Each check prints
+one PASS or FAIL line per item, and a check that stops without a verdict
+fails. The flat timing of the block is plain OpenSTA, as sign-off runs it,
+with the same constraints and parasitics as the view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 66 22
+
+   * - View
+     - Compared with
+     - Tolerance
+   * - LEF
+     - The final DEF: size, pin names, directions and uses, and the layer
+       and rectangle of every signal and supply shape. No shape inside the
+       keep-out or on TopMetal2, an OVERLAP area equal to the outline less
+       the keep-out, and no obstruction over another or over a pin.
+     - exact
+   * - SPEF
+     - Sign-off's files of the same layout, on every 50th net and every
+       port net: total and ground capacitance, resistance and segments.
+       Every loaded driver is annotated on the netlist.
+     - 0.1% a net
+   * - SDC
+     - The project's constraints on the routed block: worst setup and hold,
+       and the slack at every port. The file names no path, variable or
+       sourced file and gives no message on reading.
+     - 0.5 ps
+   * - Liberty
+     - Flat timing of the routed block: slack at every input (setup and
+       hold) and output (late and early clock to output), and the
+       capacitance of ``clk`` and ``ring_clk``. The reset inputs are left
+       out, because a view cannot carry their bound.
+     - 10 ps, and 2% of the capacitance
+
+The Liberty tolerance is a fifth of the hold uncertainty, and it covers the
+interpolation of the views' tables over slew and load. The largest
+differences on layout 8a88d9a0cf2b55fc are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item (largest difference)
+     - slow
+     - typ
+     - fast
+   * - SDC, port slack, func
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - SDC, port slack, shift
+     - 0.1 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - Liberty, setup at the inputs
+     - 0.4 ps
+     - 0.4 ps
+     - 0.4 ps
+   * - Liberty, hold at the inputs
+     - 0.5 ps
+     - 1.7 ps
+     - 0.4 ps
+   * - Liberty, clock to output, late
+     - 1.1 ps
+     - 1.3 ps
+     - 0.8 ps
+   * - Liberty, clock to output, early
+     - 0.7 ps
+     - 0.3 ps
+     - 0.5 ps
+
+The abstract check passed on that layout. Its three SPEF checks failed,
+because no sign-off parasitics of that layout existed to compare with. On
+the layout of run full_pass_d the SPEF checks passed with a worst
+difference of 0.0000%.
+
+7.9 Not checked
+---------------
+
+The items below were not checked on the hand-off views
+(*Hand-off views read back and checked*, section 7).
+
+* The parasitics of layout 8a88d9a0cf2b55fc were not compared with
+  sign-off's, since no whole sign-off run of that layout existed.
+* The GDS of that hand-off run was older than its final DEF, so it may
+  belong to the layout before.
+* The SPEF comparison covers one net in 50 and the port nets.
+* The LVS netlist was not run through LVS, and the GDS was only copied.
+* No SoC-level timing with the views was run, and the abstract was read
+  back in OpenROAD only.
+* The reset inputs were not compared between the views and flat timing.
