@@ -76,7 +76,9 @@ timer grounds coupling at full value. The result is quoted below.
 
 This is the best that any table of ``set_layer_rc`` and ``set_wire_rc``
 values can do, even with the routed tree known, so the 15 % limit cannot be
-met by the table alone.
+met by the table alone. The ``--floor`` option was taken out of the script
+when it was rewritten for attempt 2 (``runs/rc_attempt_2.rst``), which is
+why this record is the only place that shows it.
 
 After calibration the worst 5 % of the global route estimate (255 nets) are
 mostly shorter nets with several loads (median 159 um, 3.4 ps extracted,
@@ -117,7 +119,8 @@ technology LEF. Read in with ``--spef``, its wire delays are 0.343 of the
 reference at the median. The stock table's 2 ohm a via matches that
 extraction. The reference was kept as the project defined it. Which via
 resistance is right must be settled with the kit before the table is used
-to sign off.
+to sign off. It was settled later by the kit's technology LEF, which the
+sign-off command reads: 20 ohm a cut on Via1 to Via4 (``runs/rc_attempt_2.rst``).
 
 4. Fit
 ======

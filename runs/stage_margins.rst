@@ -40,8 +40,10 @@ an endpoint file whose worst slack differs from the stage's scene report.
 2. Run
 ======
 
-Every figure below comes from the present layout, build/pnr of the run
-before closure, and its whole sign-off run full_pass_d. The sign-off report
+Sections 2 to 5 give the first measurement, and section 8 the closure runs
+that set the margins in force. Every figure of sections 2 to 5 comes from
+the layout of the run before closure and its whole sign-off run
+full_pass_d. The sign-off report
 lists the final DEF with the SHA-256 digest beginning 767e0aa921a30cf6, which
 is that of ``build/pnr/10_final.def``. The stage databases of this run
 predate the endpoint files and the margins in the repair, so the files were
@@ -175,3 +177,43 @@ final DEF. Only the functional mode at the slow corner is compared. The
 shift mode has over 12 ns of setup slack at every stage. A stage that
 changes the netlist after the global route adds its own loss to that of the
 global route stage.
+
+8. Closure runs
+===============
+
+full_pass_d timed the cells with the flow install's copy of their Liberty,
+and the stages with the kit's, which read up to 0.26 ns apart on one path.
+Sign-off now names the kit's files, and the margins were derived again on
+two layouts of the closure flow, each against its own whole or timing
+sign-off run. The losses of the 1,000 worst endpoints are given below in ns.
+
+============  ==============  ===============  ===============  ======================================
+Stage         Run             Median / p95     Largest          Endpoint of the largest loss
+============  ==============  ===============  ===============  ======================================
+placement     closure_a       0.249 / 0.496    1.405            ``u_lane[0].u_keyeq_clkgate`` (GATE)
+clock tree    closure_a       0.059 / 0.239    0.733            ``u_lane[0].u_syndrome.syndrome[50]``
+global route  closure_a       0.061 / 0.218    0.586            ``u_lane[0].u_syndrome.syndrome[50]``
+placement     full_pass_f     0.268 / 0.511    1.384            ``u_lane[0].u_keyeq_clkgate`` (GATE)
+clock tree    full_pass_f     0.072 / 0.240    0.772            ``u_lane[0].u_syndrome.syndrome[46]``
+global route  full_pass_f     0.086 / 0.215    0.473            ``u_lane[0].u_syndrome.syndrome[55]``
+============  ==============  ===============  ===============  ======================================
+
+The margins derived from closure_a (0.87, 0.75 and 0.60 ns) gave the layout
+of full_pass_f, on which the clock tree stage lost 0.772 ns, 22 ps over its
+margin. The margins were derived again from full_pass_f (0.87, 0.80 and
+0.50 ns), and the layout made with them is the same DEF (SHA-256
+8a88d9a0cf2b55fc), because no stage's slack comes near its margin. On it the
+check gives the lines below and ends with exit 1. ::
+
+    stage          median     p95  largest  margin  applied   slack less margin  verdict
+    placement       0.268   0.511    1.384    0.87     0.87   1.186       0.316  FAIL lost more than the margin at u_lane[0].u_keyeq_clkgate.u_cell/GATE
+    clock_tree      0.072   0.240    0.772    0.80     0.80   1.181       0.381  ok
+    global_route    0.086   0.215    0.473    0.50     0.50   1.168       0.668  ok
+
+With the Liberty the same on both sides, the reader's byte path of section 4
+no longer stands out, and the clock tree and global route stages keep their
+losses within their margins. Placement still loses most at the clock gates,
+whose clock arrives about 1 ns before that of the registers that drive their
+enables once the tree is built. A placement that times the tree's latency at
+the gates would be needed to bring the loss under the cap. The miss stands
+in ``signoff/pending``.
