@@ -18,19 +18,22 @@ integration. The ports and registers are specified in *sfdec interface*.
 
 The outline is 1,942.08 × 1,387.26 µm. Unless a table or a sentence names
 another run, the figures in sections 2 to 6 come from the whole sign-off run
-full_pass_d (*Whole sign-off run with the calibrated RC table*), made on the
-layout of commit 3398a1e, whose final DEF has the SHA-256 767e0aa921a30cf6
-(first 16 digits). That run ended in SIGNOFF PASS. It read the standard
-cells' Liberty views from the flow install's copy (revision 0.1.3), an older
-revision than the kit's that the layout flow reads. Sign-off now reads the
-kit's cell Liberty at every corner. On the same layout the kit's views read
-+0.921 ns of setup slack against +1.186 ns (commit 4a370e6), and with them
-the removal check of ``u_clkrst.u_ring_rst.stage2`` from ``ring_rst_n``
-misses hold by 17 ps in shift at the fast corner (*Hand-off views read back
-and checked*, section 4). The layout flow has since gained an ECO stage and
-hold repair in both modes, so the figures of full_pass_d will be replaced by
-those of the next whole sign-off run. The hand-off views of section 7 were
-checked on a later layout, which is named there.
+full_pass_f (*Closure and the final run*, section 1), made on the closure
+layout of commit 42edc03, whose final DEF has the SHA-256 8a88d9a0cf2b55fc
+(first 16 digits). That run passed every check but DRC, which failed on the
+kit's density rules alone, because its GDS was written before the fill of
+section 6.1 was added. Sign-off read the kit's cell Liberty at every corner,
+the same views that the layout flow reads.
+
+The layout flow repairs hold in func and shift at every stage, and its ECO
+stage repairs hold again on the sign-off extraction after routing. In run
+full_pass_f the worst hold slack is 0.136 ns in both modes at the fast
+corner. The removal checks of the ring reset synchronizer from
+``ring_rst_n`` in shift were the block's thinnest while the flow repaired
+hold in func only, and with the kit's Liberty they missed by 17 ps at the
+fast corner. They now hold there by 0.223 ns, at
+``u_clkrst.u_ring_rst.stage1`` (*Closure and the final run*, section 4).
+The hand-off views of section 7 were checked on the same layout.
 
 2 Clocks, resets and constraints
 ================================
@@ -42,7 +45,7 @@ The block has two clock ports, listed below with the constraints that it
 was closed to. Both clocks have 0.26 ns of setup and 0.05 ns of hold
 uncertainty, and every cell and net delay is derated by 0.95 (early) and
 1.05 (late). The insertion delay is the mean clock arrival at the block's
-registers at the slow, typical and fast corners in run full_pass_d.
+registers in func at the slow, typical and fast corners in run full_pass_f.
 
 .. list-table::
    :header-rows: 1
@@ -54,18 +57,19 @@ registers at the slow, typical and fast corners in run full_pass_d.
      - Note
    * - ``clk``
      - 8.70 ns (115 MHz) in func, 40 ns (25 MHz) in shift
-     - 1.490, 0.944, 0.631 ns
+     - 1.525, 0.971, 0.651 ns
      - Also clocks the ring domain in shift
    * - ``ring_clk``
      - 40 ns (25 MHz) in func, asynchronous to ``clk``
-     - 1.176, 0.740, 0.494 ns
+     - 1.059, 0.670, 0.452 ns
      - Unused in shift
 
-The port delays of section 4.1 count from the clock arrival at a register
-near that mean, so the block's insertion delay is already inside the
-budgets. The skew among the port registers in run full_pass_d was at most
-48 ps on ``clk`` and 22 ps on ``ring_clk`` in func at the slow corner, and
-78 ps on ``clk`` in shift.
+In shift the insertion delay of ``clk`` was 1.526, 0.971 and 0.651 ns. The
+port delays of section 4.1 count from the clock arrival at a register near
+that mean, so the block's insertion delay is already inside the budgets. In
+run full_pass_f the clock reached every port register within 27 ps of the
+mean on ``clk`` and within 10 ps on ``ring_clk`` in func at the slow
+corner, and within 40 ps on ``clk`` in shift.
 
 2.2 Resets
 ----------
@@ -109,9 +113,9 @@ reset at the ports in *sfdec interface*, section 8.
 
 The functional constraints hold the exceptions listed below and nothing
 more. Each bound is counted without clock latency, and the worst slack is
-that of run full_pass_d at the slow corner. The bounds between the clocks
-cover 164 endpoints from ``clk`` to ``ring_clk`` and 204 from ``ring_clk``
-to ``clk``.
+that of run full_pass_f at the slow corner. In run full_pass_d the bounds
+between the clocks covered 164 endpoints from ``clk`` to ``ring_clk`` and
+204 from ``ring_clk`` to ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -124,15 +128,19 @@ to ``clk``.
        directions, and ``set_false_path -hold`` between them
      - bundled configuration and status data, handshake requests and
        acknowledges
-     - +7.53 ns
+     - +7.43 ns
    * - ``set_max_delay 8.70`` from ``rst_n``, and ``set_false_path
        -hold`` from it
      - reset assertion into the core
-     - +7.46 ns
+     - +7.45 ns
    * - ``set_max_delay 40.0`` from ``ring_rst_n``, and ``set_false_path
        -hold`` from it
      - reset assertion into the ring domain
-     - +39.80 ns
+     - +38.85 ns
+
+The bound from ``ring_rst_n`` leaves about 1 ns less than on the layout of
+run full_pass_d, because the hold repair in shift put a delay cell on that
+input for the removal check of section 1.
 
 The bounds between the clocks keep the bundled data of both handshakes
 ahead of the synchronized request, within one core period. They are paths
@@ -206,7 +214,7 @@ lengths.
 
 The block has full scan in six chains, one from each ``scan_in[i]`` to
 ``scan_out[i]``, stitched in the layout by placement. The chain lengths of
-run full_pass_d are listed below. They differ by one flip-flop, 0.11% of
+run full_pass_f are listed below. They differ by one flip-flop, 0.11% of
 the longest chain.
 
 .. list-table::
@@ -225,8 +233,9 @@ at 25 MHz. The ring domain shifts on ``clk`` through the test clock mux. A
 synchronizer's first stage always shifts straight into its second stage.
 The clock gates pass the clock while ``scan_en`` is high. The bank memory
 enables are held low during shift, so the banks are not covered by scan,
-and their BIST ports are tied off. The scan shift simulation on the routed
-netlist of run full_pass_d passed through every chain.
+and their BIST ports are tied off. The project's scan shift simulation on
+the routed netlist of the layout of run full_pass_f passed through every
+chain, with at least 200 bits checked at each scan output.
 
 4 Ports
 =======
@@ -293,7 +302,7 @@ the pins, including its wire to the pin.
 --------
 
 The 96 signal pins lie on three edges, as listed below from the final DEF
-of run full_pass_d. Each pin is a 0.72 × 0.20 µm rectangle at the edge,
+of run full_pass_f. Each pin is a 0.72 × 0.20 µm rectangle at the edge,
 its long side across the edge. The span is the range of the pin centres
 along the edge, measured from the block's south-west corner. The north
 edge has no pins.
@@ -360,9 +369,11 @@ is a keep-out for the SoC's process monitor. It measures 485.28 × 461.16 µm,
 specification reserves. The block places no cell, wire or strap there. The
 rows beside it end one site short of its edge, it carries routing blockages
 on Metal1 to TopMetal1, and the TopMetal1 straps east of x = 1,451.8 µm stop
-at y = 924.46 µm. The project's check of the final GDS found no shape of the
-block inside the keep-out in run full_pass_d. The SoC may place the monitor
-there and route to it on any layer from the north or the east.
+at y = 924.46 µm. The fill of section 6.1 stays out of it as well. The
+project's keep-out check found no shape of the block inside the keep-out,
+both in the GDS of run full_pass_f and in the GDS of the same layout after
+fill (SHA-256 b62f0a941e4e9df7). The SoC may place the monitor there and
+route to it on any layer from the north or the east.
 
 The abstract of the hand-off leaves the keep-out free on every layer. Its
 outline is the die less the keep-out, so the SoC can place the monitor
@@ -400,6 +411,68 @@ power straps and rings as well as signals. Because the block draws nothing
 on TopMetal2, the density of TopMetal2 over the block is left to the SoC's
 grid and fill.
 
+The GDS carries metal fill on Metal1 to Metal5 and TopMetal1 and active
+fill on Activ. The fill is drawn on the kit's filler datatype (22) directly
+in the top cell ``sfdec``. No layer is filled inside the keep-out, over a
+bank or within 1 µm of the die edge. Metal fill keeps its distance from
+every shape of its own layer, so it touches no net. TopMetal2 gets no
+fill. The densities over the die are listed below as the fill step counts
+them on the layout of run full_pass_f (filled GDS SHA-256
+b62f0a941e4e9df7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - Layer
+     - Before fill
+     - After fill
+     - Kit's minimum
+   * - Activ
+     - 30.39%
+     - 32.06%
+     - 35% (AFil.g)
+   * - Metal1
+     - 24.84%
+     - 35.54%
+     - 35% (M1.j)
+   * - Metal2
+     - 13.96%
+     - 38.98%
+     - 35% (M2.j)
+   * - Metal3
+     - 16.31%
+     - 40.65%
+     - 35% (M3.j)
+   * - Metal4
+     - 14.92%
+     - 42.13%
+     - 35% (M4.j)
+   * - Metal5
+     - 9.05%
+     - 40.81%
+     - 35% (M5.j)
+   * - TopMetal1
+     - 14.41%
+     - 35.02%
+     - 25% (TM1.c)
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 25% (TM2.c)
+
+The block cannot meet the Activ rules AFil.g and AFil.g2, because its rows
+are full of filler cells and little of the die is left open to active fill.
+It cannot meet TM2.c either, because TopMetal2 is the SoC's (*Metal and
+active fill*, section 5). The density of Activ and TopMetal2 over the block
+is therefore left to the SoC's density check of the whole chip.
+
+The parasitics and timing views are extracted from the DEF, which holds no
+fill, so the coupling of the wires to the fill is in no timing figure of
+this document. The DRC and LVS checks of run full_pass_f read the GDS before
+the fill, and no sign-off run of the filled GDS of this layout is recorded
+here.
+
 6.2 Power grid
 --------------
 
@@ -410,7 +483,7 @@ of x = 1,451.8 µm, which stop below the keep-out. The SoC feeds them from
 its TopMetal2 grid through vias at their crossings, so every TopMetal1
 strap must be crossed by at least one SoC strap of its own net. The grids
 are given below in the block's coordinates, from the final DEF of run
-full_pass_d for the block and from ``scripts/power_sources.py`` for the
+full_pass_f for the block and from ``scripts/power_sources.py`` for the
 SoC.
 
 .. list-table::
@@ -434,7 +507,7 @@ of rule TM2.bR. The IR check feeds each crossing as a point, so the width
 of the SoC's straps does not enter its figures. The target
 ``power-sources`` of ``scripts/measure.mk`` writes the feed points
 (``signoff/sfdec_power.toml``) from the final DEF, and a SoC grid of
-another pitch or offset is entered there. For run full_pass_d it gave 246
+another pitch or offset is entered there. For run full_pass_f it gave 246
 feed points on VDD and 214 on VSS.
 
 6.3 IR drop
@@ -444,7 +517,7 @@ The specification's limit on the block's static IR drop is 2.5% per rail,
 measured from the crossings of its TopMetal1 straps with the SoC grid. In
 a hierarchy the drops of the levels add, so this 2.5% is the block's share
 of the SoC's budget, and the SoC's own drop down to the crossings comes on
-top. The drops of run full_pass_d, at the workload power of section 6.4,
+top. The drops of run full_pass_f, at the workload power of section 6.4,
 are listed below.
 
 .. list-table::
@@ -457,24 +530,24 @@ are listed below.
      - Worst place
    * - VDD
      - 246
-     - 0.025% (0.299 mV)
-     - ``clkbuf_5_3_0_clk`` at (1,335.6, 354.8) µm
+     - 0.038% (0.457 mV)
+     - ``clkbuf_0_clk`` at (10.8, 416.3) µm
    * - VSS
      - 214
-     - 0.022% (0.260 mV)
-     - ``_38911_`` at (1,400.5, 533.2) µm
+     - 0.040% (0.480 mV)
+     - ``clkbuf_leaf_8_clk`` at (434.8, 185.5) µm
 
-The block therefore uses about one hundredth of its 2.5% share with the SoC
-grid above. The figure is an estimate, because the banks' current comes
-from their compiler model (section 6.4).
+The worst drop is therefore about a sixtieth of the block's 2.5% share
+with the SoC grid above. The figure is an estimate, because the banks'
+current comes from their compiler model (section 6.4).
 
 6.4 Workload power
 ------------------
 
 The power of the block in the testbench's workload run, at the typical
 corner (1.20 V, 25 °C) in func with ``clk`` at 8.70 ns and ``ring_clk`` at
-40 ns, is listed below from run full_pass_d. The run lasted 934.6 µs and
-took 15.80 µJ.
+40 ns, is listed below from run full_pass_f. The workload lasted 934.6 µs
+and took 15.92 µJ.
 
 .. list-table::
    :header-rows: 1
@@ -484,20 +557,20 @@ took 15.80 µJ.
      - Power
      - Share
    * - Total
-     - 16.91 mW
+     - 17.04 mW
      - 100%
    * - Clock network
-     - 5.09 mW
-     - 30%
+     - 5.21 mW
+     - 30.6%
    * - Flip-flops
-     - 10.85 mW
-     - 64%
+     - 10.82 mW
+     - 63.5%
    * - Combinational cells
-     - 0.63 mW
-     - 4%
+     - 0.67 mW
+     - 3.9%
    * - Banks
      - 0.34 mW
-     - 2%
+     - 2.0%
    * - Leakage, included above
      - 0.010 mW
      - 0.06%
@@ -517,7 +590,8 @@ database into ``build/handoff/views`` and checks each view against the
 block. The files are listed below, with the counts of the layout whose final
 DEF has the SHA-256 8a88d9a0cf2b55fc, the layout of the flow with the ECO
 stage at commit 5a4b13f (*Hand-off views read back and checked*, sections 1
-and 2). No whole sign-off run of that layout is recorded yet.
+and 2). The whole sign-off run full_pass_f of section 1 was made later on
+the same layout.
 
 .. list-table::
    :header-rows: 1
