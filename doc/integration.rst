@@ -731,9 +731,11 @@ below (late / early).
 Where the SoC times the block flat, from its netlist and parasitics, or
 drives the block's ports from the other clock, it applies the block's bounds
 between the two clocks. The reset inputs keep their bound of one receiving
-period less the block's own share, which flat timing gave as 1.31 ns for
-``rst_n`` and 0.41 ns for ``ring_rst_n`` at the slow corner on the layout of
-run full_pass_d. The lines below state them, where ``CORE`` and ``RING`` are
+period less the block's own share. The shares are the receiving period less
+the slack of the block's own bound at the slow corner in run full_pass_f,
+1.25 ns for ``rst_n`` (slack 7.447 ns) and 1.15 ns for ``ring_rst_n`` (slack
+38.850 ns, which a hold delay cell on that input now takes from it), and the
+bounds are rounded down to 10 ps. The lines below state them, where ``CORE`` and ``RING`` are
 the SoC's clocks at the block's ``clk`` and ``ring_clk`` pins and ``sfdec``
 is the instance. ::
 
@@ -744,8 +746,8 @@ is the instance. ::
     set_false_path -hold -from [get_clocks RING] -to [get_clocks CORE]
 
     # Reset assertion up to the block's pins
-    set_max_delay 7.39 -ignore_clock_latency -to [get_pins sfdec/rst_n]
-    set_max_delay 39.59 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
+    set_max_delay 7.44 -ignore_clock_latency -to [get_pins sfdec/rst_n]
+    set_max_delay 38.84 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
     set_false_path -hold -to [get_pins {sfdec/rst_n sfdec/ring_rst_n}]
 
 7.8 Checks of the views
