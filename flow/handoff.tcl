@@ -5,21 +5,13 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/tech/kit.tcl
 source $flow_dir/tech/cells.tcl
+source $flow_dir/handoff_common.tcl
 
 set source_dir $::env(HANDOFF_SOURCE)
 set view_dir   $::env(HANDOFF_DIR)
 set work_dir   $::env(HANDOFF_WORK)
 set step       $::env(HANDOFF_STEP)
 file mkdir $view_dir $work_dir
-
-# Liberty of the cells and the banks at one corner
-proc corner_libs {corner} {
-  global kit_ref bank_master
-  set cell_file [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-  set bank_file [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-  list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_file.lib \
-       $kit_ref/sg13g2_sram/lib/${bank_master}_$bank_file.lib
-}
 
 # -----------------------------------------------------------------------------
 # Abstract and netlists

@@ -4,20 +4,12 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/tech/kit.tcl
+source $flow_dir/handoff_common.tcl
 set source_dir $::env(HANDOFF_SOURCE)
 set view_dir   $::env(HANDOFF_DIR)
 set work_dir   $::env(HANDOFF_WORK)
 set abstract   [expr {[info exists ::env(HANDOFF_LEF)] ? $::env(HANDOFF_LEF) : "$view_dir/sfdec.lef"}]
 set failures   0
-
-proc verdict {passed text} {
-  if {$passed} {
-    puts "PASS  $text"
-  } else {
-    puts "FAIL  $text"
-    incr ::failures
-  }
-}
 
 # Boxes as {layer x0 y0 x1 y1}, sorted
 proc box_list {boxes} {

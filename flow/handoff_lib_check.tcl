@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/tech/kit.tcl
+source $flow_dir/handoff_common.tcl
 set view_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
 set corner   $::env(HANDOFF_CORNER)
@@ -18,19 +19,7 @@ set failures 0
 set time_tolerance     0.010
 set capacitance_share  0.02
 
-proc verdict {passed text} {
-  if {$passed} {
-    puts "PASS  $text"
-  } else {
-    puts "FAIL  $text"
-    incr ::failures
-  }
-}
-
-set cell_file [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set bank_file [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_file.lib
-read_liberty $kit_ref/sg13g2_sram/lib/${bank_master}_$bank_file.lib
+foreach lib [corner_libs $corner] { read_liberty $lib }
 
 set expected {}
 set handle [open $work_dir/ports.txt]

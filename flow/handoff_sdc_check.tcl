@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/tech/kit.tcl
+source $flow_dir/handoff_common.tcl
 set view_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
 set mode     $::env(HANDOFF_MODE)
@@ -12,19 +13,7 @@ set sdc      [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$v
 set label    "[file tail $sdc] ($mode, $corner)"
 set failures 0
 
-proc verdict {passed text} {
-  if {$passed} {
-    puts "PASS  $text"
-  } else {
-    puts "FAIL  $text"
-    incr ::failures
-  }
-}
-
-set cell_file [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set bank_file [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_file.lib
-read_liberty $kit_ref/sg13g2_sram/lib/${bank_master}_$bank_file.lib
+foreach lib [corner_libs $corner] { read_liberty $lib }
 read_verilog $view_dir/sfdec.v
 link_design sfdec
 
