@@ -177,16 +177,25 @@ Activ to the die and 20,000 um2 to the north-east window, enough for both
 rules by this estimate, but decap cells were taken out of the fill list
 because they broke rule M1.b beside routed metal. This was not tried.
 
-6. Not checked
+6. In the flow
 ==============
 
-The kit's extra rules and the sign-off ``drc`` check were not run again on
-the GDS of the present version, since each takes about an hour. It differs
-from the first only by the 84 dropped shapes, which touched nothing, so no
-other result can change, but no run shows it.
+The ``gds`` target of the flow now merges the GDS and then runs
+``flow/fill.py`` on it (commit 90c5fff). The final version of the fill was
+checked by the sign-off command twice on the closure layout (final DEF
+SHA-256 8a88d9a0cf2b55fc): by ``--only drc,lvs`` in the working checkout
+(run drc_fill), and by the whole release run closure_final from a clean
+checkout. In both, lvs passed and drc, with the kit's extra rules, marked
+only the three density rules of section 5, which stand in
+``signoff/pending``. ::
+
+    OPEN  drc          3 of 6 items passed, 1636 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' ...
+            fail rule/AFil.g2: 1 of '5.6. AFil.g2: Min. Activ coverage ratio ... 25.00.' at (1542.08, 987.26) ...
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ...
+
+7. Not checked
+==============
 
 The sign-off timing reads parasitics extracted from the DEF, which holds no
 fill, so the coupling of the wires to the fill is not in any timing figure.
-
-The gds target in ``tools/flow.mk`` does not run the fill yet, so the GDS in
-``build/pnr`` and every check that reads it are still unfilled.
