@@ -24,6 +24,8 @@ closure_a       layout with the estimates forecast from the kit's rules (RC     
                 attempt 2); margins derived from it
 closure_b       closure_a with long nets held to Metal4 and Metal5 (RC attempt 3),  5b0717b98f627647
                 not kept
+closure_joint   closure layout with the layout tool's joint switching of a gate's   6ce8e89d13e85172
+                inputs turned off in every stage, not kept
 full_pass_f     whole sign-off run with ``--record`` of the closure layout, before  8a88d9a0cf2b55fc
                 the fill; every check passed but drc (density)
 closure_final   ``make signoff`` from a clean checkout of commit 90c5fff with an    8a88d9a0cf2b55fc
@@ -75,6 +77,16 @@ attempt 2, section 5).
 
 *Density.* ``flow/fill.py`` adds metal and active fill to the GDS
 (``runs/density_fill.rst``).
+
+*Joint switching, tried and not kept.* The layout tool times two inputs of
+a gate that carry one signal as switching together, which sign-off does not.
+Run closure_joint turned that off in every stage. The global route repair
+then chose weaker cells on ``u_sched.u_jobs.dispatch_pointer`` (a
+``sg13g2_nand4_1`` driving 80 fF with a 1.44 ns slew), the ECO stage added
+1,171 cells, and the final setup slack fell from 1.152 to 0.930 ns at the
+flow's final stage. The stages keep the tool's default, and only the timing
+views are written with joint switching off (``runs/handoff_views.rst``,
+section 5).
 
 3. Stages of the final layout
 =============================

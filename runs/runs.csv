@@ -13,5 +13,6 @@ full_pass_d,sign-off,1.19,0.00,0.012,0 (1 edge over the cut capacity),0,1332721,
 full_pass_e,sign-off,1.21,0.00,0.139,not read,61 (density rules),1343352,"first whole run with both modes in every stage, the ECO stage (1,034 hold buffers) and the kit's cell Liberty in sign-off; working tree ahead of commit cfafce9; fails drc (density, no metal fill) and record (figures moved)"
 closure_a,final stage,1.16,0.00,0.134,0 (4 tracks over the cut capacity),0,1342024,"commit 6f44a8b; estimates from the kit's extraction rules (RC attempt 2); ECO added 1,121 hold buffers; slack and hold from the sign-off timing group; RC correlation p95 55.3 / 53.4 / 58.2%"
 closure_b,final stage,1.16,0.00,0.130,not read,0,not read,"closure_a with nets over 80 um held to Metal4 and Metal5 (RC attempt 3, not kept); flow's final stage timing; RC correlation p95 62.4 / 58.6 / 44.3%"
+closure_joint,final stage,0.93,0.00,0.129,not read,0,not read,"closure layout with joint switching of a gate's inputs off in every stage; ECO added 1,171 cells; final setup fell from 1.152 to 0.930 ns (u_sched.u_jobs.dispatch_pointer); not kept"
 full_pass_f,sign-off,1.15,0.00,0.136,0 (4 tracks over the cut capacity),61 (density rules),1342024,"commit 42edc03 (margins 0.87 / 0.75 / 0.60); whole run with --record; final DEF 8a88d9a0cf2b55fc; every check passes but drc (density, before the fill); margins derived again from it"
 closure_final,sign-off,1.15,0.00,0.136,0 (4 tracks over the cut capacity),3 (density rules TM2.c AFil.g AFil.g2 pending),1342024,"make signoff from a clean checkout of commit 90c5fff with an empty build; release 1.0; same final DEF 8a88d9a0cf2b55fc, with fill"
