@@ -14,6 +14,9 @@ file mkdir $report_dir
 
 load_timing 1 [read_signoff_parasitics $pnr_dir/9_route.def $pnr_dir/rc/9_route]
 report_scenes $report_dir/9_eco_before.rpt
+foreach scene {func_fast shift_fast} {
+  write_endpoint_slacks $report_dir/9_eco_before_hold_$scene.tsv $scene min
+}
 
 set worst_setup 1e9
 set worst_hold  1e9
@@ -31,6 +34,7 @@ set needed [expr {$worst_setup < $eco_setup_margin || $worst_hold < $hold_margin
 proc cell_masters {} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   return $masters
@@ -40,14 +44,76 @@ set changes [open $report_dir/9_eco_changes.rpt w]
 puts $changes [format "worst setup %.3f ns, worst hold %.3f ns over the scenes; margins %.3f and %.3f ns" \
                  $worst_setup $worst_hold $eco_setup_margin $hold_margin]
 
+# Decap and fill cells as the router saw them
+proc spacer_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} continue
+    lassign [$inst getLocation] x y
+    dict lappend places $y [list [$inst getName] [$master getName] $x [expr {$x + [$master getWidth]}] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Puts back every decap or fill cell whose sites no new, resized or moved cell
+# took, so that the router's view of Metal1 stays as it was routed
+proc restore_spacers {places moved_boxes} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach box $moved_boxes {
+    lassign $box x0 y0 x1 y1
+    if {![dict exists $places $y0]} continue
+    foreach spacer [dict get $places $y0] {
+      lassign $spacer name master left right
+      if {$left < $x1 && $right > $x0} { dict set taken $name 1 }
+    }
+  }
+  set restored 0
+  dict for {y row} $places {
+    foreach spacer $row {
+      lassign $spacer name master left right orient
+      if {[dict exists $taken $name]} continue
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      $inst setOrient $orient
+      $inst setLocation $left $y
+      $inst setPlacementStatus FIRM
+      incr restored
+    }
+  }
+  return [list $restored [dict size $taken]]
+}
+
+proc cell_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    dict set boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$inst getMaster] getName]]
+  }
+  return $boxes
+}
+
 if {$needed} {
   set before [cell_masters]
+  set boxes_before [cell_boxes]
+  set spacers [spacer_places]
 
+  # New cells take the sites of decap and fill cells
+  remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$tool_args(eco_hold)
   detailed_placement
   global_route -end_incremental
+
+  set moved {}
+  dict for {name box} [cell_boxes] {
+    if {![dict exists $boxes_before $name] || [dict get $boxes_before $name] ne $box} {
+      lappend moved [lrange $box 0 3]
+    }
+  }
+  lassign [restore_spacers $spacers $moved] restored taken
   global_connect
 
   detailed_route -output_drc $report_dir/9_eco_route_drc.rpt \
@@ -74,6 +140,7 @@ if {$needed} {
     }
   }
   puts $changes "ECO: $added added, $resized resized, $removed removed"
+  puts $changes "ECO: [llength $moved] cells new, resized or moved; $taken decap or fill cells gave up their sites, $restored put back"
 } else {
   puts $changes "ECO: nothing to fix, cells and wires left as routed"
 }
@@ -83,8 +150,8 @@ close $changes
 # Fill and checks
 # -----------------------------------------------------------------------------
 
-# Plain fill only, because decap cells break rule M1.b next to the routed
-# Metal1.
+# Plain fill in the gaps that the ECO left, because decap cells break rule
+# M1.b next to routed Metal1
 filler_placement $fill_cells
 global_connect
 check_placement

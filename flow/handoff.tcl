@@ -27,7 +27,7 @@ if {$step eq "views"} {
   write_abstract_lef -bloat_occupied_layers $work_dir/sfdec_pins.lef
 
   write_verilog -include_pwr_gnd $view_dir/sfdec_lvs.v
-  write_verilog -remove_cells $fill_cells $view_dir/sfdec.v
+  write_verilog -remove_cells [lsort -unique [concat $decap_fill_cells $fill_cells]] $view_dir/sfdec.v
 }
 
 # -----------------------------------------------------------------------------

@@ -10,6 +10,17 @@ set report_dir build/pnr/reports
 file mkdir $report_dir
 
 # -----------------------------------------------------------------------------
+# Decap and fill
+# -----------------------------------------------------------------------------
+
+# Decap cells fill the rows ahead of the router, which then keeps its Metal1
+# clear of theirs (rule M1.b). They carry more Activ than the fill cells,
+# which the Activ density rules need.
+filler_placement $decap_fill_cells
+global_connect
+check_placement
+
+# -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
 

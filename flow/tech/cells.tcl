@@ -46,8 +46,11 @@ set layout_dont_use {
 set tie_high_cell {sg13g2_tiehi L_HI}
 set tie_low_cell  {sg13g2_tielo L_LO}
 
-# Fill without decap cells, which break rule M1.b when placed late
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells go in before detailed routing, since placed beside routed
+# Metal1 they break rule M1.b. Gaps that they leave, and gaps that an ECO
+# opens after routing, take plain fill.
+set decap_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Clock tree: the kit has no clock buffers, so the plain buffers serve
 set clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
