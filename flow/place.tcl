@@ -3,8 +3,20 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/clock_latency.tcl
 load_design 5_stitch
 load_timing
+
+# -----------------------------------------------------------------------------
+# Clock tree latency
+# -----------------------------------------------------------------------------
+
+# The clocks stay ideal, with the latency that an earlier layout's tree gave
+# at each clock gate, bank and register domain, so that the repair sees the
+# gates' early clock. The sign-off constraints are unchanged.
+set report_dir build/pnr/reports
+file mkdir $report_dir
+set latency_pins [apply_clock_latency_table $flow_dir/tech/clock_latency.csv]
 
 # -----------------------------------------------------------------------------
 # Electrical repair
@@ -24,6 +36,16 @@ repair_design {*}$tool_args(design_repair)
 
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 detailed_placement
+
+# -----------------------------------------------------------------------------
+# Clock gates beside their registers
+# -----------------------------------------------------------------------------
+
+# The placer puts a clock gate by its enable logic, and the tree below it then
+# starts far from the registers that it clocks. A gate whose registers' median
+# point lies farther than gate_move_distance goes there.
+set gate_moves [move_clock_gates $gate_move_distance]
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [stage_margin placement]
 detailed_placement
@@ -37,8 +59,6 @@ global_connect
 # -----------------------------------------------------------------------------
 
 # The estimate that the stage timed with is kept for the wire correlation
-set report_dir build/pnr/reports
-file mkdir $report_dir
 estimate_parasitics -placement -spef_file $pnr_dir/6_place.spef
 report_scenes $report_dir/6_place_scenes.rpt [stage_margin placement]
 write_endpoint_slacks $report_dir/6_place_endpoints.tsv func_slow
@@ -49,5 +69,10 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $report_dir
 report_checks -path_delay min -digits 3 >> $report_dir/6_place_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_place_drv.rpt
 report_design_area              >  $report_dir/6_place_area.rpt
+set handle [open $report_dir/6_place_clock_gates.rpt w]
+puts $handle "clock latency table: $latency_pins clock pins set"
+puts $handle [format "%-44s %8s %8s %10s" gate registers distance moved]
+foreach move $gate_moves { puts $handle [format "%-44s %8d %8.1f %10s" {*}$move] }
+close $handle
 
 save_stage 6_place

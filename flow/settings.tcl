@@ -52,6 +52,7 @@ set sync_first_stage {*stage1*}
 
 set place_density    0.65
 set place_seed       1
+set gate_move_distance 50.0   ;# um from a clock gate to its registers' median point
 set threads          [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,18 @@
+# =============================================================================
+# clock_latency_table.tcl : latency table from a clock tree stage
+# =============================================================================
+
+# The layout and the run's name come from the environment (LATENCY_STAGE,
+# LATENCY_RUN). The stage is timed with its own estimate, as it timed itself.
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/clock_latency.tcl
+set stage $::env(LATENCY_STAGE)
+load_design $stage
+load_timing 1
+estimate_parasitics -placement
+
+set def_digest [lindex [exec sha256sum $pnr_dir/$stage.def] 0]
+set note "the $stage stage of run $::env(LATENCY_RUN) ($stage.def SHA-256 [string range $def_digest 0 15]),\
+ functional mode at the slow corner, mean of early and late arrival"
+set rows [write_clock_latency_table $flow_dir/tech/clock_latency.csv $note]
+puts "clock_latency_table: $rows rows from $stage"
