@@ -38,10 +38,14 @@ report_clock_latency -digits 3    >> $report_dir/7_cts_before_repair.rpt
 # Timing repair
 # -----------------------------------------------------------------------------
 
-# Hold is repaired in every scene, shift included
+# Hold is repaired in every scene, shift included, to the stage's hold
+# margins, which add what the estimate misses to the slack kept after
+# routing, one for the banks' inputs and one for the logic
 repair_design
-repair_timing -setup -setup_margin [stage_margin clock_tree]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin [stage_margin clock_tree] {*}$tool_args(stage_setup)
+set_bank_hold_margin [expr {[stage_margin clock_tree hold_bank] - [stage_margin clock_tree hold]}]
+repair_timing -hold -hold_margin [stage_margin clock_tree hold]
+set_bank_hold_margin 0
 detailed_placement
 check_placement
 global_connect
@@ -53,6 +57,9 @@ global_connect
 estimate_parasitics -placement -spef_file $pnr_dir/7_cts.spef
 report_scenes $report_dir/7_cts_scenes.rpt [stage_margin clock_tree]
 write_endpoint_slacks $report_dir/7_cts_endpoints.tsv func_slow
+foreach scene {func_fast shift_fast} {
+  write_endpoint_slacks $report_dir/7_cts_hold_$scene.tsv $scene min
+}
 report_worst_slack -max -digits 3 >  $report_dir/7_cts_timing.rpt
 report_tns -digits 3              >> $report_dir/7_cts_timing.rpt
 report_worst_slack -min -digits 3 >> $report_dir/7_cts_timing.rpt

@@ -31,8 +31,10 @@ report_worst_slack -min -digits 3 >> $report_dir/8_groute_before_repair.rpt
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin [stage_margin global_route]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin [stage_margin global_route] {*}$tool_args(stage_setup)
+set_bank_hold_margin [expr {[stage_margin global_route hold_bank] - [stage_margin global_route hold]}]
+repair_timing -hold -hold_margin [stage_margin global_route hold]
+set_bank_hold_margin 0
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -53,6 +55,9 @@ check_placement
 estimate_parasitics -global_routing -spef_file $pnr_dir/8_groute.spef
 report_scenes $report_dir/8_groute_scenes.rpt [stage_margin global_route]
 write_endpoint_slacks $report_dir/8_groute_endpoints.tsv func_slow
+foreach scene {func_fast shift_fast} {
+  write_endpoint_slacks $report_dir/8_groute_hold_$scene.tsv $scene min
+}
 report_worst_slack -max -digits 3 >  $report_dir/8_groute_timing.rpt
 report_tns -digits 3              >> $report_dir/8_groute_timing.rpt
 report_worst_slack -min -digits 3 >> $report_dir/8_groute_timing.rpt

@@ -10,7 +10,7 @@ source $flow_dir/endpoint_slacks.tcl
 
 # Options that only the team's router takes come from a hook kept with the
 # tools, so that these scripts hold OpenROAD's commands alone.
-array set tool_args {design_repair {} cts {} route {} estimate {}}
+array set tool_args {design_repair {} cts {} route {} estimate {} stage_setup {} eco_hold {}}
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
 
 set pnr_dir build/pnr
@@ -84,19 +84,36 @@ proc load_timing {{tree 0} {parasitics {}}} {
 # Margins and reports
 # -----------------------------------------------------------------------------
 
-# Setup slack that a stage keeps in hand for later stages and sign-off
-proc stage_margin {stage} {
+# Setup or hold slack that a stage keeps in hand for later stages and sign-off
+proc stage_margin {stage {check setup}} {
   global flow_dir
   set handle [open $flow_dir/tech/margins.csv]
   set margin ""
   while {[gets $handle line] >= 0} {
     if {[string match #* $line]} continue
-    set fields [split $line ,]
-    if {[lindex $fields 0] eq $stage} { set margin [lindex $fields 1] }
+    lassign [split $line ,] name kind value
+    if {$name eq $stage && $kind eq $check} { set margin $value }
   }
   close $handle
-  if {![string is double -strict $margin]} { error "margins.csv has no margin for $stage" }
+  if {![string is double -strict $margin]} { error "margins.csv has no $check margin for $stage" }
   return $margin
+}
+
+# The bank macros' inputs lose more hold slack to the extraction than the
+# logic does, through the long crossbar nets. A stage repairs them to their
+# own margin by a larger hold uncertainty at the banks' clock pins, in its
+# own session only; extra 0 puts back the constraints' value.
+proc set_bank_hold_margin {extra} {
+  set bank_clock_pins [get_pins u_bank*.u_sram.u_macro/A_CLK]
+  foreach mode {func shift} {
+    set handle [open constraints/$mode.sdc]
+    set found [regexp -all -inline -line {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[all_clocks\]} [read $handle]]
+    close $handle
+    if {[llength $found] != 2} { error "constraints/$mode.sdc: no single hold uncertainty of all clocks" }
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {[lindex $found 1] + $extra}] $bank_clock_pins
+  }
+  set_mode func
 }
 
 # Worst setup and hold slack and setup TNS of each scene, in ns

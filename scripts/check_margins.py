@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_margins.py : setup slack lost per endpoint against stage margins
+# check_margins.py : slack lost per endpoint against stage margins
 # =============================================================================
 """Hold the late slack that each near-critical endpoint loses from a layout
 stage to sign-off to that stage's margin, and each margin to a tenth of the
-clock period.
+clock period. With --check hold, the early slack lost at the fast corner
+is held to each stage's hold margin less the hold target, with one margin
+for the bank macro pins and one for every other endpoint.
 
     check_margins.py SIGNOFF_DIR [--reports build/pnr/reports] [--pnr build/pnr]
                      [--margins flow/tech/margins.csv] [--population 1000]
+    check_margins.py SIGNOFF_DIR --check hold [--reference signoff|routed] ...
 
 Exit 0 when every stage keeps its margin, 1 when one does not, 2 when an
 input is missing, unreadable or of another layout.
@@ -37,6 +40,39 @@ PERIOD_SHARE = 0.10
 SCENE = "func_slow"
 REPORT_TOLERANCE = 0.0006
 
+# Hold, at the fast corner in both modes
+HOLD_STAGES = {
+    "clock_tree": "7_cts",
+    "global_route": "8_groute",
+}
+ROUTED = "9_eco_before"
+HOLD_MODES = ("func", "shift")
+HOLD_CORNER = "fast_1p32V_m40C"
+EARLY_CHECKS = ("hold", "removal", "output hold")
+
+# Hold slack that the block keeps after routing, which is the ECO's hold
+# margin, read from the layout settings so that the two cannot part
+SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
+
+
+def read_hold_target(path=SETTINGS):
+    found = re.findall(r"^set hold_margin\s+([0-9.]+)", path.read_text(), re.M)
+    if len(found) != 1:
+        print(f"check_margins: {path} does not set hold_margin once", file=sys.stderr)
+        sys.exit(2)
+    return float(found[0])
+
+
+HOLD_TARGET = read_hold_target()
+
+# The crossbar nets into the bank macros lose several times the hold slack
+# of the register paths, so their pins get a margin of their own.
+HOLD_CLASSES = {
+    "hold": "endpoints other than the bank macro pins",
+    "hold_bank": "bank macro pins",
+}
+BANK_MACRO = re.compile(r"u_bank\[\d+\]\.u_sram\.u_macro")
+
 
 class InputError(Exception):
     pass
@@ -46,12 +82,16 @@ class InputError(Exception):
 # Sign-off
 # -----------------------------------------------------------------------------
 
-def signoff_period(signoff_dir):
+def signoff_report(signoff_dir):
     path = Path(signoff_dir) / "report.json"
     try:
-        report = json.loads(path.read_text())
+        return path, json.loads(path.read_text())
     except (OSError, ValueError) as error:
         raise InputError(f"{path}: {error}")
+
+
+def signoff_period(signoff_dir):
+    path, report = signoff_report(signoff_dir)
     figures = report.get("figures", {})
     period = figures.get("period_clk_ns", figures.get("period_ns"))
     if not isinstance(period, (int, float)) or period <= 0:
@@ -59,18 +99,20 @@ def signoff_period(signoff_dir):
     return period, report.get("inputs", {})
 
 
-def signoff_endpoints(signoff_dir):
-    """Worst late slack per endpoint, over every row that times it."""
-    path = Path(signoff_dir) / "timing" / MODE / CORNER / "sta.tsv"
+def signoff_endpoints(signoff_dir, mode=MODE, corner=CORNER, path_delay="max"):
+    """Worst slack per endpoint, over every row that times it."""
+    path = Path(signoff_dir) / "timing" / mode / corner / "sta.tsv"
+    checks = LATE_CHECKS if path_delay == "max" else EARLY_CHECKS
+    side = "late" if path_delay == "max" else "early"
     if not path.is_file():
         raise InputError(f"{path} is missing")
     endpoints = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields[0] != "slack" or len(fields) < 2 or fields[1] != "max":
+            if fields[0] != "slack" or len(fields) < 2 or fields[1] != path_delay:
                 continue
-            if len(fields) != 7 or fields[2] not in LATE_CHECKS:
+            if len(fields) != 7 or fields[2] not in checks:
                 raise InputError(f"{path}:{number}: unparsed line '{line.strip()}'")
             try:
                 slack = float(fields[4])
@@ -80,7 +122,7 @@ def signoff_endpoints(signoff_dir):
             if endpoint not in endpoints or slack < endpoints[endpoint][0]:
                 endpoints[endpoint] = (slack, fields[2])
     if not endpoints:
-        raise InputError(f"{path} has no late slack rows")
+        raise InputError(f"{path} has no {side} slack rows")
     return endpoints
 
 
@@ -124,6 +166,11 @@ def stage_endpoints(reports_dir, stage):
     return endpoints
 
 
+def scene_row(text, scene):
+    """Setup, setup less margin, hold and TNS of one scene of a scenes report."""
+    return re.search(rf"^{scene}\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)$", text, re.MULTILINE)
+
+
 # The endpoint file and the scene report come from the same stage session,
 # so a disagreement means that one of them is left over from another run.
 def scene_report(reports_dir, stage, endpoints):
@@ -131,7 +178,7 @@ def scene_report(reports_dir, stage, endpoints):
     if not path.is_file():
         raise InputError(f"{path} is missing")
     text = path.read_text()
-    row = re.search(rf"^{SCENE}\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)$", text, re.MULTILINE)
+    row = scene_row(text, SCENE)
     applied = re.search(r"^setup_net is the setup slack less the stage margin of (-?[\d.]+) ns$",
                         text, re.MULTILINE)
     if not text.startswith("scene") or not row or not applied:
@@ -147,21 +194,34 @@ def scene_report(reports_dir, stage, endpoints):
 # Margins
 # -----------------------------------------------------------------------------
 
-def read_margins(path):
+def read_margins(path, check="setup"):
     try:
         with open(path, newline="") as handle:
-            rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+            reader = csv.DictReader(line for line in handle if not line.startswith("#"))
+            rows = list(reader)
     except OSError as error:
         raise InputError(f"{path}: {error}")
+    if "check" not in (reader.fieldnames or []):
+        raise InputError(f"{path} has no column check")
     margins = {}
     for row in rows:
+        if row["check"] != "setup" and row["check"] not in HOLD_CLASSES:
+            raise InputError(f"{path}: unreadable row {row}")
+        if (row["check"] == "setup") != (check == "setup"):
+            continue
         try:
-            margins[row["stage"]] = float(row["margin_ns"])
+            margins[row["stage"], row["check"]] = float(row["margin_ns"])
         except (KeyError, TypeError, ValueError):
             raise InputError(f"{path}: unreadable row {row}")
-    for stage in STAGES:
-        if stage not in margins:
-            raise InputError(f"{path} has no margin for {stage}")
+    if check == "setup":
+        for stage in STAGES:
+            if (stage, "setup") not in margins:
+                raise InputError(f"{path} has no margin for {stage}")
+        return {stage: margins[stage, "setup"] for stage in STAGES}
+    for stage in HOLD_STAGES:
+        for name in HOLD_CLASSES:
+            if (stage, name) not in margins:
+                raise InputError(f"{path} has no {name} margin for {stage}")
     return margins
 
 
@@ -222,17 +282,216 @@ def print_unmatched(stages):
 
 
 # -----------------------------------------------------------------------------
+# Hold
+# -----------------------------------------------------------------------------
+
+REFERENCE_PLACES = {"signoff": "at sign-off", "routed": "on the routed layout"}
+
+
+def hold_scene(mode):
+    return f"{mode}_fast"
+
+
+def hold_class(endpoint):
+    instance = endpoint.rpartition("/")[0]
+    return "hold_bank" if BANK_MACRO.fullmatch(instance) else "hold"
+
+
+def hold_endpoints(reports_dir, session, mode):
+    """Worst early slack per endpoint as one session wrote it for one scene."""
+    path = Path(reports_dir) / f"{session}_hold_{hold_scene(mode)}.tsv"
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    title = re.search(r"scene (\S+), (\w+) checks", lines[0]) if lines and lines[0].startswith("#") else None
+    if not title:
+        raise InputError(f"{path} has no title line naming its scene")
+    if title.groups() != (hold_scene(mode), "early"):
+        raise InputError(f"{path} holds the {title.group(2)} checks of scene {title.group(1)}, "
+                         f"not the early checks of {hold_scene(mode)}")
+    if len(lines) < 2 or lines[1] != "endpoint\tcheck\tslack_ns\tstartpoint":
+        raise InputError(f"{path} has no header line")
+    endpoints = {}
+    for number, line in enumerate(lines[2:], 3):
+        fields = line.split("\t")
+        try:
+            if len(fields) != 4 or fields[1] not in EARLY_CHECKS:
+                raise ValueError
+            slack = float(fields[2])
+            if not math.isfinite(slack):
+                raise ValueError
+        except ValueError:
+            raise InputError(f"{path}:{number}: unparsed line '{line}'")
+        if fields[0] not in endpoints or slack < endpoints[fields[0]][0]:
+            endpoints[fields[0]] = (slack, fields[1])
+    if not endpoints:
+        raise InputError(f"{path} has no endpoints")
+    return endpoints
+
+
+# Every hold repair stops at the same slack, so a file of another session
+# often has the same worst slack and passes this test.
+def hold_session(reports_dir, session, mode):
+    endpoints = hold_endpoints(reports_dir, session, mode)
+    name = f"{session}.rpt" if session == ROUTED else f"{session}_scenes.rpt"
+    path = Path(reports_dir) / name
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    text = path.read_text()
+    row = scene_row(text, hold_scene(mode))
+    if not text.startswith("scene") or not row:
+        raise InputError(f"{path} has no row {hold_scene(mode)}")
+    hold = float(row.group(3))
+    worst = min(slack for slack, _ in endpoints.values())
+    if abs(hold - worst) > REPORT_TOLERANCE:
+        raise InputError(f"{path} gives {hold:.3f} ns of hold slack in {hold_scene(mode)}, "
+                         f"its endpoint file {worst:.3f} ns")
+    return endpoints
+
+
+def hold_reference(reference, signoff_dir, reports_dir, pnr_dir):
+    """Early slack per mode and endpoint at sign-off or on the routed layout."""
+    if reference == "routed":
+        return {mode: hold_session(reports_dir, ROUTED, mode) for mode in HOLD_MODES}
+    if signoff_dir is None:
+        raise InputError("no sign-off run folder given")
+    _, report = signoff_report(signoff_dir)
+    check_same_layout(report.get("inputs", {}), pnr_dir)
+    return {mode: signoff_endpoints(signoff_dir, mode, HOLD_CORNER, "min") for mode in HOLD_MODES}
+
+
+def class_members(populations, reference, count):
+    """Endpoints of the population by class, as (mode, endpoint)."""
+    members = {name: [(mode, endpoint) for mode in HOLD_MODES for endpoint in populations[mode]
+                      if hold_class(endpoint) == name]
+               for name in HOLD_CLASSES}
+    for name, found in members.items():
+        if not found:
+            raise InputError(f"no endpoint of class {name} ({HOLD_CLASSES[name]}) among the {count} "
+                             f"worst early endpoints per mode {REFERENCE_PLACES[reference]}")
+    return members
+
+
+def class_losses(members, modes):
+    """Losses of one class at one stage, over both modes."""
+    losses = {(mode, endpoint): modes[mode]["losses"][endpoint]
+              for mode, endpoint in members if endpoint in modes[mode]["losses"]}
+    summary = {"endpoints": len(members), "timed": len(losses), "losses": losses,
+               "missing": [key for key in members if key not in losses]}
+    if losses:
+        largest = max(losses, key=lambda key: (losses[key], key))
+        summary.update(median=statistics.median(losses.values()),
+                       p95=percentile(losses.values(), 0.95),
+                       largest=losses[largest], largest_mode=largest[0], largest_endpoint=largest[1])
+    return summary
+
+
+def load_hold(reference, signoff_dir, reports_dir, pnr_dir, count):
+    if count < 1:
+        raise InputError(f"a population of {count} endpoints")
+    references = hold_reference(reference, signoff_dir, reports_dir, pnr_dir)
+    populations = {mode: worst_endpoints(references[mode], count) for mode in HOLD_MODES}
+    members = class_members(populations, reference, count)
+    stages = {}
+    classes = {}
+    for stage, session in HOLD_STAGES.items():
+        stages[stage] = {}
+        for mode in HOLD_MODES:
+            endpoints = hold_session(reports_dir, session, mode)
+            losses, summary = stage_losses(populations[mode], references[mode], endpoints)
+            summary["reference_only"] = sorted(set(references[mode]) - set(endpoints))
+            summary["stage_only"] = sorted(set(endpoints) - set(references[mode]))
+            stages[stage][mode] = {"endpoints": endpoints, "losses": losses, "summary": summary}
+        classes[stage] = {name: class_losses(found, stages[stage]) for name, found in members.items()}
+    return references, populations, stages, classes
+
+
+def print_hold_population(references, populations, reference):
+    for mode in HOLD_MODES:
+        population = populations[mode]
+        edge = references[mode][population[-1]][0]
+        print(f"population: the {len(population)} worst of {len(references[mode])} early endpoints "
+              f"{REFERENCE_PLACES[reference]} ({mode}, {HOLD_CORNER}), slack up to {edge:.3f} ns")
+    for name, description in HOLD_CLASSES.items():
+        counts = [sum(hold_class(endpoint) == name for endpoint in populations[mode]) for mode in HOLD_MODES]
+        shares = ", ".join(f"{mode} {number}" for mode, number in zip(HOLD_MODES, counts))
+        print(f"class {name}: {sum(counts)} {description} in the population ({shares})")
+
+
+def print_hold_unmatched(stages, reference):
+    for stage, modes in stages.items():
+        for mode, data in modes.items():
+            summary = data["summary"]
+            for side, names in ((REFERENCE_PLACES[reference], summary["reference_only"]),
+                                (f"at {stage}", summary["stage_only"])):
+                if names:
+                    print(f"{stage} {mode}: {len(names)} endpoints timed {side} only")
+                for name in names:
+                    print(f"  {name}")
+            for name in summary["missing"]:
+                print(f"{stage} {mode}: not timed at the stage, in the population: {name}")
+
+
+def check_hold(args):
+    try:
+        margins = read_margins(args.margins, "hold")
+        references, populations, stages, classes = load_hold(args.reference, args.signoff, args.reports,
+                                                             args.pnr, args.population)
+    except InputError as error:
+        print(f"check_margins: {error}", file=sys.stderr)
+        return 2
+
+    print_hold_population(references, populations, args.reference)
+    print_hold_unmatched(stages, args.reference)
+    print(f"target: {HOLD_TARGET:.2f} ns of hold slack after routing; margins as {args.margins} gives "
+          f"them, since the stage reports do not record a hold margin")
+
+    print(f"{'stage':13s} {'class':9s} {'endpoints':>9s} {'median':>7s} {'p95':>7s} {'largest':>8s} "
+          f"{'margin':>7s} {'less target':>11s}  verdict")
+    failed = 0
+    for stage, summaries in classes.items():
+        for name, summary in summaries.items():
+            margin = margins[stage, name]
+            allowed = margin - HOLD_TARGET
+            faults = []
+            if allowed < -1e-9:
+                faults.append(f"margin under the target of {HOLD_TARGET:.2f} ns")
+            if summary["missing"]:
+                faults.append(f"not timed at the stage: {len(summary['missing'])} of the set")
+            if "largest" in summary and summary["largest"] > allowed + 1e-9:
+                faults.append(f"lost more than the margin less the target at "
+                              f"{summary['largest_endpoint']} ({summary['largest_mode']})")
+            verdict = "FAIL " + ", ".join(faults) if faults else "ok"
+            failed += bool(faults)
+            figures = "".join(f" {summary[figure]:7.3f}" if figure in summary else f" {'-':>7s}"
+                              for figure in ("median", "p95"))
+            largest = f"{summary['largest']:8.3f}" if "largest" in summary else f"{'-':>8s}"
+            print(f"{stage:13s} {name:9s} {summary['endpoints']:9d}{figures} {largest} {margin:7.2f} "
+                  f"{allowed:11.2f}  {verdict}")
+    return 1 if failed else 0
+
+
+# -----------------------------------------------------------------------------
 # Check
 # -----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("signoff", help="folder of a whole sign-off run")
+    parser.add_argument("signoff", nargs="?", help="folder of a whole sign-off run")
+    parser.add_argument("--check", choices=("setup", "hold"), default="setup")
+    parser.add_argument("--reference", choices=("signoff", "routed"),
+                        help="hold only: sign-off (default) or the routed layout before the ECO")
     parser.add_argument("--reports", default="build/pnr/reports")
     parser.add_argument("--pnr", default="build/pnr")
     parser.add_argument("--margins", default="flow/tech/margins.csv")
     parser.add_argument("--population", type=int, default=POPULATION)
     args = parser.parse_args()
+
+    if args.check == "hold":
+        args.reference = args.reference or "signoff"
+        return check_hold(args)
+    if args.reference or not args.signoff:
+        parser.error("the setup check takes a sign-off run folder and no --reference")
 
     try:
         margins = read_margins(args.margins)

@@ -3,11 +3,15 @@
 # derive_margins.py : stage margins from per-endpoint slack losses
 # =============================================================================
 """Write the per-endpoint losses of a run and the margin table derived from
-them.
+them. Setup margins are measured against a sign-off run, hold margins against
+the routed layout before the ECO on the sign-off extraction. Each rewrites
+its own rows of the table and keeps the rows of the other.
 
     derive_margins.py SIGNOFF_DIR --run NAME [--reports build/pnr/reports]
                       [--pnr build/pnr] [--population 1000]
                       [--margins flow/tech/margins.csv] [--data runs/data/margins_endpoints.csv]
+    derive_margins.py --check hold --run NAME [--reports build/pnr/reports] [--population 1000]
+                      [--margins flow/tech/margins.csv] [--data runs/data/hold_margins_endpoints.csv]
 """
 
 import argparse
@@ -17,13 +21,61 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_margins import (CORNER, MODE, PERIOD_SHARE, POPULATION, STAGES, InputError,
-                           load_all, print_unmatched)
+from check_margins import (CORNER, HOLD_CLASSES, HOLD_CORNER, HOLD_MODES, HOLD_STAGES, HOLD_TARGET,
+                           MODE, PERIOD_SHARE, POPULATION, ROUTED, STAGES, InputError, hold_class,
+                           load_all, load_hold, print_hold_unmatched, print_unmatched)
 
 # Margins are whole steps of 0.05 ns, so that a rerun of the same layout that
 # moves a slack by a few picoseconds keeps its margin.
 STEP = 0.05
 
+# Hold losses are about a tenth of the setup losses, so their step is finer
+HOLD_STEP = 0.01
+
+COLUMNS = ["stage", "check", "margin_ns", "largest_loss_ns", "p95_loss_ns", "median_loss_ns",
+           "endpoints", "not_timed", "run", "basis"]
+HOLD_TITLE = "# derive_margins.py --check hold"
+
+
+# -----------------------------------------------------------------------------
+# Table
+# -----------------------------------------------------------------------------
+
+def kept_table(path, check):
+    """Title lines and rows of the other check, as the table holds them."""
+    path = Path(path)
+    if not path.is_file():
+        return [], []
+    lines = path.read_text().splitlines()
+    titles = [line for line in lines
+              if line.startswith("#") and line.startswith(HOLD_TITLE) == (check == "setup")]
+    reader = csv.DictReader(line for line in lines if not line.startswith("#"))
+    rows = list(reader)
+    if reader.fieldnames != COLUMNS:
+        raise InputError(f"{path} has other columns than {','.join(COLUMNS)}")
+    for row in rows:
+        if row["check"] != "setup" and row["check"] not in HOLD_CLASSES:
+            raise InputError(f"{path}: unreadable row {row}")
+    return titles, [[row[name] for name in COLUMNS] for row in rows
+                    if (row["check"] == "setup") != (check == "setup")]
+
+
+# Setup rows and their title line come first, hold rows after them
+def write_table(path, check, title, rows, kept):
+    kept_titles, kept_rows = kept
+    titles = [title] + kept_titles if check == "setup" else kept_titles + [title]
+    ordered = rows + kept_rows if check == "setup" else kept_rows + rows
+    with open(path, "w", newline="") as handle:
+        for line in titles:
+            handle.write(line + "\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(COLUMNS)
+        writer.writerows(ordered)
+
+
+# -----------------------------------------------------------------------------
+# Setup
+# -----------------------------------------------------------------------------
 
 def derive(summary, cap, run, count):
     if "largest" not in summary:
@@ -40,20 +92,16 @@ def derive(summary, cap, run, count):
                     f"{where}, rounded up to {STEP:.2f} ns")
 
 
-def write_margins(path, run, count, stages, margins):
-    with open(path, "w", newline="") as handle:
-        handle.write(f"# derive_margins.py from {run}: late slack lost from each stage to sign-off "
-                     f"({MODE}, {CORNER}) by the {count} worst endpoints at sign-off\n")
-        writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["stage", "margin_ns", "largest_loss_ns", "p95_loss_ns", "median_loss_ns",
-                         "endpoints", "not_timed", "run", "basis"])
-        for stage, data in stages.items():
-            summary = data["summary"]
-            margin, basis = margins[stage]
-            figures = [f"{summary[name]:.3f}" if name in summary else ""
-                       for name in ("largest", "p95", "median")]
-            writer.writerow([stage, f"{margin:.2f}", *figures, summary["endpoints"],
-                             len(summary["missing"]), run, basis])
+def setup_rows(stages, margins, run):
+    rows = []
+    for stage, data in stages.items():
+        summary = data["summary"]
+        margin, basis = margins[stage]
+        figures = [f"{summary[name]:.3f}" if name in summary else ""
+                   for name in ("largest", "p95", "median")]
+        rows.append([stage, "setup", f"{margin:.2f}", *figures, summary["endpoints"],
+                     len(summary["missing"]), run, basis])
+    return rows
 
 
 def write_data(path, run, signoff_dir, reports_dir, signoff, population, stages):
@@ -76,18 +124,9 @@ def write_data(path, run, signoff_dir, reports_dir, signoff, population, stages)
             writer.writerow(row)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("signoff", help="folder of a whole sign-off run")
-    parser.add_argument("--run", required=True, help="name of the run in the records")
-    parser.add_argument("--reports", default="build/pnr/reports")
-    parser.add_argument("--pnr", default="build/pnr")
-    parser.add_argument("--population", type=int, default=POPULATION)
-    parser.add_argument("--margins", default="flow/tech/margins.csv")
-    parser.add_argument("--data", default="runs/data/margins_endpoints.csv")
-    args = parser.parse_args()
-
+def derive_setup(args):
     try:
+        kept = kept_table(args.margins, "setup")
         period, signoff, population, stages = load_all(args.signoff, args.reports, args.pnr,
                                                         args.population)
     except InputError as error:
@@ -100,12 +139,130 @@ def main():
                for stage, data in stages.items()}
     print_unmatched(stages)
 
-    Path(args.data).parent.mkdir(parents=True, exist_ok=True)
-    write_data(args.data, args.run, args.signoff, args.reports, signoff, population, stages)
-    write_margins(args.margins, args.run, count, stages, margins)
+    data = args.data or "runs/data/margins_endpoints.csv"
+    Path(data).parent.mkdir(parents=True, exist_ok=True)
+    write_data(data, args.run, args.signoff, args.reports, signoff, population, stages)
+    title = (f"# derive_margins.py from {args.run}: late slack lost from each stage to sign-off "
+             f"({MODE}, {CORNER}) by the {count} worst endpoints at sign-off")
+    write_table(args.margins, "setup", title, setup_rows(stages, margins, args.run), kept)
     for stage, (margin, basis) in margins.items():
         print(f"{stage:13s} {margin:5.2f}  {basis}")
     return 0
+
+
+# -----------------------------------------------------------------------------
+# Hold
+# -----------------------------------------------------------------------------
+
+def derive_hold_margin(summary, name, run, count):
+    where = f"{summary['largest']:.3f} ns at {summary['largest_endpoint']} ({summary['largest_mode']})"
+    population = (f"the {HOLD_CLASSES[name]} among the {count} worst endpoints per mode "
+                  f"on the routed layout in {run}")
+    if summary["largest"] <= 0:
+        return HOLD_TARGET, (f"target of {HOLD_TARGET:.2f} ns; none of {population} "
+                             f"lost slack, the largest loss is {where}")
+    margin = round(math.ceil(round((HOLD_TARGET + summary["largest"]) / HOLD_STEP, 6)) * HOLD_STEP, 2)
+    return margin, (f"target of {HOLD_TARGET:.2f} ns plus the largest loss of {population}, "
+                    f"{where}, rounded up to {HOLD_STEP:.2f} ns")
+
+
+def hold_rows(classes, margins, run):
+    rows = []
+    for stage, summaries in classes.items():
+        for name, summary in summaries.items():
+            margin, basis = margins[stage, name]
+            rows.append([stage, name, f"{margin:.2f}", f"{summary['largest']:.3f}",
+                         f"{summary['p95']:.3f}", f"{summary['median']:.3f}",
+                         summary["timed"], len(summary["missing"]), run, basis])
+    return rows
+
+
+def write_hold_data(path, run, reports_dir, references, populations, stages):
+    sessions = ",".join(HOLD_STAGES.values())
+    with open(path, "w", newline="") as handle:
+        handle.write(f"# derive_margins.py --check hold from {run}: {reports_dir}/{ROUTED}_hold_*_fast.tsv "
+                     f"as reference and {reports_dir}/{{{sessions}}}_hold_*_fast.tsv "
+                     f"({HOLD_CORNER}); loss is the stage slack less the reference slack; "
+                     f"class hold_bank for the pins of u_bank[*].u_sram.u_macro, hold for the rest\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        header = ["mode", "rank", "endpoint", "class", "check", "routed_slack_ns"]
+        for stage in HOLD_STAGES:
+            header += [f"{stage}_slack_ns", f"{stage}_loss_ns"]
+        writer.writerow(header)
+        for mode in HOLD_MODES:
+            for rank, endpoint in enumerate(populations[mode], 1):
+                slack, check = references[mode][endpoint]
+                row = [mode, rank, endpoint, hold_class(endpoint), check, f"{slack:.4f}"]
+                for modes in stages.values():
+                    data = modes[mode]
+                    row += [f"{data['endpoints'][endpoint][0]:.4f}", f"{data['losses'][endpoint]:.4f}"]
+                writer.writerow(row)
+
+
+def derive_hold(args):
+    try:
+        kept = kept_table(args.margins, "hold")
+        references, populations, stages, classes = load_hold("routed", None, args.reports, None,
+                                                             args.population)
+    except InputError as error:
+        print(f"derive_margins: {error}", file=sys.stderr)
+        return 2
+
+    print_hold_unmatched(stages, "routed")
+    missing = sum(len(data["summary"]["missing"]) for modes in stages.values() for data in modes.values())
+    if missing:
+        print(f"derive_margins: {missing} endpoints of the population were not timed at a stage, "
+              f"nothing written", file=sys.stderr)
+        return 1
+
+    count = len(populations[HOLD_MODES[0]])
+    margins = {(stage, name): derive_hold_margin(summary, name, args.run, count)
+               for stage, summaries in classes.items() for name, summary in summaries.items()}
+
+    data = args.data or "runs/data/hold_margins_endpoints.csv"
+    Path(data).parent.mkdir(parents=True, exist_ok=True)
+    write_hold_data(data, args.run, args.reports, references, populations, stages)
+    title = (f"{HOLD_TITLE} from {args.run}: early slack lost from each stage to the routed layout "
+             f"before the ECO on the sign-off extraction ({', '.join(HOLD_MODES)}, {HOLD_CORNER}) "
+             f"by the {count} worst endpoints per mode there, the bank macro pins (hold_bank) "
+             f"apart from the rest (hold)")
+    write_table(args.margins, "hold", title, hold_rows(classes, margins, args.run), kept)
+
+    print(f"{'stage':13s} {'class':9s} {'endpoints':>9s} {'median':>7s} {'p95':>7s} {'largest':>8s}  "
+          f"endpoint of the largest loss")
+    for stage, summaries in classes.items():
+        for name, summary in summaries.items():
+            print(f"{stage:13s} {name:9s} {summary['endpoints']:9d} {summary['median']:7.3f} "
+                  f"{summary['p95']:7.3f} {summary['largest']:8.3f}  "
+                  f"{summary['largest_endpoint']} ({summary['largest_mode']})")
+    for (stage, name), (margin, basis) in margins.items():
+        print(f"{stage:13s} {name:9s} {margin:5.2f}  {basis}")
+    return 0
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("signoff", nargs="?", help="folder of a whole sign-off run, setup only")
+    parser.add_argument("--check", choices=("setup", "hold"), default="setup")
+    parser.add_argument("--run", required=True, help="name of the run in the records")
+    parser.add_argument("--reports", default="build/pnr/reports")
+    parser.add_argument("--pnr", default="build/pnr")
+    parser.add_argument("--population", type=int, default=POPULATION)
+    parser.add_argument("--margins", default="flow/tech/margins.csv")
+    parser.add_argument("--data", help="per-endpoint losses, by default in runs/data")
+    args = parser.parse_args()
+
+    if args.check == "hold":
+        if args.signoff:
+            parser.error("the hold margins are derived against the routed layout, not a sign-off run")
+        return derive_hold(args)
+    if not args.signoff:
+        parser.error("the setup margins need a sign-off run folder")
+    return derive_setup(args)
 
 
 if __name__ == "__main__":

@@ -11,8 +11,8 @@ include tools/measure.mk
 PYTHON          ?= python3
 PYTHON_KLAYOUT  ?= $(or $(PYTHON_EXE),python3)
 
-MEASURE_TARGETS := measure-rc measure-margins measure-clock-slew measure-topmetal2 \
-                   measure-scan-shift measure-reset-x
+MEASURE_TARGETS := measure-rc measure-margins measure-hold-margins measure-clock-slew \
+                   measure-topmetal2 measure-decap measure-scan-shift measure-reset-x
 
 .PHONY: measure $(MEASURE_TARGETS) measure-rc-calibrate measure-antenna-strict power-sources
 
@@ -41,12 +41,21 @@ measure-rc-calibrate:
 measure-margins:
 	$(PYTHON) scripts/check_margins.py $(MEASURE_SIGNOFF) --reports $(MEASURE_PNR)/reports --pnr $(MEASURE_PNR)
 
+measure-hold-margins:
+	$(PYTHON) scripts/check_margins.py $(MEASURE_SIGNOFF) --check hold --reports $(MEASURE_PNR)/reports \
+	  --pnr $(MEASURE_PNR)
+
 measure-clock-slew:
 	$(PYTHON) scripts/clock_slew.py --def $(MEASURE_PNR)/10_final.def \
 	  --spef-dir $(MEASURE_SIGNOFF)/parasitics --out $(MEASURE_DIR)/clock_slew
 
 measure-topmetal2:
 	$(PYTHON_KLAYOUT) scripts/topmetal2_keepout.py $(MEASURE_PNR)/10_final.gds --def $(MEASURE_PNR)/10_final.def
+
+# Capacitance and leakage that the decap cells add, at every corner
+measure-decap:
+	$(PYTHON) scripts/decap_report.py $(MEASURE_PNR)/10_final.def --work $(MEASURE_DIR)/decap \
+	  --csv $(MEASURE_DIR)/decap/decap.csv
 
 # Feed points of the IR-drop check where the SoC's TopMetal2 straps cross the
 # block's TopMetal1 straps, with the SoC grid of the integration notes
