@@ -22,7 +22,7 @@ FLOW_HOOKS   := tools/hooks.tcl
 FLOW_COMMON  += $(FLOW_HOOKS)
 export FLOW_HOOKS
 
-.PHONY: synth synth-trial $(FLOW_STAGES) flow flow-ci flow-check layout-image equiv early \
+.PHONY: synth synth-trial $(FLOW_STAGES) flow flow-ci flow-check layout-image equiv early clock-latency-table \
         check-floorplan gds layout routed-image handoff
 
 # -----------------------------------------------------------------------------
@@ -70,6 +70,14 @@ $(eval $(call layout_stage,9_eco,9_route))
 $(eval $(call layout_stage,10_final,9_eco))
 
 flow: 6_place layout-image
+
+# Clock latency table of the placement stage, from the clock tree stage of
+# the layout in build/pnr; RUN names that layout's run in the records
+clock-latency-table: 7_cts
+	@test -n "$(RUN)" || { echo "clock-latency-table: give RUN=name"; exit 1; }
+	LATENCY_STAGE=7_cts LATENCY_RUN=$(RUN) FLOW_HOOKS=$(FLOW_HOOKS) $(LAYPNR) flow/clock_latency_table.tcl \
+	  > $(PNR_DIR)/logs/clock_latency_table.log 2>&1 || { tail -20 $(PNR_DIR)/logs/clock_latency_table.log; exit 1; }
+	tail -1 $(PNR_DIR)/logs/clock_latency_table.log
 
 # -----------------------------------------------------------------------------
 # GDS and the picture of the routed design

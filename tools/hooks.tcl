@@ -19,3 +19,15 @@ set tool_args(estimate) [list set_extraction_rules_file $rcx_rules]
 # repair chose weaker cells and the final setup slack fell from 1.152 to
 # 0.930 ns (u_sched.u_jobs.dispatch_pointer).
 set tool_args(timing_model) {set_joint_inputs 0}
+
+# Behind the tree, setup repair mends the failing paths alone and leaves
+# the cells where placement put them. By default laypnr also sizes every cell
+# for slack and area, which took a buffer out of the core reset tree and
+# 1.5 ns of the recovery slack that placement had timed, and moves cells off
+# the rails that sag most, although the drop is 0.04 %
+set tool_args(stage_setup) {-few_cells -skip_cell_moves}
+
+# The ECO's hold repair mends the ends under the margin and no more; by
+# default laypnr also pads the ends that meet it narrowly, which put 907
+# buffers into a routed layout for one output 9 ps short
+set tool_args(eco_hold) {-hold_missed_only}
