@@ -48,8 +48,10 @@ ci:
 
 # Rebuilds every stage from the sources, runs every check of the sign-off
 # command, then the project's own measurements; both verdicts are kept.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv in a release run.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) layout
-	signoff run $(SIGNOFF_CONFIG) -j 6; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) measure || status=1; \
 	exit $$status
