@@ -175,7 +175,8 @@ window) holds no Activ, and the rows are full. The filler cells cover
 has 50.1 %. In place of the filler cells it would add about 138,000 um2 of
 Activ to the die and 20,000 um2 to the north-east window, enough for both
 rules by this estimate, but decap cells were taken out of the fill list
-because they broke rule M1.b beside routed metal. This was not tried.
+because they broke rule M1.b beside routed metal. Laid before detailed
+routing, they met both rules (section 7).
 
 6. In the flow
 ==============
@@ -194,7 +195,58 @@ only the three density rules of section 5, which stand in
             fail rule/AFil.g2: 1 of '5.6. AFil.g2: Min. Activ coverage ratio ... 25.00.' at (1542.08, 987.26) ...
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ...
 
-7. Not checked
+7. Decap cells
+==============
+
+The rows are now filled with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` before
+detailed routing (``flow/route.tcl``), and ``sg13g2_fill_2`` and ``_1`` take
+the gaps of one to three sites. The router then sees the decap cells' Metal1
+and keeps its wires clear of it, so rule M1.b holds. The ECO stage takes the
+decap and fill cells out for its repair and puts back every one whose sites
+its new, resized or moved cells did not take. Gaps that it opens get plain
+fill, because a decap cell placed beside routed Metal1 breaks M1.b.
+
+The first layout with decap cells (run decap_a) was checked by
+``signoff run --only drc`` with the density rules on. The drc check marked
+TM2.c alone. AFil.g and AFil.g2 passed in every window, and the main and
+extra rules found nothing. ::
+
+    FAIL  drc          3 of 6 items passed, 1394 s
+            fail pending/rule/AFil.g: nothing fails under the pending row sfdec:drc:rule/AFil.g: remove the row
+            fail pending/rule/AFil.g2: nothing fails under the pending row sfdec:drc:rule/AFil.g2: remove the row
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (971.04, 693.63) in sfdec
+
+The two rows were then taken out of ``signoff/pending``. The Activ density of
+the die went from 32.08 % to 36.96 % after fill, as the density deck gives
+it in that run. The release 1.1 layout holds the decap and fill cells below,
+as ``scripts/decap_report.py`` (``make measure-decap``) counts them in its
+final DEF (SHA-256 d588026a47cb8f59).
+
+==================  ======  ==========
+Cell                Count   Area um2
+==================  ======  ==========
+``sg13g2_decap_8``  68,965  875,911
+``sg13g2_decap_4``   8,288   60,151
+``sg13g2_fill_2``    9,978   36,208
+``sg13g2_fill_1``   10,917   19,808
+==================  ======  ==========
+
+The decap cells add the decoupling capacitance and leakage below. The
+capacitance comes from an ngspice AC analysis of the kit's netlist of each
+decap cell at 1 MHz, at each corner's supply and temperature with the kit's
+corner models, checked against a 1 pF capacitor in the same deck. The
+leakage comes from the kit's Liberty. The N-well junction is not in the
+kit's cell netlist, so the capacitance is somewhat low.
+
+===================  ============  ==============
+Corner               Capacitance   Leakage
+===================  ============  ==============
+slow, 1.08 V, 125 C  2.470 nF      14.4 uW
+typical, 1.20 V      2.595 nF      57.8 uW
+fast, 1.32 V, -40 C  2.697 nF      214.7 uW
+===================  ============  ==============
+
+8. Not checked
 ==============
 
 The sign-off timing reads parasitics extracted from the DEF, which holds no

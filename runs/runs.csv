@@ -16,3 +16,14 @@ closure_b,final stage,1.16,0.00,0.130,not read,0,not read,"closure_a with nets o
 closure_joint,final stage,0.93,0.00,0.129,not read,0,not read,"closure layout with joint switching of a gate's inputs off in every stage; ECO added 1,171 cells; final setup fell from 1.152 to 0.930 ns (u_sched.u_jobs.dispatch_pointer); not kept"
 full_pass_f,sign-off,1.15,0.00,0.136,0 (4 tracks over the cut capacity),61 (density rules),1342024,"commit 42edc03 (margins 0.87 / 0.75 / 0.60); whole run with --record; final DEF 8a88d9a0cf2b55fc; every check passes but drc (density, before the fill); margins derived again from it"
 closure_final,sign-off,1.15,0.00,0.136,0 (4 tracks over the cut capacity),3 (density rules TM2.c AFil.g AFil.g2 pending),1342024,"make signoff from a clean checkout of commit 90c5fff with an empty build; release 1.0; same final DEF 8a88d9a0cf2b55fc, with fill"
+decap_a,sign-off drc,1.17,0.00,0.135,not read,1 (density TM2.c pending),1342024,"release 1.0 flow with decap cells laid before detailed routing and restored by the ECO; the sign-off drc check (density on) finds only TM2.c, Activ 36.96 % after fill; ECO added 1,118 cells; kept"
+place_b,final stage,1.21,0.00,0.132,not read,0 (router),1341559,"decap_a with the placement latency table of closure_final and the lane clock gates moved beside their registers; placement's largest loss 1.203 ns (layout tool's timing of the final layout); ECO added 1,150 cells; kept, its clock tree stage gives the latency table in force"
+place_c,final stage,1.15,0.00,0.159,not read,0 (router),1394825,"place_b with one hold margin a stage from release 1.0 (0.24 / 0.20 ns, aim 0.10 ns): clock tree stage added 5,329 hold cells, ECO none; placement's largest loss 2.563 ns; not kept"
+place_d,final stage,1.16,0.00,0.145,not read,0 (router),1343764,"hold margins by class from release 1.0 (logic 0.13 / 0.13, bank inputs 0.24 / 0.20 ns, aim 0.10 ns): ECO added 907 buffers for one output 9 ps short; not kept"
+place_e,sign-off slack,1.16,0.00,0.102,not read,0 (router),1337181,"place_d with the ECO mending only the ends under its aim: ECO added 1 cell, but hold at the fast corner 0.102 ns against release 1.0's 0.136; hold margins derived from it with the aim raised to 0.14 ns"
+place_f,final stage,1.15,0.00,0.151,not read,0 (router),1403781,"aim 0.14 ns, hold margins from place_e (0.25 / 0.24 logic, 0.26 / 0.20 ns bank inputs): clock tree stage added 5,910 hold cells, ECO none; placement's largest loss 2.569 ns, recovery checks of the reset tree 1.9 ns; not kept"
+place_g,final stage,1.15,0.00,0.151,not read,0 (router),1403781,"place_f with hold repair kept from sizing cells down; same figures, so the reset tree's loss was not from hold repair; not kept"
+place_h,final stage,1.15,0.00,0.159,not read,0 (router),1404496,"place_f with setup repair behind the tree kept to failing paths: the reset tree keeps its recovery slack, placement's largest loss 1.218 ns (lane 0 syndrome logic); kept"
+place_i,sign-off slack,1.15,0.00,0.157,not read,0 (router),1404423,"place_h with the repair's cell moves off sagging rails left out: placement's largest loss 0.923 ns at sign-off (u_reader.m_axis_tdata[14]); setup and hold margins derived from it and committed"
+place_j,sign-off slack,1.15,0.00,0.197,not read,0 (router),1386789,"commit ec59db6's margins (from place_i): every stage keeps its setup and hold margins at sign-off, placement's largest loss 0.828 ns; ECO nothing to do; clock tree stage added 5,014 hold cells"
+release_1_1,sign-off,1.15,0.00,0.197,0 (2 tracks over the cut capacity),1 (density TM2.c pending as a tool row),1386789,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit bcccb8d with an empty build; release 1.1; final DEF d588026a47cb8f59, the layout of place_j; SIGNOFF OPEN, 27 checks pass; every stage margin kept; ECO nothing to do; handoff 65 PASS"

@@ -215,5 +215,141 @@ no longer stands out, and the clock tree and global route stages keep their
 losses within their margins. Placement still loses most at the clock gates,
 whose clock arrives about 1 ns before that of the registers that drive their
 enables once the tree is built. A placement that times the tree's latency at
-the gates would be needed to bring the loss under the cap. The miss stands
-in ``signoff/pending``.
+the gates would be needed to bring the loss under the cap. The miss stood
+in ``signoff/pending`` until release 1.1 (section 9).
+
+9. Release 1.1
+==============
+
+Three changes brought placement within its cap. Placement now sets the clock
+tree latency of an earlier layout at every clock gate, bank and register
+domain (``flow/tech/clock_latency.csv``, from the clock tree stage of run
+place_b), with the registers' clock transition, so the gate enables lose
+what the tree takes from them at placement already. The lane clock gates
+move to their registers' median point. Both removed the loss at
+``u_lane[0].u_keyeq_clkgate`` (1.384 ns), and the largest loss went to lane
+0's syndrome logic and to the recovery checks of the core reset tree (1.2 to
+2.6 ns in runs place_b to place_f). Two options of the layout tool's setup
+repair behind the tree caused these. By default it sizes every cell for
+slack and area, which took a buffer out of the reset tree's root and
+1.5 ns of recovery slack from ``u_sched.u_jobs.owned[4]`` (4.53 to 3.06 ns in
+the setup repair step of the clock tree stage, place_f), and it moves cells
+off the rails that sag most, which moved lane 0's syndrome logic by up to
+35 um. The flow now keeps that repair to the failing paths and leaves the
+cells in place (run place_i).
+
+The margins were derived from run place_i and committed (commit ec59db6).
+Run place_j was built with them, and the release run rebuilt the same
+layout (final DEF SHA-256 d588026a47cb8f59) from a clean checkout. The
+losses of the 1,000 worst endpoints at sign-off are given below in ns,
+release 1.0 (final DEF 8a88d9a0cf2b55fc, margins of full_pass_f) against
+the release 1.1 layout.
+
+=============  ===========  ======  =====  =======  ======================================  ======
+Stage          Release      Median  p95    Largest  Endpoint of the largest loss            Margin
+=============  ===========  ======  =====  =======  ======================================  ======
+placement      1.0          0.268   0.511  1.384    ``u_lane[0].u_keyeq_clkgate`` (GATE)    0.87
+placement      1.1          0.219   0.769  0.828    ``u_reader.m_axis_tdata[9]``            0.87
+clock tree     1.0          0.072   0.240  0.772    ``u_lane[0].u_syndrome.syndrome[46]``   0.80
+clock tree     1.1          0.065   0.321  0.514    ``u_lane[1].u_keyeq.partial[65]``       0.60
+global route   1.0          0.086   0.215  0.473    ``u_lane[0].u_syndrome.syndrome[55]``   0.50
+global route   1.1          0.075   0.232  0.560    ``u_lane[0].u_syndrome.syndrome[44]``   0.60
+=============  ===========  ======  =====  =======  ======================================  ======
+
+Every stage keeps its margin, and no margin is over 0.87 ns. The placement
+loss that remains comes mostly from hold repair after placement. The
+reader's output registers take ``m_axis_tready`` through an input buffer
+that the clock tree stage's hold repair makes a delay cell (0.6 ns at the
+slow corner), and their clock arrives 0.2 ns before the registers that the
+port delays count from. The 95th percentile at placement rose from 0.511 to
+0.769 ns for the same reason, as the hold margins of section 10 pad more
+paths.
+
+10. Hold margins
+================
+
+The clock tree and global route stages now repair hold to margins derived
+per endpoint (``derive_margins.py --check hold``). The loss of an endpoint
+is its early slack at the stage less its early slack on the sign-off
+extraction of the routed layout before the ECO, at the fast corner, in func
+and in shift, over the 1,000 worst endpoints of each mode there. The
+reference is the routed layout and not the sign-off run, because the ECO
+lifts the endpoints that it mends above the population's edge: against
+sign-off, release 1.0's population held 91 bank pins, against 280 on the
+routed layout. The bank macros' pins lose several times what the others lose
+(release 1.0: up to 0.135 ns against 0.028 ns), so they have a margin of
+their own. Each margin is the hold slack kept after routing, 0.14 ns, plus
+the largest loss of its class, rounded up to 0.01 ns. The 0.14 ns is
+release 1.0's thinnest hold, which the ECO reached by padding.
+
+The runs that led there are listed below. Hold is the sign-off figure at
+the fast corner where the run had a sign-off timing run, else the layout
+tool's on the sign-off extraction.
+
+============  ===========================================  ===================  =====  ========
+Run           Hold margins (clock tree / global route)     Hold cells, stages   ECO    Hold ns
+============  ===========================================  ===================  =====  ========
+release 1.0   0.10 for all endpoints                       144 / 62             1,121  0.136
+place_c       0.24 / 0.20 for all endpoints, aim 0.10      5,329 / 9            0      0.159
+place_d       logic 0.13 / 0.13, banks 0.24 / 0.20         662 / 50             907    0.145
+place_e       as place_d, ECO mends missing ends only      662 / 50             1      0.102
+place_j       logic 0.23 / 0.22, banks 0.26 / 0.27, aim    5,014 / 35           0      0.197
+              0.14, from place_i
+============  ===========================================  ===================  =====  ========
+
+With the ECO's defaults its hold repair also padded endpoints that met its
+aim, and put 907 buffers into place_d for one output 9 ps short. It now
+mends the missing endpoints alone. With the aim at 0.10 ns the thinnest hold
+fell to 0.102 ns (place_e), 34 ps under release 1.0, so the aim was raised
+to 0.14 ns. The margins then pad every endpoint to about 0.22 ns at the
+estimate, which costs 5,049 hold cells in the stages against 1,327 in
+release 1.0 in all, and 3.3 % more cell area. In the release layout the ECO
+has nothing to mend.
+
+The losses of the release layout, against its routed layout before the ECO,
+are given below in ns. Every class keeps its margin less the 0.14 ns.
+
+=============  ============  =======  =====  =======  ==========================================
+Stage          Class         Median   p95    Largest  Endpoint of the largest loss
+=============  ============  =======  =====  =======  ==========================================
+clock tree     logic         0.005    0.026  0.075    ``u_writer.in_data[5]`` (func)
+clock tree     bank inputs   0.064    0.072  0.072    ``u_bank[4].u_sram.u_macro/A_DIN[1]``
+global route   logic         0.004    0.024  0.071    ``u_writer.in_data[2]`` (func)
+global route   bank inputs   0.062    0.077  0.077    ``u_bank[4].u_sram.u_macro/A_DIN[1]``
+=============  ============  =======  =====  =======  ==========================================
+
+The check ``check_margins.py --check hold`` was run on bad inputs made from
+the release 1.0 data, with the aim then at 0.10 ns and margins derived from
+those data. The unchanged set ends with exit 0. The results are listed
+below.
+
+===================================================================  ====  ==========================================================
+Input                                                                Exit  Message
+===================================================================  ====  ==========================================================
+global route hold_bank margin of 0.15 ns, under its bank loss        1     global_route hold_bank: lost more than the margin less
+of 0.065 ns                                                                the target at u_bank[3].u_sram.u_macro/A_WEN (func)
+clock tree hold margin of 0.12 ns, under its logic loss of 0.027 ns  1     clock_tree hold: lost more than the margin less the
+                                                                           target at u_lane[1].u_writeback.done_valid$_DFF_PP0_/SCD
+                                                                           (shift)
+clock tree hold margin of 0.08 ns                                    1     margin under the target of 0.10 ns
+no clock tree hold_bank row in the table                             2     has no hold_bank margin for clock_tree
+a row of class ``hold_logic`` in the table                           2     unreadable row
+bank macros renamed in every endpoint file and sign-off table        2     no endpoint of class hold_bank among the 1000 worst
+worst endpoint at sign-off removed from the clock tree func file     1     not timed at the stage, listed by name
+a row of the global route shift file cut to three fields             2     unparsed line
+sign-off func table without early slack rows                         2     has no early slack rows
+global route shift file missing                                      2     the file is missing
+routed scene report missing (``--reference routed``)                 2     the report is missing
+final layout func file in place of the routed func file              2     scene report and endpoint file disagree
+a final DEF with one byte more than the signed-off one               2     the sign-off run checked another layout
+===================================================================  ====  ==========================================================
+
+11. Not checked for hold
+========================
+
+The scene report cannot tell two stage files apart whose worst hold slack
+both stand at the repair's margin, so a global route file in place of the
+clock tree file can pass. Hold margins have no cap, and their cost at the
+slow corner and in power was not measured apart from the whole sign-off
+run. The class rule matches the bank macros by instance name.
+
