@@ -95,8 +95,10 @@ below. A case is closed when its covering run or record passes.
        stage, sign-off can end far below zero after the RTL is frozen.
      - medium
      - The RTL is frozen after the first full pass, once every failing
-       path can be closed within the recorded stage margins
-     - First full pass record
+       path can be closed within the recorded stage margins. Each stage's
+       margin is derived per endpoint and held to 0.87 ns at most.
+     - First full pass record; stage margin check of release 1.1, every
+       stage within its margin (*Release 1.1*, section 2)
    * - R8
      - In func, ``scan_out[5:0]`` has no output delay, so the CI check for
        unconstrained endpoints fails.
@@ -109,8 +111,9 @@ below. A case is closed when its covering run or record passes.
        and 0.94 ns at the slow corner, above the figures in the plan.
      - low
      - Figures corrected. The delay cells on the bank inputs are sized for
-       them.
-     - Hold at both corners in the first full pass
+       them, and the bank inputs have hold margins of their own.
+     - Hold at both corners in the first full pass; hold margin check of
+       release 1.1 (*Stage margins measured per endpoint*, section 10)
    * - R10
      - Stage A folded one byte a cycle. At full correction load the
        previous codeword's write-backs take 20 cycles ahead of its reads,

@@ -348,3 +348,29 @@ the block's clock arrival there. The timing views are written without
 ``set_driving_cell`` and already contain the block's 5% derate in their
 setup and hold values, so the SoC derates their arcs as cells and does not
 derate their checks again.
+
+5. Release 1.1
+==============
+
+The views were written and checked again on the release 1.1 layout (final
+DEF SHA-256 d588026a47cb8f59) by ``make handoff`` in the release run
+release_1_1, after its whole sign-off run. All 65 check lines printed PASS.
+The netlist for LVS now holds 98,148 decap and fill cells, and the netlist
+for timing none. The SPEF checks compared 1,039 of 47,200 nets with
+sign-off's files, with no difference. The largest differences of the timing
+views against flat timing are listed below.
+
+===================================  =========  =========  =========
+Check                                slow       typical    fast
+===================================  =========  =========  =========
+Liberty, setup at the inputs         0.4 ps     0.4 ps     0.5 ps
+Liberty, hold at the inputs          0.3 ps     2.1 ps     1.0 ps
+Liberty, clock to output, late       2.1 ps     1.8 ps     1.4 ps
+Liberty, clock to output, early      1.9 ps     1.2 ps     0.8 ps
+===================================  =========  =========  =========
+
+The SDC of each mode and corner gave the slack of every port within 0.1 ps
+of the project's constraints. The SoC constraints quoted above in this
+record were derived on layout ``8a88d9a0cf2b55fc``; *Integration notes*,
+section 7.7, gives those of release 1.1.
+
