@@ -216,7 +216,9 @@ extra rules found nothing. ::
             fail pending/rule/AFil.g2: nothing fails under the pending row sfdec:drc:rule/AFil.g2: remove the row
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (971.04, 693.63) in sfdec
 
-The two rows were then taken out of ``signoff/pending``. The Activ density of
+No decap cell broke a rule beside any neighbour, so no rule keeps plain
+fill beside particular cells. The two rows were then taken out of
+``signoff/pending``. The Activ density of
 the die went from 32.08 % to 36.96 % after fill, as the density deck gives
 it in that run. The release 1.1 layout holds the decap and fill cells below,
 as ``scripts/decap_report.py`` (``make measure-decap``) counts them in its
@@ -236,7 +238,11 @@ capacitance comes from an ngspice AC analysis of the kit's netlist of each
 decap cell at 1 MHz, at each corner's supply and temperature with the kit's
 corner models, checked against a 1 pF capacitor in the same deck. The
 leakage comes from the kit's Liberty. The N-well junction is not in the
-kit's cell netlist, so the capacitance is somewhat low.
+kit's cell netlist, so the capacitance is somewhat low. In the release run
+the workload power at the typical corner holds 0.069 mW of leakage against
+0.010 mW in release 1.0, and the static IR drop of the worst rail is 0.031 %
+(VDD) against 0.040 % (VSS). A static analysis gives decap cells no part
+beyond their leakage, so the drop moved with the cells' currents alone.
 
 ===================  ============  ==============
 Corner               Capacitance   Leakage

@@ -96,7 +96,7 @@ Hold cells added in the stages             144 / 62                5,014 / 35
 Cell area at sign-off                      704,230 µm²             749,030 µm²
 Power on the workload, typical corner      17.04 mW                17.38 mW
 Leakage in that figure                     0.010 mW                0.069 mW
-Static IR drop, worst rail                 0.04 %                  0.031 %
+Static IR drop, worst rail                 0.040 %                 0.031 %
 Activ density after fill (deck)            32.08 %                 36.96 %
 Decoupling capacitance of decap cells      none                    2.595 nF (typical)
 Largest setup loss to sign-off,            1.384 / 0.772 /         0.828 / 0.514 /
