@@ -17,23 +17,31 @@ parameter ``LANES`` is fixed at RTL freeze (2) and is not a choice at
 integration. The ports and registers are specified in *sfdec interface*.
 
 The outline is 1,942.08 × 1,387.26 µm. Unless a table or a sentence names
-another run, the figures in sections 2 to 6 come from the whole sign-off run
-full_pass_f (*Closure and the final run*, section 1), made on the closure
-layout of commit 42edc03, whose final DEF has the SHA-256 8a88d9a0cf2b55fc
-(first 16 digits). That run passed every check but DRC, which failed on the
-kit's density rules alone, because its GDS was written before the fill of
-section 6.1 was added. Sign-off read the kit's cell Liberty at every corner,
-the same views that the layout flow reads.
+another run, the figures in sections 2 to 7 come from run release_1_1, the
+release run of release 1.1 (*Release 1.1*, section 2). It built the block
+from a clean checkout of commit bcccb8d, ran the whole sign-off run and the
+project's own measurements on it, and then wrote and checked the hand-off
+views of section 7. Its final DEF has the SHA-256 d588026a47cb8f59 and its
+filled GDS 77f4d921e0c0a0ce (first 16 digits). The sign-off command ended
+SIGNOFF OPEN with 27 checks passed. Its DRC check stayed open on the kit's
+TopMetal2 density rule TM2.c alone, which cannot be judged at block level
+because TopMetal2 is the SoC's (section 6.1). Sign-off read the kit's cell
+Liberty at every corner, the same views that the layout flow reads.
 
-The layout flow repairs hold in func and shift at every stage, and its ECO
-stage repairs hold again on the sign-off extraction after routing. In run
-full_pass_f the worst hold slack is 0.136 ns in both modes at the fast
-corner. The removal checks of the ring reset synchronizer from
-``ring_rst_n`` in shift were the block's thinnest while the flow repaired
-hold in func only, and with the kit's Liberty they missed by 17 ps at the
-fast corner. They now hold there by 0.223 ns, at
-``u_clkrst.u_ring_rst.stage1`` (*Closure and the final run*, section 4).
-The hand-off views of section 7 were checked on the same layout.
+Release 1.1 keeps the RTL, outline, pins, banks and power grid of release
+1.0 and changes only the layout inside the outline. The rows hold decap
+cells (section 6.5), placement is timed with the clock tree latency of an
+earlier layout, and hold is repaired to larger margins. The clock tree and
+global route stages repair hold in func and shift to margins derived per
+endpoint, so that at least 0.14 ns is kept after routing. The ECO stage
+times the routed layout on the sign-off extraction and had nothing left to
+repair. In run release_1_1 the worst hold slack is 0.197 ns at the fast
+corner, 0.351 ns at the typical corner and 0.612 ns at the slow corner, in
+both modes. The worst setup slack is 1.155 ns, in func at the slow corner.
+In shift both resets are timed as inputs against ``clk``. There the removal
+checks of the reset synchronizers hold by 0.209 ns from ``rst_n`` at
+``u_clkrst.u_core_rst.stage1`` and by 0.295 ns from ``ring_rst_n`` at
+``u_clkrst.u_ring_rst.stage1`` at the fast corner.
 
 2 Clocks, resets and constraints
 ================================
@@ -45,7 +53,7 @@ The block has two clock ports, listed below with the constraints that it
 was closed to. Both clocks have 0.26 ns of setup and 0.05 ns of hold
 uncertainty, and every cell and net delay is derated by 0.95 (early) and
 1.05 (late). The insertion delay is the mean clock arrival at the block's
-registers in func at the slow, typical and fast corners in run full_pass_f.
+registers in func at the slow, typical and fast corners in run release_1_1.
 
 .. list-table::
    :header-rows: 1
@@ -57,19 +65,19 @@ registers in func at the slow, typical and fast corners in run full_pass_f.
      - Note
    * - ``clk``
      - 8.70 ns (115 MHz) in func, 40 ns (25 MHz) in shift
-     - 1.525, 0.971, 0.651 ns
+     - 1.561, 0.997, 0.676 ns
      - Also clocks the ring domain in shift
    * - ``ring_clk``
      - 40 ns (25 MHz) in func, asynchronous to ``clk``
-     - 1.059, 0.670, 0.452 ns
+     - 1.090, 0.690, 0.465 ns
      - Unused in shift
 
-In shift the insertion delay of ``clk`` was 1.526, 0.971 and 0.651 ns. The
+In shift the insertion delay of ``clk`` was 1.560, 0.997 and 0.677 ns. The
 port delays of section 4.1 count from the clock arrival at a register near
 that mean, so the block's insertion delay is already inside the budgets. In
-run full_pass_f the clock reached every port register within 27 ps of the
-mean on ``clk`` and within 10 ps on ``ring_clk`` in func at the slow
-corner, and within 40 ps on ``clk`` in shift.
+run release_1_1 the clock reached every port register within 35 ps of the
+mean on ``clk`` and within 4 ps on ``ring_clk`` in func at the slow corner,
+and within 50 ps on ``clk`` in shift.
 
 2.2 Resets
 ----------
@@ -113,9 +121,9 @@ reset at the ports in *sfdec interface*, section 8.
 
 The functional constraints hold the exceptions listed below and nothing
 more. Each bound is counted without clock latency, and the worst slack is
-that of run full_pass_f at the slow corner. In run full_pass_d the bounds
-between the clocks covered 164 endpoints from ``clk`` to ``ring_clk`` and
-204 from ``ring_clk`` to ``clk``.
+that of run release_1_1 at the slow corner. On the same layout and
+parasitics the bounds between the clocks cover 167 endpoints from ``clk``
+to ``ring_clk`` and 207 from ``ring_clk`` to ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -128,19 +136,20 @@ between the clocks covered 164 endpoints from ``clk`` to ``ring_clk`` and
        directions, and ``set_false_path -hold`` between them
      - bundled configuration and status data, handshake requests and
        acknowledges
-     - +7.43 ns
+     - +7.09 ns
    * - ``set_max_delay 8.70`` from ``rst_n``, and ``set_false_path
        -hold`` from it
      - reset assertion into the core
-     - +7.45 ns
+     - +7.48 ns
    * - ``set_max_delay 40.0`` from ``ring_rst_n``, and ``set_false_path
        -hold`` from it
      - reset assertion into the ring domain
-     - +38.85 ns
+     - +38.75 ns
 
-The bound from ``ring_rst_n`` leaves about 1 ns less than on the layout of
-run full_pass_d, because the hold repair in shift put a delay cell on that
-input for the removal check of section 1.
+The worst path between the clocks runs from ``clk`` to ``ring_clk`` and
+passes a delay cell of the hold repair, 0.68 ns long at the slow corner.
+The worst path from ``ring_clk`` to ``clk`` has a slack of 7.26 ns. The
+worst path from ``ring_rst_n`` passes a delay cell of 0.61 ns as well.
 
 The bounds between the clocks keep the bundled data of both handshakes
 ahead of the synchronized request, within one core period. They are paths
@@ -214,7 +223,7 @@ lengths.
 
 The block has full scan in six chains, one from each ``scan_in[i]`` to
 ``scan_out[i]``, stitched in the layout by placement. The chain lengths of
-run full_pass_f are listed below. They differ by one flip-flop, 0.11% of
+run release_1_1 are listed below. They differ by one flip-flop, 0.11% of
 the longest chain.
 
 .. list-table::
@@ -234,8 +243,8 @@ synchronizer's first stage always shifts straight into its second stage.
 The clock gates pass the clock while ``scan_en`` is high. The bank memory
 enables are held low during shift, so the banks are not covered by scan,
 and their BIST ports are tied off. The project's scan shift simulation on
-the routed netlist of the layout of run full_pass_f passed through every
-chain, with at least 200 bits checked at each scan output.
+the routed netlist of run release_1_1 passed through every chain, with at
+least 200 bits checked at each scan output.
 
 4 Ports
 =======
@@ -302,7 +311,7 @@ the pins, including its wire to the pin.
 --------
 
 The 96 signal pins lie on three edges, as listed below from the final DEF
-of run full_pass_f. Each pin is a 0.72 × 0.20 µm rectangle at the edge,
+of run release_1_1. Each pin is a 0.72 × 0.20 µm rectangle at the edge,
 its long side across the edge. The span is the range of the pin centres
 along the edge, measured from the block's south-west corner. The north
 edge has no pins.
@@ -370,9 +379,8 @@ specification reserves. The block places no cell, wire or strap there. The
 rows beside it end one site short of its edge, it carries routing blockages
 on Metal1 to TopMetal1, and the TopMetal1 straps east of x = 1,451.8 µm stop
 at y = 924.46 µm. The fill of section 6.1 stays out of it as well. The
-project's keep-out check found no shape of the block inside the keep-out,
-both in the GDS of run full_pass_f and in the GDS of the same layout after
-fill (SHA-256 b62f0a941e4e9df7). The SoC may place the monitor there and
+project's keep-out check found no shape of the block inside the keep-out in
+the filled GDS of run release_1_1. The SoC may place the monitor there and
 route to it on any layer from the north or the east.
 
 The abstract of the hand-off leaves the keep-out free on every layer. Its
@@ -407,9 +415,14 @@ The block's layers are given below.
 The SoC's TopMetal2 straps above the block follow the kit's rule TM2.bR.
 Where a TopMetal2 line is wider than 5 µm and runs side by side with
 another for over 50 µm, the two must keep 5 µm apart. This applies to
-power straps and rings as well as signals. Because the block draws nothing
-on TopMetal2, the density of TopMetal2 over the block is left to the SoC's
-grid and fill.
+power straps and rings as well as signals.
+
+The density of TopMetal2 over the block is the SoC's, and the SoC lays its
+straps and fill there. The kit's density deck measures TM2.c (25% minimum)
+over the block's outline, so a sign-off run of the block alone cannot
+judge it, and the DRC check of run release_1_1 stays open on that rule
+alone. The TopMetal2 check of the project's measurements stands in. In run
+release_1_1 it found no TopMetal2 shape of the block in the filled GDS.
 
 The GDS carries metal fill on Metal1 to Metal5 and TopMetal1 and active
 fill on Activ. The fill is drawn on the kit's filler datatype (22) directly
@@ -417,8 +430,9 @@ in the top cell ``sfdec``. No layer is filled inside the keep-out, over a
 bank or within 1 µm of the die edge. Metal fill keeps its distance from
 every shape of its own layer, so it touches no net. TopMetal2 gets no
 fill. The densities over the die are listed below as the fill step counts
-them on the layout of run full_pass_f (filled GDS SHA-256
-b62f0a941e4e9df7).
+them on the layout of run release_1_1 (filled GDS SHA-256
+77f4d921e0c0a0ce). The kit's density deck in the sign-off run gives the
+same figures after fill.
 
 .. list-table::
    :header-rows: 1
@@ -429,28 +443,28 @@ b62f0a941e4e9df7).
      - After fill
      - Kit's minimum
    * - Activ
-     - 30.39%
-     - 32.06%
+     - 35.28%
+     - 36.96%
      - 35% (AFil.g)
    * - Metal1
-     - 24.84%
-     - 35.54%
+     - 36.89%
+     - 38.44%
      - 35% (M1.j)
    * - Metal2
      - 13.96%
-     - 38.98%
+     - 38.95%
      - 35% (M2.j)
    * - Metal3
-     - 16.31%
-     - 40.65%
+     - 16.59%
+     - 40.01%
      - 35% (M3.j)
    * - Metal4
-     - 14.92%
-     - 42.13%
+     - 15.09%
+     - 41.56%
      - 35% (M4.j)
    * - Metal5
-     - 9.05%
-     - 40.81%
+     - 9.16%
+     - 40.40%
      - 35% (M5.j)
    * - TopMetal1
      - 14.41%
@@ -461,17 +475,17 @@ b62f0a941e4e9df7).
      - 0%
      - 25% (TM2.c)
 
-The block cannot meet the Activ rules AFil.g and AFil.g2, because its rows
-are full of filler cells and little of the die is left open to active fill.
-It cannot meet TM2.c either, because TopMetal2 is the SoC's (*Metal and
-active fill*, section 5). The density of Activ and TopMetal2 over the block
-is therefore left to the SoC's density check of the whole chip.
+The decap cells of section 6.5 bring Activ above 35% before fill, and the
+active fill adds the rest. In run release_1_1 the density deck marked no
+window under AFil.g2, which asks for 25% of Activ in any 800 × 800 µm
+area, and nothing under AFil.g. Every metal rule and TM1.c passed as well,
+so TM2.c is the only density rule that the block does not meet.
 
 The parasitics and timing views are extracted from the DEF, which holds no
 fill, so the coupling of the wires to the fill is in no timing figure of
-this document. The DRC and LVS checks of run full_pass_f read the GDS before
-the fill, and no sign-off run of the filled GDS of this layout is recorded
-here.
+this document. The sign-off configuration names the filled GDS, so the DRC
+and LVS checks of run release_1_1 read the GDS with fill, the same file that
+the hand-off copies (section 7.1).
 
 6.2 Power grid
 --------------
@@ -483,7 +497,7 @@ of x = 1,451.8 µm, which stop below the keep-out. The SoC feeds them from
 its TopMetal2 grid through vias at their crossings, so every TopMetal1
 strap must be crossed by at least one SoC strap of its own net. The grids
 are given below in the block's coordinates, from the final DEF of run
-full_pass_f for the block and from ``scripts/power_sources.py`` for the
+release_1_1 for the block and from ``scripts/power_sources.py`` for the
 SoC.
 
 .. list-table::
@@ -507,8 +521,8 @@ of rule TM2.bR. The IR check feeds each crossing as a point, so the width
 of the SoC's straps does not enter its figures. The target
 ``power-sources`` of ``scripts/measure.mk`` writes the feed points
 (``signoff/sfdec_power.toml``) from the final DEF, and a SoC grid of
-another pitch or offset is entered there. For run full_pass_f it gave 246
-feed points on VDD and 214 on VSS.
+another pitch or offset is entered there. The sign-off run release_1_1 read
+246 feed points on VDD and 214 on VSS from it.
 
 6.3 IR drop
 -----------
@@ -517,7 +531,7 @@ The specification's limit on the block's static IR drop is 2.5% per rail,
 measured from the crossings of its TopMetal1 straps with the SoC grid. In
 a hierarchy the drops of the levels add, so this 2.5% is the block's share
 of the SoC's budget, and the SoC's own drop down to the crossings comes on
-top. The drops of run full_pass_f, at the workload power of section 6.4,
+top. The drops of run release_1_1, at the workload power of section 6.4,
 are listed below.
 
 .. list-table::
@@ -530,15 +544,15 @@ are listed below.
      - Worst place
    * - VDD
      - 246
-     - 0.038% (0.457 mV)
-     - ``clkbuf_0_clk`` at (10.8, 416.3) µm
+     - 0.031% (0.375 mV)
+     - ``u_reader.pack_data[22]$_DFFE_PP0P_`` at (1,883.1, 619.4) µm
    * - VSS
      - 214
-     - 0.040% (0.480 mV)
-     - ``clkbuf_leaf_8_clk`` at (434.8, 185.5) µm
+     - 0.022% (0.262 mV)
+     - ``clkbuf_1_0__f_clk`` at (964.1, 563.6) µm
 
-The worst drop is therefore about a sixtieth of the block's 2.5% share
-with the SoC grid above. The figure is an estimate, because the banks'
+The worst drop is therefore an eightieth of the block's 2.5% share with
+the SoC grid above. The figure is an estimate, because the banks'
 current comes from their compiler model (section 6.4).
 
 6.4 Workload power
@@ -546,8 +560,8 @@ current comes from their compiler model (section 6.4).
 
 The power of the block in the testbench's workload run, at the typical
 corner (1.20 V, 25 °C) in func with ``clk`` at 8.70 ns and ``ring_clk`` at
-40 ns, is listed below from run full_pass_f. The workload lasted 934.6 µs
-and took 15.92 µJ.
+40 ns, is listed below from run release_1_1. The workload lasted 934.6 µs
+and took 16.25 µJ.
 
 .. list-table::
    :header-rows: 1
@@ -557,27 +571,62 @@ and took 15.92 µJ.
      - Power
      - Share
    * - Total
-     - 17.04 mW
+     - 17.38 mW
      - 100%
    * - Clock network
-     - 5.21 mW
-     - 30.6%
+     - 5.47 mW
+     - 31.4%
    * - Flip-flops
-     - 10.82 mW
-     - 63.5%
+     - 10.83 mW
+     - 62.3%
    * - Combinational cells
-     - 0.67 mW
-     - 3.9%
+     - 0.75 mW
+     - 4.3%
    * - Banks
      - 0.34 mW
-     - 2.0%
+     - 1.9%
    * - Leakage, included above
-     - 0.010 mW
-     - 0.06%
+     - 0.069 mW
+     - 0.39%
 
 The figure is an estimate. The banks' power comes from the internal power
 tables of their Liberty view, and the activity comes from a run without
-cell delays, so glitch power is left out.
+cell delays, so glitch power is left out. Of the leakage, 0.058 mW is that
+of the decap cells of section 6.5.
+
+6.5 Decoupling capacitance
+--------------------------
+
+The rows are filled with decap cells before detailed routing, and plain
+fill cells take the small gaps that remain. The final DEF of run
+release_1_1 holds 68,965 sg13g2_decap_8 and 8,288 sg13g2_decap_4 cells
+(936,062 µm²), and 9,978 sg13g2_fill_2 and 10,917 sg13g2_fill_1 cells. The
+decap cells add the capacitance between VDD and VSS and the leakage listed
+below, which the SoC can count in the decoupling and the leakage of its
+power network.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - Capacitance
+     - Leakage
+   * - slow, 1.08 V, 125 °C
+     - 2.470 nF
+     - 14.4 µW
+   * - typical, 1.20 V, 25 °C
+     - 2.595 nF
+     - 57.8 µW
+   * - fast, 1.32 V, −40 °C
+     - 2.697 nF
+     - 214.7 µW
+
+The project's decap report of run release_1_1 gives these figures. The
+capacitance comes from an AC analysis at 1 MHz of the kit's netlist of each
+decap cell, at each corner's supply and temperature. That netlist does not
+hold the N-well junction, so the capacitance is somewhat low. The leakage
+comes from the kit's Liberty.
 
 7 Reading the views
 ===================
@@ -587,11 +636,10 @@ cell delays, so glitch power is left out.
 
 ``make handoff`` writes the views of the routed block from its final
 database into ``build/handoff/views`` and checks each view against the
-block. The files are listed below, with the counts of the layout whose final
-DEF has the SHA-256 8a88d9a0cf2b55fc, the layout of the flow with the ECO
-stage at commit 5a4b13f (*Hand-off views read back and checked*, sections 1
-and 2). The whole sign-off run full_pass_f of section 1 was made later on
-the same layout.
+block. The files are listed below, with the counts of the views that
+``make handoff`` wrote in run release_1_1 after its whole sign-off run, from
+the layout whose final DEF has the SHA-256 d588026a47cb8f59 (*Release 1.1*,
+section 6).
 
 .. list-table::
    :header-rows: 1
@@ -600,16 +648,18 @@ the same layout.
    * - File
      - Content
    * - ``sfdec.gds``
-     - Merged GDS of the routed block, a copy of the flow's final GDS
+     - Merged GDS of the routed block with fill, a copy of the flow's final
+       GDS (SHA-256 77f4d921e0c0a0ce)
    * - ``sfdec.lef``
      - Abstract with 98 pins (96 signal pins, VDD and VSS) and obstructions
        over the outline less the keep-out
    * - ``sfdec_lvs.v``
-     - Netlist for LVS, with the fill cells (94,150) and the VDD and VSS
-       connections of every cell and bank
+     - Netlist for LVS, 145,105 instances with the decap cells (77,253), the
+       fill cells (20,895) and the VDD and VSS connections of every cell
+       and bank
    * - ``sfdec.v``
-     - Netlist for timing, without the fill cells, with the tie cells (714)
-       and the antenna diodes (3)
+     - Netlist for timing, 46,957 instances without the decap and fill
+       cells, with the tie cells (714) and the antenna diode (1)
    * - ``sfdec_CORNER.lib``
      - Timing view of the functional mode at the corner
    * - ``sfdec_CORNER.spef``
@@ -648,8 +698,8 @@ does.
      - 1.32 V, −55 °C
      - nominal × 0.88
 
-Sign-off times setup and hold in both modes at the slow and fast corners,
-and power at the typical corner.
+Sign-off times setup and hold in both modes at all three corners, and
+power at the typical corner.
 
 7.3 Abstract
 ------------
@@ -671,19 +721,20 @@ sign-off makes it. It reads the kit's extraction rules with the cut
 resistances of the kit's technology LEF (Cont 22 Ω, Via1 to Via4 20 Ω,
 TopVia1 4 Ω and TopVia2 2.2 Ω). The files differ only in the ``*C_UNIT``
 line, which is 1.12 PF at slow, 1 PF at typ and 0.88 PF at fast, so the SoC
-reads the file of its corner and scales nothing again. On the layout of run
-full_pass_d the three files were equal, byte for byte below the ``*DATE``
-line, to sign-off's parasitics of that run.
+reads the file of its corner and scales nothing again. In run release_1_1
+the three files were equal, byte for byte below the ``*DATE`` line, to
+sign-off's parasitics of that run.
 
 7.5 Timing views
 ----------------
 
 The timing views cover the functional mode. Each is written in a session of
 its own corner, from the functional constraints of that corner without
-``set_driving_cell``, so that no driver's delay is added to its arcs. The session times every
-input of a gate on its own, as sign-off does. The views already contain the
-block's 5% derate in their setup and hold values, so the SoC derates their
-arcs like those of any cell and does not derate their checks again.
+``set_driving_cell``, so that no driver's delay is added to its arcs. The
+session times every input of a gate on its own, as sign-off does. The
+views already contain the block's 5% derate in their setup and hold values,
+so the SoC derates their arcs like those of any cell and does not derate
+their checks again.
 
 The views carry no path between ``clk`` and ``ring_clk`` and no arc between
 the two clocks' ports. They also carry no bound on ``rst_n`` and
@@ -701,8 +752,9 @@ delays to a register's clock pin. The hand-off SDC writes each delay as a
 number instead, the budget of section 4.1 plus the reference register's
 clock arrival at the inputs and the budget less that arrival at the
 outputs, late for ``-max`` and early for ``-min``. A file therefore holds
-for its own corner only. The arrivals on layout 8a88d9a0cf2b55fc are listed
-below (late / early).
+for its own corner only. The arrivals on layout d588026a47cb8f59 are listed
+below (late / early), as the port delays of the SDC files of run
+release_1_1 hold them.
 
 .. list-table::
    :header-rows: 1
@@ -713,17 +765,17 @@ below (late / early).
      - ``ring_clk``, func
      - ``clk``, shift
    * - slow
-     - 1.6272 / 1.4221 ns
-     - 1.1287 / 0.9894 ns
-     - 1.6281 / 1.4228 ns
+     - 1.6640 / 1.4575 ns
+     - 1.1631 / 1.0167 ns
+     - 1.6633 / 1.4566 ns
    * - typ
-     - 1.0397 / 0.9021 ns
-     - 0.7160 / 0.6232 ns
-     - 1.0395 / 0.9020 ns
+     - 1.0672 / 0.9267 ns
+     - 0.7379 / 0.6411 ns
+     - 1.0622 / 0.9314 ns
    * - fast
-     - 0.6956 / 0.6061 ns
-     - 0.4849 / 0.4195 ns
-     - 0.6997 / 0.6029 ns
+     - 0.7220 / 0.6296 ns
+     - 0.4994 / 0.4314 ns
+     - 0.7267 / 0.6265 ns
 
 7.7 Constraints that the SoC applies
 ------------------------------------
@@ -732,12 +784,12 @@ Where the SoC times the block flat, from its netlist and parasitics, or
 drives the block's ports from the other clock, it applies the block's bounds
 between the two clocks. The reset inputs keep their bound of one receiving
 period less the block's own share. The shares are the receiving period less
-the slack of the block's own bound at the slow corner in run full_pass_f,
-1.25 ns for ``rst_n`` (slack 7.447 ns) and 1.15 ns for ``ring_rst_n`` (slack
-38.850 ns, which a hold delay cell on that input now takes from it), and the
-bounds are rounded down to 10 ps. The lines below state them, where ``CORE`` and ``RING`` are
-the SoC's clocks at the block's ``clk`` and ``ring_clk`` pins and ``sfdec``
-is the instance. ::
+the slack of the block's own bound at the slow corner in run release_1_1,
+1.22 ns for ``rst_n`` (slack 7.480 ns) and 1.25 ns for ``ring_rst_n`` (slack
+38.747 ns). A hold delay cell on ``ring_rst_n`` takes 0.61 ns of its
+share. The bounds are rounded down to 10 ps. The lines below state them,
+where ``CORE`` and ``RING`` are the SoC's clocks at the block's ``clk`` and
+``ring_clk`` pins and ``sfdec`` is the instance. ::
 
     # Configuration and status crossings inside the block
     set_max_delay 8.70 -ignore_clock_latency -from [get_clocks CORE] -to [get_clocks RING]
@@ -746,8 +798,8 @@ is the instance. ::
     set_false_path -hold -from [get_clocks RING] -to [get_clocks CORE]
 
     # Reset assertion up to the block's pins
-    set_max_delay 7.44 -ignore_clock_latency -to [get_pins sfdec/rst_n]
-    set_max_delay 38.84 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
+    set_max_delay 7.47 -ignore_clock_latency -to [get_pins sfdec/rst_n]
+    set_max_delay 38.74 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
     set_false_path -hold -to [get_pins {sfdec/rst_n sfdec/ring_rst_n}]
 
 7.8 Checks of the views
@@ -790,7 +842,7 @@ with the same constraints and parasitics as the view.
 
 The Liberty tolerance is a fifth of the hold uncertainty, and it covers the
 interpolation of the views' tables over slew and load. The largest
-differences on layout 8a88d9a0cf2b55fc are listed below.
+differences on layout d588026a47cb8f59 in run release_1_1 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -801,47 +853,46 @@ differences on layout 8a88d9a0cf2b55fc are listed below.
      - typ
      - fast
    * - SDC, port slack, func
-     - 0.0 ps
-     - 0.0 ps
-     - 0.0 ps
+     - 0.04 ps
+     - 0.05 ps
+     - 0.03 ps
    * - SDC, port slack, shift
-     - 0.1 ps
-     - 0.0 ps
-     - 0.0 ps
+     - 0.03 ps
+     - 0.03 ps
+     - 0.04 ps
    * - Liberty, setup at the inputs
      - 0.4 ps
      - 0.4 ps
-     - 0.4 ps
+     - 0.5 ps
    * - Liberty, hold at the inputs
-     - 0.5 ps
-     - 1.7 ps
-     - 0.4 ps
-   * - Liberty, clock to output, late
-     - 1.1 ps
-     - 1.3 ps
-     - 0.8 ps
-   * - Liberty, clock to output, early
-     - 0.7 ps
      - 0.3 ps
-     - 0.5 ps
+     - 2.1 ps
+     - 1.0 ps
+   * - Liberty, clock to output, late
+     - 2.1 ps
+     - 1.8 ps
+     - 1.4 ps
+   * - Liberty, clock to output, early
+     - 1.9 ps
+     - 1.2 ps
+     - 0.8 ps
 
-The abstract check passed on that layout. Its three SPEF checks failed,
-because no sign-off parasitics of that layout existed to compare with. On
-the layout of run full_pass_d the SPEF checks passed with a worst
-difference of 0.0000%.
+Every check passed on that layout, with 65 PASS lines and no FAIL. The
+SPEF checks compared 1,039 of the 47,200 nets at each corner with sign-off's
+parasitics of the same run and found a worst difference of 0.0000%. The
+clock pin capacitance of each view equals that of flat timing.
 
 7.9 Not checked
 ---------------
 
-The items below were not checked on the hand-off views
-(*Hand-off views read back and checked*, section 7).
+The items below were not checked on the hand-off views of run release_1_1
+(*Release 1.1*, sections 5 and 6).
 
-* The parasitics of layout 8a88d9a0cf2b55fc were not compared with
-  sign-off's, since no whole sign-off run of that layout existed.
-* The GDS of that hand-off run was older than its final DEF, so it may
-  belong to the layout before.
 * The SPEF comparison covers one net in 50 and the port nets.
-* The LVS netlist was not run through LVS, and the GDS was only copied.
+* The LVS netlist was not run through LVS. The GDS was only copied, and
+  its SHA-256 equals that of the GDS that the sign-off DRC and LVS read.
 * No SoC-level timing with the views was run, and the abstract was read
   back in OpenROAD only.
 * The reset inputs were not compared between the views and flat timing.
+* No timing figure includes the coupling of the wires to the fill, since
+  the parasitics are extracted from the DEF.
