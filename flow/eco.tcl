@@ -31,15 +31,6 @@ set needed [expr {$worst_setup < $eco_setup_margin || $worst_hold < $hold_margin
 # Repair, placement of the new cells and routing of the touched nets
 # -----------------------------------------------------------------------------
 
-proc cell_masters {} {
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
 set changes [open $report_dir/9_eco_changes.rpt w]
 puts $changes [format "worst setup %.3f ns, worst hold %.3f ns over the scenes; margins %.3f and %.3f ns" \
                  $worst_setup $worst_hold $eco_setup_margin $hold_margin]
@@ -84,6 +75,7 @@ proc restore_spacers {places moved_boxes} {
   return [list $restored [dict size $taken]]
 }
 
+# Outline and master of every cell but the decap and fill cells
 proc cell_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -95,7 +87,6 @@ proc cell_boxes {} {
 }
 
 if {$needed} {
-  set before [cell_masters]
   set boxes_before [cell_boxes]
   set spacers [spacer_places]
 
@@ -120,22 +111,23 @@ if {$needed} {
     -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -droute_end_iter $route_iterations -verbose 1 {*}$tool_args(route)
 
-  set after [cell_masters]
+  set boxes_after [cell_boxes]
   set added 0
   set removed 0
   set resized 0
-  dict for {name master} $after {
-    if {![dict exists $before $name]} {
+  dict for {name box} $boxes_after {
+    set master [lindex $box 4]
+    if {![dict exists $boxes_before $name]} {
       puts $changes "added   $name $master"
       incr added
-    } elseif {[dict get $before $name] ne $master} {
-      puts $changes "resized $name [dict get $before $name] -> $master"
+    } elseif {[set old_master [lindex [dict get $boxes_before $name] 4]] ne $master} {
+      puts $changes "resized $name $old_master -> $master"
       incr resized
     }
   }
-  dict for {name master} $before {
-    if {![dict exists $after $name]} {
-      puts $changes "removed $name $master"
+  dict for {name box} $boxes_before {
+    if {![dict exists $boxes_after $name]} {
+      puts $changes "removed $name [lindex $box 4]"
       incr removed
     }
   }

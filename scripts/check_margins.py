@@ -463,17 +463,22 @@ def check_hold(args):
                               f"{summary['largest_endpoint']} ({summary['largest_mode']})")
             verdict = "FAIL " + ", ".join(faults) if faults else "ok"
             failed += bool(faults)
-            figures = "".join(f" {summary[figure]:7.3f}" if figure in summary else f" {'-':>7s}"
-                              for figure in ("median", "p95"))
-            largest = f"{summary['largest']:8.3f}" if "largest" in summary else f"{'-':>8s}"
-            print(f"{stage:13s} {name:9s} {summary['endpoints']:9d}{figures} {largest} {margin:7.2f} "
-                  f"{allowed:11.2f}  {verdict}")
+            print(f"{stage:13s} {name:9s} {summary['endpoints']:9d}{loss_columns(summary)} "
+                  f"{margin:7.2f} {allowed:11.2f}  {verdict}")
     return 1 if failed else 0
 
 
 # -----------------------------------------------------------------------------
 # Check
 # -----------------------------------------------------------------------------
+
+# Median, 95th percentile and largest loss as table columns, '-' where none
+def loss_columns(summary):
+    figures = "".join(f" {summary[name]:7.3f}" if name in summary else f" {'-':>7s}"
+                      for name in ("median", "p95"))
+    largest = f"{summary['largest']:8.3f}" if "largest" in summary else f"{'-':>8s}"
+    return f"{figures} {largest}"
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -524,10 +529,7 @@ def main():
             faults.append(f"lost more than the margin at {summary['largest_endpoint']}")
         verdict = "FAIL " + ", ".join(faults) if faults else "ok"
         failed += bool(faults)
-        figures = "".join(f" {summary[name]:7.3f}" if name in summary else f" {'-':>7s}"
-                          for name in ("median", "p95"))
-        largest = f"{summary['largest']:8.3f}" if "largest" in summary else f"{'-':>8s}"
-        print(f"{stage:13s}{figures} {largest} {margin:7.2f} {summary['applied_margin']:8.2f} "
+        print(f"{stage:13s}{loss_columns(summary)} {margin:7.2f} {summary['applied_margin']:8.2f} "
               f"{summary['slack']:7.3f} {summary['slack_less_margin']:11.3f}  {verdict}")
     return 1 if failed else 0
 
