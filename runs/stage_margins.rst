@@ -235,8 +235,11 @@ slack and area, which took a buffer out of the reset tree's root and
 1.5 ns of recovery slack from ``u_sched.u_jobs.owned[4]`` (4.53 to 3.06 ns in
 the setup repair step of the clock tree stage, place_f), and it moves cells
 off the rails that sag most, which moved lane 0's syndrome logic by up to
-35 um. The flow now keeps that repair to the failing paths and leaves the
-cells in place (run place_i).
+35 um. Run place_g first kept the hold repair from sizing cells down and
+gave the same layout as place_f, so the hold repair was not the cause, and a
+slack probe after each step of the clock tree stage then showed the loss in
+the setup repair. The flow now keeps that repair to the failing paths and
+leaves the cells in place (runs place_h and place_i).
 
 The margins were derived from run place_i and committed (commit ec59db6).
 Run place_j was built with them, and the release run rebuilt the same
