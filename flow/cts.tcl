@@ -54,11 +54,15 @@ global_connect
 # Reports
 # -----------------------------------------------------------------------------
 
+# The database and DEF come first, so that the endpoint files can name the
+# layout they were written from
+save_stage 7_cts
+
 estimate_parasitics -placement -spef_file $pnr_dir/7_cts.spef
 report_scenes $report_dir/7_cts_scenes.rpt [stage_margin clock_tree]
-write_endpoint_slacks $report_dir/7_cts_endpoints.tsv func_slow
+write_endpoint_slacks $report_dir/7_cts_endpoints.tsv func_slow max 7_cts $pnr_dir/7_cts.def
 foreach scene {func_fast shift_fast} {
-  write_endpoint_slacks $report_dir/7_cts_hold_$scene.tsv $scene min
+  write_endpoint_slacks $report_dir/7_cts_hold_$scene.tsv $scene min 7_cts $pnr_dir/7_cts.def
 }
 report_worst_slack -max -digits 3 >  $report_dir/7_cts_timing.rpt
 report_tns -digits 3              >> $report_dir/7_cts_timing.rpt
@@ -70,5 +74,3 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_dir/7_cts_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_cts_drv.rpt
 report_design_area                >  $report_dir/7_cts_area.rpt
-
-save_stage 7_cts

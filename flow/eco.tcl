@@ -15,7 +15,7 @@ file mkdir $report_dir
 load_timing 1 [read_signoff_parasitics $pnr_dir/9_route.def $pnr_dir/rc/9_route]
 report_scenes $report_dir/9_eco_before.rpt
 foreach scene {func_fast shift_fast} {
-  write_endpoint_slacks $report_dir/9_eco_before_hold_$scene.tsv $scene min
+  write_endpoint_slacks $report_dir/9_eco_before_hold_$scene.tsv $scene min 9_eco_before $pnr_dir/9_route.def
 }
 
 set worst_setup 1e9
@@ -25,6 +25,9 @@ foreach name $timing_scenes {
   set worst_setup [expr {min($worst_setup, [sta::worst_slack_scene $scene max] * 1e9)}]
   set worst_hold  [expr {min($worst_hold,  [sta::worst_slack_scene $scene min] * 1e9)}]
 }
+# The hold slack kept after routing, derived from the spread between this
+# timing and sign-off and from the ECO's own step (margins.csv, stage eco)
+set hold_margin [stage_margin eco hold]
 set needed [expr {$worst_setup < $eco_setup_margin || $worst_hold < $hold_margin}]
 
 # -----------------------------------------------------------------------------
@@ -98,6 +101,12 @@ if {$needed} {
   detailed_placement
   global_route -end_incremental
 
+  # The ECO's own view of the endpoints it mended, before their wires are
+  # routed, for the step between it and the routed layout
+  foreach scene {func_fast shift_fast} {
+    set repaired_slacks($scene) [endpoint_slacks $scene min]
+  }
+
   set moved {}
   dict for {name box} [cell_boxes] {
     if {![dict exists $boxes_before $name] || [dict get $boxes_before $name] ne $box} {
@@ -135,6 +144,9 @@ if {$needed} {
   puts $changes "ECO: [llength $moved] cells new, resized or moved; $taken decap or fill cells gave up their sites, $restored put back"
 } else {
   puts $changes "ECO: nothing to fix, cells and wires left as routed"
+  foreach scene {func_fast shift_fast} {
+    set repaired_slacks($scene) [endpoint_slacks $scene min]
+  }
 }
 close $changes
 
@@ -152,3 +164,7 @@ check_antennas -report_file $report_dir/9_eco_antenna.rpt
 drt::check_drc -output_file $report_dir/9_eco_drc.rpt
 
 save_stage 9_eco
+foreach scene {func_fast shift_fast} {
+  write_endpoint_file $report_dir/9_eco_repaired_hold_$scene.tsv $repaired_slacks($scene) $scene min \
+    9_eco_repaired $pnr_dir/9_eco.def
+}

@@ -67,3 +67,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_design_area                >  $report_dir/10_final_area.rpt
 
 save_stage 10_final
+
+# Early slack of every endpoint as the layout tool times the sign-off
+# extraction, against which sign-off's own timing is compared
+foreach scene {func_fast shift_fast} {
+  write_endpoint_slacks $report_dir/10_final_hold_$scene.tsv $scene min 10_final $pnr_dir/10_final.def
+}

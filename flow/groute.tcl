@@ -52,11 +52,15 @@ check_placement
 # Reports
 # -----------------------------------------------------------------------------
 
+# The database and DEF come first, so that the endpoint files can name the
+# layout they were written from
+save_stage 8_groute
+
 estimate_parasitics -global_routing -spef_file $pnr_dir/8_groute.spef
 report_scenes $report_dir/8_groute_scenes.rpt [stage_margin global_route]
-write_endpoint_slacks $report_dir/8_groute_endpoints.tsv func_slow
+write_endpoint_slacks $report_dir/8_groute_endpoints.tsv func_slow max 8_groute $pnr_dir/8_groute.def
 foreach scene {func_fast shift_fast} {
-  write_endpoint_slacks $report_dir/8_groute_hold_$scene.tsv $scene min
+  write_endpoint_slacks $report_dir/8_groute_hold_$scene.tsv $scene min 8_groute $pnr_dir/8_groute.def
 }
 report_worst_slack -max -digits 3 >  $report_dir/8_groute_timing.rpt
 report_tns -digits 3              >> $report_dir/8_groute_timing.rpt
@@ -66,5 +70,3 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_dir/8_groute_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_groute_drv.rpt
 report_design_area                >  $report_dir/8_groute_area.rpt
-
-save_stage 8_groute

@@ -102,9 +102,24 @@ proc stage_margin {stage {check setup}} {
 # The bank macros' inputs lose more hold slack to the extraction than the
 # logic does, through the long crossbar nets. A stage repairs them to their
 # own margin by a larger hold uncertainty at the banks' clock pins, in its
-# own session only; extra 0 puts back the constraints' value.
+# own session only; extra 0 puts back the constraints' value. The banks are
+# the instances of the bank master, found in the database.
+proc bank_clock_pins {} {
+  set instances {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::bank_master} {
+      lappend instances [sta::find_instance [$inst getName]]
+    }
+  }
+  set pins [get_pins -quiet -of_objects $instances -filter "is_register_clock == 1"]
+  if {![llength $instances] || [llength $pins] != [llength $instances]} {
+    error "[llength $instances] instances of $::bank_master with [llength $pins] clock pins"
+  }
+  return $pins
+}
+
 proc set_bank_hold_margin {extra} {
-  set bank_clock_pins [get_pins u_bank*.u_sram.u_macro/A_CLK]
+  set bank_clock_pins [bank_clock_pins]
   foreach mode {func shift} {
     set handle [open constraints/$mode.sdc]
     set found [regexp -all -inline -line {^set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[all_clocks\]} [read $handle]]

@@ -58,10 +58,14 @@ global_connect
 # Reports
 # -----------------------------------------------------------------------------
 
+# The database and DEF come first, so that the endpoint files can name the
+# layout they were written from
+save_stage 6_place
+
 # The estimate that the stage timed with is kept for the wire correlation
 estimate_parasitics -placement -spef_file $pnr_dir/6_place.spef
 report_scenes $report_dir/6_place_scenes.rpt [stage_margin placement]
-write_endpoint_slacks $report_dir/6_place_endpoints.tsv func_slow
+write_endpoint_slacks $report_dir/6_place_endpoints.tsv func_slow max 6_place $pnr_dir/6_place.def
 report_worst_slack -max         >  $report_dir/6_place_timing.rpt
 report_tns                      >> $report_dir/6_place_timing.rpt
 report_worst_slack -min         >> $report_dir/6_place_timing.rpt
@@ -74,5 +78,3 @@ puts $handle "clock latency table: $latency_pins clock pins set"
 puts $handle [format "%-44s %8s %8s %10s" gate registers distance moved]
 foreach move $gate_moves { puts $handle [format "%-44s %8d %8.1f %10s" {*}$move] }
 close $handle
-
-save_stage 6_place

@@ -62,7 +62,6 @@ set threads          [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THRE
 set cts_cluster_size     8        ;# the kit's fanout limit binds the leaves
 set cts_cluster_diameter 60.0
 set cts_max_skew         0.25
-set hold_margin          0.14     ;# hold slack kept after routing, the ECO's aim
 set eco_setup_margin     0.0      ;# the ECO times on the sign-off extraction itself
 
 # -----------------------------------------------------------------------------

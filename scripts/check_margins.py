@@ -5,12 +5,20 @@
 """Hold the late slack that each near-critical endpoint loses from a layout
 stage to sign-off to that stage's margin, and each margin to a tenth of the
 clock period. With --check hold, the early slack lost at the fast corner
-is held to each stage's hold margin less the hold target, with one margin
-for the bank macro pins and one for every other endpoint.
+from each stage to the routed layout before the ECO, on the sign-off
+extraction, is held to each stage's hold margin less the hold aim (the hold
+slack kept after routing, the table's eco row), with one margin for the
+bank macro pins and one for every other endpoint, as derive_margins.py
+derives them; and the spread between the layout tool's timing of the final
+layout and sign-off, with the ECO's own step where it mended endpoints, is
+held to the aim.
 
     check_margins.py SIGNOFF_DIR [--reports build/pnr/reports] [--pnr build/pnr]
                      [--margins flow/tech/margins.csv] [--population 1000]
-    check_margins.py SIGNOFF_DIR --check hold [--reference signoff|routed] ...
+    check_margins.py SIGNOFF_DIR --check hold ...
+
+Every endpoint file must name the stage that the check reads it for and
+the layout in --pnr that it was written from.
 
 Exit 0 when every stage keeps its margin, 1 when one does not, 2 when an
 input is missing, unreadable or of another layout.
@@ -46,32 +54,46 @@ HOLD_STAGES = {
     "global_route": "8_groute",
 }
 ROUTED = "9_eco_before"
+REPAIRED = "9_eco_repaired"
+FINAL = "10_final"
 HOLD_MODES = ("func", "shift")
 HOLD_CORNER = "fast_1p32V_m40C"
 EARLY_CHECKS = ("hold", "removal", "output hold")
 
-# Hold slack that the block keeps after routing, which is the ECO's hold
-# margin, read from the layout settings so that the two cannot part
-SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
+# The row of the margin table that holds the hold slack kept after routing,
+# the ECO's hold margin
+AIM_ROW = ("eco", "hold")
 
-
-def read_hold_target(path=SETTINGS):
-    found = re.findall(r"^set hold_margin\s+([0-9.]+)", path.read_text(), re.M)
-    if len(found) != 1:
-        print(f"check_margins: {path} does not set hold_margin once", file=sys.stderr)
-        sys.exit(2)
-    return float(found[0])
-
-
-HOLD_TARGET = read_hold_target()
+# Layout that each session's endpoint files time, in the layout folder
+SESSION_LAYOUTS = {
+    "6_place": "6_place.def",
+    "7_cts": "7_cts.def",
+    "8_groute": "8_groute.def",
+    ROUTED: "9_route.def",
+    REPAIRED: "9_eco.def",
+    FINAL: "10_final.def",
+}
 
 # The crossbar nets into the bank macros lose several times the hold slack
-# of the register paths, so their pins get a margin of their own.
+# of the register paths, so their pins get a margin of their own. The class
+# goes by the master cell that each endpoint file gives, which the layout
+# tool reads from the database; the bank master is the kit set-up's.
 HOLD_CLASSES = {
     "hold": "endpoints other than the bank macro pins",
     "hold_bank": "bank macro pins",
 }
-BANK_MACRO = re.compile(r"u_bank\[\d+\]\.u_sram\.u_macro")
+KIT_SETUP = Path(__file__).resolve().parent.parent / "flow" / "tech" / "kit.tcl"
+
+
+def read_bank_master(path=KIT_SETUP):
+    found = re.findall(r"^set bank_master\s+(\S+)\s*$", path.read_text(), re.M)
+    if len(found) != 1:
+        print(f"check_margins: {path} does not set bank_master once", file=sys.stderr)
+        sys.exit(2)
+    return found[0]
+
+
+BANK_MASTER = read_bank_master()
 
 
 class InputError(Exception):
@@ -146,24 +168,77 @@ def check_same_layout(inputs, pnr_dir):
 # Stages
 # -----------------------------------------------------------------------------
 
-def stage_endpoints(reports_dir, stage):
-    path = Path(reports_dir) / f"{STAGES[stage]}_endpoints.tsv"
+ENDPOINT_TITLE = re.compile(
+    r"^# write_endpoint_slacks \(flow/endpoint_slacks\.tcl\) on \S+, stage (\S+), "
+    r"layout (\S+) SHA-256 ([0-9a-f]{16}), scene (\S+), (late|early) checks, (\d+) endpoints$")
+ENDPOINT_HEADER = "endpoint\tcheck\tslack_ns\tstartpoint\tcell"
+_digests = {}
+
+
+def file_digest(path):
+    path = Path(path)
+    if path not in _digests:
+        digest = hashlib.sha256()
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+        _digests[path] = digest.hexdigest()
+    return _digests[path]
+
+
+def endpoint_file(reports_dir, pnr_dir, session, name, scene, side):
+    """Worst slack per endpoint of one session's file, as (slack, check, cell).
+
+    The title must name the session, the scene and side, and the layout that
+    the session timed, whose DEF in pnr_dir must still have the digest that
+    the title gives."""
+    path = Path(reports_dir) / name
     if not path.is_file():
         raise InputError(f"{path} is missing")
     lines = path.read_text().splitlines()
-    body = [line for line in lines if not line.startswith("#")]
-    if not body or body[0] != "endpoint\tcheck\tslack_ns\tstartpoint":
+    title = ENDPOINT_TITLE.match(lines[0]) if lines else None
+    if not title:
+        raise InputError(f"{path} has no title line naming its stage, layout and scene")
+    stage, layout, digest, file_scene, file_side, count = title.groups()
+    if stage != session:
+        raise InputError(f"{path} was written by stage {stage}, not {session}")
+    if layout != SESSION_LAYOUTS[session]:
+        raise InputError(f"{path} names layout {layout}, not {SESSION_LAYOUTS[session]}")
+    if (file_scene, file_side) != (scene, side):
+        raise InputError(f"{path} holds the {file_side} checks of scene {file_scene}, "
+                         f"not the {side} checks of {scene}")
+    if pnr_dir is None:
+        raise InputError(f"no layout folder given for {path}")
+    layout_path = Path(pnr_dir) / layout
+    if not layout_path.is_file():
+        raise InputError(f"{layout_path} is missing")
+    if not file_digest(layout_path).startswith(digest):
+        raise InputError(f"{path} was written from another layout than {layout_path} "
+                         f"(SHA-256 {digest} against {file_digest(layout_path)[:16]})")
+    if len(lines) < 2 or lines[1] != ENDPOINT_HEADER:
         raise InputError(f"{path} has no header line")
+    checks = LATE_CHECKS if side == "late" else EARLY_CHECKS
     endpoints = {}
-    for line in body[1:]:
+    for number, line in enumerate(lines[2:], 3):
         fields = line.split("\t")
         try:
-            endpoints[fields[0]] = (float(fields[2]), fields[1])
-        except (IndexError, ValueError):
-            raise InputError(f"{path}: unparsed line '{line}'")
-    if not endpoints:
-        raise InputError(f"{path} has no endpoints")
+            if len(fields) != 5 or fields[1] not in checks or not fields[4]:
+                raise ValueError
+            slack = float(fields[2])
+            if not math.isfinite(slack):
+                raise ValueError
+        except ValueError:
+            raise InputError(f"{path}:{number}: unparsed line '{line}'")
+        if fields[0] not in endpoints or slack < endpoints[fields[0]][0]:
+            endpoints[fields[0]] = (slack, fields[1], fields[4])
+    if not endpoints or len(endpoints) != int(count):
+        raise InputError(f"{path} holds {len(endpoints)} endpoints, its title {count}")
     return endpoints
+
+
+def stage_endpoints(reports_dir, pnr_dir, stage):
+    session = STAGES[stage]
+    return endpoint_file(reports_dir, pnr_dir, session, f"{session}_endpoints.tsv", SCENE, "late")
 
 
 def scene_row(text, scene):
@@ -184,7 +259,7 @@ def scene_report(reports_dir, stage, endpoints):
     if not text.startswith("scene") or not row or not applied:
         raise InputError(f"{path} has no row {SCENE} or no stage margin line")
     setup, setup_net = float(row.group(1)), float(row.group(2))
-    worst = min(slack for slack, _ in endpoints.values())
+    worst = min(values[0] for values in endpoints.values())
     if abs(setup - worst) > REPORT_TOLERANCE:
         raise InputError(f"{path} gives {setup:.3f} ns, its endpoint file {worst:.3f} ns")
     return {"slack": setup, "slack_less_margin": setup_net, "applied_margin": float(applied.group(1))}
@@ -222,7 +297,13 @@ def read_margins(path, check="setup"):
         for name in HOLD_CLASSES:
             if (stage, name) not in margins:
                 raise InputError(f"{path} has no {name} margin for {stage}")
-    return margins
+    aim = margins.pop(AIM_ROW, None)
+    if aim is None or aim <= 0:
+        raise InputError(f"{path} has no hold aim over 0 (stage {AIM_ROW[0]}, check {AIM_ROW[1]})")
+    unknown = [key for key in margins if key[0] not in HOLD_STAGES]
+    if unknown:
+        raise InputError(f"{path}: hold rows of unknown stages {unknown}")
+    return margins, aim
 
 
 # -----------------------------------------------------------------------------
@@ -260,7 +341,7 @@ def load_all(signoff_dir, reports_dir, pnr_dir, count):
     population = worst_endpoints(signoff, count)
     stages = {}
     for stage in STAGES:
-        endpoints = stage_endpoints(reports_dir, stage)
+        endpoints = stage_endpoints(reports_dir, pnr_dir, stage)
         losses, summary = stage_losses(population, signoff, endpoints)
         summary.update(scene_report(reports_dir, stage, endpoints))
         summary["signoff_only"] = sorted(set(signoff) - set(endpoints))
@@ -285,54 +366,23 @@ def print_unmatched(stages):
 # Hold
 # -----------------------------------------------------------------------------
 
-REFERENCE_PLACES = {"signoff": "at sign-off", "routed": "on the routed layout"}
+ROUTED_PLACE = "on the routed layout before the ECO"
 
 
 def hold_scene(mode):
     return f"{mode}_fast"
 
 
-def hold_class(endpoint):
-    instance = endpoint.rpartition("/")[0]
-    return "hold_bank" if BANK_MACRO.fullmatch(instance) else "hold"
+def hold_class(cell):
+    return "hold_bank" if cell == BANK_MASTER else "hold"
 
 
-def hold_endpoints(reports_dir, session, mode):
+def hold_session(reports_dir, pnr_dir, session, mode):
     """Worst early slack per endpoint as one session wrote it for one scene."""
-    path = Path(reports_dir) / f"{session}_hold_{hold_scene(mode)}.tsv"
-    if not path.is_file():
-        raise InputError(f"{path} is missing")
-    lines = path.read_text().splitlines()
-    title = re.search(r"scene (\S+), (\w+) checks", lines[0]) if lines and lines[0].startswith("#") else None
-    if not title:
-        raise InputError(f"{path} has no title line naming its scene")
-    if title.groups() != (hold_scene(mode), "early"):
-        raise InputError(f"{path} holds the {title.group(2)} checks of scene {title.group(1)}, "
-                         f"not the early checks of {hold_scene(mode)}")
-    if len(lines) < 2 or lines[1] != "endpoint\tcheck\tslack_ns\tstartpoint":
-        raise InputError(f"{path} has no header line")
-    endpoints = {}
-    for number, line in enumerate(lines[2:], 3):
-        fields = line.split("\t")
-        try:
-            if len(fields) != 4 or fields[1] not in EARLY_CHECKS:
-                raise ValueError
-            slack = float(fields[2])
-            if not math.isfinite(slack):
-                raise ValueError
-        except ValueError:
-            raise InputError(f"{path}:{number}: unparsed line '{line}'")
-        if fields[0] not in endpoints or slack < endpoints[fields[0]][0]:
-            endpoints[fields[0]] = (slack, fields[1])
-    if not endpoints:
-        raise InputError(f"{path} has no endpoints")
-    return endpoints
-
-
-# Every hold repair stops at the same slack, so a file of another session
-# often has the same worst slack and passes this test.
-def hold_session(reports_dir, session, mode):
-    endpoints = hold_endpoints(reports_dir, session, mode)
+    endpoints = endpoint_file(reports_dir, pnr_dir, session, f"{session}_hold_{hold_scene(mode)}.tsv",
+                              hold_scene(mode), "early")
+    if session in (REPAIRED, FINAL):
+        return endpoints
     name = f"{session}.rpt" if session == ROUTED else f"{session}_scenes.rpt"
     path = Path(reports_dir) / name
     if not path.is_file():
@@ -342,33 +392,27 @@ def hold_session(reports_dir, session, mode):
     if not text.startswith("scene") or not row:
         raise InputError(f"{path} has no row {hold_scene(mode)}")
     hold = float(row.group(3))
-    worst = min(slack for slack, _ in endpoints.values())
+    worst = min(slack for slack, _, _ in endpoints.values())
     if abs(hold - worst) > REPORT_TOLERANCE:
         raise InputError(f"{path} gives {hold:.3f} ns of hold slack in {hold_scene(mode)}, "
                          f"its endpoint file {worst:.3f} ns")
     return endpoints
 
 
-def hold_reference(reference, signoff_dir, reports_dir, pnr_dir):
-    """Early slack per mode and endpoint at sign-off or on the routed layout."""
-    if reference == "routed":
-        return {mode: hold_session(reports_dir, ROUTED, mode) for mode in HOLD_MODES}
-    if signoff_dir is None:
-        raise InputError("no sign-off run folder given")
-    _, report = signoff_report(signoff_dir)
-    check_same_layout(report.get("inputs", {}), pnr_dir)
-    return {mode: signoff_endpoints(signoff_dir, mode, HOLD_CORNER, "min") for mode in HOLD_MODES}
+def hold_reference(reports_dir, pnr_dir):
+    """Early slack per mode and endpoint on the routed layout before the ECO."""
+    return {mode: hold_session(reports_dir, pnr_dir, ROUTED, mode) for mode in HOLD_MODES}
 
 
-def class_members(populations, reference, count):
+def class_members(populations, count, cells):
     """Endpoints of the population by class, as (mode, endpoint)."""
     members = {name: [(mode, endpoint) for mode in HOLD_MODES for endpoint in populations[mode]
-                      if hold_class(endpoint) == name]
+                      if hold_class(cells.get(endpoint)) == name]
                for name in HOLD_CLASSES}
     for name, found in members.items():
         if not found:
             raise InputError(f"no endpoint of class {name} ({HOLD_CLASSES[name]}) among the {count} "
-                             f"worst early endpoints per mode {REFERENCE_PLACES[reference]}")
+                             f"worst early endpoints per mode {ROUTED_PLACE}")
     return members
 
 
@@ -386,43 +430,57 @@ def class_losses(members, modes):
     return summary
 
 
-def load_hold(reference, signoff_dir, reports_dir, pnr_dir, count):
+def load_hold(reports_dir, pnr_dir, count):
     if count < 1:
         raise InputError(f"a population of {count} endpoints")
-    references = hold_reference(reference, signoff_dir, reports_dir, pnr_dir)
+    references = hold_reference(reports_dir, pnr_dir)
     populations = {mode: worst_endpoints(references[mode], count) for mode in HOLD_MODES}
-    members = class_members(populations, reference, count)
+    sessions = {(stage, mode): hold_session(reports_dir, pnr_dir, session, mode)
+                for stage, session in HOLD_STAGES.items() for mode in HOLD_MODES}
+    cells = endpoint_cells(sessions.values())
+    members = class_members(populations, count, cells)
     stages = {}
     classes = {}
     for stage, session in HOLD_STAGES.items():
         stages[stage] = {}
         for mode in HOLD_MODES:
-            endpoints = hold_session(reports_dir, session, mode)
+            endpoints = sessions[stage, mode]
             losses, summary = stage_losses(populations[mode], references[mode], endpoints)
             summary["reference_only"] = sorted(set(references[mode]) - set(endpoints))
             summary["stage_only"] = sorted(set(endpoints) - set(references[mode]))
             stages[stage][mode] = {"endpoints": endpoints, "losses": losses, "summary": summary}
         classes[stage] = {name: class_losses(found, stages[stage]) for name, found in members.items()}
-    return references, populations, stages, classes
+    return references, populations, stages, classes, cells
 
 
-def print_hold_population(references, populations, reference):
+# The master cell of every endpoint, as the stages' files give it
+def endpoint_cells(files):
+    cells = {}
+    for endpoints in files:
+        for endpoint, (_, _, cell) in endpoints.items():
+            if cells.setdefault(endpoint, cell) != cell:
+                raise InputError(f"{endpoint} is of cell {cells[endpoint]} in one file and {cell} in another")
+    return cells
+
+
+def print_hold_population(references, populations, cells):
     for mode in HOLD_MODES:
         population = populations[mode]
         edge = references[mode][population[-1]][0]
         print(f"population: the {len(population)} worst of {len(references[mode])} early endpoints "
-              f"{REFERENCE_PLACES[reference]} ({mode}, {HOLD_CORNER}), slack up to {edge:.3f} ns")
+              f"{ROUTED_PLACE} ({mode}, {HOLD_CORNER}), slack up to {edge:.3f} ns")
     for name, description in HOLD_CLASSES.items():
-        counts = [sum(hold_class(endpoint) == name for endpoint in populations[mode]) for mode in HOLD_MODES]
+        counts = [sum(hold_class(cells.get(endpoint)) == name for endpoint in populations[mode])
+                  for mode in HOLD_MODES]
         shares = ", ".join(f"{mode} {number}" for mode, number in zip(HOLD_MODES, counts))
         print(f"class {name}: {sum(counts)} {description} in the population ({shares})")
 
 
-def print_hold_unmatched(stages, reference):
+def print_hold_unmatched(stages):
     for stage, modes in stages.items():
         for mode, data in modes.items():
             summary = data["summary"]
-            for side, names in ((REFERENCE_PLACES[reference], summary["reference_only"]),
+            for side, names in ((ROUTED_PLACE, summary["reference_only"]),
                                 (f"at {stage}", summary["stage_only"])):
                 if names:
                     print(f"{stage} {mode}: {len(names)} endpoints timed {side} only")
@@ -432,34 +490,101 @@ def print_hold_unmatched(stages, reference):
                 print(f"{stage} {mode}: not timed at the stage, in the population: {name}")
 
 
+# An endpoint counts as mended by the ECO when its slack in the ECO's view
+# after its repair is this much over its slack on the routed layout
+MENDED = 0.001
+
+
+def aim_parts(signoff_dir, reports_dir, pnr_dir, count):
+    """Per mode: the spread between the layout tool's timing of the final
+    layout on the sign-off extraction and sign-off, over the worst endpoints
+    at sign-off, and the ECO's own step, its view after repair less the
+    layout tool's timing of the routed result, over the endpoints it mended."""
+    if count < 1:
+        raise InputError(f"a population of {count} endpoints")
+    if signoff_dir is None:
+        raise InputError("no sign-off run folder given")
+    _, report = signoff_report(signoff_dir)
+    check_same_layout(report.get("inputs", {}), pnr_dir)
+    parts = {}
+    for mode in HOLD_MODES:
+        signoff = signoff_endpoints(signoff_dir, mode, HOLD_CORNER, "min")
+        final = hold_session(reports_dir, pnr_dir, FINAL, mode)
+        before = hold_session(reports_dir, pnr_dir, ROUTED, mode)
+        repaired = hold_session(reports_dir, pnr_dir, REPAIRED, mode)
+        population = worst_endpoints(signoff, count)
+        missing = [endpoint for endpoint in population if endpoint not in final]
+        if missing:
+            raise InputError(f"{len(missing)} of the {count} worst endpoints at sign-off ({mode}) are not "
+                             f"in the {FINAL} file, such as {missing[0]}")
+        spread = {endpoint: final[endpoint][0] - signoff[endpoint][0] for endpoint in population}
+        mended = [endpoint for endpoint in sorted(repaired)
+                  if endpoint in before and repaired[endpoint][0] > before[endpoint][0] + MENDED]
+        lost = [endpoint for endpoint in mended if endpoint not in final]
+        if lost:
+            raise InputError(f"{len(lost)} endpoints that the ECO mended ({mode}) are not in the "
+                             f"{FINAL} file, such as {lost[0]}")
+        step = {endpoint: repaired[endpoint][0] - final[endpoint][0] for endpoint in mended}
+        parts[mode] = {"signoff": signoff, "final": final, "before": before, "repaired": repaired,
+                       "population": population, "spread": spread, "step": step}
+    return parts
+
+
+def largest(values):
+    """Largest value and its key, or (None, None) for none."""
+    if not values:
+        return None, None
+    key = max(values, key=lambda key: (values[key], key))
+    return values[key], key
+
+
+def aim_summary(parts):
+    """Largest spread and step over both modes, with where they stand."""
+    spread = {(mode, endpoint): value for mode, data in parts.items()
+              for endpoint, value in data["spread"].items()}
+    step = {(mode, endpoint): value for mode, data in parts.items()
+            for endpoint, value in data["step"].items()}
+    return largest(spread), largest(step), len(step)
+
+
 def check_hold(args):
     try:
-        margins = read_margins(args.margins, "hold")
-        references, populations, stages, classes = load_hold(args.reference, args.signoff, args.reports,
-                                                             args.pnr, args.population)
+        margins, aim = read_margins(args.margins, "hold")
+        references, populations, stages, classes, cells = load_hold(args.reports, args.pnr,
+                                                                    args.population)
+        parts = aim_parts(args.signoff, args.reports, args.pnr, args.population)
     except InputError as error:
         print(f"check_margins: {error}", file=sys.stderr)
         return 2
 
-    print_hold_population(references, populations, args.reference)
-    print_hold_unmatched(stages, args.reference)
-    print(f"target: {HOLD_TARGET:.2f} ns of hold slack after routing; margins as {args.margins} gives "
+    print_hold_population(references, populations, cells)
+    print_hold_unmatched(stages)
+    print(f"aim: {aim:.2f} ns of hold slack after routing; margins as {args.margins} gives "
           f"them, since the stage reports do not record a hold margin")
+    failed = 0
+    (spread, spread_at), (step, step_at), mended = aim_summary(parts)
+    step_text = (f"ECO's own step up to {step:.3f} ns over the {mended} endpoints it mended "
+                 f"({step_at[1]}, {step_at[0]})" if mended else "the ECO mended no endpoint")
+    total = max(spread, 0.0) + max(step or 0.0, 0.0)
+    faults = total > aim + 1e-9
+    failed += faults
+    print(f"aim: layout tool over sign-off by up to {spread:.3f} ns over the {args.population} worst "
+          f"endpoints per mode ({spread_at[1]}, {spread_at[0]}); {step_text}; together "
+          f"{total:.3f} ns  {'FAIL over the aim' if faults else 'ok'}")
 
     print(f"{'stage':13s} {'class':9s} {'endpoints':>9s} {'median':>7s} {'p95':>7s} {'largest':>8s} "
-          f"{'margin':>7s} {'less target':>11s}  verdict")
-    failed = 0
+          f"{'margin':>7s} {'less aim':>11s}  verdict")
     for stage, summaries in classes.items():
         for name, summary in summaries.items():
             margin = margins[stage, name]
-            allowed = margin - HOLD_TARGET
+            allowed = margin - aim
             faults = []
             if allowed < -1e-9:
-                faults.append(f"margin under the target of {HOLD_TARGET:.2f} ns")
+                faults.append(f"margin under the aim of {aim:.2f} ns")
             if summary["missing"]:
                 faults.append(f"not timed at the stage: {len(summary['missing'])} of the set")
             if "largest" in summary and summary["largest"] > allowed + 1e-9:
-                faults.append(f"lost more than the margin less the target at "
+                faults.append(f"lost more than the margin less the aim at "
                               f"{summary['largest_endpoint']} ({summary['largest_mode']})")
             verdict = "FAIL " + ", ".join(faults) if faults else "ok"
             failed += bool(faults)
@@ -484,19 +609,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff", nargs="?", help="folder of a whole sign-off run")
     parser.add_argument("--check", choices=("setup", "hold"), default="setup")
-    parser.add_argument("--reference", choices=("signoff", "routed"),
-                        help="hold only: sign-off (default) or the routed layout before the ECO")
     parser.add_argument("--reports", default="build/pnr/reports")
     parser.add_argument("--pnr", default="build/pnr")
     parser.add_argument("--margins", default="flow/tech/margins.csv")
     parser.add_argument("--population", type=int, default=POPULATION)
     args = parser.parse_args()
 
+    if not args.signoff:
+        parser.error("the check takes a sign-off run folder")
     if args.check == "hold":
-        args.reference = args.reference or "signoff"
         return check_hold(args)
-    if args.reference or not args.signoff:
-        parser.error("the setup check takes a sign-off run folder and no --reference")
 
     try:
         margins = read_margins(args.margins)

@@ -4,13 +4,19 @@
 # =============================================================================
 """Write the per-endpoint losses of a run and the margin table derived from
 them. Setup margins are measured against a sign-off run, hold margins against
-the routed layout before the ECO on the sign-off extraction. Each rewrites
-its own rows of the table and keeps the rows of the other.
+the routed layout before the ECO on the sign-off extraction. The hold aim,
+the hold slack that the ECO keeps after routing, is the spread between the
+layout tool's timing of the final layout and sign-off plus the ECO's own
+step, measured on a run whose ECO mended endpoints; the hold margins add
+their losses to it. Each rewrites its own rows of the table and keeps the
+others.
 
     derive_margins.py SIGNOFF_DIR --run NAME [--reports build/pnr/reports]
                       [--pnr build/pnr] [--population 1000]
                       [--margins flow/tech/margins.csv] [--data runs/data/margins_endpoints.csv]
-    derive_margins.py --check hold --run NAME [--reports build/pnr/reports] [--population 1000]
+    derive_margins.py SIGNOFF_DIR --check aim --run NAME [--reports ...] [--pnr ...]
+                      [--margins ...] [--data runs/data/hold_aim_endpoints.csv]
+    derive_margins.py --check hold --run NAME [--reports ...] [--pnr ...] [--population 1000]
                       [--margins flow/tech/margins.csv] [--data runs/data/hold_margins_endpoints.csv]
 """
 
@@ -21,9 +27,10 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_margins import (CORNER, HOLD_CLASSES, HOLD_CORNER, HOLD_MODES, HOLD_STAGES, HOLD_TARGET,
-                           MODE, PERIOD_SHARE, POPULATION, ROUTED, STAGES, InputError, hold_class,
-                           load_all, load_hold, print_hold_unmatched, print_unmatched)
+from check_margins import (AIM_ROW, CORNER, FINAL, HOLD_CLASSES, HOLD_CORNER, HOLD_MODES, HOLD_STAGES,
+                           MENDED, MODE, PERIOD_SHARE, POPULATION, REPAIRED, ROUTED, STAGES, InputError,
+                           aim_parts, aim_summary, hold_class, load_all, load_hold, print_hold_unmatched,
+                           print_unmatched, read_margins)
 
 # Margins are whole steps of 0.05 ns, so that a rerun of the same layout that
 # moves a slack by a few picoseconds keeps its margin.
@@ -34,7 +41,25 @@ HOLD_STEP = 0.01
 
 COLUMNS = ["stage", "check", "margin_ns", "largest_loss_ns", "p95_loss_ns", "median_loss_ns",
            "endpoints", "not_timed", "run", "basis"]
-HOLD_TITLE = "# derive_margins.py --check hold"
+
+# The table holds three groups of rows, each with its title line, in this
+# order: setup margins, the hold aim and the hold margins
+GROUPS = ("setup", "aim", "hold")
+TITLES = {"setup": "# derive_margins.py from", "aim": "# derive_margins.py --check aim",
+          "hold": "# derive_margins.py --check hold"}
+
+
+def row_group(row):
+    if row["check"] == "setup":
+        return "setup"
+    return "aim" if (row["stage"], row["check"]) == AIM_ROW else "hold"
+
+
+def title_group(line):
+    for group in ("aim", "hold", "setup"):
+        if line.startswith(TITLES[group]):
+            return group
+    return None
 
 
 # -----------------------------------------------------------------------------
@@ -42,35 +67,43 @@ HOLD_TITLE = "# derive_margins.py --check hold"
 # -----------------------------------------------------------------------------
 
 def kept_table(path, check):
-    """Title lines and rows of the other check, as the table holds them."""
+    """Title lines and rows of every group, as the table holds them; the
+    caller replaces those of its own group."""
     path = Path(path)
+    titles = {group: [] for group in GROUPS}
+    rows = {group: [] for group in GROUPS}
     if not path.is_file():
-        return [], []
+        return titles, rows
     lines = path.read_text().splitlines()
-    titles = [line for line in lines
-              if line.startswith("#") and line.startswith(HOLD_TITLE) == (check == "setup")]
+    for line in lines:
+        if line.startswith("#"):
+            group = title_group(line)
+            if group is None:
+                raise InputError(f"{path}: unknown title line '{line}'")
+            titles[group].append(line)
     reader = csv.DictReader(line for line in lines if not line.startswith("#"))
-    rows = list(reader)
+    found = list(reader)
     if reader.fieldnames != COLUMNS:
         raise InputError(f"{path} has other columns than {','.join(COLUMNS)}")
-    for row in rows:
+    for row in found:
         if row["check"] != "setup" and row["check"] not in HOLD_CLASSES:
             raise InputError(f"{path}: unreadable row {row}")
-    return titles, [[row[name] for name in COLUMNS] for row in rows
-                    if (row["check"] == "setup") != (check == "setup")]
+        rows[row_group(row)].append([row[name] for name in COLUMNS])
+    return titles, rows
 
 
-# Setup rows and their title line come first, hold rows after them
 def write_table(path, check, title, rows, kept):
-    kept_titles, kept_rows = kept
-    titles = [title] + kept_titles if check == "setup" else kept_titles + [title]
-    ordered = rows + kept_rows if check == "setup" else kept_rows + rows
+    titles, kept_rows = kept
+    titles[check] = [title]
+    kept_rows[check] = rows
     with open(path, "w", newline="") as handle:
-        for line in titles:
-            handle.write(line + "\n")
+        for group in GROUPS:
+            for line in titles[group]:
+                handle.write(line + "\n")
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(COLUMNS)
-        writer.writerows(ordered)
+        for group in GROUPS:
+            writer.writerows(kept_rows[group])
 
 
 # -----------------------------------------------------------------------------
@@ -154,16 +187,19 @@ def derive_setup(args):
 # Hold
 # -----------------------------------------------------------------------------
 
-def derive_hold_margin(summary, name, run, count):
+def round_up(value):
+    return round(math.ceil(round(value / HOLD_STEP, 6)) * HOLD_STEP, 2)
+
+
+def derive_hold_margin(summary, name, run, count, aim):
     where = f"{summary['largest']:.3f} ns at {summary['largest_endpoint']} ({summary['largest_mode']})"
     population = (f"the {HOLD_CLASSES[name]} among the {count} worst endpoints per mode "
                   f"on the routed layout in {run}")
     if summary["largest"] <= 0:
-        return HOLD_TARGET, (f"target of {HOLD_TARGET:.2f} ns; none of {population} "
-                             f"lost slack, the largest loss is {where}")
-    margin = round(math.ceil(round((HOLD_TARGET + summary["largest"]) / HOLD_STEP, 6)) * HOLD_STEP, 2)
-    return margin, (f"target of {HOLD_TARGET:.2f} ns plus the largest loss of {population}, "
-                    f"{where}, rounded up to {HOLD_STEP:.2f} ns")
+        return aim, (f"aim of {aim:.2f} ns; none of {population} "
+                     f"lost slack, the largest loss is {where}")
+    return round_up(aim + summary["largest"]), (f"aim of {aim:.2f} ns plus the largest loss of {population}, "
+                                                f"{where}, rounded up to {HOLD_STEP:.2f} ns")
 
 
 def hold_rows(classes, margins, run):
@@ -177,13 +213,13 @@ def hold_rows(classes, margins, run):
     return rows
 
 
-def write_hold_data(path, run, reports_dir, references, populations, stages):
+def write_hold_data(path, run, reports_dir, references, populations, stages, cells):
     sessions = ",".join(HOLD_STAGES.values())
     with open(path, "w", newline="") as handle:
         handle.write(f"# derive_margins.py --check hold from {run}: {reports_dir}/{ROUTED}_hold_*_fast.tsv "
                      f"as reference and {reports_dir}/{{{sessions}}}_hold_*_fast.tsv "
                      f"({HOLD_CORNER}); loss is the stage slack less the reference slack; "
-                     f"class hold_bank for the pins of u_bank[*].u_sram.u_macro, hold for the rest\n")
+                     f"class hold_bank for the pins of instances of the bank master cell, hold for the rest\n")
         writer = csv.writer(handle, lineterminator="\n")
         header = ["mode", "rank", "endpoint", "class", "check", "routed_slack_ns"]
         for stage in HOLD_STAGES:
@@ -191,8 +227,8 @@ def write_hold_data(path, run, reports_dir, references, populations, stages):
         writer.writerow(header)
         for mode in HOLD_MODES:
             for rank, endpoint in enumerate(populations[mode], 1):
-                slack, check = references[mode][endpoint]
-                row = [mode, rank, endpoint, hold_class(endpoint), check, f"{slack:.4f}"]
+                slack, check = references[mode][endpoint][:2]
+                row = [mode, rank, endpoint, hold_class(cells.get(endpoint)), check, f"{slack:.4f}"]
                 for modes in stages.values():
                     data = modes[mode]
                     row += [f"{data['endpoints'][endpoint][0]:.4f}", f"{data['losses'][endpoint]:.4f}"]
@@ -202,13 +238,14 @@ def write_hold_data(path, run, reports_dir, references, populations, stages):
 def derive_hold(args):
     try:
         kept = kept_table(args.margins, "hold")
-        references, populations, stages, classes = load_hold("routed", None, args.reports, None,
-                                                             args.population)
+        _, aim = read_margins(args.margins, "hold")
+        references, populations, stages, classes, cells = load_hold(args.reports, args.pnr,
+                                                                    args.population)
     except InputError as error:
         print(f"derive_margins: {error}", file=sys.stderr)
         return 2
 
-    print_hold_unmatched(stages, "routed")
+    print_hold_unmatched(stages)
     missing = sum(len(data["summary"]["missing"]) for modes in stages.values() for data in modes.values())
     if missing:
         print(f"derive_margins: {missing} endpoints of the population were not timed at a stage, "
@@ -216,16 +253,16 @@ def derive_hold(args):
         return 1
 
     count = len(populations[HOLD_MODES[0]])
-    margins = {(stage, name): derive_hold_margin(summary, name, args.run, count)
+    margins = {(stage, name): derive_hold_margin(summary, name, args.run, count, aim)
                for stage, summaries in classes.items() for name, summary in summaries.items()}
 
     data = args.data or "runs/data/hold_margins_endpoints.csv"
     Path(data).parent.mkdir(parents=True, exist_ok=True)
-    write_hold_data(data, args.run, args.reports, references, populations, stages)
-    title = (f"{HOLD_TITLE} from {args.run}: early slack lost from each stage to the routed layout "
+    write_hold_data(data, args.run, args.reports, references, populations, stages, cells)
+    title = (f"{TITLES['hold']} from {args.run}: early slack lost from each stage to the routed layout "
              f"before the ECO on the sign-off extraction ({', '.join(HOLD_MODES)}, {HOLD_CORNER}) "
              f"by the {count} worst endpoints per mode there, the bank macro pins (hold_bank) "
-             f"apart from the rest (hold)")
+             f"apart from the rest (hold), each added to the aim of {aim:.2f} ns")
     write_table(args.margins, "hold", title, hold_rows(classes, margins, args.run), kept)
 
     print(f"{'stage':13s} {'class':9s} {'endpoints':>9s} {'median':>7s} {'p95':>7s} {'largest':>8s}  "
@@ -241,13 +278,82 @@ def derive_hold(args):
 
 
 # -----------------------------------------------------------------------------
+# Hold aim
+# -----------------------------------------------------------------------------
+
+def write_aim_data(path, run, signoff_dir, reports_dir, parts):
+    with open(path, "w", newline="") as handle:
+        handle.write(f"# derive_margins.py --check aim from {run}: {signoff_dir} ({HOLD_CORNER}) against "
+                     f"{reports_dir}/{FINAL}_hold_*_fast.tsv (layout tool on the sign-off extraction of "
+                     f"the final layout), and {reports_dir}/{REPAIRED}_hold_*_fast.tsv (the ECO's view after "
+                     f"its repair) against the same; spread for the worst endpoints at sign-off, step for "
+                     f"the endpoints that the ECO's repair raised by over {MENDED * 1000:.0f} ps over "
+                     f"{reports_dir}/{ROUTED}_hold_*_fast.tsv\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["mode", "endpoint", "signoff_rank", "signoff_slack_ns", "final_slack_ns",
+                         "spread_ns", "mended", "routed_slack_ns", "repaired_slack_ns", "step_ns"])
+        for mode, data in parts.items():
+            ranks = {endpoint: rank for rank, endpoint in enumerate(data["population"], 1)}
+            for endpoint in sorted(set(data["population"]) | set(data["step"]),
+                                   key=lambda endpoint: (ranks.get(endpoint, len(ranks) + 1), endpoint)):
+                signoff = data["signoff"].get(endpoint)
+                row = [mode, endpoint, ranks.get(endpoint, ""), f"{signoff[0]:.4f}" if signoff else "",
+                       f"{data['final'][endpoint][0]:.4f}",
+                       f"{data['spread'][endpoint]:.4f}" if endpoint in data["spread"] else ""]
+                if endpoint in data["step"]:
+                    row += ["yes", f"{data['before'][endpoint][0]:.4f}",
+                            f"{data['repaired'][endpoint][0]:.4f}", f"{data['step'][endpoint]:.4f}"]
+                else:
+                    row += ["no", "", "", ""]
+                writer.writerow(row)
+
+
+def derive_aim(args):
+    try:
+        kept = kept_table(args.margins, "aim")
+        parts = aim_parts(args.signoff, args.reports, args.pnr, args.population)
+    except InputError as error:
+        print(f"derive_margins: {error}", file=sys.stderr)
+        return 2
+    (spread, spread_at), (step, step_at), mended = aim_summary(parts)
+    if not mended:
+        print(f"derive_margins: the ECO of {args.run} mended no endpoint, so its step is not measured; "
+              f"nothing written", file=sys.stderr)
+        return 2
+    aim = max(HOLD_STEP, round_up(max(spread, 0.0) + max(step, 0.0)))
+    steps = sorted(value for data in parts.values() for value in data["step"].values())
+    spreads = sorted(value for data in parts.values() for value in data["spread"].values())
+    basis = (f"largest spread of the layout tool's timing on the sign-off extraction over sign-off, "
+             f"{spread:.3f} ns at {spread_at[1]} ({spread_at[0]}) among the {args.population} worst "
+             f"endpoints per mode at sign-off in {args.run}, plus the ECO's largest own step, "
+             f"{step:.3f} ns at {step_at[1]} ({step_at[0]}) over the {mended} endpoints it mended, "
+             f"rounded up to {HOLD_STEP:.2f} ns")
+    data = args.data or "runs/data/hold_aim_endpoints.csv"
+    Path(data).parent.mkdir(parents=True, exist_ok=True)
+    write_aim_data(data, args.run, args.signoff, args.reports, parts)
+    title = (f"{TITLES['aim']} from {args.run}: hold slack that the ECO keeps after routing, the spread "
+             f"between the layout tool and sign-off ({', '.join(HOLD_MODES)}, {HOLD_CORNER}) plus the "
+             f"ECO's own step; in the eco row, largest_loss_ns is the sum, p95 and median the step's")
+    row = [AIM_ROW[0], AIM_ROW[1], f"{aim:.2f}", f"{max(spread, 0.0) + max(step, 0.0):.3f}",
+           f"{steps[max(0, math.ceil(0.95 * len(steps)) - 1)]:.3f}", f"{steps[len(steps) // 2]:.3f}",
+           mended, 0, args.run, basis]
+    write_table(args.margins, "aim", title, [row], kept)
+    print(f"spread (layout tool less sign-off) over {len(spreads)} endpoints: median "
+          f"{spreads[len(spreads) // 2]:.4f}, largest {spread:.4f} ns at {spread_at[1]} ({spread_at[0]})")
+    print(f"ECO step (its view less the layout tool on the routed result) over {mended} mended endpoints: "
+          f"median {steps[len(steps) // 2]:.4f}, largest {step:.4f} ns at {step_at[1]} ({step_at[0]})")
+    print(f"aim {aim:.2f} ns  {basis}")
+    return 0
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff", nargs="?", help="folder of a whole sign-off run, setup only")
-    parser.add_argument("--check", choices=("setup", "hold"), default="setup")
+    parser.add_argument("--check", choices=("setup", "aim", "hold"), default="setup")
     parser.add_argument("--run", required=True, help="name of the run in the records")
     parser.add_argument("--reports", default="build/pnr/reports")
     parser.add_argument("--pnr", default="build/pnr")
@@ -260,6 +366,10 @@ def main():
         if args.signoff:
             parser.error("the hold margins are derived against the routed layout, not a sign-off run")
         return derive_hold(args)
+    if args.check == "aim":
+        if not args.signoff:
+            parser.error("the hold aim needs a sign-off run folder")
+        return derive_aim(args)
     if not args.signoff:
         parser.error("the setup margins need a sign-off run folder")
     return derive_setup(args)
