@@ -51,9 +51,7 @@ proc port_slack {port side} {
 if {$step eq "sdc"} {
   set mode   $::env(HANDOFF_MODE)
   set corner $::env(HANDOFF_CORNER)
-  foreach lib [corner_libs $corner] { read_liberty $lib }
-  read_verilog $view_dir/sfdec.v
-  link_design sfdec
+  read_netlist $view_dir $corner
   read_spef $view_dir/sfdec_$corner.spef
 
   set ::clock_tree_built 1

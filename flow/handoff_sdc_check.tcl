@@ -13,9 +13,7 @@ set sdc      [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$v
 set label    "[file tail $sdc] ($mode, $corner)"
 set failures 0
 
-foreach lib [corner_libs $corner] { read_liberty $lib }
-read_verilog $view_dir/sfdec.v
-link_design sfdec
+read_netlist $view_dir $corner
 
 # -----------------------------------------------------------------------------
 # Parasitics of this corner, checked in the functional session only
