@@ -168,14 +168,16 @@ HANDOFF_LOGS    := $(HANDOFF_ROOT)/logs
 HANDOFF_ENV     := HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
 HANDOFF_CASES   := func:slow func:typ func:fast shift:slow shift:typ shift:fast
 HANDOFF_STA     := sta -exit -no_init -no_splash -threads 1
+HANDOFF_OPENROAD := openroad -exit -no_init -no_splash -threads 1
 HANDOFF_LAYPNR  := laypnr -exit -no_init -threads 2
 HANDOFF_JOBS    := 3
 
 # The layout tool writes the abstract, the netlists and one timing view per
 # corner, each corner in a session of its own. The extraction runs in plain
-# OpenROAD on the final DEF, as sign-off runs it. The constraints and every
-# check run in plain OpenSTA. Each check leaves a log and its exit status,
-# and a check that stops without a verdict fails.
+# OpenROAD on the final DEF, as sign-off runs it. The constraints and their
+# check run in plain OpenROAD with the kit's abstracts, as sign-off times
+# them, and the Liberty checks in plain OpenSTA. Each check leaves a log and
+# its exit status, and a check that stops without a verdict fails.
 handoff: gds
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_LOGS)
@@ -188,7 +190,7 @@ handoff: gds
 	  || { tail -20 $(HANDOFF_LOGS)/extract.log; exit 1; }
 	for corner in slow typ fast; do cp $(HANDOFF_WORK)/rc/$$corner.spef $(HANDOFF_DIR)/sfdec_$$corner.spef; done
 	printf '%s\n' $(HANDOFF_CASES) | xargs -P $(HANDOFF_JOBS) -I{} sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
-	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff.tcl \
+	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(HANDOFF_OPENROAD) flow/handoff.tcl \
 	    > $(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$${mode}_$$corner.log; exit 1; }' - {}
 	printf '%s\n' slow typ fast | xargs -P $(HANDOFF_JOBS) -I{} sh -c \
 	  'HANDOFF_STEP=model HANDOFF_CORNER=$$1 $(HANDOFF_ENV) $(HANDOFF_LAYPNR) flow/handoff.tcl \
@@ -202,7 +204,7 @@ handoff: gds
 	  > $(HANDOFF_LOGS)/check_spef.log 2>&1; echo $$? > $(HANDOFF_LOGS)/check_spef.status
 	printf '%s\n' $(HANDOFF_CASES) | xargs -P $(HANDOFF_JOBS) -I{} sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
 	  log=$(HANDOFF_LOGS)/check_sdc_$${mode}_$$corner; \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff_sdc_check.tcl \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(HANDOFF_OPENROAD) flow/handoff_sdc_check.tcl \
 	    > $$log.log 2>&1; echo $$? > $$log.status' - {}
 	printf '%s\n' slow typ fast | xargs -P $(HANDOFF_JOBS) -I{} sh -c 'log=$(HANDOFF_LOGS)/check_lib_$$1; \
 	  { HANDOFF_SIDE=flat HANDOFF_CORNER=$$1 $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff_lib_check.tcl \
