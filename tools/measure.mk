@@ -1,5 +1,5 @@
 # =============================================================================
-# measure.mk : four-state reset simulation in Poppy
+# measure.mk : four-state reset simulation in Poppy, bank hold paths in laypnr
 # =============================================================================
 
 RESET_X_DIR     := build/measure/reset_x
@@ -37,3 +37,24 @@ measure-reset-x-rtl:
 measure-reset-x-netlist:
 	@test -f $(RESET_X_NETLIST) || { echo "measure-reset-x-netlist: $(RESET_X_NETLIST) is missing"; exit 1; }
 	$(call reset_x_run,netlist,-nospecify -DFUNCTIONAL $(RESET_X_CELLS) $(RESET_X_BANK) $(RESET_X_NETLIST) $(RESET_X_BENCH))
+
+# -----------------------------------------------------------------------------
+# Hold paths into the bank macros
+# -----------------------------------------------------------------------------
+
+# Paths as the clock tree and global route stages timed them and on the
+# routed layout's sign-off extraction, in laypnr sessions with the flow's
+# hooks, and each bank input's loss split into its parts
+BANK_HOLD_DIR := build/measure/bank_hold
+
+.PHONY: bank-hold-paths
+
+bank-hold-paths:
+	@mkdir -p $(BANK_HOLD_DIR)
+	for stage in 7_cts 8_groute 9_route; do \
+	  BANK_HOLD_STAGE=$$stage BANK_HOLD_OUT=$(BANK_HOLD_DIR) FLOW_HOOKS=tools/hooks.tcl \
+	    laypnr -exit -no_init -threads 4 scripts/bank_hold_paths.tcl > $(BANK_HOLD_DIR)/$$stage.log 2>&1 \
+	  || { tail -20 $(BANK_HOLD_DIR)/$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/bank_hold.py $(BANK_HOLD_DIR) --csv $(BANK_HOLD_DIR)/pins.csv > $(BANK_HOLD_DIR)/summary.txt; \
+	  status=$$?; cat $(BANK_HOLD_DIR)/summary.txt; exit $$status
