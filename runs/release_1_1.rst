@@ -112,8 +112,9 @@ Routed wire length                         2.203 m                 2.232 m
 Setup did not get worse, and the hold of every mode and corner rose. The
 removal check of the shift mode moved from ``ring_rst_n`` to ``rst_n`` at
 its synchronizer's first stage and reads 14 ps less. The hold margins cost
-5,049 hold cells in the stages against 1,327 in release 1.0 in all, 6.4 %
-more cell area, and 0.35 mW more power on the workload. Of the power,
+5,049 hold cells in the stages against 1,327 in release 1.0 in all,
+44,800 µm² more cell area (6.4 % of release 1.0's standard-cell area, 3.3 %
+of its cell area with the banks), and 0.35 mW more power on the workload. Of the power,
 0.058 mW is the decap cells' leakage. *Stage margins measured per
 endpoint*, sections 9 and 10, and *Metal and active fill*, section 7, give
 the runs and the causes.

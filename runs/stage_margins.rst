@@ -306,7 +306,9 @@ mends the missing endpoints alone. With the aim at 0.10 ns the thinnest hold
 fell to 0.102 ns (place_e), 34 ps under release 1.0, so the aim was raised
 to 0.14 ns. The margins then pad every endpoint to about 0.22 ns at the
 estimate, which costs 5,049 hold cells in the stages against 1,327 in
-release 1.0 in all, and 3.3 % more cell area. In the release layout the ECO
+release 1.0 in all, and 44,800 µm² more cell area: 6.4 % of release 1.0's
+standard-cell area (704,230 µm²), or 3.3 % of its cell area with the banks
+(1,341,989 µm²). In the release layout the ECO
 has nothing to mend.
 
 The losses of the release layout, against its routed layout before the ECO,
@@ -347,12 +349,254 @@ final layout func file in place of the routed func file              2     scene
 a final DEF with one byte more than the signed-off one               2     the sign-off run checked another layout
 ===================================================================  ====  ==========================================================
 
-11. Not checked for hold
-========================
+11. Not checked for hold in release 1.1
+=======================================
 
 The scene report cannot tell two stage files apart whose worst hold slack
 both stand at the repair's margin, so a global route file in place of the
 clock tree file can pass. Hold margins have no cap, and their cost at the
 slow corner and in power was not measured apart from the whole sign-off
-run. The class rule matches the bank macros by instance name.
+run. The class rule matches the bank macros by instance name. Section 12
+closes the first and the last.
 
+12. Release 1.2: hold aim and margins from the data
+===================================================
+
+12.1 Hold aim
+-------------
+
+Releases 1.0 and 1.1 kept 0.14 ns of hold slack after routing, release
+1.0's thinnest hold, which was no requirement. The aim is now measured as
+the sum of two figures (flow guide, section 7.2):
+
+* the spread: the layout tool's early slack on the sign-off extraction of
+  the final layout (``10_final_hold_*``) less sign-off's, at the fast
+  corner, over the 1,000 endpoints with the least slack at sign-off in each
+  mode;
+* the ECO's own step: for each endpoint that the ECO's repair raised by
+  over 1 ps, its slack in the ECO's view after the repair, before the new
+  cells' wires are routed (``9_eco_repaired_hold_*``), less the layout
+  tool's slack of the routed result.
+
+The step needs an ECO that mends endpoints, which the release 1.1 flow and
+run hold_a did not. Run hold_b therefore took hold_a's routed layout (the
+same ``9_route.def``, SHA-256 ccd788646f72e5cc) and gave the ECO an aim of
+0.10 ns, over hold_a's worst routed hold of 0.058 ns, so that it mended 353
+endpoints with 142 new cells and 24 resized ones. Its figures, from
+``derive_margins.py build/signoff/sfdec --check aim --run hold_b`` on a
+``signoff run --only slack`` of its final layout, are given below in ns
+(data: ``runs/data/hold_aim_endpoints.csv``).
+
+=====  ==============================  ===========================================
+Mode   Spread over 1,000 endpoints     ECO step over the mended endpoints
+=====  ==============================  ===========================================
+func   median 0.000, p95 0.000,        222 endpoints, median -0.002, p95 0.001,
+       largest 0.0004                  largest 0.0036 (``u_ring.arrive_first``)
+shift  median 0.000, p95 0.001,        131 endpoints, median -0.001, p95 0.001,
+       largest 0.0098 (ring reset      largest 0.0036
+       synchronizer, ``RESET_B``)
+=====  ==============================  ===========================================
+
+The layout tool and sign-off agree to 0.4 ps in func. In shift they part by
+up to 9.8 ps on the ring clock's endpoints alone (the ring reset synchronizer
+and ``u_ring.arrive_*``, all within 0.1 ps of each other), which points to the
+two timers' delay through the test clock mux on the ring clock's way; that
+was not traced further. The ECO's step is small because it repairs with
+buffers next to the endpoint, whose short new wires its estimate gets
+nearly right. The sum, 0.0134 ns, rounds up to an aim of 0.02 ns: about
+a fifth of what the ECO kept before, and within the few tens of
+picoseconds that such data usually give. On the other runs the spread was
+up to 0.014 ns (hold_a), 0.013 ns (hold_c and hold_d), and 0.007 ns on the
+release 1.1 layout, so the aim leaves 6 to 7 ps over the spread where the
+ECO mends nothing.
+
+12.2 Bank input hold loss
+-------------------------
+
+In release 1.1 the bank inputs of the population lost a median 0.064 ns
+and a 95th percentile of 0.072 ns at the clock tree stage, nearly the same
+on every pin, which looked like a bias of the stage's view. It is not: it
+is the choice of the population. The population is the 1,000 worst
+endpoints on the routed layout, and the clock tree stage had repaired every
+bank input to at least its margin of 0.26 ns. The 13 bank inputs that fell
+into the population were those that lost most: their slack at the stage
+was 0.265 to 0.294 ns, right at the repair's floor, and on the routed
+layout 0.209 to 0.234 ns, so their losses could only lie close together.
+Over all 528 timed bank inputs of that layout the loss from the clock tree
+stage had a median of 0.010 ns, a 5th percentile of -0.049 ns and a 95th of
+0.070 ns.
+
+``make bank-hold-paths`` (``scripts/bank_hold_paths.tcl`` and
+``scripts/bank_hold.py``) writes the worst hold path of every bank input as
+each stage timed it, with the estimate that the stage wrote, and on the
+routed layout's sign-off extraction, and splits each loss into its parts.
+On run hold_b it gave, stage less routed, in ns:
+
+======================  ==========================  ==========================
+Part                    Clock tree stage            Global route stage
+                        (median / p5 / p95)         (median / p5 / p95)
+======================  ==========================  ==========================
+loss (slack)            +0.010 / -0.129 / +0.068    +0.029 / -0.010 / +0.063
+data arrival            +0.029 / -0.118 / +0.098    +0.041 / +0.008 / +0.086
+clock at ``A_CLK``      +0.022 / +0.011 / +0.052    +0.025 / +0.002 / +0.041
+reconvergence credit    -0.001 / -0.003 / +0.002    -0.001 / -0.003 / +0.002
+macro hold value        -0.002 / -0.035 / +0.002    -0.003 / -0.023 / +0.002
+data slew               +0.003 / -0.003 / +0.041    +0.003 / -0.004 / +0.020
+======================  ==========================  ==========================
+
+The clock reaches the macros' clock pins 22 to 25 ps later at the stages
+than on the routed layout, because the estimate of the clock wires is high,
+but it reaches the launching registers later by about as much through the
+same tree, so the data arrival carries the same shift and the two cancel.
+The clock pins' slew differs by under 2 ps. What remains differs from pin
+to pin: the data wire's delay, and the macro's hold value, which rises by
+0.76 ps for every picosecond by which the data slew is faster (correlation
+-0.90 at the clock tree stage). The largest loss at the clock tree stage,
+``u_bank[4].u_sram.u_macro/A_DIN[19]``, 0.087 ns, is shown below from the
+two path reports (fast corner, func). ::
+
+    clock tree stage                                      routed layout, sign-off extraction
+    u_bank[4].command_wdata[1]/CLK          0.6760        u_bank[4].command_wdata[1]/CLK          0.6241
+    .../Q  (slew 0.191)                     0.9255        .../Q  (slew 0.138)                     0.8382
+    load_slew8370/X  (sg13g2_buf_2, 3 loads) 1.0761       load_slew8370/X  (sg13g2_buf_1)         0.9226
+                                                          load_slew10756/X (sg13g2_buf_4)         0.9814
+    A_DIN[19]  (slew 0.089)                 1.0835        A_DIN[19]  (slew 0.049)                 0.9860
+    A_CLK                                   0.6814        A_CLK                                   0.6354
+    uncertainty, reconvergence credit  0.0500, -0.0738    uncertainty, reconvergence credit  0.0500, -0.0707
+    library hold time                       0.2676        library hold time                       0.3004
+    slack                                   0.1582        slack                                   0.0709
+
+The global route stage's electrical repair split that crossbar net after
+the clock tree stage had timed it: the data became 0.097 ns faster and its
+slew at the macro 40 ps sharper, which raised the macro's hold value by
+0.033 ns, against a clock 0.046 ns earlier. A latency or slew entry at the
+macro clock pins, as the clock latency table gives at placement, would move
+every bank input by the same amount and remove neither this nor the spread
+of the data wires, whose estimate is the one that misses the RC
+correlation (``signoff/pending``). The cause therefore cannot be corrected
+at the stage; the bank inputs keep their own class and margin, derived
+again below. At the global route stage the loss does lean one way (median
+0.029 ns, 5th percentile -0.010 ns), because the global route estimate
+reads the crossbar wires slower than the extraction does; that is the same
+estimate error.
+
+The class now goes by master cell: every endpoint file gives the master of
+each endpoint's instance from the database, and the stages find the banks'
+clock pins as the clock pins of the instances of the bank master.
+
+12.3 Runs and margins
+---------------------
+
+The hold margins are the aim plus each class's largest loss, rounded up to
+0.01 ns, derived from a run before the final one. The runs are listed
+below. Hold cells are the layout tool's hold buffers at the clock tree and
+global route stages and the cells that the ECO added; hold is sign-off's
+worst at the fast corner (``signoff run --only slack`` on each run's final
+layout).
+
+==========  ============================  =============  ===  ============  =======  ==================================
+Run         Hold margins, clock tree /    Hold cells,    ECO  Hold ns       Setup    Result
+            global route (logic / banks)  stages                            ns
+==========  ============================  =============  ===  ============  =======  ==================================
+release     0.23 / 0.26, 0.22 / 0.27,     5,014 / 35     0    0.197 /       1.155    sign-off run of commit bcccb8d
+1.1         aim 0.14                                          0.197
+hold_a      0.05 / 0.08, 0.05 / 0.08,     154 / 50       0    0.044 (min)   1.123    trial margins; routed worst hold
+            aim 0.03                                                                 0.058 ns
+hold_b      as hold_a, ECO aim 0.10       154 / 50       142  0.101 /       1.123    measures the aim: 0.02 ns; hold
+                                                              0.098                  margins 0.07 / 0.11, 0.06 / 0.11
+hold_c      0.07 / 0.11, 0.06 / 0.11,     172 / 63       0    0.069 /       1.144    global route logic lost 0.045 ns,
+            aim 0.02, from hold_b                             0.068                  5 ps over its margin less the aim;
+                                                                                     derived again: 0.07 / 0.11,
+                                                                                     0.07 / 0.10
+hold_d      0.07 / 0.11, 0.07 / 0.10,     172 / 36       0    0.065 /       1.150    every class within its margin;
+            aim 0.02, from hold_c                             0.068                  final DEF 29076ca04b2f2bcb
+==========  ============================  =============  ===  ============  =======  ==================================
+
+Hold is given as func / shift. In hold_c the logic class of the global route
+stage lost 0.045 ns at ``m_axis_tuser[2]`` in shift, where hold_b had lost
+0.040 ns with a margin of 0.11 ns at the banks, so the margins were derived
+again from hold_c and hold_d was built with them. The release run rebuilt
+hold_d's layout from a clean checkout (section 12.4).
+
+The largest losses of the logic class stand at the block's ports
+(``m_axis_tuser[2]``, an output, in shift), whose port delays count from the
+clock arrival of the register nearest the mean; the registers' inputs of
+the logic class lose at most 0.034 ns at the clock tree stage and 0.039 ns
+at global route (hold_c). Margins from the 95th percentile would be 0.05 ns
+for the logic; they were not used, as the method is the largest loss.
+
+12.4 Release 1.2
+----------------
+
+The release run release_1_2 rebuilt hold_d's layout from a clean checkout
+of commit b1b3d39 (final DEF 29076ca04b2f2bcb), with the table derived
+before it and not derived again. ``make measure`` gave the lines below. ::
+
+    aim: layout tool over sign-off by up to 0.013 ns over the 1000 worst endpoints per mode (u_clkrst.u_ring_rst.stage2$_DFF_PN0_/RESET_B, shift); the ECO mended no endpoint; together 0.013 ns  ok
+    stage         class     endpoints  median     p95  largest  margin    less aim  verdict
+    clock_tree    hold           1855   0.003   0.025    0.049    0.07        0.05  ok
+    clock_tree    hold_bank       145   0.028   0.072    0.089    0.11        0.09  ok
+    global_route  hold           1855   0.004   0.029    0.046    0.07        0.05  ok
+    global_route  hold_bank       145   0.033   0.067    0.071    0.10        0.08  ok
+
+Every class keeps its margin less the aim, the logic class of the clock tree
+stage by 1 ps (``m_axis_tuser[2]`` again), and the spread stays 7 ps under
+the aim. The stages added 172 and 36 hold cells and the ECO none, 208 in
+all against 5,049 in release 1.1 and 1,327 in release 1.0; 205 of them feed
+bank inputs. Sign-off's thinnest hold is +0.065 ns in func and +0.068 ns in
+shift at the fast corner. The setup check passes with the margins of run
+place_i, as the table below gives in ns.
+
+=============  ======  =====  =======  ======  ==============================================
+Stage          Median  p95    Largest  Margin  Endpoint of the largest loss
+=============  ======  =====  =======  ======  ==============================================
+placement      0.213   0.542  0.782    0.87    ``u_lane[0].u_chien.locator_term[79]``
+clock tree     0.047   0.301  0.542    0.60    ``u_lane[1].u_writeback.entry_addr[9]``
+global route   0.050   0.269  0.574    0.60    ``u_lane[0].u_syndrome.syndrome[53]``
+=============  ======  =====  =======  ======  ==============================================
+
+12.5 Failing inputs
+-------------------
+
+The changed checks were run on bad inputs made from the files of run
+hold_d, each set up from the unchanged files in a folder of its own, with
+``check_margins.py --check hold`` unless stated. The unchanged set ends with
+exit 0. The results are listed below.
+
+============================================================  ====  ==========================================================
+Input                                                         Exit  Message
+============================================================  ====  ==========================================================
+global route func file in place of the clock tree func file   2     ``7_cts_hold_func_fast.tsv`` was written by stage
+(the case that section 11 could not tell)                           8_groute, not 7_cts
+clock tree func file of run hold_b                            2     written from another layout than ``7_cts.def``
+routed file in place of the final layout's shift file         2     written by stage 9_eco_before, not 10_final
+setup check: global route file in place of the clock tree     2     ``7_cts_endpoints.tsv`` was written by stage 8_groute,
+file                                                                not 7_cts
+no eco row in the margin table                                2     has no hold aim over 0 (stage eco, check hold)
+aim of 0.01 ns, under the spread of 0.013 ns                  1     aim: ... together 0.013 ns FAIL over the aim
+clock tree hold margin of 0.06 ns, under its loss of 0.049    1     clock_tree hold: lost more than the margin less the aim
+ns                                                                  at ``m_axis_tuser[2]`` (shift)
+bank pins given another master cell in every stage file       2     no endpoint of class hold_bank among the 1000 worst
+one endpoint line of the global route shift file cut          2     holds 13527 endpoints, its title 13528
+cell column of one line emptied                               2     unparsed line
+final layout func file missing                                2     the file is missing
+``derive_margins.py --check aim`` on a run whose ECO mended   2     the ECO of hold_d mended no endpoint, so its step is not
+nothing                                                             measured; nothing written
+============================================================  ====  ==========================================================
+
+In hold_d the routed, ECO and final DEFs are one file (SHA-256
+29076ca04b2f2bcb), because the ECO changed nothing; a routed file whose
+title is edited to name the final stage then passes, as it times the same
+layout. The clock tree file of hold_c passes in hold_d for the same reason:
+both runs built the same clock tree stage.
+
+13. Not checked for hold
+========================
+
+Hold margins have no cap. The aim rests on one run whose ECO mended
+endpoints (hold_b); the spread was larger on hold_a (0.014 ns) than on
+hold_b (0.010 ns), and a spread over 0.016 ns with the same step would
+exceed the aim, which the check then reports. The shift mode spread on the
+ring clock's endpoints was not traced to its cause in the two timers. The
+logic class holds the block's ports with the registers, and their losses
+set its margins.
