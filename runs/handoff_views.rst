@@ -349,7 +349,7 @@ the block's clock arrival there. The timing views are written without
 setup and hold values, so the SoC derates their arcs as cells and does not
 derate their checks again.
 
-5. Release 1.1
+9. Release 1.1
 ==============
 
 The views were written and checked again on the release 1.1 layout (final
@@ -374,3 +374,56 @@ of the project's constraints. The SoC constraints quoted above in this
 record were derived on layout ``8a88d9a0cf2b55fc``; *Integration notes*,
 section 7.7, gives those of release 1.1.
 
+
+Correction. In sections 4 and 9, *the project's constraints* means the
+project's SDC timed by the SDC check itself, in the same plain OpenSTA
+session as the hand-off SDC, on the hand-off netlist and SPEF; it does not
+mean sign-off's timing. Against sign-off the two differ: on the release 1.1
+layout the check read worst hold 0.1931 ns for the hand-off SDC and 0.1932
+ns for the project's SDC in shift at the fast corner, and sign-off 0.1966 ns.
+The 3.5 ps come from the constraints' mean clock arrival, which leaves out
+the instances of macro masters and can only find them in a session that has
+read the abstracts. The plain OpenSTA session had none, counted the eight
+banks' clock pins among the registers (5,647 clock pins against sign-off's
+5,639), and so chose ``u_lane[1].u_chien.erasure[59]`` as the register
+nearest the mean where sign-off chose ``u_bank[4].rd_data[11]``. The two
+registers' mean arrivals lie 0.1 ps apart, their early arrivals 3.5 ps
+(0.6265 against 0.6300 ns), and the input delays count from them, so every
+input's hold read 3.5 ps less. The hand-off SDC of release 1.1 therefore
+carries input and output delays that count from that other register. Since
+release 1.2 the SDC is written and checked in plain OpenROAD with the kit's
+LEFs read first (``flow/handoff_common.tcl``, ``read_netlist``); on the
+release 1.1 layout the check of ``sfdec_shift_fast.sdc`` then read hold
+0.1966 ns for both SDCs, as sign-off does. Section 10 gives release 1.2.
+
+10. Release 1.2
+===============
+
+``make handoff`` ran in the release checkout of run release_1_2 (commit
+b1b3d39, final DEF ``29076ca04b2f2bcb``) after its whole sign-off run, with
+the SDC written and checked in plain OpenROAD with the kit's LEFs read. All
+65 check lines printed PASS. The SPEF checks compared 941 of 42,347 nets
+with sign-off's files, with no difference. The worst slacks that each
+hand-off SDC gives, in the check's own session, are listed below against
+sign-off's figures of the same run; they agree to 0.1 ps in every mode and
+corner.
+
+======  ===========================  ===========================  ============================  ============================
+Corner  func setup, SDC / sign-off   func hold, SDC / sign-off    shift setup, SDC / sign-off   shift hold, SDC / sign-off
+======  ===========================  ===========================  ============================  ============================
+slow    1.1495 / 1.1495 ns           0.3012 / 0.3012 ns           13.4247 / 13.4247 ns          0.3145 / 0.3145 ns
+typ     3.1577 / 3.1576 ns           0.1421 / 0.1421 ns           15.8657 / 15.8658 ns          0.1562 / 0.1562 ns
+fast    3.6330 / 3.6330 ns           0.0653 / 0.0653 ns           17.2592 / 17.2592 ns          0.0683 / 0.0683 ns
+======  ===========================  ===========================  ============================  ============================
+
+The largest differences of the timing views against flat timing are listed
+below.
+
+===================================  =========  =========  =========
+Check                                slow       typical    fast
+===================================  =========  =========  =========
+Liberty, setup at the inputs         0.4 ps     0.5 ps     0.5 ps
+Liberty, hold at the inputs          0.6 ps     2.5 ps     1.1 ps
+Liberty, clock to output, late       0.8 ps     2.1 ps     0.8 ps
+Liberty, clock to output, early      0.5 ps     0.3 ps     0.5 ps
+===================================  =========  =========  =========
