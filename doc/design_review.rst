@@ -97,8 +97,9 @@ below. A case is closed when its covering run or record passes.
      - The RTL is frozen after the first full pass, once every failing
        path can be closed within the recorded stage margins. Each stage's
        margin is derived per endpoint and held to 0.87 ns at most.
-     - First full pass record; stage margin check of release 1.1, every
-       stage within its margin (*Release 1.1*, section 2)
+     - First full pass record; stage margin check of release 1.2, every
+       stage within its setup margins derived before the final run
+       (*Release 1.2*, section 2)
    * - R8
      - In func, ``scan_out[5:0]`` has no output delay, so the CI check for
        unconstrained endpoints fails.
@@ -111,9 +112,11 @@ below. A case is closed when its covering run or record passes.
        and 0.94 ns at the slow corner, above the figures in the plan.
      - low
      - Figures corrected. The delay cells on the bank inputs are sized for
-       them, and the bank inputs have hold margins of their own.
+       them, and the bank inputs, found by their master cell, have hold
+       margins of their own, derived from their measured loss.
      - Hold at both corners in the first full pass; hold margin check of
-       release 1.1 (*Stage margins measured per endpoint*, section 10)
+       release 1.2 and the bank input paths at the stages and on the
+       routed layout (*Stage margins measured per endpoint*, section 12)
    * - R10
      - Stage A folded one byte a cycle. At full correction load the
        previous codeword's write-backs take 20 cycles ahead of its reads,

@@ -17,31 +17,62 @@ parameter ``LANES`` is fixed at RTL freeze (2) and is not a choice at
 integration. The ports and registers are specified in *sfdec interface*.
 
 The outline is 1,942.08 × 1,387.26 µm. Unless a table or a sentence names
-another run, the figures in sections 2 to 7 come from run release_1_1, the
-release run of release 1.1 (*Release 1.1*, section 2). It built the block
-from a clean checkout of commit bcccb8d, ran the whole sign-off run and the
+another run, the figures in sections 2 to 7 come from run release_1_2, the
+release run of release 1.2 (*Release 1.2*, section 2). It ran ``make signoff SIGNOFF_ARGS=--record``
+and then ``make handoff`` in a clean checkout of commit b1b3d39 with an
+empty build folder. It built the block, ran the whole sign-off run and the
 project's own measurements on it, and then wrote and checked the hand-off
-views of section 7. Its final DEF has the SHA-256 d588026a47cb8f59 and its
-filled GDS 77f4d921e0c0a0ce (first 16 digits). The sign-off command ended
-SIGNOFF OPEN with 27 checks passed. Its DRC check stayed open on the kit's
-TopMetal2 density rule TM2.c alone, which cannot be judged at block level
-because TopMetal2 is the SoC's (section 6.1). Sign-off read the kit's cell
-Liberty at every corner, the same views that the layout flow reads.
+views of section 7. Its final DEF has the SHA-256 29076ca04b2f2bcb and its
+filled GDS 5426a9dd599e7c6e (first 16 digits). The sign-off command ended
+SIGNOFF OPEN with 27 checks passed. As in release 1.1, its DRC check stayed
+open on the kit's TopMetal2 density rule TM2.c alone, which cannot be
+judged at block level because TopMetal2 is the SoC's (section 6.1). Sign-off
+read the kit's cell Liberty at every corner, the same views that the layout
+flow reads.
 
-Release 1.1 keeps the RTL, outline, pins, banks and power grid of release
-1.0 and changes only the layout inside the outline. The rows hold decap
-cells (section 6.5), placement is timed with the clock tree latency of an
-earlier layout, and hold is repaired to larger margins. The clock tree and
-global route stages repair hold in func and shift to margins derived per
-endpoint, so that at least 0.14 ns is kept after routing. The ECO stage
-times the routed layout on the sign-off extraction and had nothing left to
-repair. In run release_1_1 the worst hold slack is 0.197 ns at the fast
-corner, 0.351 ns at the typical corner and 0.612 ns at the slow corner, in
-both modes. The worst setup slack is 1.155 ns, in func at the slow corner.
-In shift both resets are timed as inputs against ``clk``. There the removal
-checks of the reset synchronizers hold by 0.209 ns from ``rst_n`` at
-``u_clkrst.u_core_rst.stage1`` and by 0.295 ns from ``ring_rst_n`` at
-``u_clkrst.u_ring_rst.stage1`` at the fast corner.
+Release 1.2 keeps the RTL, outline, pins, banks, power grid, decap filling,
+clock structure and constraints of release 1.1 and changes only the layout
+inside the outline. The layout flow now keeps 0.02 ns of hold slack after
+routing, in place of 0.14 ns. The figure is measured, as the spread
+between the layout tool's timing on the sign-off extraction and sign-off
+(up to 0.010 ns) plus the ECO's own step (up to 0.004 ns), rounded up,
+both from run hold_b (*Stage margins measured per endpoint*, section 12).
+The clock tree stage repairs hold in func and shift to 0.07 ns at the
+logic and 0.11 ns at the bank inputs, and the global route stage to 0.07
+and 0.10 ns. These margins are the kept slack plus the largest loss of
+each kind of endpoint to the routed layout, derived from run hold_c. In
+run release_1_2 the two stages added 208 hold cells, 205 of them on bank
+inputs, where run release_1_1 added 5,049. The ECO stage times the routed
+layout on the sign-off extraction and had nothing to repair. On this
+layout the spread was up to 0.013 ns, within the aim. The cell area is
+695,870 µm², and the worst setup slack is 1.150 ns, in func at the slow
+corner.
+
+The worst hold slacks of run release_1_2 are listed below. In func the
+worst endpoint is a bank data input, and in shift the register behind the
+ring input ``ring_in_first``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mode
+     - Fast corner
+     - Typical corner
+     - Slow corner
+   * - func
+     - 0.065 ns
+     - 0.142 ns
+     - 0.301 ns
+   * - shift
+     - 0.068 ns
+     - 0.156 ns
+     - 0.314 ns
+
+In shift both resets are timed as inputs against ``clk``. There the
+removal checks of the reset synchronizers hold by 0.131 ns from
+``ring_rst_n`` at ``u_clkrst.u_ring_rst.stage1`` and by 0.180 ns from
+``rst_n`` at ``u_clkrst.u_core_rst.stage1`` at the fast corner.
 
 2 Clocks, resets and constraints
 ================================
@@ -53,7 +84,7 @@ The block has two clock ports, listed below with the constraints that it
 was closed to. Both clocks have 0.26 ns of setup and 0.05 ns of hold
 uncertainty, and every cell and net delay is derated by 0.95 (early) and
 1.05 (late). The insertion delay is the mean clock arrival at the block's
-registers in func at the slow, typical and fast corners in run release_1_1.
+registers in func at the slow, typical and fast corners in run release_1_2.
 
 .. list-table::
    :header-rows: 1
@@ -65,19 +96,20 @@ registers in func at the slow, typical and fast corners in run release_1_1.
      - Note
    * - ``clk``
      - 8.70 ns (115 MHz) in func, 40 ns (25 MHz) in shift
-     - 1.561, 0.997, 0.676 ns
+     - 1.561, 0.999, 0.678 ns
      - Also clocks the ring domain in shift
    * - ``ring_clk``
      - 40 ns (25 MHz) in func, asynchronous to ``clk``
-     - 1.090, 0.690, 0.465 ns
+     - 1.085, 0.689, 0.466 ns
      - Unused in shift
 
-In shift the insertion delay of ``clk`` was 1.560, 0.997 and 0.677 ns. The
-port delays of section 4.1 count from the clock arrival at a register near
-that mean, so the block's insertion delay is already inside the budgets. In
-run release_1_1 the clock reached every port register within 35 ps of the
-mean on ``clk`` and within 4 ps on ``ring_clk`` in func at the slow corner,
-and within 50 ps on ``clk`` in shift.
+In shift the insertion delay of ``clk`` was 1.560, 0.999 and 0.679 ns. The
+port delays of section 4.1 count from the clock arrival at the register
+nearest that mean, the register that sign-off also chooses (section 7.6),
+so the block's insertion delay is already inside the budgets. In run
+release_1_2 the clock reached every port register within 28 ps of the mean
+on ``clk`` and within 4 ps on ``ring_clk`` in func at the slow corner, and
+within 57 ps on ``clk`` in shift.
 
 2.2 Resets
 ----------
@@ -121,9 +153,9 @@ reset at the ports in *sfdec interface*, section 8.
 
 The functional constraints hold the exceptions listed below and nothing
 more. Each bound is counted without clock latency, and the worst slack is
-that of run release_1_1 at the slow corner. On the same layout and
-parasitics the bounds between the clocks cover 167 endpoints from ``clk``
-to ``ring_clk`` and 207 from ``ring_clk`` to ``clk``.
+that of run release_1_2 at the slow corner. In the same timing the bounds
+between the clocks cover 167 endpoints from ``clk`` to ``ring_clk`` and 207
+from ``ring_clk`` to ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -136,20 +168,24 @@ to ``ring_clk`` and 207 from ``ring_clk`` to ``clk``.
        directions, and ``set_false_path -hold`` between them
      - bundled configuration and status data, handshake requests and
        acknowledges
-     - +7.09 ns
+     - +7.53 ns
    * - ``set_max_delay 8.70`` from ``rst_n``, and ``set_false_path
        -hold`` from it
      - reset assertion into the core
-     - +7.48 ns
+     - +7.58 ns
    * - ``set_max_delay 40.0`` from ``ring_rst_n``, and ``set_false_path
        -hold`` from it
      - reset assertion into the ring domain
-     - +38.75 ns
+     - +39.15 ns
 
-The worst path between the clocks runs from ``clk`` to ``ring_clk`` and
-passes a delay cell of the hold repair, 0.68 ns long at the slow corner.
-The worst path from ``ring_clk`` to ``clk`` has a slack of 7.26 ns. The
-worst path from ``ring_rst_n`` passes a delay cell of 0.61 ns as well.
+The worst path between the clocks runs from ``ring_clk`` to ``clk``, from
+``u_regs.u_ring_side.subch_size[10]`` straight to the scan input of a bank
+read register, and passes no cell. The worst path from ``clk`` to
+``ring_clk`` has a slack of 7.59 ns and runs from a register to a scan
+input as well, without a cell. In run release_1_1 the worst path passed a
+hold delay cell of 0.68 ns. The path from ``ring_rst_n`` still passes one,
+added for the removal check in shift (0.29 ns at the slow corner in the
+hold timing of shift).
 
 The bounds between the clocks keep the bundled data of both handshakes
 ahead of the synchronized request, within one core period. They are paths
@@ -223,7 +259,7 @@ lengths.
 
 The block has full scan in six chains, one from each ``scan_in[i]`` to
 ``scan_out[i]``, stitched in the layout by placement. The chain lengths of
-run release_1_1 are listed below. They differ by one flip-flop, 0.11% of
+run release_1_2 are listed below. They differ by one flip-flop, 0.11% of
 the longest chain.
 
 .. list-table::
@@ -243,7 +279,7 @@ synchronizer's first stage always shifts straight into its second stage.
 The clock gates pass the clock while ``scan_en`` is high. The bank memory
 enables are held low during shift, so the banks are not covered by scan,
 and their BIST ports are tied off. The project's scan shift simulation on
-the routed netlist of run release_1_1 passed through every chain, with at
+the routed netlist of run release_1_2 passed through every chain, with at
 least 200 bits checked at each scan output.
 
 4 Ports
@@ -311,7 +347,7 @@ the pins, including its wire to the pin.
 --------
 
 The 96 signal pins lie on three edges, as listed below from the final DEF
-of run release_1_1. Each pin is a 0.72 × 0.20 µm rectangle at the edge,
+of run release_1_2. Each pin is a 0.72 × 0.20 µm rectangle at the edge,
 its long side across the edge. The span is the range of the pin centres
 along the edge, measured from the block's south-west corner. The north
 edge has no pins.
@@ -380,7 +416,7 @@ rows beside it end one site short of its edge, it carries routing blockages
 on Metal1 to TopMetal1, and the TopMetal1 straps east of x = 1,451.8 µm stop
 at y = 924.46 µm. The fill of section 6.1 stays out of it as well. The
 project's keep-out check found no shape of the block inside the keep-out in
-the filled GDS of run release_1_1. The SoC may place the monitor there and
+the filled GDS of run release_1_2. The SoC may place the monitor there and
 route to it on any layer from the north or the east.
 
 The abstract of the hand-off leaves the keep-out free on every layer. Its
@@ -420,9 +456,9 @@ power straps and rings as well as signals.
 The density of TopMetal2 over the block is the SoC's, and the SoC lays its
 straps and fill there. The kit's density deck measures TM2.c (25% minimum)
 over the block's outline, so a sign-off run of the block alone cannot
-judge it, and the DRC check of run release_1_1 stays open on that rule
+judge it, and the DRC check of run release_1_2 stays open on that rule
 alone. The TopMetal2 check of the project's measurements stands in. In run
-release_1_1 it found no TopMetal2 shape of the block in the filled GDS.
+release_1_2 it found no TopMetal2 shape of the block in the filled GDS.
 
 The GDS carries metal fill on Metal1 to Metal5 and TopMetal1 and active
 fill on Activ. The fill is drawn on the kit's filler datatype (22) directly
@@ -430,8 +466,8 @@ in the top cell ``sfdec``. No layer is filled inside the keep-out, over a
 bank or within 1 µm of the die edge. Metal fill keeps its distance from
 every shape of its own layer, so it touches no net. TopMetal2 gets no
 fill. The densities over the die are listed below as the fill step counts
-them on the layout of run release_1_1 (filled GDS SHA-256
-77f4d921e0c0a0ce). The kit's density deck in the sign-off run gives the
+them on the layout of run release_1_2 (filled GDS SHA-256
+5426a9dd599e7c6e). The kit's density deck in the sign-off run gives the
 same figures after fill.
 
 .. list-table::
@@ -443,28 +479,28 @@ same figures after fill.
      - After fill
      - Kit's minimum
    * - Activ
-     - 35.28%
-     - 36.96%
+     - 35.35%
+     - 37.02%
      - 35% (AFil.g)
    * - Metal1
-     - 36.89%
-     - 38.44%
+     - 37.02%
+     - 38.61%
      - 35% (M1.j)
    * - Metal2
-     - 13.96%
-     - 38.95%
+     - 13.88%
+     - 39.21%
      - 35% (M2.j)
    * - Metal3
-     - 16.59%
-     - 40.01%
+     - 16.52%
+     - 40.21%
      - 35% (M3.j)
    * - Metal4
-     - 15.09%
-     - 41.56%
+     - 14.97%
+     - 41.78%
      - 35% (M4.j)
    * - Metal5
-     - 9.16%
-     - 40.40%
+     - 9.12%
+     - 40.78%
      - 35% (M5.j)
    * - TopMetal1
      - 14.41%
@@ -476,7 +512,7 @@ same figures after fill.
      - 25% (TM2.c)
 
 The decap cells of section 6.5 bring Activ above 35% before fill, and the
-active fill adds the rest. In run release_1_1 the density deck marked no
+active fill adds the rest. In run release_1_2 the density deck marked no
 window under AFil.g2, which asks for 25% of Activ in any 800 × 800 µm
 area, and nothing under AFil.g. Every metal rule and TM1.c passed as well,
 so TM2.c is the only density rule that the block does not meet.
@@ -484,7 +520,7 @@ so TM2.c is the only density rule that the block does not meet.
 The parasitics and timing views are extracted from the DEF, which holds no
 fill, so the coupling of the wires to the fill is in no timing figure of
 this document. The sign-off configuration names the filled GDS, so the DRC
-and LVS checks of run release_1_1 read the GDS with fill, the same file that
+and LVS checks of run release_1_2 read the GDS with fill, the same file that
 the hand-off copies (section 7.1).
 
 6.2 Power grid
@@ -497,7 +533,7 @@ of x = 1,451.8 µm, which stop below the keep-out. The SoC feeds them from
 its TopMetal2 grid through vias at their crossings, so every TopMetal1
 strap must be crossed by at least one SoC strap of its own net. The grids
 are given below in the block's coordinates, from the final DEF of run
-release_1_1 for the block and from ``scripts/power_sources.py`` for the
+release_1_2 for the block and from ``scripts/power_sources.py`` for the
 SoC.
 
 .. list-table::
@@ -521,7 +557,7 @@ of rule TM2.bR. The IR check feeds each crossing as a point, so the width
 of the SoC's straps does not enter its figures. The target
 ``power-sources`` of ``scripts/measure.mk`` writes the feed points
 (``signoff/sfdec_power.toml``) from the final DEF, and a SoC grid of
-another pitch or offset is entered there. The sign-off run release_1_1 read
+another pitch or offset is entered there. The sign-off run release_1_2 read
 246 feed points on VDD and 214 on VSS from it.
 
 6.3 IR drop
@@ -531,7 +567,7 @@ The specification's limit on the block's static IR drop is 2.5% per rail,
 measured from the crossings of its TopMetal1 straps with the SoC grid. In
 a hierarchy the drops of the levels add, so this 2.5% is the block's share
 of the SoC's budget, and the SoC's own drop down to the crossings comes on
-top. The drops of run release_1_1, at the workload power of section 6.4,
+top. The drops of run release_1_2, at the workload power of section 6.4,
 are listed below.
 
 .. list-table::
@@ -544,15 +580,15 @@ are listed below.
      - Worst place
    * - VDD
      - 246
-     - 0.031% (0.375 mV)
-     - ``u_reader.pack_data[22]$_DFFE_PP0P_`` at (1,883.1, 619.4) µm
+     - 0.054% (0.644 mV)
+     - ``clkbuf_5_0__f_clk`` at (612.9, 454.1) µm
    * - VSS
      - 214
      - 0.022% (0.262 mV)
-     - ``clkbuf_1_0__f_clk`` at (964.1, 563.6) µm
+     - ``_34767_`` at (1,198.2, 600.8) µm
 
-The worst drop is therefore an eightieth of the block's 2.5% share with
-the SoC grid above. The figure is an estimate, because the banks'
+The worst drop is therefore under a fortieth of the block's 2.5% share
+with the SoC grid above. The figure is an estimate, because the banks'
 current comes from their compiler model (section 6.4).
 
 6.4 Workload power
@@ -560,8 +596,8 @@ current comes from their compiler model (section 6.4).
 
 The power of the block in the testbench's workload run, at the typical
 corner (1.20 V, 25 °C) in func with ``clk`` at 8.70 ns and ``ring_clk`` at
-40 ns, is listed below from run release_1_1. The workload lasted 934.6 µs
-and took 16.25 µJ.
+40 ns, is listed below from run release_1_2, with each part's share of the
+total. The workload lasted 934.6 µs and took 16.18 µJ.
 
 .. list-table::
    :header-rows: 1
@@ -571,39 +607,46 @@ and took 16.25 µJ.
      - Power
      - Share
    * - Total
-     - 17.38 mW
+     - 17.31 mW
      - 100%
    * - Clock network
-     - 5.47 mW
+     - 5.44 mW
      - 31.4%
    * - Flip-flops
      - 10.83 mW
-     - 62.3%
+     - 62.6%
    * - Combinational cells
-     - 0.75 mW
-     - 4.3%
+     - 0.70 mW
+     - 4.1%
    * - Banks
      - 0.34 mW
-     - 1.9%
+     - 2.0%
    * - Leakage, included above
-     - 0.069 mW
-     - 0.39%
+     - 0.071 mW
+     - 0.41%
+   * - Decap cells' leakage, included above
+     - 0.061 mW
+     - 0.35%
 
 The figure is an estimate. The banks' power comes from the internal power
 tables of their Liberty view, and the activity comes from a run without
-cell delays, so glitch power is left out. Of the leakage, 0.058 mW is that
-of the decap cells of section 6.5.
+cell delays, so glitch power is left out. The clock network takes 31.4% of
+the total. The decap cells of section 6.5 leak 61.4 µW, which is 86% of
+the block's leakage and 0.35% of its power. This is the sum over the decap
+cells in sign-off's power report of each instance, and the decap report of
+section 6.5 gives the same.
 
 6.5 Decoupling capacitance
 --------------------------
 
 The rows are filled with decap cells before detailed routing, and plain
 fill cells take the small gaps that remain. The final DEF of run
-release_1_1 holds 68,965 sg13g2_decap_8 and 8,288 sg13g2_decap_4 cells
-(936,062 µm²), and 9,978 sg13g2_fill_2 and 10,917 sg13g2_fill_1 cells. The
-decap cells add the capacitance between VDD and VSS and the leakage listed
-below, which the SoC can count in the decoupling and the leakage of its
-power network.
+release_1_2 holds 73,607 sg13g2_decap_8 and 8,055 sg13g2_decap_4 cells
+(993,328 µm²), and 9,319 sg13g2_fill_2 and 9,972 sg13g2_fill_1 cells. The
+rows hold 4,409 more decap cells than in run release_1_1, because the
+smaller hold repair leaves more of them free. The decap cells add the
+capacitance between VDD and VSS and the leakage listed below, which the SoC
+can count in the decoupling and the leakage of its power network.
 
 .. list-table::
    :header-rows: 1
@@ -613,16 +656,16 @@ power network.
      - Capacitance
      - Leakage
    * - slow, 1.08 V, 125 °C
-     - 2.470 nF
-     - 14.4 µW
+     - 2.623 nF
+     - 15.3 µW
    * - typical, 1.20 V, 25 °C
-     - 2.595 nF
-     - 57.8 µW
+     - 2.756 nF
+     - 61.4 µW
    * - fast, 1.32 V, −40 °C
-     - 2.697 nF
-     - 214.7 µW
+     - 2.864 nF
+     - 228.0 µW
 
-The project's decap report of run release_1_1 gives these figures. The
+The project's decap report of run release_1_2 gives these figures. The
 capacitance comes from an AC analysis at 1 MHz of the kit's netlist of each
 decap cell, at each corner's supply and temperature. That netlist does not
 hold the N-well junction, so the capacitance is somewhat low. The leakage
@@ -637,9 +680,8 @@ comes from the kit's Liberty.
 ``make handoff`` writes the views of the routed block from its final
 database into ``build/handoff/views`` and checks each view against the
 block. The files are listed below, with the counts of the views that
-``make handoff`` wrote in run release_1_1 after its whole sign-off run, from
-the layout whose final DEF has the SHA-256 d588026a47cb8f59 (*Release 1.1*,
-section 6).
+``make handoff`` wrote in run release_1_2 after its whole sign-off run, from
+the layout whose final DEF has the SHA-256 29076ca04b2f2bcb.
 
 .. list-table::
    :header-rows: 1
@@ -649,17 +691,17 @@ section 6).
      - Content
    * - ``sfdec.gds``
      - Merged GDS of the routed block with fill, a copy of the flow's final
-       GDS (SHA-256 77f4d921e0c0a0ce)
+       GDS (SHA-256 5426a9dd599e7c6e)
    * - ``sfdec.lef``
      - Abstract with 98 pins (96 signal pins, VDD and VSS) and obstructions
        over the outline less the keep-out
    * - ``sfdec_lvs.v``
-     - Netlist for LVS, 145,105 instances with the decap cells (77,253), the
-       fill cells (20,895) and the VDD and VSS connections of every cell
+     - Netlist for LVS, 143,056 instances with the decap cells (81,662), the
+       fill cells (19,291) and the VDD and VSS connections of every cell
        and bank
    * - ``sfdec.v``
-     - Netlist for timing, 46,957 instances without the decap and fill
-       cells, with the tie cells (714) and the antenna diode (1)
+     - Netlist for timing, 42,103 instances without the decap and fill
+       cells, with the tie cells (714). The layout has no antenna diode.
    * - ``sfdec_CORNER.lib``
      - Timing view of the functional mode at the corner
    * - ``sfdec_CORNER.spef``
@@ -721,7 +763,7 @@ sign-off makes it. It reads the kit's extraction rules with the cut
 resistances of the kit's technology LEF (Cont 22 Ω, Via1 to Via4 20 Ω,
 TopVia1 4 Ω and TopVia2 2.2 Ω). The files differ only in the ``*C_UNIT``
 line, which is 1.12 PF at slow, 1 PF at typ and 0.88 PF at fast, so the SoC
-reads the file of its corner and scales nothing again. In run release_1_1
+reads the file of its corner and scales nothing again. In run release_1_2
 the three files were equal, byte for byte below the ``*DATE`` line, to
 sign-off's parasitics of that run.
 
@@ -752,9 +794,19 @@ delays to a register's clock pin. The hand-off SDC writes each delay as a
 number instead, the budget of section 4.1 plus the reference register's
 clock arrival at the inputs and the budget less that arrival at the
 outputs, late for ``-max`` and early for ``-min``. A file therefore holds
-for its own corner only. The arrivals on layout d588026a47cb8f59 are listed
-below (late / early), as the port delays of the SDC files of run
-release_1_1 hold them.
+for its own corner only.
+
+The reference register is the one whose clock arrival lies nearest the mean
+over the block's registers, as sign-off chooses it. Since release 1.2 the
+SDC is written and checked in OpenROAD with the kit's LEFs read, so the
+banks' clock pins no longer count among the registers and the reference is
+sign-off's. In run release_1_1 the port delays counted from another register,
+whose early arrival lay 3.5 ps earlier in shift at the fast corner, so the
+hold at every input read 3.5 ps less than in sign-off (*Hand-off views read
+back and checked*, the correction after section 9). In run release_1_2 each
+hand-off SDC gave sign-off's worst setup and hold of its mode and corner to
+0.1 ps. The arrivals on layout 29076ca04b2f2bcb are listed below (late /
+early), as the port delays of the SDC files of run release_1_2 hold them.
 
 .. list-table::
    :header-rows: 1
@@ -765,17 +817,17 @@ release_1_1 hold them.
      - ``ring_clk``, func
      - ``clk``, shift
    * - slow
-     - 1.6640 / 1.4575 ns
-     - 1.1631 / 1.0167 ns
-     - 1.6633 / 1.4566 ns
+     - 1.6583 / 1.4638 ns
+     - 1.1586 / 1.0123 ns
+     - 1.6647 / 1.4560 ns
    * - typ
-     - 1.0672 / 0.9267 ns
-     - 0.7379 / 0.6411 ns
-     - 1.0622 / 0.9314 ns
+     - 1.0694 / 0.9281 ns
+     - 0.7372 / 0.6401 ns
+     - 1.0659 / 0.9322 ns
    * - fast
-     - 0.7220 / 0.6296 ns
-     - 0.4994 / 0.4314 ns
-     - 0.7267 / 0.6265 ns
+     - 0.7255 / 0.6304 ns
+     - 0.5007 / 0.4322 ns
+     - 0.7265 / 0.6322 ns
 
 7.7 Constraints that the SoC applies
 ------------------------------------
@@ -784,10 +836,10 @@ Where the SoC times the block flat, from its netlist and parasitics, or
 drives the block's ports from the other clock, it applies the block's bounds
 between the two clocks. The reset inputs keep their bound of one receiving
 period less the block's own share. The shares are the receiving period less
-the slack of the block's own bound at the slow corner in run release_1_1,
-1.22 ns for ``rst_n`` (slack 7.480 ns) and 1.25 ns for ``ring_rst_n`` (slack
-38.747 ns). A hold delay cell on ``ring_rst_n`` takes 0.61 ns of its
-share. The bounds are rounded down to 10 ps. The lines below state them,
+the slack of the block's own bound at the slow corner in run release_1_2,
+1.12 ns for ``rst_n`` (slack 7.580 ns) and 0.85 ns for ``ring_rst_n`` (slack
+39.154 ns). The share of ``ring_rst_n`` includes a hold delay cell (section
+2.3). The bounds are rounded down to 10 ps. The lines below state them,
 where ``CORE`` and ``RING`` are the SoC's clocks at the block's ``clk`` and
 ``ring_clk`` pins and ``sfdec`` is the instance. ::
 
@@ -798,8 +850,8 @@ where ``CORE`` and ``RING`` are the SoC's clocks at the block's ``clk`` and
     set_false_path -hold -from [get_clocks RING] -to [get_clocks CORE]
 
     # Reset assertion up to the block's pins
-    set_max_delay 7.47 -ignore_clock_latency -to [get_pins sfdec/rst_n]
-    set_max_delay 38.74 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
+    set_max_delay 7.58 -ignore_clock_latency -to [get_pins sfdec/rst_n]
+    set_max_delay 39.15 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
     set_false_path -hold -to [get_pins {sfdec/rst_n sfdec/ring_rst_n}]
 
 7.8 Checks of the views
@@ -842,7 +894,7 @@ with the same constraints and parasitics as the view.
 
 The Liberty tolerance is a fifth of the hold uncertainty, and it covers the
 interpolation of the views' tables over slew and load. The largest
-differences on layout d588026a47cb8f59 in run release_1_1 are listed below.
+differences on layout 29076ca04b2f2bcb in run release_1_2 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -853,40 +905,39 @@ differences on layout d588026a47cb8f59 in run release_1_1 are listed below.
      - typ
      - fast
    * - SDC, port slack, func
-     - 0.04 ps
      - 0.05 ps
      - 0.03 ps
+     - 0.05 ps
    * - SDC, port slack, shift
-     - 0.03 ps
-     - 0.03 ps
      - 0.04 ps
+     - 0.05 ps
+     - 0.02 ps
    * - Liberty, setup at the inputs
      - 0.4 ps
-     - 0.4 ps
+     - 0.5 ps
      - 0.5 ps
    * - Liberty, hold at the inputs
-     - 0.3 ps
-     - 2.1 ps
-     - 1.0 ps
+     - 0.6 ps
+     - 2.5 ps
+     - 1.1 ps
    * - Liberty, clock to output, late
-     - 2.1 ps
-     - 1.8 ps
-     - 1.4 ps
-   * - Liberty, clock to output, early
-     - 1.9 ps
-     - 1.2 ps
      - 0.8 ps
+     - 2.1 ps
+     - 0.8 ps
+   * - Liberty, clock to output, early
+     - 0.5 ps
+     - 0.3 ps
+     - 0.5 ps
 
 Every check passed on that layout, with 65 PASS lines and no FAIL. The
-SPEF checks compared 1,039 of the 47,200 nets at each corner with sign-off's
+SPEF checks compared 941 of the 42,347 nets at each corner with sign-off's
 parasitics of the same run and found a worst difference of 0.0000%. The
 clock pin capacitance of each view equals that of flat timing.
 
 7.9 Not checked
 ---------------
 
-The items below were not checked on the hand-off views of run release_1_1
-(*Release 1.1*, sections 5 and 6).
+The items below were not checked on the hand-off views of run release_1_2.
 
 * The SPEF comparison covers one net in 50 and the port nets.
 * The LVS netlist was not run through LVS. The GDS was only copied, and

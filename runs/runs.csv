@@ -27,3 +27,8 @@ place_h,final stage,1.15,0.00,0.159,not read,0 (router),1404496,"place_f with se
 place_i,sign-off slack,1.15,0.00,0.157,not read,0 (router),1404423,"place_h with the repair's cell moves off sagging rails left out: placement's largest loss 0.923 ns at sign-off (u_reader.m_axis_tdata[14]); setup and hold margins derived from it and committed"
 place_j,sign-off slack,1.15,0.00,0.197,not read,0 (router),1386789,"commit ec59db6's margins (from place_i): every stage keeps its setup and hold margins at sign-off, placement's largest loss 0.828 ns; ECO nothing to do; clock tree stage added 5,014 hold cells"
 release_1_1,sign-off,1.15,0.00,0.197,0 (2 tracks over the cut capacity),1 (density TM2.c pending as a tool row),1386789,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit bcccb8d with an empty build; release 1.1; final DEF d588026a47cb8f59, the layout of place_j; SIGNOFF OPEN, 27 checks pass; every stage margin kept; ECO nothing to do; handoff 65 PASS"
+hold_a,sign-off slack,1.12,0.00,0.044,not read,0 (router),not kept,"flow of commit ebe238b with trial hold margins 0.05 (logic) and 0.08 ns (bank inputs) at both stages and a provisional aim of 0.03 ns: 154 and 50 hold cells in the stages, routed worst hold 0.058 ns, ECO nothing to do; not kept, its build was reused for hold_c"
+hold_b,sign-off slack,1.12,0.00,0.098,not read,0 (router),1334730,"hold_a's routed layout (9_route.def ccd788646f72e5cc) with an ECO aim of 0.10 ns so that the ECO mends endpoints: 142 cells added, 24 resized, 353 endpoints mended; measures the aim, 0.02 ns (spread 0.010, step 0.004 ns); hold margins derived from it"
+hold_c,sign-off slack,1.14,0.00,0.068,not read,0 (router),1333859,"margins from hold_b (0.07 / 0.11 at the clock tree, 0.06 / 0.11 at global route), aim 0.02: 172 and 63 hold cells, ECO nothing to do; the global route logic class lost 0.045 ns at m_axis_tuser[2], 5 ps over its margin less the aim; margins derived again from it"
+hold_d,sign-off slack,1.15,0.00,0.065,1 gcell edge over by 1 track (free tracks),0 (router),1333629,"margins from hold_c (0.07 / 0.11, 0.07 / 0.10), aim 0.02: 172 and 36 hold cells, ECO nothing to do; every stage within its setup and hold margins; final DEF 29076ca04b2f2bcb"
+release_1_2,sign-off,1.15,0.00,0.065,1 gcell edge over by 1 track (free tracks),1 (density TM2.c pending as a tool row),1333629,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit b1b3d39 with an empty build; release 1.2; final DEF 29076ca04b2f2bcb, the layout of hold_d; SIGNOFF OPEN, 27 checks pass; every setup and hold stage margin and the hold aim kept; 208 hold cells, ECO nothing to do; handoff 65 PASS"
