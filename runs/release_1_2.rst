@@ -130,11 +130,17 @@ over release 1.0 (17.04 mW), but its combinational cells, where the hold
 cells count, had added 0.085 mW of that, the clock network 0.257 mW and the
 decap cells' leakage 0.059 mW. Release 1.2 takes 0.046 mW off the
 combinational cells and 0.030 mW off the clock network, and the clock
-network stays 0.227 mW over release 1.0's 5.21 mW. That rise came with
-release 1.1's placement and clock tree changes; which of them caused it was
-not measured. The clock network takes 31.4 % of the total power in both
-releases, and the decap cells' leakage 0.35 % of the total and 86 % of the
-leakage in release 1.2 (0.33 % and 84 % in release 1.1).
+network stays 0.227 mW over release 1.0's 5.21 mW. That rise is not the
+hold repair's, which comes after the tree is built. The trees of releases
+1.1 and 1.2 hold the same numbers of clock buffers of each size, 1,361 in
+all (804 ``sg13g2_buf_2``, 300 ``buf_4``, 202 ``buf_8``, 55 ``buf_16``),
+where release 1.0's had 1,382 with 100 more ``buf_2`` and 79 fewer of the
+larger sizes (counted in the final netlists of the three release runs).
+Which of release 1.1's changes before the tree led the tree builder to the
+larger buffers was not measured. The clock network takes 31.4 % of the
+total power in both releases, and the decap cells' leakage 0.35 % of the
+total and 86 % of the leakage in release 1.2 (0.33 % and 84 % in release
+1.1).
 
 Setup lost 5 ps and stays over the bound of +1.10 ns. Hold is at least 0 in
 both modes at every corner, as the specification asks, and the thinnest
