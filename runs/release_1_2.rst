@@ -176,9 +176,11 @@ hand-off netlist ``sfdec_lvs.v``, and timing of the views in an SoC. Timing
 does not see the metal and active fill, which the GDS alone carries. The
 decap capacitance leaves out the N-well junction, which the kit's cell
 netlist does not hold. The ECO's own step was measured on run hold_b
-alone, as the release run's ECO mended nothing. The cause of the shift
-mode's 10 ps spread between the two timers on the ring clock's endpoints
-and of the higher IR drop were not traced. Release 1.1 stays buildable
+alone, as the release run's ECO mended nothing. The shift mode's spread of
+up to 13 ps between the layout tool and sign-off comes from the register
+that the port delays count from, which the layout tool's session on the
+final layout chooses before its scenes exist; reading the constraints again after them was not
+tried. The cause of the higher IR drop was not traced. Release 1.1 stays buildable
 from commit bcccb8d; it was not rebuilt here.
 
 6. Hand-off views

@@ -398,10 +398,16 @@ shift  median 0.000, p95 0.001,        131 endpoints, median -0.001, p95 0.001,
 =====  ==============================  ===========================================
 
 The layout tool and sign-off agree to 0.4 ps in func. In shift they part by
-up to 9.8 ps on the ring clock's endpoints alone (the ring reset synchronizer
-and ``u_ring.arrive_*``, all within 0.1 ps of each other), which points to the
-two timers' delay through the test clock mux on the ring clock's way; that
-was not traced further. The ECO's step is small because it repairs with
+up to 9.8 ps, at the endpoints fed from the ring ports and the ring reset
+(``u_ring.arrive_*`` and the ring reset synchronizer, all within 0.1 ps of
+each other). Their input delays count from the register nearest the mean
+clock arrival. The final stage's session reads the constraints before it
+defines its scenes and parasitics (``load_timing`` in ``flow/load.tcl``),
+and there the layout tool chose another register than sign-off: on the release layout, in shift at the fast corner,
+``u_regs.u_ring_side.lock_misses[1]`` with an early clock arrival of
+0.6450 ns against sign-off's ``u_sched.u_jobs.remaining[20]`` at 0.6322 ns,
+so the ports' hold reads 12.8 ps better in the layout tool (path reports of
+``u_ring.arrive_data[7]`` read side by side). The ECO's step is small because it repairs with
 buffers next to the endpoint, whose short new wires its estimate gets
 nearly right. The sum, 0.0134 ns, rounds up to an aim of 0.02 ns: about
 a fifth of what the ECO kept before, and within the few tens of
@@ -596,7 +602,9 @@ both runs built the same clock tree stage.
 Hold margins have no cap. The aim rests on one run whose ECO mended
 endpoints (hold_b); the spread was larger on hold_a (0.014 ns) than on
 hold_b (0.010 ns), and a spread over 0.016 ns with the same step would
-exceed the aim, which the check then reports. The shift mode spread on the
-ring clock's endpoints was not traced to its cause in the two timers. The
-logic class holds the block's ports with the registers, and their losses
-set its margins.
+exceed the aim, which the check then reports. The shift mode spread comes
+from the port delays' reference register, which the layout tool's session
+chooses before its scenes exist (section 12.1); reading the constraints
+again once the scenes are defined might bring the choice to sign-off's, and
+was not tried. The logic class holds the block's ports with the registers,
+and their losses set its margins.

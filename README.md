@@ -104,9 +104,11 @@ Open, each with its figure in `signoff/pending`:
   power, the stricter antenna deck on the filled GDS, LVS of the hand-off
   netlist, and timing of the views at the SoC. Timing does not include the
   coupling to the metal and active fill, which is added to the GDS alone.
-  The ECO's own step was measured on run hold_b alone; the shift mode's
-  10 ps spread between the two timers on the ring clock's endpoints and the
-  rise of the IR drop from 0.031% to 0.054% were not traced.
+  The ECO's own step was measured on run hold_b alone. In shift the layout
+  tool reads the ring ports' hold up to 13 ps better than sign-off, because
+  its session on the final layout chooses the register that the port delays
+  count from before its scenes exist; choosing it after them was not tried. The rise of the
+  IR drop from 0.031% to 0.054% was not traced.
 * The assumed SoC grid (10 µm TopMetal2 straps every 200 µm) must be
   confirmed by the SoC team (`doc/integration.rst`, section 6.2).
 * The size target of about 31,000 cells is exceeded by 19% after
