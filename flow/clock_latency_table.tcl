@@ -11,8 +11,7 @@ load_design $stage
 load_timing 1
 estimate_parasitics -placement
 
-set def_digest [lindex [exec sha256sum $pnr_dir/$stage.def] 0]
-set note "the $stage stage of run $::env(LATENCY_RUN) ($stage.def SHA-256 [string range $def_digest 0 15]),\
+set note "the $stage stage of run $::env(LATENCY_RUN) ($stage.def SHA-256 [file_digest $pnr_dir/$stage.def]),\
  functional mode at the slow corner, mean of early and late arrival"
 set rows [write_clock_latency_table $flow_dir/tech/clock_latency.csv $note]
 puts "clock_latency_table: $rows rows from $stage"

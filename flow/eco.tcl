@@ -15,7 +15,9 @@ file mkdir $report_dir
 load_timing 1 [read_signoff_parasitics $pnr_dir/9_route.def $pnr_dir/rc/9_route]
 report_scenes $report_dir/9_eco_before.rpt
 foreach scene {func_fast shift_fast} {
-  write_endpoint_slacks $report_dir/9_eco_before_hold_$scene.tsv $scene min 9_eco_before $pnr_dir/9_route.def
+  set before_slacks($scene) [endpoint_slacks $scene min]
+  write_endpoint_file $report_dir/9_eco_before_hold_$scene.tsv $before_slacks($scene) $scene min \
+    9_eco_before $pnr_dir/9_route.def
 }
 
 set worst_setup 1e9
@@ -144,9 +146,7 @@ if {$needed} {
   puts $changes "ECO: [llength $moved] cells new, resized or moved; $taken decap or fill cells gave up their sites, $restored put back"
 } else {
   puts $changes "ECO: nothing to fix, cells and wires left as routed"
-  foreach scene {func_fast shift_fast} {
-    set repaired_slacks($scene) [endpoint_slacks $scene min]
-  }
+  array set repaired_slacks [array get before_slacks]
 }
 close $changes
 

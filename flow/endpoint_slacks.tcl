@@ -10,7 +10,6 @@ proc endpoint_slacks {scene path_delay} {
   set path_ends [find_timing_paths -path_delay $path_delay -scenes $scene \
                    -group_path_count 1000000 -endpoint_path_count 1]
 
-  array set cell {}
   foreach path_end $path_ends {
     set pin [get_property $path_end endpoint]
     set endpoint [get_full_name $pin]
@@ -27,11 +26,16 @@ proc endpoint_slacks {scene path_delay} {
   return [array get worst]
 }
 
+# First 16 hex digits of a file's SHA-256
+proc file_digest {file} {
+  string range [lindex [exec sha256sum $file] 0] 0 15
+}
+
 # The title names the stage and the layout, by the SHA-256 of its DEF, so
 # that a file of another stage or run is refused by the checks that read it.
 # The DEF must be written before the file.
 proc write_endpoint_file {file slacks scene path_delay stage def_file} {
-  set digest [string range [lindex [exec sha256sum $def_file] 0] 0 15]
+  set digest [file_digest $def_file]
   array set worst $slacks
   set handle [open $file w]
   set side [dict get {max late min early} $path_delay]

@@ -104,13 +104,18 @@ proc stage_margin {stage {check setup}} {
 # own margin by a larger hold uncertainty at the banks' clock pins, in its
 # own session only; extra 0 puts back the constraints' value. The banks are
 # the instances of the bank master, found in the database.
-proc bank_clock_pins {} {
+proc bank_instances {} {
   set instances {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $::bank_master} {
       lappend instances [sta::find_instance [$inst getName]]
     }
   }
+  return $instances
+}
+
+proc bank_clock_pins {} {
+  set instances [bank_instances]
   set pins [get_pins -quiet -of_objects $instances -filter "is_register_clock == 1"]
   if {![llength $instances] || [llength $pins] != [llength $instances]} {
     error "[llength $instances] instances of $::bank_master with [llength $pins] clock pins"

@@ -24,6 +24,9 @@ import statistics
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_margins import percentile
+
 STAGES = ("7_cts", "8_groute")
 ROUTED = "9_route"
 MACRO_PIN = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+[v^] (\S+/A_[A-Z]+(?:\[\d+\])?) \(")
@@ -80,10 +83,8 @@ def routed_population(reports_dir, count):
 
 def spread(values):
     ordered = sorted(values)
-    count = len(ordered)
-    pick = lambda share: ordered[max(0, math.ceil(share * count) - 1)]
-    return (f"median {statistics.median(ordered):+.4f}  p5 {pick(0.05):+.4f}  p95 {pick(0.95):+.4f}  "
-            f"largest {ordered[-1]:+.4f}")
+    return (f"median {statistics.median(ordered):+.4f}  p5 {percentile(ordered, 0.05):+.4f}  "
+            f"p95 {percentile(ordered, 0.95):+.4f}  largest {ordered[-1]:+.4f}")
 
 
 def main():

@@ -30,11 +30,8 @@ if {$stage eq "9_route"} {
 
 # The banks' data and control inputs, the banks found by their master cell
 set pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $bank_master} continue
-  foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"] {
-    if {[regexp {/A_(DIN|BM|ADDR|MEN|REN|WEN)(\[\d+\])?$} [get_full_name $pin]]} { lappend pins $pin }
-  }
+foreach pin [get_pins -of_objects [bank_instances] -filter "direction == input"] {
+  if {[regexp {/A_(DIN|BM|ADDR|MEN|REN|WEN)(\[\d+\])?$} [get_full_name $pin]]} { lappend pins $pin }
 }
 if {![llength $pins]} { error "bank_hold_paths: no bank input found" }
 

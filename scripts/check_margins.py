@@ -148,30 +148,7 @@ def signoff_endpoints(signoff_dir, mode=MODE, corner=CORNER, path_delay="max"):
     return endpoints
 
 
-# The sign-off report keeps a hash of the DEF it checked
-def check_same_layout(inputs, pnr_dir):
-    final_def = Path(pnr_dir) / "10_final.def"
-    recorded = [digest for name, digest in inputs.items() if name.endswith("10_final.def")]
-    if not recorded:
-        raise InputError("the sign-off report lists no 10_final.def among its inputs")
-    if not final_def.is_file():
-        raise InputError(f"{final_def} is missing")
-    digest = hashlib.sha256()
-    with open(final_def, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    if digest.hexdigest() not in recorded:
-        raise InputError(f"the sign-off run checked another layout than {final_def}")
-
-
-# -----------------------------------------------------------------------------
-# Stages
-# -----------------------------------------------------------------------------
-
-ENDPOINT_TITLE = re.compile(
-    r"^# write_endpoint_slacks \(flow/endpoint_slacks\.tcl\) on \S+, stage (\S+), "
-    r"layout (\S+) SHA-256 ([0-9a-f]{16}), scene (\S+), (late|early) checks, (\d+) endpoints$")
-ENDPOINT_HEADER = "endpoint\tcheck\tslack_ns\tstartpoint\tcell"
+# SHA-256 of a file, read once a run of the check
 _digests = {}
 
 
@@ -186,6 +163,26 @@ def file_digest(path):
     return _digests[path]
 
 
+# The sign-off report keeps a hash of the DEF it checked
+def check_same_layout(inputs, pnr_dir):
+    final_def = Path(pnr_dir) / "10_final.def"
+    recorded = [digest for name, digest in inputs.items() if name.endswith("10_final.def")]
+    if not recorded:
+        raise InputError("the sign-off report lists no 10_final.def among its inputs")
+    if not final_def.is_file():
+        raise InputError(f"{final_def} is missing")
+    if file_digest(final_def) not in recorded:
+        raise InputError(f"the sign-off run checked another layout than {final_def}")
+
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+ENDPOINT_TITLE = re.compile(
+    r"^# write_endpoint_slacks \(flow/endpoint_slacks\.tcl\) on \S+, stage (\S+), "
+    r"layout (\S+) SHA-256 ([0-9a-f]{16}), scene (\S+), (late|early) checks, (\d+) endpoints$")
+ENDPOINT_HEADER = "endpoint\tcheck\tslack_ns\tstartpoint\tcell"
 def endpoint_file(reports_dir, pnr_dir, session, name, scene, side):
     """Worst slack per endpoint of one session's file, as (slack, check, cell).
 

@@ -30,7 +30,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_margins import (AIM_ROW, CORNER, FINAL, HOLD_CLASSES, HOLD_CORNER, HOLD_MODES, HOLD_STAGES,
                            MENDED, MODE, PERIOD_SHARE, POPULATION, REPAIRED, ROUTED, STAGES, InputError,
                            aim_parts, aim_summary, hold_class, load_all, load_hold, print_hold_unmatched,
-                           print_unmatched, read_margins)
+                           percentile, print_unmatched, read_margins)
 
 # Margins are whole steps of 0.05 ns, so that a rerun of the same layout that
 # moves a slack by a few picoseconds keeps its margin.
@@ -335,7 +335,7 @@ def derive_aim(args):
              f"between the layout tool and sign-off ({', '.join(HOLD_MODES)}, {HOLD_CORNER}) plus the "
              f"ECO's own step; in the eco row, largest_loss_ns is the sum, p95 and median the step's")
     row = [AIM_ROW[0], AIM_ROW[1], f"{aim:.2f}", f"{max(spread, 0.0) + max(step, 0.0):.3f}",
-           f"{steps[max(0, math.ceil(0.95 * len(steps)) - 1)]:.3f}", f"{steps[len(steps) // 2]:.3f}",
+           f"{percentile(steps, 0.95):.3f}", f"{steps[len(steps) // 2]:.3f}",
            mended, 0, args.run, basis]
     write_table(args.margins, "aim", title, [row], kept)
     print(f"spread (layout tool less sign-off) over {len(spreads)} endpoints: median "
