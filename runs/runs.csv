@@ -32,3 +32,4 @@ hold_b,sign-off slack,1.12,0.00,0.098,not read,0 (router),1334730,"hold_a's rout
 hold_c,sign-off slack,1.14,0.00,0.068,not read,0 (router),1333859,"margins from hold_b (0.07 / 0.11 at the clock tree, 0.06 / 0.11 at global route), aim 0.02: 172 and 63 hold cells, ECO nothing to do; the global route logic class lost 0.045 ns at m_axis_tuser[2], 5 ps over its margin less the aim; margins derived again from it"
 hold_d,sign-off slack,1.15,0.00,0.065,1 gcell edge over by 1 track (free tracks),0 (router),1333629,"margins from hold_c (0.07 / 0.11, 0.07 / 0.10), aim 0.02: 172 and 36 hold cells, ECO nothing to do; every stage within its setup and hold margins; final DEF 29076ca04b2f2bcb"
 release_1_2,sign-off,1.15,0.00,0.065,1 gcell edge over by 1 track (free tracks),1 (density TM2.c pending as a tool row),1333629,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit b1b3d39 with an empty build; release 1.2; final DEF 29076ca04b2f2bcb, the layout of hold_d; SIGNOFF OPEN, 27 checks pass; every setup and hold stage margin and the hold aim kept; 208 hold cells, ECO nothing to do; handoff 65 PASS"
+mend_check,final stage,1.15,0.00,0.065,as release_1_2,0 (router),1333629,"working tree of commit dd99b51 (shared bank instance query, file digest and percentile; ECO reuses its routed-layout slacks): stages rebuilt to 10_final in a clean clone; final DEF 29076ca04b2f2bcb as release_1_2, endpoint files and ECO report byte-identical, margin checks and the derived hold table from hold_c unchanged; no sign-off run"
