@@ -40,6 +40,33 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped"
 
+# -----------------------------------------------------------------------------
+# Test enable of the inferred clock gates
+# -----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates it infers low. Each goes to
+# scan_en, as the wrappers' gates do, so that every gated clock runs in
+# shift. The tie cells left without a load go.
+set test_enabled 0
+set ties_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL"} { error "scan: [$inst getName] has no test enable net" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $tie_low_cell 0]} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr test_enabled
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr ties_removed
+  }
+}
+puts "scan: $test_enabled inferred clock gates take scan_en, $ties_removed tie cells removed"
+
 # Supply pins of the new cells
 global_connect
 

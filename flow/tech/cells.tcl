@@ -2,14 +2,13 @@
 # cells.tcl : standard cell lists of the IHP SG13G2 kit
 # =============================================================================
 
-# Kept out of synthesis. Clock gates come only from the wrappers, scan flops
-# from the scan swap, delay cells from hold repair and diodes from antenna
-# repair. The kit has no scan latch, so latches stay out to keep full scan,
+# Kept out of synthesis. Clock gates come from the wrappers and from the
+# gating of load enables (sg13g2_slgcp_1 only), scan flops from the scan swap,
+# delay cells from hold repair and diodes from antenna repair. The kit has no scan latch, so latches stay out to keep full scan,
 # and the block has no tristate bus. dfrbp_2, sdfbbp_1 and sighold are on the
 # kit's own exclusion lists.
 set synth_dont_use {
   sg13g2_lgcp_1
-  sg13g2_slgcp_1
   sg13g2_sighold
   sg13g2_dfrbp_2
   sg13g2_sdfrbp_*
@@ -56,8 +55,10 @@ set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_root_buffer sg13g2_buf_16
 
-# Clock gates (with and without test enable)
+# Clock gates (with and without test enable); synthesis gates load enables
+# with the first, as the wrapper does
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_gate_cell  sg13g2_slgcp_1
 
 # Hold repair
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
