@@ -34,8 +34,16 @@ if "scan_out" in head or "output" in body and re.search(r"output\s+(\[[^\]]*\]\s
 open(sys.argv[2], "w").write(head + ";" + body)
 PYTHON
 
+# Hints of the synthesis run, with the keys that their first lines ask for
+# (the inferred clock gates need clock_gates: as_enables)
 hints=""
-if [ -d build/synth/stages ]; then
+if [ -d build/synth/hints ]; then
+  cp -r build/synth/hints "$work/hints"
+  hints="hints: ['hints']"
+  keys=$(sed -n 's/^# the job needs //p' "$work/hints/hints.lec")
+  [ -n "$keys" ] && hints="$hints
+$keys"
+elif [ -d build/synth/stages ]; then
   cp -r build/synth/stages "$work/stages"
   hints="hints: ['stages']"
 fi

@@ -13,7 +13,8 @@ KIT_LEFS   := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 KIT_LIBS   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 RTL        := rtl/sfdec_pkg.sv $(filter-out rtl/sfdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SYNTH_IN   := $(RTL) tools/synth.tcl flow/tech/kit.tcl flow/tech/cells.tcl constraints/func.sdc
+SYNTH_IN   := $(RTL) tools/synth.tcl flow/tech/kit.tcl flow/tech/cells.tcl constraints/func.sdc \
+              constraints/synthesis.sdc
 LAYPNR     := laypnr -exit -no_init -threads $(FLOW_THREADS)
 export FLOW_THREADS
 

@@ -40,6 +40,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Load enables of three bits or more become clock gates of the wrapper's cell
+set_clock_gating -cells $clock_gate_cell -min_bits 3
+
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
@@ -53,12 +56,17 @@ read_rtl -top sfdec -parameter LANES=$opt(lanes) {*}$sources
 link_design sfdec
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc constraints/synthesis.sdc
 
 # -----------------------------------------------------------------------------
 # Synthesis and reports
 # -----------------------------------------------------------------------------
 
 synthesize -stages $opt(out)/stages
+
+# The equivalence check needs the hints on the gated registers
+write_hints $opt(out)/hints
+write_register_record $opt(out)/registers.tsv
 
 write_netlist -flat $opt(out)/sfdec.v
 report_cell_usage -flat > $opt(out)/cells.rpt
