@@ -53,7 +53,7 @@ def read_settings(path):
             else:
                 words = value.strip("{}").split()
                 values[name] = words if value.startswith("{") and len(words) > 1 else value.strip("{}")
-    for name in ("utilization", "aspect_ratio", "core_space_x", "core_space_y", "keepout_width",
+    for name in ("utilization", "frozen_height", "aspect_ratio", "core_space_x", "core_space_y", "keepout_width",
                  "keepout_height", "bank_gap_ring", "scan_chains", "signal_layers",
                  "block_layers", "sync_first_stage"):
         if name not in values:
@@ -263,8 +263,13 @@ def check(layout, settings, sizes, directions):
     cut_area = max(0.0, cut[2] - cut[0]) * max(0.0, cut[3] - cut[1])
     usable = (core[2] - core[0]) * (core[3] - core[1]) - cut_area
     utilization = (cell_area + bank_area) / usable
-    report("utilization within a point", abs(utilization - settings["utilization"]) <= 0.01,
-           f"{100 * utilization:.2f}% ({cell_area:.0f} + {bank_area:.0f} um2 over {usable:.0f} um2)")
+    figure = f"{100 * utilization:.2f}% ({cell_area:.0f} + {bank_area:.0f} um2 over {usable:.0f} um2)"
+    if settings["frozen_height"] > 0:
+        # The outline stays as frozen, so a netlist that lost cells since then
+        # (clock gating took the enable multiplexers) only has to fit it
+        report("utilization at most a point over the target", utilization <= settings["utilization"] + 0.01, figure)
+    else:
+        report("utilization within a point", abs(utilization - settings["utilization"]) <= 0.01, figure)
 
     # Banks
     if sorted(banks) != list(range(8)):
