@@ -74,7 +74,10 @@ proc load_timing {{tree 0} {parasitics {}}} {
     if {[dict exists $parasitics $corner]} { set spef [list -spef [dict get $parasitics $corner]] }
     define_scene $scene -mode $mode -liberty $libraries {*}$spef
   }
-  set_mode func
+
+  # The port delays count from the mean arrival of a register that the
+  # constraints choose per corner, which only the scenes give: read again
+  read_constraints $tree
 
   source $flow_dir/tech/rc.tcl
   set_dont_use $layout_dont_use
