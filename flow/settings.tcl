@@ -59,7 +59,7 @@ set threads          [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THRE
 # Clock tree
 # -----------------------------------------------------------------------------
 
-set cts_cluster_size     8        ;# the kit's fanout limit binds the leaves
+set cts_cluster_size     6        ;# a buf_2 leaf drives six sinks within the slew aim
 set cts_cluster_diameter 60.0
 set cts_max_skew         0.25
 set eco_setup_margin     0.0      ;# the ECO times on the sign-off extraction itself
