@@ -137,8 +137,13 @@ proc apply_clock_latency_table {file} {
       }
     }
 
-    # A row of another netlist means the table is of another design
+    # A row of another netlist means the table is of another design. The
+    # inferred gates have names of synthesis's making, so a domain row also
+    # has to find as many registers as it was written with.
     if {![llength $pins]} { error "clock latency table $file: $kind $name matches no clock pin" }
+    if {$kind eq "domain" && [llength $pins] != $sinks} {
+      error "clock latency table $file: domain $name has [llength $pins] registers, the table $sinks"
+    }
     set_clock_latency $latency $pins
     incr count [llength $pins]
 
