@@ -48,20 +48,47 @@ puts "scan: [llength $flops] flops, [array size second_of] synchronizer pairs"
 # Bands of fixed height from south to north, west to east in even bands and
 # east to west in odd ones, so that neighbours in a chain are near each other.
 set band [expr {int($scan_band * $dbu)}]
-set keyed {}
+proc band_key {x y} {
+  global band
+  set row [expr {$y / $band}]
+  list $row [expr {$row % 2 ? -$x : $x}]
+}
+
+# The registers behind one clock gate shift one after another. Behind the
+# tree, gated clocks reach their registers later than the root's registers
+# do, and a link between two clock groups needs hold cells in shift. Groups
+# go in the order of their median point, their registers by location.
+array set group {}
 foreach inst $flops {
   if {[info exists is_second([$inst getName])]} continue
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  set along [expr {$row % 2 ? -$x : $x}]
-  lappend keyed [list $row $along $inst]
+  lappend group([[[$inst findITerm CLK] getNet] getName]) $inst
+}
+set keyed_groups {}
+foreach name [array names group] {
+  set xs {}
+  set ys {}
+  set members {}
+  foreach inst $group($name) {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend members [list {*}[band_key $x $y] $inst]
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
+  lappend keyed_groups [list {*}[band_key $x $y] $name $members]
 }
 set order {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-  set inst [lindex $entry 2]
-  lappend order $inst
-  if {[info exists second_of([$inst getName])]} { lappend order $second_of([$inst getName]) }
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed_groups]]] {
+  foreach member [lindex $entry 3] {
+    set inst [lindex $member 2]
+    lappend order $inst
+    if {[info exists second_of([$inst getName])]} { lappend order $second_of([$inst getName]) }
+  }
 }
+puts "scan: [array size group] clock groups in the chains"
 
 # Chains of equal length; a cut never falls between the two stages of a pair
 set count [llength $order]
