@@ -40,8 +40,8 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Load enables of three bits or more become clock gates of the wrapper's cell
-set_clock_gating -cells $clock_gate_cell -min_bits 3
+# Load enables of two bits or more become clock gates of the wrapper's cell
+set_clock_gating -cells $clock_gate_cell -min_bits 2
 
 # -----------------------------------------------------------------------------
 # Design
