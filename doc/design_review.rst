@@ -17,7 +17,10 @@ refined the architecture, it was reviewed again in the same way, which
 found three more cases (R10 to R12). The two protocol models found two
 more (R13 and R14). The mutation run of the sign-off command left three
 mutants that no bench run catches (R15 to R17), and each was proved to
-change no output that the design uses.
+change no output that the design uses. The clock gating plan of release 1.3
+(*sfdec specification*, section 8.5) was reviewed in the same way by one
+reviewer with no part in it, given the requirements and the plan, which
+found eight cases (R18 to R25).
 
 2 Results
 =========
@@ -187,6 +190,80 @@ below. A case is closed when its covering run or record passes.
        so the Chien stage always loads the true value. The mutant shows
        only with ``scan_en`` high.
      - Equivalence proof ``bound_ok_inverted``
+   * - R18
+     - Clock gating (section 8.5) takes about 4,700 enable multiplexers out
+       of the netlist while the outline stays frozen. The cells and banks
+       then fill 51.4% of the core less the keep-out, and the floorplan
+       check, which holds the utilization within a point of 53%, fails.
+     - medium
+     - The outline stays as frozen. The floorplan check holds a frozen
+       outline to at most a point over the target, and section 8.5 gives
+       the utilization.
+     - Floorplan check in ``make ci``, seen to fail with a target of 50%
+   * - R19
+     - Behind the tree a register behind a gate, or behind two gates in
+       series, clocks up to 0.25 ns later at the fast corner than a register
+       on the root. The chains are stitched by location only, so a link
+       from an early register into a late one breaks hold in shift, and
+       700 hold cells are not shown to suffice. Run gate_b added 751 hold
+       cells, 207 chains of them on scan data inputs.
+     - medium
+     - The chains take the registers behind one gate one after another, and
+       the groups by location. Run gate_b2 added 315 hold cells, 26 chains
+       of them on scan data inputs.
+     - Hold cells and sign-off hold in both modes of the release run
+   * - R20
+     - The RTL ties ``scan_out`` low, while the stitched netlist drives it
+       from the chain ends, so an equivalence check of all outputs fails;
+       the plan did not state the check's constraints.
+     - low
+     - Section 8.5 states them. The check holds ``scan_en`` at 0 and leaves
+       the scan outputs out, and the chain ends pass an AND gate with
+       ``scan_en``.
+     - Sign-off equivalence check, ``make equiv``
+   * - R21
+     - A port register group of two bits or more (the stream's data, the
+       link's input register) is gated and clocks later than the port
+       registers left on the root, which is at risk against the port budgets
+       and the skew limit at the port registers.
+     - medium
+     - None in the plan. The port budgets and the skew at the port
+       registers are sign-off checks of the release run.
+     - Sign-off port and skew checks of the release run
+   * - R22
+     - A core register that captures bundled data from the ring loads on the
+       synchronized request. Gated, its data pin takes the ring data
+       directly and the qualifier moves to the gate, which a structural
+       crossing check may not recognise.
+     - medium
+     - None in the plan. The crossing check runs on the gated netlist.
+     - Sign-off crossing check of the release run
+   * - R23
+     - The latency table names the inferred gates by names of synthesis's
+       making. After another synthesis a row can fall on another gate of the
+       same name.
+     - low
+     - A domain row has to find as many registers as it was written with,
+       or placement stops; the table is generated again from a run of the
+       same netlist before the release run.
+     - Placement of the release run; seen to fail on a table with one
+       register count changed
+   * - R24
+     - The plan took a multiplexer as 7 to 9 µm², so by its own figures
+       three bits would not save the gate's 30.8 µm².
+     - low
+     - ``sg13g2_mux2_1`` is 18.1 µm². The smallest group is two bits, from
+       the Liberty's clock energies and the workload's load shares.
+     - Section 8.5, enable table of release 1.3
+   * - R25
+     - The plan left out that the ``ring_clk`` domain is not gated, the pins
+       under the clock slew limit, the use of a cell that the Liberty marks
+       ``dont_use``, that ``scan_en`` is not timed, the step that connects
+       the inferred gates' test enable, and which reset exceptions the
+       synthesis constraints replace.
+     - low
+     - Section 8.5 states each of them.
+     - Section 8.5
 
 3 Budgets that held
 ===================

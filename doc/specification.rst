@@ -499,8 +499,9 @@ names.
 
 In shift the ring domain is clocked from ``clk`` through the test clock mux
 (``ring_clk_mux``), so every flip-flop shifts on one clock. Every bank port
-and every lane stage (A, B, C and D) has its own clock gate, which gives
-8 + 4·LANES gates.
+and every lane stage (A, B, C and D) has its own clock gate in the RTL,
+which gives 8 + 4·LANES gates. Synthesis adds a gate for every group of
+registers that share a load enable, as section 8.5 describes.
 
 8.2 Resets
 ----------
@@ -543,14 +544,135 @@ The modes are ``func`` and ``shift``. In func, ``test_mode`` and
 synchronizers are bypassed by ``test_mode``, so in shift the reset pins act
 on the flip-flops directly.
 
+8.5 Clock gating
+----------------
+
+Most registers hold their value in most cycles. At the aggregate rate of
+576 kbps a byte arrives about every 1,600 ``clk`` cycles, and a lane works
+a few thousand cycles per superframe of 120 ms. Besides the 16 gates of the
+RTL, synthesis turns the load enable of every group of registers that
+share one into a clock gate. The RTL is not changed.
+
+The plan for the gates is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Plan
+   * - Registers
+     - Every group of at least two register bits on ``clk`` with a common
+       load enable, in every unit. A group behind a gate of the RTL (bank
+       ports, lane stages) gets its gate behind that one, so two gates
+       stand in series. Registers that load in every cycle (synchronizers,
+       free-running counters, pipeline registers without an enable), single
+       bits and the ``ring_clk`` domain keep their clock (see below).
+       Synthesis may split the registers of one enable over several gates
+       of a few bits each.
+   * - Smallest group
+     - Two bits. By the typical Liberty a closed gate takes about
+       0.022 pJ a cycle at its clock pin and latch, an open one about
+       0.037 pJ, and a scan flip-flop's clock about 0.026 pJ. Two bits
+       that load in a share s of the cycles then save about
+       0.030 − 0.067·s pJ a cycle, up to a share of about 45%, and the
+       workload's two-bit groups load in under 1% of the cycles. The gate's
+       30.8 µm² also replace two ``sg13g2_mux2_1`` (18.1 µm² each). One
+       bit saves at most 0.004 pJ a cycle and costs area.
+   * - Gate cell
+     - ``sg13g2_slgcp_1``, the cell of the clock gate wrapper and the kit's
+       only gate with a test enable. The kit's Liberty marks it
+       ``dont_use`` and ``dont_touch``; synthesis may use it for the gating
+       alone, and layout repair never sizes or replaces it. Its latch is
+       open while ``CLK`` is low, and ``GCLK`` is ``CLK`` and the latched
+       ``GATE`` or ``SCE``. ``GATE`` takes the group's load enable and
+       ``CLK`` the clock of the group, from the root or from a gate of the
+       RTL.
+   * - Enable timing at the gate
+     - The enable is launched by registers of the same clock and must settle
+       at ``GATE`` before the rising edge at the gate's ``CLK`` (the
+       clock-gating setup check, timed in every mode and corner). The gate's
+       clock arrives ahead of its registers by the depth of the tree below
+       it, which the enable path loses; it gains the multiplexer and the
+       register's setup in exchange for the gate's shorter setup. The latch
+       holds the enable while ``CLK`` is high, so a late change of the
+       enable cannot cut a pulse.
+   * - Scan
+     - ``SCE`` takes ``scan_en``, as in the wrapper, so every gated clock
+       runs in shift and every chain shifts. Synthesis ties ``SCE`` low,
+       and the scan swap stage connects it to ``scan_en`` by a query of the
+       gates whose test enable a tie cell drives. In capture the gates
+       follow their enables. The registers behind one gate shift one after
+       another in a chain, and the clock groups follow each other by
+       location, so few links join registers of different clock depth.
+       ``scan_en`` is held by case analysis in both modes, so the switch
+       between shift and capture is not timed (section 9).
+   * - Reset
+     - The registers keep their asynchronous clears, which act with the
+       gate closed. The reset values of the enable registers hold every
+       gate closed, or open only for registers that reset loads.
+   * - Placement
+     - The placer puts a gate by its enable logic. After the timing-driven
+       placement a gate whose registers' median point lies more than 50 µm
+       away moves there, found by a query of the loads of its gated clock
+       net. Placement times ideal clocks with the latency that an earlier
+       clock tree gave at each gate's clock pin and at the registers behind
+       each gate (the clock latency table), generated again from a run of
+       the gated netlist before the release run. The names of the inferred
+       gates are of synthesis's making, so each domain row of the table
+       must find as many registers as it was written with, or placement
+       stops.
+   * - Clock tree
+     - The tree is built through the gates: each gate's registers get a
+       tree of their own below it, and the gates' clock pins are sinks of
+       the tree above, balanced by the tree builder. The slew limit of the
+       constraints holds at every clock pin of the tree, the test clock mux
+       and the banks' clock pins included. Registers of different gate
+       depth meet with some skew, which hold repair mends in every mode and
+       corner with at most 700 hold cells.
+   * - Floorplan
+     - The outline stays as frozen at RTL freeze. The gated netlist fills
+       it to about 51.4% in place of 53%, as the enable multiplexers go,
+       and the floorplan check holds a frozen outline to at most a point
+       over the target.
+   * - Synthesis constraints
+     - Synthesis gates no enable behind a register clear that a timing
+       exception reaches or an untimed input feeds, and every clear passes
+       the reset synchronizers' ``test_mode`` bypass. For synthesis alone,
+       the set_max_delay and hold false paths from ``rst_n`` and
+       ``ring_rst_n`` are taken off, and ``rst_n``, ``test_mode`` and
+       ``scan_en`` are timed to ``clk`` and ``ring_rst_n`` to ``ring_clk``
+       at zero delay, which is tighter than the exceptions. Layout and
+       sign-off time the mode constraints unchanged.
+   * - Checks
+     - Equivalence of the gated netlist with the RTL (the gates read as
+       load enables; ``scan_en`` held at 0 and the scan outputs, which the
+       RTL ties low, left out), the testbench on the RTL and the netlists,
+       mutants and coverage, the flush of every scan chain, the four-state
+       reset check, the crossing check, the port budgets and skew at the
+       port registers, and the clock slew measurement.
+
+The ``ring_clk`` domain (the ring-side registers of ``u_regs``, the ring
+node and the ring reset synchronizer, 516 flip-flops) gets no gate. Its
+clears read ``test_mode`` through the ring reset synchronizer's bypass,
+and ``test_mode`` is timed to ``clk``, so two clocks meet at these clears
+and synthesis takes no enable behind them. Timing ``test_mode`` to both
+clocks in synthesis lost the gates of the ``clk`` domain as well.
+
+The synthesis with gates from two bits gives 897 inferred gates for 4,735
+register bits, and with the 16 gates of the RTL 4,771 of the 5,639
+flip-flops (84.6%) are behind a gate. The cells fall from 36,906 to 28,716,
+as the enable multiplexers go.
+
 9 Test
 ======
 
 The design has full scan. Every flip-flop is a scan flip-flop in one of six
 chains, whose lengths differ by at most 5% of the longest chain. Scan
 flip-flops are swapped in and the chains stitched in the layout, ordered by
-placement, so the RTL ties ``scan_out[5:0]`` to 0. The clock gates take
-``scan_en`` on their SCE input, so every gated clock runs during shift.
+placement, so the RTL ties ``scan_out[5:0]`` to 0. The clock gates of the RTL and those
+that synthesis infers take ``scan_en`` on their SCE input, so every gated
+clock runs during shift.
 The bank memory enables are held low while ``scan_en`` is high, so shift
 never writes or reads a bank. The ring domain shifts on ``clk`` through the
 test clock mux. In func the scan outputs carry no function. They are either
