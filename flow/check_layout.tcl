@@ -2,9 +2,9 @@
 # check_layout.tcl : constraints, macros and supplies of a placed stage
 # =============================================================================
 
-# The stage and the mode come from the environment (CHECK_STAGE, CHECK_MODE,
-# and CHECK_SDC in place of the mode's constraints)
 source [file join [file dirname [info script]] load.tcl]
+
+# Stage and mode from the environment, CHECK_SDC in place of the mode's constraints
 set stage $::env(CHECK_STAGE)
 set mode  $::env(CHECK_MODE)
 set sdc   [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc"}]

@@ -2,13 +2,6 @@
 # clock_latency.tcl : clock tree latency table for placement timing
 # =============================================================================
 
-# The placement stage times ideal clocks. Behind the tree a lane's clock gate
-# gets its clock about 1 ns before the registers that drive its enable, so
-# placement read the enable paths that much too well. The table holds, for
-# each clock domain of an earlier layout's clock tree stage, the latency at
-# the clock gates and banks and the mean latency of the registers behind
-# them, and placement sets these as ideal latencies.
-
 # -----------------------------------------------------------------------------
 # Domains of the clock network
 # -----------------------------------------------------------------------------
@@ -102,6 +95,11 @@ proc write_clock_latency_table {file source_note} {
 # Ideal latencies at placement
 # -----------------------------------------------------------------------------
 
+# Placement sets an earlier tree's latencies on its ideal clocks, because
+# behind the tree a lane's clock gate gets its clock about 1 ns before the
+# registers that drive its enable. With zero latency placement would read the
+# enable paths that much too well.
+#
 # A domain row sets every register clock pin on the net of its source: the
 # clock port itself or a gate's or mux's output. A pin row sets that pin.
 proc apply_clock_latency_table {file} {

@@ -2,10 +2,7 @@
 # endpoint_slacks.tcl : late or early slack of every timed endpoint
 # =============================================================================
 
-# One path per endpoint and path group, so an endpoint that two groups time
-# (a crossing under set_max_delay, say) keeps the worse of the two. Each
-# endpoint keeps the master cell of its instance, as the database gives it,
-# or "port" for a port of the block.
+# Worst slack, check, startpoint and master cell of each endpoint
 proc endpoint_slacks {scene path_delay} {
   set path_ends [find_timing_paths -path_delay $path_delay -scenes $scene \
                    -group_path_count 1000000 -endpoint_path_count 1]
@@ -14,6 +11,9 @@ proc endpoint_slacks {scene path_delay} {
     set pin [get_property $path_end endpoint]
     set endpoint [get_full_name $pin]
     set slack [get_property $path_end slack]
+
+    # One path per path group, so an endpoint that two groups time (a
+    # crossing under set_max_delay) keeps the worse of the two
     if {[info exists worst($endpoint)] && [lindex $worst($endpoint) 0] <= $slack} continue
     if {[$pin is_top_level_port]} {
       set master port

@@ -2,15 +2,11 @@
 # extract.tcl : routed parasitics as the sign-off command extracts them
 # =============================================================================
 
-# Runs in plain OpenROAD on a routed DEF and writes one SPEF a corner. The
-# sign-off command extracts with the kit's rules, takes each cut layer's
-# resistance from the technology LEF, and scales the capacitance of the
-# nominal extraction at its slow and fast corners, so this does the same.
-
 set flow_dir [file dirname [info script]]
 source $flow_dir/tech/kit.tcl
 source $flow_dir/settings.tcl
 
+# Routed DEF and SPEF folder from the environment
 set def_file $::env(EXTRACT_DEF)
 set out_dir  $::env(EXTRACT_DIR)
 file mkdir $out_dir
@@ -27,6 +23,9 @@ read_def $def_file
 # rc.tcl also sets up the estimates, which need the library's units
 read_liberty $cell_lib
 source $flow_dir/tech/rc.tcl
+
+# As the sign-off command extracts: the kit's rules and cut resistances, and
+# the nominal capacitance scaled at the slow and fast corners
 extract_signoff $out_dir/typ.spef
 write_corner_spef $out_dir/typ.spef $out_dir/slow.spef slow
 write_corner_spef $out_dir/typ.spef $out_dir/fast.spef fast

@@ -2,8 +2,9 @@
 # image.tcl : picture of a stage from its DEF
 # =============================================================================
 
-# The DEF to draw and the picture to write come from the environment
 source [file join [file dirname [info script]] tech/kit.tcl]
+
+# DEF to draw and picture to write from the environment
 set def_file $::env(IMAGE_DEF)
 set png_file $::env(IMAGE_PNG)
 

@@ -2,12 +2,6 @@
 # =============================================================================
 # merge_gds.py : routed DEF streamed with the cell and bank layouts
 # =============================================================================
-"""Stream a routed DEF to GDS with the layouts of its cells.
-
-    merge_gds.py DEF GDS --map MAP --lef TECH.lef CELLS.lef .. --cells A.gds ..
-
-Exit 0 when every cell has a layout, 1 when one has none, 2 on a bad input.
-"""
 
 import argparse
 import os

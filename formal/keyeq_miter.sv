@@ -2,16 +2,11 @@
 // keyeq_miter.sv : key equation stage against a mutant, behind clock gates
 // =============================================================================
 
-// Each copy of stage B is wired as in the lane: its own clock gate opened by
-// its clock enable or by reset, a load only while it is ready, and a take
-// only while it is full. The Chien stage loads bound_ok_in only with that
-// take, so bound_ok is compared while the stage is full and every other
-// output in every cycle. The syndrome stage and the Chien stage are left
-// free (syndrome_full, chien_ready and the data), and scan_en is low as in
-// func.
 module keyeq_miter (
   input  logic             clk,
   input  logic             rst_n,
+
+  // Syndrome and Chien stages left free
   input  logic             syndrome_full,
   input  logic             chien_ready,
   input  logic [9:0][7:0]  syndrome_in,
@@ -42,6 +37,9 @@ module keyeq_miter (
   logic [8:0]        original_last_row;
   logic [2:0]        original_last_slot;
 
+  // Wired as in the lane: a clock gate opened by the stage's enable or by
+  // reset, a load only while ready and a take only while full. scan_en is
+  // low as in func.
   sfdec_clkgate u_original_clkgate (
     .clk     (clk),
     .enable  (original_enable | ~rst_n),
@@ -147,6 +145,8 @@ module keyeq_miter (
     assert (mutant_last_row      == original_last_row);
     assert (mutant_last_slot     == original_last_slot);
 
+    // The Chien stage loads bound_ok only with a take, so it is compared
+    // while the stage is full
     if (original_full) begin
       assert (mutant_bound_ok == original_bound_ok);
     end

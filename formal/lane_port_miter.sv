@@ -2,12 +2,6 @@
 // lane_port_miter.sv : lane port against a mutant, behind hub and banks
 // =============================================================================
 
-// The original port drives lane 0's requester of the hub. The mutant sees
-// the same inputs, so where their outputs agree in every cycle the hub and
-// banks answer it exactly as they answer the original. Every other
-// requester is left free, which covers any traffic of the writer, the
-// search, lane 1 and the reader. The SRAM macros are cut out, because only
-// their read data, not the timing of a returned word, depends on them.
 module lane_port_miter (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,7 +16,8 @@ module lane_port_miter (
   input  logic [1:0]       fix_lane,
   input  logic [8:0]       fix_wdata,
 
-  // Other requesters
+  // Other requesters, left free to cover any traffic of the writer, the
+  // search, lane 1 and the reader
   input  logic [4:0]       other_valid,
   input  logic [4:0]       other_write,
   input  logic [4:0][11:0] other_addr,
@@ -30,7 +25,7 @@ module lane_port_miter (
   input  logic [4:0][8:0]  other_wdata
 );
 
-  localparam int LANE0 = 2;
+  localparam int LANE0 = 2;  // hub requester of lane 0
 
   // ---------------------------------------------------------------------------
   // Original port on lane 0's requester
@@ -132,6 +127,8 @@ module lane_port_miter (
     .bank_rd_data   (bank_rd_data)
   );
 
+  // The proof cuts out the SRAM macros, because only their read data
+  // depends on them, not when a word returns
   for (genvar b = 0; b < 8; b++) begin : g_bank
     sfdec_bank u_bank (
       .clk       (clk),
@@ -165,6 +162,9 @@ module lane_port_miter (
   logic [1:0]        mutant_req_lane;
   logic [8:0]        mutant_req_wdata;
 
+  // The mutant takes the original's grant and response. Where their outputs
+  // agree in every cycle, the hub and banks answer it exactly as they
+  // answer the original.
   sfdec_lane_port_mutant u_mutant (
     .clk             (clk),
     .rst_n           (rst_n),

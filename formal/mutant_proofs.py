@@ -2,20 +2,6 @@
 # =============================================================================
 # mutant_proofs.py : equivalence proofs of surviving RTL mutants
 # =============================================================================
-"""Prove that mutants which no bench run can catch change no output that the
-design uses, and that nearby mutants which do change one are refuted.
-
-    mutant_proofs.py [--out build/formal] [--only NAME ..] [--timeout 900]
-
-Each mutant is written as a renamed copy of its RTL module. Yosys builds a
-miter of the copy and the original in the surroundings that the miter file
-gives them, from a start of zeros, and ABC's sequential equivalence prover
-(dprove) proves that no assertion of the miter can fail, or finds a trace in
-which one does. Every miter also has a control mutant that must be refuted,
-so that a miter that cannot see a difference does not pass. Exit 0 when
-every mutant ends as expected, 1 when one does not, 2 when an input is
-missing.
-"""
 
 import argparse
 import os
@@ -89,6 +75,8 @@ KEYEQ_BOUND_INVERTED = """\
   end
 """
 
+# Every miter also has a control mutant that must be refuted, so that a miter
+# that cannot see a difference does not pass
 MUTANTS = [
     {
         "name": "owner_count_add_a1_zero",
@@ -149,7 +137,8 @@ def write_mutant(mutant, miter, folder):
 
 
 def write_script(mutant, miter, folder):
-    """Write the synthesis script that turns the miter into an AIGER model."""
+    """Write the synthesis script that turns the miter into an AIGER model,
+    started from zeros."""
     module = miter["module"]
     tops = " ".join(f"--top {top}" for top in miter["tops"] + [f"{module}_mutant"])
     sources = [str(RTL / name) for name in miter["rtl"]] + [str(folder / f"{module}_mutant.sv")]
@@ -232,7 +221,7 @@ def run_proof(script, expected_bad, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Equivalence proofs of the surviving RTL mutants.")
     parser.add_argument("--out", default="build/formal", help="folder for mutants and prover runs")
     parser.add_argument("--only", nargs="*", help="mutant names to run")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each proof")

@@ -2,15 +2,10 @@
 -- bank_pipeline.m : hub, bank ports and return path, cycle by cycle
 -- =============================================================================
 
--- Requesters 0 and 1 are lanes (read or write), requester 2 is the reader.
--- Two banks of one word each, so every request to a bank hits the same word.
--- One rule is one clock edge. Write data is one bit and always inverts the
--- word, so a read that misses a write returns the wrong value.
-
 const
-  REQS:       3;
+  REQS:       3;    -- lanes 0 and 1 read or write, the reader is 2
   LANES:      2;
-  BANKS:      2;
+  BANKS:      2;    -- one word each, so every request to a bank hits the same word
   READER:     2;
   WAIT_LIMIT: 3;
   WAIT_MAX:   4;
@@ -243,6 +238,8 @@ ruleset choice0: choice_t; choice1: choice_t; choice2: choice_t do
             next_request[r].bank := 1;
           end;
           next_request[r].granted := false;
+          -- A write of one bit always inverts the word, so a read that
+          -- misses a write returns the wrong value
           if next_request[r].write then
             next_request[r].wdata := 1 - grant_memory[next_request[r].bank];
             undefine next_request[r].tag;

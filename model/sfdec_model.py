@@ -3,14 +3,6 @@
 # sfdec_model.py : reference model of the superframe decoder
 # =============================================================================
 
-"""Untimed reference model of sfdec.
-
-Decode, check and readout happen at once when the fifth frame of a locked
-superframe completes, unless the stream is stalled (the testbench holds
-m_axis_tready low). A stalled superframe stays owned until go() is called,
-which is how a script decides when ownership ends.
-"""
-
 import argparse
 import sys
 from dataclasses import dataclass, field
@@ -248,6 +240,8 @@ class SfdecModel:
             first = state.first_slot
             state.first_slot = (first + FRAMES_PER_SUPERFRAME) % SLOTS
             state.frames_counted = 0
+
+            # Untimed: decode, check and readout at once on the fifth frame
             self._superframe(c, first)
 
     # -------------------------------------------------------------------------
@@ -312,6 +306,8 @@ class SfdecModel:
                 config = state.deferred
                 self._switch(superframe.subchannel, config)
 
+    # A stalled stream (m_axis_tready held low) keeps a superframe owned until
+    # go(), so a script decides when ownership ends
     def stall(self):
         self.stalled = True
 

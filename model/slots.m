@@ -2,14 +2,10 @@
 -- slots.m : slot ownership messages between writer, search, scheduler, reader
 -- =============================================================================
 
--- Two subchannels (sizes 2 and 1), two lanes of one job each, six slots and
--- two misses to drop the lock. Frame contents, header and check results are
--- free choices. Bank traffic is left to bank_pipeline.m.
-
 const
   SUBS:    2;
   SLOTS:   6;
-  LANES:   2;
+  LANES:   2;    -- one job each, bank traffic left to bank_pipeline.m
   FRAMES:  5;
   MISSES:  2;
   MAXSIZE: 2;
@@ -257,6 +253,7 @@ end;
 -- Search
 -- =============================================================================
 
+-- Frame header and check results are free choices
 ruleset c: sub_t; pass: boolean do
 
   rule "frame tested or counted"

@@ -2,19 +2,6 @@
 # =============================================================================
 # bank_hold.py : hold slack of the bank inputs lost from a stage, in its parts
 # =============================================================================
-"""Read the bank input hold paths that scripts/bank_hold_paths.tcl wrote for
-the clock tree stage, the global route stage and the routed layout on the
-sign-off extraction, and split each pin's loss (stage slack less routed
-slack) into the data arrival, the clock arrival at the macro's clock pin,
-the clock reconvergence pessimism and the macro's hold value. Also gives the
-loss of the bank pins that stand among the worst endpoints on the routed
-layout, from the ECO stage's endpoint file, against that of all bank pins.
-
-    bank_hold.py BANK_HOLD_DIR [--reports build/pnr/reports] [--population 1000]
-                 [--csv FILE]
-
-Exit 2 when a report is missing or a path cannot be read.
-"""
 
 import argparse
 import csv
@@ -104,6 +91,7 @@ def main():
         print(f"bank_hold: {error}", file=sys.stderr)
         return 2
 
+    # Each pin's loss, stage slack less routed slack, in its parts
     rows = []
     for stage, paths in stages.items():
         pins = sorted(set(paths) & set(routed))

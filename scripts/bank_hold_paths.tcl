@@ -2,18 +2,15 @@
 # bank_hold_paths.tcl : hold paths into the bank macros, as one stage timed them
 # =============================================================================
 
-# Writes the worst early path of every timed data and control input of the
-# bank macros at the fast corner in func, with the clock paths expanded, as
-# the clock tree or global route stage timed it (the estimate that the stage
-# wrote with its database) or on the sign-off extraction of the routed
-# layout before the ECO. scripts/bank_hold.py compares them.
-
 source [file join [file dirname [info script]] .. flow load.tcl]
 
+# Stage and output folder from the environment
 set stage $::env(BANK_HOLD_STAGE)
 set out_dir $::env(BANK_HOLD_OUT)
 file mkdir $out_dir
 
+# Routed layout before the ECO on the sign-off extraction, the clock tree and
+# global route stages on the estimate that each wrote with its database
 load_design $stage
 if {$stage eq "9_route"} {
   load_timing 1 [read_signoff_parasitics $pnr_dir/9_route.def $out_dir/rc]
@@ -35,6 +32,8 @@ foreach pin [get_pins -of_objects [bank_instances] -filter "direction == input"]
 }
 if {![llength $pins]} { error "bank_hold_paths: no bank input found" }
 
+# Worst early path of each input at the fast corner, clock paths expanded,
+# for bank_hold.py
 set report $out_dir/paths_$stage.rpt
 file delete $report
 report_checks -path_delay min -to $pins -scenes func_fast -format full_clock_expanded \

@@ -2,13 +2,6 @@
 # =============================================================================
 # check_floorplan.py : placed layout against floorplan and scan targets
 # =============================================================================
-"""Hold a placed DEF and the layout settings to the floorplan and scan targets.
-
-    check_floorplan.py PLACED.def [--settings flow/settings.tcl] [--lef LEF ..]
-
-Exit 0 when every check passes, 1 when one fails, 2 when an input is missing
-or cannot be read.
-"""
 
 import argparse
 import fnmatch
@@ -429,7 +422,8 @@ def check_chains(layout, settings, directions):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Hold a placed DEF and the layout settings to the floorplan "
+                                     "and scan targets.", formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="*")

@@ -2,27 +2,6 @@
 # =============================================================================
 # check_margins.py : slack lost per endpoint against stage margins
 # =============================================================================
-"""Hold the late slack that each near-critical endpoint loses from a layout
-stage to sign-off to that stage's margin, and each margin to a tenth of the
-clock period. With --check hold, the early slack lost at the fast corner
-from each stage to the routed layout before the ECO, on the sign-off
-extraction, is held to each stage's hold margin less the hold aim (the hold
-slack kept after routing, the table's eco row), with one margin for the
-bank macro pins and one for every other endpoint, as derive_margins.py
-derives them; and the spread between the layout tool's timing of the final
-layout and sign-off, with the ECO's own step where it mended endpoints, is
-held to the aim.
-
-    check_margins.py SIGNOFF_DIR [--reports build/pnr/reports] [--pnr build/pnr]
-                     [--margins flow/tech/margins.csv] [--population 1000]
-    check_margins.py SIGNOFF_DIR --check hold ...
-
-Every endpoint file must name the stage that the check reads it for and
-the layout in --pnr that it was written from.
-
-Exit 0 when every stage keeps its margin, 1 when one does not, 2 when an
-input is missing, unreadable or of another layout.
-"""
 
 import argparse
 import csv
@@ -43,7 +22,7 @@ MODE = "func"
 CORNER = "slow_1p08V_125C"
 LATE_CHECKS = ("setup", "recovery", "output setup")
 POPULATION = 1000
-PERIOD_SHARE = 0.10
+PERIOD_SHARE = 0.10     # largest stage margin, share of the clock period
 
 SCENE = "func_slow"
 REPORT_TOLERANCE = 0.0006
@@ -544,6 +523,9 @@ def aim_summary(parts):
     return largest(spread), largest(step), len(step)
 
 
+# Each stage's hold loss to the routed layout before the ECO must stay within
+# its margin less the aim, and the aim must cover the layout tool's spread from
+# sign-off on the final layout plus the ECO's own step.
 def check_hold(args):
     try:
         margins, aim = read_margins(args.margins, "hold")

@@ -2,23 +2,6 @@
 # =============================================================================
 # derive_margins.py : stage margins from per-endpoint slack losses
 # =============================================================================
-"""Write the per-endpoint losses of a run and the margin table derived from
-them. Setup margins are measured against a sign-off run, hold margins against
-the routed layout before the ECO on the sign-off extraction. The hold aim,
-the hold slack that the ECO keeps after routing, is the spread between the
-layout tool's timing of the final layout and sign-off plus the ECO's own
-step, measured on a run whose ECO mended endpoints; the hold margins add
-their losses to it. Each rewrites its own rows of the table and keeps the
-others.
-
-    derive_margins.py SIGNOFF_DIR --run NAME [--reports build/pnr/reports]
-                      [--pnr build/pnr] [--population 1000]
-                      [--margins flow/tech/margins.csv] [--data runs/data/margins_endpoints.csv]
-    derive_margins.py SIGNOFF_DIR --check aim --run NAME [--reports ...] [--pnr ...]
-                      [--margins ...] [--data runs/data/hold_aim_endpoints.csv]
-    derive_margins.py --check hold --run NAME [--reports ...] [--pnr ...] [--population 1000]
-                      [--margins flow/tech/margins.csv] [--data runs/data/hold_margins_endpoints.csv]
-"""
 
 import argparse
 import csv
@@ -308,6 +291,9 @@ def write_aim_data(path, run, signoff_dir, reports_dir, parts):
                 writer.writerow(row)
 
 
+# The aim, the hold slack that the ECO keeps after routing, is the layout
+# tool's spread from sign-off on the final layout plus the ECO's own step. It
+# is measured on a run whose ECO mended endpoints.
 def derive_aim(args):
     try:
         kept = kept_table(args.margins, "aim")

@@ -3,10 +3,11 @@
 # =============================================================================
 
 # Kept out of synthesis. Clock gates come from the wrappers and from the
-# gating of load enables (sg13g2_slgcp_1 only), scan flops from the scan swap,
-# delay cells from hold repair and diodes from antenna repair. The kit has no scan latch, so latches stay out to keep full scan,
-# and the block has no tristate bus. dfrbp_2, sdfbbp_1 and sighold are on the
-# kit's own exclusion lists.
+# gating of load enables (sg13g2_slgcp_1 only), scan flops from the scan
+# swap, delay cells from hold repair and diodes from antenna repair. The kit
+# has no scan latch, so latches stay out to keep full scan, and the block has
+# no tristate bus. dfrbp_2, sdfbbp_1 and sighold are on the kit's own
+# exclusion lists.
 set synth_dont_use {
   sg13g2_lgcp_1
   sg13g2_sighold
