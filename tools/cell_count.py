@@ -2,10 +2,6 @@
 # =============================================================================
 # cell_count.py : cell counts and areas of a gate netlist
 # =============================================================================
-"""Count the cells of a flat gate netlist by kind, with areas from the LEFs.
-
-    cell_count.py NETLIST LEF.. [--label TEXT]
-"""
 
 import argparse
 import re

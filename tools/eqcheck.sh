@@ -2,7 +2,6 @@
 # =============================================================================
 # eqcheck.sh : eqcheck of a layout netlist against the RTL
 # =============================================================================
-# Usage: eqcheck.sh NETLIST WORK_DIR LANES THREADS
 set -euo pipefail
 
 netlist=$1

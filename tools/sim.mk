@@ -1,11 +1,6 @@
 # =============================================================================
 # sim.mk : testbench builds and runs in Verilator and Poppy
 # =============================================================================
-#
-#   make sim                      every run in Verilator
-#   make sim-workload             one run
-#   make sim SIMULATOR=poppy      every run in Poppy
-#   make sim-resets SEED=5        another start state
 
 # -----------------------------------------------------------------------------
 # Files
@@ -42,6 +37,7 @@ RUN_frames        := +test=frames +seed=10
 RUN_vectors       := +test=vectors +seed=11
 RUN_lock_loss     := +test=lock_loss +seed=12
 
+# SIMULATOR=poppy runs in Poppy, and SEED gives another start state
 SIMULATOR  ?= verilator
 SEED       ?= 1
 PERIOD_NS  ?= 8.7
@@ -74,6 +70,7 @@ $(SIM_DIR)/files.f: $(SIM_RTL) $(SIM_BENCH)
 # Runs: the log's last line decides
 # -----------------------------------------------------------------------------
 
+# One target a run (sim-workload), and sim for every run
 SIM_TARGETS := $(addprefix sim-,$(SIM_RUNS))
 
 ifeq ($(SIMULATOR),poppy)

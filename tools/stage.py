@@ -2,11 +2,6 @@
 # =============================================================================
 # stage.py : runs a flow stage when its inputs' content changed
 # =============================================================================
-"""Run one stage of the flow unless the content of its inputs, its command and
-its outputs are the same as at its last successful run.
-
-    stage.py NAME --in FILES.. --out FILES.. [--log FILE] -- COMMAND..
-"""
 
 import argparse
 import hashlib
@@ -26,6 +21,8 @@ def digest(path):
     return hasher.hexdigest()
 
 
+# Stamp of a run: the command and the content of its inputs and outputs. A
+# stage whose stamp equals that of its last successful run is kept.
 def record(inputs, outputs, command):
     lines = ["command " + " ".join(command)]
     for path in sorted(set(inputs)):
