@@ -9,6 +9,7 @@ include tools/flow.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/measure.mk
+include tools/enable.mk
 
 SIGNOFF_CONFIG := signoff/sfdec.toml
 

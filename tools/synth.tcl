@@ -2,8 +2,8 @@
 # synth.tcl : gatesyn synthesis of sfdec
 # =============================================================================
 
-# Words: out=DIR lanes=N threads=N
-array set opt {out build/synth lanes 2 threads 6}
+# Words: out=DIR lanes=N threads=N gate_bits=N
+array set opt {out build/synth lanes 2 threads 6 gate_bits 2}
 foreach word $argv {
   lassign [split $word =] key value
   set opt($key) $value
@@ -41,7 +41,7 @@ set_register_policy keep
 set_keep_registers
 
 # Load enables of two bits or more become clock gates of the wrapper's cell
-set_clock_gating -cells $clock_gate_cell -min_bits 2
+set_clock_gating -cells $clock_gate_cell -min_bits $opt(gate_bits)
 
 # -----------------------------------------------------------------------------
 # Design
