@@ -239,14 +239,27 @@ def derive_hold(args):
     margins = {(stage, name): derive_hold_margin(summary, name, args.run, count, aim)
                for stage, summaries in classes.items() for name, summary in summaries.items()}
 
+    # With --keep-larger a margin of the table that is larger stays, so that
+    # the margins are the largest over the runs of one netlist
+    earlier = {(row[0], row[1]): row for row in kept[1]["hold"]}
+    rows = hold_rows(classes, margins, args.run)
+    if args.keep_larger:
+        for index, row in enumerate(rows):
+            old = earlier.get((row[0], row[1]))
+            if old is not None and float(old[2]) > float(row[2]):
+                rows[index] = old[:9] + [f"{old[9]}; kept over {args.run}, whose largest loss here is "
+                                         f"{row[3]} ns for a margin of {row[2]} ns"]
+                margins[row[0], row[1]] = (float(old[2]), rows[index][9])
+
     data = args.data or "runs/data/hold_margins_endpoints.csv"
     Path(data).parent.mkdir(parents=True, exist_ok=True)
     write_hold_data(data, args.run, args.reports, references, populations, stages, cells)
-    title = (f"{TITLES['hold']} from {args.run}: early slack lost from each stage to the routed layout "
+    runs = sorted({row[8] for row in rows}, key=lambda name: name != args.run)
+    title = (f"{TITLES['hold']} from {' and '.join(runs)}: early slack lost from each stage to the routed layout "
              f"before the ECO on the sign-off extraction ({', '.join(HOLD_MODES)}, {HOLD_CORNER}) "
              f"by the {count} worst endpoints per mode there, the bank macro pins (hold_bank) "
              f"apart from the rest (hold), each added to the aim of {aim:.2f} ns")
-    write_table(args.margins, "hold", title, hold_rows(classes, margins, args.run), kept)
+    write_table(args.margins, "hold", title, rows, kept)
 
     print(f"{'stage':13s} {'class':9s} {'endpoints':>9s} {'median':>7s} {'p95':>7s} {'largest':>8s}  "
           f"endpoint of the largest loss")
@@ -346,6 +359,8 @@ def main():
     parser.add_argument("--population", type=int, default=POPULATION)
     parser.add_argument("--margins", default="flow/tech/margins.csv")
     parser.add_argument("--data", help="per-endpoint losses, by default in runs/data")
+    parser.add_argument("--keep-larger", action="store_true",
+                        help="hold: keep a larger margin that the table already holds")
     args = parser.parse_args()
 
     if args.check == "hold":
