@@ -33,3 +33,14 @@ hold_c,sign-off slack,1.14,0.00,0.068,not read,0 (router),1333859,"margins from 
 hold_d,sign-off slack,1.15,0.00,0.065,1 gcell edge over by 1 track (free tracks),0 (router),1333629,"margins from hold_c (0.07 / 0.11, 0.07 / 0.10), aim 0.02: 172 and 36 hold cells, ECO nothing to do; every stage within its setup and hold margins; final DEF 29076ca04b2f2bcb"
 release_1_2,sign-off,1.15,0.00,0.065,1 gcell edge over by 1 track (free tracks),1 (density TM2.c pending as a tool row),1333629,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit b1b3d39 with an empty build; release 1.2; final DEF 29076ca04b2f2bcb, the layout of hold_d; SIGNOFF OPEN, 27 checks pass; every setup and hold stage margin and the hold aim kept; 208 hold cells, ECO nothing to do; handoff 65 PASS"
 mend_check,final stage,1.15,0.00,0.065,as release_1_2,0 (router),1333629,"working tree of commit dd99b51 (shared bank instance query, file digest and percentile; ECO reuses its routed-layout slacks): stages rebuilt to 10_final in a clean clone; final DEF 29076ca04b2f2bcb as release_1_2, endpoint files and ECO report byte-identical, margin checks and the derived hold table from hold_c unchanged; no sign-off run"
+gate_a,sign-off,1.25,0.00,0.073,not read,1 (density TM2.c pending as a tool row),1299629,"first layout of the gated netlist (commit 3d043ab less the table: synthesis gates load enables of three bits on, 879 inferred gates; placement without a clock latency table, eight sinks a leaf): whole sign-off run, SIGNOFF FAIL on record only (stale records), drc open on TM2.c; workload power 8.91 mW (release 1.2: 17.31); 595 hold cells; floorplan check failed on the frozen outline's 51.4 % (check mended); latency table generated from its clock tree stage"
+gate_b,final stage,1.19,0.00,0.063,not read,0 (router),1302153,"gate_a's netlist with gate_a's latency table and six sinks a leaf: 751 hold cells (338 clock tree, 413 global route), 207 chains of them on scan data inputs, links between clock groups of different depth; not kept"
+gate_b2,final stage,1.26,0.00,0.078,not read,0 (router),1296063,"gates from two bits on (897 inferred), chains stitched by clock group, placement without a table: 315 hold cells (241 and 74), 26 chains on scan data inputs; latency table generated from its clock tree stage (commit ae8d078)"
+gate_c,sign-off slack,1.25,0.00,0.063,not read,0 (router),1296016,"gate_b2's netlist with its latency table, release 1.2's margins: 327 hold cells; setup margins kept; hold margins missed (clock tree 0.091 / 0.099, global route 0.068 / 0.090 ns against 0.05 / 0.09 and 0.05 / 0.08); hold margins derived from it"
+gate_d,sign-off slack,1.28,0.00,0.072,not read,0 (router),1297958,"margins from gate_c (0.12 / 0.12, 0.09 / 0.12): 563 hold cells; global route logic lost 0.083 ns at the head of chain 0 (SCD, shift) against 0.07"
+gate_e,sign-off slack,1.26,0.00,0.056,not read,0 (router),1297930,"global route logic margin 0.11 (largest over gate_c and gate_d): 561 hold cells; bank inputs lost 0.107 and 0.101 ns against 0.10"
+gate_f,sign-off slack,1.25,0.00,0.063,not read,0 (router),1297981,"bank input margins 0.13 / 0.13: 574 hold cells; clock tree setup lost 0.671 ns against 0.60 (bank 6 command register), bank inputs 0.114 at the clock tree; setup margins derived from it (0.87 cap / 0.70 / 0.60)"
+gate_g,sign-off slack,1.25,0.00,0.072,not read,0 (router),1297950,"setup margins from gate_f, hold 0.12 / 0.14 and 0.11 / 0.13: 550 hold cells; global route lost 0.098 (chain 0 head) and 0.112 ns (bank 7 A_ADDR[8]) against 0.09 and 0.11"
+gate_h,sign-off slack,1.26,0.00,0.074,not read,0 (router),1298359,"hold 0.12 / 0.14 and 0.12 / 0.14: 605 hold cells; every margin kept but the bank inputs at global route, 0.1203 against 0.12 ns (bank 7 A_ADDR[6]: the stage's data arrival 0.12 ns slower than routed); final DEF e411dc87e4e7a25d, kept as the release layout"
+gate_i,sign-off slack,1.25,0.00,0.080,not read,0 (router),1298422,"bank inputs at global route 0.15: 612 hold cells; clock tree logic lost 0.103 ns at u_reader.m_axis_tuser[3] against 0.10 (two gated groups 0.24 ns apart); not kept"
+gate_j,sign-off slack,1.26,0.00,0.061,not read,0 (router),1299317,"clock tree logic 0.13: 700 hold cells (675 at the clock tree); global route setup lost 0.613 ns against 0.60 and bank 7 A_ADDR[6] 0.145 ns against 0.13; raising the margins did not converge, margins returned to gate_h's"
