@@ -8,11 +8,13 @@ MEASURE_SIGNOFF ?= build/signoff/sfdec
 RESET_X_NETLIST ?= $(MEASURE_PNR)/10_final.v
 
 include tools/measure.mk
+include tools/power.mk
 PYTHON          ?= python3
 PYTHON_KLAYOUT  ?= $(or $(PYTHON_EXE),python3)
 
 MEASURE_TARGETS := measure-rc measure-margins measure-hold-margins measure-clock-slew \
                    measure-topmetal2 measure-decap measure-scan-shift measure-reset-x
+MEASURE_TARGETS += measure-power
 
 .PHONY: measure $(MEASURE_TARGETS) measure-rc-calibrate measure-antenna-strict power-sources
 
