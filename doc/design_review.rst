@@ -100,9 +100,9 @@ below. A case is closed when its covering run or record passes.
      - The RTL is frozen after the first full pass, once every failing
        path can be closed within the recorded stage margins. Each stage's
        margin is derived per endpoint and held to 0.87 ns at most.
-     - First full pass record; stage margin check of release 1.2, every
-       stage within its setup margins derived before the final run
-       (*Release 1.2*, section 2)
+     - First full pass record; stage margin check of release 1.3, every
+       stage within its setup margins derived from run gate_f before the
+       final run (*Release 1.3*, section 2)
    * - R8
      - In func, ``scan_out[5:0]`` has no output delay, so the CI check for
        unconstrained endpoints fails.
@@ -119,7 +119,11 @@ below. A case is closed when its covering run or record passes.
        margins of their own, derived from their measured loss.
      - Hold at both corners in the first full pass; hold margin check of
        release 1.2 and the bank input paths at the stages and on the
-       routed layout (*Stage margins measured per endpoint*, section 12)
+       routed layout (*Stage margins measured per endpoint*, section 12).
+       In release 1.3 the check misses on bank 7's ``A_ADDR[6]`` at
+       global route by 0.0003 ns, where the stage's estimate of the
+       crossbar wire is 0.12 ns slow (*Release 1.3*, section 5.2); the pin
+       holds +0.074 ns on the routed layout
    * - R10
      - Stage A folded one byte a cycle. At full correction load the
        previous codeword's write-backs take 20 cycles ahead of its reads,
@@ -199,7 +203,8 @@ below. A case is closed when its covering run or record passes.
      - The outline stays as frozen. The floorplan check holds a frozen
        outline to at most a point over the target, and section 8.5 gives
        the utilization.
-     - Floorplan check in ``make ci``, seen to fail with a target of 50%
+     - Floorplan check in ``make ci`` (51.4% on the release layout), seen
+       to fail with a target of 50%
    * - R19
      - Behind the tree a register behind a gate, or behind two gates in
        series, clocks up to 0.25 ns later at the fast corner than a register
@@ -211,7 +216,8 @@ below. A case is closed when its covering run or record passes.
      - The chains take the registers behind one gate one after another, and
        the groups by location. Run gate_b2 added 315 hold cells, 26 chains
        of them on scan data inputs.
-     - Hold cells and sign-off hold in both modes of the release run
+     - Release 1.3: 607 hold cells, hold +0.074 / +0.093 ns at the fast
+       corner in func / shift (*Release 1.3*, section 3)
    * - R20
      - The RTL ties ``scan_out`` low, while the stitched netlist drives it
        from the chain ends, so an equivalence check of all outputs fails;
@@ -220,7 +226,7 @@ below. A case is closed when its covering run or record passes.
      - Section 8.5 states them. The check holds ``scan_en`` at 0 and leaves
        the scan outputs out, and the chain ends pass an AND gate with
        ``scan_en``.
-     - Sign-off equivalence check, ``make equiv``
+     - Sign-off equivalence check of release 1.3, ``make equiv``
    * - R21
      - A port register group of two bits or more (the stream's data, the
        link's input register) is gated and clocks later than the port
@@ -229,7 +235,8 @@ below. A case is closed when its covering run or record passes.
      - medium
      - None in the plan. The port budgets and the skew at the port
        registers are sign-off checks of the release run.
-     - Sign-off port and skew checks of the release run
+     - Sign-off port and skew checks of release 1.3 pass (skew at the port
+       registers 0.113 ns, 0.057 in release 1.2)
    * - R22
      - A core register that captures bundled data from the ring loads on the
        synchronized request. Gated, its data pin takes the ring data
@@ -237,7 +244,7 @@ below. A case is closed when its covering run or record passes.
        crossing check may not recognise.
      - medium
      - None in the plan. The crossing check runs on the gated netlist.
-     - Sign-off crossing check of the release run
+     - Sign-off crossing check of release 1.3 passes
    * - R23
      - The latency table names the inferred gates by names of synthesis's
        making. After another synthesis a row can fall on another gate of the
@@ -246,8 +253,8 @@ below. A case is closed when its covering run or record passes.
      - A domain row has to find as many registers as it was written with,
        or placement stops; the table is generated again from a run of the
        same netlist before the release run.
-     - Placement of the release run; seen to fail on a table with one
-       register count changed
+     - Placement of release 1.3 (6,560 clock pins set); seen to fail on a
+       table with one register count changed
    * - R24
      - The plan took a multiplexer as 7 to 9 µm², so by its own figures
        three bits would not save the gate's 30.8 µm².

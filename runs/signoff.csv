@@ -3,17 +3,17 @@ sfdec,bench_codeword_cycles,123
 sfdec,bench_correction_cycles,1659
 sfdec,bench_full_load_codeword_cycles,123
 sfdec,bench_full_load_correction_cycles,1676
-sfdec,cell_area_um2,695870
+sfdec,cell_area_um2,660599
 sfdec,core_area_um2,2.66624e+06
 sfdec,die_area_um2,2.69417e+06
 sfdec,die_aspect,1.39994
-sfdec,excepted_endpoints,760
+sfdec,excepted_endpoints,442
 sfdec,exceptions,12
-sfdec,hold_slack_ns,0.065272
+sfdec,hold_slack_ns,0.074237
 sfdec,max_delays_ns,48.7
 sfdec,period_ns,8.7
-sfdec,power_mw,17.3129
-sfdec,setup_slack_ns,1.14954
-sfdec,synth_cells,36906
-sfdec,timed_endpoints,27574
-sfdec,wire_length_um,2.19102e+06
+sfdec,power_mw,8.56073
+sfdec,setup_slack_ns,1.25639
+sfdec,synth_cells,28716
+sfdec,timed_endpoints,29358
+sfdec,wire_length_um,2.10017e+06
