@@ -714,6 +714,11 @@ the banks 637,759 µm², which at 53% of the core less the keep-out gives
 the outline below. The floorplan script keeps this die height and derives
 the rest from it.
 
+With the clock gates of release 1.3 (section 8.5) the enable multiplexers
+go, and the cells and banks fill the frozen outline to 51.4% of the core
+less the keep-out (620,527 + 637,759 µm² over 2,446,481 µm², at scan
+stitching, release 1.3).
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
@@ -1020,7 +1025,9 @@ frozen design is listed below.
    * - Lanes (``LANES``)
      - 2
    * - Cells after synthesis
-     - 36,906 (34,587 without buffers and tie cells)
+     - 36,906 (34,587 without buffers and tie cells); 28,716 (27,352)
+       since release 1.3, whose synthesis gates load enables
+       (section 8.5)
    * - Die
      - 1,942.08 × 1,387.26 µm
    * - Core

@@ -385,3 +385,14 @@ The in-use power is computed from the windows; the direct simulation of
 release, so the computed figure is not checked against a direct one. The enable table counts load shares on ``clk`` only. Release
 1.2 stays buildable from commit b1b3d39; it was not rebuilt here, and its
 layout was measured from the build of its release run.
+
+8. Hand-off views
+=================
+
+``make handoff`` was run in the release checkout after ``make signoff`` and
+printed 65 PASS lines and no FAIL in 2.2 minutes: the abstract LEF against
+the DEF, the Liberty views of each corner against flat timing, the SPEF of
+each corner against sign-off's, the SDC of each mode and corner against
+sign-off's worst slacks, the netlists and the merged GDS, as in release 1.2
+(*Hand-off views read back and checked*, section 10). The views now carry
+the gated clock network's latency.
