@@ -390,9 +390,9 @@ layout was measured from the build of its release run.
 =================
 
 ``make handoff`` was run in the release checkout after ``make signoff`` and
-printed 65 PASS lines and no FAIL in 2.2 minutes: the abstract LEF against
-the DEF, the Liberty views of each corner against flat timing, the SPEF of
-each corner against sign-off's, the SDC of each mode and corner against
-sign-off's worst slacks, the netlists and the merged GDS, as in release 1.2
+printed 65 PASS lines and no FAIL in 2.2 minutes: 14 on the abstract LEF
+against the DEF, 21 on the Liberty views of the three corners against flat
+timing, 6 on the SPEF of each corner against sign-off's and 24 on the SDC of
+each mode and corner against sign-off's worst slacks, as in release 1.2
 (*Hand-off views read back and checked*, section 10). The views now carry
 the gated clock network's latency.
