@@ -26,7 +26,7 @@ STAGE_SCRIPT_9_route     := flow/route.tcl
 STAGE_SCRIPT_9_eco       := flow/eco.tcl
 STAGE_SCRIPT_10_final    := flow/final.tcl
 
-STAGE_INPUT_1_floorplan  := $(SYNTH_DIR)/sfdec.v flow/tech/pins.csv
+STAGE_INPUT_1_floorplan  := $(SYNTH_DIR)/sfdec.v
 STAGE_INPUT_2_grid       := $(PNR_DIR)/1_floorplan.odb
 STAGE_INPUT_3_scan       := $(PNR_DIR)/2_grid.odb
 STAGE_INPUT_4_global     := $(PNR_DIR)/3_scan.odb constraints/func.sdc constraints/shift.sdc
