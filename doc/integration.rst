@@ -17,40 +17,50 @@ parameter ``LANES`` is fixed at RTL freeze (2) and is not a choice at
 integration. The ports and registers are specified in *sfdec interface*.
 
 The outline is 1,942.08 × 1,387.26 µm. Unless a table or a sentence names
-another run, the figures in sections 2 to 7 come from run release_1_2, the
-release run of release 1.2 (*Release 1.2*, section 2). It ran ``make signoff SIGNOFF_ARGS=--record``
-and then ``make handoff`` in a clean checkout of commit b1b3d39 with an
-empty build folder. It built the block, ran the whole sign-off run and the
-project's own measurements on it, and then wrote and checked the hand-off
-views of section 7. Its final DEF has the SHA-256 29076ca04b2f2bcb and its
-filled GDS 5426a9dd599e7c6e (first 16 digits). The sign-off command ended
-SIGNOFF OPEN with 27 checks passed. As in release 1.1, its DRC check stayed
-open on the kit's TopMetal2 density rule TM2.c alone, which cannot be
-judged at block level because TopMetal2 is the SoC's (section 6.1). Sign-off
-read the kit's cell Liberty at every corner, the same views that the layout
-flow reads.
+another run, the figures in sections 2 to 7 come from run release_1_3, the
+release run of release 1.3 (*Release 1.3*, section 2). It ran ``make signoff
+SIGNOFF_ARGS=--record`` and then ``make handoff`` in a clean checkout of
+commit f6f2d3c with an empty build folder. It built the block, ran the
+whole sign-off run and the project's own measurements on it, and then wrote
+and checked the hand-off views of section 7. Its final DEF has the SHA-256
+e411dc87e4e7a25d and its filled GDS 80d29a001a066d42 (first 16 digits).
+The sign-off command ended SIGNOFF OPEN with 27 checks passed. As in
+release 1.2, its DRC check stayed open on the kit's TopMetal2 density rule
+TM2.c alone, which cannot be judged at block level because TopMetal2 is the
+SoC's (section 6.1). Sign-off read the kit's cell Liberty at every corner,
+the same views that the layout flow reads.
 
-Release 1.2 keeps the RTL, outline, pins, banks, power grid, decap filling,
-clock structure and constraints of release 1.1 and changes only the layout
-inside the outline. The layout flow now keeps 0.02 ns of hold slack after
-routing, in place of 0.14 ns. The figure is measured, as the spread
-between the layout tool's timing on the sign-off extraction and sign-off
-(up to 0.010 ns) plus the ECO's own step (up to 0.004 ns), rounded up,
-both from run hold_b (*Stage margins measured per endpoint*, section 12).
-The clock tree stage repairs hold in func and shift to 0.07 ns at the
-logic and 0.11 ns at the bank inputs, and the global route stage to 0.07
-and 0.10 ns. These margins are the kept slack plus the largest loss of
-each kind of endpoint to the routed layout, derived from run hold_c. In
-run release_1_2 the two stages added 208 hold cells, 205 of them on bank
-inputs, where run release_1_1 added 5,049. The ECO stage times the routed
-layout on the sign-off extraction and had nothing to repair. On this
-layout the spread was up to 0.013 ns, within the aim. The cell area is
-695,870 µm², and the worst setup slack is 1.150 ns, in func at the slow
+Release 1.3 keeps the RTL, outline, pin edges, banks, power grid, decap
+filling and mode constraints of release 1.2. Synthesis now turns the load
+enable of every group of two register bits or more into a clock gate of the
+wrapper's cell, ``sg13g2_slgcp_1`` (*sfdec specification*, section 8.5).
+It infers 897 gates besides the 16 of the RTL, and 4,771 of the 5,639
+flip-flops (84.6%) now sit behind a gate. The 514 flip-flops of the
+``ring_clk`` domain keep an ungated clock. The cells after synthesis fall
+from 36,906 to 28,716, as the enable multiplexers go, and the cell area of
+the layout is 660,599 µm². The clock tree runs through the gates, so the
+clock latency and skew grew (section 2.1), and the power fell to about half
+(section 6.4).
+
+The layout flow keeps 0.02 ns of hold slack after routing. The clock tree
+stage repairs hold in func and shift to 0.12 ns at the logic and 0.14 ns at
+the bank inputs, and the global route stage to the same figures. These
+margins are the kept slack plus the largest loss of each kind of endpoint
+to the routed layout over the runs of the gated netlist before the release
+(*Release 1.3*, section 5.2). In run release_1_3 the placement, clock tree
+and global route stages added 2, 535 and 70 hold cells, 607 in all (run
+release_1_2: 208), 9 of them before bank inputs. The ECO stage times the
+routed layout on the sign-off extraction and had nothing to repair. On
+this layout the spread between the layout tool and sign-off was up to
+0.001 ns, within the aim. The project's hold margin check missed on one
+bank pin, ``u_bank[7]`` ``A_ADDR[6]``, which lost 0.1203 ns from global
+route against 0.12 ns allowed. The routed layout meets hold there with the
+slacks listed below. The worst setup slack is 1.256 ns, in func at the slow
 corner.
 
-The worst hold slacks of run release_1_2 are listed below. In func the
-worst endpoint is a bank data input, and in shift the register behind the
-ring input ``ring_in_first``.
+The worst hold slacks of run release_1_3 are listed below. In func the
+worst endpoint is a bank address input, and in shift the stream register
+behind ``m_axis_tuser[2]``.
 
 .. list-table::
    :header-rows: 1
@@ -61,17 +71,17 @@ ring input ``ring_in_first``.
      - Typical corner
      - Slow corner
    * - func
-     - 0.065 ns
-     - 0.142 ns
-     - 0.301 ns
+     - 0.074 ns
+     - 0.185 ns
+     - 0.350 ns
    * - shift
-     - 0.068 ns
-     - 0.156 ns
-     - 0.314 ns
+     - 0.093 ns
+     - 0.194 ns
+     - 0.350 ns
 
 In shift both resets are timed as inputs against ``clk``. There the
-removal checks of the reset synchronizers hold by 0.131 ns from
-``ring_rst_n`` at ``u_clkrst.u_ring_rst.stage1`` and by 0.180 ns from
+removal checks of the reset synchronizers hold by 0.206 ns from
+``ring_rst_n`` at ``u_clkrst.u_ring_rst.stage2`` and by 0.119 ns from
 ``rst_n`` at ``u_clkrst.u_core_rst.stage1`` at the fast corner.
 
 2 Clocks, resets and constraints
@@ -84,7 +94,7 @@ The block has two clock ports, listed below with the constraints that it
 was closed to. Both clocks have 0.26 ns of setup and 0.05 ns of hold
 uncertainty, and every cell and net delay is derated by 0.95 (early) and
 1.05 (late). The insertion delay is the mean clock arrival at the block's
-registers in func at the slow, typical and fast corners in run release_1_2.
+registers in func at the slow, typical and fast corners in run release_1_3.
 
 .. list-table::
    :header-rows: 1
@@ -96,20 +106,25 @@ registers in func at the slow, typical and fast corners in run release_1_2.
      - Note
    * - ``clk``
      - 8.70 ns (115 MHz) in func, 40 ns (25 MHz) in shift
-     - 1.561, 0.999, 0.678 ns
+     - 1.801, 1.161, 0.785 ns
      - Also clocks the ring domain in shift
    * - ``ring_clk``
      - 40 ns (25 MHz) in func, asynchronous to ``clk``
-     - 1.085, 0.689, 0.466 ns
+     - 1.012, 0.634, 0.419 ns
      - Unused in shift
 
-In shift the insertion delay of ``clk`` was 1.560, 0.999 and 0.679 ns. The
-port delays of section 4.1 count from the clock arrival at the register
-nearest that mean, the register that sign-off also chooses (section 7.6),
-so the block's insertion delay is already inside the budgets. In run
-release_1_2 the clock reached every port register within 28 ps of the mean
-on ``clk`` and within 4 ps on ``ring_clk`` in func at the slow corner, and
-within 57 ps on ``clk`` in shift.
+Since release 1.3 most registers on ``clk`` sit behind clock gates that
+synthesis infers, one or two gates deep, each gate with a tree of its own
+below it. The insertion delay of ``clk`` therefore grew from 1.561 ns in
+run release_1_2 to 1.801 ns at the slow corner, and the skew between its
+registers from 0.109 to 0.223 ns. The registers of ``ring_clk`` have no
+gate. In shift the insertion delay of ``clk`` was 1.800, 1.161 and
+0.786 ns. The port delays of section 4.1 count from the clock arrival at
+the register nearest that mean, the register that sign-off also chooses
+(section 7.6), so the block's insertion delay is already inside the
+budgets. In run release_1_3 the clock reached every port register within
+93 ps of the mean on ``clk`` and within 9 ps on ``ring_clk`` in func at the
+slow corner, and within 113 ps on ``clk`` in shift.
 
 2.2 Resets
 ----------
@@ -153,9 +168,12 @@ reset at the ports in *sfdec interface*, section 8.
 
 The functional constraints hold the exceptions listed below and nothing
 more. Each bound is counted without clock latency, and the worst slack is
-that of run release_1_2 at the slow corner. In the same timing the bounds
-between the clocks cover 167 endpoints from ``clk`` to ``ring_clk`` and 207
-from ``ring_clk`` to ``clk``.
+that of run release_1_3 at the slow corner. In the same timing the bounds
+between the clocks cover 88 endpoints from ``clk`` to ``ring_clk`` and 127
+from ``ring_clk`` to ``clk`` (run release_1_2: 167 and 207). The data
+inputs are the same 87 and 126, and the scan inputs fell from 80 and 81 to
+one each way, since the chains are now stitched by clock group
+(section 3.3).
 
 .. list-table::
    :header-rows: 1
@@ -168,24 +186,24 @@ from ``ring_clk`` to ``clk``.
        directions, and ``set_false_path -hold`` between them
      - bundled configuration and status data, handshake requests and
        acknowledges
-     - +7.53 ns
+     - +7.56 ns
    * - ``set_max_delay 8.70`` from ``rst_n``, and ``set_false_path
        -hold`` from it
      - reset assertion into the core
-     - +7.58 ns
+     - +7.84 ns
    * - ``set_max_delay 40.0`` from ``ring_rst_n``, and ``set_false_path
        -hold`` from it
      - reset assertion into the ring domain
-     - +39.15 ns
+     - +38.84 ns
 
 The worst path between the clocks runs from ``ring_clk`` to ``clk``, from
-``u_regs.u_ring_side.subch_size[10]`` straight to the scan input of a bank
-read register, and passes no cell. The worst path from ``clk`` to
-``ring_clk`` has a slack of 7.59 ns and runs from a register to a scan
-input as well, without a cell. In run release_1_1 the worst path passed a
-hold delay cell of 0.68 ns. The path from ``ring_rst_n`` still passes one,
-added for the removal check in shift (0.29 ns at the slow corner in the
-hold timing of shift).
+``u_regs.u_ring_side.u_apply_tx.bundle[122]`` straight to the data input of
+``u_regs.u_core_side.u_apply_rx.data[122]``, and passes no cell. The worst
+path from ``clk`` to ``ring_clk`` has a slack of 7.61 ns and runs from
+``u_regs.u_core_side.u_status_tx.bundle[65]`` to its receiving register
+through two cells. The path from ``ring_rst_n`` passes a hold delay cell,
+``sg13g2_dlygate4sd3_1``, added for the removal check in shift (0.57 ns at
+the slow corner in the hold timing of shift).
 
 The bounds between the clocks keep the bundled data of both handshakes
 ahead of the synchronized request, within one core period. They are paths
@@ -258,9 +276,11 @@ lengths.
 ---------------
 
 The block has full scan in six chains, one from each ``scan_in[i]`` to
-``scan_out[i]``, stitched in the layout by placement. The chain lengths of
-run release_1_2 are listed below. They differ by one flip-flop, 0.11% of
-the longest chain.
+``scan_out[i]``, stitched in the layout. Since release 1.3 the stitching
+takes the registers behind one clock gate one after another and orders
+these clock groups by placement, 907 groups in run release_1_3. The chain
+lengths of run release_1_3 are listed below. They differ by one flip-flop,
+0.11% of the longest chain.
 
 .. list-table::
    :header-rows: 1
@@ -276,10 +296,12 @@ the longest chain.
 All 5,639 flip-flops are in the chains, and every chain shifts on ``clk``
 at 25 MHz. The ring domain shifts on ``clk`` through the test clock mux. A
 synchronizer's first stage always shifts straight into its second stage.
-The clock gates pass the clock while ``scan_en`` is high. The bank memory
+Every clock gate, the 16 of the RTL and the 897 that synthesis infers, has
+its test enable on ``scan_en`` and passes the clock while ``scan_en`` is
+high, so every chain shifts. The bank memory
 enables are held low during shift, so the banks are not covered by scan,
 and their BIST ports are tied off. The project's scan shift simulation on
-the routed netlist of run release_1_2 passed through every chain, with at
+the routed netlist of run release_1_3 passed through every chain, with at
 least 200 bits checked at each scan output.
 
 4 Ports
@@ -347,7 +369,7 @@ the pins, including its wire to the pin.
 --------
 
 The 96 signal pins lie on three edges, as listed below from the final DEF
-of run release_1_2. Each pin is a 0.72 × 0.20 µm rectangle at the edge,
+of run release_1_3. Each pin is a 0.72 × 0.20 µm rectangle at the edge,
 its long side across the edge. The span is the range of the pin centres
 along the edge, measured from the block's south-west corner. The north
 edge has no pins.
@@ -367,13 +389,13 @@ edge has no pins.
        ``vit_erasure``, ``vit_subch[2:0]``, ``vit_cif`` in, ``vit_ready``
        out
      - 17
-     - y = 288.54 to 496.02 µm
+     - y = 210.42 to 623.70 µm
    * - East
      - Metal3
      - ``m_axis_tready`` in, ``m_axis_tvalid``, ``m_axis_tdata[31:0]``,
        ``m_axis_tkeep[3:0]``, ``m_axis_tlast``, ``m_axis_tuser[3:0]`` out
      - 43
-     - y = 511.14 to 713.58 µm
+     - y = 498.54 to 716.94 µm
    * - South
      - Metal2
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
@@ -384,7 +406,11 @@ edge has no pins.
      - x = 936.48 to 1,005.60 µm
 
 The west pins lie between the two bank rows, the east pins between bank 3
-and bank 7, and the south pins in the gap between banks 1 and 2. The supply
+and bank 7, and the south pins in the gap between banks 1 and 2. The
+edges and layers of the pins and the south span are those of release 1.2.
+The layout tool placed the west and east pins afresh on the gated netlist,
+so their spans and order changed (run release_1_2: y = 288.54 to
+496.02 µm and 511.14 to 713.58 µm). The supply
 pins VDD and VSS are the block's TopMetal1 straps (section 6.2).
 
 4.3 Register ring
@@ -416,7 +442,7 @@ rows beside it end one site short of its edge, it carries routing blockages
 on Metal1 to TopMetal1, and the TopMetal1 straps east of x = 1,451.8 µm stop
 at y = 924.46 µm. The fill of section 6.1 stays out of it as well. The
 project's keep-out check found no shape of the block inside the keep-out in
-the filled GDS of run release_1_2. The SoC may place the monitor there and
+the filled GDS of run release_1_3. The SoC may place the monitor there and
 route to it on any layer from the north or the east.
 
 The abstract of the hand-off leaves the keep-out free on every layer. Its
@@ -456,9 +482,9 @@ power straps and rings as well as signals.
 The density of TopMetal2 over the block is the SoC's, and the SoC lays its
 straps and fill there. The kit's density deck measures TM2.c (25% minimum)
 over the block's outline, so a sign-off run of the block alone cannot
-judge it, and the DRC check of run release_1_2 stays open on that rule
+judge it, and the DRC check of run release_1_3 stays open on that rule
 alone. The TopMetal2 check of the project's measurements stands in. In run
-release_1_2 it found no TopMetal2 shape of the block in the filled GDS.
+release_1_3 it found no TopMetal2 shape of the block in the filled GDS.
 
 The GDS carries metal fill on Metal1 to Metal5 and TopMetal1 and active
 fill on Activ. The fill is drawn on the kit's filler datatype (22) directly
@@ -466,8 +492,8 @@ in the top cell ``sfdec``. No layer is filled inside the keep-out, over a
 bank or within 1 µm of the die edge. Metal fill keeps its distance from
 every shape of its own layer, so it touches no net. TopMetal2 gets no
 fill. The densities over the die are listed below as the fill step counts
-them on the layout of run release_1_2 (filled GDS SHA-256
-5426a9dd599e7c6e). The kit's density deck in the sign-off run gives the
+them on the layout of run release_1_3 (filled GDS SHA-256
+80d29a001a066d42). The kit's density deck in the sign-off run gives the
 same figures after fill.
 
 .. list-table::
@@ -480,27 +506,27 @@ same figures after fill.
      - Kit's minimum
    * - Activ
      - 35.35%
-     - 37.02%
+     - 37.03%
      - 35% (AFil.g)
    * - Metal1
-     - 37.02%
-     - 38.61%
+     - 37.20%
+     - 38.66%
      - 35% (M1.j)
    * - Metal2
-     - 13.88%
-     - 39.21%
+     - 13.53%
+     - 40.45%
      - 35% (M2.j)
    * - Metal3
-     - 16.52%
-     - 40.21%
+     - 16.14%
+     - 41.52%
      - 35% (M3.j)
    * - Metal4
-     - 14.97%
-     - 41.78%
+     - 14.94%
+     - 41.90%
      - 35% (M4.j)
    * - Metal5
-     - 9.12%
-     - 40.78%
+     - 9.09%
+     - 41.49%
      - 35% (M5.j)
    * - TopMetal1
      - 14.41%
@@ -512,7 +538,7 @@ same figures after fill.
      - 25% (TM2.c)
 
 The decap cells of section 6.5 bring Activ above 35% before fill, and the
-active fill adds the rest. In run release_1_2 the density deck marked no
+active fill adds the rest. In run release_1_3 the density deck marked no
 window under AFil.g2, which asks for 25% of Activ in any 800 × 800 µm
 area, and nothing under AFil.g. Every metal rule and TM1.c passed as well,
 so TM2.c is the only density rule that the block does not meet.
@@ -520,7 +546,7 @@ so TM2.c is the only density rule that the block does not meet.
 The parasitics and timing views are extracted from the DEF, which holds no
 fill, so the coupling of the wires to the fill is in no timing figure of
 this document. The sign-off configuration names the filled GDS, so the DRC
-and LVS checks of run release_1_2 read the GDS with fill, the same file that
+and LVS checks of run release_1_3 read the GDS with fill, the same file that
 the hand-off copies (section 7.1).
 
 6.2 Power grid
@@ -533,7 +559,7 @@ of x = 1,451.8 µm, which stop below the keep-out. The SoC feeds them from
 its TopMetal2 grid through vias at their crossings, so every TopMetal1
 strap must be crossed by at least one SoC strap of its own net. The grids
 are given below in the block's coordinates, from the final DEF of run
-release_1_2 for the block and from ``scripts/power_sources.py`` for the
+release_1_3 for the block and from ``scripts/power_sources.py`` for the
 SoC.
 
 .. list-table::
@@ -557,7 +583,7 @@ of rule TM2.bR. The IR check feeds each crossing as a point, so the width
 of the SoC's straps does not enter its figures. The target
 ``power-sources`` of ``scripts/measure.mk`` writes the feed points
 (``signoff/sfdec_power.toml``) from the final DEF, and a SoC grid of
-another pitch or offset is entered there. The sign-off run release_1_2 read
+another pitch or offset is entered there. The sign-off run release_1_3 read
 246 feed points on VDD and 214 on VSS from it.
 
 6.3 IR drop
@@ -567,7 +593,7 @@ The specification's limit on the block's static IR drop is 2.5% per rail,
 measured from the crossings of its TopMetal1 straps with the SoC grid. In
 a hierarchy the drops of the levels add, so this 2.5% is the block's share
 of the SoC's budget, and the SoC's own drop down to the crossings comes on
-top. The drops of run release_1_2, at the workload power of section 6.4,
+top. The drops of run release_1_3, at the workload power of section 6.4,
 are listed below.
 
 .. list-table::
@@ -580,73 +606,112 @@ are listed below.
      - Worst place
    * - VDD
      - 246
-     - 0.054% (0.644 mV)
-     - ``clkbuf_5_0__f_clk`` at (612.9, 454.1) µm
+     - 0.037% (0.440 mV)
+     - ``clkbuf_leaf_99_clk`` at (468.6, 393.4) µm
    * - VSS
      - 214
-     - 0.022% (0.262 mV)
-     - ``_34767_`` at (1,198.2, 600.8) µm
+     - 0.019% (0.229 mV)
+     - ``clkbuf_leaf_0_clk`` at (898.3, 850.1) µm
 
-The worst drop is therefore under a fortieth of the block's 2.5% share
+The worst drop is therefore under a sixtieth of the block's 2.5% share
 with the SoC grid above. The figure is an estimate, because the banks'
 current comes from their compiler model (section 6.4).
 
-6.4 Workload power
-------------------
+6.4 Power
+---------
 
-The power of the block in the testbench's workload run, at the typical
-corner (1.20 V, 25 °C) in func with ``clk`` at 8.70 ns and ``ring_clk`` at
-40 ns, is listed below from run release_1_2, with each part's share of the
-total. The workload lasted 934.6 µs and took 16.18 µJ.
+The power of the block at the typical corner (1.20 V, 25 °C) in func, with
+``clk`` at 8.70 ns and ``ring_clk`` at 40 ns, is given below for three
+uses. The workload is the testbench's workload run as sign-off measures it
+in run release_1_3. It lasted 934.6 µs and took 8.00 µJ. Idle and in use
+come from the project's power measurement, ``make measure-power``, run from
+commit 1d9452c on the layout of run release_1_3. It times the final
+netlist with its sign-off extraction, on activity simulated from a stimulus
+of its own. The stimulus resets the block, configures eight subchannels of
+24, 2, 8, 16, 6, 4, 7 and 5 capacity units over the register ring, and
+then runs with both clocks and with ``scan_en`` and ``test_mode`` low.
+
+* Idle is 40,000 ``clk`` cycles (348 µs) with the link and the stream idle,
+  after the configuration has settled.
+* In use at 576 kbps is computed, not simulated. It is the power of a rest
+  window of 40,000 cycles after traffic, plus the energy of five CIFs at the
+  link's full rate, which hold one superframe of each of the eight
+  subchannels, spread over the 120 ms that the five CIFs take on air.
+
+The power of each group of cells is listed below in mW from run
+release_1_3, for the SoC's power budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 22 22 22
 
-   * - Part
-     - Power
-     - Share
-   * - Total
-     - 17.31 mW
-     - 100%
+   * - Group
+     - Workload
+     - Idle
+     - In use at 576 kbps
    * - Clock network
-     - 5.44 mW
-     - 31.4%
-   * - Flip-flops
-     - 10.83 mW
-     - 62.6%
+     - 4.381
+     - 3.673
+     - 3.674
+   * - Registers
+     - 3.341
+     - 2.298
+     - 2.303
    * - Combinational cells
-     - 0.70 mW
-     - 4.1%
+     - 0.500
+     - 0.077
+     - 0.077
    * - Banks
-     - 0.34 mW
-     - 2.0%
+     - 0.338
+     - 0.002
+     - 0.002
+   * - Total
+     - 8.561
+     - 6.048
+     - 6.057
    * - Leakage, included above
-     - 0.071 mW
-     - 0.41%
-   * - Decap cells' leakage, included above
-     - 0.061 mW
-     - 0.35%
+     - 0.074
+     - 0.074
+     - 0.074
 
-The figure is an estimate. The banks' power comes from the internal power
-tables of their Liberty view, and the activity comes from a run without
-cell delays, so glitch power is left out. The clock network takes 31.4% of
-the total. The decap cells of section 6.5 leak 61.4 µW, which is 86% of
-the block's leakage and 0.35% of its power. This is the sum over the decap
-cells in sign-off's power report of each instance, and the decap report of
-section 6.5 gives the same.
+The same measurement on the layout of run release_1_2 gives 17.31, 15.66
+and 15.68 mW. With the clock gates of release 1.3 the workload power is
+49.5% and the idle power 38.6% of release 1.2's, since a gated register's
+clock pin toggles only in the cycles in which it loads. In use the block
+idles in nearly every cycle, so the power in use is the rest power plus
+0.005 mW for the work of a superframe.
+
+The clock network takes 4.38 mW, 51.2% of the workload power, and 3.67 mW,
+60.7% of the idle power. It is the tree from the root to the gates, which
+runs in every cycle, and the trees below the gates while they are open. The
+register ring is the largest unit, with 2.16 mW on the workload and
+2.17 mW idle, and its 514 flip-flops on ``ring_clk`` have no gate.
+
+The figures are estimates. The banks' power comes from the internal power
+tables of their Liberty view, and the activity comes from runs without cell
+delays, so glitch power is left out. The power measurement takes no
+activity for the banks' read data pins (0.38% of the pins). Run on the
+workload test, it gives 8.52 mW against sign-off's 8.56 mW, 0.5% less. The
+direct simulation of 120 ms at 576 kbps (``make power-direct``) was not
+run, so the computed in-use figure is not checked against a simulated one.
+
+The decap cells of section 6.5 leak 64.3 µW, which is 86.9% of the block's
+leakage of 73.9 µW, 0.75% of the workload power and 1.06% of the idle
+power. This is the sum of the leakage over the ``sg13g2_decap_*`` cells in
+sign-off's power report of each instance of run release_1_3, and the decap
+report of section 6.5 gives the same 64.3 µW.
 
 6.5 Decoupling capacitance
 --------------------------
 
 The rows are filled with decap cells before detailed routing, and plain
 fill cells take the small gaps that remain. The final DEF of run
-release_1_2 holds 73,607 sg13g2_decap_8 and 8,055 sg13g2_decap_4 cells
-(993,328 µm²), and 9,319 sg13g2_fill_2 and 9,972 sg13g2_fill_1 cells. The
-rows hold 4,409 more decap cells than in run release_1_1, because the
-smaller hold repair leaves more of them free. The decap cells add the
-capacitance between VDD and VSS and the leakage listed below, which the SoC
-can count in the decoupling and the leakage of its power network.
+release_1_3 holds 77,821 sg13g2_decap_8 and 6,849 sg13g2_decap_4 cells
+(1,038,096 µm²), and 7,474 sg13g2_fill_2 and 8,427 sg13g2_fill_1 cells. The
+rows hold 3,008 more decap cells than in run release_1_2, because the
+cells of the gated netlist take 35,271 µm² less area. The decap cells add
+the capacitance between VDD and VSS and the leakage listed below, which the
+SoC can count in the decoupling and the leakage of its power network.
 
 .. list-table::
    :header-rows: 1
@@ -656,16 +721,16 @@ can count in the decoupling and the leakage of its power network.
      - Capacitance
      - Leakage
    * - slow, 1.08 V, 125 °C
-     - 2.623 nF
-     - 15.3 µW
+     - 2.745 nF
+     - 16.0 µW
    * - typical, 1.20 V, 25 °C
-     - 2.756 nF
-     - 61.4 µW
+     - 2.883 nF
+     - 64.3 µW
    * - fast, 1.32 V, −40 °C
-     - 2.864 nF
-     - 228.0 µW
+     - 2.997 nF
+     - 238.6 µW
 
-The project's decap report of run release_1_2 gives these figures. The
+The project's decap report of run release_1_3 gives these figures. The
 capacitance comes from an AC analysis at 1 MHz of the kit's netlist of each
 decap cell, at each corner's supply and temperature. That netlist does not
 hold the N-well junction, so the capacitance is somewhat low. The leakage
@@ -680,8 +745,8 @@ comes from the kit's Liberty.
 ``make handoff`` writes the views of the routed block from its final
 database into ``build/handoff/views`` and checks each view against the
 block. The files are listed below, with the counts of the views that
-``make handoff`` wrote in run release_1_2 after its whole sign-off run, from
-the layout whose final DEF has the SHA-256 29076ca04b2f2bcb.
+``make handoff`` wrote in run release_1_3 after its whole sign-off run, from
+the layout whose final DEF has the SHA-256 e411dc87e4e7a25d.
 
 .. list-table::
    :header-rows: 1
@@ -691,17 +756,18 @@ the layout whose final DEF has the SHA-256 29076ca04b2f2bcb.
      - Content
    * - ``sfdec.gds``
      - Merged GDS of the routed block with fill, a copy of the flow's final
-       GDS (SHA-256 5426a9dd599e7c6e)
+       GDS (SHA-256 80d29a001a066d42)
    * - ``sfdec.lef``
      - Abstract with 98 pins (96 signal pins, VDD and VSS) and obstructions
        over the outline less the keep-out
    * - ``sfdec_lvs.v``
-     - Netlist for LVS, 143,056 instances with the decap cells (81,662), the
-       fill cells (19,291) and the VDD and VSS connections of every cell
+     - Netlist for LVS, 136,103 instances with the decap cells (84,670), the
+       fill cells (15,901) and the VDD and VSS connections of every cell
        and bank
    * - ``sfdec.v``
-     - Netlist for timing, 42,103 instances without the decap and fill
-       cells, with the tie cells (714). The layout has no antenna diode.
+     - Netlist for timing, 35,532 instances without the decap and fill
+       cells, with the tie cells (714) and the 913 clock gates. The layout
+       has no antenna diode.
    * - ``sfdec_CORNER.lib``
      - Timing view of the functional mode at the corner
    * - ``sfdec_CORNER.spef``
@@ -763,7 +829,7 @@ sign-off makes it. It reads the kit's extraction rules with the cut
 resistances of the kit's technology LEF (Cont 22 Ω, Via1 to Via4 20 Ω,
 TopVia1 4 Ω and TopVia2 2.2 Ω). The files differ only in the ``*C_UNIT``
 line, which is 1.12 PF at slow, 1 PF at typ and 0.88 PF at fast, so the SoC
-reads the file of its corner and scales nothing again. In run release_1_2
+reads the file of its corner and scales nothing again. In run release_1_3
 the three files were equal, byte for byte below the ``*DATE`` line, to
 sign-off's parasitics of that run.
 
@@ -803,10 +869,14 @@ banks' clock pins no longer count among the registers and the reference is
 sign-off's. In run release_1_1 the port delays counted from another register,
 whose early arrival lay 3.5 ps earlier in shift at the fast corner, so the
 hold at every input read 3.5 ps less than in sign-off (*Hand-off views read
-back and checked*, the correction after section 9). In run release_1_2 each
+back and checked*, the correction after section 9). In run release_1_3 each
 hand-off SDC gave sign-off's worst setup and hold of its mode and corner to
-0.1 ps. The arrivals on layout 29076ca04b2f2bcb are listed below (late /
-early), as the port delays of the SDC files of run release_1_2 hold them.
+0.1 ps. The arrivals on layout e411dc87e4e7a25d are listed below (late /
+early), as the port delays of the SDC files of run release_1_3 hold them.
+On ``clk`` they lie about 0.26 ns later at the slow corner than on layout
+29076ca04b2f2bcb of run release_1_2, because the tree of ``clk`` now runs
+through the clock gates, and the numeric port delays grow with them. On
+``ring_clk`` they lie 0.08 ns earlier.
 
 .. list-table::
    :header-rows: 1
@@ -817,17 +887,17 @@ early), as the port delays of the SDC files of run release_1_2 hold them.
      - ``ring_clk``, func
      - ``clk``, shift
    * - slow
-     - 1.6583 / 1.4638 ns
-     - 1.1586 / 1.0123 ns
-     - 1.6647 / 1.4560 ns
+     - 1.9172 / 1.6841 ns
+     - 1.0798 / 0.9445 ns
+     - 1.9205 / 1.6791 ns
    * - typ
-     - 1.0694 / 0.9281 ns
-     - 0.7372 / 0.6401 ns
-     - 1.0659 / 0.9322 ns
+     - 1.2388 / 1.0833 ns
+     - 0.6792 / 0.5884 ns
+     - 1.2425 / 1.0794 ns
    * - fast
-     - 0.7255 / 0.6304 ns
-     - 0.5007 / 0.4322 ns
-     - 0.7265 / 0.6322 ns
+     - 0.8402 / 0.7304 ns
+     - 0.4500 / 0.3877 ns
+     - 0.8419 / 0.7299 ns
 
 7.7 Constraints that the SoC applies
 ------------------------------------
@@ -836,9 +906,9 @@ Where the SoC times the block flat, from its netlist and parasitics, or
 drives the block's ports from the other clock, it applies the block's bounds
 between the two clocks. The reset inputs keep their bound of one receiving
 period less the block's own share. The shares are the receiving period less
-the slack of the block's own bound at the slow corner in run release_1_2,
-1.12 ns for ``rst_n`` (slack 7.580 ns) and 0.85 ns for ``ring_rst_n`` (slack
-39.154 ns). The share of ``ring_rst_n`` includes a hold delay cell (section
+the slack of the block's own bound at the slow corner in run release_1_3,
+0.86 ns for ``rst_n`` (slack 7.844 ns) and 1.16 ns for ``ring_rst_n`` (slack
+38.845 ns). The share of ``ring_rst_n`` includes a hold delay cell (section
 2.3). The bounds are rounded down to 10 ps. The lines below state them,
 where ``CORE`` and ``RING`` are the SoC's clocks at the block's ``clk`` and
 ``ring_clk`` pins and ``sfdec`` is the instance. ::
@@ -850,8 +920,8 @@ where ``CORE`` and ``RING`` are the SoC's clocks at the block's ``clk`` and
     set_false_path -hold -from [get_clocks RING] -to [get_clocks CORE]
 
     # Reset assertion up to the block's pins
-    set_max_delay 7.58 -ignore_clock_latency -to [get_pins sfdec/rst_n]
-    set_max_delay 39.15 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
+    set_max_delay 7.84 -ignore_clock_latency -to [get_pins sfdec/rst_n]
+    set_max_delay 38.84 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
     set_false_path -hold -to [get_pins {sfdec/rst_n sfdec/ring_rst_n}]
 
 7.8 Checks of the views
@@ -894,7 +964,7 @@ with the same constraints and parasitics as the view.
 
 The Liberty tolerance is a fifth of the hold uncertainty, and it covers the
 interpolation of the views' tables over slew and load. The largest
-differences on layout 29076ca04b2f2bcb in run release_1_2 are listed below.
+differences on layout e411dc87e4e7a25d in run release_1_3 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -906,38 +976,38 @@ differences on layout 29076ca04b2f2bcb in run release_1_2 are listed below.
      - fast
    * - SDC, port slack, func
      - 0.05 ps
-     - 0.03 ps
-     - 0.05 ps
-   * - SDC, port slack, shift
      - 0.04 ps
+     - 0.04 ps
+   * - SDC, port slack, shift
      - 0.05 ps
-     - 0.02 ps
+     - 0.01 ps
+     - 0.04 ps
    * - Liberty, setup at the inputs
-     - 0.4 ps
-     - 0.5 ps
-     - 0.5 ps
-   * - Liberty, hold at the inputs
-     - 0.6 ps
-     - 2.5 ps
-     - 1.1 ps
-   * - Liberty, clock to output, late
-     - 0.8 ps
-     - 2.1 ps
-     - 0.8 ps
-   * - Liberty, clock to output, early
-     - 0.5 ps
+     - 1.3 ps
      - 0.3 ps
-     - 0.5 ps
+     - 0.6 ps
+   * - Liberty, hold at the inputs
+     - 0.7 ps
+     - 2.1 ps
+     - 0.6 ps
+   * - Liberty, clock to output, late
+     - 1.9 ps
+     - 1.7 ps
+     - 1.2 ps
+   * - Liberty, clock to output, early
+     - 1.0 ps
+     - 0.6 ps
+     - 0.7 ps
 
 Every check passed on that layout, with 65 PASS lines and no FAIL. The
-SPEF checks compared 941 of the 42,347 nets at each corner with sign-off's
+SPEF checks compared 810 of the 35,777 nets at each corner with sign-off's
 parasitics of the same run and found a worst difference of 0.0000%. The
 clock pin capacitance of each view equals that of flat timing.
 
 7.9 Not checked
 ---------------
 
-The items below were not checked on the hand-off views of run release_1_2.
+The items below were not checked on the hand-off views of run release_1_3.
 
 * The SPEF comparison covers one net in 50 and the port nets.
 * The LVS netlist was not run through LVS. The GDS was only copied, and

@@ -13,8 +13,8 @@ Release 1.3 of sfdec is made from commit f6f2d3c. Its layout has the final
 DEF with the SHA-256 digest beginning e411dc87e4e7a25d (the layout of run
 gate_h) and the filled GDS 80d29a001a066d42. The RTL is that of the freeze
 at commit 815531c, and the testbench and vectors are those of the lock. The
-outline, pins, banks, grid, decap fill and mode constraints are those of
-release 1.2.
+outline, banks, grid, decap fill and mode constraints are those of release
+1.2; the signal pins moved within their edges (section 5.3).
 
 Synthesis now turns the load enable of every group of two register bits or
 more into a clock gate of the wrapper's cell, ``sg13g2_slgcp_1``, whose
@@ -31,8 +31,9 @@ at every corner, and the stages add 607 hold cells.
 because its drc check fails on TM2.c, which stands in ``signoff/pending``
 as a row whose reason starts with ``tool:``, and the project's RC
 correlation measurement misses its target. The gated flip-flops (84.6%)
-miss the target of 90%, and the hold margin check misses on one bank pin by
-0.0003 ns (section 5).
+miss the target of 90%, the hold margin check misses on one bank pin by
+0.0003 ns, and 95 of the 96 signal pins moved within their edges, where
+they were to stay as in release 1.2 (section 5).
 
 2. Release run
 ==============
@@ -317,7 +318,26 @@ holds it at +0.074 ns. It is the RC correlation miss of section 6 at one
 pin. The setup margins of release 1.3 come from gate_f (placement at the
 cap of 0.87 ns, clock tree 0.70, global route 0.60 ns).
 
-5.3 Smaller points of the release 1.2 review
+5.3 Pins
+--------
+
+The pins were to stay as in release 1.2, and they did not. The floorplan
+places the signal pins within their regions by the netlist, so the gated
+netlist moved 95 of the 96 within their edges: 17 on the west edge by up to
+245 µm (median 179 µm), 42 on the east edge by up to 92 µm (median 19 µm)
+and 36 on the south edge by up to 63 µm (median 52 µm). Edges, layers and
+regions are unchanged, and the abstract LEF of the hand-off gives the new
+places. Run pins_a (commit 0152fea) placed every signal pin from a table of
+release 1.2's final DEF. Its ECO then put six delay cells, about 3.3 ns at
+the slow corner, on the path from ``vit_valid`` to ``u_writer.in_valid`` for
+a hold miss, and sign-off read setup +0.290 ns on that path where the final
+stage read +1.308 ns; every stage margin failed at ``u_writer.vit_ready``
+and ``u_reader.rd_done``. Why the ECO's session and sign-off read that port
+path 1 ns apart was not found in the time left, and the table was taken
+out again (commit cc7499e). The SoC has to take the pins of release 1.3
+from its LEF.
+
+5.4 Smaller points of the release 1.2 review
 --------------------------------------------
 
 * The clock network rose from 5.21 mW (release 1.0) to 5.47 mW (release

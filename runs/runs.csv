@@ -45,3 +45,4 @@ gate_h,sign-off slack,1.26,0.00,0.074,not read,0 (router),1298359,"hold 0.12 / 0
 gate_i,sign-off slack,1.25,0.00,0.080,not read,0 (router),1298422,"bank inputs at global route 0.15: 612 hold cells; clock tree logic lost 0.103 ns at u_reader.m_axis_tuser[3] against 0.10 (two gated groups 0.24 ns apart); not kept"
 gate_j,sign-off slack,1.26,0.00,0.061,not read,0 (router),1299317,"clock tree logic 0.13: 700 hold cells (675 at the clock tree); global route setup lost 0.613 ns against 0.60 and bank 7 A_ADDR[6] 0.145 ns against 0.13; raising the margins did not converge, margins returned to gate_h's"
 release_1_3,sign-off,1.26,0.00,0.074,not read,1 (density TM2.c pending as a tool row),1298358,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit f6f2d3c with an empty build; release 1.3; final DEF e411dc87e4e7a25d, the layout of gate_h; SIGNOFF OPEN, 27 checks pass; workload power 8.56 mW; 607 hold cells; every setup margin kept, hold margin check missed by 0.0003 ns on bank 7 A_ADDR[6]; handoff 65 PASS; make measure-power of commit 1d9452c: idle 6.05 mW, in use 6.06 mW"
+pins_a,sign-off slack,0.29,0.00,0.068,not read,0 (router),not read,"commit 0152fea in a clean clone: release 1.3's flow with the 96 signal pins placed where release 1.2 has them (pin table of its final DEF); the ECO put six delay cells on vit_valid's path to u_writer.in_valid for hold, sign-off setup +0.290 ns where the final stage read +1.308, every stage margin failed; whole sign-off run stopped; pin table taken out again (cc7499e)"

@@ -19,8 +19,9 @@ load enable, with gates that synthesis infers, and halves the power. The
 block is **not signed off**: the sign-off command ends SIGNOFF OPEN, with
 the TopMetal2 density rule TM2.c in `signoff/pending` as a row that the
 command cannot judge at block level, and the project's own RC correlation
-measurement misses after three attempts. Two targets of this release are
-missed as well (see below).
+measurement misses after three attempts. Three targets of this release are
+missed as well: the share of gated flip-flops, the hold margin check on one
+pin, and pins that stay in place (see below).
 
 ## Targets and results
 
@@ -103,6 +104,13 @@ Open, with their figures in `signoff/pending` or in the table above:
   ring-side flip-flops on `ring_clk` read `test_mode` at their clears, timed
   to `clk`, and synthesis gates no enable where two clocks meet. Two more
   attempts at the synthesis constraints lost every gate.
+* 95 of the 96 signal pins moved within their edges (up to 245 µm on the
+  west edge), where they were to stay as in release 1.2: the floorplan
+  places them by the netlist. With release 1.2's pins (run pins_a) the ECO
+  put 3.3 ns of hold delay on the `vit_valid` path and sign-off read setup
+  +0.29 ns, a 1 ns disagreement with the layout tool that was not traced,
+  so the pins of release 1.3 stand and the SoC takes them from its LEF
+  (`runs/release_1_3.rst`, section 5.3).
 * The hold margin check misses on bank 7's `A_ADDR[6]` at global route by
   0.0003 ns: the stage estimates that crossbar wire 0.12 ns slower than the
   routed one, the RC correlation miss at one pin; the pin holds +0.074 ns
