@@ -382,7 +382,11 @@ def summary(args):
     scale = window_s / (SUPERFRAME_CIFS * CIF_SECONDS)
 
     # Between bursts the registers hold what the traffic left, so the quiet
-    # part of the in-use power is the rest window's, not the idle one's.
+    # part of the in-use power is the rest window's, not the idle one's. The
+    # direct window reads about 4% lower: a register that changes once in it
+    # gets a duty between 0 and 1, and the timer, taking D and Q as
+    # independent, then puts part of its clock energy in the D != Q state,
+    # to which the library gives half the clock-pin energy.
     def in_use(rest_mw, use_mw):
         return rest_mw + (use_mw - rest_mw) * scale
 
