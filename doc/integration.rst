@@ -693,7 +693,10 @@ delays, so glitch power is left out. The power measurement takes no
 activity for the banks' read data pins (0.38% of the pins). Run on the
 workload test, it gives 8.52 mW against sign-off's 8.56 mW, 0.5% less. The
 direct simulation of 120 ms at 576 kbps (``make power-direct``) was not
-run, so the computed in-use figure is not checked against a simulated one.
+run on this layout. On release 1.2's layout it gave 15.11 mW, 3.6 % under the
+computed 15.68 mW, because the timer splits the clock energy of a register
+that changes once in the long window over states that the library prices
+lower (*Release 1.3*, section 4).
 
 The decap cells of section 6.5 leak 64.3 µW, which is 86.9% of the block's
 leakage of 73.9 µW, 0.75% of the workload power and 1.06% of the idle

@@ -183,7 +183,14 @@ The power in use at 576 kbps is computed, not simulated: the rest window's
 power plus the energy of the use window above it, spread over the 120 ms
 that the five CIFs take on air. A direct simulation of 120 ms on the
 netlist runs for hours (``make power-direct``, outside ``make measure``),
-so it was not part of the release measurement. The same flow on the locked
+so it was not part of the release measurement. It was run once, on
+release 1.2's layout (8,665 s of simulation, ``runs/data/power``): it gives
+15.11 mW, 0.57 mW (3.6 %) under the computed 15.68 mW. The gap lies in the
+registers whose value changes once in the long window: the timer takes D
+and Q as independent, so it puts part of such a register's clock energy in
+the state D ≠ Q, for which the library gives about half the clock-pin
+energy (one flip-flop read 4.93 to 5.00 µW with D = Q and 2.48 µW with
+D ≠ Q). The computed figure is kept as the better one. The same flow on the locked
 testbench's workload test gives 17.27 mW on release 1.2 and 8.52 mW on
 release 1.3, within 0.5 % of sign-off's 17.31 and 8.56 mW. The timer takes
 no activity for the banks' read data pins (0.32 % and 0.38 % of the pins),
@@ -400,9 +407,9 @@ hand-off netlist ``sfdec_lvs.v``, and timing of the views in an SoC. Timing
 does not see the metal and active fill, which the GDS alone carries. The
 ring domain's activity in the power measurement is that of the stimulus
 (configuration writes, status reads), not of an SoC's register traffic.
-The in-use power is computed from the windows; the direct simulation of
-120 ms at 576 kbps (``make power-direct``) was not finished for the
-release, so the computed figure is not checked against a direct one. The enable table counts load shares on ``clk`` only. Release
+The in-use power is computed from the windows. The direct simulation of
+120 ms at 576 kbps (``make power-direct``) ran on release 1.2's layout only
+(section 4); on release 1.3's it was not run. The enable table counts load shares on ``clk`` only. Release
 1.2 stays buildable from commit b1b3d39; it was not rebuilt here, and its
 layout was measured from the build of its release run.
 

@@ -119,7 +119,8 @@ Open, with their figures in `signoff/pending` or in the table above:
 * Not run: the inside of the banks (black boxes in DRC and LVS), glitch
   power, the stricter antenna deck on the filled GDS, LVS of the hand-off
   netlist, timing of the views at the SoC, and the direct 120 ms simulation
-  of the power in use. Timing does not include the coupling to the metal
+  of the power in use on release 1.3's layout (on release 1.2's it read
+  3.6% under the computed figure, `runs/release_1_3.rst`, section 4). Timing does not include the coupling to the metal
   and active fill, which is added to the GDS alone.
 * The assumed SoC grid (10 µm TopMetal2 straps every 200 µm) must be
   confirmed by the SoC team (`doc/integration.rst`, section 6.2).
