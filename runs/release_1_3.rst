@@ -245,6 +245,19 @@ Width   Enables  Bits   Mean share    Median share
 16+     54       3,538  3.82 %        2.31 %
 ======  =======  =====  ============  ==============
 
+The first syntheses with gating gated nothing: synthesis reported 0 gates
+for the whole design, while each unit alone got its gates. Syntheses of
+parts of the top and of small test designs traced it to the clears. Every
+register's clear passes the reset synchronizers' ``test_mode`` bypass, and
+synthesis takes no enable behind a clear that a timing exception reaches or
+an untimed input feeds: with ``test_mode`` and ``rst_n`` untimed, or with
+the ``set_max_delay`` from ``rst_n``, no gate; with both timed to ``clk``
+and the exception taken off, 913 gates at one bit. Taking the crossing
+exceptions off, timing the ring clock at 43.5 ns, and disabling the test
+clock mux's ``clk`` arc gated nothing more on the ring side. These
+syntheses decided ``constraints/synthesis.sdc`` (run synth_gating in
+``runs/runs.csv``).
+
 A gate saves clock power on two bits below a load share of about 45 % and
 area against two multiplexers, and one bit saves neither (*sfdec
 specification*, section 8.5), so the smallest group is two bits. Synthesis

@@ -33,6 +33,7 @@ hold_c,sign-off slack,1.14,0.00,0.068,not read,0 (router),1333859,"margins from 
 hold_d,sign-off slack,1.15,0.00,0.065,1 gcell edge over by 1 track (free tracks),0 (router),1333629,"margins from hold_c (0.07 / 0.11, 0.07 / 0.10), aim 0.02: 172 and 36 hold cells, ECO nothing to do; every stage within its setup and hold margins; final DEF 29076ca04b2f2bcb"
 release_1_2,sign-off,1.15,0.00,0.065,1 gcell edge over by 1 track (free tracks),1 (density TM2.c pending as a tool row),1333629,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit b1b3d39 with an empty build; release 1.2; final DEF 29076ca04b2f2bcb, the layout of hold_d; SIGNOFF OPEN, 27 checks pass; every setup and hold stage margin and the hold aim kept; 208 hold cells, ECO nothing to do; handoff 65 PASS"
 mend_check,final stage,1.15,0.00,0.065,as release_1_2,0 (router),1333629,"working tree of commit dd99b51 (shared bank instance query, file digest and percentile; ECO reuses its routed-layout slacks): stages rebuilt to 10_final in a clean clone; final DEF 29076ca04b2f2bcb as release_1_2, endpoint files and ECO report byte-identical, margin checks and the derived hold table from hold_c unchanged; no sign-off run"
+synth_gating,synthesis,not read,not read,not read,not read,not read,not read,"about 30 syntheses of the full design, of units alone and of small test designs with clock gating, before gate_a: the full design got 0 gates while units alone got theirs; the clears pass the reset synchronizers' test_mode bypass, and synthesis gates no enable behind a clear that an exception (set_max_delay from rst_n) reaches or an untimed input (test_mode) feeds; timing rst_n, test_mode and ring_rst_n in synthesis alone gave 913 gates at one bit (85.0 % of flops behind a gate), 879 at three; timing test_mode to both clocks, a 43.5 ns ring clock or ring_clk as a twin of clk gave none or no more; decided constraints/synthesis.sdc"
 gate_a,sign-off,1.25,0.00,0.073,not read,1 (density TM2.c pending as a tool row),1299629,"first layout of the gated netlist (commit 3d043ab less the table: synthesis gates load enables of three bits on, 879 inferred gates; placement without a clock latency table, eight sinks a leaf): whole sign-off run, SIGNOFF FAIL on record only (stale records), drc open on TM2.c; workload power 8.91 mW (release 1.2: 17.31); 595 hold cells; floorplan check failed on the frozen outline's 51.4 % (check mended); latency table generated from its clock tree stage"
 gate_b,final stage,1.19,0.00,0.063,not read,0 (router),1302153,"gate_a's netlist with gate_a's latency table and six sinks a leaf: 751 hold cells (338 clock tree, 413 global route), 207 chains of them on scan data inputs, links between clock groups of different depth; not kept"
 gate_b2,final stage,1.26,0.00,0.078,not read,0 (router),1296063,"gates from two bits on (897 inferred), chains stitched by clock group, placement without a table: 315 hold cells (241 and 74), 26 chains on scan data inputs; latency table generated from its clock tree stage (commit ae8d078)"
