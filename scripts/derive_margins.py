@@ -254,7 +254,7 @@ def derive_hold(args):
     data = args.data or "runs/data/hold_margins_endpoints.csv"
     Path(data).parent.mkdir(parents=True, exist_ok=True)
     write_hold_data(data, args.run, args.reports, references, populations, stages, cells)
-    runs = sorted({row[8] for row in rows}, key=lambda name: name != args.run)
+    runs = sorted({row[8] for row in rows}, key=lambda name: (name != args.run, name))
     title = (f"{TITLES['hold']} from {' and '.join(runs)}: early slack lost from each stage to the routed layout "
              f"before the ECO on the sign-off extraction ({', '.join(HOLD_MODES)}, {HOLD_CORNER}) "
              f"by the {count} worst endpoints per mode there, the bank macro pins (hold_bank) "

@@ -15,6 +15,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import power_units as units_split  # noqa: E402
+from check_margins import file_digest  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -240,9 +241,10 @@ def unannotated_pins(path, layout, nets, duration_s, tick):
 # One window
 # -----------------------------------------------------------------------------
 
+# A layout is known by its DEF's content, as the stages and the margin
+# checks know it, so a stage redone to the same DEF keeps its windows
 def layout_identity(def_file):
-    status = Path(def_file).stat()
-    return {"def": str(Path(def_file).resolve()), "bytes": status.st_size, "modified": status.st_mtime}
+    return {"def_sha256": file_digest(def_file)}
 
 
 def window(args):
