@@ -1,0 +1,515 @@
+// =============================================================================
+// sfdec_uncorrectable_tb.sv : uncorrectable marks on every subchannel
+// =============================================================================
+
+module sfdec_uncorrectable_tb;
+  import sfdec_tb_pkg::*;
+
+  // ===========================================================================
+  // Settings
+  // ===========================================================================
+
+  localparam int ROUNDS      = 4;
+  localparam int READY_PCT   = 80;
+  localparam int CORE_RESET  = 60;    // clk cycles
+  localparam int RING_RESET  = 14;    // ring_clk cycles
+  localparam int POLLS       = 100;
+
+  // Odd and even sizes, 36 units in all
+  localparam int SIZES [8] = '{3, 1, 6, 2, 5, 8, 4, 7};
+
+  localparam logic [7:0] REG_CONTROL       = 8'h01;
+  localparam logic [7:0] REG_STATUS        = 8'h03;
+  localparam logic [7:0] REG_CORRECTED     = 8'h05;
+  localparam logic [7:0] REG_UNCORRECTABLE = 8'h06;
+  localparam logic [7:0] REG_SUPERFRAMES   = 8'h07;
+  localparam logic [7:0] REG_SUBCH         = 8'h10;
+
+  int  seed;
+  real period_ns;
+  real ring_period_ns;
+  int  mismatches;
+  int  beats_checked;
+
+  rng_t rng;
+  rng_t rng_link;
+  rng_t rng_ready;
+
+  // ===========================================================================
+  // Clocks, ports and the design
+  // ===========================================================================
+
+  logic        clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
+
+  logic        vit_valid = 1'b0;
+  logic [7:0]  vit_data = '0;
+  logic        vit_erasure = 1'b0;
+  logic [2:0]  vit_subch = '0;
+  logic        vit_cif = 1'b0;
+  logic        vit_ready;
+
+  logic        m_axis_tvalid;
+  logic [31:0] m_axis_tdata;
+  logic [3:0]  m_axis_tkeep;
+  logic        m_axis_tlast;
+  logic [3:0]  m_axis_tuser;
+  logic        m_axis_tready = 1'b0;
+
+  logic        ring_in_valid = 1'b0;
+  logic        ring_in_first = 1'b0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_out_valid;
+  logic        ring_out_first;
+  logic [7:0]  ring_out_data;
+
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [5:0]  scan_in = '0;
+  logic [5:0]  scan_out;
+
+  sfdec dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .vit_valid      (vit_valid),
+    .vit_data       (vit_data),
+    .vit_erasure    (vit_erasure),
+    .vit_subch      (vit_subch),
+    .vit_cif        (vit_cif),
+    .vit_ready      (vit_ready),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tready  (m_axis_tready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_first  (ring_in_first),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_first (ring_out_first),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    period_ns = 8.7;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(period_ns * 0.25);
+    forever
+      #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Offset so that the two clocks never share an edge
+  initial begin
+    ring_period_ns = 40.0;
+    #(3.37);
+    forever
+      #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Only the first mismatches are printed, the count goes on
+  function automatic void mismatch(string text);
+    mismatches++;
+    if (mismatches <= 20)
+      $error("%0.3f us  %s", $realtime / 1000.0, text);
+  endfunction
+
+  // ===========================================================================
+  // Expected stream, one queue per subchannel
+  // ===========================================================================
+
+  expect_t expected [8][$];
+  int      bad_codewords;
+  int      corrected_codewords;
+  int      superframes_planned;
+  int      marked_planned;
+
+  // Frames to send, one queue per subchannel
+  frame_t  plan [8][$];
+
+  // A codeword with more than 10 erasures is left as received whatever its
+  // data and errors, so uncorrectable codewords get 11 to 16 erasures and no
+  // miscorrection can clear their mark. Correctable ones keep 2e + f <= 10.
+  function automatic void plan_superframe(int c, bit marked);
+    int         s;
+    int         picks;
+    int         j;
+    int         located;
+    bit         bad [];
+    logic [7:0] clean [];
+    sym_t       received [];
+    cw_t        word;
+    cw_t        fixed;
+    flags_t     erased;
+    fault_t     fault;
+    expect_t    item;
+
+    s = SIZES[c];
+    bad = new[s];
+    if (marked) begin
+      picks = rng.range(1, s < 3 ? s : 3);
+      while (picks > 0) begin
+        j = rng.below(s);
+        if (!bad[j]) begin
+          bad[j] = 1;
+          picks--;
+        end
+      end
+    end
+
+    // Fault pattern per codeword, header rows left clean
+    fault = new();
+    for (j = 0; j < s; j++)
+      if (bad[j]) begin
+        fault.errors.push_back(rng.range(0, 2));
+        fault.erasures.push_back(rng.range(11, 16));
+      end else if (rng.chance(70)) begin
+        fault.errors.push_back(rng.range(0, 3));
+        fault.erasures.push_back(rng.range(0, 10 - 2 * fault.errors[j]));
+      end else begin
+        fault.errors.push_back(0);
+        fault.erasures.push_back(0);
+      end
+
+    sfcode::make_superframe(rng, s, 0, 0, clean);
+    sfcode::inject(rng, s, clean, fault, received);
+
+    // Expected bytes, cross-checked with the reference decoder
+    item = new();
+    item.subch = c;
+    item.size = s;
+    item.uncorrectable = marked;
+    item.serial = superframes_planned++;
+    for (j = 0; j < s; j++) begin
+      for (int k = 0; k < 120; k++) begin
+        word[k] = received[k * s + j][7:0];
+        erased[k] = received[k * s + j][8];
+      end
+      if (sfcode::rs_decode(word, erased, fixed, located) == bad[j])
+        $fatal(1, "bench: reference decoder disagrees on codeword %0d of subchannel %0d", j, c);
+      for (int k = 0; k < 120 && !bad[j]; k++)
+        if (fixed[k] != clean[k * s + j])
+          $fatal(1, "bench: reference decoder miscorrects codeword %0d of subchannel %0d", j, c);
+      if (bad[j])
+        bad_codewords++;
+      else if (fault.errors[j] + fault.erasures[j] > 0)
+        corrected_codewords++;
+    end
+    for (int n = 0; n < 110 * s; n++)
+      item.data.push_back(bad[n % s] ? received[n][7:0] : clean[n]);
+    expected[c].push_back(item);
+    marked_planned += marked;
+
+    sfcode::split_frames(s, received, plan[c]);
+  endfunction
+
+  // ===========================================================================
+  // Viterbi link driver
+  // ===========================================================================
+
+  // Entry: {cif, subch[2:0], erasure, data[7:0]}
+  logic [12:0] link_queue [$];
+
+  always @(posedge clk)
+    if (!vit_valid || vit_ready === 1'b1) begin
+      if (rst_n && link_queue.size() > 0 && !rng_link.chance(10)) begin
+        vit_valid   <= 1'b1;
+        vit_cif     <= link_queue[0][12];
+        vit_subch   <= link_queue[0][11:9];
+        vit_erasure <= link_queue[0][8];
+        vit_data    <= link_queue[0][7:0];
+        void'(link_queue.pop_front());
+      end else begin
+        vit_valid <= 1'b0;
+        vit_cif   <= 1'b0;
+      end
+    end
+
+  // One CIF: every subchannel's next frame, bytes of the subchannels mixed
+  task automatic send_cif();
+    frame_t frame;
+    sym_t   lists [8][$];
+    int     left;
+    int     pick;
+    int     c;
+    bit     first;
+
+    left = 0;
+    for (c = 0; c < 8; c++) begin
+      frame = plan[c].pop_front();
+      foreach (frame.bytes[i])
+        lists[c].push_back(frame.bytes[i]);
+      left += lists[c].size();
+    end
+
+    first = 1;
+    while (left > 0) begin
+      pick = rng.below(left);
+      c = 0;
+      while (pick >= lists[c].size()) begin
+        pick -= lists[c].size();
+        c++;
+      end
+      link_queue.push_back({first, 3'(c), lists[c].pop_front()});
+      first = 0;
+      left--;
+    end
+  endtask
+
+  // ===========================================================================
+  // Stream monitor
+  // ===========================================================================
+
+  int          core_age;
+  int          open_subch = -1;
+  int          open_beat;
+  bit          stalled;
+  logic [40:0] stalled_beat;
+
+  always @(posedge clk) begin
+    logic [3:0] user;
+    logic [3:0] keep;
+    logic       last;
+    int         bytes;
+    expect_t    item;
+
+    if (!rst_n)
+      core_age = 0;
+    else if (core_age < 100)
+      core_age++;
+
+    if (core_age > 2) begin
+      if ($isunknown(m_axis_tvalid))
+        mismatch("m_axis_tvalid unknown after reset");
+
+      // A stalled beat stays as it was
+      if (stalled && (m_axis_tvalid !== 1'b1 ||
+                      {m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata} !== stalled_beat))
+        mismatch($sformatf("stalled beat changed: valid %b tuser %h, was tuser %h", m_axis_tvalid,
+                           m_axis_tuser, stalled_beat[40:37]));
+      stalled = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+      stalled_beat = {m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+
+      if (m_axis_tvalid === 1'b1) begin
+        if (open_subch < 0) begin
+          if ($isunknown(m_axis_tuser[2:0]) || expected[int'(m_axis_tuser[2:0])].size() == 0)
+            $fatal(1, "superframe with tuser %h on the stream, none expected", m_axis_tuser);
+          open_subch = int'(m_axis_tuser[2:0]);
+          open_beat = 0;
+        end
+        item = expected[open_subch][0];
+        bytes = 110 * item.size;
+
+        // Mark and subchannel on every presented beat
+        user = {item.uncorrectable, 3'(item.subch)};
+        if (m_axis_tuser !== user)
+          mismatch($sformatf("subchannel %0d superframe %0d beat %0d: tuser %h, expected %h (mark %0d)",
+                             item.subch, item.serial, open_beat, m_axis_tuser, user,
+                             item.uncorrectable));
+
+        if (m_axis_tready === 1'b1) begin
+          beats_checked++;
+          keep = 4 * open_beat + 4 <= bytes ? 4'hF : 4'h3;
+          last = 4 * open_beat + 4 >= bytes;
+          if (m_axis_tkeep !== keep || m_axis_tlast !== last)
+            mismatch($sformatf("subchannel %0d superframe %0d beat %0d: tkeep %h tlast %b, expected %h %b",
+                               item.subch, item.serial, open_beat, m_axis_tkeep, m_axis_tlast,
+                               keep, last));
+          for (int i = 0; i < 4; i++)
+            if (4 * open_beat + i < bytes && m_axis_tdata[8 * i +: 8] !== item.data[4 * open_beat + i])
+              mismatch($sformatf("subchannel %0d superframe %0d byte %0d: %h, expected %h",
+                                 item.subch, item.serial, 4 * open_beat + i,
+                                 m_axis_tdata[8 * i +: 8], item.data[4 * open_beat + i]));
+          open_beat++;
+          if (last) begin
+            void'(expected[open_subch].pop_front());
+            open_subch = -1;
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge clk)
+    m_axis_tready <= rng_ready.chance(READY_PCT);
+
+  // ===========================================================================
+  // Register ring master
+  // ===========================================================================
+
+  logic [7:0] ring_returned [6];
+  int         ring_count;
+
+  // Bytes of the packet coming back
+  always @(posedge ring_clk)
+    if (ring_out_valid === 1'b1) begin
+      if (ring_out_first)
+        ring_count = 0;
+      if (ring_count < 6)
+        ring_returned[ring_count] = ring_out_data;
+      ring_count++;
+    end
+
+  // One packet to the only node, hop count 0
+  task automatic ring_access(bit write, logic [7:0] address, logic [31:0] data_in,
+                             output logic [31:0] data_out);
+    logic [7:0] packet [6];
+    int         waited;
+
+    packet[0] = {write, 7'h00};
+    packet[1] = address;
+    packet[2] = data_in[31:24];
+    packet[3] = data_in[23:16];
+    packet[4] = data_in[15:8];
+    packet[5] = data_in[7:0];
+    ring_count = 6;
+    ring_returned[0] = 8'h00;
+    // Driven on the falling edge, away from the node's sampling edge
+    for (int i = 0; i < 6; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_first = i == 0;
+      ring_in_data  = packet[i];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_first = 1'b0;
+
+    waited = 0;
+    while (!(ring_count == 6 && ring_returned[0][6]) && waited < 20) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_count != 6 || ring_returned[0] != {write, 7'h40})
+      $fatal(1, "ring packet to 0x%02h not served: header %h", address, ring_returned[0]);
+    data_out = {ring_returned[2], ring_returned[3], ring_returned[4], ring_returned[5]};
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] echo;
+    ring_access(1'b1, address, data, echo);
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] data);
+    ring_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic check_counter(logic [7:0] address, string name, int wanted);
+    logic [31:0] value;
+    ring_read(address, value);
+    if (value !== 32'(wanted))
+      mismatch($sformatf("%s reads %0d, expected %0d", name, value, wanted));
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  // Both resets fall before the first clock edge
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET)
+      @(posedge ring_clk);
+    #(ring_period_ns * 0.4);
+    ring_rst_n = 1'b1;
+  end
+
+  initial begin
+    logic [31:0] status;
+    int          base;
+    int          polls;
+    int          waited;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    rng_link = new(seed + 17);
+    rng_ready = new(seed + 29);
+    sfcode::gf_init();
+
+    // Each subchannel alternates marked and unmarked superframes, and half
+    // of the subchannels are marked in any round
+    for (int r = 0; r < ROUNDS; r++)
+      for (int c = 0; c < 8; c++)
+        plan_superframe(c, (r + c) % 2 == 1);
+    $display("sfdec_uncorrectable_tb: seed %0d, %0d superframes, %0d marked, %0d uncorrectable codewords",
+             seed, superframes_planned, marked_planned, bad_codewords);
+
+    // Resets
+    repeat (CORE_RESET)
+      @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    wait (ring_rst_n === 1'b1);
+    repeat (6)
+      @(posedge ring_clk);
+
+    // Consecutive regions, then apply
+    base = 0;
+    for (int c = 0; c < 8; c++) begin
+      ring_write(REG_SUBCH + 8'(c), {7'h0, 9'(base / 8), 3'h0, 5'(SIZES[c]), 7'h0, 1'b1});
+      base += 48 * SIZES[c];
+    end
+    ring_write(REG_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] && polls < POLLS);
+    if (status[1] || !status[3] || status[2])
+      $fatal(1, "apply not accepted: STATUS %h", status);
+
+    // Traffic
+    for (int f = 0; f < 5 * ROUNDS; f++) begin
+      while (link_queue.size() > 32)
+        @(posedge clk);
+      send_cif();
+    end
+
+    // Drain
+    waited = 0;
+    while (waited < 200000 && (open_subch >= 0 || expected[0].size() + expected[1].size() +
+           expected[2].size() + expected[3].size() + expected[4].size() + expected[5].size() +
+           expected[6].size() + expected[7].size() != 0)) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int c = 0; c < 8; c++)
+      if (expected[c].size() != 0)
+        mismatch($sformatf("subchannel %0d: %0d superframes never left", c, expected[c].size()));
+
+    // Counters after the snapshots have caught up
+    repeat (80)
+      @(posedge ring_clk);
+    ring_read(REG_STATUS, status);
+    if (status[15:8] !== 8'hFF)
+      mismatch($sformatf("STATUS.LOCK %b, expected every subchannel locked", status[15:8]));
+    check_counter(REG_UNCORRECTABLE, "UNCORRECTABLE", bad_codewords);
+    check_counter(REG_CORRECTED, "CORRECTED", corrected_codewords);
+    check_counter(REG_SUPERFRAMES, "SUPERFRAMES", superframes_planned);
+
+    $display("SUMMARY seed=%0d superframes=%0d marked=%0d beats=%0d mismatches=%0d",
+             seed, superframes_planned, marked_planned, beats_checked, mismatches);
+    if (mismatches != 0)
+      $fatal(1, "BENCH FAIL");
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // Watchdog, about four times the run
+  initial begin
+    #(3_000_000.0);
+    $fatal(1, "watchdog: 3 ms of simulated time");
+  end
+
+endmodule
