@@ -10,7 +10,9 @@ threads=$4
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 bank_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-rtl=(rtl/sfdec_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/sfdec_pkg.sv$'))
+rtl_dir=${EQCHECK_RTL:-rtl}
+synth_dir=${EQCHECK_SYNTH:-build/synth}
+rtl=("$rtl_dir/sfdec_pkg.sv" $(ls "$rtl_dir"/*.sv | grep -v "^$rtl_dir/sfdec_pkg.sv\$"))
 
 # eqcheck refuses paths through links and inputs in its own folder
 work=$(realpath -m "$2")
@@ -43,14 +45,14 @@ PYTHON
 # Hints of the synthesis run, with the keys that their first lines ask for
 # (the inferred clock gates need clock_gates: as_enables)
 hints=""
-if [ -d build/synth/hints ]; then
-  cp -r build/synth/hints "$work/hints"
+if [ -d "$synth_dir/hints" ]; then
+  cp -r "$synth_dir/hints" "$work/hints"
   hints="hints: ['hints']"
   keys=$(sed -n 's/^# the job needs //p' "$work/hints/hints.lec")
   [ -n "$keys" ] && hints="$hints
 $keys"
-elif [ -d build/synth/stages ]; then
-  cp -r build/synth/stages "$work/stages"
+elif [ -d "$synth_dir/stages" ]; then
+  cp -r "$synth_dir/stages" "$work/stages"
   hints="hints: ['stages']"
 fi
 

@@ -24,7 +24,7 @@ FLOW_COMMON  += $(FLOW_HOOKS)
 export FLOW_HOOKS
 
 .PHONY: synth synth-trial $(FLOW_STAGES) flow flow-ci flow-check layout-image equiv early clock-latency-table \
-        check-floorplan gds layout routed-image handoff
+        check-floorplan gds layout routed-image handoff handoff-views
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -180,6 +180,10 @@ HANDOFF_JOBS    := 3
 # them, and the Liberty checks in plain OpenSTA. Each check leaves a log and
 # its exit status, and a check that stops without a verdict fails.
 handoff: gds
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory eco-handoff
+
+handoff-views:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_LOGS)
 	cp $(HANDOFF_SOURCE)/10_final.gds $(HANDOFF_DIR)/sfdec.gds

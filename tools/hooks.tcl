@@ -45,3 +45,7 @@ set tool_args(stage_hold) {-hold_missed_only}
 # default laypnr also pads the ends that meet it narrowly, which put 907
 # buffers into a routed layout for one output 9 ps short
 set tool_args(eco_hold) {-hold_missed_only}
+
+# A metal-only change cures antenna violations with metal bridges alone: by
+# default laypnr may also add repeaters, which would add cells
+set tool_args(metal_route) {-bridge_antennas}

@@ -2,7 +2,7 @@
 # measure.mk : reset simulation in Poppy, bank hold paths and clock groups in laypnr
 # =============================================================================
 
-RESET_X_DIR     := build/measure/reset_x
+RESET_X_DIR     ?= build/measure/reset_x
 RESET_X_SEED    ?= 1
 RESET_X_ARGS    ?=
 RESET_X_NETLIST ?= build/pnr/10_final.v
@@ -11,7 +11,7 @@ RESET_X_BANK    := $(RESET_X_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavio
                    $(RESET_X_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 RESET_X_CELLS   := $(RESET_X_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(RESET_X_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-RESET_X_RTL     := rtl/sfdec_pkg.sv $(filter-out rtl/sfdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RESET_X_RTL     ?= rtl/sfdec_pkg.sv $(filter-out rtl/sfdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RESET_X_BENCH   := tests/reset_x/tb_reset_x.sv
 
 .PHONY: measure-reset-x measure-reset-x-rtl measure-reset-x-netlist

@@ -15,8 +15,8 @@ POWER_MODELS    := $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                    $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
-POWER_BENCH     := tb/sfdec_tb_pkg.sv tests/power/tb_power.sv
-POWER_TESTBENCH := tb/sfdec_tb_pkg.sv tb/sfdec_tb.sv
+POWER_BENCH     ?= tb/sfdec_tb_pkg.sv tests/power/tb_power.sv
+POWER_TESTBENCH ?= tb/sfdec_tb_pkg.sv tb/sfdec_tb.sv
 
 # -----------------------------------------------------------------------------
 # Windows

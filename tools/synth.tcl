@@ -2,8 +2,8 @@
 # synth.tcl : gatesyn synthesis of sfdec
 # =============================================================================
 
-# Words: out=DIR lanes=N threads=N gate_bits=N
-array set opt {out build/synth lanes 2 threads 6 gate_bits 2}
+# Words: out=DIR rtl=DIR lanes=N threads=N gate_bits=N
+array set opt {out build/synth rtl rtl lanes 2 threads 6 gate_bits 2}
 foreach word $argv {
   lassign [split $word =] key value
   set opt($key) $value
@@ -47,8 +47,8 @@ set_clock_gating -cells $clock_gate_cell -min_bits $opt(gate_bits)
 # Design
 # -----------------------------------------------------------------------------
 
-set sources [list rtl/sfdec_pkg.sv]
-foreach file [lsort [glob rtl/*.sv]] {
+set sources [list $opt(rtl)/sfdec_pkg.sv]
+foreach file [lsort [glob $opt(rtl)/*.sv]] {
   if {$file ni $sources} { lappend sources $file }
 }
 

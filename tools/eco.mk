@@ -1,0 +1,158 @@
+# =============================================================================
+# eco.mk : metal-only change on the release layout, with its checks
+# =============================================================================
+
+ECO_DIR      := build/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_SYNTH    := $(ECO_DIR)/synth
+ECO_PNR      := $(ECO_DIR)/pnr
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG   := signoff/sfdec_eco.toml
+ECO_SIGNOFF  := build/signoff/sfdec-eco
+ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+
+.PHONY: eco eco-sources eco-synth eco-layout eco-gds eco-image eco-equiv eco-bench eco-netlist-benches \
+        eco-netlist-benches-release \
+        eco-signoff eco-measure eco-handoff
+
+# -----------------------------------------------------------------------------
+# Patched sources and their synthesis
+# -----------------------------------------------------------------------------
+
+# A fresh copy of rtl/, tb/ and tests/power/ with the patches applied
+eco-sources:
+	$(PYTHON) scripts/eco_sources.py --out $(ECO_SRC) --design-out $(ECO_DIR)/design.json $(ECO_PATCHES)
+
+# Reference of the equivalence check and of the sign-off's equivalence, and
+# the gates that synthesis makes of the change; the layout keeps its own
+eco-synth: eco-sources
+	$(STAGE) eco_synth --in $(ECO_RTL) tools/synth.tcl flow/tech/kit.tcl flow/tech/cells.tcl constraints/func.sdc \
+	  constraints/synthesis.sdc --out $(ECO_SYNTH)/sfdec.v --log $(ECO_SYNTH)/synth.log -- \
+	  gatesyn tools/synth.tcl out=$(ECO_SYNTH) rtl=$(ECO_SRC)/rtl lanes=$(LANES) threads=$(FLOW_THREADS)
+
+# -----------------------------------------------------------------------------
+# The change on the release database, its GDS and its parasitics
+# -----------------------------------------------------------------------------
+
+eco-layout: 10_final
+	@mkdir -p $(ECO_PNR)/logs
+	$(STAGE) 11_metal --in $(PNR_DIR)/10_final.odb $(PNR_DIR)/reports/6_place_spares.rpt flow/metal_eco.tcl \
+	  $(FLOW_COMMON) --out $(ECO_PNR)/10_final.odb $(ECO_PNR)/10_final.def $(ECO_PNR)/10_final.v \
+	  --log $(ECO_PNR)/logs/11_metal.log -- env ECO_DIR=$(ECO_PNR) $(LAYPNR) flow/metal_eco.tcl
+	$(STAGE) 11_metal_rc --in $(ECO_PNR)/10_final.def flow/extract.tcl flow/tech/kit.tcl \
+	  --out $(ECO_PNR)/rc/slow.spef $(ECO_PNR)/rc/typ.spef $(ECO_PNR)/rc/fast.spef --log $(ECO_PNR)/logs/11_metal_rc.log -- \
+	  env EXTRACT_DEF=$(ECO_PNR)/10_final.def EXTRACT_DIR=$(ECO_PNR)/rc \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/extract.tcl
+	for corner in slow typ fast; do cp $(ECO_PNR)/rc/$$corner.spef $(ECO_PNR)/10_final_$$corner.spef; done
+	$(MAKE) --no-print-directory eco-gds eco-image
+
+# Streamed and filled as the release's GDS is
+eco-gds:
+	$(STAGE) eco_gds --in $(ECO_PNR)/10_final.def flow/merge_gds.py $(KIT_GDS) $(GDS_MAP) \
+	  --out $(ECO_PNR)/10_final_merged.gds --log $(ECO_PNR)/logs/gds.log -- \
+	  $(PYTHON_KLAYOUT) flow/merge_gds.py $(ECO_PNR)/10_final.def $(ECO_PNR)/10_final_merged.gds \
+	  --map $(GDS_MAP) --lef $(KIT_TECH_LEF) $(KIT_LEFS) --cells $(KIT_GDS)
+	$(STAGE) eco_fill --in $(ECO_PNR)/10_final_merged.gds $(ECO_PNR)/10_final.def flow/fill.py \
+	  --out $(ECO_PNR)/10_final.gds --log $(ECO_PNR)/logs/fill.log -- \
+	  $(PYTHON_KLAYOUT) flow/fill.py $(ECO_PNR)/10_final_merged.gds $(ECO_PNR)/10_final.gds \
+	  --def $(ECO_PNR)/10_final.def
+
+# The whole layout, and the changed region around the cells taken into use,
+# which needs the GUI's selection to stand out (offscreen)
+eco-image:
+	IMAGE_DEF=$(ECO_PNR)/10_final.def IMAGE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/image.tcl > $(ECO_PNR)/logs/routed_image.log 2>&1
+	IMAGE_DEF=$(ECO_PNR)/10_final.def IMAGE_PNG=runs/eco_region.png IMAGE_AROUND=$(ECO_PNR)/reports/11_metal_change.rpt \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash flow/image.tcl > $(ECO_PNR)/logs/region_image.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Checks of the change
+# -----------------------------------------------------------------------------
+
+# The change's netlist against the patched RTL, with the release's hints
+eco-equiv: eco-sources
+	EQCHECK_RTL=$(ECO_SRC)/rtl EQCHECK_SYNTH=$(SYNTH_DIR) \
+	  tools/eqcheck.sh $(ECO_PNR)/10_final.v $(ECO_DIR)/eqcheck $(LANES) $(FLOW_THREADS)
+
+# The patched testbench on the patched RTL, by the sign-off command; needs no layout
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_DIR)/signoff_bench --only lock,design,bench
+
+# Every run of the testbench on the change's netlist in Poppy, with the kit's
+# cell models: the patched bench passes, and the locked bench fails on the
+# ID reads alone
+ECO_BENCH_DIR  ?= $(ECO_DIR)/netlist_benches
+ECO_BENCH_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_BENCH_MODELS := $(ECO_BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    $(ECO_BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                    $(ECO_BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(ECO_BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+ECO_BENCH_NETLIST ?= $(ECO_PNR)/10_final.v
+
+eco-netlist-benches: eco-sources
+	@test -f $(ECO_BENCH_NETLIST) || { echo "eco-netlist-benches: $(ECO_BENCH_NETLIST) is missing"; exit 1; }
+	@rm -rf $(ECO_BENCH_DIR); mkdir -p $(ECO_BENCH_DIR)/patched $(ECO_BENCH_DIR)/locked
+	printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(ECO_BENCH_MODELS) $(ECO_BENCH_NETLIST) \
+	  $(ECO_SRC)/tb/sfdec_tb_pkg.sv $(ECO_SRC)/tb/sfdec_tb.sv > $(ECO_BENCH_DIR)/patched/files.f
+	printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(ECO_BENCH_MODELS) $(ECO_BENCH_NETLIST) \
+	  tb/sfdec_tb_pkg.sv tb/sfdec_tb.sv > $(ECO_BENCH_DIR)/locked/files.f
+	for bench in patched locked; do \
+	  { $(foreach run,$(SIM_RUNS),echo "$(run) $(RUN_$(run))";) } | xargs -P 3 -L 1 sh -c \
+	    'timeout 1800 poppy sim -f $(ECO_BENCH_DIR)/'$$bench'/files.f --top sfdec_tb --seed 1 --threads 2 \
+	       -initreg random:1 "$$@" +period_ns=$(PERIOD_NS) > $(ECO_BENCH_DIR)/'$$bench'/$$0.log 2>&1; \
+	     echo $$? > $(ECO_BENCH_DIR)/'$$bench'/$$0.status'; \
+	done
+	$(PYTHON) scripts/eco_bench_judge.py --expect pass $(ECO_BENCH_DIR)/patched/*.log; patched=$$?; \
+	$(PYTHON) scripts/eco_bench_judge.py --expect id-only $(ECO_BENCH_DIR)/locked/*.log; locked=$$?; \
+	test $$patched -eq 0 -a $$locked -eq 0
+
+# The same runs on the release netlist, where both verdicts must refuse: the
+# patched bench fails on the ID reads and the locked bench passes
+eco-netlist-benches-release:
+	-$(MAKE) --no-print-directory eco-netlist-benches ECO_BENCH_NETLIST=$(PNR_DIR)/10_final.v \
+	  ECO_BENCH_DIR=$(ECO_DIR)/netlist_benches_release
+	$(PYTHON) scripts/eco_bench_judge.py --expect pass $(ECO_DIR)/netlist_benches_release/patched/*.log; \
+	  test $$? -eq 1 || { echo "eco-netlist-benches-release: the patched bench was not refused"; exit 1; }
+	$(PYTHON) scripts/eco_bench_judge.py --expect id-only $(ECO_DIR)/netlist_benches_release/locked/*.log; \
+	  test $$? -eq 1 || { echo "eco-netlist-benches-release: the locked bench was not refused"; exit 1; }
+	@echo "eco-netlist-benches-release: both verdicts refuse the release netlist"
+
+# -----------------------------------------------------------------------------
+# Sign-off, measurements and views of the change's layout
+# -----------------------------------------------------------------------------
+
+eco-signoff:
+	signoff run $(ECO_CONFIG) -j 6 $(SIGNOFF_ARGS)
+
+# The measurements that a layout without stages of its own can take: the
+# stage estimates, margins and session spreads belong to the release's flow
+ECO_MEASURE_TARGETS := measure-clock-slew measure-topmetal2 measure-decap measure-scan-shift measure-reset-x \
+                       measure-spares measure-power measure-clock-branches
+eco-measure: eco-sources
+	$(MAKE) --no-print-directory measure MEASURE_TARGETS="$(ECO_MEASURE_TARGETS)" \
+	  MEASURE_PNR=$(ECO_PNR) MEASURE_SIGNOFF=$(ECO_SIGNOFF) MEASURE_DIR=$(ECO_DIR)/measure \
+	  POWER_DIR=$(ECO_DIR)/measure/power RESET_X_DIR=$(ECO_DIR)/measure/reset_x \
+	  RESET_X_RTL="$(ECO_RTL)" POWER_BENCH="$(ECO_SRC)/tb/sfdec_tb_pkg.sv $(ECO_SRC)/tests/power/tb_power.sv" \
+	  POWER_TESTBENCH="$(ECO_SRC)/tb/sfdec_tb_pkg.sv $(ECO_SRC)/tb/sfdec_tb.sv" \
+	  SCAN_STITCH_LOG=$(PNR_DIR)/logs/5_stitch.log SPARES_REPORT=$(PNR_DIR)/reports/6_place_spares.rpt \
+	  SPARES_TAKEN=$(ECO_PNR)/reports/11_metal_change.rpt
+
+eco-handoff: eco-gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_SOURCE=$(ECO_PNR) HANDOFF_SIGNOFF=$(ECO_SIGNOFF)/parasitics \
+	  HANDOFF_ROOT=$(ECO_DIR)/handoff
+
+# -----------------------------------------------------------------------------
+# The change and every check of it, after the release's sign-off
+# -----------------------------------------------------------------------------
+
+ECO_CHECKS := eco-measure eco-netlist-benches eco-netlist-benches-release eco-equiv gds-compare gds-compare-fault
+eco:
+	$(MAKE) --no-print-directory eco-layout eco-synth
+	status=0; \
+	signoff run $(ECO_CONFIG) -j 6 $(SIGNOFF_ARGS) || status=1; \
+	for target in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target GDS_BEFORE=$(PNR_DIR)/10_final.gds GDS_AFTER=$(ECO_PNR)/10_final.gds \
+	    GDS_COMPARE_DIR=$(ECO_DIR)/gds_compare \
+	    || { echo "eco: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
