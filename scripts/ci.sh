@@ -39,6 +39,9 @@ step flow-ci      make flow-ci
 step equiv        make equiv
 step early        make early
 
+# Metal change: the patches apply and the patched bench passes on the patched RTL
+step eco-bench    make eco-bench
+
 # Reset to known control outputs, and a flush of every scan chain
 step reset-x      make measure-reset-x-rtl
 step scan-shift   python3 scripts/scan_shift.py --netlist build/pnr/5_stitch.v

@@ -3,7 +3,7 @@
 # =============================================================================
 
 MEASURE_PNR     ?= build/pnr
-MEASURE_DIR     := build/measure
+MEASURE_DIR     ?= build/measure
 MEASURE_SIGNOFF ?= build/signoff/sfdec
 RESET_X_NETLIST ?= $(MEASURE_PNR)/10_final.v
 
@@ -61,10 +61,13 @@ measure-session-spread:
 	  --pnr $(MEASURE_PNR) || failed=1; \
 	exit $$failed
 
-# Spare cells as placement put them: present, tied, open and untouched
+# Spare cells as placement put them: present, tied, open and untouched, but
+# for those that a metal change took into use
+SPARES_REPORT ?= $(MEASURE_PNR)/reports/6_place_spares.rpt
+SPARES_TAKEN  ?=
 measure-spares:
 	$(PYTHON) scripts/check_spares.py $(MEASURE_PNR)/10_final.def --netlist $(MEASURE_PNR)/10_final.v \
-	  --report $(MEASURE_PNR)/reports/6_place_spares.rpt
+	  --report $(SPARES_REPORT) $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))
 
 # Slew at every clock tree pin, both modes and three corners
 measure-clock-slew:
@@ -93,9 +96,10 @@ power-sources:
 # Simulation
 # -----------------------------------------------------------------------------
 
+SCAN_STITCH_LOG ?= $(MEASURE_PNR)/logs/5_stitch.log
 measure-scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(MEASURE_PNR)/10_final.v \
-	  --stitch-log $(MEASURE_PNR)/logs/5_stitch.log --out $(MEASURE_DIR)/scan_shift
+	  --stitch-log $(SCAN_STITCH_LOG) --out $(MEASURE_DIR)/scan_shift
 
 # -----------------------------------------------------------------------------
 # Antennas, with diodes that only a higher metal joins not counted
