@@ -63,3 +63,11 @@ foreach path_delay {max min} {
     $stage $def_file
 }
 puts "fresh_timing: $mode at the $corner corner of $def_file"
+
+# Paths into named pins, such as the registers of a change
+if {[info exists ::env(FRESH_TO)]} {
+  foreach path_delay {max min} {
+    report_checks -path_delay $path_delay -to [get_pins $::env(FRESH_TO)] -group_path_count 4 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 3 > ${prefix}_to_$path_delay.rpt
+  }
+}
