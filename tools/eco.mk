@@ -12,7 +12,7 @@ ECO_SIGNOFF  := build/signoff/sfdec-eco
 ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
 .PHONY: eco eco-sources eco-synth eco-layout eco-gds eco-image eco-equiv eco-bench eco-netlist-benches \
-        eco-netlist-benches-release \
+        eco-netlist-benches-release eco-paths \
         eco-signoff eco-measure eco-handoff
 
 # -----------------------------------------------------------------------------
@@ -117,6 +117,20 @@ eco-netlist-benches-release:
 	  test $$? -eq 1 || { echo "eco-netlist-benches-release: the locked bench was not refused"; exit 1; }
 	@echo "eco-netlist-benches-release: both verdicts refuse the release netlist"
 
+# Paths into the changed register on both layouts, each mode at each corner
+# timed as sign-off reads it, on the layouts' own extraction
+ECO_PATH_PINS := u_ring.read_data?0?*/D
+eco-paths:
+	@mkdir -p $(ECO_DIR)/paths
+	for layout in release:$(PNR_DIR) eco:$(ECO_PNR); do \
+	  for mode in func shift; do for corner in slow fast; do echo $$layout:$$mode:$$corner; done; done; \
+	done | xargs -P 4 -I{} sh -c 'IFS=:; set -- $$1; \
+	  FRESH_DEF=$$2/10_final.def FRESH_SPEF=$$2/10_final_$$4.spef FRESH_MODE=$$3 FRESH_CORNER=$$4 FRESH_STAGE=$$1 \
+	  FRESH_OUT=$(ECO_DIR)/paths/$${1}_$${3}_$$4 FRESH_TO="$(ECO_PATH_PINS)" \
+	  openroad -exit -no_init -no_splash -threads 1 flow/fresh_timing.tcl > $(ECO_DIR)/paths/$${1}_$${3}_$$4.log 2>&1 \
+	  || { echo "eco-paths: $$1 $$3 $$4 failed"; exit 255; }' - {}
+	@grep -H "slack" $(ECO_DIR)/paths/*_to_*.rpt
+
 # -----------------------------------------------------------------------------
 # Sign-off, measurements and views of the change's layout
 # -----------------------------------------------------------------------------
@@ -145,7 +159,7 @@ eco-handoff: eco-gds
 # The change and every check of it, after the release's sign-off
 # -----------------------------------------------------------------------------
 
-ECO_CHECKS := eco-measure eco-netlist-benches eco-netlist-benches-release eco-equiv gds-compare gds-compare-fault
+ECO_CHECKS := eco-paths eco-measure eco-netlist-benches eco-netlist-benches-release eco-equiv gds-compare gds-compare-fault
 eco:
 	$(MAKE) --no-print-directory eco-layout eco-synth
 	status=0; \
