@@ -134,6 +134,7 @@ proc spare_of {set_name kind} {
 # driver and the nearest copy of the select term into the gate, and from the
 # gate's inverter to the register
 set changes {}
+set added   {}
 foreach bit $revision_bits {
   set register [read_register $bit]
   set load_net [pin_net $register D]
@@ -141,10 +142,11 @@ foreach bit $revision_bits {
   set source   [location [driver_of $load_net]]
   set best {}
   foreach set_name [lsort -unique [lmap name [dict keys $spares] { join [lrange [split $name _] 0 1] _ }]] {
-    set gate [location [[spare_of $set_name nor2] findITerm Y]]
+    set gate     [location [[spare_of $set_name nor2] findITerm Y]]
+    set inverter [location [[spare_of $set_name inv] findITerm Y]]
     foreach select $select_nets {
       set from_select [distance [location [driver_of $select]] $gate]
-      set wires [list [distance $source $gate] $from_select [distance $gate $sink]]
+      set wires [list [distance $source $gate] $from_select [distance $inverter $sink]]
       set total [expr [join $wires +]]
       if {![llength $best] || $total < [lindex $best 0]} { set best [list $total $set_name $select $wires] }
     }
@@ -154,7 +156,9 @@ foreach bit $revision_bits {
     if {$wire > $spare_reach} { error "metal_eco: set $set_name needs a wire of $wire um, beyond the reach" }
   }
   lappend changes $bit $register $load_net $select $set_name
-  puts [format "metal_eco: bit %d from set %s, added wires %s um" $bit $set_name [join $wires { }]]
+  dict set added $bit $wires
+  puts [format "metal_eco: bit %d from set %s, added wires %s um" $bit $set_name \
+    [join [lmap wire $wires { format %.1f $wire }] {, }]]
 }
 
 # -----------------------------------------------------------------------------
@@ -205,6 +209,8 @@ puts $handle "# Written by flow/metal_eco.tcl from $base_dir/10_final.odb"
 puts $handle "ID select term [join [lmap net $select_nets { $net getName }] {, }] ($select_term)"
 foreach {bit register load_net select set_name} $changes {
   puts $handle "bit $bit register [$register getName] old D net [$load_net getName] select [$select getName] set $set_name"
+  puts $handle "added wires [join [lmap wire [dict get $added $bit] { format %.1f $wire }] {, }] um (old D driver to NOR,\
+    select to NOR, inverter to register)"
 }
 puts $handle ""
 puts $handle [format "%-22s %-18s %10s %10s" cell master x_um y_um]
