@@ -34,8 +34,11 @@ eco-synth: eco-sources
 # The change on the release database, its GDS and its parasitics
 # -----------------------------------------------------------------------------
 
+# The change is made on release 1.5's layout alone: the rebuilt final DEF
+# must carry that release's digest
 eco-layout: 10_final
 	@mkdir -p $(ECO_PNR)/logs
+	sha256sum -c eco/release_1_5_def.sha256 || { echo "eco-layout: $(PNR_DIR)/10_final.def is not release 1.5's"; exit 1; }
 	$(STAGE) 11_metal --in $(PNR_DIR)/10_final.odb $(PNR_DIR)/reports/6_place_spares.rpt flow/metal_eco.tcl \
 	  $(FLOW_COMMON) --out $(ECO_PNR)/10_final.odb $(ECO_PNR)/10_final.def $(ECO_PNR)/10_final.v \
 	  --log $(ECO_PNR)/logs/11_metal.log -- env ECO_DIR=$(ECO_PNR) $(LAYPNR) flow/metal_eco.tcl
