@@ -33,6 +33,11 @@ same views that the layout flow reads. Of the project's own measurements,
 hold margin check on its aim (below), and the spread of the ECO stage's
 timing against sign-off (section 2.1). The others passed.
 
+Release 1.6 is the layout of release 1.5 with one metal-only change, which
+sets bits 7:0 of the ID register to 0x01. Section 8 gives what it changes
+for the SoC and its own figures. Sections 2 to 7 describe the layout of
+release 1.5.
+
 Release 1.5 changes the RTL in one place. The ``ring_clk`` domain is gated
 by eight gates of the clock gate wrapper (*sfdec specification*, section
 8.5), which gate 505 of its 516 flip-flops. The other 11 keep the free
@@ -647,6 +652,15 @@ buffer. With the recovery times of the synchronizers the shares, rounded up
 to 10 ps, fall from 0.95 to 0.87 ns for ``rst_n`` and from 1.06 to 0.87 ns
 for ``ring_rst_n``, so both bounds are looser. A SoC that meets release
 1.4's bounds meets those of release 1.5.
+
+Release 1.6 moves no pin and adds or removes no port. Its sign-off holds
+the pins, their order and the ports to the final DEF of release 1.5. Its
+interface change is the value of the ID register, whose bits 7:0 read 0x01
+in place of 0x00 (section 8). The change touches no net of the reset
+inputs. In run {{R16:run}} the bound from ``rst_n`` holds by
+{{R16:rst_n_slack}} and that from ``ring_rst_n`` by
+{{R16:ring_rst_n_slack}} at the slow corner, so the bounds of release 1.5
+stay.
 
 4.4 Register ring
 -----------------
@@ -1494,7 +1508,8 @@ report of run release_1_5b the spare cells draw no power but their leakage,
 A change that uses the spare cells connects them by new wires in the metal
 layers and leaves every other cell where it is. It changes the block's GDS,
 netlists, parasitics and timing views, which the SoC then takes again, and
-leaves the outline and the pins as they are.
+leaves the outline and the pins as they are. Release 1.6 is such a change
+(section 8).
 
 7.10 Not checked
 ----------------
@@ -1509,5 +1524,98 @@ The items below were not checked on the hand-off views of run release_1_5b.
 * The reset inputs were not compared between the views and flat timing.
 * No timing figure includes the coupling of the wires to the fill, since
   the parasitics are extracted from the DEF.
-* No change was made with the spare cells, so no metal change was routed,
-  timed or checked on this layout.
+* Run release_1_5b made no change with the spare cells. The change of
+  release 1.6 and its checks are given in section 8.
+
+8 Release 1.6
+=============
+
+8.1 Change
+----------
+
+Release 1.6 is the layout of release 1.5 with one metal-only change
+(*sfdec specification*, section 10.7). Bits 7:0 of the ID register, the
+layout revision, read 0x01, so the ID reads 0x5FDEC101 where release 1.5
+reads 0x5FDEC100 (*sfdec interface*, section 3.1). Software reads bits 7:0
+of the ID to tell the two layouts apart. Nothing else in the function
+changes. Two spare cells of one set, a NOR gate and an inverter, are taken
+into use and joined to the ring's read register of bit 0 by new wires on
+Metal1 to Metal5. No cell of release 1.5's layout is added, removed, moved
+or resized, and the decap and fill cells stay.
+
+The figures of this section come from run {{R16:run}}, the release run of
+release 1.6. It rebuilt the layout of release 1.5, whose final DEF had the
+SHA-256 {{R16:base_digest}} (release 1.5: 0e9544ca32d8adc7), made the
+change on it, and ran the change's sign-off, its checks and ``make
+handoff`` for both layouts. The final DEF of release 1.6 has the SHA-256
+{{R16:eco_def_digest}} and its filled GDS {{R16:eco_gds_digest}}. The
+change's sign-off ended {{R16:signoff_verdict}}.
+
+8.2 Views
+---------
+
+``make handoff`` writes the views of release 1.6 to
+``build/eco/handoff/views``, with the names of section 7.1, and checks them
+as section 7.8 describes. What the SoC takes again from release 1.6 is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Release 1.6
+   * - ``sfdec.gds``
+     - Differs from that of release 1.5 on Metal1 to Metal5 and Via1 to
+       Via4 alone ({{R16:gds_layers}}). The cells and the fill on every
+       other layer are those of release 1.5.
+   * - ``sfdec.v``, ``sfdec_lvs.v``
+     - The same instances as in release 1.5. The two spare cells are
+       connected, and the D input of ``u_ring.read_data[0]`` is on the new
+       net ``eco_id_revision_0``.
+   * - ``sfdec_CORNER.spef``
+     - The six rerouted nets differ ({{R16:nets_rerouted}})
+   * - ``sfdec_CORNER.lib``, ``sfdec_MODE_CORNER.sdc``
+     - Written again from the change's layout. The worst setup and hold
+       slacks are {{R16:worst_slacks}}, and the paths into the changed
+       register hold by {{R16:path_slack}}.
+
+What stays as in release 1.5 is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.6
+   * - Outline and keep-out
+     - As in section 5. The change's sign-off holds the outline to the
+       final DEF of release 1.5.
+   * - Pins and ports
+     - As in section 4.2. The change's sign-off holds the pins, their
+       order and the ports to the final DEF of release 1.5.
+   * - Abstract (``sfdec.lef``)
+     - As in section 7.3. The abstract written from the change's layout
+       {{R16:lef_compare}}.
+   * - Constraints
+     - The port budgets of section 4.1 and the bounds of section 7.7
+   * - Power grid
+     - As in section 6.2. The change's sign-off holds TopVia1 and
+       TopMetal1 to the final DEF of release 1.5.
+
+Of the 252 spare logic cells, 250 are left for a later change.
+{{R16:sets_whole}} of the 21 sets are whole, and set {{R16:set}} keeps ten
+of its twelve logic cells.
+
+8.3 Not checked
+---------------
+
+The items below were not checked on release 1.6, in addition to those of
+section 7.10.
+
+* The RC correlation, the stage margins, the hold margins and the spread
+  between the layout stages and sign-off belong to the stages of release
+  1.5's layout, which the change does not run again.
+* The change stage refuses a rebuilt final DEF of release 1.5 that differs
+  from 0e9544ca32d8adc7, so the change is made on the released layout or
+  not at all. Nothing compares the rebuilt database beyond its DEF.

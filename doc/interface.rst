@@ -302,8 +302,8 @@ is given below. The reset values are those after a ring reset.
    * - 0x00
      - ID
      - R
-     - 0x5FDEC100
-     - Constant
+     - 0x5FDEC101 (release 1.5: 0x5FDEC100)
+     - Bits 31:8 constant 0x5FDEC1, bits 7:0 layout revision. See below.
    * - 0x01
      - CONTROL
      - R/W
@@ -348,6 +348,25 @@ is given below. The reset values are those after a ring reset.
      - 0
      - Configuration of subchannel c. Bit 0 ENABLE, bits 12:8 SIZE
        (s), bits 24:16 BASE (word address / 8).
+
+The ID fields are listed below. Bits 7:0 give the layout revision, so that
+software can tell a layout with a metal-only change from the layout that it
+was made on. They read 0x00 in releases 1.0 to 1.5, and each metal-only
+change raises them by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 31:8
+     - DESIGN
+     - 0x5FDEC1 in every release
+   * - 7:0
+     - LAYOUT_REVISION
+     - 0x00 in releases 1.0 to 1.5, 0x01 in release 1.6
 
 The STATUS fields are listed below.
 

@@ -1135,7 +1135,7 @@ the set. A set is 66.24 µm of one row (250.39 µm²).
    * - ``sg13g2_mux2_1``
      - 1
      - A select, or a load enable held by feedback
-   * - ``sg13g2_dfrbpq_1``
+   * - ``sg13g2_sdfrbpq_1``
      - 2
      - An added register bit with its asynchronous clear and scan inputs,
        as the design's registers have
@@ -1249,9 +1249,8 @@ net, driving a net or moved by more than one row (3.78 µm).
 The rows hold decap cells, placed before detailed routing, and fill cells
 in the gaps, and the GDS gets metal and active fill to the kit's density
 rules. A metal change needs no new site, since the spare cells stand
-placed, so the decap and fill cells stay; the change removes the metal fill
-along its new wires and fills again on the layers that it touches, and its
-DRC run includes the density rules.
+placed, so the decap and fill cells stay. The change's GDS is filled again
+by the release's fill step, and its DRC run includes the density rules.
 
 The figures below are from run spares_a, the placement and clock tree
 stages of commit f577f87 with and without the spare cells, with the first
@@ -1296,6 +1295,154 @@ took the 24 spare buffers and the removal of unused logic took all 384
 cells. With the spare cells in, the clock tree stage's netlist is proved
 equal to the RTL, and the scan shift simulation through the six chains and
 the four-state reset simulation pass.
+
+10.7 Metal-only changes
+-----------------------
+
+A metal-only change corrects a released layout in the metal layers alone,
+with the spare cells of section 10.6. It starts from the routed database of
+the release, which the flow rebuilds from that release's RTL, constraints
+and layout scripts, all left as they are. The rebuilt final DEF must carry
+the release's SHA-256, so that the change is made on the released layout
+(release 1.5: 0e9544ca32d8adc7). Each metal-only change raises the layout
+revision, bits 7:0 of the ID register, by one (*sfdec interface*,
+section 3.1).
+
+Release 1.6 is the layout of release 1.5 with one such change. It raises
+the layout revision from 0x00 to 0x01, so its ID reads 0x5FDEC101, and
+changes nothing else in the function. The RTL change and the value of the
+ID that the testbenches expect are kept as patches, which are applied to a
+copy of the sources in the build folder, so the sources of release 1.5
+stay as they are. The patched RTL is synthesized only as the reference of
+the equivalence check. The layout keeps its own netlist, which the change
+edits as listed below.
+
+1. The ID select term is found by query. Bits 25 to 31 of the ring's read
+   value belong to the ID alone. Where the ID holds a 1, the read register
+   of such a bit is loaded through an AND-OR gate (D = hold AND Q OR
+   select), and where it holds a 0, through an AND gate (D = hold AND Q).
+   The select inputs of the 1 bits must come from one term, which in
+   release 1.5's layout is one AND gate with a copy and a buffer. The
+   change stops on any other structure.
+2. A spare NOR gate takes the old D net of the read register of bit 0
+   (``u_ring.read_data[0]``) and the select term, and a spare inverter of
+   the same set drives the register's D input from the NOR gate. Bit 0
+   then reads 1 at the ID and as before at every other address.
+3. The taken inputs are freed from their tie nets. The wires of the six
+   touched nets are destroyed: the old D net, the select term's copy, the
+   two tie nets, and the new nets ``eco_id_revision_0_n`` and
+   ``eco_id_revision_0``. The global routes are then updated for them and
+   the six nets are routed in detail. Antennas are cured by the routing
+   alone, since a diode would be an added cell.
+4. The GDS is streamed and filled as release 1.5's flow does, and the
+   parasitics are extracted as sign-off extracts them.
+
+No cell is added, removed, moved or resized, and the decap and fill cells
+stay where they are.
+
+The set is chosen by the wire that the change adds. For each set the three
+added wires are measured as Manhattan distances: from the driver of the old
+D net and from the nearest copy of the select term to the set's NOR gate,
+and from the set's inverter to the register. The set with the least sum is taken, and the change
+stops if one of its wires is longer than the reach of 610 µm
+(section 10.6).
+
+The change is checked as listed below. ``make eco`` runs every check on
+the change, and a check that cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it holds
+   * - Sign-off
+     - The change's own configuration, with the same locked limits. Its
+       frozen table starts from the rebuilt final DEF of release 1.5 and
+       keeps the netlist, the base layers, the placement, the pins and
+       their order, the outline, the ports and the clock tree, and holds
+       TopVia1 and TopMetal1. It excepts the two spare cells and the
+       rewired register. Its goals allow no cell added, removed, moved or
+       resized, and it reports the number of rerouted nets.
+   * - Equivalence
+     - The change's netlist against the patched RTL. Against the RTL of
+       release 1.5 the same check failed at ``ring_out_data[0]`` in run
+       {{R16:equiv_frozen_run}}.
+   * - Testbench on the netlist
+     - The twelve runs of section 12.1 on the change's netlist with the
+       kit's cell models. The patched testbench must pass, and the
+       testbench of release 1.5 must fail on ID reads alone. On the netlist
+       of release 1.5 both verdicts must refuse.
+   * - GDS comparison
+     - The change's GDS against that of release 1.5, layer by layer.
+       Shapes may differ on Metal1 to Metal5 and Via1 to Via4 alone, so
+       nothing below Metal1 (Cont included) and nothing on TopVia1 and
+       TopMetal1 changes, and no cell is placed, removed or altered. A
+       second comparison moves one Activ fill shape in a copy of the
+       change's GDS and must fail on it.
+   * - Paths into the changed register
+     - Setup and hold into ``u_ring.read_data[0]`` on both layouts, in
+       each mode at each corner, each timed in a session of its own on the
+       layout's own extraction
+   * - Spare cells
+     - The spare cell check with the cells taken into use. The taken cells
+       must be spare cells of the placement report, unmoved, off the tie
+       nets and loaded, and every other spare cell must stay as
+       section 10.6 requires.
+   * - Measurements
+     - Those that a layout without stages of its own can take: clock slew
+       at every pin of the tree, the TopMetal2 check, the decap report, the
+       scan shift simulation, the four-state reset simulation, spare cells,
+       power and the clock network by branch. The RC correlation, the
+       stage margins, the hold margins and the spread between the stages
+       and sign-off measure release 1.5's stages and are not repeated.
+
+The change takes two of the 252 spare logic cells, a NOR gate and an
+inverter of one set. That set keeps the other ten of its logic cells, and
+the other sets stay whole. The figures of release run {{R16:run}} are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Figure
+     - Value
+   * - Final DEF of the rebuilt release 1.5 (SHA-256, first 16 digits)
+     - {{R16:base_digest}}
+   * - ID select term, its nets
+     - {{R16:select_term}}
+   * - Set taken, and the places of its NOR gate and inverter
+     - {{R16:set}}, {{R16:spare_places}}
+   * - Added wires from the old D driver, from the select term and to the
+       register
+     - {{R16:added_wires}}
+   * - Sets left whole
+     - {{R16:sets_whole}} of 21
+   * - Cells added, removed, moved and resized
+     - {{R16:cells_changed}}
+   * - Nets rerouted
+     - {{R16:nets_rerouted}}
+   * - Routing violations and antenna violations after the route
+     - {{R16:route_violations}}
+   * - Layers that differ in the GDS
+     - {{R16:gds_layers}}
+   * - Sign-off verdict of the change
+     - {{R16:signoff_verdict}}
+   * - Equivalence against the patched RTL
+     - {{R16:equiv}}
+   * - Testbench runs on the change's netlist, patched and release 1.5
+       testbench
+     - {{R16:netlist_benches}}
+   * - Worst setup and hold slack into ``u_ring.read_data[0]``, release 1.5
+       and release 1.6
+     - {{R16:path_slack}}
+   * - Final DEF and filled GDS of release 1.6 (SHA-256, first 16 digits)
+     - {{R16:eco_def_digest}}, {{R16:eco_gds_digest}}
+
+A later metal-only change follows the same steps with patches of its own
+and raises the layout revision to 0x02 (*sfdec layout flow and technology
+set-up*, section 18).
 
 11 Timing budgets
 =================
@@ -1400,6 +1547,14 @@ the model. Its runs are listed below.
    * - lockloss
      - Correctable header errors in lock, then failing headers until the
        lock drops, and lock regained
+
+A second testbench, written from this specification apart from the RTL
+units, puts uncorrectable codewords into every subchannel and checks the
+uncorrectable mark, bit 3 of ``m_axis_tuser``, on every beat, and the stream
+and counters besides. It counts for the coverage and mutant runs, where it
+catches the mutant that holds ``done_failed`` at 0, which the first
+testbench leaves since it marks codewords uncorrectable on subchannels 0 and
+1 alone. A release run of the sign-off counts the first testbench alone.
 
 The workload run prints two figures, which are held to the limits below.
 
@@ -1531,7 +1686,8 @@ frozen design is listed below.
        since release 1.3, whose synthesis gates load enables
        (section 8.5)
    * - Spare cells, added at placement
-     - 276 logic cells and 115 tie cells in 23 sets (section 10.6)
+     - 276 logic cells and 115 tie cells in 23 sets in release 1.4, 252
+       and 105 in 21 sets since release 1.5 (section 10.6)
    * - Die
      - 1,942.08 × 1,387.26 µm
    * - Core
