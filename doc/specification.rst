@@ -1551,10 +1551,13 @@ the model. Its runs are listed below.
 A second testbench, written from this specification apart from the RTL
 units, puts uncorrectable codewords into every subchannel and checks the
 uncorrectable mark, bit 3 of ``m_axis_tuser``, on every beat, and the stream
-and counters besides. It counts for the coverage and mutant runs, where it
-catches the mutant that holds ``done_failed`` at 0, which the first
-testbench leaves since it marks codewords uncorrectable on subchannels 0 and
-1 alone. A release run of the sign-off counts the first testbench alone.
+and counters besides. Most of its marked superframes carry a single
+uncorrectable codeword, at positions and times spread so that each lane
+decodes a lone bad codeword of each subchannel. It counts for the coverage
+and mutant runs, where it catches the mutant that holds one lane's part of
+one subchannel's ``done_failed`` at 0, which the first testbench leaves
+since it marks codewords uncorrectable on subchannels 0 and 1 alone. A
+release run of the sign-off counts the first testbench alone.
 
 The workload run prints two figures, which are held to the limits below.
 

@@ -9,7 +9,7 @@ module sfdec_uncorrectable_tb;
   // Settings
   // ===========================================================================
 
-  localparam int ROUNDS      = 4;
+  localparam int ROUNDS      = 15;
   localparam int READY_PCT   = 80;
   localparam int CORE_RESET  = 60;    // clk cycles
   localparam int RING_RESET  = 14;    // ring_clk cycles
@@ -138,11 +138,11 @@ module sfdec_uncorrectable_tb;
   // A codeword with more than 10 erasures is left as received whatever its
   // data and errors, so uncorrectable codewords get 11 to 16 erasures and no
   // miscorrection can clear their mark. Correctable ones keep 2e + f <= 10.
-  function automatic void plan_superframe(int c, bit marked);
+  function automatic void plan_superframe(int c, int bad_list [$]);
     int         s;
-    int         picks;
     int         j;
     int         located;
+    bit         marked;
     bit         bad [];
     logic [7:0] clean [];
     sym_t       received [];
@@ -154,16 +154,9 @@ module sfdec_uncorrectable_tb;
 
     s = SIZES[c];
     bad = new[s];
-    if (marked) begin
-      picks = rng.range(1, s < 3 ? s : 3);
-      while (picks > 0) begin
-        j = rng.below(s);
-        if (!bad[j]) begin
-          bad[j] = 1;
-          picks--;
-        end
-      end
-    end
+    foreach (bad_list[i])
+      bad[bad_list[i]] = 1;
+    marked = bad_list.size() > 0;
 
     // Fault pattern per codeword, header rows left clean
     fault = new();
@@ -211,6 +204,42 @@ module sfdec_uncorrectable_tb;
     sfcode::split_frames(s, received, plan[c]);
   endfunction
 
+  // A lone uncorrectable codeword leaves the mark to the one lane that
+  // decodes it, so four of every five marked superframes carry exactly one.
+  // Its column alternates between the start and the end, one step further in
+  // each time, to reach even and odd, early and late columns.
+  int marked_count [8];
+  int lone_count [8];
+
+  function automatic void pick_bad(int c, ref int bad_list [$]);
+    int s;
+    int j;
+    int k;
+    int picks;
+
+    s = SIZES[c];
+    marked_count[c]++;
+
+    // Two or three
+    if (marked_count[c] % 5 == 3) begin
+      picks = rng.range(2, 3);
+      if (picks > s)
+        picks = s;
+      while (bad_list.size() < picks) begin
+        j = rng.below(s);
+        if (!(j inside {bad_list}))
+          bad_list.push_back(j);
+      end
+      return;
+    end
+
+    // One, walking in from both ends
+    k = lone_count[c];
+    lone_count[c]++;
+    j = (k / 2) % s;
+    bad_list.push_back(k % 2 == 0 ? j : s - 1 - j);
+  endfunction
+
   // ===========================================================================
   // Viterbi link driver
   // ===========================================================================
@@ -233,34 +262,45 @@ module sfdec_uncorrectable_tb;
       end
     end
 
-  // One CIF: every subchannel's next frame, bytes of the subchannels mixed
-  task automatic send_cif();
+  // One CIF: every subchannel's next frame, bytes of the subchannels mixed.
+  // In the CIF that closes the superframes, each frame goes before the mixed
+  // bytes, among them or after them at random, so the superframes complete
+  // at different times and find the lanes idle or busy.
+  task automatic send_cif(bit closing);
     frame_t frame;
     sym_t   lists [8][$];
+    int     group [8];
     int     left;
     int     pick;
     int     c;
     bit     first;
 
-    left = 0;
     for (c = 0; c < 8; c++) begin
       frame = plan[c].pop_front();
       foreach (frame.bytes[i])
         lists[c].push_back(frame.bytes[i]);
-      left += lists[c].size();
+      group[c] = closing ? rng.below(3) : 1;
     end
 
+    // Early frames, mixed bytes, late frames
     first = 1;
-    while (left > 0) begin
-      pick = rng.below(left);
-      c = 0;
-      while (pick >= lists[c].size()) begin
-        pick -= lists[c].size();
-        c++;
+    for (int g = 0; g < 3; g++) begin
+      left = 0;
+      for (c = 0; c < 8; c++)
+        if (group[c] == g)
+          left += lists[c].size();
+      while (left > 0) begin
+        pick = rng.below(left);
+        c = 0;
+        while (group[c] != g || pick >= lists[c].size()) begin
+          if (group[c] == g)
+            pick -= lists[c].size();
+          c++;
+        end
+        link_queue.push_back({first, 3'(c), lists[c].pop_front()});
+        first = 0;
+        left--;
       end
-      link_queue.push_back({first, 3'(c), lists[c].pop_front()});
-      first = 0;
-      left--;
     end
   endtask
 
@@ -426,6 +466,7 @@ module sfdec_uncorrectable_tb;
 
   initial begin
     logic [31:0] status;
+    int          bad_list [$];
     int          base;
     int          polls;
     int          waited;
@@ -437,11 +478,14 @@ module sfdec_uncorrectable_tb;
     rng_ready = new(seed + 29);
     sfcode::gf_init();
 
-    // Each subchannel alternates marked and unmarked superframes, and half
-    // of the subchannels are marked in any round
+    // One unmarked superframe in three, out of step between subchannels
     for (int r = 0; r < ROUNDS; r++)
-      for (int c = 0; c < 8; c++)
-        plan_superframe(c, (r + c) % 2 == 1);
+      for (int c = 0; c < 8; c++) begin
+        bad_list.delete();
+        if ((r + c) % 3 != 0)
+          pick_bad(c, bad_list);
+        plan_superframe(c, bad_list);
+      end
     $display("sfdec_uncorrectable_tb: seed %0d, %0d superframes, %0d marked, %0d uncorrectable codewords",
              seed, superframes_planned, marked_planned, bad_codewords);
 
@@ -473,7 +517,7 @@ module sfdec_uncorrectable_tb;
     for (int f = 0; f < 5 * ROUNDS; f++) begin
       while (link_queue.size() > 32)
         @(posedge clk);
-      send_cif();
+      send_cif(f % 5 == 4);
     end
 
     // Drain
@@ -508,8 +552,8 @@ module sfdec_uncorrectable_tb;
 
   // Watchdog, about four times the run
   initial begin
-    #(3_000_000.0);
-    $fatal(1, "watchdog: 3 ms of simulated time");
+    #(8_000_000.0);
+    $fatal(1, "watchdog: 8 ms of simulated time");
   end
 
 endmodule
