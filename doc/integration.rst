@@ -657,10 +657,8 @@ Release 1.6 moves no pin and adds or removes no port. Its sign-off holds
 the pins, their order and the ports to the final DEF of release 1.5. Its
 interface change is the value of the ID register, whose bits 7:0 read 0x01
 in place of 0x00 (section 8). The change touches no net of the reset
-inputs. In run {{R16:run}} the bound from ``rst_n`` holds by
-{{R16:rst_n_slack}} and that from ``ring_rst_n`` by
-{{R16:ring_rst_n_slack}} at the slow corner, so the bounds of release 1.5
-stay.
+inputs or a cell on their paths, so the bounds of release 1.5 stay. They
+were not computed again for release 1.6.
 
 4.4 Register ring
 -----------------
@@ -1543,13 +1541,13 @@ into use and joined to the ring's read register of bit 0 by new wires on
 Metal1 to Metal5. No cell of release 1.5's layout is added, removed, moved
 or resized, and the decap and fill cells stay.
 
-The figures of this section come from run {{R16:run}}, the release run of
+The figures of this section come from run release_1_6b, the release run of
 release 1.6. It rebuilt the layout of release 1.5, whose final DEF had the
-SHA-256 {{R16:base_digest}} (release 1.5: 0e9544ca32d8adc7), made the
+SHA-256 0e9544ca32d8adc7 (release 1.5: 0e9544ca32d8adc7), made the
 change on it, and ran the change's sign-off, its checks and ``make
 handoff`` for both layouts. The final DEF of release 1.6 has the SHA-256
-{{R16:eco_def_digest}} and its filled GDS {{R16:eco_gds_digest}}. The
-change's sign-off ended {{R16:signoff_verdict}}.
+a4f9b09740116580 and its filled GDS 99e68ab8b326e36d. The
+change's sign-off ended SIGNOFF OPEN with 28 checks passing and drc open on TM2.c alone, as release 1.5's.
 
 8.2 Views
 ---------
@@ -1567,18 +1565,18 @@ listed below.
      - Release 1.6
    * - ``sfdec.gds``
      - Differs from that of release 1.5 on Metal1 to Metal5 and Via1 to
-       Via4 alone ({{R16:gds_layers}}). The cells and the fill on every
+       Via4 alone (Metal1 to Metal5, Via1 to Via4 and the metal fill of Metal2 to Metal5, by the layer comparison of the two filled GDS files). The cells and the fill on every
        other layer are those of release 1.5.
    * - ``sfdec.v``, ``sfdec_lvs.v``
      - The same instances as in release 1.5. The two spare cells are
        connected, and the D input of ``u_ring.read_data[0]`` is on the new
        net ``eco_id_revision_0``.
    * - ``sfdec_CORNER.spef``
-     - The six rerouted nets differ ({{R16:nets_rerouted}})
+     - The six rerouted nets differ (six nets, 419.9 µm of wire and 31 vias added in all)
    * - ``sfdec_CORNER.lib``, ``sfdec_MODE_CORNER.sdc``
      - Written again from the change's layout. The worst setup and hold
-       slacks are {{R16:worst_slacks}}, and the paths into the changed
-       register hold by {{R16:path_slack}}.
+       slacks are those of release 1.5 in func (setup +1.029 ns at the slow corner, hold +0.064 ns at the fast one) and in shift within 6 ps of them (hold +0.060 ns at the fast corner), and the paths into the changed
+       register hold by +31.564 ns of setup at the slow corner and +0.420 ns of hold at the fast one on ``ring_clk``.
 
 What stays as in release 1.5 is listed below.
 
@@ -1596,7 +1594,7 @@ What stays as in release 1.5 is listed below.
        order and the ports to the final DEF of release 1.5.
    * - Abstract (``sfdec.lef``)
      - As in section 7.3. The abstract written from the change's layout
-       {{R16:lef_compare}}.
+       equals release 1.5's but for its header lines.
    * - Constraints
      - The port budgets of section 4.1 and the bounds of section 7.7
    * - Power grid
@@ -1604,7 +1602,7 @@ What stays as in release 1.5 is listed below.
        TopMetal1 to the final DEF of release 1.5.
 
 Of the 252 spare logic cells, 250 are left for a later change.
-{{R16:sets_whole}} of the 21 sets are whole, and set {{R16:set}} keeps ten
+20 of the 21 sets are whole, and set spare_08 keeps ten
 of its twelve logic cells.
 
 8.3 Not checked

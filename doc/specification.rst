@@ -1367,7 +1367,7 @@ the change, and a check that cannot run fails.
    * - Equivalence
      - The change's netlist against the patched RTL. Against the RTL of
        release 1.5 the same check failed at ``ring_out_data[0]`` in run
-       {{R16:equiv_frozen_run}}.
+       eco_trial.
    * - Testbench on the netlist
      - The twelve runs of section 12.1 on the change's netlist with the
        kit's cell models. The patched testbench must pass, and the
@@ -1399,7 +1399,7 @@ the change, and a check that cannot run fails.
 
 The change takes two of the 252 spare logic cells, a NOR gate and an
 inverter of one set. That set keeps the other ten of its logic cells, and
-the other sets stay whole. The figures of release run {{R16:run}} are
+the other sets stay whole. The figures of release run release_1_6b are
 listed below.
 
 .. list-table::
@@ -1409,36 +1409,36 @@ listed below.
    * - Figure
      - Value
    * - Final DEF of the rebuilt release 1.5 (SHA-256, first 16 digits)
-     - {{R16:base_digest}}
+     - 0e9544ca32d8adc7
    * - ID select term, its nets
-     - {{R16:select_term}}
+     - the AND gate of ``_03297_``, with the buffered copy ``net5290``
    * - Set taken, and the places of its NOR gate and inverter
-     - {{R16:set}}, {{R16:spare_places}}
+     - spare_08, NOR gate at (938.88, 260.82) µm and inverter at (949.92, 260.82) µm
    * - Added wires from the old D driver, from the select term and to the
        register
-     - {{R16:added_wires}}
+     - 165.7, 45.9 and 178.4 µm
    * - Sets left whole
-     - {{R16:sets_whole}} of 21
+     - 20 of 21
    * - Cells added, removed, moved and resized
-     - {{R16:cells_changed}}
+     - 0, 0, 0 and 0
    * - Nets rerouted
-     - {{R16:nets_rerouted}}
+     - 6
    * - Routing violations and antenna violations after the route
-     - {{R16:route_violations}}
+     - 0 and 0
    * - Layers that differ in the GDS
-     - {{R16:gds_layers}}
+     - Metal1 to Metal5, Via1 to Via4, and the fill of Metal2 to Metal5
    * - Sign-off verdict of the change
-     - {{R16:signoff_verdict}}
+     - SIGNOFF OPEN, drc open on TM2.c alone
    * - Equivalence against the patched RTL
-     - {{R16:equiv}}
+     - equivalent
    * - Testbench runs on the change's netlist, patched and release 1.5
        testbench
-     - {{R16:netlist_benches}}
+     - patched 12 of 12 pass, release 1.5's 12 of 12 fail on ID reads alone
    * - Worst setup and hold slack into ``u_ring.read_data[0]``, release 1.5
        and release 1.6
-     - {{R16:path_slack}}
+     - +32.260 and +0.257 ns, +31.564 and +0.420 ns
    * - Final DEF and filled GDS of release 1.6 (SHA-256, first 16 digits)
-     - {{R16:eco_def_digest}}, {{R16:eco_gds_digest}}
+     - a4f9b09740116580, 99e68ab8b326e36d
 
 A later metal-only change follows the same steps with patches of its own
 and raises the layout revision to 0x02 (*sfdec layout flow and technology

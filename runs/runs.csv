@@ -71,3 +71,6 @@ eco_slew,ECO,,,,,,,"release_1_5a's routed database with the ECO's clock slew ste
 release_1_5a,sign-off,1.01,0.00,0.075,not read,1 (density TM2.c pending as a tool row),not read,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit fab8506 with an empty build; the first release run of 1.5; final DEF 59af3be4ef24f30b; SIGNOFF OPEN, 27 checks pass; typical skew 0.143 ns; 439 hold cells (4 placement, 2 clock tree, 433 global route) over the target of 400, with margins of 0.09 and 0.14 ns from run_t3; clock slew measurement fails at the slow corner, 206.4 ps behind a buf_8 at the top of the tree; hold margin check passes (0.039 and 0.083 ns lost); setup margins and the stages against sign-off (0.0043 ns) pass; sign-off power 6.760 mW, corrected workload 5.550 mW, idle 3.488 mW, in use 3.495 mW; handoff 68 PASS; 21 spare sets; not released"
 release_1_5b,sign-off,1.03,0.00,0.063,not read,1 (density TM2.c pending as a tool row),1284807,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit 7da2e93 with an empty build; release 1.5; final DEF 0e9544ca32d8adc7, GDS f851c75f5588328e; SIGNOFF OPEN, 27 checks pass; the ECO sized up the top tree buffer (buf_8 to buf_16) for the clock slew limit; clock slew 182.8 ps at slow, within 205 ps; 373 hold cells; typical skew 0.1503 ns (target 0.15 missed by 0.3 ps); hold margins and setup margins pass; hold aim 0.022 ns and the ECO's after-repair session 0.0089 ns from sign-off fail, the final stage within 0.0037 ns; sign-off power 6.768 mW, corrected workload 5.558 mW, idle 3.497 mW, in use 3.504 mW; handoff 68 PASS; 21 spare sets"
 release_1_5c,GDS,,,,,,,"commit e69a62d: release_1_5b's flow with the evening-out pass after the split, as an attempt at the typical skew; the pass undid its only round (estimated skew of clk 276.9 ps before, 288.7 ps after); stopped at the GDS, the pass taken out again in commits e13278a and 538a7af"
+eco_trial,metal change,1.03,0.00,0.060,not read,1 (density TM2.c; the pending row then named sfdec alone),1284807,"the metal change's first whole run, on release_1_5b's final database (DEF 0e9544ca32d8adc7): set spare_08, nor2 and inverter taken, 6 nets rerouted, 0 cells added, removed, moved or resized, final DEF a4f9b09740116580; the change's sign-off ended FAIL on drc TM2.c, which the tool row did not cover under the name sfdec-eco, and on record, which had no row yet; the second bench's first version left mutant sfdec_jobs.sv:159 (lane 0's part of subchannel 2) alive; GDS comparison passes, metal layers alone; eco-measure passes"
+release_1_6a,sign-off,,,,,,,"make signoff SIGNOFF_ARGS=--record from a clean checkout of commit d79ec5f with an empty build; stopped in release 1.5's sign-off once the trial showed that the TM2.c tool row did not cover the change's configuration (widened in commit 4c05c65)"
+release_1_6b,metal change,1.03,0.00,0.060,not read,1 (density TM2.c pending as a tool row),1284807,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit 4c05c65 with an empty build; release 1.6; release 1.5 rebuilt with final DEF 0e9544ca32d8adc7 and GDS f851c75f5588328e, its sign-off SIGNOFF OPEN (27 pass) with every figure of release_1_5b; the change took spare_08_nor2_0 and spare_08_inv_0 (added wires 165.7, 45.9, 178.4 um), rerouted 6 nets, 0 cells added, removed, moved or resized; final DEF a4f9b09740116580, GDS 99e68ab8b326e36d; the change's sign-off SIGNOFF OPEN, 28 pass, frozen passes; equivalence, netlist bench runs, GDS layer comparison (metal layers alone), spare check (20 of 21 sets whole) and measurements pass; worst shift hold 0.060 ns (release 1.5 0.063); handoff 68 PASS for each layout; mutant and coverage checks run again in the same build from commit 4767313 with the revised second bench: 96.7 % of all mutants, sfdec_jobs.sv:159 caught"

@@ -17,3 +17,21 @@ sfdec,setup_slack_ns,1.02901
 sfdec,synth_cells,28860
 sfdec,timed_endpoints,28046
 sfdec,wire_length_um,2.02817e+06
+sfdec-eco,bench_codeword_cycles,123
+sfdec-eco,bench_correction_cycles,1659
+sfdec-eco,bench_full_load_codeword_cycles,123
+sfdec-eco,bench_full_load_correction_cycles,1676
+sfdec-eco,cell_area_um2,647048
+sfdec-eco,core_area_um2,2.66624e+06
+sfdec-eco,die_area_um2,2.69417e+06
+sfdec-eco,die_aspect,1.39994
+sfdec-eco,excepted_endpoints,456
+sfdec-eco,exceptions,12
+sfdec-eco,hold_slack_ns,0.060359
+sfdec-eco,max_delays_ns,48.7
+sfdec-eco,period_ns,8.7
+sfdec-eco,power_mw,6.76841
+sfdec-eco,setup_slack_ns,1.02901
+sfdec-eco,synth_cells,28799
+sfdec-eco,timed_endpoints,28046
+sfdec-eco,wire_length_um,2.02859e+06
