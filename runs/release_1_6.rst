@@ -244,6 +244,10 @@ The GDS comparison's report of release_1_6b is quoted below. ::
     Library cells: 143 compared, 0 differ
     gds_compare: PASS, changes only on Metal1.drawing, Metal2.drawing, ...
 
+The change report and the comparison's report of the run are kept in
+``runs/data/eco``, and the power summary of the change's layout in
+``runs/data/power/release_1_6.txt``.
+
 The fill step filled the whole GDS again. Its Activ, GatPoly and Metal1
 fill came out as release 1.5's, and it moved metal fill on Metal2 to
 Metal5 around the new wires.
