@@ -320,7 +320,8 @@ below. A case is closed when its covering run or record passes.
        ``sg13g2_nor2_1`` 323 µm, ``sg13g2_nand4_1`` 229 µm): a change from
        a weak gate farther away takes a spare buffer near its source first,
        or spends the slack.
-     - Section 10.6
+     - Section 10.6; release_1_6b's change drove 165.7 µm from a
+       ``sg13g2_o21ai_1`` on ``ring_clk``, with 31.564 ns of setup left
    * - R29
      - A spare flip-flop taken into use has no clock: from its group's
        leaf gate over 100 µm of wire its clock pin sees 278 ps of slew at
@@ -345,8 +346,9 @@ below. A case is closed when its covering run or record passes.
        which a metal change must keep clear of the density rules.
      - medium
      - Section 10.6 states that the decap and fill cells stay and that a
-       change refills the metal on the layers it touches.
-     - Section 10.6
+       change's GDS is filled again by the release's fill step.
+     - The GDS layer comparison and the density rules of DRC in
+       release_1_6b
    * - R32
      - Section 8.5 allows 700 hold cells and section 8.6 aims at 400, and
        run spares_a measured 560 to 594 on release 1.3's tree, not on the
