@@ -50,10 +50,12 @@ SIGNOFF_ARGS=--record` and `make handoff` from a clean checkout of commit
 4c05c65 with an empty `build/` (`runs/release_1_6.rst`). The figures are
 those of the change's layout (final DEF a4f9b09740116580) by its own
 sign-off run and the project's measurements, and where they differ, those
-of the rebuilt release 1.5 (final DEF 0e9544ca32d8adc7) in brackets. The
+of the rebuilt release 1.5 (final DEF 0e9544ca32d8adc7) in parentheses. The
 rebuilt release 1.5 gave every sign-off figure of release 1.5's own release
 run release_1_5b again. Power is at the typical corner on the corrected
-measurement. `runs/runs.csv` lists every run.
+measurement. The mutant row comes from the coverage and mutant checks run
+again in the same build from commit 4767313 with the revised second
+testbench. `runs/runs.csv` lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
