@@ -202,6 +202,11 @@ for the ID: its errors read as below (run ``resets``). ::
     4.983 us  BENCH ERROR: ID is 0x5fdec101, expected 0x5fdec100
     307.183 us  BENCH ERROR: ID read right after both resets is 0x5fdec101, expected 0x5fdec100
 
+The two guards ahead of the change were seen to fail too: a copy of the RTL
+patch whose context line reads another ID stopped ``scripts/eco_sources.py``
+(``Hunk #1 FAILED at 43``, exit 1), and a DEF that is not release 1.5's
+stopped the digest check (``build/pnr/10_final.def: FAILED``).
+
 The testbench's ring monitor names the packet and not its register, so the
 judge takes a last data byte that reads 0x01 for 0x00 as the ID's revision
 bits. No other register's bit 0 changes, which the equivalence check shows.
