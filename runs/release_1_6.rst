@@ -170,7 +170,8 @@ Frozen against release 1.5     netlist, base layers, placement, pins, pin order,
                                three cells all match a change
 Goals                          cells added, removed, moved and resized 0 each; nets rerouted 6       pass
 Equivalence (sign-off)         equiv with the patched synthesis, rtl with the patched RTL            pass
-Equivalence (eqcheck)          the change's netlist against the patched RTL: EQUIVALENT              pass
+Equivalence (own run)          ``make eco-equiv``, the change's netlist against the patched RTL:      pass
+                               equivalent
 Testbench on the netlist       patched bench 12 of 12 runs pass; locked bench 12 of 12 fail, on ID   pass
                                reads alone (4 errors a run, 8 in resets)
 Same runs, release 1.5         patched bench 0 of 12 pass and locked bench 0 of 12 fail on ID reads  refused,

@@ -65,7 +65,7 @@ testbench. `runs/runs.csv` lists every run.
 | Frozen layout | netlist (but the 3 cells of the change), base layers, placement, pins and their order, outline, ports, clock tree, TopVia1, TopMetal1 | unchanged | release_1_6b, frozen |
 | GDS, layer by layer | no shape differs below Metal1 (Cont included), on TopVia1 or TopMetal1 | only Metal1 to Metal5, Via1 to Via4 and metal fill differ | `make gds-compare` |
 | ID register | 0x5FDEC101 on the change, bits 7:0 the layout revision | patched bench passes on the patched RTL and on the change's netlist; locked bench fails on the ID reads alone | release_1_6b, `make eco-netlist-benches` |
-| Equivalence | the change's netlist equals the patched RTL, release 1.5's the frozen RTL | equal (sign-off equiv and rtl, and eqcheck); the change's netlist differs from the frozen RTL at `ring_out_data[0]` | release_1_6b |
+| Equivalence | the change's netlist equals the patched RTL, release 1.5's the frozen RTL | equal (sign-off equiv and rtl, and `make eco-equiv`); the change's netlist differs from the frozen RTL at `ring_out_data[0]` | release_1_6b |
 | Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | ≥ 0 at 8.70 ns; releases 1.5 and 1.6: ≥ +1.00 ns | +1.029 ns | release_1_6b |
 | Hold in func, every corner, 50 ps uncertainty | ≥ 0 | +0.064 ns (fast), +0.129 ns (typical), +0.261 ns (slow) | release_1_6b |
 | Scan shift at 25 MHz, setup and hold | ≥ 0 | +12.76 ns, +0.060 ns (fast; release 1.5 +0.063 ns) | release_1_6b |
