@@ -145,7 +145,6 @@ passed. The lines below are from its log. ::
     measure: failed: measure-rc measure-hold-margins measure-session-spread
     measure: every measurement passed
     eco-netlist-benches-release: both verdicts refuse the release netlist
-    Verdict: EQUIVALENT (exit 0): ...
     gds_compare: PASS, changes only on Metal1.drawing, Metal2.drawing, Metal2.filler, Via1.drawing, ...
     gds-compare-fault: pass, the comparison exits 1 and names Activ.filler
 
@@ -194,8 +193,8 @@ clock branches
 =============================  ====================================================================  ========
 
 The equivalence check was also seen to fail: in the trial, the change's
-netlist against the RTL of release 1.5 gave ``Found difference for PO:
-ring_out_data[0] (index 0)`` and ``Verdict: NOT-EQUIVALENT (exit 1)``. The
+netlist against the RTL of release 1.5 was found not equivalent, with the
+difference at the output ``ring_out_data[0]`` (exit status 1). The
 locked testbench's run on the change's netlist is the check seen failing
 for the ID: its errors read as below (run ``resets``). ::
 
