@@ -40,7 +40,8 @@ The RTL change and the testbenches' expected ID are two patches in
 was synthesized only as the reference of the equivalence checks. Its
 synthesis built bit 0's read value anew (an AND-OR gate fed by a
 three-input NOR) and came out 24 logic cells smaller than release 1.5's
-synthesis, which is why the layout keeps its own netlist and edits it.
+synthesis. A metal-only change cannot take that netlist, so the layout
+edits its own.
 
 ``flow/metal_eco.tcl`` derives the change from the read path's logic in
 the routed netlist. The ring's read register of each bit, ``read_data``,
@@ -49,9 +50,11 @@ to the ID alone, so where the ID holds a 1 (bits 25 to 28 and 30) the
 register is loaded through an AND-OR gate, D = hold AND Q OR select, and
 where it holds a 0 (bits 29 and 31) through an AND gate, D = hold AND Q.
 The script checks that structure and that the select inputs of the 1 bits
-are one term. In release 1.5's netlist the select term is
-the AND gate ``_25591_`` of net ``_03297_`` (inputs ``_03219_``, the address decode, and ``net2246``, the address byte), whose copies are the nets ``_03297_`` (bits 25 and 27) and ``net5290`` (bits 26, 28 and 30, through a buffer of the gate's copy ``_25619_``): the
-address byte at the ID's address. The read value of bit 0 reads 0 at the
+are one term. In release 1.5's netlist the select term is the AND gate
+``_25591_`` of the address decode ``_03219_`` and the address byte strobe
+``net2246``, which drives ``_03297_`` (bits 25 and 27), and its copy
+``_25619_``, which drives ``net5290`` through a buffer (bits 26, 28 and 30).
+The term is the address byte at the ID's address. The read value of bit 0 reads 0 at the
 ID, so ORing the select term into the D input of ``u_ring.read_data[0]``
 makes bit 0 read 1 at the ID and as before at every other address and
 while the register holds.
@@ -60,23 +63,23 @@ The OR takes a spare NOR gate and a spare inverter of one set. The script
 measured, for every set, the three wires that the change adds: from the
 old D net's driver and from the nearest copy of the select term to the NOR
 gate, and from the inverter to the register. It took the set with the
-least sum, spare_08, in the tile of ``u_regs`` south of the hub, whose wires are 165.7, 45.9 and 178.4 µm, each within the reach of
-610 µm. The cells and nets of the change are listed below.
+least sum, spare_08, the set of ``u_regs`` in tile (2, 0), whose wires
+are 165.7, 45.9 and 178.4 µm, each within the reach of 610 µm. The cells and nets of the change are listed below.
 
-=============================  =================  =====================================================
-Cell or net                    Master or kind     Change
-=============================  =================  =====================================================
-``spare_08_nor2_0``            ``sg13g2_nor2_1``  at (938.88, 260.82) µm; A on ``_03167_``, B on
-                                                  ``net5290``, Y on ``eco_id_revision_0_n``
-``spare_08_inv_0``             ``sg13g2_inv_1``   at (949.92, 260.82) µm; A on ``eco_id_revision_0_n``,
-                                                  Y on ``eco_id_revision_0``
-``u_ring.read_data[0]``        register           D moves from ``_03167_`` to ``eco_id_revision_0``
-``_03167_``                    net, rerouted      the old D net, now into the NOR gate
-``net5290``                    net, rerouted      the select term's copy, one load more
-``spare_08_low_0``, ``_1``     tie nets, rerouted three inputs freed from them
-``eco_id_revision_0_n``        new net            NOR gate to inverter
-``eco_id_revision_0``          new net            inverter to the register
-=============================  =================  =====================================================
+==========================  ==================  =====================================================
+Cell or net                 Master or kind      Change
+==========================  ==================  =====================================================
+``spare_08_nor2_0``         ``sg13g2_nor2_1``   at (938.88, 260.82) µm; A on ``_03167_``, B on
+                                                ``net5290``, Y on ``eco_id_revision_0_n``
+``spare_08_inv_0``          ``sg13g2_inv_1``    at (949.92, 260.82) µm; A on ``eco_id_revision_0_n``,
+                                                Y on ``eco_id_revision_0``
+``u_ring.read_data[0]``     register            D moves from ``_03167_`` to ``eco_id_revision_0``
+``_03167_``                 net, rerouted       the old D net, now into the NOR gate
+``net5290``                 net, rerouted       the select term's copy, one load more
+``spare_08_low_0``, ``_1``  tie nets, rerouted  three inputs freed from them
+``eco_id_revision_0_n``     new net             NOR gate to inverter
+``eco_id_revision_0``       new net             inverter to the register
+==========================  ==================  =====================================================
 
 The NOR gate was chosen over ``spare_08_nor2_1`` and the inverter over
 ``spare_08_inv_1`` by name order; the two of each lie in the same row of the
@@ -124,7 +127,7 @@ in release 1.5's sign-off, was stopped and started again as release_1_6b.
 The trial also showed that the second testbench let the mutant at
 ``sfdec_jobs.sv:159`` survive (section 6).
 
-Before the trial, two clean builds of ``make layout`` from commits 4ceafcf
+Two clean builds of ``make layout`` from commits 4ceafcf
 (release 1.5's last record) and 9936ef7 (with the change's scripts, hooks
 and the fresh timing option, which every stage reads) gave the final DEF
 0e9544ca32d8adc7 and the GDS f851c75f5588328e, as release_1_5b did, so the
@@ -132,8 +135,8 @@ stages redo release 1.5 exactly at six threads.
 
 In release_1_6b ``make signoff`` took 128 minutes for release 1.5's
 layout, sign-off and measurements and for the change, its sign-off and its
-checks, and ``make handoff`` took 5 minutes for the views of both layouts. ``make signoff`` ended
-with status 2 because three measurements of release 1.5's stages failed as
+checks, and ``make handoff`` took 5 minutes for the views of both
+layouts. ``make signoff`` ended with status 2 because three measurements of release 1.5's stages failed as
 they did in release_1_5b (RC correlation, the hold aim and the ECO
 session's spread, all in ``signoff/pending``). Every check of the change
 passed. The lines below are from its log. ::
@@ -169,8 +172,7 @@ Frozen against release 1.5     netlist, base layers, placement, pins, pin order,
                                three cells all match a change
 Goals                          cells added, removed, moved and resized 0 each; nets rerouted 6       pass
 Equivalence (sign-off)         equiv with the patched synthesis, rtl with the patched RTL            pass
-Equivalence (own run)          ``make eco-equiv``, the change's netlist against the patched RTL:      pass
-                               equivalent
+Equivalence (own run)          ``make eco-equiv``: the change's netlist equals the patched RTL       pass
 Testbench on the netlist       patched bench 12 of 12 runs pass; locked bench 12 of 12 fail, on ID   pass
                                reads alone (4 errors a run, 8 in resets)
 Same runs, release 1.5         patched bench 0 of 12 pass and locked bench 0 of 12 fail on ID reads  refused,
