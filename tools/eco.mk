@@ -51,14 +51,7 @@ eco-layout: 10_final
 
 # Streamed and filled as the release's GDS is
 eco-gds:
-	$(STAGE) eco_gds --in $(ECO_PNR)/10_final.def flow/merge_gds.py $(KIT_GDS) $(GDS_MAP) \
-	  --out $(ECO_PNR)/10_final_merged.gds --log $(ECO_PNR)/logs/gds.log -- \
-	  $(PYTHON_KLAYOUT) flow/merge_gds.py $(ECO_PNR)/10_final.def $(ECO_PNR)/10_final_merged.gds \
-	  --map $(GDS_MAP) --lef $(KIT_TECH_LEF) $(KIT_LEFS) --cells $(KIT_GDS)
-	$(STAGE) eco_fill --in $(ECO_PNR)/10_final_merged.gds $(ECO_PNR)/10_final.def flow/fill.py \
-	  --out $(ECO_PNR)/10_final.gds --log $(ECO_PNR)/logs/fill.log -- \
-	  $(PYTHON_KLAYOUT) flow/fill.py $(ECO_PNR)/10_final_merged.gds $(ECO_PNR)/10_final.gds \
-	  --def $(ECO_PNR)/10_final.def
+	$(call merged_filled_gds,eco_,$(ECO_PNR))
 
 # The whole layout, and the changed region around the cells taken into use,
 # which needs the GUI's selection to stand out (offscreen)
@@ -85,19 +78,14 @@ eco-bench: eco-sources
 # cell models: the patched bench passes, and the locked bench fails on the
 # ID reads alone
 ECO_BENCH_DIR  ?= $(ECO_DIR)/netlist_benches
-ECO_BENCH_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-ECO_BENCH_MODELS := $(ECO_BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                    $(ECO_BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                    $(ECO_BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                    $(ECO_BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 ECO_BENCH_NETLIST ?= $(ECO_PNR)/10_final.v
 
 eco-netlist-benches: eco-sources
 	@test -f $(ECO_BENCH_NETLIST) || { echo "eco-netlist-benches: $(ECO_BENCH_NETLIST) is missing"; exit 1; }
 	@rm -rf $(ECO_BENCH_DIR); mkdir -p $(ECO_BENCH_DIR)/patched $(ECO_BENCH_DIR)/locked
-	printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(ECO_BENCH_MODELS) $(ECO_BENCH_NETLIST) \
+	printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(SIM_MODELS) $(ECO_BENCH_NETLIST) \
 	  $(ECO_SRC)/tb/sfdec_tb_pkg.sv $(ECO_SRC)/tb/sfdec_tb.sv > $(ECO_BENCH_DIR)/patched/files.f
-	printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(ECO_BENCH_MODELS) $(ECO_BENCH_NETLIST) \
+	printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(SIM_MODELS) $(ECO_BENCH_NETLIST) \
 	  tb/sfdec_tb_pkg.sv tb/sfdec_tb.sv > $(ECO_BENCH_DIR)/locked/files.f
 	for bench in patched locked; do \
 	  { $(foreach run,$(SIM_RUNS),echo "$(run) $(RUN_$(run))";) } | xargs -P 3 -L 1 sh -c \

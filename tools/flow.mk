@@ -90,16 +90,21 @@ KIT_GDS      := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                 $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 GDS_MAP      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-# The merged GDS gets metal and active fill in its top cell for the density rules
-gds: 10_final
-	$(STAGE) gds --in $(PNR_DIR)/10_final.def flow/merge_gds.py $(KIT_GDS) $(GDS_MAP) \
-	  --out $(PNR_DIR)/10_final_merged.gds --log $(PNR_DIR)/logs/gds.log -- \
-	  $(PYTHON_KLAYOUT) flow/merge_gds.py $(PNR_DIR)/10_final.def $(PNR_DIR)/10_final_merged.gds \
+# The merged GDS gets metal and active fill in its top cell for the density
+# rules: stage names $(1)gds and $(1)fill, layout folder $(2)
+define merged_filled_gds
+	$(STAGE) $(1)gds --in $(2)/10_final.def flow/merge_gds.py $(KIT_GDS) $(GDS_MAP) \
+	  --out $(2)/10_final_merged.gds --log $(2)/logs/gds.log -- \
+	  $(PYTHON_KLAYOUT) flow/merge_gds.py $(2)/10_final.def $(2)/10_final_merged.gds \
 	  --map $(GDS_MAP) --lef $(KIT_TECH_LEF) $(KIT_LEFS) --cells $(KIT_GDS)
-	$(STAGE) fill --in $(PNR_DIR)/10_final_merged.gds $(PNR_DIR)/10_final.def flow/fill.py \
-	  --out $(PNR_DIR)/10_final.gds --log $(PNR_DIR)/logs/fill.log -- \
-	  $(PYTHON_KLAYOUT) flow/fill.py $(PNR_DIR)/10_final_merged.gds $(PNR_DIR)/10_final.gds \
-	  --def $(PNR_DIR)/10_final.def
+	$(STAGE) $(1)fill --in $(2)/10_final_merged.gds $(2)/10_final.def flow/fill.py \
+	  --out $(2)/10_final.gds --log $(2)/logs/fill.log -- \
+	  $(PYTHON_KLAYOUT) flow/fill.py $(2)/10_final_merged.gds $(2)/10_final.gds \
+	  --def $(2)/10_final.def
+endef
+
+gds: 10_final
+	$(call merged_filled_gds,,$(PNR_DIR))
 
 routed-image: 10_final
 	IMAGE_DEF=$(PNR_DIR)/10_final.def IMAGE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
