@@ -74,3 +74,6 @@ release_1_5c,GDS,,,,,,,"commit e69a62d: release_1_5b's flow with the evening-out
 eco_trial,metal change,1.03,0.00,0.060,not read,1 (density TM2.c; the pending row then named sfdec alone),1284807,"the metal change's first whole run, on release_1_5b's final database (DEF 0e9544ca32d8adc7): set spare_08, nor2 and inverter taken, 6 nets rerouted, 0 cells added, removed, moved or resized, final DEF a4f9b09740116580; the change's sign-off ended FAIL on drc TM2.c, which the tool row did not cover under the name sfdec-eco, and on record, which had no row yet; the second bench's first version left mutant sfdec_jobs.sv:159 (lane 0's part of subchannel 2) alive; GDS comparison passes, metal layers alone; eco-measure passes"
 release_1_6a,sign-off,,,,,,,"make signoff SIGNOFF_ARGS=--record from a clean checkout of commit d79ec5f with an empty build; stopped in release 1.5's sign-off once the trial showed that the TM2.c tool row did not cover the change's configuration (widened in commit 4c05c65)"
 release_1_6b,metal change,1.03,0.00,0.060,not read,1 (density TM2.c pending as a tool row),1284807,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit 4c05c65 with an empty build; release 1.6; release 1.5 rebuilt with final DEF 0e9544ca32d8adc7 and GDS f851c75f5588328e, its sign-off SIGNOFF OPEN (27 pass) with every figure of release_1_5b; the change took spare_08_nor2_0 and spare_08_inv_0 (added wires 165.7, 45.9, 178.4 um), rerouted 6 nets, 0 cells added, removed, moved or resized; final DEF a4f9b09740116580, GDS 99e68ab8b326e36d; the change's sign-off SIGNOFF OPEN, 28 pass, frozen passes; equivalence, netlist bench runs, GDS layer comparison (metal layers alone), spare check (20 of 21 sets whole) and measurements pass; worst shift hold 0.060 ns (release 1.5 0.063); handoff 68 PASS for each layout; mutant and coverage checks run again in the same build from commit 4767313 with the revised second bench: 96.7 % of all mutants, sfdec_jobs.sv:159 caught"
+rebuild_4ceafcf,GDS,,,,,,,"make layout from a clean checkout of commit 4ceafcf (release 1.5's last record) with an empty build: final DEF 0e9544ca32d8adc7 and GDS f851c75f5588328e, as release_1_5b"
+rebuild_9936ef7,GDS,,,,,,,"make layout in the same checkout at commit 9936ef7 (the change's scripts, hooks and fresh timing option, which every stage reads): every stage redone, final DEF 0e9544ca32d8adc7 and GDS f851c75f5588328e again"
+release_1_6b_bench,mutants,,,,,,,"signoff --only mutants,coverage of sfdec.toml and sfdec_eco.toml in release_1_6b's build from commit 4767313 with the revised second bench: 96.7 % of all mutants (29 of 30), 90 % of control, sfdec_jobs.sv:159 caught in both; coverage 99.5 % and 98.5 %"
