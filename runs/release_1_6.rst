@@ -113,8 +113,8 @@ release_1_6a    ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of 
                 commit d79ec5f with an empty ``build/``
 release_1_6b    ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` from a   release
                 clean checkout of commit 4c05c65 with an empty ``build/``
-release_1_6b    the coverage and mutant checks of both configurations again, in     see
-(bench)         the same build, from commit 4767313 with the second bench revised   section 6
+release_1_6b\_  the coverage and mutant checks of both configurations again, in     see
+bench           the same build, from commit 4767313 with the second bench revised   section 6
 ==============  ==================================================================  ==========
 
 The trial made the same change as the release run: the same set, cells and

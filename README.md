@@ -94,7 +94,7 @@ testbench. `runs/runs.csv` lists every run.
 | DRC (kit deck, extra rules, density), LVS | no marker, pass | LVS pass; one DRC marker, TM2.c | release_1_6b |
 | Keep-out, TopMetal2 | nothing of the block | none | `make measure` |
 | Line and branch coverage | ≥ 90% | 99.5%, 98.5% | release_1_6b |
-| Mutants caught | 85% all, 70% control | 96.7% (29 of 30), 90% (18 of 20) with the second testbench, which catches `sfdec_jobs.sv:159`; the survivors left are proved equivalent; 93.3% and 90% by the locked testbench alone, which binds at a release | release_1_6b (bench), `make mutant-proofs` |
+| Mutants caught | 85% all, 70% control | 96.7% (29 of 30), 90% (18 of 20) with the second testbench, which catches `sfdec_jobs.sv:159`; the survivors left are proved equivalent; 93.3% and 90% by the locked testbench alone, which binds at a release | release_1_6b_bench, `make mutant-proofs` |
 
 On the workload the block takes 5.56 mW: 3.03 mW in the clock network, of
 which the always-on trunk takes 2.17 mW, 1.69 mW in the registers, 0.50 mW
