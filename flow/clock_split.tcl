@@ -94,9 +94,10 @@ proc clock_slew_limit {mode} {
 # Tree buffers whose loads read over the limit in the timing at hand, each
 # with the next larger buffer of the tree, or none where it is the largest.
 # Returns {instance worst_ns master} for each.
-proc slow_clock_drivers {limit} {
+proc slow_clock_drivers {limit {nets {}}} {
   set found {}
-  foreach net [[ord::get_db_block] getNets] {
+  if {![llength $nets]} { set nets [[ord::get_db_block] getNets] }
+  foreach net $nets {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -114,4 +115,68 @@ proc slow_clock_drivers {limit} {
     lappend found [list [$inst getName] $worst $larger]
   }
   return $found
+}
+
+# Nets of the clock trees that reach no register or bank clock pin: the
+# root, the trunk and the nets into clock gates and the test clock mux
+proc clock_trunk_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[lsearch -exact $::clock_gate_cells [$master getName]] >= 0} continue
+      if {[$master isSequential] || [$master getType] eq "BLOCK"} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} { lappend found $net }
+  }
+  return $found
+}
+
+# Clock nets that reach a register or bank clock pin
+proc clock_leaf_nets {} {
+  set trunk {}
+  foreach net [clock_trunk_nets] { dict set trunk $net 1 }
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $trunk $net]} { lappend found $net }
+  }
+  return $found
+}
+
+# Slew at every pin of the clock trees, the worst of the scenes in view,
+# against its level's aim and the limit; a pin over the limit stops the stage
+proc report_clock_pin_slews {file trunk_aim leaf_aim limit} {
+  set pins {}
+  foreach {level nets aim} [list trunk [clock_trunk_nets] $trunk_aim leaf [clock_leaf_nets] $leaf_aim] {
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set pin [get_pins [string map {\\ {}} [$iterm getName]]]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        lappend pins [list [$iterm getName] [$net getName] $level $slew $aim]
+      }
+    }
+  }
+  set pins [lsort -real -decreasing -index 3 $pins]
+  set over_aim 0
+  set over_limit 0
+  foreach entry $pins {
+    lassign $entry pin net level slew aim
+    if {$slew > $aim} { incr over_aim }
+    if {$slew > $limit} { incr over_limit }
+  }
+  set handle [open $file w]
+  lassign [lindex $pins 0] worst_pin worst_net worst_level worst
+  puts $handle [format "pins %d worst %.4f ns at %s (%s net %s) aims %.3f trunk %.3f leaf limit %.3f over_aim %d over_limit %d" \
+                  [llength $pins] $worst $worst_pin $worst_level $worst_net $trunk_aim $leaf_aim $limit $over_aim $over_limit]
+  puts $handle "pin\tnet\tlevel\tslew_ns\taim_ns"
+  foreach entry $pins { puts $handle [join $entry \t] }
+  close $handle
+  puts [format "cts: worst clock pin slew %.4f ns at %s, %d pins over their aim" $worst $worst_pin $over_aim]
+  if {$over_limit} { error "$over_limit clock tree pins over the slew limit of $limit ns, see $file" }
 }

@@ -29,7 +29,7 @@ puts "cts: [llength $leaf_gates] clock gates are leaves of the tree"
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  {*}$tool_args(cts)
+  -apply_ndr none {*}$tool_args(cts)
 detailed_placement
 
 # The builder's upper levels can hang buffers far apart on one driver. In
@@ -46,11 +46,51 @@ global_connect
 detailed_placement
 
 # -----------------------------------------------------------------------------
+# Routing rule of the trunk
+# -----------------------------------------------------------------------------
+
+# Nets of the tree that reach no register or bank clock pin route on Metal3
+# to Metal5 at twice the width and spacing. On release 1.6 the routed trunk
+# nets over 800 um read 1.1 to 1.4 times the resistance that this stage
+# estimated, cuts of 20 ohm made about three quarters of a trunk net's
+# resistance, and the top net's loads read 205 ps against 195 ps here. The
+# wider wire halves the rest, and the estimate prices a ruled net by the
+# rule's width.
+create_ndr -name $clock_rule -width [list $clock_rule_layers $clock_rule_width] \
+  -spacing [list $clock_rule_layers $clock_rule_spacing]
+set trunk_nets [clock_trunk_nets]
+foreach net $trunk_nets { assign_ndr -ndr $clock_rule -net [$net getName] }
+puts "cts: [llength $trunk_nets] trunk nets take the rule $clock_rule"
+
+# -----------------------------------------------------------------------------
 # Constraints behind the tree
 # -----------------------------------------------------------------------------
 
 # Port delays now count from the registers' mean clock arrival
 estimate_with_port_delays -placement
+
+# Tree buffers whose loads read over their level's aim at the slow corner
+# take the next larger size here, so that routing keeps the tree as built.
+# Each aim is the limit less the most that a routed net of that level read
+# over this estimate on trial t0, at loads from 120 ps up.
+set slew_rounds 0
+while {$slew_rounds < 3} {
+  set slow_drivers [concat [slow_clock_drivers $cts_slew_aim_trunk [clock_trunk_nets]] \
+                      [slow_clock_drivers $cts_slew_aim_leaf [clock_leaf_nets]]]
+  if {![llength $slow_drivers]} break
+  set resized 0
+  foreach entry $slow_drivers {
+    lassign $entry name worst larger
+    if {$larger eq ""} continue
+    replace_cell $name $larger
+    puts [format "cts: %s drives loads at %.4f ns, now %s" $name $worst $larger]
+    incr resized
+  }
+  if {!$resized} break
+  detailed_placement
+  estimate_with_port_delays -placement
+  incr slew_rounds
+}
 
 set report_dir build/pnr/reports
 file mkdir $report_dir
@@ -96,3 +136,5 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_dir/7_cts_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_cts_drv.rpt
 report_design_area                >  $report_dir/7_cts_area.rpt
+report_clock_pin_slews $report_dir/7_cts_clock_slew.rpt $cts_slew_aim_trunk $cts_slew_aim_leaf \
+  [expr {min([clock_slew_limit func], [clock_slew_limit shift])}]

@@ -38,7 +38,7 @@ proc load_design {{stage ""}} {
     link_design sfdec
   } else {
     read_db $pnr_dir/$stage.odb
-    set_routing_layers -signal $::signal_layers
+    set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
   }
 }
 

@@ -65,6 +65,13 @@ set cts_max_skew         0.10     ;# the tree's own skew and the routing reserve
 set cts_leaf_gate_sinks  6        ;# a clock gate with this many registers or fewer is a leaf
 set cts_leaf_gate_span   50.0     ;# um, half perimeter of the gate and its registers, 120 ps at typical
 set cts_split_span       1300.0   ;# um, half perimeter of a tree net that gets a second driver
+set cts_slew_aim_trunk   0.174    ;# ns at the slow corner: the limit less 31 ps, the trunk's routed excess
+set cts_slew_aim_leaf    0.185    ;# ns at the slow corner: the limit less 20 ps, the leaves' routed excess
+set clock_rule           clock_trunk
+set clock_rule_layers    Metal3:Metal5
+set clock_rule_width     *2       ;# times the layer's width
+set clock_rule_spacing   *2       ;# times the layer's spacing
+set clock_trunk_layers   Metal3-Metal5
 set eco_setup_margin     0.0      ;# the ECO times on the sign-off extraction itself
 
 # -----------------------------------------------------------------------------
@@ -90,6 +97,7 @@ set rc_scale_fast        0.88
 # -----------------------------------------------------------------------------
 
 set spare_prefix         spare_
+set revision_bits        8        ;# ID bits 7:0, each with a tie cell to either level
 set spare_reach          610.0    ;# um, longest added wire within 5% of the period
 set spare_pitch          400.0    ;# um, largest tile side, the reach over 1.5
 set spare_unit_registers 100      ;# registers of one unit in a tile that earn it a set
