@@ -170,6 +170,12 @@ def main():
         table.append(f"{layer},{r_fit[index]:.5e},{c_fit[index]:.5e},fit to {len(nets)} routed nets")
     table.append(f"signal,{signal[0]:.5e},{signal[1]:.5e},layers and vias of {len(signal_nets)} long signal nets")
     table.append(f"clock,{clock[0]:.5e},{clock[1]:.5e},layers and vias of {len(clock_nets)} long clock nets")
+    # Rows of the clock trunk rule come from the kit's LEF and stay
+    if args.table and Path(args.table).is_file():
+        kept = [line for line in Path(args.table).read_text().splitlines()
+                if line.startswith("clock_rule_") or line.startswith("# Rows clock_rule_")]
+        table = table[:1] + [line for line in kept if line.startswith("#")] + table[1:] + \
+            [line for line in kept if not line.startswith("#")]
     text = "\n".join(table) + "\n"
     (out_dir / "rc.csv").write_text(text)
     if args.table:
