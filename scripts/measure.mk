@@ -14,7 +14,7 @@ PYTHON_KLAYOUT  ?= $(or $(PYTHON_EXE),python3)
 
 MEASURE_TARGETS := measure-rc measure-margins measure-hold-margins measure-session-spread measure-clock-slew \
                    measure-topmetal2 measure-decap measure-scan-shift measure-reset-x
-MEASURE_TARGETS += measure-spares measure-power measure-clock-branches
+MEASURE_TARGETS += measure-spares measure-power measure-clock-branches measure-tree-estimate
 
 .PHONY: measure $(MEASURE_TARGETS) measure-rc-calibrate measure-antenna-strict measure-flop-energy power-sources \
         clock-slew-ratio
@@ -73,6 +73,13 @@ measure-spares:
 measure-clock-slew:
 	$(PYTHON) scripts/clock_slew.py --def $(MEASURE_PNR)/10_final.def \
 	  --spef-dir $(MEASURE_SIGNOFF)/parasitics --out $(MEASURE_DIR)/clock_slew
+
+# The clock tree stage's estimate against the routed tree, net by net, at
+# the slow corner in func
+measure-tree-estimate:
+	$(PYTHON) scripts/tree_estimate.py $(MEASURE_PNR)/7_cts.def $(MEASURE_PNR)/7_cts_func_slow.spef \
+	  $(MEASURE_PNR)/10_final.def $(MEASURE_SIGNOFF)/parasitics/slow_1p08V_125C.spef constraints/func.sdc \
+	  $(MEASURE_DIR)/tree_estimate --threads 4
 
 # Slow-to-typical output slew ratios behind the clock-path slew limit
 clock-slew-ratio:
