@@ -50,12 +50,14 @@ detailed_placement
 # -----------------------------------------------------------------------------
 
 # Nets of the tree that reach no register or bank clock pin route on Metal3
-# to Metal5 at twice the width and spacing. On release 1.6 the routed trunk
-# nets over 800 um read 1.1 to 1.4 times the resistance that this stage
-# estimated, cuts of 20 ohm made about three quarters of a trunk net's
-# resistance, and the top net's loads read 205 ps against 195 ps here. The
-# wider wire halves the rest, and the estimate prices a ruled net by the
-# rule's width.
+# to Metal5 at twice the spacing, which takes coupling capacitance off the
+# trunk in the estimate and the extraction alike. The kit's extraction rules
+# read one resistance per layer whatever the width, so a wider wire would
+# lower the estimate's resistance alone: on release 1.6's top trunk nets the
+# estimate then read 0.181 ns where sign-off read 0.212 ns. Cuts of 20 ohm,
+# which the estimate leaves out, made about three quarters of a trunk net's
+# resistance there; the layer range keeps the trunk off Metal2 and its
+# layer changes few.
 create_ndr -name $clock_rule -width [list $clock_rule_layers $clock_rule_width] \
   -spacing [list $clock_rule_layers $clock_rule_spacing]
 set trunk_nets [clock_trunk_nets]
@@ -72,7 +74,8 @@ estimate_with_port_delays -placement
 # Tree buffers whose loads read over their level's aim at the slow corner
 # take the next larger size here, so that routing keeps the tree as built.
 # Each aim is the limit less the most that a routed net of that level read
-# over this estimate on trial t0, at loads from 120 ps up.
+# over this stage's estimate at loads from 120 ps up (make
+# measure-tree-estimate).
 set slew_rounds 0
 while {$slew_rounds < 3} {
   set slow_drivers [concat [slow_clock_drivers $cts_slew_aim_trunk [clock_trunk_nets]] \

@@ -78,31 +78,14 @@ if {[info exists ::tool_args(estimate)] && [llength $::tool_args(estimate)]} {
   {*}$::tool_args(estimate)
 } else {
   set handle [open [file join [file dirname [info script]] rc.csv]]
-  set rule_rows {}
   while {[gets $handle line] >= 0} {
     if {[string match #* $line] || [string match layer,* $line]} continue
-    lassign [split $line ,] layer resistance capacitance source
+    lassign [split $line ,] layer resistance capacitance
     switch -glob -- $layer {
-      signal       { set_wire_rc -signal -resistance $resistance -capacitance $capacitance }
-      clock        { set_wire_rc -clock  -resistance $resistance -capacitance $capacitance }
-      clock_rule_* { dict lappend rule_rows [lindex [regexp -inline {horizontal|vertical} $source] 0] \
-                       [list $resistance $capacitance] }
-      default      { set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance }
+      signal  { set_wire_rc -signal -resistance $resistance -capacitance $capacitance }
+      clock   { set_wire_rc -clock  -resistance $resistance -capacitance $capacitance }
+      default { set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance }
     }
   }
   close $handle
-
-  # Clock wires at the trunk rule's width, each direction the mean of its layers
-  if {[dict exists $rule_rows horizontal] && [dict exists $rule_rows vertical]} {
-    set means {}
-    foreach direction {horizontal vertical} {
-      set rows [dict get $rule_rows $direction]
-      set resistance [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 0}]] / [llength $rows]}]
-      set capacitance [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 1}]] / [llength $rows]}]
-      lappend means $resistance $capacitance
-    }
-    lassign $means h_resistance h_capacitance v_resistance v_capacitance
-    set_wire_rc -clock -h_resistance $h_resistance -h_capacitance $h_capacitance \
-      -v_resistance $v_resistance -v_capacitance $v_capacitance
-  }
 }
