@@ -26,6 +26,7 @@
     "rtl/sfdec_regs_check.sv",
     "rtl/sfdec_regs_core.sv",
     "rtl/sfdec_regs_ring.sv",
+    "rtl/sfdec_revision.sv",
     "rtl/sfdec_ring.sv",
     "rtl/sfdec_rstsync.sv",
     "rtl/sfdec_sched.sv",

@@ -43,7 +43,9 @@ module sfdec_regs_ring
   localparam logic [7:0]  ADDR_UNCORRECTABLE = 8'h06;
   localparam logic [7:0]  ADDR_SUPERFRAMES   = 8'h07;
   localparam logic [4:0]  ADDR_SUBCH         = 5'b00010;
-  localparam logic [31:0] ID_VALUE           = 32'h5FDE_C100;
+  localparam logic [23:0] ID_DESIGN          = 24'h5F_DEC1;
+  localparam logic [3:0]  ALL_LAYER_REVISION = 4'h1;
+  localparam logic [3:0]  METAL_REVISION     = 4'h0;
 
   // ---------------------------------------------------------------------------
   // Configuration copies
@@ -221,13 +223,32 @@ module sfdec_regs_ring
   assign count_superframes   = status[80:65];
 
   // ---------------------------------------------------------------------------
+  // Revision
+  // ---------------------------------------------------------------------------
+
+  // Bits 7:4 count the layouts made on all layers, bits 3:0 the metal-only
+  // changes of the current one. Every bit has tie cells of its own, so that
+  // a metal-only change can set any bit without spare cells.
+  localparam logic [7:0] REVISION = {ALL_LAYER_REVISION, METAL_REVISION};
+
+  logic [7:0] revision;
+
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    sfdec_revision #(
+      .VALUE (REVISION[i])
+    ) u_revision (
+      .value (revision[i])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
   // Read
   // ---------------------------------------------------------------------------
 
   always_comb begin
     reg_rdata = '0;
     case (reg_addr)
-      ADDR_ID:            reg_rdata = ID_VALUE;
+      ADDR_ID:            reg_rdata = {ID_DESIGN, revision};
       ADDR_CONTROL:       reg_rdata[0] = apply_busy;
       ADDR_LOCK_MISSES:   reg_rdata[3:0] = lock_misses;
       ADDR_STATUS: begin

@@ -9,7 +9,7 @@ module sfdec_tb;
   // Run settings
   // ===========================================================================
 
-  localparam logic [31:0] ID_VALUE          = 32'h5FDE_C100;
+  localparam logic [31:0] ID_VALUE          = 32'h5FDE_C110;
   localparam int          CORRECTION_LIMIT  = 2000;
   localparam int          CODEWORD_LIMIT    = 128;
 

@@ -154,7 +154,7 @@ module tb_power;
     int          polls;
 
     ring_access(0, REG_ID, 32'h0, value);
-    if (value != 32'h5FDE_C100)
+    if (value != 32'h5FDE_C110)
       fail($sformatf("ID reads 0x%08h", value));
     base = 0;
     for (int c = 0; c < 8; c++) begin
