@@ -55,6 +55,12 @@ foreach file [lsort [glob $opt(rtl)/*.sv]] {
 read_rtl -top sfdec -parameter LANES=$opt(lanes) {*}$sources
 link_design sfdec
 
+# Both tie cells of each revision bit stay, the open one as the source of a
+# later metal-only change. The bit's net keeps its name and its one driver,
+# so that the change finds it and the read logic takes it as a signal.
+set_dont_touch [get_cells {u_regs.u_ring_side.g_revision[*].u_revision.u_*}]
+set_dont_touch [get_nets {u_regs.u_ring_side.revision[*]}]
+
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 read_sdc constraints/synthesis.sdc
 
