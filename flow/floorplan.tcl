@@ -3,7 +3,11 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/revision.tcl
 load_design
+
+# The revision cells and their nets stay as synthesis wired them
+puts "floorplan: [keep_revision_cells] revision bits kept"
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

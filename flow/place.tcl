@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/clock_latency.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/revision.tcl
 load_design 5_stitch
 load_timing
 
@@ -37,6 +38,10 @@ repair_design {*}$tool_args(design_repair)
 # -----------------------------------------------------------------------------
 
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+
+# Each revision bit's two tie cells go beside the read-path cell that the bit
+# drives, so that a metal change rewires it over a few microns
+set revision_moves [place_revision_cells]
 
 # Spare cells go in after the scan chains are stitched, and are fixed before
 # legalization makes room for them
@@ -83,4 +88,8 @@ set handle [open $report_dir/6_place_clock_gates.rpt w]
 puts $handle "clock latency table: $latency_pins clock pins set"
 puts $handle [format "%-44s %8s %8s %10s" gate registers distance moved]
 foreach move $gate_moves { puts $handle [format "%-44s %8d %8.1f %10s" {*}$move] }
+close $handle
+set handle [open $report_dir/6_place_revision.rpt w]
+puts $handle [format "%-4s %-40s %-5s %9s %9s" bit read_path_cell pin x_um y_um]
+foreach move $revision_moves { puts $handle [format "%-4s %-40s %-5s %9.2f %9.2f" {*}$move] }
 close $handle
