@@ -34,12 +34,14 @@ eco-synth: eco-sources
 # The change on the release database, its GDS and its parasitics
 # -----------------------------------------------------------------------------
 
-# The change is made on release 1.5's layout alone: the rebuilt final DEF
-# must carry that release's digest
+# The change is made on the release layout alone: the rebuilt final DEF
+# must carry the digest of the release that eco/ names
+ECO_BASE_DIGEST := $(wildcard eco/release_*_def.sha256)
 eco-layout: 10_final
 	@mkdir -p $(ECO_PNR)/logs
-	sha256sum -c eco/release_1_5_def.sha256 || { echo "eco-layout: $(PNR_DIR)/10_final.def is not release 1.5's"; exit 1; }
-	$(STAGE) 11_metal --in $(PNR_DIR)/10_final.odb $(PNR_DIR)/reports/6_place_spares.rpt flow/metal_eco.tcl \
+	@test -n "$(ECO_BASE_DIGEST)" || { echo "eco-layout: eco/ names no release layout to start from"; exit 1; }
+	sha256sum -c $(ECO_BASE_DIGEST) || { echo "eco-layout: $(PNR_DIR)/10_final.def is not $(ECO_BASE_DIGEST)'s layout"; exit 1; }
+	$(STAGE) 11_metal --in $(PNR_DIR)/10_final.odb flow/metal_eco.tcl flow/revision.tcl \
 	  $(FLOW_COMMON) --out $(ECO_PNR)/10_final.odb $(ECO_PNR)/10_final.def $(ECO_PNR)/10_final.v \
 	  --log $(ECO_PNR)/logs/11_metal.log -- env ECO_DIR=$(ECO_PNR) $(LAYPNR) flow/metal_eco.tcl
 	$(STAGE) 11_metal_rc --in $(ECO_PNR)/10_final.def flow/extract.tcl flow/tech/kit.tcl \
@@ -53,12 +55,13 @@ eco-layout: 10_final
 eco-gds:
 	$(call merged_filled_gds,eco_,$(ECO_PNR))
 
-# The whole layout, and the changed region around the cells taken into use,
-# which needs the GUI's selection to stand out (offscreen)
+# The whole layout, and the changed region around the rewired cells, which
+# needs the GUI's selection to stand out (offscreen)
+ECO_IMAGE_DIR ?= $(ECO_DIR)
 eco-image:
-	IMAGE_DEF=$(ECO_PNR)/10_final.def IMAGE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(ECO_PNR)/10_final.def IMAGE_PNG=$(ECO_IMAGE_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(ECO_PNR)/logs/routed_image.log 2>&1
-	IMAGE_DEF=$(ECO_PNR)/10_final.def IMAGE_PNG=runs/eco_region.png IMAGE_AROUND=$(ECO_PNR)/reports/11_metal_change.rpt \
+	IMAGE_DEF=$(ECO_PNR)/10_final.def IMAGE_PNG=$(ECO_IMAGE_DIR)/region.png IMAGE_AROUND=$(ECO_PNR)/reports/11_metal_change.rpt \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash flow/image.tcl > $(ECO_PNR)/logs/region_image.log 2>&1
 
 # -----------------------------------------------------------------------------
@@ -139,8 +142,7 @@ eco-measure: eco-sources
 	  POWER_DIR=$(ECO_DIR)/measure/power RESET_X_DIR=$(ECO_DIR)/measure/reset_x \
 	  RESET_X_RTL="$(ECO_RTL)" POWER_BENCH="$(ECO_SRC)/tb/sfdec_tb_pkg.sv $(ECO_SRC)/tests/power/tb_power.sv" \
 	  POWER_TESTBENCH="$(ECO_SRC)/tb/sfdec_tb_pkg.sv $(ECO_SRC)/tb/sfdec_tb.sv" \
-	  SCAN_STITCH_LOG=$(PNR_DIR)/logs/5_stitch.log SPARES_REPORT=$(PNR_DIR)/reports/6_place_spares.rpt \
-	  SPARES_TAKEN=$(ECO_PNR)/reports/11_metal_change.rpt
+	  SCAN_STITCH_LOG=$(PNR_DIR)/logs/5_stitch.log SPARES_REPORT=$(PNR_DIR)/reports/6_place_spares.rpt
 
 eco-handoff: eco-gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_SOURCE=$(ECO_PNR) HANDOFF_SIGNOFF=$(ECO_SIGNOFF)/parasitics \

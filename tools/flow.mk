@@ -186,7 +186,6 @@ HANDOFF_JOBS    := 3
 # its exit status, and a check that stops without a verdict fails.
 handoff: gds
 	$(MAKE) --no-print-directory handoff-views
-	$(MAKE) --no-print-directory eco-handoff
 
 handoff-views:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_LOGS)
