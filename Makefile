@@ -22,10 +22,10 @@ help:
 	@echo "make sim        testbench runs on the RTL"
 	@echo "make flow       synthesis to placement, with the layout picture"
 	@echo "make layout     every stage to the routed GDS and its picture"
-	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of the release 1.5 layout and of the change"
-	@echo "make signoff    layout, the whole sign-off run and the own measurements, then the metal change and the same"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of the release layout"
+	@echo "make signoff    layout, the whole sign-off run and the own measurements"
 	@echo "make measure    the own measurements on the last layout"
-	@echo "make eco        the metal change on the last layout, its sign-off and its checks"
+	@echo "make eco        the metal change on the release layout, its sign-off and its checks"
 	@echo "make eco-bench  the patched testbench on the patched RTL (no layout needed)"
 	@echo "make mutant-proofs  equivalence proofs of the surviving mutants"
 	@echo "make model      protocol models (outside CI)"
@@ -52,13 +52,13 @@ ci:
 # -----------------------------------------------------------------------------
 
 # Rebuilds every stage from the sources, runs every check of the sign-off
-# command, then the project's own measurements; then makes the metal-only
-# change on that layout and runs the same on it. Every verdict is kept.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv in a release run.
+# command, then the project's own measurements. Every verdict is kept.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv in a release run. A
+# metal-only change on the release layout is made apart, by make eco, once
+# eco/ names that layout's digest.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) layout
 	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) measure || status=1; \
-	$(MAKE) eco || status=1; \
 	exit $$status

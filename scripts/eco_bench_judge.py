@@ -31,8 +31,8 @@ def read_run(path):
 def main():
     parser = argparse.ArgumentParser(description="Judge testbench logs of a netlist after a metal change.")
     parser.add_argument("--expect", choices=["pass", "id-only"], required=True)
-    parser.add_argument("--old-id", default="0x5fdec100")
-    parser.add_argument("--new-id", default="0x5fdec101")
+    parser.add_argument("--old-id", default="0x5fdec110")
+    parser.add_argument("--new-id", default="0x5fdec111")
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
 

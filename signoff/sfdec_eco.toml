@@ -12,7 +12,7 @@ def   = "build/eco/pnr/10_final.def"
 gds   = "build/eco/pnr/10_final.gds"
 
 # -----------------------------------------------------------------------------
-# Frozen: the release 1.5 layout that the change starts from
+# Frozen: the release layout that the change starts from
 # -----------------------------------------------------------------------------
 
 [frozen]
@@ -20,11 +20,10 @@ start  = "build/pnr/10_final.def"
 keep   = ["netlist", "base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["TopVia1", "TopMetal1"]
 except = [
-  "spare_08_nor2_0",                  # spare NOR gate: ORs the ID select term into bit 0's read value
-  "spare_08_inv_0",                   # spare inverter: restores the polarity, drives net eco_id_revision_0
-  "u_ring.read_data[0]$_DFFE_PP0P_",  # ring read register of bit 0: its D input moves to eco_id_revision_0
+  "u_regs.u_ring_side.g_revision[0].u_revision.u_high",  # tie-high cell of revision bit 0: now drives the bit's net
+  "u_regs.u_ring_side.g_revision[0].u_revision.u_low",   # tie-low cell of revision bit 0: its output is left open
 ]
-reason = "the spare cells that the layout revision 1 change takes into use, and the one register it rewires"
+reason = "the two revision cells of ID bit 0, whose output pins swap the bit's net in metal revision 1"
 
 [[goal]]
 figure = "cells_added"
