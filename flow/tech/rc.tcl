@@ -82,9 +82,10 @@ if {[info exists ::tool_args(estimate)] && [llength $::tool_args(estimate)]} {
     if {[string match #* $line] || [string match layer,* $line]} continue
     lassign [split $line ,] layer resistance capacitance
     switch -glob -- $layer {
-      signal  { set_wire_rc -signal -resistance $resistance -capacitance $capacitance }
-      clock   { set_wire_rc -clock  -resistance $resistance -capacitance $capacitance }
-      default { set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance }
+      signal       { set_wire_rc -signal -resistance $resistance -capacitance $capacitance }
+      clock        { set_wire_rc -clock  -resistance $resistance -capacitance $capacitance }
+      clock_rule_* { }
+      default      { set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance }
     }
   }
   close $handle
