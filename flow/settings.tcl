@@ -66,7 +66,7 @@ set cts_leaf_gate_sinks  6        ;# a clock gate with this many registers or fe
 set cts_leaf_gate_span   50.0     ;# um, half perimeter of the gate and its registers, 120 ps at typical
 set cts_split_span       1300.0   ;# um, half perimeter of a tree net that gets a second driver
 set cts_slew_aim_trunk   0.177    ;# ns at the slow corner: the limit less 28 ps, the trunk's routed excess
-set cts_slew_aim_leaf    0.196    ;# ns at the slow corner: the limit less 9 ps, the leaves' routed excess
+set cts_slew_aim_leaf    0.193    ;# ns at the slow corner: the limit less 12 ps, the leaves' routed excess
 set clock_rule           clock_trunk
 set clock_rule_layers    Metal3:Metal5
 set clock_rule_width     *1       ;# times the layer's width: extraction reads no width
