@@ -39,9 +39,15 @@ CROSS_CHECK_BOUND = 0.02
 
 # A flip-flop whose only moving pin is its clock takes the energy of the
 # state-dependent clock-pin group that its state selects, at a clock slew
-# between the library's first and fourth index points.
-CHECKED_FLOP = "sg13g2_sdfrbpq_1"
-CHECKED_PINS = ["D", "Q", "SCD", "SCE", "RESET_B"]
+# between the library's first and fourth index points. The scan flops are
+# taken in this order, each with its own pins: a window of the whole
+# testbench left no sg13g2_sdfrbpq_1 with its clock alone moving (trial t1)
+CHECKED_FLOPS = {
+    "sg13g2_sdfrbpq_1": ["D", "Q", "SCD", "SCE", "RESET_B"],
+    "sg13g2_sdfrbpq_2": ["D", "Q", "SCD", "SCE", "RESET_B"],
+    "sg13g2_sdfrbp_1": ["D", "Q", "Q_N", "SCD", "SCE", "RESET_B"],
+    "sg13g2_sdfrbp_2": ["D", "Q", "Q_N", "SCD", "SCE", "RESET_B"],
+}
 CLOCK_SLEWS_NS = (0.0186, 0.0966, 0.174, 0.3294)
 ENERGY_TOLERANCE = 0.02
 
@@ -263,41 +269,40 @@ def unannotated_pins(path, layout, nets, duration_s, tick):
 def clock_energy(instances, layout, nets, duration_s, tick, cell_lib):
     """Flip-flops whose only moving pin is the clock, against the library's state-dependent energy."""
     _, groups = liberty_power.read_groups(cell_lib)
-    clock_groups = [group for group in groups if group.cell == CHECKED_FLOP and group.pin == "CLK"]
-    if not clock_groups:
-        raise PowerError(f"{cell_lib}: no clock-pin internal power of {CHECKED_FLOP}")
     checked = 0
     outside = []
     ratios = []
-    for name, (cell, internal, *_) in instances.items():
-        if cell != CHECKED_FLOP:
-            continue
-        clock = nets.get(layout.pin_net.get((name, "CLK")))
-        if clock is None or clock[3] == 0:
-            continue
-        state = {}
-        for pin in CHECKED_PINS:
-            values = nets.get(layout.pin_net.get((name, pin)))
-            if values is None or values[3] != 0 or values[2] != 0:
-                break
-            state[pin] = int(values[1] > 0)
-        else:
-            try:
-                selected = [group for group in clock_groups
-                            if group.when and liberty_power.condition_holds(group.when, state)]
-            except liberty_power.LibertyError as error:
-                raise PowerError(f"{CHECKED_FLOP}/CLK: condition not evaluated ({error})")
-            selected = selected or [group for group in clock_groups if not group.when]
-            energies = [sum(liberty_power.table_energy(group, slew) for group in selected)
-                        for slew in CLOCK_SLEWS_NS]
-            energy = internal / (clock[3] / duration_s) * 1e12
-            checked += 1
-            ratios.append(energy / max(energies))
-            if not min(energies) * (1 - ENERGY_TOLERANCE) <= energy <= max(energies) * (1 + ENERGY_TOLERANCE):
-                outside.append(f"{name} {energy:.5f} pJ against {min(energies):.5f} to {max(energies):.5f}")
-    if not checked:
-        raise PowerError(f"no {CHECKED_FLOP} with only its clock moving: the clock-pin energy was not checked")
-    return checked, outside, max(ratios)
+    for flop, pins in CHECKED_FLOPS.items():
+        clock_groups = [group for group in groups if group.cell == flop and group.pin == "CLK"]
+        if not clock_groups:
+            raise PowerError(f"{cell_lib}: no clock-pin internal power of {flop}")
+        for name, (cell, internal, *_) in instances.items():
+            if cell != flop:
+                continue
+            clock = nets.get(layout.pin_net.get((name, "CLK")))
+            if clock is None or clock[3] == 0:
+                continue
+            state = {}
+            for pin in pins:
+                values = nets.get(layout.pin_net.get((name, pin)))
+                if values is None or values[3] != 0 or values[2] != 0:
+                    break
+                state[pin] = int(values[1] > 0)
+            else:
+                try:
+                    selected = [group for group in clock_groups
+                                if group.when and liberty_power.condition_holds(group.when, state)]
+                except liberty_power.LibertyError as error:
+                    raise PowerError(f"{flop}/CLK: condition not evaluated ({error})")
+                selected = selected or [group for group in clock_groups if not group.when]
+                energies = [sum(liberty_power.table_energy(group, slew) for group in selected)
+                            for slew in CLOCK_SLEWS_NS]
+                energy = internal / (clock[3] / duration_s) * 1e12
+                checked += 1
+                ratios.append(energy / max(energies))
+                if not min(energies) * (1 - ENERGY_TOLERANCE) <= energy <= max(energies) * (1 + ENERGY_TOLERANCE):
+                    outside.append(f"{name} {energy:.5f} pJ against {min(energies):.5f} to {max(energies):.5f}")
+    return checked, outside, max(ratios) if ratios else None
 
 
 def layout_identity(def_file):
@@ -349,6 +354,12 @@ def window(args):
     reference["combinational_power_mw"] += outputless
     failures = units_split.check_totals(groups, reference, "the power report")
     checked, outside, worst_ratio = clock_energy(instances, layout, nets, duration_s, tick, units_split.CELL_LIB)
+    # Over the whole testbench nearly every flip-flop's data moves, so that
+    # window may leave none to check; the other windows of the layout must
+    # check it, and the summary fails where none did
+    if not checked and args.kind != "testbench":
+        failures.append(f"no scan flip-flop ({', '.join(CHECKED_FLOPS)}) with only its clock moving: "
+                        f"the clock-pin energy was not checked")
     failures += [f"clock-pin energy of {line}" for line in outside[:10]]
     if len(outside) > 10:
         failures.append(f"clock-pin energy of {len(outside) - 10} more flip-flops outside the library's range")
@@ -390,8 +401,9 @@ def window(args):
             f"unannotated share {100 * share:.2f}%",
             f"library: {len(fallbacks)} input pins' internal power without a condition limited to the states "
             f"that no condition covers",
-            f"clock-pin energy: {checked} flip-flops with only the clock moving, {len(outside)} outside the "
-            f"library's state-dependent range, largest {worst_ratio:.3f} of its top",
+            (f"clock-pin energy: {checked} flip-flops with only the clock moving, {len(outside)} outside the "
+             f"library's state-dependent range, largest {worst_ratio:.3f} of its top" if checked else
+             "clock-pin energy: not checked in this window, no scan flip-flop with only its clock moving"),
             f"power session: {session_s:.0f} s"]
     if kit:
         text.append(f"with the kit's library as read by the timer: {kit['power_mw']:.3f} mW")
@@ -503,6 +515,8 @@ def summary(args):
     above = (use["total_mw"] - rest["total_mw"]) * 1e-3 * window_s
     for record in records:
         failures += [f"{record['name']}: {failure}" for failure in record["failures"]]
+    if not any(record["energy_checked"] for record in records):
+        failures.append("no window checked the clock-pin energy")
 
     names = [record["name"] for record in records]
     seconds = {name: read_seconds(directory, name) for name in names}
@@ -526,7 +540,8 @@ def summary(args):
             f"the workload from {kit_total:.3f} to {workload['total_mw']:.3f} mW "
             f"({workload['total_mw'] - kit_total:+.3f} mW); the sign-off column keeps the timer's reading",
             "clock-pin energy: " + ", ".join(f"{record['name']} {record['energy_checked']} flip-flops, largest "
-                                             f"{record['energy_worst_ratio']:.3f}" for record in records)]
+                                             f"{record['energy_worst_ratio']:.3f}" if record['energy_checked'] else
+                                             f"{record['name']} not checked" for record in records)]
     if direct:
         text.append(f"direct: {direct['duration_s'] * 1e3:.1f} ms at 576 kbps simulated give {direct['total_mw']:.3f} mW, "
                     f"{direct['total_mw'] - in_use_total:+.3f} mW from the computed in-use power")
