@@ -34,7 +34,10 @@ foreach {bit value} $revision_changes {
   if {$source eq $target} { error "metal_eco: revision bit $bit already reads $value" }
   set old_pin [lindex [$source getITerms] [revision_output_index $source]]
   set new_pin [lindex [$target getITerms] [revision_output_index $target]]
-  if {[$new_pin getNet] ne "NULL"} { error "metal_eco: [$target getName] already drives [[$new_pin getNet] getName]" }
+  set open_net [$new_pin getNet]
+  if {$open_net ne "NULL" && ([llength [$open_net getITerms]] > 1 || [llength [$open_net getBTerms]])} {
+    error "metal_eco: [$target getName] already drives [$open_net getName]"
+  }
   lappend rewired [list $bit $value $net [$source getName] [$target getName]]
   lappend touched $net
 }
@@ -46,6 +49,12 @@ foreach entry $rewired {
   $net setDoNotTouch 0
   set old_pin [lindex [[$block findInst $old] getITerms] [revision_output_index [$block findInst $old]]]
   set new_pin [lindex [[$block findInst $new] getITerms] [revision_output_index [$block findInst $new]]]
+  # Synthesis left the open output on a net of its own, without loads
+  set open_net [$new_pin getNet]
+  if {$open_net ne "NULL"} {
+    $new_pin disconnect
+    odb::dbNet_destroy $open_net
+  }
   $old_pin disconnect
   $new_pin connect $net
   set wire [$net getWire]
