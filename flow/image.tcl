@@ -52,6 +52,21 @@ if {[info exists ::env(IMAGE_AROUND)]} {
     }
   }
   save_image -area [list $x0 $y0 $x1 $y1] -width 800 $png_file
+} elseif {[info exists ::env(IMAGE_CLOCK)]} {
+  # The clock trees alone, the nets under a routing rule highlighted
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      select -type Net -name [$net getName] -highlight 1
+    }
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDefUnits]
+  save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }] \
+    -width 800 $png_file
 } else {
   save_image -width 800 $png_file
 }
