@@ -24,7 +24,7 @@ FLOW_COMMON  += $(FLOW_HOOKS)
 export FLOW_HOOKS
 
 .PHONY: synth synth-trial $(FLOW_STAGES) flow flow-ci flow-check layout-image equiv early clock-latency-table \
-        check-floorplan gds layout routed-image handoff handoff-views
+        check-floorplan gds layout routed-image clock-image handoff handoff-views
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -110,8 +110,14 @@ routed-image: 10_final
 	IMAGE_DEF=$(PNR_DIR)/10_final.def IMAGE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(PNR_DIR)/logs/routed_image.log 2>&1
 
+# The clock trees alone, the ruled trunk highlighted; the GUI's selection
+# needs -gui (offscreen)
+clock-image: 10_final
+	IMAGE_DEF=$(PNR_DIR)/10_final.def IMAGE_PNG=runs/clock_tree.png IMAGE_CLOCK=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init -no_splash flow/image.tcl > $(PNR_DIR)/logs/clock_image.log 2>&1
+
 # Every stage from the netlist to the GDS, each redone only when its inputs changed
-layout: gds routed-image
+layout: gds routed-image clock-image
 
 layout-image: 6_place
 	IMAGE_DEF=$(PNR_DIR)/6_place.def IMAGE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
