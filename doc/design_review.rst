@@ -25,6 +25,15 @@ release 1.4 (sections 8.6 and 10.6) were reviewed the same way by another
 reviewer, which found nine cases (R26 to R34). The ring clock gating plan
 and the gate grouping plan of release 1.5 (sections 8.5 and 8.6) were
 reviewed the same way by one reviewer, which found two cases (R35 and R36).
+The routing rule of the clock trunk and the revision cells of the ID
+register of release 1.7 (sections 8.6, 10.6 and 10.7) were reviewed the
+same way by one reviewer with no part in the plan, given the requirements,
+the plan and the build of release 1.6. The reviewer worked the trunk's slew
+and delay, the rule's cost in the bank channels, hold at the fast corner
+and the revision cells at reset, in scan, under a metal change and in
+power, which found four cases (R37 to R40). Their figures come from the
+build of release 1.6 (final DEF 0e9544ca32d8adc7), extracted again as
+sign-off extracts it with the rule's width put on the routed trunk nets.
 
 2 Results
 =========
@@ -402,6 +411,60 @@ below. A case is closed when its covering run or record passes.
        stage gate saves a sink of the stage's subtree, which runs only
        while the stage works.
      - Section 8.5
+   * - R37
+     - The plan's rule doubles the trunk's wire width, but sign-off's
+       extraction has one width for each layer in the kit's rules and reads
+       Metal3 to Metal5 at 0.44 Ω/µm at any width, with 20 Ω a cut. At the
+       rule's width release 1.6's two top trunk nets extract to 822 and
+       1,225 Ω (821 and 1,216 Ω as routed). With ``sg13g2_buf_8`` driving
+       ``clknet_1_0__f_clk``, its loads read 0.212 ns at the slow corner,
+       over the limit of 0.205 ns and the ECO's 0.200 ns. The stage's
+       estimate prices the width (389 and 718 Ω against 636 and 971 Ω
+       without it), reads the loads at 0.181 ns, under the first aim of
+       0.185 ns, and keeps the ``sg13g2_buf_8``, which the ECO then sizes
+       up after hold repair as in release 1.6.
+     - high
+     - The doubled width is dropped: the rule keeps twice the spacing on
+       Metal3 to Metal5 at the layer's width, with the clock layer range.
+       The tree stage sizes the trunk drivers against aims that take off
+       the largest excess of routed over estimated slew, measured on
+       release 1.6 and on the release 1.7 trial (section 8.6).
+     - Clock tree stage slew report and ECO change report of the release
+       run, ``make measure-clock-slew`` and ``make measure-tree-estimate``
+   * - R38
+     - The power targets of release 1.7, 5.56 mW on the workload and
+       3.50 mW idle, leave 2 and 3 µW over release 1.6. Extracted at the
+       rule's width on release 1.6's routes, the wire capacitance of the 12
+       ungated ``clk`` trunk nets that carried the tree builder's double
+       spacing rises by 1.26% (2.0 µW at the typical corner), and over all
+       73 ungated trunk nets by up to 1.44% (7.8 µW).
+     - medium
+     - The doubled width is dropped (R37). The release record gives the
+       power and the clock network's share by branch against release 1.6.
+     - ``make measure-power`` and ``make measure-clock-branches`` of the
+       release run
+   * - R39
+     - At the rule's width a trunk net's wire area doubles against the
+       same gate area. On release 1.6's routes 8 trunk nets then exceed the
+       kit's cumulative antenna ratio of 200, up to 388
+       (``clknet_leaf_3_clk`` at ``clockgate$_87/CLK``). The global route
+       stage repairs antennas after its hold repair, so a diode or a layer
+       jump lands on the tree after hold has been judged.
+     - low
+     - Dropping the width (R37) removes the case.
+     - Antenna reports of the release run's global and detailed routes
+   * - R40
+     - Without the layout tool's forecast the estimate has one wire model
+       for every clock net, so rows at the rule's width from the kit's LEF
+       would also price the 1,589 leaf nets, which the fitted clock row
+       prices at 1.78 Ω/µm and 0.140 fF/µm. Release 1.6's worst leaf,
+       ``clockgate$_468`` driving six clock pins over 65.5 µm, then reads
+       0.158 ns of output slew at the slow corner against 0.178 ns with
+       sign-off's wire capacitance.
+     - low
+     - Estimates without the forecast keep the fitted clock row. The rule's
+       rows from the kit's LEF stand in the RC table for comparison only.
+     - The RC table and its estimates (section 8.6)
 
 3 Budgets that held
 ===================
@@ -411,4 +474,9 @@ utilization and the outline (once the outline was recomputed for an
 average cell of 19 µm²), the fit of the banks and
 the keep-out, pins per edge, the bank read path, the crossbar paths, the
 key-equation iteration, the port budgets, bank bandwidth, scan balance on
-one shift clock, and the 0.87 ns cap on stage margins.
+one shift clock, and the 0.87 ns cap on stage margins. The review of
+release 1.7's plan also recomputed the rule's tracks in the bank channels
+(3 tracks a crossing, 1.6% of Metal3 to Metal5 in the logic area), hold at
+the fast corner behind the ruled trunk (the five top loads move by 1.5 to
+1.7 ps), and the revision cells at reset, in scan, under a metal change
+and in power (0.93 nW), and found them closed.

@@ -302,8 +302,9 @@ is given below. The reset values are those after a ring reset.
    * - 0x00
      - ID
      - R
-     - 0x5FDEC101 (release 1.5: 0x5FDEC100)
-     - Bits 31:8 constant 0x5FDEC1, bits 7:0 layout revision. See below.
+     - 0x5FDEC110 (release 1.7)
+     - Bits 31:8 constant 0x5FDEC1, bits 7:4 all-layer revision, bits 3:0
+       metal revision. See below.
    * - 0x01
      - CONTROL
      - R/W
@@ -349,10 +350,12 @@ is given below. The reset values are those after a ring reset.
      - Configuration of subchannel c. Bit 0 ENABLE, bits 12:8 SIZE
        (s), bits 24:16 BASE (word address / 8).
 
-The ID fields are listed below. Bits 7:0 give the layout revision, so that
-software can tell a layout with a metal-only change from the layout that it
-was made on. They read 0x00 in releases 1.0 to 1.5, and each metal-only
-change raises them by one.
+The ID names the design and its layout. Bits 7:4 give the revision of the
+layout on all layers, and bits 3:0 the metal-only changes made on that
+layout. Since release 1.7 a new layout on all layers raises bits 7:4 by one
+and clears bits 3:0, and a metal-only change raises bits 3:0 by one.
+Software reads both fields to tell the releases apart. The ID fields are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +367,43 @@ change raises them by one.
    * - 31:8
      - DESIGN
      - 0x5FDEC1 in every release
-   * - 7:0
-     - LAYOUT_REVISION
-     - 0x00 in releases 1.0 to 1.5, 0x01 in release 1.6
+   * - 7:4
+     - ALL_LAYER_REVISION
+     - Revision of the layout on all layers, 0x1 in release 1.7
+   * - 3:0
+     - METAL_REVISION
+     - Metal-only changes made on that layout, 0x0 in release 1.7
+
+Up to release 1.6 bits 7:0 formed one field, the layout revision, which
+counted the metal-only changes. Release 1.6 is a metal-only change of
+release 1.5, and its layout revision of 0x01 reads as all-layer revision 0
+with metal revision 1 under the split of release 1.7. The IDs of the
+releases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 20 32
+
+   * - Release
+     - Bits 7:4
+     - Bits 3:0
+     - ID
+   * - 1.0 to 1.5
+     - 0x0
+     - 0x0
+     - 0x5FDEC100
+   * - 1.6 (metal-only change of 1.5)
+     - 0x0
+     - 0x1
+     - 0x5FDEC101
+   * - 1.7 (new layout on all layers)
+     - 0x1
+     - 0x0
+     - 0x5FDEC110
+   * - First metal-only change of 1.7
+     - 0x1
+     - 0x1
+     - 0x5FDEC111
 
 The STATUS fields are listed below.
 
