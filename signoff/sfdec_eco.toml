@@ -20,10 +20,10 @@ start  = "build/pnr/10_final.def"
 keep   = ["netlist", "base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["TopVia1", "TopMetal1"]
 except = [
-  "u_regs.u_ring_side.g_revision[0].u_revision.u_high",  # tie-high cell of revision bit 0: now drives the bit's net
+  "_25601_",                                             # read-path cell of revision bit 0: its A2 input now comes from u_high
   "u_regs.u_ring_side.g_revision[0].u_revision.u_low",   # tie-low cell of revision bit 0: its output is left open
 ]
-reason = "the two revision cells of ID bit 0, whose output pins swap the bit's net in metal revision 1"
+reason = "metal revision 1 moves the net of ID bit 0 from its tie-low to its tie-high cell; the comparison counts the change at the cell whose input it reaches and at the cell left open"
 
 [[goal]]
 figure = "cells_added"
