@@ -58,7 +58,8 @@ figures.
      - 1,800 with ``u_regs``
    * - ``u_regs``
      - ``sfdec_regs``
-     - Registers, apply checks, clock-domain crossings
+     - Registers, ID revision cells, apply checks, clock-domain
+       crossings
      -
    * - ``u_writer``
      - ``sfdec_writer``
@@ -97,10 +98,12 @@ the units alone gave about 10,700 cells per lane, 3,300 for the scheduler,
 applied, deferred and in-flight copies of the configuration and status
 take about 1,000 flip-flops), 1,300 each for the writer and the search and
 800 for the reader.
-The SRAM, clock gates, the clock mux and the synchronizers sit behind the
-wrappers ``sfdec_sram``, ``sfdec_clkgate``, ``sfdec_clkmux``, ``sfdec_sync``
-and ``sfdec_rstsync``. The clock gate wrapper contains one sg13g2_slgcp_1
-and the clock mux wrapper one sg13g2_mux2_2.
+The SRAM, clock gates, the clock mux, the synchronizers and the ID revision
+cells sit behind the wrappers ``sfdec_sram``, ``sfdec_clkgate``,
+``sfdec_clkmux``, ``sfdec_sync``, ``sfdec_rstsync`` and ``sfdec_revision``.
+The clock gate wrapper contains one sg13g2_slgcp_1, the clock mux wrapper
+one sg13g2_mux2_2, and the revision wrapper one sg13g2_tiehi and one
+sg13g2_tielo (section 10.6).
 
 3 Memory organization
 =====================
@@ -871,9 +874,40 @@ The plan for the tree is given below.
      - Every pin of the tree within the constraints' clock-path limit of
        205 ps at every corner (section 8.5), read by the clock slew
        measurement. A tree net that spans over 1,300 µm gets a second
-       driver beside the first, sharing its loads by distance, and the ECO
-       gives a tree buffer the next larger size where its loads read over
-       the limit less 5 ps on the sign-off extraction.
+       driver beside the first, sharing its loads by distance. Since
+       release 1.7 the tree is built to the limit at the clock tree stage:
+       the stage gives a tree buffer the next larger size where its loads
+       read over its level's aim at the slow corner, and its own report
+       lists every tree pin and stops the flow on a pin over the limit.
+       The ECO keeps its guard, the next larger size for a tree buffer
+       whose loads read over the limit less 5 ps on the sign-off
+       extraction, and the release's target is that it changes no cell of
+       the tree.
+   * - Trunk routing rule
+     - Since release 1.7 every net of the tree that reaches no register
+       or bank clock pin (the root, the trunk and the nets into the clock
+       gates and the test clock mux, 717 nets in trial t1) routes under the
+       rule ``clock_trunk``: twice the spacing on Metal3 to Metal5 at the
+       layer's width, and the clock layer range Metal3 to Metal5. The
+       builder's own rule is off. On release 1.6 the stage's estimate of
+       the trunk read its wire capacitance within a few percent of the
+       extraction but left out the cuts, 20 Ω each, which made about three
+       quarters of a trunk net's resistance; its top net read 195 ps at the
+       stage and 211 ps routed behind the same ``sg13g2_buf_8``. The
+       kit's extraction rules read one resistance per layer whatever the
+       width, so a wider wire lowers no resistance that sign-off sees and
+       would make the estimate read lower still (review R37); the double
+       spacing takes coupling off the trunk in the estimate and the
+       extraction alike, and the layer range keeps the trunk off Metal2.
+       The rule costs about 1.6% of the Metal3 to Metal5 tracks in the
+       logic area.
+   * - Slew aims at the tree stage
+     - The limit less the largest excess of routed over estimated slew
+       that a net of the level showed at loads from 120 ps up, by
+       ``make measure-tree-estimate``: 28 ps on the trunk (release 1.6,
+       ``clknet_0_clk``; trial t1 read 25.9 ps) and 12 ps on the leaves
+       (trial t1, 11.4 ps; release 1.6 read 8.6 ps). The aims are 177 ps
+       on the trunk and 193 ps on the leaves at the slow corner.
    * - Trunk cells and builder settings
      - The builder's own cells stay. In release 1.4 the always-on trunk
        held 225 buffers for 719 sinks (3.06 mW on the corrected workload)
@@ -1296,26 +1330,68 @@ cells. With the spare cells in, the clock tree stage's netlist is proved
 equal to the RTL, and the scan shift simulation through the six chains and
 the four-state reset simulation pass.
 
+Since release 1.7 the block also carries revision cells, so that a
+metal-only change can set the revision bits of the ID register (*sfdec
+interface*, section 3.1) without a spare cell. Each of the bits 7:0 is
+driven through the wrapper ``sfdec_revision`` by two kit cells of its own.
+The eight instances of the wrapper (``u_revision``, one for each bit) sit
+in the ring-side registers (``sfdec_regs_ring``). Their cells are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_tiehi``
+     - 8
+     - Drives its bit where the bit's value is 1
+   * - ``sg13g2_tielo``
+     - 8
+     - Drives its bit where the bit's value is 0
+
+The value of each bit is a parameter of the RTL. The bit takes the output
+of the cell of that value, and the other cell's output is left open.
+Synthesis and layout keep all 16 cells as dont_touch, so neither removes a
+cell with an open output or lets bits share a tie cell. The layout flow
+places each bit's pair next to the cell of the read path that the bit's
+net drives, so that moving that input to the other cell of the pair needs
+only a short wire. The revision cells take part in the function and are
+not spare cells. Section 10.7 gives the change that rewires them.
+
+.. TODO figure
+
 10.7 Metal-only changes
 -----------------------
 
 A metal-only change corrects a released layout in the metal layers alone,
-with the spare cells of section 10.6. It starts from the routed database of
-the release, which the flow rebuilds from that release's RTL, constraints
-and layout scripts, all left as they are. The rebuilt final DEF must carry
-the release's SHA-256, so that the change is made on the released layout
-(release 1.5: 0e9544ca32d8adc7). Each metal-only change raises the layout
-revision, bits 7:0 of the ID register, by one (*sfdec interface*,
-section 3.1).
+with the spare cells and the revision cells of section 10.6. It starts
+from the routed database of the release, which the flow rebuilds from that
+release's RTL, constraints and layout scripts, all left as they are. The
+rebuilt final DEF must carry the release's SHA-256, so that the change is
+made on the released layout (``eco/release_1_7_def.sha256``; release 1.6
+started from release 1.5's 0e9544ca32d8adc7). Each
+metal-only change raises the revision of the ID register by one (*sfdec
+interface*, section 3.1).
 
-Release 1.6 is the layout of release 1.5 with one such change. It raises
-the layout revision from 0x00 to 0x01, so its ID reads 0x5FDEC101, and
-changes nothing else in the function. The RTL change and the value of the
-ID that the testbenches expect are kept as patches, which are applied to a
-copy of the sources in the build folder, so the sources of release 1.5
-stay as they are. The patched RTL is synthesized only as the reference of
-the equivalence check. The layout keeps its own netlist, which the change
-edits as listed below.
+Up to release 1.6 bits 7:0 of the ID formed one layout revision, and a
+change set it with spare cells, as release 1.6 did. Since release 1.7 bits
+7:4 give the all-layer revision and bits 3:0 the metal revision, and a
+change sets the metal revision by rewiring the revision cells of
+section 10.6, as described at the end of this section. Spare cells then
+serve only a correction of the logic.
+
+Release 1.6 is the layout of release 1.5 with one metal-only change. It
+raises the layout revision from 0x00 to 0x01, so its ID reads 0x5FDEC101,
+and changes nothing else in the function. Under the split of release 1.7 this
+value reads as all-layer revision 0 with metal revision 1. The RTL change
+and the value of the ID that the testbenches expect are kept as patches,
+which are applied to a copy of the sources in the build folder, so the
+sources of release 1.5 stay as they are. The patched RTL is synthesized
+only as the reference of the equivalence check. The layout keeps its own
+netlist, which the change edits as listed below.
 
 1. The ID select term is found by query. Bits 25 to 31 of the ring's read
    value belong to the ID alone. Where the ID holds a 1, the read register
@@ -1440,9 +1516,62 @@ listed below.
    * - Final DEF and filled GDS of release 1.6 (SHA-256, first 16 digits)
      - a4f9b09740116580, 99e68ab8b326e36d
 
-A later metal-only change follows the same steps with patches of its own
-and raises the layout revision to 0x02 (*sfdec layout flow and technology
-set-up*, section 18).
+Release 1.7 is a new layout on all layers, and its ID reads 0x5FDEC110
+(all-layer revision 1, metal revision 0). Later metal-only changes are
+made on its layout, and each raises the metal revision by one, so the
+first reads 0x5FDEC111. Such a change sets its revision in the steps
+below.
+
+1. Its patches in ``eco/`` set the metal revision in the RTL and the ID
+   that the testbenches expect. They are applied to a copy of the sources,
+   as those of release 1.6 are, so the sources of release 1.7 stay as they
+   are.
+2. The metal change stage of the flow (*sfdec layout flow and technology
+   set-up*, section 18) starts from release 1.7's routed database, rebuilt
+   by the flow, whose final DEF must carry release 1.7's SHA-256.
+3. For every revision bit whose value changes, the stage moves the bit's
+   net from the output of one of the bit's revision cells to the output of
+   the other. The net keeps its name and its load in the read path, and
+   the cell that drove it is left with an open output. The first change
+   moves bit 0 from its ``sg13g2_tielo`` to its ``sg13g2_tiehi``, and a
+   change from metal revision 1 to 2 moves bits 0 and 1.
+4. The wires of each moved bit's net are destroyed, and the net is routed
+   again in detail on Metal1 to Metal5. Antennas are cured by the routing
+   alone.
+5. The GDS is streamed and filled, and the parasitics are extracted, as
+   for the release.
+
+No spare cell is taken, and no cell is added, removed, moved or resized.
+The change touches the outputs of the two revision cells of each moved bit,
+the bit's net, and the metal and via layers along that net. A
+change that also corrects the logic takes spare cells for that part, as in
+release 1.6. The revision part of the change is checked as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it holds
+   * - Sign-off
+     - The change's own configuration, with the same locked limits. Its
+       frozen table starts from the final DEF of release 1.7 and keeps the
+       netlist, the base layers, the placement, the pins and their order,
+       the outline, the ports and the clock tree. It excepts, for each
+       moved bit, the read-path cell whose input the bit's net reaches and
+       the revision cell left with an open output, since the comparison
+       counts a moved net at the cells whose inputs it drives. Its goals
+       allow no cell added, removed, moved or resized.
+   * - GDS comparison
+     - The change's GDS against that of release 1.7, layer by layer.
+       Shapes may differ on the metal and via layers alone (Metal1 to
+       Metal5 and Via1 to Via4, with their fill), and no cell is placed,
+       removed or altered.
+   * - Spare cells
+     - The spare cell check of section 10.6. The revision part takes no
+       spare cell.
+
+.. TODO figure
 
 11 Timing budgets
 =================
@@ -1503,7 +1632,16 @@ codewords and refused applies. The self-checking top-level testbench is
 written from this specification and *sfdec interface* by an engineer other
 than the RTL's author. It generates encoded superframes, injects errors and
 erasures, drives the ring, and checks the stream and the registers against
-the model. Its runs are listed below.
+the model.
+
+Every run starts with both resets together at their minimum length from a
+random start state, checks the registers' reset values, and tests the ring
+node with forwarded, served and cut packets and with writes to read-only
+and unmapped addresses. Throughout a run the bench checks the ports in and
+after each reset, the AXI4-Stream rules, every stream beat against the
+model, and every ring byte two ``ring_clk`` cycles after it arrived.
+Whenever the link and the stream are idle, it reads STATUS and the four
+counters and compares them with the model. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1512,41 +1650,61 @@ the model. Its runs are listed below.
    * - Run
      - Content
    * - workload
-     - Sustained traffic on eight subchannels with Σs = 72, one of them
-       s = 24. Measures the figures below and gives the activity for power.
+     - Sustained traffic on eight subchannels of sizes 24, 2, 8, 16, 6, 4,
+       7 and 5 (Σs = 72), three superframes each with light correctable
+       faults. The last superframes of sizes 24 and 2 start after the
+       stream has drained. Prints the figures below and gives the activity
+       for power.
    * - sizes
-     - Every size from 1 to 24, including the multiples of 8
-   * - corrections
-     - Ten located positions, errors and erasures mixed, in every codeword
-       of s = 24 superframes
+     - Sizes 1, 8, 16 and 24 side by side, their bytes interleaved at
+       random within each CIF, with random and burst back-pressure on the
+       stream
+   * - full_load
+     - Subchannels of sizes 24 and 2 with 2e + f = 10 in every codeword,
+       errors and erasures mixed. Prints the figures below with the prefix
+       ``full_load_``, held to the same limits.
    * - conflicts
-     - Directed bank conflicts among all requesters, with an assertion that
-       every grant is for a new request
-   * - absent
-     - A subchannel enabled with no traffic, then real data at another
-       phase. No lock before the true boundary.
+     - Sizes 24, 16 and four of 8, the multiples of the bank count, in
+       adjacent regions that all start on the same bank, with interleaved
+       bytes and back-pressure
+   * - padding
+     - A subchannel enabled with no traffic, empty frames, a header whose
+       Fire code matches with byte 5 erased, one with bytes 3 and 4 zero,
+       an all-zero frame and a padded short frame. No lock before the true
+       boundary, then lock and decode at it.
    * - applies
-     - Applies during decode and during readout, each refuse reason, and
-       deferred changes
+     - Each refuse reason from reset, then applies during decode and during
+       readout: a region over an owned one refused, a size change and a
+       disable deferred until readout ends, the freed region taken by
+       another subchannel, and a change of the miss count alone
    * - resets
-     - Each reset alone and both together at the minimum length, from a
-       random start state, in mid-traffic, in every cycle of a
-       configuration and a status transfer, and an access in the first
-       cycle after each reset ends
+     - Ring reset alone, core reset alone and both together in mid-traffic,
+       with an ID read and a link byte waiting for the first cycle after
+       each reset ends. Ring access during a long core reset, in which an
+       apply waits for its end and a second request is ignored. A ring
+       reset inside an apply decision, at eight points across the release
+       of a held readout.
+   * - reset_sweep
+     - Core, ring and both resets at the minimum length, started in each of
+       112 ``clk`` cycles after an apply request and after a dropped byte,
+       across a configuration and a status transfer. Checks the apply
+       result, that a stale count never follows a fresh one, and the next
+       apply.
    * - uncorrectable
-     - Codewords beyond 2e + f ≤ 10 and with more than 10 erasures
+     - Codewords beyond 2e + f ≤ 10 and with more than 10 erasures on sizes
+       3 and 12, with back-pressure on the stream. Checks the mark in
+       ``m_axis_tuser[3]`` and the counters.
    * - frames
-     - Short and long frames, missing strobes, bytes before the first
-       strobe and bytes for disabled subchannels
-   * - backpressure
-     - ``m_axis_tready`` random and held low, and the writer stalling on an
-       owned slot
+     - Bytes before the first strobe, a short and a long frame, a frame
+       left empty in its CIF, and bytes for a disabled subchannel
    * - vectors
-     - Fixed codewords and headers with known syndromes, locators and Fire
-       codes
-   * - lockloss
-     - Correctable header errors in lock, then failing headers until the
-       lock drops, and lock regained
+     - The reference model's vectors (``tests/cases``): its configuration
+       and link bytes in, every stream beat compared with its output, and
+       the bench's own model compared with the vectors
+   * - lock_loss
+     - A header byte corrected in lock, failing headers until the third in
+       a row drops the lock (miss count 3), lock regained, and a miss count
+       of 0 acting as 1
 
 A second testbench, written from this specification apart from the RTL
 units, puts uncorrectable codewords into every subchannel and checks the
@@ -1691,6 +1849,9 @@ frozen design is listed below.
    * - Spare cells, added at placement
      - 276 logic cells and 115 tie cells in 23 sets in release 1.4, 252
        and 105 in 21 sets since release 1.5 (section 10.6)
+   * - Revision cells of the ID
+     - 8 ``sg13g2_tiehi`` and 8 ``sg13g2_tielo`` since release 1.7
+       (section 10.6)
    * - Die
      - 1,942.08 × 1,387.26 µm
    * - Core

@@ -23,7 +23,7 @@ GRID = 5              # nm, the kit's manufacturing grid
 
 # Each pass places squares or bars of one size, and the next pass fills what
 # is left. Squares of 4.5 um stay below the maximum filler width of 5 um.
-METAL_PASSES  = [(4.5, 4.5), (1.0, 4.5), (4.5, 1.0), (2.0, 2.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]
+METAL_PASSES  = [(4.5, 4.5), (2.0, 4.5), (4.5, 2.0), (1.0, 4.5), (4.5, 1.0), (2.0, 2.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]
 ACTIV_PASSES  = [(4.5, 4.5), (2.0, 2.0), (1.0, 1.0)]
 TOP_PASSES    = [(10.0, 10.0), (5.0, 10.0), (10.0, 5.0), (5.0, 5.0)]
 
@@ -38,8 +38,11 @@ class FillLayer:
         self.outside_cells = outside_cells
 
 
-# Metal4 and Metal5 keep 1 um from wires rather than 0.42 um, to lower the
-# coupling of long routes to fill, since both layers have density to spare.
+# Metal4 keeps 1 um from wires rather than 0.42 um, to lower the coupling of
+# long routes to fill, since it has density to spare. Metal5 kept 1 um too
+# until release 1.7, whose 800 um window at the keep-out read 23.4% of
+# Metal5 against the kit's 25% (and Metal2 24.9%); bars of 2 by 4.5 um
+# then fill more of the gaps on every metal.
 FILL_LAYERS = [
     FillLayer("Activ", 1, 0.42, ACTIV_PASSES, outside_cells=True, keep_away=[
         ((1, ANY), 0.42),     # AFil.c1 Activ
@@ -53,7 +56,7 @@ FILL_LAYERS = [
     FillLayer("Metal2", 10, 0.42, METAL_PASSES, [((10, ANY), 0.42), ((26, 0), 1.0)]),
     FillLayer("Metal3", 30, 0.42, METAL_PASSES, [((30, ANY), 0.42), ((26, 0), 1.0)]),
     FillLayer("Metal4", 50, 0.42, METAL_PASSES, [((50, ANY), 1.0), ((26, 0), 1.0)]),
-    FillLayer("Metal5", 67, 0.42, METAL_PASSES, [((67, ANY), 1.0), ((26, 0), 1.0)]),
+    FillLayer("Metal5", 67, 0.42, METAL_PASSES, [((67, ANY), 0.42), ((26, 0), 1.0)]),
     FillLayer("TopMetal1", 126, 3.0, TOP_PASSES, [((126, ANY), 3.0), ((26, 0), 4.9)]),
 ]
 
