@@ -21,7 +21,8 @@ set dbu   [$block getDefUnits]
 
 # Bits 7:4 of the ID are the all-layer revision and bits 3:0 the metal
 # revision on it. Each bit's net to the read path moves from one tie cell of
-# its own to the other, and keeps its name and loads.
+# its own to the other, and keeps its name and loads; the open net without
+# loads moves the other way.
 set revision_changes {0 1}
 
 set touched {}
@@ -49,14 +50,14 @@ foreach entry $rewired {
   $net setDoNotTouch 0
   set old_pin [lindex [[$block findInst $old] getITerms] [revision_output_index [$block findInst $old]]]
   set new_pin [lindex [[$block findInst $new] getITerms] [revision_output_index [$block findInst $new]]]
-  # Synthesis left the open output on a net of its own, without loads
+  # Synthesis left the open output on a net of its own, without loads: the
+  # two cells swap nets, so that neither is left without a connection, which
+  # the sign-off's goals count as a removed cell
   set open_net [$new_pin getNet]
-  if {$open_net ne "NULL"} {
-    $new_pin disconnect
-    odb::dbNet_destroy $open_net
-  }
+  $new_pin disconnect
   $old_pin disconnect
   $new_pin connect $net
+  if {$open_net ne "NULL"} { $old_pin connect $open_net }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   foreach name [list $old $new] { [$block findInst $name] setDoNotTouch 1 }
