@@ -20,10 +20,9 @@ start  = "build/pnr/10_final.def"
 keep   = ["netlist", "base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["TopVia1", "TopMetal1"]
 except = [
-  "_25601_",                                             # read-path cell of revision bit 0: its A2 input now comes from u_high
-  "u_regs.u_ring_side.g_revision[0].u_revision.u_low",   # tie-low cell of revision bit 0: its output is left open
+  "_25601_",  # read-path cell of revision bit 0 (6_place_revision.rpt): its A2 input now comes from the tie-high cell
 ]
-reason = "metal revision 1 moves the net of ID bit 0 from its tie-low to its tie-high cell; the comparison counts the change at the cell whose input it reaches and at the cell left open"
+reason = "metal revision 1 moves the net of ID bit 0 from its tie-low to its tie-high cell, and the open net the other way; the comparison counts a cell by the drivers of its inputs, so the change shows at the read-path cell alone"
 
 [[goal]]
 figure = "cells_added"
