@@ -34,9 +34,12 @@ hold margin check on its aim (below), and the spread of the ECO stage's
 timing against sign-off (section 2.1). The others passed.
 
 Release 1.6 is the layout of release 1.5 with one metal-only change, which
-sets bits 7:0 of the ID register to 0x01. Section 8 gives what it changes
-for the SoC and its own figures. Sections 2 to 7 describe the layout of
-release 1.5.
+sets bits 7:0 of the ID register to 0x01. Release 1.7 is a new layout on
+all layers, whose ID reads 0x5FDEC110 with bits 7:0 split into an
+all-layer and a metal revision. Section 8 gives what each of the two
+changes for the SoC. Sections 2 to 7 give the figures of release 1.5's
+layout where they name no release; section 8 gives those of release 1.7
+that the SoC needs again (reset bounds, port references, clock arrival).
 
 Release 1.5 changes the RTL in one place. The ``ring_clk`` domain is gated
 by eight gates of the clock gate wrapper (*sfdec specification*, section
@@ -659,6 +662,19 @@ interface change is the value of the ID register, whose bits 7:0 read 0x01
 in place of 0x00 (section 8). The change touches no net of the reset
 inputs or a cell on their paths, so the bounds of release 1.5 stay. They
 were not computed again for release 1.6.
+
+Release 1.7 adds or removes no port, and its floorplan places all 96
+signal pins from the pin table of section 4.2, so every pin keeps its
+place. Its interface change for the SoC's software is the ID register,
+which reads 0x5FDEC110 in place of 0x5FDEC101 (*sfdec interface*,
+section 3.1). Bits 7:0 no longer form one layout revision. Bits 7:4 give
+the all-layer revision, 0x1 in release 1.7, and bits 3:0 the metal
+revision, 0x0 in release 1.7 and raised by one by each later metal-only
+change. Software that compared bits 7:0 with a layout revision reads the
+two fields instead. The bounds on the reset inputs follow the layout, so
+they were computed again from the layout of release 1.7 (section 8.5):
+7.75 ns for ``rst_n`` and 39.32 ns for ``ring_rst_n``, against release
+1.5's 7.83 and 39.13 ns.
 
 4.4 Register ring
 -----------------
@@ -1507,7 +1523,8 @@ A change that uses the spare cells connects them by new wires in the metal
 layers and leaves every other cell where it is. It changes the block's GDS,
 netlists, parasitics and timing views, which the SoC then takes again, and
 leaves the outline and the pins as they are. Release 1.6 is such a change
-(section 8).
+(section 8). Since release 1.7 a metal-only change sets the ID's revision
+with revision cells of its own and takes no spare cell for it.
 
 7.10 Not checked
 ----------------
@@ -1525,11 +1542,11 @@ The items below were not checked on the hand-off views of run release_1_5b.
 * Run release_1_5b made no change with the spare cells. The change of
   release 1.6 and its checks are given in section 8.
 
-8 Release 1.6
-=============
+8 Releases 1.6 and 1.7
+======================
 
-8.1 Change
-----------
+8.1 Release 1.6 change
+----------------------
 
 Release 1.6 is the layout of release 1.5 with one metal-only change
 (*sfdec specification*, section 10.7). Bits 7:0 of the ID register, the
@@ -1549,8 +1566,8 @@ handoff`` for both layouts. The final DEF of release 1.6 has the SHA-256
 a4f9b09740116580 and its filled GDS 99e68ab8b326e36d. The
 change's sign-off ended SIGNOFF OPEN with 28 checks passing and drc open on TM2.c alone, as release 1.5's.
 
-8.2 Views
----------
+8.2 Release 1.6 views
+---------------------
 
 ``make handoff`` writes the views of release 1.6 to
 ``build/eco/handoff/views``, with the names of section 7.1, and checks them
@@ -1605,8 +1622,8 @@ Of the 252 spare logic cells, 250 are left for a later change.
 20 of the 21 sets are whole, and set spare_08 keeps ten
 of its twelve logic cells.
 
-8.3 Not checked
----------------
+8.3 Release 1.6 not checked
+---------------------------
 
 The items below were not checked on release 1.6, in addition to those of
 section 7.10.
@@ -1617,3 +1634,117 @@ section 7.10.
 * The change stage refuses a rebuilt final DEF of release 1.5 that differs
   from 0e9544ca32d8adc7, so the change is made on the released layout or
   not at all. Nothing compares the rebuilt database beyond its DEF.
+
+8.4 Release 1.7 change
+----------------------
+
+Release 1.7 is a new layout on all layers, made by the whole flow from its
+RTL. Its RTL splits bits 7:0 of the ID register into an all-layer revision
+and a metal revision and drives each bit from two tie cells of its own,
+the revision cells (*sfdec specification*, section 10.6). Its ID reads
+0x5FDEC110 (section 4.3). Later metal-only changes are made on the layout
+of release 1.7 and raise the metal revision in bits 3:0, so the first
+reads 0x5FDEC111. Such a change moves inputs of the ID's read path between
+revision cells on the metal and via layers alone, takes no spare cell for
+the revision, and adds, removes, moves or resizes no cell (*sfdec
+specification*, section 10.7).
+
+The metal-only change of release 1.6 is not part of the layout of release
+1.7, whose ID value comes from its RTL. The spare cells of release 1.7 are
+placed again by the rule of *sfdec specification*, section 10.6: 22 sets,
+264 logic cells and 110 tie cells in release run release_1_7b.
+
+The clock trunk of release 1.7 routes under a rule of twice the spacing on
+Metal3 to Metal5 (*sfdec specification*, section 8.6). For the SoC the
+block's clock latency and port skew change with the new tree: the mean
+clock arrival of ``clk`` at the slow corner is 2.066 ns in func (release
+1.5: 1.960 ns), and the skew at the port registers 0.102 ns (0.142 ns).
+
+8.5 Release 1.7 views
+---------------------
+
+Every layer of release 1.7 is laid out again, so the SoC takes every view
+of section 7.1 again. The views are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Release 1.7
+   * - ``sfdec.gds``
+     - A new layout on all layers, base layers included
+   * - ``sfdec.lef``
+     - Written from the new layout, with the outline, pins and supply
+       straps that stay as listed in the next table
+   * - ``sfdec.v``, ``sfdec_lvs.v``
+     - The netlists of the new layout, with the 16 revision cells of the ID
+       and the spare cells placed for it
+   * - ``sfdec_CORNER.spef``
+     - The extraction of the new layout
+   * - ``sfdec_CORNER.lib``
+     - The timing views of the new layout
+   * - ``sfdec_MODE_CORNER.sdc``
+     - Written from the new layout. The numeric port delays follow its
+       clock arrivals (section 7.6).
+
+``make handoff`` writes and checks the views of release 1.7 alone, in
+``build/handoff/views``; in release run release_1_7b every check of the
+views printed PASS, 68 lines, and none FAIL.
+
+What stays as in releases 1.5 and 1.6 is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.7
+   * - Outline and keep-out
+     - As in section 5
+   * - Pins and ports
+     - All 96 signal pins at their place, layer and size of section 4.2,
+       from the same pin table, and no port added or removed
+   * - Port budgets
+     - As in section 4.1
+   * - Power grid
+     - As in section 6.2, with the supply pins on the same TopMetal1 straps
+
+The bounds on the reset inputs (section 7.7) and the reference registers
+of the port delays (section 7.6) follow the layout and are given below
+from the layout of release 1.7. The shares are the receiving period less
+the slack of the block's own bound at the slow corner, 0.95 ns for
+``rst_n`` (slack 7.756 ns) and 0.68 ns for ``ring_rst_n`` (slack
+39.330 ns), and the bounds are rounded down to 10 ps. The lines below
+replace the reset lines of section 7.7. ::
+
+    # Reset assertion up to the block's pins (release 1.7)
+    set_max_delay 7.75 -ignore_clock_latency -to [get_pins sfdec/rst_n]
+    set_max_delay 39.32 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
+    set_false_path -hold -to [get_pins {sfdec/rst_n sfdec/ring_rst_n}]
+
+The registers that the port delays count from in release 1.7 are listed
+below (``10_final_port_references.rpt``).
+
+=========== ========= ======== ======== ====================================================
+Scene       Clock     Early ns Late ns  Reference register
+=========== ========= ======== ======== ====================================================
+func_slow   clk       1.9396   2.1916   ``u_regs.u_core_side.u_status_tx.pending``
+func_slow   ring_clk  1.2147   1.3966   ``u_regs.u_ring_side.u_apply_tx.bundle[88]``
+func_fast   clk       0.8408   0.9734   ``u_lane[0].u_syndrome.stride[1]``
+func_fast   ring_clk  0.5116   0.5952   ``u_ring.write_data[11]``
+shift_slow  clk       1.9330   2.1998   ``u_regs.u_ring_side.u_apply_tx.bundle[36]``
+shift_fast  clk       0.8430   0.9741   ``u_regs.u_ring_side.status[50]``
+=========== ========= ======== ======== ====================================================
+
+8.6 Release 1.7 figures and what was not run
+--------------------------------------------
+
+Sections 2 to 7 give release 1.5's figures where they name no release.
+Release 1.7's own figures are those of *sfdec release 1.7* (the run
+record) and of the README's table: setup +1.098 ns at the slow corner,
+hold +0.067 ns in func and +0.062 ns in shift at the fast corner, IR drop
+0.027%, workload power 5.505 mW and idle power 3.477 mW on the corrected
+measurement. Not run on release 1.7: LVS of the hand-off netlist, timing
+of the views at the SoC, the stricter antenna deck and the direct 120 ms
+power simulation.

@@ -950,7 +950,13 @@ The plan for the tree is given below.
        (182.8 ps at the slow corner) and both power targets (5.558 and
        3.497 mW), and misses the skew by 0.3 ps (0.1503 ns) and the hold
        margin check on its aim (0.022 ns against 0.02 ns) once the ECO has
-       sized up the top tree buffer for the slew limit.
+       sized up the top tree buffer for the slew limit. Release 1.7 adds
+       that the ECO changes no cell of the tree, and holds the workload and
+       idle power at release 1.6's 5.56 and 3.50 mW. Its release run
+       release_1_7b meets the skew (0.127 ns), the hold aim (0.002 ns), the
+       hold cells (357), the slew limit (201.0 ps at the slow corner, 194.4
+       ps at the tree stage) and the power (5.505 and 3.477 mW), with no
+       cell changed by the ECO.
 
 8.7 Power measurement
 ---------------------
@@ -1334,9 +1340,9 @@ Since release 1.7 the block also carries revision cells, so that a
 metal-only change can set the revision bits of the ID register (*sfdec
 interface*, section 3.1) without a spare cell. Each of the bits 7:0 is
 driven through the wrapper ``sfdec_revision`` by two kit cells of its own.
-The eight instances of the wrapper (``u_revision``, one for each bit) sit
-in the ring-side registers (``sfdec_regs_ring``). Their cells are listed
-below.
+The eight instances of the wrapper (``g_revision[i].u_revision``, one for
+each bit) sit in the ring-side registers (``sfdec_regs_ring``). Their cells
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1361,7 +1367,12 @@ net drives, so that moving that input to the other cell of the pair needs
 only a short wire. The revision cells take part in the function and are
 not spare cells. Section 10.7 gives the change that rewires them.
 
-.. TODO figure
+In release run release_1_7a each chosen net reaches one input of an
+``sg13g2_a22oi_1`` of the ID's read multiplexer, four gates ahead of
+``u_ring.read_data[i]``, and every pair stands within 10 µm of that cell.
+The same run placed 22 spare sets by the rule above, 264 logic cells
+(0.92% of the 28,770 cells after synthesis) and 110 tie cells, with the
+farthest cell 354 µm from a set, inside the reach of 610 µm.
 
 10.7 Metal-only changes
 -----------------------

@@ -77,3 +77,8 @@ release_1_6b,metal change,1.03,0.00,0.060,not read,1 (density TM2.c pending as a
 rebuild_4ceafcf,GDS,,,,,,,"make layout from a clean checkout of commit 4ceafcf (release 1.5's last record) with an empty build: final DEF 0e9544ca32d8adc7 and GDS f851c75f5588328e, as release_1_5b"
 rebuild_9936ef7,GDS,,,,,,,"make layout in the same checkout at commit 9936ef7 (the change's scripts, hooks and fresh timing option, which every stage reads): every stage redone, final DEF 0e9544ca32d8adc7 and GDS f851c75f5588328e again"
 release_1_6b_bench,mutants,,,,,,,"signoff --only mutants,coverage of sfdec.toml and sfdec_eco.toml in release_1_6b's build from commit 4767313 with the revised second bench: 96.7 % of all mutants (29 of 30), 90 % of control, sfdec_jobs.sv:159 caught in both; coverage 99.5 % and 98.5 %"
+trial_t0,GDS,1.16,0.00,0.046,not read,not run,,"release 1.6's netlist and latency table with the trunk rule at twice the width and spacing on Metal3 to Metal5, clock layer range Metal3-Metal5, builder rule off, one slew aim of 0.185 ns; 724 trunk nets ruled; ECO nothing to fix; sign-off timing only (parasitics, slack, clocks, electrical pass): typical skew 0.115 ns; tree estimate: trunk routed up to 31 ps over the stage at loads from 120 ps, leaves 20 ps; idle power 3.708 mW (release 1.6 3.497), trunk 2.381 mW (2.172); the width was then dropped (design review R37, R38)"
+trial_t0b,global route,,,,,,,"trial_t0 with the builder's own rule left on and taken off the leaves after the tree; the tree stage gave the same tree as trial_t0 (same worst pin, same split), stopped at global route"
+trial_t1,final,1.11,0.00,0.073,not read,not run,,"release 1.7's netlist (revision cells) and rule (twice the spacing on Metal3 to Metal5 at the layer's width, clock layer range), aims 0.177 trunk and 0.196 leaves, ideal clocks at placement (no latency table, new netlist); 717 trunk nets ruled, no buffer sized; ECO nothing to fix; 365 hold cells; sign-off timing only: typical skew 0.124 ns; routed tree worst 172.4 ps slow; trunk routed up to 25.9 ps over the stage, leaves 11.4 ps; idle power 3.604 mW, trunk 2.282 mW (43 buf_8 in the always-on trunk against release 1.6's 28); its clock tree stage made the latency table of the release"
+release_1_7a,GDS,1.10,0.00,0.062,not read,3 (TM2.c pending; M2Fil.h 24.87 % and M5Fil.h 23.40 % in the 800 um window at the keep-out),1284766,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit ca9a98e beside the project's checkout; final DEF 989be56a41764873; SIGNOFF FAIL on drc (two metal density windows at the keep-out, which release 1.6 passed at 26.0 and 26.4 %), 28 pass, lock passes; ECO changed no cell (guard 201.1 ps at the root buffer's load, the largest size); typical skew 0.127 ns, hold aim 0.002 ns, 357 hold cells, slew 201.0 / 168.4 / 145.8 ps, idle 3.477 mW and workload 5.505 mW (report totals; the workload window's clock-pin energy check failed with no sg13g2_sdfrbpq_1 left with only its clock moving), session spread 0.0109 ns and placement and clock tree margins (1.044, 0.754 ns) missed; stopped after make signoff, and the fill was changed (release_1_7b)"
+release_1_7b,GDS,1.10,0.00,0.062,not read,1 (density TM2.c pending as a tool row),1284766,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit c53aa46 beside the project's checkout with an empty build; release 1.7; final DEF 989be56a41764873 (as release_1_7a), GDS d10516bb01c50abe; SIGNOFF OPEN, 28 pass, lock passes; ECO changed no cell; tree stage worst pin 194.4 ps; slew 201.0 / 168.4 / 145.8 ps; typical skew 0.127 ns; hold aim 0.002 ns; 357 hold cells; workload 5.505 mW, idle 3.477 mW, in use 3.484 mW; trunk 2.162 mW; 22 spare sets whole; session spread 0.0109 ns and setup stage margins (1.044, 0.754 ns) missed; RC correlation missed; make signoff 67 min (status 2 on the three measurements), make handoff 3 min, 68 PASS"
