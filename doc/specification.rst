@@ -1582,7 +1582,11 @@ release 1.6. The revision part of the change is checked as listed below.
      - The spare cell check of section 10.6. The revision part takes no
        spare cell.
 
-.. TODO figure
+The first such change, metal revision 1 on release 1.7, was tried and not
+released (*sfdec release 1.7*, section 9): one net rerouted with 9 µm of
+added wire, no cell added, removed, moved or resized, only Metal1 to
+Metal3, Via1, Via2 and Metal2 fill changed in the GDS, and the change's
+netlist equal to the patched RTL.
 
 11 Timing budgets
 =================

@@ -3,35 +3,35 @@ sfdec,bench_codeword_cycles,123
 sfdec,bench_correction_cycles,1659
 sfdec,bench_full_load_codeword_cycles,123
 sfdec,bench_full_load_correction_cycles,1676
-sfdec,cell_area_um2,647048
+sfdec,cell_area_um2,645574
 sfdec,core_area_um2,2.66624e+06
 sfdec,die_area_um2,2.69417e+06
 sfdec,die_aspect,1.39994
-sfdec,excepted_endpoints,456
+sfdec,excepted_endpoints,452
 sfdec,exceptions,12
-sfdec,hold_slack_ns,0.062992
+sfdec,hold_slack_ns,0.061788
 sfdec,max_delays_ns,48.7
 sfdec,period_ns,8.7
-sfdec,power_mw,6.7684
-sfdec,setup_slack_ns,1.02901
-sfdec,synth_cells,28860
-sfdec,timed_endpoints,28046
-sfdec,wire_length_um,2.02817e+06
+sfdec,power_mw,6.70795
+sfdec,setup_slack_ns,1.09827
+sfdec,synth_cells,28762
+sfdec,timed_endpoints,28048
+sfdec,wire_length_um,2.08644e+06
 sfdec-eco,bench_codeword_cycles,123
 sfdec-eco,bench_correction_cycles,1659
 sfdec-eco,bench_full_load_codeword_cycles,123
 sfdec-eco,bench_full_load_correction_cycles,1676
-sfdec-eco,cell_area_um2,647048
+sfdec-eco,cell_area_um2,645574
 sfdec-eco,core_area_um2,2.66624e+06
 sfdec-eco,die_area_um2,2.69417e+06
 sfdec-eco,die_aspect,1.39994
-sfdec-eco,excepted_endpoints,456
+sfdec-eco,excepted_endpoints,452
 sfdec-eco,exceptions,12
-sfdec-eco,hold_slack_ns,0.060359
+sfdec-eco,hold_slack_ns,0.061788
 sfdec-eco,max_delays_ns,48.7
 sfdec-eco,period_ns,8.7
-sfdec-eco,power_mw,6.76841
-sfdec-eco,setup_slack_ns,1.02901
-sfdec-eco,synth_cells,28799
-sfdec-eco,timed_endpoints,28046
-sfdec-eco,wire_length_um,2.02859e+06
+sfdec-eco,power_mw,6.70795
+sfdec-eco,setup_slack_ns,1.09827
+sfdec-eco,synth_cells,28787
+sfdec-eco,timed_endpoints,28048
+sfdec-eco,wire_length_um,2.08645e+06
