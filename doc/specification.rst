@@ -1543,7 +1543,8 @@ below.
 3. For every revision bit whose value changes, the stage moves the bit's
    net from the output of one of the bit's revision cells to the output of
    the other. The net keeps its name and its load in the read path, and
-   the cell that drove it is left with an open output. The first change
+   the cell that drove it takes the other cell's net without loads, so
+   that neither cell is left without a connection. The first change
    moves bit 0 from its ``sg13g2_tielo`` to its ``sg13g2_tiehi``, and a
    change from metal revision 1 to 2 moves bits 0 and 1.
 4. The wires of each moved bit's net are destroyed, and the net is routed
@@ -1569,10 +1570,9 @@ release 1.6. The revision part of the change is checked as listed below.
        frozen table starts from the final DEF of release 1.7 and keeps the
        netlist, the base layers, the placement, the pins and their order,
        the outline, the ports and the clock tree. It excepts, for each
-       moved bit, the read-path cell whose input the bit's net reaches and
-       the revision cell left with an open output, since the comparison
-       counts a moved net at the cells whose inputs it drives. Its goals
-       allow no cell added, removed, moved or resized.
+       moved bit, the read-path cell whose input the bit's net reaches,
+       since the comparison counts a cell by the drivers of its inputs. Its
+       goals allow no cell added, removed, moved or resized.
    * - GDS comparison
      - The change's GDS against that of release 1.7, layer by layer.
        Shapes may differ on the metal and via layers alone (Metal1 to
