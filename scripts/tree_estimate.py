@@ -14,6 +14,9 @@ from collections import Counter, defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from rc_correlation import InputError, plain, read_unannotated  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 TECH_LEF = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
 SPAN_BANDS = [0.0, 50.0, 100.0, 200.0, 400.0, 800.0]
@@ -21,14 +24,6 @@ MISS = 0.10
 LISTED = 25
 TCL_COLUMNS = ["net", "use", "clocks", "driver", "driver_cell", "loads", "diodes", "register_loads", "span_um",
                "worst_load", "input_slew_ps", "slew_ps", "cell_delay_ps", "wire_delay_ps", "load_instances"]
-
-
-class InputError(Exception):
-    pass
-
-
-def plain(name):
-    return name.replace("\\", "")
 
 
 def ratio(numerator, denominator):
@@ -100,23 +95,6 @@ def read_table(path):
         row["load_instances"] = [plain(name) for name in row["load_instances"].split(",")]
         nets[row["net"]] = row
     return nets
-
-
-def read_unannotated(path):
-    if not path.is_file():
-        raise InputError(f"{path} is missing")
-    summaries = 0
-    drivers = set()
-    for line in path.read_text().splitlines():
-        if line.startswith("Found ") and line.rstrip().endswith("drivers."):
-            summaries += 1
-        elif line.startswith(" ") and line.strip():
-            drivers.add(plain(line.strip()))
-        elif line.strip():
-            raise InputError(f"{path}: unparsed line '{line}'")
-    if summaries != 2:
-        raise InputError(f"{path} lacks its summary lines")
-    return drivers
 
 
 # -----------------------------------------------------------------------------
