@@ -82,4 +82,4 @@ trial_t0b,global route,,,,,,,"trial_t0 with the builder's own rule left on and t
 trial_t1,final,1.11,0.00,0.073,not read,not run,,"release 1.7's netlist (revision cells) and rule (twice the spacing on Metal3 to Metal5 at the layer's width, clock layer range), aims 0.177 trunk and 0.196 leaves, ideal clocks at placement (no latency table, new netlist); 717 trunk nets ruled, no buffer sized; ECO nothing to fix; 365 hold cells; sign-off timing only: typical skew 0.124 ns; routed tree worst 172.4 ps slow; trunk routed up to 25.9 ps over the stage, leaves 11.4 ps; idle power 3.604 mW, trunk 2.282 mW (43 buf_8 in the always-on trunk against release 1.6's 28); its clock tree stage made the latency table of the release"
 release_1_7a,GDS,1.10,0.00,0.062,not read,3 (TM2.c pending; M2Fil.h 24.87 % and M5Fil.h 23.40 % in the 800 um window at the keep-out),1284766,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit ca9a98e beside the project's checkout; final DEF 989be56a41764873; SIGNOFF FAIL on drc (two metal density windows at the keep-out, which release 1.6 passed at 26.0 and 26.4 %), 28 pass, lock passes; ECO changed no cell (guard 201.1 ps at the root buffer's load, the largest size); typical skew 0.127 ns, hold aim 0.002 ns, 357 hold cells, slew 201.0 / 168.4 / 145.8 ps, idle 3.477 mW and workload 5.505 mW (report totals; the workload window's clock-pin energy check failed with no sg13g2_sdfrbpq_1 left with only its clock moving), session spread 0.0109 ns and placement and clock tree margins (1.044, 0.754 ns) missed; stopped after make signoff, and the fill was changed (release_1_7b)"
 release_1_7b,GDS,1.10,0.00,0.062,not read,1 (density TM2.c pending as a tool row),1284766,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit c53aa46 beside the project's checkout with an empty build; release 1.7; final DEF 989be56a41764873 (as release_1_7a), GDS d10516bb01c50abe; SIGNOFF OPEN, 28 pass, lock passes; ECO changed no cell; tree stage worst pin 194.4 ps; slew 201.0 / 168.4 / 145.8 ps; typical skew 0.127 ns; hold aim 0.002 ns; 357 hold cells; workload 5.505 mW, idle 3.477 mW, in use 3.484 mW; trunk 2.162 mW; 22 spare sets whole; session spread 0.0109 ns and setup stage margins (1.044, 0.754 ns) missed; RC correlation missed; make signoff 67 min (status 2 on the three measurements), make handoff 3 min, 68 PASS"
-metal_trial_1,metal change,1.10,0.00,0.062,not read,1 (density TM2.c pending as a tool row),1284766,"trial, not released: metal revision 1 of release 1.7 (ID 0x5FDEC111) on a copy of release_1_7b's build (final DEF 989be56a41764873 checked against eco/release_1_7_def.sha256); three runs: commit 4bb070a stopped on the unused tie cell's open net, then its sign-off failed on frozen (except named the tie-high cell) and goals (the tie-low cell left without connection counted as removed); commits e646e4f (the two cells swap nets) and 3e2f86c (except names the read-path cell _25601_): 1 net rerouted, 9 um of added wire, SIGNOFF OPEN 28 pass (drc TM2.c), frozen 11 of 11, goals 12 of 12 (0 cells added, removed, moved, resized), GDS comparison PASS (Metal1-3, Via1-2, Metal2 fill), eqcheck EQUIVALENT, netlist benches patched 12 of 12 pass and release bench 12 of 12 fail on ID alone, both refuse the release netlist, measurements pass; figures written to runs/signoff.csv with --record"
+metal_trial_1,metal change,1.10,0.00,0.062,not read,1 (density TM2.c pending as a tool row),1284766,"trial, not released: metal revision 1 of release 1.7 (ID 0x5FDEC111) on a copy of release_1_7b's build (final DEF 989be56a41764873 checked against eco/release_1_7_def.sha256); three runs: commit 4bb070a stopped on the unused tie cell's open net, then its sign-off failed on frozen (except named the tie-high cell) and goals (the tie-low cell left without connection counted as removed); commits e646e4f (the two cells swap nets) and 3e2f86c (except names the read-path cell _25601_): 1 net rerouted, 9 um of added wire, SIGNOFF OPEN 28 pass (drc TM2.c), frozen 11 of 11, goals 12 of 12 (0 cells added, removed, moved, resized), GDS comparison PASS (Metal1-3, Via1-2, Metal2 fill), equivalence check EQUIVALENT, netlist benches patched 12 of 12 pass and release bench 12 of 12 fail on ID alone, both refuse the release netlist, measurements pass; figures written to runs/signoff.csv with --record"
