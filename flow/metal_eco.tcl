@@ -33,34 +33,30 @@ foreach {bit value} $revision_changes {
   lassign [revision_source $high $low] source net
   set target [expr {$value ? $high : $low}]
   if {$source eq $target} { error "metal_eco: revision bit $bit already reads $value" }
-  set old_pin [lindex [$source getITerms] [revision_output_index $source]]
-  set new_pin [lindex [$target getITerms] [revision_output_index $target]]
-  set open_net [$new_pin getNet]
+  set open_net [[revision_output $target] getNet]
   if {$open_net ne "NULL" && ([llength [$open_net getITerms]] > 1 || [llength [$open_net getBTerms]])} {
     error "metal_eco: [$target getName] already drives [$open_net getName]"
   }
-  lappend rewired [list $bit $value $net [$source getName] [$target getName]]
+  lappend rewired [list $bit $value $net $source $target $open_net]
   lappend touched $net
 }
 
 global_route -start_incremental
 foreach entry $rewired {
-  lassign $entry bit value net old new
-  foreach name [list $old $new] { [$block findInst $name] setDoNotTouch 0 }
+  lassign $entry bit value net old new open_net
+  foreach inst [list $old $new] { $inst setDoNotTouch 0 }
   $net setDoNotTouch 0
-  set old_pin [lindex [[$block findInst $old] getITerms] [revision_output_index [$block findInst $old]]]
-  set new_pin [lindex [[$block findInst $new] getITerms] [revision_output_index [$block findInst $new]]]
+
   # Synthesis left the open output on a net of its own, without loads: the
   # two cells swap nets, so that neither is left without a connection, which
   # the sign-off's goals count as a removed cell
-  set open_net [$new_pin getNet]
-  $new_pin disconnect
-  $old_pin disconnect
-  $new_pin connect $net
-  if {$open_net ne "NULL"} { $old_pin connect $open_net }
+  [revision_output $new] disconnect
+  [revision_output $old] disconnect
+  [revision_output $new] connect $net
+  if {$open_net ne "NULL"} { [revision_output $old] connect $open_net }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  foreach name [list $old $new] { [$block findInst $name] setDoNotTouch 1 }
+  foreach inst [list $old $new] { $inst setDoNotTouch 1 }
   $net setDoNotTouch 1
 }
 global_route -end_incremental
@@ -70,15 +66,14 @@ puts $handle "# Written by flow/metal_eco.tcl from $base_dir/10_final.odb"
 puts $handle [format "%-4s %-6s %-28s %-40s %-40s" bit value net from_cell to_cell]
 foreach entry $rewired {
   lassign $entry bit value net old new
-  puts $handle [format "%-4s %-6s %-28s %-40s %-40s" $bit $value [$net getName] $old $new]
+  puts $handle [format "%-4s %-6s %-28s %-40s %-40s" $bit $value [$net getName] [$old getName] [$new getName]]
 }
 puts $handle ""
 puts $handle [format "%-40s %-14s %10s %10s" cell master x_um y_um]
 foreach entry $rewired {
-  foreach name [lrange $entry 3 4] {
-    set inst [$block findInst $name]
+  foreach inst [lrange $entry 3 4] {
     lassign [$inst getLocation] x y
-    puts $handle [format "%-40s %-14s %10.3f %10.3f" $name [[$inst getMaster] getName] \
+    puts $handle [format "%-40s %-14s %10.3f %10.3f" [$inst getName] [[$inst getMaster] getName] \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }

@@ -27,17 +27,15 @@ proc revision_cells {} {
 # The net that carries a bit to the read path, and the cell that drives it
 proc revision_source {high low} {
   foreach inst [list $high $low] {
-    set net [[lindex [$inst getITerms] [revision_output_index $inst]] getNet]
+    set net [[revision_output $inst] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] > 1} { return [list $inst $net] }
   }
   error "neither [$high getName] nor [$low getName] drives a load"
 }
 
-proc revision_output_index {inst} {
-  set index 0
+proc revision_output {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return $index }
-    incr index
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
   error "[$inst getName] has no output"
 }
