@@ -11,7 +11,11 @@ ECO_CONFIG   := signoff/sfdec_eco.toml
 ECO_SIGNOFF  := build/signoff/sfdec-eco
 ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
-.PHONY: eco eco-sources eco-synth eco-layout eco-gds eco-image eco-equiv eco-bench eco-netlist-benches \
+# ID bits 7:0 after the change, metal revision 1 on release 1.8; the
+# release's byte is ID_REVISION of release.mk
+ECO_ID_REVISION := 21
+
+.PHONY: eco eco-sources eco-except eco-synth eco-layout eco-gds eco-image eco-equiv eco-bench eco-netlist-benches \
         eco-netlist-benches-release eco-paths \
         eco-signoff eco-measure eco-handoff
 
@@ -19,9 +23,11 @@ ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 # Patched sources and their synthesis
 # -----------------------------------------------------------------------------
 
-# A fresh copy of rtl/, tb/ and tests/power/ with the patches applied
-eco-sources:
-	$(PYTHON) scripts/eco_sources.py --out $(ECO_SRC) --design-out $(ECO_DIR)/design.json $(ECO_PATCHES)
+# A fresh copy of rtl/ with the patches applied, and the design description
+# whose bench runs expect the change's revision byte
+eco-sources: design-check
+	$(PYTHON) scripts/eco_sources.py --out $(ECO_SRC) --design-out $(ECO_DIR)/design.json \
+	  --release-revision $(ID_REVISION) --change-revision $(ECO_ID_REVISION) $(ECO_PATCHES)
 
 # Reference of the equivalence check and of the sign-off's equivalence, and
 # the gates that synthesis makes of the change; the layout keeps its own
@@ -65,6 +71,25 @@ eco-image:
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash flow/image.tcl > $(ECO_PNR)/logs/region_image.log 2>&1
 
 # -----------------------------------------------------------------------------
+# Cells that the frozen table excepts
+# -----------------------------------------------------------------------------
+
+# Found by query on the release layout, whose final DEF must carry the digest
+# that eco/ names, and written to the fragment that the change's sign-off
+# configuration includes
+ECO_EXCEPT        ?= signoff/sfdec_eco_except.toml
+ECO_EXCEPT_LAYOUT ?= $(PNR_DIR)/10_final.odb
+ECO_EXCEPT_REPORT ?= $(PNR_DIR)/reports/6_place_revision.rpt
+eco-except:
+	@test $(words $(ECO_BASE_DIGEST)) -eq 1 || { echo "eco-except: eco/ names $(words $(ECO_BASE_DIGEST)) release layouts, not one"; exit 1; }
+	@mkdir -p $(ECO_DIR)/except
+	EXCEPT_LAYOUT=$(ECO_EXCEPT_LAYOUT) EXCEPT_DIGEST=$(ECO_BASE_DIGEST) EXCEPT_PLACE_REPORT=$(ECO_EXCEPT_REPORT) \
+	  EXCEPT_RELEASE=$(ID_REVISION) EXCEPT_CHANGE=$(ECO_ID_REVISION) EXCEPT_WORK=$(ECO_DIR)/except \
+	  EXCEPT_OUT=$(ECO_EXCEPT) $(LAYPNR) scripts/eco_except.tcl > $(ECO_DIR)/except/eco_except.log 2>&1 \
+	  || { tail -3 $(ECO_DIR)/except/eco_except.log; echo "eco-except: FAIL, see $(ECO_DIR)/except/eco_except.log"; exit 1; }
+	@tail -1 $(ECO_DIR)/except/eco_except.log
+
+# -----------------------------------------------------------------------------
 # Checks of the change
 # -----------------------------------------------------------------------------
 
@@ -73,42 +98,49 @@ eco-equiv: eco-sources
 	EQCHECK_RTL=$(ECO_SRC)/rtl EQCHECK_SYNTH=$(SYNTH_DIR) \
 	  tools/eqcheck.sh $(ECO_PNR)/10_final.v $(ECO_DIR)/eqcheck $(LANES) $(FLOW_THREADS)
 
-# The patched testbench on the patched RTL, by the sign-off command; needs no layout
+# The testbench with the change's revision byte on the patched RTL, by the
+# sign-off command; needs no layout
+ECO_BENCH_OUT ?= $(ECO_DIR)/signoff_bench
 eco-bench: eco-sources
-	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_DIR)/signoff_bench --only lock,design,bench
+	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_BENCH_OUT) --only lock,design,bench
 
 # Every run of the testbench on the change's netlist in Poppy, with the kit's
-# cell models: the patched bench passes, and the locked bench fails on the
-# ID reads alone
-ECO_BENCH_DIR  ?= $(ECO_DIR)/netlist_benches
+# cell models: the runs that expect the change's revision byte pass, and
+# those that expect the release's fail on the ID reads alone
+ECO_BENCH_DIR     ?= $(ECO_DIR)/netlist_benches
 ECO_BENCH_NETLIST ?= $(ECO_PNR)/10_final.v
+ECO_JUDGE_CHANGE  = $(PYTHON) scripts/eco_bench_judge.py --expect pass \
+                    --expected-revision $(ECO_ID_REVISION) --netlist-revision $(ECO_ID_REVISION)
+ECO_JUDGE_RELEASE = $(PYTHON) scripts/eco_bench_judge.py --expect id-only \
+                    --expected-revision $(ID_REVISION) --netlist-revision $(ECO_ID_REVISION)
 
-eco-netlist-benches: eco-sources
+eco-netlist-benches:
 	@test -f $(ECO_BENCH_NETLIST) || { echo "eco-netlist-benches: $(ECO_BENCH_NETLIST) is missing"; exit 1; }
-	@rm -rf $(ECO_BENCH_DIR); mkdir -p $(ECO_BENCH_DIR)/patched $(ECO_BENCH_DIR)/locked
+	@rm -rf $(ECO_BENCH_DIR); mkdir -p $(ECO_BENCH_DIR)/change $(ECO_BENCH_DIR)/release
 	printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(SIM_MODELS) $(ECO_BENCH_NETLIST) \
-	  $(ECO_SRC)/tb/sfdec_tb_pkg.sv $(ECO_SRC)/tb/sfdec_tb.sv > $(ECO_BENCH_DIR)/patched/files.f
-	printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(SIM_MODELS) $(ECO_BENCH_NETLIST) \
-	  tb/sfdec_tb_pkg.sv tb/sfdec_tb.sv > $(ECO_BENCH_DIR)/locked/files.f
-	for bench in patched locked; do \
+	  tb/sfdec_tb_pkg.sv tb/sfdec_tb.sv > $(ECO_BENCH_DIR)/files.f
+	for bench in change:$(ECO_ID_REVISION) release:$(ID_REVISION); do \
+	  name=$${bench%:*}; revision=$${bench#*:}; \
 	  { $(foreach run,$(SIM_RUNS),echo "$(run) $(RUN_$(run))";) } | xargs -P 3 -L 1 sh -c \
-	    'timeout 1800 poppy sim -f $(ECO_BENCH_DIR)/'$$bench'/files.f --top sfdec_tb --seed 1 --threads 2 \
-	       -initreg random:1 "$$@" +period_ns=$(PERIOD_NS) > $(ECO_BENCH_DIR)/'$$bench'/$$0.log 2>&1; \
-	     echo $$? > $(ECO_BENCH_DIR)/'$$bench'/$$0.status'; \
+	    'timeout 1800 poppy sim -f $(ECO_BENCH_DIR)/files.f --top sfdec_tb --seed 1 --threads 2 \
+	       -initreg random:1 "$$@" +id_revision='$$revision' +period_ns=$(PERIOD_NS) \
+	       > $(ECO_BENCH_DIR)/'$$name'/$$0.log 2>&1; \
+	     echo $$? > $(ECO_BENCH_DIR)/'$$name'/$$0.status'; \
 	done
-	$(PYTHON) scripts/eco_bench_judge.py --expect pass $(ECO_BENCH_DIR)/patched/*.log; patched=$$?; \
-	$(PYTHON) scripts/eco_bench_judge.py --expect id-only $(ECO_BENCH_DIR)/locked/*.log; locked=$$?; \
-	test $$patched -eq 0 -a $$locked -eq 0
+	$(ECO_JUDGE_CHANGE) $(ECO_BENCH_DIR)/change/*.log; change=$$?; \
+	$(ECO_JUDGE_RELEASE) $(ECO_BENCH_DIR)/release/*.log; release=$$?; \
+	test $$change -eq 0 -a $$release -eq 0
 
 # The same runs on the release netlist, where both verdicts must refuse: the
-# patched bench fails on the ID reads and the locked bench passes
+# runs with the change's byte fail on the ID reads and those with the
+# release's pass
 eco-netlist-benches-release:
 	-$(MAKE) --no-print-directory eco-netlist-benches ECO_BENCH_NETLIST=$(PNR_DIR)/10_final.v \
 	  ECO_BENCH_DIR=$(ECO_DIR)/netlist_benches_release
-	$(PYTHON) scripts/eco_bench_judge.py --expect pass $(ECO_DIR)/netlist_benches_release/patched/*.log; \
-	  test $$? -eq 1 || { echo "eco-netlist-benches-release: the patched bench was not refused"; exit 1; }
-	$(PYTHON) scripts/eco_bench_judge.py --expect id-only $(ECO_DIR)/netlist_benches_release/locked/*.log; \
-	  test $$? -eq 1 || { echo "eco-netlist-benches-release: the locked bench was not refused"; exit 1; }
+	$(ECO_JUDGE_CHANGE) $(ECO_DIR)/netlist_benches_release/change/*.log; \
+	  test $$? -eq 1 || { echo "eco-netlist-benches-release: the change's revision byte was not refused"; exit 1; }
+	$(ECO_JUDGE_RELEASE) $(ECO_DIR)/netlist_benches_release/release/*.log; \
+	  test $$? -eq 1 || { echo "eco-netlist-benches-release: the release's revision byte was not refused"; exit 1; }
 	@echo "eco-netlist-benches-release: both verdicts refuse the release netlist"
 
 # Paths into the changed register on both layouts, each mode at each corner
@@ -140,8 +172,7 @@ eco-measure: eco-sources
 	$(MAKE) --no-print-directory measure MEASURE_TARGETS="$(ECO_MEASURE_TARGETS)" \
 	  MEASURE_PNR=$(ECO_PNR) MEASURE_SIGNOFF=$(ECO_SIGNOFF) MEASURE_DIR=$(ECO_DIR)/measure \
 	  POWER_DIR=$(ECO_DIR)/measure/power RESET_X_DIR=$(ECO_DIR)/measure/reset_x \
-	  RESET_X_RTL="$(ECO_RTL)" POWER_BENCH="$(ECO_SRC)/tb/sfdec_tb_pkg.sv $(ECO_SRC)/tests/power/tb_power.sv" \
-	  POWER_TESTBENCH="$(ECO_SRC)/tb/sfdec_tb_pkg.sv $(ECO_SRC)/tb/sfdec_tb.sv" \
+	  RESET_X_RTL="$(ECO_RTL)" POWER_ID_REVISION=$(ECO_ID_REVISION) \
 	  SCAN_STITCH_LOG=$(PNR_DIR)/logs/5_stitch.log SPARES_REPORT=$(PNR_DIR)/reports/6_place_spares.rpt
 
 eco-handoff: eco-gds
@@ -154,7 +185,7 @@ eco-handoff: eco-gds
 
 ECO_CHECKS := eco-paths eco-measure eco-netlist-benches eco-netlist-benches-release eco-equiv gds-compare gds-compare-fault
 eco:
-	$(MAKE) --no-print-directory eco-layout eco-synth
+	$(MAKE) --no-print-directory eco-layout eco-except eco-synth
 	status=0; \
 	signoff run $(ECO_CONFIG) -j 6 $(SIGNOFF_ARGS) || status=1; \
 	for target in $(ECO_CHECKS); do \

@@ -34,7 +34,8 @@ enable-sim:
 	  $(ENABLE_NETLIST) $(ENABLE_BENCH) > $(ENABLE_DIR)/files.f
 	/usr/bin/time -f 'enable-sim: %e s wall, %U s user, %M kB' \
 	  poppy sim -f $(ENABLE_DIR)/files.f --top sfdec_tb --top enable_window --seed $(ENABLE_SEED) \
-	  --threads $(ENABLE_THREADS) +test=workload +period_ns=8.7 > $(ENABLE_DIR)/workload.log 2>&1; status=$$?; \
+	  --threads $(ENABLE_THREADS) +test=workload +id_revision=$(ID_REVISION) +period_ns=8.7 \
+	  > $(ENABLE_DIR)/workload.log 2>&1; status=$$?; \
 	grep -E '^FIGURE|^SUMMARY|^ENABLE_WINDOW|^enable-sim|BENCH' $(ENABLE_DIR)/workload.log; \
 	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(ENABLE_DIR)/workload.log; then \
 	  echo "enable-sim: FAIL, see $(ENABLE_DIR)/workload.log"; exit 1; fi

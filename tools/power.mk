@@ -18,6 +18,10 @@ POWER_MODELS    := $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 POWER_BENCH     ?= tb/sfdec_tb_pkg.sv tests/power/tb_power.sv
 POWER_TESTBENCH ?= tb/sfdec_tb_pkg.sv tb/sfdec_tb.sv
 
+# ID bits 7:0 that both benches expect of the netlist (release.mk)
+POWER_ID_REVISION ?= $(ID_REVISION)
+POWER_ID          = +id_revision=$(POWER_ID_REVISION)
+
 # -----------------------------------------------------------------------------
 # Windows
 # -----------------------------------------------------------------------------
@@ -34,9 +38,9 @@ POWER_USE_FROM    := $(shell echo $$(($(POWER_START_NS) * 1000 + $(POWER_LEAD_CI
 POWER_REST_FROM   := $(shell echo $$(($(POWER_START_NS) * 1000 + ($(POWER_LEAD_CIFS) + 6) * $(POWER_CIF_CYCLES) * 8700)))
 
 POWER_TRAFFIC     := +start_ns=$(POWER_START_NS) +cif_cycles=$(POWER_CIF_CYCLES) +lead_cifs=$(POWER_LEAD_CIFS)
-POWER_PLUS_IDLE   := +mode=idle +start_ns=$(POWER_START_NS) +window_cycles=$(POWER_IDLE_CYCLES)
-POWER_PLUS_REST   := +mode=rest $(POWER_TRAFFIC) +window_cycles=$(POWER_IDLE_CYCLES)
-POWER_PLUS_USE    := +mode=use $(POWER_TRAFFIC) +window_cycles=$(POWER_USE_CYCLES)
+POWER_PLUS_IDLE   := +mode=idle +start_ns=$(POWER_START_NS) +window_cycles=$(POWER_IDLE_CYCLES) $(POWER_ID)
+POWER_PLUS_REST   := +mode=rest $(POWER_TRAFFIC) +window_cycles=$(POWER_IDLE_CYCLES) $(POWER_ID)
+POWER_PLUS_USE    := +mode=use $(POWER_TRAFFIC) +window_cycles=$(POWER_USE_CYCLES) $(POWER_ID)
 
 # Five CIFs of 24 ms at 576 kbps. A byte comes every 1,584 cycles, so the
 # last of a CIF leaves about 23,000 cycles to correct and send a superframe
@@ -44,7 +48,7 @@ POWER_PLUS_USE    := +mode=use $(POWER_TRAFFIC) +window_cycles=$(POWER_USE_CYCLE
 POWER_DIRECT_CIF  := 2758621
 POWER_DIRECT_GAP  := 1584
 POWER_PLUS_DIRECT := +mode=use $(POWER_TRAFFIC) +window_cycles=$(shell echo $$((5 * $(POWER_DIRECT_CIF)))) \
-                     +window_cif_cycles=$(POWER_DIRECT_CIF) +byte_gap=$(POWER_DIRECT_GAP)
+                     +window_cif_cycles=$(POWER_DIRECT_CIF) +byte_gap=$(POWER_DIRECT_GAP) $(POWER_ID)
 
 POWER_LAYOUT      := --pnr $(MEASURE_PNR) --signoff $(MEASURE_SIGNOFF)
 
@@ -104,9 +108,9 @@ power-direct:
 	python3 scripts/power_use.py window direct --activity $(POWER_DIR)/direct/activity.saif \
 	  --log $(POWER_DIR)/direct/sim.log $(POWER_LAYOUT) --out $(POWER_DIR)/direct
 
-# The locked testbench's workload over its whole run, as the sign-off takes it
+# The testbench's workload over its whole run, as the sign-off takes it
 power-workload:
-	$(call power_sim,workload,$(POWER_TESTBENCH),sfdec_tb,0,+test=workload +period_ns=8.7)
+	$(call power_sim,workload,$(POWER_TESTBENCH),sfdec_tb,0,+test=workload $(POWER_ID) +period_ns=8.7)
 	python3 scripts/power_use.py window workload --kind testbench --activity $(POWER_DIR)/workload/activity.saif \
 	  --log $(POWER_DIR)/workload/sim.log $(POWER_LAYOUT) --out $(POWER_DIR)/workload
 

@@ -21,6 +21,9 @@ SIM_DATA     := tests/cases/mixed.cfg.hex tests/cases/mixed.in.hex tests/cases/m
 # Runs: name and plusargs (the same list stands in the design description)
 # -----------------------------------------------------------------------------
 
+# Every run names the ID's bits 7:0 that it expects (release.mk)
+SIM_ID = +id_revision=$(ID_REVISION)
+
 SIM_RUNS := workload sizes full_load conflicts padding applies resets \
             reset_sweep uncorrectable frames vectors lock_loss
 
@@ -77,13 +80,13 @@ ifeq ($(SIMULATOR),poppy)
 $(SIM_TARGETS): sim-%: $(SIM_DIR)/files.f
 	@mkdir -p $(SIM_DIR)/logs
 	poppy sim -f $(SIM_DIR)/files.f --top $(SIM_TOP) --seed $(SEED) \
-	  $(RUN_$*) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/logs/poppy_$*.log 2>&1; \
+	  $(RUN_$*) $(SIM_ID) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/logs/poppy_$*.log 2>&1; \
 	  tail -1 $(SIM_DIR)/logs/poppy_$*.log | grep -qx 'BENCH PASS' \
 	  || (grep -m 20 'ERROR\|Error\|FAIL' $(SIM_DIR)/logs/poppy_$*.log; exit 1)
 else
 $(SIM_TARGETS): sim-%: $(VERILATOR_BIN)
 	@mkdir -p $(SIM_DIR)/logs
-	$(VERILATOR_BIN) $(RUN_$*) +verilator+rand+reset+2 +verilator+seed+$(SEED) \
+	$(VERILATOR_BIN) $(RUN_$*) $(SIM_ID) +verilator+rand+reset+2 +verilator+seed+$(SEED) \
 	  +period_ns=$(PERIOD_NS) > $(SIM_DIR)/logs/$*.log 2>&1; \
 	  grep '^FIGURE\|^SUMMARY' $(SIM_DIR)/logs/$*.log; \
 	  grep -v '^- ' $(SIM_DIR)/logs/$*.log | tail -1 | grep -qx 'BENCH PASS' \
@@ -92,4 +95,12 @@ endif
 
 sim: $(SIM_TARGETS)
 
-.PHONY: sim $(SIM_TARGETS)
+# -----------------------------------------------------------------------------
+# Design description: its bench runs are the runs above with SIM_ID
+# -----------------------------------------------------------------------------
+
+design-check:
+	$(PYTHON) scripts/check_design_runs.py --design design.json \
+	  $(foreach run,$(SIM_RUNS),--run "$(RUN_$(run)) $(SIM_ID)")
+
+.PHONY: sim design-check $(SIM_TARGETS)
