@@ -5,6 +5,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+include release.mk
 include tools/flow.mk
 include tools/sim.mk
 include model/model.mk
@@ -26,7 +27,8 @@ help:
 	@echo "make signoff    layout, the whole sign-off run and the own measurements"
 	@echo "make measure    the own measurements on the last layout"
 	@echo "make eco        the metal change on the release layout, its sign-off and its checks"
-	@echo "make eco-bench  the patched testbench on the patched RTL (no layout needed)"
+	@echo "make eco-bench  the testbench with the change's ID byte on the patched RTL (no layout needed)"
+	@echo "make design-check  design.json's bench runs against make's, with the release's ID byte"
 	@echo "make mutant-proofs  equivalence proofs of the surviving mutants"
 	@echo "make model      protocol models (outside CI)"
 
@@ -34,10 +36,10 @@ help:
 # Landing checks
 # -----------------------------------------------------------------------------
 
-check-bench:
+check-bench: design-check
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/bench --only lock,design,bench
 
-check-function:
+check-function: design-check
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/function --only lock,design,bench,mutants,coverage
 
 # Equivalence of the mutants that no bench run can catch

@@ -302,7 +302,7 @@ is given below. The reset values are those after a ring reset.
    * - 0x00
      - ID
      - R
-     - 0x5FDEC110 (release 1.7)
+     - 0x5FDEC120 (release 1.8)
      - Bits 31:8 constant 0x5FDEC1, bits 7:4 all-layer revision, bits 3:0
        metal revision. See below.
    * - 0x01
@@ -369,10 +369,10 @@ listed below.
      - 0x5FDEC1 in every release
    * - 7:4
      - ALL_LAYER_REVISION
-     - Revision of the layout on all layers, 0x1 in release 1.7
+     - Revision of the layout on all layers, 0x2 in release 1.8
    * - 3:0
      - METAL_REVISION
-     - Metal-only changes made on that layout, 0x0 in release 1.7
+     - Metal-only changes made on that layout, 0x0 in release 1.8
 
 Up to release 1.6 bits 7:0 formed one field, the layout revision, which
 counted the metal-only changes. Release 1.6 is a metal-only change of
@@ -400,10 +400,18 @@ releases are listed below.
      - 0x1
      - 0x0
      - 0x5FDEC110
-   * - First metal-only change of 1.7
+   * - First metal-only change of 1.7 (tried, not released)
      - 0x1
      - 0x1
      - 0x5FDEC111
+   * - 1.8 (new layout on all layers)
+     - 0x2
+     - 0x0
+     - 0x5FDEC120
+   * - First metal-only change of 1.8
+     - 0x2
+     - 0x1
+     - 0x5FDEC121
 
 The STATUS fields are listed below.
 

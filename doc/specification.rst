@@ -1370,6 +1370,9 @@ not spare cells. Section 10.7 gives the change that rewires them.
 In release run release_1_7a each chosen net reaches one input of an
 ``sg13g2_a22oi_1`` of the ID's read multiplexer, four gates ahead of
 ``u_ring.read_data[i]``, and every pair stands within 10 µm of that cell.
+Synthesis names these read-path cells anew in every build (bit 0 reaches
+``_25601_`` in run release_1_7b), so a metal change finds them by a query of
+the layout (section 10.7).
 The same run placed 22 spare sets by the rule above, 264 logic cells
 (0.92% of the 28,770 cells after synthesis) and 110 tie cells, with the
 farthest cell 354 µm from a set, inside the reach of 610 µm.
@@ -1528,18 +1531,22 @@ listed below.
      - a4f9b09740116580, 99e68ab8b326e36d
 
 Release 1.7 is a new layout on all layers, and its ID reads 0x5FDEC110
-(all-layer revision 1, metal revision 0). Later metal-only changes are
-made on its layout, and each raises the metal revision by one, so the
-first reads 0x5FDEC111. Such a change sets its revision in the steps
+(all-layer revision 1, metal revision 0). Release 1.8 is again a new layout
+on all layers, and its ID reads 0x5FDEC120 (all-layer revision 2, metal
+revision 0). Later metal-only changes are made on the layout of the current
+release, and each raises the metal revision by one, so the first on
+release 1.8 reads 0x5FDEC121. Such a change sets its revision in the steps
 below.
 
-1. Its patches in ``eco/`` set the metal revision in the RTL and the ID
-   that the testbenches expect. They are applied to a copy of the sources,
-   as those of release 1.6 are, so the sources of release 1.7 stay as they
-   are.
+1. Its patch in ``eco/`` sets the metal revision in the RTL. The patch is
+   applied to a copy of the RTL, as those of release 1.6 are, so the
+   sources of the release stay as they are. The testbenches are not
+   patched, because they take bits 7:0 of the ID from the run, as
+   described below.
 2. The metal change stage of the flow (*sfdec layout flow and technology
-   set-up*, section 18) starts from release 1.7's routed database, rebuilt
-   by the flow, whose final DEF must carry release 1.7's SHA-256.
+   set-up*, section 18) starts from the release's routed database, rebuilt
+   by the flow, whose final DEF must carry the SHA-256 that ``eco/`` names
+   for the release.
 3. For every revision bit whose value changes, the stage moves the bit's
    net from the output of one of the bit's revision cells to the output of
    the other. The net keeps its name and its load in the read path, and
@@ -1557,7 +1564,37 @@ No spare cell is taken, and no cell is added, removed, moved or resized.
 The change touches the outputs of the two revision cells of each moved bit,
 the bit's net, and the metal and via layers along that net. A
 change that also corrects the logic takes spare cells for that part, as in
-release 1.6. The revision part of the change is checked as listed below.
+release 1.6.
+
+Since release 1.8 the testbenches hold bits 31:8 of the ID (0x5FDEC1)
+themselves and take the expected bits 7:0 from the plusarg
+``+id_revision=HH`` of each run, as two hex digits. The plusarg has no
+default, so a run without it, or with a value that is not two hex digits,
+fails at its start with ``BENCH FAIL``. A run with another byte than the
+design's fails at its first ID read. The byte is set once for the release
+and once for the metal change, as listed below. The project's make targets
+pass the release's byte to every run of the two testbenches, and the design
+description carries it in each of its twelve bench runs, from which the
+sign-off command runs the testbench on the RTL and the netlists, coverage
+and mutants. ``make design-check`` fails where those runs differ from the
+project's runs with the release's byte. The change's design description is
+written from the release's with the change's byte in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Setting
+     - File
+     - Release 1.8
+   * - ``ID_REVISION``, the release's bits 7:0
+     - ``release.mk``
+     - 20
+   * - ``ECO_ID_REVISION``, the change's bits 7:0
+     - ``tools/eco.mk``
+     - 21
+
+The revision part of the change is checked as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1567,14 +1604,28 @@ release 1.6. The revision part of the change is checked as listed below.
      - What it holds
    * - Sign-off
      - The change's own configuration, with the same locked limits. Its
-       frozen table starts from the final DEF of release 1.7 and keeps the
+       frozen table starts from the final DEF of the release and keeps the
        netlist, the base layers, the placement, the pins and their order,
        the outline, the ports and the clock tree. It excepts, for each
        moved bit, the read-path cell whose input the bit's net reaches,
        since the comparison counts a cell by the drivers of its inputs. Its
        goals allow no cell added, removed, moved or resized.
+   * - Excepted cells
+     - Found by a query of the release's final database in every run of
+       the change (``make eco-except``), since synthesis names them anew in
+       every build, and written with their reason to a fragment that the
+       configuration includes. The fragment names the SHA-256 of the final
+       DEF that it was found on. The query stops where that digest differs
+       from the one that ``eco/`` names, where the revision cells do not
+       give the release's byte, or where a moved bit's net does not reach
+       the read-path cell of the placement report.
+   * - Testbench on the netlist
+     - The twelve runs of section 12.1 on the change's netlist with the
+       kit's cell models. With the change's byte every run must pass, and
+       with the release's byte every run must fail on ID reads alone. On
+       the release's netlist both verdicts must refuse.
    * - GDS comparison
-     - The change's GDS against that of release 1.7, layer by layer.
+     - The change's GDS against that of the release, layer by layer.
        Shapes may differ on the metal and via layers alone (Metal1 to
        Metal5 and Via1 to Via4, with their fill), and no cell is placed,
        removed or altered.
@@ -1586,7 +1637,9 @@ The first such change, metal revision 1 on release 1.7, was tried and not
 released (*sfdec release 1.7*, section 9): one net rerouted with 9 µm of
 added wire, no cell added, removed, moved or resized, only Metal1 to
 Metal3, Via1, Via2 and Metal2 fill changed in the GDS, and the change's
-netlist equal to the patched RTL.
+netlist equal to the patched RTL. On release 1.7's final database (run
+release_1_7b) the query of the excepted cells gives ``_25601_`` for bit 0,
+the cell that the configuration of that trial named by hand.
 
 11 Timing budgets
 =================

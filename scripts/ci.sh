@@ -39,7 +39,7 @@ step flow-ci      make flow-ci
 step equiv        make equiv
 step early        make early
 
-# Metal change: the patches apply and the patched bench passes on the patched RTL
+# Metal change: the patch applies and the bench passes on the patched RTL with the change's ID byte
 step eco-bench    make eco-bench
 
 # Reset to known control outputs, and a flush of every scan chain

@@ -7,6 +7,7 @@ import os
 import re
 import sys
 
+ID_DESIGN = 0x5FDEC1
 SUMMARY = re.compile(r"^SUMMARY test=(\S+) .*\berrors=(\d+)\s*$")
 ERROR = re.compile(r"^\s*[\d.]+ us\s+BENCH ERROR: (.*)$")
 PRINTED_ERRORS = 40
@@ -28,27 +29,40 @@ def read_run(path):
     return status, summaries[0].group(1), int(summaries[0].group(2)), verdicts[0], errors
 
 
+def revision_byte(text):
+    if not re.fullmatch(r"[0-9a-fA-F]{2}", text):
+        raise ValueError(f"revision byte '{text}' is not two hex digits")
+    return int(text, 16)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judge testbench logs of a netlist after a metal change.")
     parser.add_argument("--expect", choices=["pass", "id-only"], required=True)
-    parser.add_argument("--old-id", default="0x5fdec110")
-    parser.add_argument("--new-id", default="0x5fdec111")
+    parser.add_argument("--expected-revision", required=True,
+                        help="ID bits 7:0 that the runs expected, two hex digits")
+    parser.add_argument("--netlist-revision", required=True,
+                        help="ID bits 7:0 that the netlist reads, two hex digits")
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
 
-    old_id, new_id = int(args.old_id, 16), int(args.new_id, 16)
-    if old_id >> 8 != new_id >> 8 or old_id == new_id:
-        print("eco_bench_judge: the IDs must differ in bits 7:0 alone")
+    try:
+        expected_id = ID_DESIGN << 8 | revision_byte(args.expected_revision)
+        netlist_id = ID_DESIGN << 8 | revision_byte(args.netlist_revision)
+    except ValueError as error:
+        print(f"eco_bench_judge: {error}")
+        return 2
+    if args.expect == "id-only" and expected_id == netlist_id:
+        print("eco_bench_judge: a bench fails on the ID reads only where the revision bytes differ")
         return 2
 
-    # An ID read that the bench expects with the old revision: the ring monitor
+    # An ID read that the bench expects with another revision: the ring monitor
     # sees the last data byte, which carries bits 7:0, and the access check the
     # whole word. The monitor names the packet, not its register; bits 7:0 read
     # the revision only at the ID.
     id_errors = [
-        re.compile(rf"^ring byte 5 of packet \d+: first 0 data 0x{new_id & 0xFF:02x}, "
-                   rf"expected 0 0x{old_id & 0xFF:02x}$"),
-        re.compile(rf"^ID.* is 0x{new_id:x}, expected 0x{old_id:x}$"),
+        re.compile(rf"^ring byte 5 of packet \d+: first 0 data 0x{netlist_id & 0xFF:02x}, "
+                   rf"expected 0 0x{expected_id & 0xFF:02x}$"),
+        re.compile(rf"^ID.* is 0x{netlist_id:x}, expected 0x{expected_id:x}$"),
     ]
 
     failed = 0

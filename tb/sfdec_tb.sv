@@ -9,7 +9,7 @@ module sfdec_tb;
   // Run settings
   // ===========================================================================
 
-  localparam logic [31:0] ID_VALUE          = 32'h5FDE_C110;
+  localparam logic [23:0] ID_DESIGN         = 24'h5F_DEC1;
   localparam int          CORRECTION_LIMIT  = 2000;
   localparam int          CODEWORD_LIMIT    = 128;
 
@@ -28,6 +28,8 @@ module sfdec_tb;
   real    period_ns;
   real    ring_period_ns;
   real    watchdog_us;
+  string  id_revision;  // bits 7:0 of the ID, two hex digits
+  logic [31:0] id_value;
 
   rng_t   rng;        // stimulus content
   rng_t   rng_vit;    // link idle cycles
@@ -695,7 +697,7 @@ module sfdec_tb;
     known = 1;
     value = 0;
     if (addr == REG_ID)
-      value = ID_VALUE;
+      value = id_value;
     else if (addr == REG_LOCK_MISSES)
       value = {28'h0, ring_misses};
     else if (addr >= REG_SUBCH && addr < REG_SUBCH + 8)
@@ -1767,7 +1769,7 @@ module sfdec_tb;
     wait_resets();
     ring_wait(ring_reset_packet, word, ok);
     if (ok)
-      expect_equal("ID read right after the ring reset", word, ID_VALUE);
+      expect_equal("ID read right after the ring reset", word, id_value);
     repeat (4)
       @(posedge ring_clk);
     ring_strays_allowed = 0;
@@ -1824,7 +1826,7 @@ module sfdec_tb;
     wait_resets();
     ring_wait(ring_reset_packet, word, ok);
     if (ok)
-      expect_equal("ID read right after both resets", word, ID_VALUE);
+      expect_equal("ID read right after both resets", word, id_value);
     ring_strays_allowed = 0;
     wait_link_idle();
     plan[0].delete();
@@ -2340,7 +2342,7 @@ module sfdec_tb;
     bit          ok;
 
     ring_read(REG_ID, word);
-    expect_equal("ID", word, ID_VALUE);
+    expect_equal("ID", word, id_value);
     ring_write(REG_ID, 32'h1234_5678);
     ring_read(REG_ID, word);
     ring_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -2385,6 +2387,15 @@ module sfdec_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+
+    // Bits 7:0 of the ID change with every layout, so each run names them
+    if (!$value$plusargs("id_revision=%s", id_revision) || id_revision.len() != 2 ||
+        $sformatf("%02h", 8'(id_revision.atohex())) != id_revision.tolower()) begin
+      fail($sformatf("+id_revision is \"%s\", not two hex digits: each run names the ID's bits 7:0", id_revision));
+      finish_run();
+    end
+    id_value = {ID_DESIGN, 8'(id_revision.atohex())};
+
     rng      = new(seed);
     rng_vit  = new(seed + 101);
     rng_axis = new(seed + 202);

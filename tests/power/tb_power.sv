@@ -20,6 +20,8 @@ module tb_power;
   // 72 units of 8 kbps, 576 kbps in aggregate
   localparam int SIZES [8] = '{24, 2, 8, 16, 6, 4, 7, 5};
 
+  localparam logic [23:0] ID_DESIGN      = 24'h5F_DEC1;
+
   localparam logic [7:0] REG_ID          = 8'h00;
   localparam logic [7:0] REG_CONTROL     = 8'h01;
   localparam logic [7:0] REG_LOCK_MISSES = 8'h02;
@@ -34,6 +36,7 @@ module tb_power;
   int    window_cif_cycles;  // the same within the window
   int    byte_gap;           // clk cycles between bytes in the window, 0 at the link's pace
   int    seed;
+  string id_revision;        // bits 7:0 of the ID, two hex digits
   real   window_start;
   real   window_end;
 
@@ -154,8 +157,8 @@ module tb_power;
     int          polls;
 
     ring_access(0, REG_ID, 32'h0, value);
-    if (value != 32'h5FDE_C110)
-      fail($sformatf("ID reads 0x%08h", value));
+    if (value != {ID_DESIGN, 8'(id_revision.atohex())})
+      fail($sformatf("ID reads 0x%08h, expected 0x%06h%s", value, ID_DESIGN, id_revision.tolower()));
     base = 0;
     for (int c = 0; c < 8; c++) begin
       ring_access(1, REG_SUBCH + 8'(c), {7'h0, 9'(base / 8), 3'h0, 5'(SIZES[c]), 7'h0, 1'b1}, value);
@@ -417,6 +420,11 @@ module tb_power;
     void'($value$plusargs("window_cif_cycles=%d", window_cif_cycles));
     void'($value$plusargs("byte_gap=%d", byte_gap));
     void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("id_revision=%s", id_revision) || id_revision.len() != 2 ||
+        $sformatf("%02h", 8'(id_revision.atohex())) != id_revision.tolower()) begin
+      fail($sformatf("+id_revision is \"%s\", not two hex digits: each run names the ID's bits 7:0", id_revision));
+      $finish;
+    end
     rng = new(seed);
     sfcode::gf_init();
     window_start = 1.0e30;
