@@ -1,5 +1,5 @@
 # =============================================================================
-# measure.mk : reset simulation in Poppy, bank hold paths and clock groups in laypnr
+# measure.mk : Poppy reset runs and laypnr timing measurements
 # =============================================================================
 
 RESET_X_DIR     ?= build/measure/reset_x
@@ -79,3 +79,39 @@ tree-groups:
 	$(PYTHON) scripts/tree_groups.py --layout $(TREE_GROUPS_DIR)/layout --pnr build/pnr \
 	  --signoff $(TREE_GROUPS_SIGNOFF) --out $(TREE_GROUPS_DIR) > $(TREE_GROUPS_DIR)/summary.txt; \
 	  status=$$?; cat $(TREE_GROUPS_DIR)/summary.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Delay calculation against sign-off's
+# -----------------------------------------------------------------------------
+
+# Cell arcs and endpoint paths of the final layout on its sign-off
+# extraction, in sign-off's order in openroad and in a laypnr session as the
+# final stage sets it up, compared by slew. About two minutes.
+DELAY_AGREEMENT_DIR    := $(MEASURE_DIR)/delay_agreement
+DELAY_AGREEMENT_INPUTS := $(MEASURE_PNR)/10_final.odb $(MEASURE_SIGNOFF)/layout/final.odb \
+                          $(MEASURE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+                          $(MEASURE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: measure-delay-agreement
+
+measure-delay-agreement:
+	@for file in $(DELAY_AGREEMENT_INPUTS); do \
+	  test -f $$file || { echo "measure-delay-agreement: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(DELAY_AGREEMENT_DIR)
+	rm -f $(DELAY_AGREEMENT_DIR)/*.tsv $(DELAY_AGREEMENT_DIR)/table.txt
+	printf '%s\n' "func slow slow_1p08V_125C" "shift slow slow_1p08V_125C" "func fast fast_1p32V_m40C" \
+	    "shift fast fast_1p32V_m40C" | \
+	  xargs -P 4 -L 1 sh -c 'AGREEMENT_SESSION=signoff AGREEMENT_MODE=$$0 AGREEMENT_CORNER=$$1 \
+	    AGREEMENT_SPEF=$(MEASURE_SIGNOFF)/parasitics/$$2.spef AGREEMENT_LAYOUT=$(MEASURE_SIGNOFF)/layout/final.odb \
+	    AGREEMENT_OUT=$(DELAY_AGREEMENT_DIR) openroad -exit -no_init -no_splash -threads 1 scripts/delay_agreement.tcl \
+	    > $(DELAY_AGREEMENT_DIR)/signoff_$${0}_$$1.log 2>&1 \
+	  || { tail -5 $(DELAY_AGREEMENT_DIR)/signoff_$${0}_$$1.log; exit 255; }'
+	AGREEMENT_SESSION=layout AGREEMENT_LAYOUT=$(MEASURE_PNR)/10_final.odb AGREEMENT_REPORTS=$(MEASURE_PNR)/reports \
+	  AGREEMENT_SPEF_SLOW=$(MEASURE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  AGREEMENT_SPEF_FAST=$(MEASURE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  AGREEMENT_OUT=$(DELAY_AGREEMENT_DIR) FLOW_HOOKS=tools/hooks.tcl FLOW_THREADS=4 \
+	  laypnr -exit -no_init -threads 4 scripts/delay_agreement.tcl > $(DELAY_AGREEMENT_DIR)/layout.log 2>&1 \
+	  || { tail -5 $(DELAY_AGREEMENT_DIR)/layout.log; exit 1; }
+	$(PYTHON) scripts/delay_agreement.py $(DELAY_AGREEMENT_DIR) --signoff $(MEASURE_SIGNOFF) \
+	  --out $(DELAY_AGREEMENT_DIR)/table.txt
