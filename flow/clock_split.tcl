@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_split.tcl : second drivers and larger cells for clock nets
+# clock_split.tcl : repeaters, second drivers and larger cells for clock nets
 # =============================================================================
 
 # Half perimeter of a net's pins, in microns
@@ -78,6 +78,80 @@ proc split_wide_clock_nets {span_limit} {
     lappend splits [list [$net getName] $span [llength $loads] [llength $far]]
   }
   return $splits
+}
+
+# Nets from a clock port to the first branch point of its tree: the port's
+# net and each net after it that drives one tree buffer alone
+proc clock_root_nets {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} { error "clock source $port is no port of the block" }
+  set net [$bterm getNet]
+  set nets {}
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} break
+    set net [[$inst findITerm X] getNet]
+  }
+  return $nets
+}
+
+# Place of a net's driver, the port or the driving cell, in microns
+proc net_driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# A root net longer than the segment, driver to load, gets repeaters of the
+# given cell, evenly spaced on the line between them. They go in from the
+# load back, each before the pin that it will drive. Returns
+# {net length repeaters} for each net changed.
+proc insert_root_repeaters {port segment cell} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set changes {}
+  foreach net [clock_root_nets $port] {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    lassign [net_driver_location $net] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    set x1 [expr {$x1 / double($dbu)}]
+    set y1 [expr {$y1 / double($dbu)}]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {int(ceil($length / $segment)) - 1}]
+    if {$count < 1} continue
+
+    set net_name [$net getName]
+    set repeaters {}
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set share [expr {$index / double($count + 1)}]
+      set location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+      set load_pin [get_pins [string map {\\ {}} [$load getName]]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pin -location $location \
+                    -buffer_name clkbuf_root_$port -net_name clknet_root_$port]
+
+      # The tool adds a count of its own to new names, so each repeater
+      # and its net are renamed by their place on the root
+      set inst [$block findInst [get_full_name $buffer]]
+      $inst rename clkbuf_root_${index}_$port
+      [[$inst findITerm X] getNet] rename clknet_root_${index}_$port
+      set load [$inst findITerm A]
+      set repeaters [linsert $repeaters 0 $inst]
+    }
+    lappend changes [list $net_name $length $repeaters]
+  }
+  return $changes
 }
 
 # Clock-path slew limit of a mode's constraints, in ns

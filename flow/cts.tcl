@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/clock_latency.tcl
+source $flow_dir/clock_split.tcl
 load_design 6_place
 load_timing
 
@@ -32,12 +33,39 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -apply_ndr none {*}$tool_args(cts)
 detailed_placement
 
+# The builder runs the root from the clock port to the first branch point
+# with no repeater. On release 1.7's placement clknet_0_clk spanned 1,479 um
+# from the root buffer to its one load and read 150 ps here and 201 ps
+# routed, on the largest buffer, against the trunk's aim of 177 ps. A root
+# net longer than cts_root_segment is therefore repeated on the line to its
+# load: one buf_8 halfway read 74 and 112 ps routed there. The root buffer
+# stays by the pin, since the constraints drive the port with a buf_2: moved
+# a quarter of the way to the branch point, it left the port net at 166 ps.
+set root_changes {}
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {![llength $sources]} continue
+  lappend root_changes {*}[insert_root_repeaters [get_full_name $sources] $cts_root_segment $cts_root_repeater]
+}
+global_connect
+detailed_placement
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach change $root_changes {
+  lassign $change net length repeaters
+  foreach inst $repeaters {
+    lassign [$inst getLocation] x y
+    puts [format "cts: %s spanned %.0f um, %s repeats it at (%.1f, %.1f) um" \
+            $net $length [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
 # The builder's upper levels can hang buffers far apart on one driver. In
 # trial t2 one such net spanned 1,655 um and its loads read 246 ps at the
-# slow corner, over the constraints' 205 ps, while every net up to 1,283 um
-# stayed at 159 ps or less; the estimate here read 169 ps on it. A net that
-# spans more gets a second driver for its farther loads.
-source $flow_dir/clock_split.tcl
+# slow corner, over the constraints' 205 ps; the estimate here read 169 ps
+# on it. In release 1.7 the first branch net, clknet_leaf_0_clk, spanned
+# 1,283 um and read 184 ps routed, over the trunk's aim. A net that spans
+# more than cts_split_span gets a second driver for its farther loads.
 foreach split [split_wide_clock_nets $cts_split_span] {
   lassign $split net span loads moved
   puts [format "cts: %s spans %.0f um, a second driver takes %d of its %d loads" $net $span $moved $loads]
