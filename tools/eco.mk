@@ -47,9 +47,10 @@ eco-layout: 10_final
 	@mkdir -p $(ECO_PNR)/logs
 	@test -n "$(ECO_BASE_DIGEST)" || { echo "eco-layout: eco/ names no release layout to start from"; exit 1; }
 	sha256sum -c $(ECO_BASE_DIGEST) || { echo "eco-layout: $(PNR_DIR)/10_final.def is not $(ECO_BASE_DIGEST)'s layout"; exit 1; }
-	$(STAGE) 11_metal --in $(PNR_DIR)/10_final.odb flow/metal_eco.tcl flow/revision.tcl \
+	$(STAGE) 11_metal --in $(PNR_DIR)/10_final.odb flow/metal_eco.tcl flow/revision.tcl release.mk tools/eco.mk \
 	  $(FLOW_COMMON) --out $(ECO_PNR)/10_final.odb $(ECO_PNR)/10_final.def $(ECO_PNR)/10_final.v \
-	  --log $(ECO_PNR)/logs/11_metal.log -- env ECO_DIR=$(ECO_PNR) $(LAYPNR) flow/metal_eco.tcl
+	  --log $(ECO_PNR)/logs/11_metal.log -- env ECO_DIR=$(ECO_PNR) ECO_RELEASE_REVISION=$(ID_REVISION) \
+	  ECO_CHANGE_REVISION=$(ECO_ID_REVISION) $(LAYPNR) flow/metal_eco.tcl
 	$(STAGE) 11_metal_rc --in $(ECO_PNR)/10_final.def flow/extract.tcl flow/tech/kit.tcl \
 	  --out $(ECO_PNR)/rc/slow.spef $(ECO_PNR)/rc/typ.spef $(ECO_PNR)/rc/fast.spef --log $(ECO_PNR)/logs/11_metal_rc.log -- \
 	  env EXTRACT_DEF=$(ECO_PNR)/10_final.def EXTRACT_DIR=$(ECO_PNR)/rc \
