@@ -20,10 +20,22 @@ set dbu   [$block getDefUnits]
 # -----------------------------------------------------------------------------
 
 # Bits 7:4 of the ID are the all-layer revision and bits 3:0 the metal
-# revision on it. Each bit's net to the read path moves from one tie cell of
-# its own to the other, and keeps its name and loads; the open net without
-# loads moves the other way.
-set revision_changes {0 1}
+# revision on it. Each bit that differs between the release's byte and the
+# change's moves its net to the read path from one tie cell of its own to
+# the other, and keeps its name and loads; the open net without loads moves
+# the other way.
+foreach name {ECO_RELEASE_REVISION ECO_CHANGE_REVISION} {
+  if {![info exists ::env($name)] || ![regexp {^[0-9a-fA-F]{2}$} $::env($name)]} {
+    error "metal_eco: $name is not two hex digits"
+  }
+}
+set release_byte [expr {"0x$::env(ECO_RELEASE_REVISION)"}]
+set change_byte  [expr {"0x$::env(ECO_CHANGE_REVISION)"}]
+set revision_changes {}
+for {set bit 0} {$bit < $revision_bits} {incr bit} {
+  if {(($release_byte ^ $change_byte) >> $bit) & 1} { lappend revision_changes $bit [expr {($change_byte >> $bit) & 1}] }
+}
+if {![llength $revision_changes]} { error "metal_eco: the release's and the change's revision bytes are equal" }
 
 set touched {}
 set rewired {}
