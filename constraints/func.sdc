@@ -12,8 +12,10 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
-# Clock path slew limit
+# Slew limits. Data transitions stay where the layout tool's delay
+# calculation agrees with sign-off's, up to 0.35 ns (make measure).
 set_max_transition 0.205 -clock_path [all_clocks]
+set_max_transition 0.35  -data_path  [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Mode

@@ -165,6 +165,29 @@ proc clock_slew_limit {mode} {
   return $limit
 }
 
+# Data-path slew limit of a mode's constraints, in ns
+proc data_slew_limit {mode} {
+  set handle [open constraints/$mode.sdc]
+  set text [read $handle]
+  close $handle
+  if {![regexp {set_max_transition\s+([0-9.]+)\s+-data_path} $text -> limit]} {
+    error "constraints/$mode.sdc: no data-path slew limit"
+  }
+  return $limit
+}
+
+# Input pins off the clock network whose slew in the timing at hand reads
+# over the given value, as {pin slew_ns}
+proc slow_data_pins {limit} {
+  set found {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_clock] || [get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} { lappend found [list [get_full_name $pin] $slew] }
+  }
+  return $found
+}
+
 # Tree buffers whose loads read over the limit in the timing at hand, each
 # with the next larger buffer of the tree, or none where it is the largest.
 # Returns {instance worst_ns master} for each.

@@ -137,7 +137,7 @@ report_clock_latency -digits 3    >> $report_dir/7_cts_before_repair.rpt
 # Hold is repaired at global route alone. This stage's estimate of hold was
 # up to 0.10 ns off the routed layout's (run d), global route's 0.06 ns, and
 # the margin that this stage needed put 619 delay cells into that run.
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin [stage_margin clock_tree] {*}$tool_args(stage_setup)
 detailed_placement
 check_placement

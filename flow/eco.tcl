@@ -55,7 +55,14 @@ set hold_margin [stage_margin eco hold]
 # and sign-off.
 source $flow_dir/clock_split.tcl
 set slow_drivers [slow_clock_drivers [expr {min([clock_slew_limit func], [clock_slew_limit shift]) - 0.005}]]
-set needed [expr {$worst_setup < $eco_setup_margin || $worst_hold < $hold_margin || [llength $slow_drivers]}]
+
+# Data pins within the reserve of the constraints' data transition limit:
+# the layout tool reads slews up to 1.5 ps away from sign-off's near the
+# limit, so a pin just under it here can be over it at sign-off
+set data_slew_aim [expr {min([data_slew_limit func], [data_slew_limit shift]) - $eco_slew_reserve}]
+set slow_pins [slow_data_pins $data_slew_aim]
+set needed [expr {$worst_setup < $eco_setup_margin || $worst_hold < $hold_margin || [llength $slow_drivers]
+                  || [llength $slow_pins]}]
 
 # -----------------------------------------------------------------------------
 # Repair, placement of the new cells and routing of the touched nets
@@ -64,6 +71,7 @@ set needed [expr {$worst_setup < $eco_setup_margin || $worst_hold < $hold_margin
 set changes [open $report_dir/9_eco_changes.rpt w]
 puts $changes [format "worst setup %.3f ns, worst hold %.3f ns over the scenes; margins %.3f and %.3f ns" \
                  $worst_setup $worst_hold $eco_setup_margin $hold_margin]
+puts $changes [format "data slew: %d pins over %.3f ns" [llength $slow_pins] $data_slew_aim]
 
 # Decap and fill cells as the router saw them
 proc spacer_places {} {
@@ -132,6 +140,7 @@ if {$needed} {
     replace_cell $name $larger
     puts $changes [format "clock slew: %s drives loads at %.4f ns, now %s" $name $worst $larger]
   }
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin {*}$tool_args(eco_hold)
   detailed_placement

@@ -31,7 +31,7 @@ report_worst_slack -min -digits 3 >> $report_dir/8_groute_before_repair.rpt
 # -----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin [stage_margin global_route] {*}$tool_args(stage_setup)
 set_bank_hold_margin [expr {[stage_margin global_route hold_bank] - [stage_margin global_route hold]}]
 repair_timing -hold -hold_margin [stage_margin global_route hold] {*}$tool_args(stage_hold)

@@ -31,7 +31,7 @@ buffer_ports -inputs -outputs
 # scan_en is held by case analysis in this mode, yet it reaches every flop:
 # repair buffers the nets of such ports only when asked.
 estimate_parasitics -placement
-repair_design {*}$tool_args(design_repair)
+repair_design -slew_margin $slew_margin {*}$tool_args(design_repair)
 
 # -----------------------------------------------------------------------------
 # Timing-driven placement and timing repair
@@ -57,7 +57,11 @@ detailed_placement
 # point lies farther than gate_move_distance goes there.
 set gate_moves [move_clock_gates $gate_move_distance]
 detailed_placement
+
+# Electrical repair again after the last move, so that the data transition
+# limit holds where the stage's margin is judged
 estimate_parasitics -placement
+repair_design -slew_margin $slew_margin {*}$tool_args(design_repair)
 repair_timing -setup -setup_margin [stage_margin placement]
 detailed_placement
 check_placement

@@ -53,6 +53,7 @@ set sync_first_stage {*stage1*}
 set place_density    0.65
 set place_seed       1
 set gate_move_distance 50.0   ;# um from a clock gate to its registers' median point
+set slew_margin      2        ;# percent of each slew limit that electrical repair keeps in hand
 set threads          [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 
 # -----------------------------------------------------------------------------
@@ -75,6 +76,7 @@ set clock_rule_width     *1       ;# times the layer's width: extraction reads n
 set clock_rule_spacing   *2       ;# times the layer's spacing
 set clock_trunk_layers   Metal3-Metal5
 set eco_setup_margin     0.0      ;# the ECO times on the sign-off extraction itself
+set eco_slew_reserve     0.005    ;# ns under the data transition limit that sends the ECO to repair
 
 # -----------------------------------------------------------------------------
 # Routing
