@@ -35,6 +35,21 @@ power, which found four cases (R37 to R40). Their figures come from the
 build of release 1.6 (final DEF 0e9544ca32d8adc7), extracted again as
 sign-off extracts it with the rule's width put on the routed trunk nets.
 
+The data transition limit, the second electrical repair at placement, the
+clock latency table, the clock root repeaters and the ID with its bench
+revision setting of release 1.8 (sections 8.6, 10.6, 10.7, 11 and 12.1)
+were reviewed the same way by one reviewer with no part in the plan, given
+the requirements, the plan, the draft of the root change and the build of
+release 1.7. The reviewer worked the limit's reach in both modes, its
+reading by the layout tool and by sign-off, its cost and its effect on
+hold, the latency table against a changed root, the root repeaters in
+skew, latency, hold and slew, and the revision byte at reset, in the
+benches and under a metal change, which found two cases (R41 and R42).
+Their figures come from the build of release 1.7 (run release_1_7b, final
+DEF 989be56a41764873), timed on sign-off's extraction with the limit
+added to a copy of the constraints, and from the draft's repeaters put
+into that run's clock tree stage.
+
 2 Results
 =========
 
@@ -465,6 +480,49 @@ below. A case is closed when its covering run or record passes.
      - Estimates without the forecast keep the fitted clock row. The rule's
        rows from the kit's LEF stand in the RC table for comparison only.
      - The RC table and its estimates (section 8.6)
+   * - R41
+     - The stages and the ECO repair to the data limit of 0.35 ns itself
+       (the repair's slew margin is 0), while the layout tool and sign-off
+       read a pin's slew up to 1.5 ps apart near 0.35 ns on the same
+       layout and extraction. On release 1.7's final layout, func at the
+       slow corner, the layout tool's final-stage session reads 11,065 pins
+       over the limit and sign-off 11,045, with 22 over in the layout tool
+       alone and 2 at sign-off alone: ``_42499_/A`` reads 0.349988 ns in the
+       layout tool and 0.350080 ns at sign-off, ``_42495_/Y`` 0.349949 and
+       0.350041 ns, and at the fast corner ``rebuffer4772/X`` 0.349883 and
+       0.350329 ns. A pin that a stage leaves just under the limit thus
+       fails sign-off's electrical check, and the ECO, which counts the pins
+       over the limit in its own session, sees none and repairs nothing.
+     - high
+     - The stages' electrical repair keeps a slew margin under the limit,
+       and the ECO counts and repairs the pins over the limit less 5 ps, as
+       its clock slew guard does. The constraints keep 0.35 ns for
+       sign-off.
+     - Sign-off's electrical check of the release run, and the ECO's change
+       report naming the pins that it found over the reduced limit
+   * - R42
+     - The metal change moves the bits of ``revision_changes``, which
+       ``flow/metal_eco.tcl`` holds as bit 0 to 1, while the except list,
+       the patched design description and the netlist benches follow the
+       byte pair of ``ID_REVISION`` and ``ECO_ID_REVISION``. With
+       ``ECO_ID_REVISION`` at 22 the except list names the read-path cell
+       of bit 1 (0x20 xor 0x22), the layout moves bit 0 and reads 0x21,
+       sign-off's frozen table fails at bit 0's read-path cell and every
+       netlist bench run with 22 fails on the ID. Section 10.7 also says
+       that a change from metal revision 1 to 2 moves bits 0 and 1, but
+       every change starts from the release layout, whose digest ``eco/``
+       names and whose revision cells must give the release's byte, so
+       from 0x20 the change to 0x22 moves bit 1 alone.
+     - low
+     - The metal change stage takes the moved bits from the release's
+       and the change's bytes, as the except list does, and stops where
+       the layout's revision cells do not give the release's byte. Section
+       10.7 gives the moved bits as those that differ between the
+       release's byte and the change's.
+     - ``make eco-except`` and ``make eco-layout`` with
+       ``ECO_ID_REVISION`` at 22 on the release layout: the change report
+       and the except list name bit 1 alone
+
 
 3 Budgets that held
 ===================
@@ -479,4 +537,13 @@ release 1.7's plan also recomputed the rule's tracks in the bank channels
 (3 tracks a crossing, 1.6% of Metal3 to Metal5 in the logic area), hold at
 the fast corner behind the ruled trunk (the five top loads move by 1.5 to
 1.7 ps), and the revision cells at reset, in scan, under a metal change
-and in power (0.93 nW), and found them closed.
+and in power (0.93 nW), and found them closed. The review of release 1.8's
+changes recomputed the data transition limit's reach (every timed data pin
+in both modes; only nets held constant by case analysis stay out), the
+SRAM inputs under it (worst 0.319 ns), its cost on release 1.7's routed
+layout (1,766 buffers and 395 resized cells, +1.2 % area, no tree or
+delay cell touched), the root repeaters against the latency table (the
+same 0.10 to 0.11 ns at every clk sink at the slow corner), skew, hold and
+shift mode, and the ID byte at reset, after a ring reset, without or with
+a wrong plusarg and in the mutant and coverage runs, and found them
+closed. It left the workload power and the hold cell count unchecked.

@@ -1547,13 +1547,16 @@ below.
    set-up*, section 18) starts from the release's routed database, rebuilt
    by the flow, whose final DEF must carry the SHA-256 that ``eco/`` names
    for the release.
-3. For every revision bit whose value changes, the stage moves the bit's
-   net from the output of one of the bit's revision cells to the output of
-   the other. The net keeps its name and its load in the read path, and
-   the cell that drove it takes the other cell's net without loads, so
-   that neither cell is left without a connection. The first change
-   moves bit 0 from its ``sg13g2_tielo`` to its ``sg13g2_tiehi``, and a
-   change from metal revision 1 to 2 moves bits 0 and 1.
+3. The stage takes the release's byte and the change's, and stops unless
+   the release layout's revision cells give the release's byte. For every
+   bit that differs between the two bytes, it moves the bit's net from the
+   output of one of the bit's revision cells to the output of the other.
+   The net keeps its name and its load in the read path, and the cell that
+   drove it takes the other cell's net without loads, so that neither cell
+   is left without a connection. Every change starts from the release
+   layout, so the first change on release 1.8 (0x20 to 0x21) moves bit 0
+   from its ``sg13g2_tielo`` to its ``sg13g2_tiehi``, and a change to
+   metal revision 2 (0x20 to 0x22) moves bit 1 alone.
 4. The wires of each moved bit's net are destroyed, and the net is routed
    again in detail on Metal1 to Metal5. Antennas are cured by the routing
    alone.

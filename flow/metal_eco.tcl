@@ -37,6 +37,16 @@ for {set bit 0} {$bit < $revision_bits} {incr bit} {
 }
 if {![llength $revision_changes]} { error "metal_eco: the release's and the change's revision bytes are equal" }
 
+# The release layout's revision cells must give the release's byte
+set wired 0
+foreach entry [revision_cells] {
+  lassign $entry bit high low
+  if {[lindex [revision_source $high $low] 0] eq $high} { set wired [expr {$wired | (1 << $bit)}] }
+}
+if {$wired != $release_byte} {
+  error [format "metal_eco: the layout's revision cells give 0x%02x, the release's byte is 0x%02x" $wired $release_byte]
+}
+
 set touched {}
 set rewired {}
 foreach {bit value} $revision_changes {
