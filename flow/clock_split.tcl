@@ -154,6 +154,106 @@ proc insert_root_repeaters {port segment cell} {
   return $changes
 }
 
+# A cell of the tree that has no larger size (a clock gate, the test clock
+# mux) and whose loads read over the given slew has its tree buffer loads
+# taken one size down, where their own loads read under the given room.
+# Returns {driver worst_ns buffer smaller} for each buffer.
+proc lighten_clock_loads {limit room nets} {
+  set found {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {[lsearch -exact $::clock_buffers [[[$driver getInst] getMaster] getName]] >= 0} continue
+    set worst 0.0
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins [string map {\\ {}} [$iterm getName]]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set index [lsearch -exact $::clock_buffers [[[$iterm getInst] getMaster] getName]]
+      if {$index >= 0 && $index < [llength $::clock_buffers] - 1} { lappend buffers [list [$iterm getInst] $index] }
+    }
+    if {$worst <= $limit} continue
+    foreach entry $buffers {
+      lassign $entry inst index
+      set output [[$inst findITerm X] getNet]
+      if {[lindex [slow_clock_drivers $room [list $output]] 0] ne ""} continue
+      lappend found [list [[$driver getInst] getName] $worst [$inst getName] [lindex $::clock_buffers [expr {$index + 1}]]]
+    }
+  }
+  return $found
+}
+
+# A clock gate of one size that drives its registers itself, as a leaf of
+# the tree, and whose loads read over the given slew gets the smallest tree
+# buffer between it and them, beside it. The gate's own net then reaches no
+# register and takes the trunk's rule. Returns {gate worst_ns buffer} for
+# each.
+proc buffer_slow_leaf_gates {limit rule} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster [lindex $::clock_buffers end]]
+  set buffered {}
+  foreach net [clock_leaf_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set gate [$driver getInst]
+    if {[lsearch -exact $::clock_gate_cells [[$gate getMaster] getName]] < 0} continue
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend loads $iterm
+      set pin [get_pins [string map {\\ {}} [$iterm getName]]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $limit} continue
+
+    set buffer [odb::dbInst_create $block $buffer_master [$gate getName]_buffer]
+    set buffer_net [odb::dbNet_create $block [$net getName]_buffer]
+    $buffer_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $net setNonDefaultRule [$block findNonDefaultRule $rule]
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffered [list [$gate getName] $worst [$buffer getName]]
+  }
+  return $buffered
+}
+
+# Each bank's clock gate takes its clock the given number of tree levels
+# above the leaf buffer that the builder hung it on, so that the bank is
+# clocked ahead of its command registers. Returns {gate from_net to_net}
+# for each gate moved.
+proc tap_bank_clocks {levels} {
+  set moves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::bank_master} continue
+    set gate [[[$inst findITerm A_CLK] getNet] getFirstOutput]
+    if {$gate eq "NULL"} { error "[$inst getName] has no driver on its clock pin" }
+    set clock_pin [[$gate getInst] findITerm CLK]
+    set net [$clock_pin getNet]
+    set from [$net getName]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {[lsearch -exact $::clock_buffers [[$buffer getMaster] getName]] < 0} break
+      set net [[$buffer findITerm A] getNet]
+    }
+    if {[$net getName] eq $from} continue
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lappend moves [list [[$gate getInst] getName] $from [$net getName]]
+  }
+  return $moves
+}
+
 # Clock-path slew limit of a mode's constraints, in ns
 proc clock_slew_limit {mode} {
   set handle [open constraints/$mode.sdc]

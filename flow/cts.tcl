@@ -47,6 +47,18 @@ foreach clock [all_clocks] {
   if {![llength $sources]} continue
   lappend root_changes {*}[insert_root_repeaters [get_full_name $sources] $cts_root_segment $cts_root_repeater]
 }
+
+# The banks are clocked ahead of their command registers. Under the data
+# transition limit the paths into the SRAM inputs ran about 0.11 ns faster
+# at the fast corner than in release 1.7, and the SRAMs' hold times of
+# about 0.3 ns then took 330 hold cells at the bank inputs (trial a3). The
+# read path from the SRAMs binds setup, while the paths into them keep over
+# 5 ns: three levels up, the banks' clock comes 0.16 to 0.20 ns ahead at
+# the fast corner, and global route put 340 hold cells in all.
+foreach move [tap_bank_clocks $cts_bank_levels] {
+  lassign $move gate from to
+  puts "cts: $gate takes its clock from $to, not $from"
+}
 global_connect
 detailed_placement
 
@@ -105,20 +117,42 @@ estimate_with_port_delays -placement
 # over this stage's estimate at loads from 120 ps up (make
 # measure-tree-estimate).
 set slew_rounds 0
+set lightened {}
 while {$slew_rounds < 3} {
+  set changed 0
   set slow_drivers [concat [slow_clock_drivers $cts_slew_aim_trunk [clock_trunk_nets]] \
                       [slow_clock_drivers $cts_slew_aim_leaf [clock_leaf_nets]]]
-  if {![llength $slow_drivers]} break
-  set resized 0
   foreach entry $slow_drivers {
     lassign $entry name worst larger
-    if {$larger eq ""} continue
+    if {$larger eq "" || [dict exists $lightened $name]} continue
     replace_cell $name $larger
     puts [format "cts: %s drives loads at %.4f ns, now %s" $name $worst $larger]
-    incr resized
+    incr changed
   }
-  if {!$resized} break
+
+  # A gate or the test clock mux over the trunk's aim drives tree buffers
+  # that the builder sized for their own loads: in trial v3 the mux drove a
+  # buf_16 at 0.178 ns whose two loads read 0.056 ns. Such a buffer takes
+  # the next smaller size where its loads read under the aim less 50 ps.
+  foreach entry [lighten_clock_loads $cts_slew_aim_trunk [expr {$cts_slew_aim_trunk - 0.050}] [clock_trunk_nets]] {
+    lassign $entry driver worst name smaller
+    replace_cell $name $smaller
+    dict set lightened $name 1
+    puts [format "cts: %s drives loads at %.4f ns, %s now %s" $driver $worst $name $smaller]
+    incr changed
+  }
+
+  # The kit's clock gate has one size: a leaf gate over the aim drives its
+  # registers through a buffer. In trial a3 two such gates read 0.194 and
+  # 0.198 ns here, where the leaves' routed excess reaches 12 ps.
+  foreach entry [buffer_slow_leaf_gates $cts_slew_aim_leaf $clock_rule] {
+    lassign $entry gate worst buffer
+    puts [format "cts: %s drives loads at %.4f ns, %s takes them" $gate $worst $buffer]
+    incr changed
+  }
+  if {!$changed} break
   detailed_placement
+  global_connect
   estimate_with_port_delays -placement
   incr slew_rounds
 }
