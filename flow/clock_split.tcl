@@ -187,8 +187,9 @@ proc lighten_clock_loads {limit room nets} {
 # A clock gate of one size that drives its registers itself, as a leaf of
 # the tree, and whose loads read over the given slew gets the smallest tree
 # buffer between it and them, beside it. The gate's own net then reaches no
-# register and takes the trunk's rule. Returns {gate worst_ns buffer} for
-# each.
+# register and takes the trunk's rule. The buffer's name starts as the
+# builder's do, so that the latency table counts its registers to the gate.
+# Returns {gate worst_ns buffer} for each.
 proc buffer_slow_leaf_gates {limit rule} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster [lindex $::clock_buffers end]]
@@ -208,7 +209,7 @@ proc buffer_slow_leaf_gates {limit rule} {
     }
     if {$worst <= $limit} continue
 
-    set buffer [odb::dbInst_create $block $buffer_master [$gate getName]_buffer]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_gate_[$gate getName]]
     set buffer_net [odb::dbNet_create $block [$net getName]_buffer]
     $buffer_net setSigType CLOCK
     foreach iterm $loads {
