@@ -873,8 +873,10 @@ The plan for the tree is given below.
    * - Clock slew
      - Every pin of the tree within the constraints' clock-path limit of
        205 ps at every corner (section 8.5), read by the clock slew
-       measurement. A tree net that spans over 1,300 µm gets a second
-       driver beside the first, sharing its loads by distance. Since
+       measurement. A tree net that spans over 1,250 µm gets a second
+       driver beside the first, sharing its loads by distance (1,300 µm up
+       to release 1.7, whose first branch net spanned 1,283 µm and read
+       184 ps routed). Since
        release 1.7 the tree is built to the limit at the clock tree stage:
        the stage gives a tree buffer the next larger size where its loads
        read over its level's aim at the slow corner, and its own report
@@ -901,6 +903,35 @@ The plan for the tree is given below.
        extraction alike, and the layer range keeps the trunk off Metal2.
        The rule costs about 1.6% of the Metal3 to Metal5 tracks in the
        logic area.
+   * - Root
+     - Since release 1.8 a net from the clock port to the tree's first
+       branch point that runs longer than 800 µm is repeated by an
+       ``sg13g2_buf_8`` on the line between its driver and its load. The
+       root buffer stays by the pin, since the port's assumed driver is a
+       ``sg13g2_buf_2``. Release 1.7's root net ran 1,479 µm and read
+       201.0 ps routed, over the trunk's aim of 177 ps, on the largest
+       buffer.
+   * - Bank clocks
+     - Since release 1.8 each bank's clock gate takes its clock three
+       levels of the tree above the leaf buffer that the builder hung it
+       on, so that the bank is clocked ahead of its command registers (0.16
+       to 0.20 ns at the fast corner on trial a3's placement). Under the
+       data transition limit of section 11 the paths into the SRAM inputs
+       are faster, and their hold times of about 0.3 ns took 330 hold cells
+       with the banks on the registers' clock (trial a3). The read path from the SRAMs
+       binds setup and gains by it, while the paths into them keep over
+       5 ns. The skew target counts register clock pins.
+   * - Leaf gates and lighter loads
+     - A leaf clock gate whose registers read over the leaves' aim at the
+       tree stage drives them through a tree buffer, since the kit's clock
+       gate has one size. A clock gate or the test clock mux over the
+       trunk's aim has its tree buffer loads taken one size down where
+       their own loads read 50 ps under the aim.
+   * - Builder's aim
+     - The tree builder aims at the leaves' slew aim at the registers. From
+       the clock-path limit alone it aimed at 158 ps, left most clock nets
+       under 100 ps at the slow corner and built an always-on trunk that
+       took 0.3 to 0.7 mW more than release 1.7's in trials a2 and a3.
    * - Slew aims at the tree stage
      - The limit less the largest excess of routed over estimated slew
        that a net of the level showed at loads from 120 ps up, by
@@ -956,7 +987,10 @@ The plan for the tree is given below.
        release_1_7b meets the skew (0.127 ns), the hold aim (0.002 ns), the
        hold cells (357), the slew limit (201.0 ps at the slow corner, 194.4
        ps at the tree stage) and the power (5.505 and 3.477 mW), with no
-       cell changed by the ECO.
+       cell changed by the ECO Release 1.8 keeps all of these, and adds
+       that every root and trunk net meets the trunk's aim of 177 ps at
+       sign-off at the slow corner in both modes, and the leaves their aim
+       at the tree stage.
 
 8.7 Power measurement
 ---------------------
@@ -1649,7 +1683,14 @@ the cell that the configuration of that trial named by hand.
 
 Setup is closed at the slow corner (1.08 V, 125 °C) with 5% OCV and 260 ps
 of setup uncertainty, and hold at both the slow and the fast corner with
-50 ps. The binding paths and their budgets are listed below.
+50 ps. Since release 1.8 both modes hold every data transition to 0.35 ns,
+beside the clock path limit of 0.205 ns: up to 0.35 ns of output slew the
+layout tool's delay calculation and sign-off's agree (an output slew more
+than 2 ps apart on 0.1 to 0.2 % of arcs on release 1.7's layout, and on
+2.8 to 11 % from 0.35 to 0.50 ns), so that every stage's timing can stand
+within 0.005 ns of sign-off, and a long net's estimate error costs little
+delay. Nets held constant by case analysis are outside the limit. The
+binding paths and their budgets are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -179,3 +179,220 @@ estimate to cost little; electrical repair at placement after the last
 placement move, so that the fanout buffers come in at the stage that the
 margin is judged on; and a latency table from a tree of the release's own
 netlist and settings.
+
+2. Runs
+=======
+
+Every run of this release is listed below, and in ``runs/runs.csv``. The
+trials a1 to a3 ran ``make layout`` from a checkout of the commit named
+and then the sign-off command's timing group alone (``--only timing``);
+the tree trials ran the clock tree stage, and the global route stage
+where named, from a trial's placement database with one change each.
+
+==============  ===================================================================  ==============
+Run             What was run                                                         Outcome
+==============  ===================================================================  ==============
+rebuild_1_7b    ``make layout`` from commit c53aa46 in a clean checkout              same digests
+trial_a1        limit 0.30 ns, placement's second repair, ID 0x5FDEC120, no          attempt 1
+                latency table (changed netlist); layout, timing
+trial_a2        limit 0.35 ns from the delay measurement, ECO data slew repair,      attempt 2
+                trial a1's latency table; layout, timing, power
+trial_a3        trial a2 with the root repeater, second drivers from 1,250 um,       attempt 3,
+                the repairs' 2 % slew margin, the ECO's 5 ps reserve, trial a2's     margins met
+                table; layout, timing, session spread, power
+tree_h1..h3     trial a2's tree stage into global route with the stage's hold        hold cells
+                repair kept from sizing cells down, the bank hold margin at 0.12
+                ns, and no buf_1 among the hold cells
+tree_b1..b3     the banks' clock gates one level up the tree (trial a2's             3 levels
+                placement), two and three levels up (trial a3's); to global route
+tree_v0..v5     the tree stage on trial a3's placement with the builder's slew       v5, latency
+                aim at 0.193 (v1), no timing (v2), 0.177 (v3), 0.185 (v4), and at    table
+                the leaves' aim with lighter loads on gates (v5); v5 also to
+                global route
+release_1_8a    ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of      stopped at
+                commit f50f896 beside the project's checkout                         placement
+release_1_8b    ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` from a   release
+                clean checkout of commit 08a8bc9 beside the project's checkout
+==============  ===================================================================  ==============
+
+Release run release_1_8a stopped at placement in 26 s: the latency table,
+written from tree trial v5, named the buffer behind a leaf clock gate as a
+register domain, which placement, before the tree exists, could not find.
+The buffers now take a name of the tree's, and the table was written again
+from the same tree stage (commit 08a8bc9).
+
+3. Stage margins: the three attempts
+====================================
+
+Section 1 found the loss in the data paths: long request nets driven by
+single-strength gates at transitions up to 1 ns, where a small error of the
+stages' wire estimate costs much delay, and in placement's stale latency
+table. Each attempt below was judged on its own layout's sign-off timing,
+with the stage margin check (``scripts/check_margins.py``).
+
+============  ===========================================================  ==============  ===============  =================  ==========  ==========
+Run           Change                                                       Placement loss  Clock tree loss  Global route loss  Setup (ns)  Hold cells
+============  ===========================================================  ==============  ===============  =================  ==========  ==========
+release_1_7b  none (release 1.7)                                           1.044           0.754            0.495              1.098       357
+trial_a1      limit 0.30 ns, repair after the last move, no latency table  1.638           0.341            0.172              1.143       445
+trial_a2      limit 0.35 ns, ECO repair, table of trial a1                 0.872           0.610            0.252              1.072       492
+trial_a3      root repeater, slew margin, table of trial a2                0.775           0.388            0.211              1.084       510
+============  ===========================================================  ==============  ===============  =================  ==========  ==========
+
+Margins in force: 0.87, 0.70 and 0.60 ns.
+
+* Trial a1 held every data transition to 0.30 ns and repaired electrically
+  once more after placement's last move. The clock tree and global route
+  losses fell to 0.341 and 0.172 ns. Placement lost 1.638 ns, at the lane
+  clock gates' enables: the netlist had changed (the ID), so placement ran
+  with ideal clocks and no latency, as the flow prescribes for a changed
+  netlist, and read the gates' early clock 1.5 ns too late.
+* Trial a2 took the limit from the measurement of section 4 (0.35 ns) and
+  placement's latency table from trial a1's tree. Placement lost 0.872 ns,
+  2 ps over its margin, on lane 1's syndrome erasure registers: global
+  route's electrical repair took four buffers on those paths one size down
+  to ease the slew of the nets that fed them (0.3 ns), and the latency
+  table, of another tree, put the launch clock 0.17 ns early.
+* Trial a3 added the root repeater of section 5 and kept 2 % of each slew
+  limit in hand in every stage's repair, so that global route found little
+  to mend, with trial a2's table. All three stages kept their margins:
+  0.775, 0.388 and 0.211 ns. Setup at sign-off was 1.084 ns.
+
+The three trials paid for the limit in hold cells and clock power (trial
+a2: 6.336 mW on the workload and 4.204 mW idle; trial a3: 5.950 and
+3.797 mW, against limits of 5.56 and 3.50 mW). Section 5 gives the cause
+and the changes that brought both back; the release run has them all.
+
+4. Data transition limit
+========================
+
+4.1 Where the two delay calculations agree
+------------------------------------------
+
+``make measure-delay-agreement`` (``scripts/delay_agreement.py`` and
+``.tcl``) times the final layout on sign-off's extraction twice: in
+sign-off's order in plain sessions, one mode and corner each, and in the
+layout tool's session as the final stage sets it up. It compares every
+data-path cell arc (input slew, load, delay, output slew) and every
+endpoint's worst path. Its own sessions matched sign-off's ``sta.tsv``
+within 0.002 ps on the 1,000 worst endpoints of all eight sets. On release
+1.7's final layout (func, slow corner, 139,313 arcs; differences are the
+layout tool's less sign-off's) it gave the table below.
+
+=================  ======  ===================  ==================================
+Output slew (ns)   Arcs    Delay, 99th pct      Output slew off by more than 2 ps
+=================  ======  ===================  ==================================
+0.00 to 0.25       121532  0.35 to 0.63 ps      0.1 to 0.2 %
+0.25 to 0.35       10276   0.73 to 0.84 ps      0.1 to 0.2 %
+0.35 to 0.40       2310    0.88 ps              2.8 %
+0.40 to 0.45       1564    0.91 ps              6.2 %
+0.45 to 0.50       908     0.82 ps              11.0 %
+0.50 to 0.60       1224    0.89 ps              5.9 %
+=================  ======  ===================  ==================================
+
+Below 0.35 ns of output slew the median arc differs by at most 0.03 ps,
+and one arc in 500 has an output slew more than 2 ps off; above it, such
+arcs are 14 to 55 times as common. Endpoints whose worst path stays under
+0.35 ns differed by at most 1.65 ps, on paths of up to 28 gates; those
+with transitions over 0.45 ns reached 10.9 ps, and release 1.7's miss
+(0.0109 ns at ``u_lane[0].u_chien_clkgate``) ran through ``_23923_``, a
+nand2 whose input slew of 0.487 ns the two tools turned into 318 and
+307 ps. So both modes' constraints hold data paths to 0.35 ns
+(``set_max_transition 0.35 -data_path [all_clocks]``), beside the clock
+path limit of 0.205 ns.
+
+4.2 How the flow holds it
+-------------------------
+
+Placement repairs electrically once more after its last placement move.
+Placement, the clock tree stage and global route keep 2 % of each limit in
+hand. The ECO after routing repairs when a data pin reads within 5 ps of
+the limit on the sign-off extraction, since the two tools read a pin's
+slew up to 1.5 ps apart near the limit (design review R41). Nets held
+constant by case analysis (the scan enable, tied resets) are outside the
+limit in both tools. Trial a1 held 0.30 ns and trial a2 0.35 ns; from
+trial a2 on the layouts' data slews stayed within the limit at sign-off,
+and the ECO found no pin within its reserve.
+
+4.3 Cost
+--------
+
+On trial a3, against release 1.7: 38,073 logic cells after routing
+against 34,589 (+3,484, +10 %), with 256 flip-flops in their larger size,
+and a design area of 1,323,475 against 1,283,334 um2 (+3.1 %, banks
+included). The power cost came through the clock tree and the hold cells
+rather than through the data cells: see section 5. The release run's
+figures are in section 6.
+
+5. Clock root, banks, leaves and the tree's power
+=================================================
+
+5.1 The root
+------------
+
+In release 1.7 the tree builder left the root buffer beside the ``clk``
+pin on the west edge and one net of 1,479 um to the first branch point,
+which read 150 ps at the tree stage and 201.0 ps routed, 24 ps over the
+trunk's aim. Two designs were tried on release 1.7's placement: moving the
+root buffer toward the branch point, which the port's assumed driver (a
+buf_2) does not allow (298 ps on the port net at half way, 166 ps at a
+quarter), and repeaters on the line from the root buffer to the branch
+point. One ``sg13g2_buf_8`` half way read 74 and 112 ps routed on the two
+root nets, at half a buf_16's power; the tree got one level deeper (75 ps
+routed at every sink alike). The stage now repeats every root net longer
+than 800 um (``insert_root_repeaters``), and a tree net that spans over
+1,250 um gets a second driver (it was 1,300 um; release 1.7's first branch
+net spanned 1,283 um and read 184 ps routed).
+
+5.2 Hold cells and the banks' clock
+-----------------------------------
+
+Under the data limit the paths into the SRAM inputs ran about 0.11 ns
+faster at the fast corner than in release 1.7 (mean hold slack at the
+clock tree stage: address -0.159 against -0.032 ns, data -0.145 against
+-0.035 ns, bit mask -0.044 against +0.063 ns), and the SRAMs' hold times
+of about 0.3 ns took 330 of trial a3's 510 hold cells. Lowering the bank
+pins' hold margin is not open: their largest loss from global route to
+the routed layout was 0.095 ns in trial a2, so 0.13 ns stays. Keeping the
+stage's hold repair from sizing cells down, a hold margin of 0.12 ns and
+no buf_1 among hold cells each moved the count by under 1.5 % (tree trials
+h1 to h3). The banks' read path, on the other hand, binds setup at sign-off
+while the paths into the SRAMs keep over 5 ns and the banks' clock gate
+enables over 6 ns. So each bank's clock gate now takes its clock three
+levels above the leaf buffer that the builder hung it on
+(``tap_bank_clocks``, ``cts_bank_levels``): the banks are clocked 0.16 to
+0.20 ns ahead of their command registers at the fast corner. One level up
+took trial a2's 489 hold cells at global route to 459 (tree trial b1). On
+trial a3's placement, where global route had put in 506, two levels gave
+390 and three levels 340, and setup at global route rose from 1.119 to
+1.553 ns (tree trials b2 and b3). The skew figure counts register clock
+pins and does not see the banks.
+
+5.3 Leaves and the tree's power
+-------------------------------
+
+At trial a3's tree stage two leaf clock gates, which have one size and
+drive their registers themselves, read 0.194 and 0.198 ns against the
+leaves' aim of 0.193 ns. Such a gate now drives its registers through a
+tree buffer (``buffer_slow_leaf_gates``).
+
+The clock network took 0.32 mW more than release 1.7's at idle in trial a3,
+and 0.73 mW more in trial a2, almost all in the always-on trunk (2.55 and
+2.93 mW against 2.20 mW, by instance in sign-off's workload power). The tree builder chose
+its cell sizes on placements that the limit had changed: trial a3's tree
+stage had 177 buf_16 and 436 buf_8 where release 1.7's had 159 and 288,
+while most clock nets read under 100 ps at the slow corner. The builder
+aims at 158 ps at the registers when it takes its aim from the clock-path
+limit. Aimed at the leaves' aim of 193 ps (tree trial v1; 0.185 ns gave
+the same tree, 0.177 ns a tree of the same power), it built 139 buf_16
+and 288 buf_8 and the layout tool's estimate of the clock group's power
+at the tree stage fell from 6.38 to 5.66 mW (tree trial v0, the same
+settings with the builder's own aim; release 1.7's tree: 5.93 mW). Without looking at data
+paths (trial v2) it left a pin at 0.252 ns and stopped the stage. Two pins
+then read over the trunk's aim, at a clock gate and at the test clock mux,
+which have no larger size and drove buf_16 inputs whose own loads read
+0.056 ns: such a buffer now takes the next smaller size where its loads
+stay 50 ps under the aim (``lighten_clock_loads``). Tree trial v5 had every
+change: no tree pin over its aim (worst 0.1815 ns), 230 hold cells at
+global route and setup 1.495 ns there. Placement's latency table comes
+from tree trial v5's stage.
