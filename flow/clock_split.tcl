@@ -42,6 +42,11 @@ proc split_wide_clock_nets {span_limit} {
     set span [net_span $net]
     if {$span <= $span_limit || [llength $loads] < 2} continue
 
+    # The copy is one more load on the driver's input net
+    set input_net [[$inst findITerm A] getNet]
+    set input_loads [llength [lmap iterm [$input_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
+    if {$input_loads >= $::clock_fanout_limit} continue
+
     # Loads from the farthest down, each to the lighter driver
     lassign [$inst getLocation] x0 y0
     set ranked {}
@@ -227,11 +232,12 @@ proc buffer_slow_leaf_gates {limit rule} {
   return $buffered
 }
 
-# Each bank's clock gate takes its clock the given number of tree levels
-# above the leaf buffer that the builder hung it on, so that the bank is
-# clocked ahead of its command registers. Returns {gate from_net to_net}
-# for each gate moved.
-proc tap_bank_clocks {levels} {
+# Each bank's clock gate takes its clock up to the given number of tree
+# levels above the leaf buffer that the builder hung it on, so that the bank
+# is clocked ahead of its command registers, from the highest of those nets
+# that stays within the fanout limit with the gate on it. Returns {gate
+# from_net to_net} for each gate moved.
+proc tap_bank_clocks {levels fanout_limit} {
   set moves {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $::bank_master} continue
@@ -240,13 +246,17 @@ proc tap_bank_clocks {levels} {
     set clock_pin [[$gate getInst] findITerm CLK]
     set net [$clock_pin getNet]
     set from [$net getName]
+    set target $net
     for {set level 0} {$level < $levels} {incr level} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
       set buffer [$driver getInst]
       if {[lsearch -exact $::clock_buffers [[$buffer getMaster] getName]] < 0} break
       set net [[$buffer findITerm A] getNet]
+      set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
+      if {$loads < $fanout_limit} { set target $net }
     }
+    set net $target
     if {[$net getName] eq $from} continue
     $clock_pin disconnect
     $clock_pin connect $net

@@ -55,7 +55,7 @@ foreach clock [all_clocks] {
 # read path from the SRAMs binds setup, while the paths into them keep over
 # 5 ns: three levels up, the banks' clock comes 0.16 to 0.20 ns ahead at
 # the fast corner, and global route put 340 hold cells in all.
-foreach move [tap_bank_clocks $cts_bank_levels] {
+foreach move [tap_bank_clocks $cts_bank_levels $clock_fanout_limit] {
   lassign $move gate from to
   puts "cts: $gate takes its clock from $to, not $from"
 }

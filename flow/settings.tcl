@@ -68,7 +68,8 @@ set cts_leaf_gate_span   50.0     ;# um, half perimeter of the gate and its regi
 set cts_split_span       1250.0   ;# um, half perimeter of a tree net that gets a second driver
 set cts_root_segment     800.0    ;# um, longest root net between repeaters
 set cts_root_repeater    sg13g2_buf_8  ;# half a buf_16's power on the ungated root
-set cts_bank_levels      3        ;# tree levels that the banks' clock gates move up
+set cts_bank_levels      3        ;# tree levels that the banks' clock gates move up at most
+set clock_fanout_limit   8        ;# the kit's max_fanout on every cell
 set cts_slew_aim_trunk   0.177    ;# ns at the slow corner: the limit less 28 ps, the trunk's routed excess
 set cts_slew_aim_leaf    0.193    ;# ns at the slow corner: the limit less 12 ps, the leaves' routed excess
 set clock_rule           clock_trunk
