@@ -863,8 +863,14 @@ The plan for the tree is given below.
        145 ps.
    * - Skew bound
      - The tree builder keeps its own skew and a reserve for routing
-       within 0.10 ns; it spends skew on data paths up to its bound, and
-       kept 240 ps under the former bound of 0.25 ns.
+       within 0.15 ns since release 1.8, the sign-off target (0.10 ns in
+       releases 1.4 to 1.7); it spends skew on data paths up to its bound,
+       and kept 240 ps under the former bound of 0.25 ns. With 0.10 ns it
+       kept 229 ps back for routing and balanced with large cells: on the
+       placement of release run release_1_8b its always-on trunk took
+       2.37 mW in sign-off's workload power (release 1.7: 2.20 mW), while
+       0.15 ns gave the same spread of register latencies at the tree
+       stage with 0.44 mW less in the clock group's estimate.
    * - Joined gates
      - The gates of one enable, clock and test enable are one gate since
        release 1.5 (section 8.5). A joined gate with more registers than
@@ -952,8 +958,8 @@ The plan for the tree is given below.
        0.10 ns on run_t3's placement, since the builder keeps 221 ps back
        for routing and its bound does not bind, and a buffer distance of
        400 µm added 181 buffers and 0.6 ns of latency on trial t2's
-       placement. The leaf rule, the cluster of six and the bound of
-       0.10 ns stay.
+       placement. The leaf rule and the cluster of six stay; the bound
+       is 0.15 ns since release 1.8 (row Skew bound).
    * - Gate placement
      - As in section 8.5: a gate more than 50 µm from its registers'
        median point moves there after the timing-driven placement.

@@ -211,15 +211,27 @@ tree_v0..v5     the tree stage on trial a3's placement with the builder's slew  
                 global route
 release_1_8a    ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of      stopped at
                 commit f50f896 beside the project's checkout                         placement
-release_1_8b    ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` from a   release
-                clean checkout of commit 08a8bc9 beside the project's checkout
+release_1_8b    ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of      electrical
+                commit 08a8bc9 beside the project's checkout                         failed
+tree_t0..t16    the tree stage on release_1_8b's placement: the release's own        t12, the
+                (t0), builder settings, downsizing passes and skew bounds (section   release's
+                5.4)                                                                 settings
+release_1_8c    ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` from a   release
+                clean checkout of commit a8a5486 beside the project's checkout
 ==============  ===================================================================  ==============
 
 Release run release_1_8a stopped at placement in 26 s: the latency table,
 written from tree trial v5, named the buffer behind a leaf clock gate as a
 register domain, which placement, before the tree exists, could not find.
 The buffers now take a name of the tree's, and the table was written again
-from the same tree stage (commit 08a8bc9).
+from the same tree stage (commit 08a8bc9). Release run release_1_8b (final
+DEF 199a522e5ef8c8a2) failed sign-off's electrical group on one pin: two
+banks' clock gates had moved onto ``clknet_leaf_10_clk``, which then drove
+nine loads against the kit's limit of eight; its tree also took more
+power than release 1.7's (section 5.4). The bank taps and the second
+drivers now keep the fanout limit (commit 4495344), the builder's skew
+bound is 0.15 ns (commit a8a5486), and the release is release_1_8c, whose
+placement inputs are release_1_8b's.
 
 3. Stage margins: the three attempts
 ====================================
@@ -396,3 +408,48 @@ stay 50 ps under the aim (``lighten_clock_loads``). Tree trial v5 had every
 change: no tree pin over its aim (worst 0.1815 ns), 230 hold cells at
 global route and setup 1.495 ns there. Placement's latency table comes
 from tree trial v5's stage.
+
+5.4 The tree's power and its skew
+---------------------------------
+
+On release_1_8b's placement the builder built a tree of 169 buf_16 and 543
+buf_8, most of whose nets read under 70 ps at the slow corner, and the
+always-on trunk took 2.37 mW in sign-off's workload power (release 1.7:
+2.20 mW; 41 buf_16 on it against 21). Sign-off's workload power was
+6.976 mW against release 1.7's 6.708 mW: the clock buffers took 0.21 mW
+more, the buffers that the data limit added 0.20 mW more, the flip-flops
+and logic 0.13 mW less. The typical skew was 0.148 ns against the target
+of 0.15 ns. The tree stage was then run on that placement with one change
+each; the table gives the layout tool's estimate of the clock group's
+power and the spread of the register clock latencies at the slow corner
+(tree stage, release_1_8b: 6.07 mW and 0.223 ns; release 1.7's own tree
+stage: 5.93 mW and 0.152 ns).
+
+=====  ===================================================  ===========  ===========
+Trial  Change against release_1_8b's settings               Clock (mW)   Spread (ns)
+=====  ===================================================  ===========  ===========
+t0     none                                                 6.07         0.223
+t1     tree buffers whose loads read under 120 ps one       4.72         0.366
+       size down
+t7     the same under 70 ps                                 4.85         0.404
+t2     clusters of eight sinks                              6.52         0.240
+t3     builder without buf_16                               6.04         0.318
+t4     builder with buf_4 and buf_2 alone                   5.27         0.295
+t9     builder at its own slew aim                          5.98         0.168
+t10    buffers at most 200 um apart                         7.06         0.212
+t13    own slew aim, skew bound 0.15 ns                     5.01         0.243
+t15    own slew aim, skew bound 0.13 ns                     6.05         0.235
+t16    own slew aim, skew bound 0.14 ns                     5.05         0.258
+t12    leaves' slew aim, skew bound 0.15 ns                 5.63         0.224
+=====  ===================================================  ===========  ===========
+
+Downsizing the builder's cells after the fact saved the most power and
+broke the balance. The builder's aim and bound move power and skew
+together and not smoothly from one placement to the next; the leaves' aim
+that had saved 0.72 mW on trial a3's placement saved nothing on this one.
+Trial t12 is the only setting with less clock power than release 1.7's
+tree whose spread stays at release_1_8b's (0.224 against 0.223 ns), whose
+routed skew met the target; it put 196 hold cells in at global route, with setup at
+1.621 ns there. So the builder's bound is 0.15 ns, the sign-off target,
+with the leaves' aim, and release_1_8c has the same placement as
+release_1_8b.
