@@ -5,12 +5,10 @@
 # scan_en is under case analysis, and its net gets a buffer tree only so
 set tool_args(design_repair) {-case_ports}
 
-# The tree builder spends skew on data paths unless a bound is given. It
-# aims at the leaves' slew aim at the registers: from the clock-path limit
-# alone it aimed at 158 ps and left most clock nets under 100 ps at the slow
-# corner, and its always-on trunk took 0.3 to 0.7 mW more than release 1.7's
-# under the data transition limit (trials a2 and a3)
-set tool_args(cts) [list -max_skew $cts_max_skew -max_slew $cts_slew_aim_leaf]
+# The tree builder spends skew on data paths unless a bound is given. Its
+# own slew aim stays: the leaves' aim (-max_slew) saved clock power on trial
+# a3's placement and cost skew on the release's (tree trials t0 and t9)
+set tool_args(cts) [list -max_skew $cts_max_skew]
 
 # Small clock gates are leaves of the tree
 set tool_args(cts_leaves) {set_cts_config -leaf_gates}
