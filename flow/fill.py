@@ -23,7 +23,16 @@ GRID = 5              # nm, the kit's manufacturing grid
 
 # Each pass places squares or bars of one size, and the next pass fills what
 # is left. Squares of 4.5 um stay below the maximum filler width of 5 um.
-METAL_PASSES  = [(4.5, 4.5), (2.0, 4.5), (4.5, 2.0), (1.0, 4.5), (4.5, 1.0), (2.0, 2.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]
+# Every pair of six sizes from 4.5 down to the minimum of 1 um: in release
+# run release_1_8c the 800 um window at the keep-out, a third of it keep-out
+# and a fifth banks, read 24.7% of Metal3 against the kit's 25%, with the
+# gaps between the routes filled by three widths alone.
+METAL_PASSES  = [(4.5, 4.5), (3.5, 4.5), (4.5, 3.5), (3.5, 3.5), (4.5, 2.5), (2.5, 4.5), (4.5, 2.0),
+                 (2.0, 4.5), (3.5, 2.5), (2.5, 3.5), (3.5, 2.0), (2.0, 3.5), (4.5, 1.5), (1.5, 4.5),
+                 (2.5, 2.5), (3.5, 1.5), (1.5, 3.5), (2.0, 2.5), (2.5, 2.0), (4.5, 1.0), (1.0, 4.5),
+                 (2.0, 2.0), (1.5, 2.5), (2.5, 1.5), (1.0, 3.5), (3.5, 1.0), (1.5, 2.0), (2.0, 1.5),
+                 (2.5, 1.0), (1.0, 2.5), (1.5, 1.5), (2.0, 1.0), (1.0, 2.0), (1.5, 1.0), (1.0, 1.5),
+                 (1.0, 1.0)]
 ACTIV_PASSES  = [(4.5, 4.5), (2.0, 2.0), (1.0, 1.0)]
 TOP_PASSES    = [(10.0, 10.0), (5.0, 10.0), (10.0, 5.0), (5.0, 5.0)]
 

@@ -62,7 +62,7 @@ set threads          [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THRE
 
 set cts_cluster_size     6        ;# a buf_2 leaf drives six sinks within the slew aim
 set cts_cluster_diameter 60.0
-set cts_max_skew         0.15     ;# the tree's own skew and the routing reserve, the skew target
+set cts_max_skew         0.10     ;# the tree's own skew and the routing reserve
 set cts_leaf_gate_sinks  6        ;# a clock gate with this many registers or fewer is a leaf
 set cts_leaf_gate_span   50.0     ;# um, half perimeter of the gate and its registers, 120 ps at typical
 set cts_split_span       1250.0   ;# um, half perimeter of a tree net that gets a second driver
