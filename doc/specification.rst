@@ -863,14 +863,11 @@ The plan for the tree is given below.
        145 ps.
    * - Skew bound
      - The tree builder keeps its own skew and a reserve for routing
-       within 0.15 ns since release 1.8, the sign-off target (0.10 ns in
-       releases 1.4 to 1.7); it spends skew on data paths up to its bound,
-       and kept 240 ps under the former bound of 0.25 ns. With 0.10 ns it
-       kept 229 ps back for routing and balanced with large cells: on the
-       placement of release run release_1_8b its always-on trunk took
-       2.37 mW in sign-off's workload power (release 1.7: 2.20 mW), while
-       0.15 ns gave the same spread of register latencies at the tree
-       stage with 0.44 mW less in the clock group's estimate.
+       within 0.10 ns; it spends skew on data paths up to its bound, and
+       kept 240 ps under the former bound of 0.25 ns. Release 1.8 tried
+       0.15 ns, which took 0.44 mW off the clock group's estimate at the
+       tree stage on the release's placement, and its release run
+       release_1_8c came to a typical skew of 0.202 ns.
    * - Joined gates
      - The gates of one enable, clock and test enable are one gate since
        release 1.5 (section 8.5). A joined gate with more registers than
@@ -934,10 +931,11 @@ The plan for the tree is given below.
        trunk's aim has its tree buffer loads taken one size down where
        their own loads read 50 ps under the aim.
    * - Builder's aim
-     - The tree builder aims at the leaves' slew aim at the registers. From
-       the clock-path limit alone it aimed at 158 ps, left most clock nets
-       under 100 ps at the slow corner and built an always-on trunk that
-       took 0.3 to 0.7 mW more than release 1.7's in trials a2 and a3.
+     - The tree builder takes its slew aim at the registers from the
+       clock-path limit (158 ps). Release 1.8 tried the leaves' aim of
+       193 ps: it took 0.72 mW off the clock group's estimate on trial a3's
+       placement, nothing on the release's, and widened the spread of the
+       register latencies there from 0.168 to 0.223 ns.
    * - Slew aims at the tree stage
      - The limit less the largest excess of routed over estimated slew
        that a net of the level showed at loads from 120 ps up, by
@@ -958,8 +956,8 @@ The plan for the tree is given below.
        0.10 ns on run_t3's placement, since the builder keeps 221 ps back
        for routing and its bound does not bind, and a buffer distance of
        400 µm added 181 buffers and 0.6 ns of latency on trial t2's
-       placement. The leaf rule and the cluster of six stay; the bound
-       is 0.15 ns since release 1.8 (row Skew bound).
+       placement. The leaf rule, the cluster of six and the bound of
+       0.10 ns stay.
    * - Gate placement
      - As in section 8.5: a gate more than 50 µm from its registers'
        median point moves there after the timing-driven placement.

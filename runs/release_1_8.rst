@@ -213,11 +213,18 @@ release_1_8a    ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of 
                 commit f50f896 beside the project's checkout                         placement
 release_1_8b    ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of      electrical
                 commit 08a8bc9 beside the project's checkout                         failed
-tree_t0..t16    the tree stage on release_1_8b's placement: the release's own        t12, the
-                (t0), builder settings, downsizing passes and skew bounds (section   release's
-                5.4)                                                                 settings
-release_1_8c    ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` from a   release
-                clean checkout of commit a8a5486 beside the project's checkout
+tree_t0..t16    the tree stage on release_1_8b's placement: the release's own        t12, then
+                (t0), builder settings, downsizing passes and skew bounds (section   t9 for the
+                5.4)                                                                 release
+release_1_8c    ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of      skew and
+                commit a8a5486 beside the project's checkout                         density failed
+tree_ra         release_1_8c's settings with global route's Metal3 adjustment at     no gain
+                0.35 (0.50), ``make layout``, Metal3 density at the keep-out
+fill_f1..f5     release_1_8c's routes filled again on Metal3 (and Metal2): keep-     f5
+                away 0.21 um (f1), 5 um bars and a narrower edge (f2), pairs of
+                eight sizes (f3), of six sizes up to 5 um (f4) and to 4.5 um (f5)
+release_1_8d    ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` from a   release
+                clean checkout of commit 21b7236 beside the project's checkout
 ==============  ===================================================================  ==============
 
 Release run release_1_8a stopped at placement in 26 s: the latency table,
@@ -229,9 +236,13 @@ DEF 199a522e5ef8c8a2) failed sign-off's electrical group on one pin: two
 banks' clock gates had moved onto ``clknet_leaf_10_clk``, which then drove
 nine loads against the kit's limit of eight; its tree also took more
 power than release 1.7's (section 5.4). The bank taps and the second
-drivers now keep the fanout limit (commit 4495344), the builder's skew
-bound is 0.15 ns (commit a8a5486), and the release is release_1_8c, whose
-placement inputs are release_1_8b's.
+drivers now keep the fanout limit (commit 4495344), and release_1_8c
+(commit a8a5486) took the builder's skew bound to 0.15 ns on the same
+placement (section 5.4). It failed the typical skew, 0.202 ns against
+0.15 ns, and with release_1_8b the kit's Metal3 density in the 800 um
+window at the keep-out (section 5.5). The release is release_1_8d (commit
+21b7236): the builder's own aim and a bound of 0.10 ns, and the metal fill
+in more sizes, on release_1_8b's placement.
 
 3. Stage margins: the three attempts
 ====================================
@@ -447,9 +458,36 @@ Downsizing the builder's cells after the fact saved the most power and
 broke the balance. The builder's aim and bound move power and skew
 together and not smoothly from one placement to the next; the leaves' aim
 that had saved 0.72 mW on trial a3's placement saved nothing on this one.
-Trial t12 is the only setting with less clock power than release 1.7's
-tree whose spread stays at release_1_8b's (0.224 against 0.223 ns), whose
-routed skew met the target; it put 196 hold cells in at global route, with setup at
-1.621 ns there. So the builder's bound is 0.15 ns, the sign-off target,
-with the leaves' aim, and release_1_8c has the same placement as
-release_1_8b.
+Trial t12 was the only setting with less clock power than release 1.7's
+tree whose spread stayed at release_1_8b's (0.224 against 0.223 ns),
+whose routed skew had met the target; it put 196 hold cells in at global
+route, with setup at 1.621 ns there, and release run release_1_8c took
+it. Routed, that tree's skew came to 0.268 ns at the slow corner and
+0.202 ns at the typical one, over the target, with bank 3's read
+registers the latest sinks at the tree stage and at sign-off alike. The
+spread at the tree stage does not bound the routed skew closely enough to
+trade it for power. The release therefore takes tree trial t9's settings,
+the builder's own aim and a bound of 0.10 ns, whose spread at the tree
+stage (0.168 ns) is the smallest of all trials and whose clock estimate
+(5.98 mW) is 0.05 mW over release 1.7's tree; it put 222 hold cells in at
+global route, with setup at 1.355 ns there.
+
+5.5 Metal3 density at the keep-out
+----------------------------------
+
+Release runs release_1_8b and release_1_8c failed the kit's rule M3Fil.h,
+at least 25 % of Metal3 and its fill in every 800 um window, in the window
+at the north-east corner, 24.80 and 24.71 % (release 1.7: 25.85 %). A
+third of that window is the keep-out and a fifth is banks, so the rest
+must carry 38 %. On release_1_8c's routes, wires took 14.2 % of the window
+and fill 10.5 %, where the area 0.42 um or more from every Metal3 shape,
+outside the keep-out and the banks, would hold 16.4 % in pieces of 1 um or
+more. The kit's rules fix the fill's spacing to Metal3 (0.42 um, M3Fil.c:
+a keep-away of 0.21 um gave 151,933 markers, fill trial f1) and its width
+(1 to 5 um). Global route's Metal3 adjustment at 0.35 in place of 0.50
+changed nothing there (24.65 %, tree_ra). The fill had filled the gaps
+between routes with bars of 4.5, 2 and 1 um; bars in every pair of six
+sizes from 4.5 to 1 um reached 26.03 % on release_1_8c's routes (fill
+trial f5) and 26.08 % with 5 um (f4), and the flow takes the six sizes up
+to 4.5 um. They take the fill of Metal2 from 145 to 356 s and of Metal3
+from 58 to 155 s.
