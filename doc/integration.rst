@@ -1748,3 +1748,75 @@ hold +0.067 ns in func and +0.062 ns in shift at the fast corner, IR drop
 measurement. Not run on release 1.7: LVS of the hand-off netlist, timing
 of the views at the SoC, the stricter antenna deck and the direct 120 ms
 power simulation.
+
+9 Release 1.8
+=============
+
+9.1 Change
+----------
+
+Release 1.8 is a new layout on all layers, made by the whole flow from its
+RTL in release run release_1_8d (commit 21b7236). Its RTL differs from
+release 1.7's in the all-layer revision alone, so the ID reads 0x5FDEC120
+(section 4.3); a later metal-only change on release 1.8's layout reads
+0x5FDEC121 for metal revision 1. Outline, keep-out, pins, ports, port
+budgets and power grid stay as in release 1.7. For the SoC the points
+below change.
+
+* Both modes' constraints hold every data transition to 0.35 ns, beside
+  the clock path limit of 0.205 ns (*sfdec specification*, section 11).
+  The SDC views carry the line, and a path of the SoC that ends inside the
+  block keeps to it there.
+* The root of ``clk`` has a repeater half way to the first branch point,
+  and the banks' clock gates take their clock three tree levels higher
+  than the builder hung them, so the banks are clocked ahead of their
+  command registers (*sfdec specification*, section 8.6). The block's
+  clock latency changes with the tree: the reference register of the port
+  delays reads 2.130 to 2.432 ns in func at the slow corner (release 1.7:
+  1.940 to 2.192 ns).
+* The bounds on the reset inputs and the reference registers of the port
+  delays follow the new layout (section 9.2).
+
+9.2 Views
+---------
+
+Every layer is laid out again, so the SoC takes every view of section 7.1
+again, written by ``make handoff`` from the layout of release_1_8d.
+The bounds on the reset inputs (section 7.7) come from that layout as in
+release 1.7: the shares are the receiving period less the slack of the
+block's own bound at the slow corner, 0.93 ns for ``rst_n`` (slack
+7.775 ns) and 0.69 ns for ``ring_rst_n`` (slack 39.310 ns), and the bounds
+are rounded down to 10 ps. The lines below replace the reset lines of
+section 7.7. ::
+
+    # Reset assertion up to the block's pins (release 1.8)
+    set_max_delay 7.77 -ignore_clock_latency -to [get_pins sfdec/rst_n]
+    set_max_delay 39.31 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
+    set_false_path -hold -to [get_pins {sfdec/rst_n sfdec/ring_rst_n}]
+
+The registers that the port delays count from in release 1.8 are listed
+below (``10_final_port_references.rpt``).
+
+=========== ========= ======== ======== ====================================================
+Scene       Clock     Early ns Late ns  Reference register
+=========== ========= ======== ======== ====================================================
+func_slow   clk       2.1295   2.4319   ``u_lane[1].u_chien.fix_value[23]``
+func_slow   ring_clk  1.2533   1.4376   ``u_regs.u_ring_side.subch_base[39]``
+func_fast   clk       0.8766   1.0156   ``u_lane[0].u_chien.erasure_locator[4]``
+func_fast   ring_clk  0.5222   0.6061   ``u_regs.u_ring_side.u_status_rx.data[49]``
+shift_slow  clk       2.1261   2.4308   ``u_lane[0].u_chien.locator_term[47]``
+shift_fast  clk       0.8747   1.0138   ``u_lane[0].u_chien.evaluator_term[9]``
+=========== ========= ======== ======== ====================================================
+
+9.3 Figures and what was not run
+--------------------------------
+
+Release 1.8's own figures are those of *sfdec release 1.8* (the run
+record) and of the README's table: setup +1.334 ns at the slow corner,
+hold +0.046 ns, IR drop 0.035%, workload power 5.625 mW and idle power
+3.522 mW on the corrected measurement, skew 0.155 ns in func at the
+typical corner. The workload and idle power and the skew miss the
+specification's targets of 5.56 mW, 3.50 mW and 0.15 ns (*sfdec
+specification*, section 8.6). Not run on release 1.8: LVS of the hand-off
+netlist, timing of the views at the SoC, the stricter antenna deck and the
+direct 120 ms power simulation.

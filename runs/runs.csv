@@ -83,3 +83,15 @@ trial_t1,final,1.11,0.00,0.073,not read,not run,,"release 1.7's netlist (revisio
 release_1_7a,GDS,1.10,0.00,0.062,not read,3 (TM2.c pending; M2Fil.h 24.87 % and M5Fil.h 23.40 % in the 800 um window at the keep-out),1284766,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit ca9a98e beside the project's checkout; final DEF 989be56a41764873; SIGNOFF FAIL on drc (two metal density windows at the keep-out, which release 1.6 passed at 26.0 and 26.4 %), 28 pass, lock passes; ECO changed no cell (guard 201.1 ps at the root buffer's load, the largest size); typical skew 0.127 ns, hold aim 0.002 ns, 357 hold cells, slew 201.0 / 168.4 / 145.8 ps, idle 3.477 mW and workload 5.505 mW (report totals; the workload window's clock-pin energy check failed with no sg13g2_sdfrbpq_1 left with only its clock moving), session spread 0.0109 ns and placement and clock tree margins (1.044, 0.754 ns) missed; stopped after make signoff, and the fill was changed (release_1_7b)"
 release_1_7b,GDS,1.10,0.00,0.062,not read,1 (density TM2.c pending as a tool row),1284766,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit c53aa46 beside the project's checkout with an empty build; release 1.7; final DEF 989be56a41764873 (as release_1_7a), GDS d10516bb01c50abe; SIGNOFF OPEN, 28 pass, lock passes; ECO changed no cell; tree stage worst pin 194.4 ps; slew 201.0 / 168.4 / 145.8 ps; typical skew 0.127 ns; hold aim 0.002 ns; 357 hold cells; workload 5.505 mW, idle 3.477 mW, in use 3.484 mW; trunk 2.162 mW; 22 spare sets whole; session spread 0.0109 ns and setup stage margins (1.044, 0.754 ns) missed; RC correlation missed; make signoff 67 min (status 2 on the three measurements), make handoff 3 min, 68 PASS"
 metal_trial_1,metal change,1.10,0.00,0.062,not read,1 (density TM2.c pending as a tool row),1284766,"trial, not released: metal revision 1 of release 1.7 (ID 0x5FDEC111) on a copy of release_1_7b's build (final DEF 989be56a41764873 checked against eco/release_1_7_def.sha256); three runs: commit 4bb070a stopped on the unused tie cell's open net, then its sign-off failed on frozen (except named the tie-high cell) and goals (the tie-low cell left without connection counted as removed); commits e646e4f (the two cells swap nets) and 3e2f86c (except names the read-path cell _25601_): 1 net rerouted, 9 um of added wire, SIGNOFF OPEN 28 pass (drc TM2.c), frozen 11 of 11, goals 12 of 12 (0 cells added, removed, moved, resized), GDS comparison PASS (Metal1-3, Via1-2, Metal2 fill), equivalence check EQUIVALENT, netlist benches patched 12 of 12 pass and release bench 12 of 12 fail on ID alone, both refuse the release netlist, measurements pass; figures written to runs/signoff.csv with --record"
+rebuild_1_7b,GDS,,,,,not run,,"make layout from a clean checkout of commit c53aa46: every stage DEF as release_1_7b's (6_place bd80884cea7c406a, 7_cts 8b2434211fc757d5, 8_groute 7fba656c7a3360ca, final 989be56a41764873); its stage databases gave the cause table of runs/release_1_8.rst section 1"
+trial_a1,GDS,1.14,0.00,0.060,not read,not run,1334977,"ID 0x5FDEC120 netlist (new, no latency table: ideal clocks without latency at placement), data transition limit 0.30 ns in both SDCs, placement's second electrical repair; sign-off timing only: setup 1.143, hold 0.060 ns; stage losses placement 1.638 (clock gate enables under ideal clocks), clock tree 0.341, global route 0.172 ns; 445 hold cells; its clock tree stage made trial a2's latency table"
+trial_a2,GDS,1.07,0.00,0.073,not read,not run,1323232,"limit 0.35 ns from the delay measurement, ECO data slew repair, trial a1's latency table; sign-off timing and power: losses 0.872 / 0.610 / 0.252 ns (placement 2 ps over its margin: global route downsized four buffers on lane 1's syndrome paths), 492 hold cells, workload 6.336 mW and idle 4.204 mW (always-on trunk 2.93 mW against release 1.7's 2.20 mW); its tree stage made trial a3's table"
+trial_a3,GDS,1.08,0.00,0.072,not read,not run,1323475,"trial a2 with the root repeater, second drivers from 1,250 um, 2 % slew margin in the stages' repair, the ECO's 5 ps data slew reserve, trial a2's table; losses 0.775 / 0.388 / 0.211 ns (all three margins met), session spread 0.0046 ns (pass), 510 hold cells (330 at the bank inputs), workload 5.950 mW, idle 3.797 mW, 14 tree pins over the leaves' aim (two leaf gates)"
+tree trials,clock tree,,,,,,,"on trial a2's and a3's placements, tree stage and global route only: hold repair kept from sizing down, bank hold margin 0.12 ns, no buf_1 hold cells (h1 to h3: 489, 494, 483 hold cells); banks' clock gates one to three levels up (b1 to b3: 459, 390, 340); builder slew aim 0.193 / 0.177 / 0.185 ns, no timing, lighter gate loads (v0 to v5; v5: no pin over its aim, 230 hold cells, clock estimate 5.66 mW; its tree stage made the latency table of the release runs)"
+release_1_8a,placement,,,,,,,make signoff SIGNOFF_ARGS=--record from a clean checkout of commit f50f896 beside the project's checkout; stopped at placement after 26 s: the latency table named a leaf gate's buffer as a register domain
+release_1_8b,GDS,1.66,0.00,0.058,not read,2 (M3Fil.h 24.80 % in the 800 um window at the keep-out; TM2.c pending),1318899,"make signoff SIGNOFF_ARGS=--record from a clean checkout of commit 08a8bc9 beside the project's checkout; final DEF 199a522e5ef8c8a2; SIGNOFF FAIL on drc (M3Fil.h) and electrical (fanout 9 at clkbuf_leaf_10_clk, two banks' clock gates tapped onto it), 27 pass; ECO nothing to fix; 258 hold cells; typical skew 0.148 ns; stage losses 0.620 / 0.476 / 0.244 ns; session spread 0.0066 ns at u_bank[3].command_row[3] (an inv_2 output slew 12.5 ps apart); sign-off workload power 6.976 mW (always-on trunk 2.37 mW)"
+tree trials t0 to t16,clock tree,,,,,,,"on release_1_8b's placement, tree stage only (t9 and t12 also global route): downsizing passes, cluster of eight, builder cell lists, buffer distance, builder slew aim and skew bounds 0.10 to 0.15 ns; clock group estimate 4.72 to 7.47 mW against latency spreads of 0.168 to 0.404 ns (runs/release_1_8.rst section 5.4); t12 taken by release_1_8c, t9 by release_1_8d"
+release_1_8c,GDS,1.56,0.00,0.071,not read,2 (M3Fil.h 24.71 % at the keep-out; TM2.c pending),,"make signoff SIGNOFF_ARGS=--record from a clean checkout of commit a8a5486 beside the project's checkout; final DEF aef4bfdd4824da44; release_1_8b's placement, tree trial t12's settings (leaves' slew aim, skew bound 0.15 ns); SIGNOFF FAIL on drc (M3Fil.h), 28 pass; typical skew 0.202 ns (target 0.15); 208 hold cells; stage losses 0.649 / 0.431 / 0.224 ns; session spread 0.0039 ns"
+tree_ra,GDS,,,,,not run,,"release_1_8c's settings with global route's Metal3 adjustment 0.35 in place of 0.50, make layout: Metal3 in the 800 um window at the keep-out 24.65 %, no gain"
+fill trials f1 to f5,fill,,,,,,,"release_1_8c's routes filled again: Metal3 keep-away 0.21 um (151,933 M3Fil.c markers), 5 um bars and a 0.42 um edge (24.81 %), pairs of eight sizes (26.58 %), six sizes to 5 um (26.08 %) and to 4.5 um (26.03 %, taken)"
+release_1_8d,GDS,1.33,0.00,0.046,not read,1 (density TM2.c pending as a tool row),1317014,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit 21b7236 beside the project's checkout with an empty build; release 1.8; release_1_8b's placement (6_place 9356b0ea391086cd), tree trial t9's tree; final DEF 6106bbd09a320008, GDS 2bf49e9d1bbdda22; SIGNOFF OPEN, 28 pass, lock passes; ECO nothing to fix; tree stage worst pin 176.3 ps, none over its aim; slew 192.5 / 119.5 / 95.5 ps (5 trunk pins over the 177 ps aim); root nets 144.4, 57.3, 100.3 ps; typical skew 0.155 ns (miss); stage losses 0.572 / 0.423 / 0.182 ns (met); session spread 0.0075 ns (miss); hold aim 0.001 ns; 228 hold cells; setup 1.334, hold 0.046 ns; workload 5.625 mW and idle 3.522 mW (both miss), in use 3.530 mW; Metal3 at the keep-out window 26.1 %; RC correlation missed"
