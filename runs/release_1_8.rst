@@ -491,3 +491,127 @@ sizes from 4.5 to 1 um reached 26.03 % on release_1_8c's routes (fill
 trial f5) and 26.08 % with 5 um (f4), and the flow takes the six sizes up
 to 4.5 um. They take the fill of Metal2 from 145 to 356 s and of Metal3
 from 58 to 155 s.
+
+6. Release 1.8 against release 1.7
+==================================
+
+Release 1.8 is release run release_1_8d, ``make signoff
+SIGNOFF_ARGS=--record`` and ``make handoff`` from a clean checkout of
+commit 21b7236 beside the project's checkout, with an empty ``build/``.
+Its placement is release_1_8b's (6_place 9356b0ea391086cd), its tree tree
+trial t9's. The final DEF has the SHA-256 digest beginning
+6106bbd09a320008 and the filled GDS 2bf49e9d1bbdda22. The sign-off run
+ended SIGNOFF OPEN with 28 checks passing, the lock among them; drc failed
+on TM2.c alone, a pending ``tool:`` row, tried again. Its last lines and
+the stage margin check read::
+
+    OPEN  drc          3 of 4 items passed, 2592 s
+    SIGNOFF OPEN sfdec (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+    stage          median     p95  largest  margin  applied   slack less margin  verdict
+    placement       0.227   0.394    0.572    0.87     0.87   1.629       0.759  ok
+    clock_tree      0.061   0.198    0.423    0.70     0.70   1.374       0.674  ok
+    global_route    0.058   0.126    0.182    0.60     0.60   1.355       0.755  ok
+
+The figures against release 1.7 are listed below; misses in bold.
+
+=========================================  ====================  =================  =================
+Target                                     Limit                 Release 1.8        Release 1.7
+=========================================  ====================  =================  =================
+Setup stage margins (place, tree, route)   0.87, 0.70, 0.60 ns   0.572, 0.423,      **1.044, 0.754**,
+                                                                 0.182 ns           0.495 ns
+Stages against sign-off                    0.005 ns              **0.0075 ns**      **0.0109 ns**
+Data transitions at sign-off               0.35 ns               met                no limit
+Tree stage, worst tree pin                 aims 177 / 193 ps     176.3 ps, none     194.4 ps, 7 over
+                                                                 over its aim
+Root nets at sign-off, slow                177 ps                144.4, 57.3,       **201.0 ps**
+                                                                 100.3 ps
+Trunk nets at sign-off, slow               177 ps                **192.5 ps**, 5    not a target
+                                                                 pins over
+Clock slew, every pin, slow / typ / fast   205 ps                192.5 / 119.5 /    201.0 / 168.4 /
+                                                                 95.5 ps            145.8 ps
+ECO changes a tree cell                    none                  none               none
+Skew, func, typical                        0.15 ns               **0.155 ns**       0.127 ns
+Hold aim                                   0.02 ns               0.001 ns           0.002 ns
+Hold cells                                 400                   228                357
+Setup, slow                                +1.00 ns              +1.334 ns          +1.098 ns
+Hold, every corner and mode                0                     +0.046 ns          +0.062 ns
+Workload power                             5.56 mW               **5.625 mW**       5.505 mW
+Idle power                                 3.50 mW               **3.522 mW**       3.477 mW
+IR drop                                    2.5 %                 0.035 %            0.027 %
+Flip-flops behind a gate                   90 %                  93.6 %             93.6 %
+Scan chains                                within 5 %, flushed   939 to 940, all    939 to 940, all
+DRC and LVS                                TM2.c alone           TM2.c alone        TM2.c alone
+Spare cells                                all sets whole        374 cells, whole   374 cells, whole
+Coverage, lines and branches               90 %                  99.5, 98.6 %       99.5, 98.6 %
+Mutants, both benches and own bench        85 / 70 %             96.7 / 90,         96.7 / 90,
+                                                                 93.3 / 90 %        93.3 / 90 %
+RC correlation, median                     1 +- 5 %              **0.948, 1.002,    **0.919, 0.950,
+                                                                 1.036**            1.001**
+Logic cells after routing                  none                  37,725             34,589
+=========================================  ====================  =================  =================
+
+The limit's cost on the release: 3,136 more logic cells (+9 %), a design
+area of 1,317,014 against 1,283,334 um2 (+2.6 %, banks included), and on
+the workload 0.14 mW more in the combinational cells against 0.07 mW less
+in the registers. The ECO found nothing to fix and no data pin within
+5 ps of the limit.
+
+The session spread miss sits on ``u_bank[7].command_row[3]`` (func, slow,
+0.0075 ns): two inv_2 outputs on the path, ``_26896_`` (net ``_04712_``,
+six loads) and ``rebuffer11809``, read output slews of 0.163 and 0.155 ns
+in the layout tool against 0.151 ns at sign-off, with every transition on
+the path under 0.35 ns. The same net gave release_1_8b's miss (0.0066 ns);
+release_1_8c, with another tree on the same placement, read 0.0039 ns, and
+trial a3 0.0046 ns. The limit removed the disagreements at large slews, as
+measured; this one is a net of the layout tool's own reading at a small
+slew, which the measurement's table shows in one arc in 500. No further
+attempt was made.
+
+7. ID, testbenches and the metal change
+=======================================
+
+The RTL sets ALL_LAYER_REVISION to 2, so the ID reads 0x5FDEC120. The
+testbench and the power bench check ID bits 31:8 themselves and take bits
+7:0 from the plusarg ``+id_revision`` of each run, with no default; the
+diff of ``tb/sfdec_tb.sv`` against release 1.7 is that change alone.
+``release.mk`` holds the byte (``ID_REVISION := 20``), the make targets pass
+it, the design description's twelve runs carry it, and ``make design-check``
+(part of ``make ci``) fails where they differ. A run without the plusarg
+fails at its start with BENCH FAIL, and one with another byte at its first
+ID read (both seen on the simulator and the sign-off command's bench).
+
+The metal change keeps its RTL patch alone; its byte (``ECO_ID_REVISION :=
+21``) is a setting of ``tools/eco.mk``. ``eco/release_1_8_def.sha256``
+names release_1_8d's final DEF, and ``signoff/sfdec_eco_except.toml`` is
+written by ``make eco-except`` from that layout by query: it names
+``_25668_``, where release 1.7's had ``_25601_`` for the same read-path
+cell. Metal revision 1 (0x5FDEC121) was tried once on a copy of
+release_1_8d's build, from commit 5ee6057 with the generated except list,
+by ``make eco SIGNOFF_ARGS=--record`` (run metal_trial_1_8; not released).
+The stage moved bit 0's net, ``u_regs.u_ring_side.revision[0]``, from its
+tie-low to its tie-high cell and rerouted that one net
+(``runs/data/eco/release_1_8_trial_change.rpt``); the router's total wire
+length rose by 1 um. Its results are listed below.
+
+==========================================  =============================================
+Check                                       Result
+==========================================  =============================================
+The change's sign-off                       SIGNOFF OPEN, 29 checks pass, drc TM2.c alone
+Frozen layout                               11 of 11 (except ``_25668_``)
+Goals                                       12 of 12: no cell added, removed, moved or
+                                            resized, one net rerouted
+GDS comparison                              PASS: Metal1 to Metal3, Via1, Via2 and the
+                                            Metal2 and Metal3 fill alone; a copy with one
+                                            Activ fill shape moved fails
+Equivalence with the patched RTL            EQUIVALENT
+Bench on the change's netlist               12 of 12 pass with byte 21, 12 of 12 fail on
+                                            ID reads alone with byte 20; both verdicts
+                                            refuse the release's netlist
+Paths into the read register, both layouts  the same slacks in every mode and corner
+Measurements of a layout without stages     clock slew, TopMetal2, decap, scan flush,
+                                            reset, spares and power pass
+==========================================  =============================================
+
+Its figures went to ``runs/signoff.csv`` as ``sfdec-eco``. ``make
+eco-handoff`` was not run.

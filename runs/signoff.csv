@@ -21,17 +21,17 @@ sfdec-eco,bench_codeword_cycles,123
 sfdec-eco,bench_correction_cycles,1659
 sfdec-eco,bench_full_load_codeword_cycles,123
 sfdec-eco,bench_full_load_correction_cycles,1676
-sfdec-eco,cell_area_um2,645574
+sfdec-eco,cell_area_um2,679255
 sfdec-eco,core_area_um2,2.66624e+06
 sfdec-eco,die_area_um2,2.69417e+06
 sfdec-eco,die_aspect,1.39994
-sfdec-eco,excepted_endpoints,452
+sfdec-eco,excepted_endpoints,456
 sfdec-eco,exceptions,12
-sfdec-eco,hold_slack_ns,0.061788
+sfdec-eco,hold_slack_ns,0.046325
 sfdec-eco,max_delays_ns,48.7
 sfdec-eco,period_ns,8.7
-sfdec-eco,power_mw,6.70795
-sfdec-eco,setup_slack_ns,1.09827
-sfdec-eco,synth_cells,28787
+sfdec-eco,power_mw,6.82626
+sfdec-eco,setup_slack_ns,1.33392
+sfdec-eco,synth_cells,28848
 sfdec-eco,timed_endpoints,28048
-sfdec-eco,wire_length_um,2.08645e+06
+sfdec-eco,wire_length_um,2.06255e+06
