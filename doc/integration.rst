@@ -1768,7 +1768,7 @@ below change.
   The SDC views carry the line, and a path of the SoC that ends inside the
   block keeps to it there.
 * The root of ``clk`` has a repeater half way to the first branch point,
-  and the banks' clock gates take their clock three tree levels higher
+  and the banks' clock gates take their clock up to three tree levels higher
   than the builder hung them, so the banks are clocked ahead of their
   command registers (*sfdec specification*, section 8.6). The block's
   clock latency changes with the tree: the reference register of the port

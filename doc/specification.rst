@@ -915,9 +915,10 @@ The plan for the tree is given below.
        201.0 ps routed, over the trunk's aim of 177 ps, on the largest
        buffer.
    * - Bank clocks
-     - Since release 1.8 each bank's clock gate takes its clock three
-       levels of the tree above the leaf buffer that the builder hung it
-       on, so that the bank is clocked ahead of its command registers (0.16
+     - Since release 1.8 each bank's clock gate takes its clock up to
+       three levels of the tree above the leaf buffer that the builder hung
+       it on, from the highest net that stays within the fanout limit of
+       eight, so that the bank is clocked ahead of its command registers (0.16
        to 0.20 ns at the fast corner on trial a3's placement). Under the
        data transition limit of section 11 the paths into the SRAM inputs
        are faster, and their hold times of about 0.3 ns took 330 hold cells

@@ -20,7 +20,7 @@ layout tool's delay calculation agrees with sign-off's (`make
 measure-delay-agreement`), and every stage repairs to it; with that, the
 setup stage margins that release 1.7 lost are won back. The
 clock root has a repeater half way to the first branch point, the banks are
-clocked three tree levels ahead of their command registers, and a leaf
+clocked up to three tree levels ahead of their command registers, and a leaf
 clock gate over its slew aim drives its registers through a buffer. The ID
 reads 0x5FDEC120 (all-layer revision 2), and the testbenches take its
 revision byte from their run (`release.mk`). Outline, pins, port budgets
@@ -119,7 +119,7 @@ Closed in release 1.8 (`runs/release_1_8.rst`):
   combinational power on the workload.
 * The clock root: a repeater half way on the 1,275 µm root net; the root
   nets read 144, 57 and 100 ps at sign-off (release 1.7: 201 ps). The
-  banks are clocked three tree levels ahead of their command registers,
+  banks are clocked up to three tree levels ahead of their command registers,
   which took the hold cells at the bank inputs down and the read path's
   setup up (228 hold cells, setup +1.334 ns). Leaf gates over their aim
   drive their registers through a buffer; no tree pin was over its aim at
