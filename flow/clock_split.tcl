@@ -17,6 +17,21 @@ proc net_span {net} {
   expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}
 }
 
+# Cell inputs on a net
+proc net_loads {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
+}
+
+# Worst slew at a net's loads in the timing at hand, in ns
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [net_loads $net] {
+    set pin [get_pins [string map {\\ {}} [$iterm getName]]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
 # A buffer of the tree whose net spans more than the given half perimeter
 # gets a copy of itself beside it, on the same input. The loads are shared
 # out from the farthest down, each to the driver with the shorter sum of
@@ -44,8 +59,7 @@ proc split_wide_clock_nets {span_limit} {
 
     # The copy is one more load on the driver's input net
     set input_net [[$inst findITerm A] getNet]
-    set input_loads [llength [lmap iterm [$input_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
-    if {$input_loads >= $::clock_fanout_limit} continue
+    if {[llength [net_loads $input_net]] >= $::clock_fanout_limit} continue
 
     # Loads from the farthest down, each to the lighter driver
     lassign [$inst getLocation] x0 y0
@@ -94,7 +108,7 @@ proc clock_root_nets {port} {
   set nets {}
   while {$net ne "NULL"} {
     lappend nets $net
-    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set loads [net_loads $net]
     if {[llength $loads] != 1} break
     set inst [[lindex $loads 0] getInst]
     if {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} break
@@ -126,7 +140,7 @@ proc insert_root_repeaters {port segment cell} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set changes {}
   foreach net [clock_root_nets $port] {
-    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set loads [net_loads $net]
     if {[llength $loads] != 1} continue
     set load [lindex $loads 0]
     lassign [net_driver_location $net] x0 y0
@@ -169,16 +183,13 @@ proc lighten_clock_loads {limit room nets} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     if {[lsearch -exact $::clock_buffers [[[$driver getInst] getMaster] getName]] >= 0} continue
-    set worst 0.0
+    set worst [load_slew $net]
+    if {$worst <= $limit} continue
     set buffers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set pin [get_pins [string map {\\ {}} [$iterm getName]]]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    foreach iterm [net_loads $net] {
       set index [lsearch -exact $::clock_buffers [[[$iterm getInst] getMaster] getName]]
       if {$index >= 0 && $index < [llength $::clock_buffers] - 1} { lappend buffers [list [$iterm getInst] $index] }
     }
-    if {$worst <= $limit} continue
     foreach entry $buffers {
       lassign $entry inst index
       set output [[$inst findITerm X] getNet]
@@ -204,15 +215,9 @@ proc buffer_slow_leaf_gates {limit rule} {
     if {$driver eq "NULL"} continue
     set gate [$driver getInst]
     if {[lsearch -exact $::clock_gate_cells [[$gate getMaster] getName]] < 0} continue
-    set loads {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lappend loads $iterm
-      set pin [get_pins [string map {\\ {}} [$iterm getName]]]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
+    set worst [load_slew $net]
     if {$worst <= $limit} continue
+    set loads [net_loads $net]
 
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_gate_[$gate getName]]
     set buffer_net [odb::dbNet_create $block [$net getName]_buffer]
@@ -253,8 +258,7 @@ proc tap_bank_clocks {levels fanout_limit} {
       set buffer [$driver getInst]
       if {[lsearch -exact $::clock_buffers [[$buffer getMaster] getName]] < 0} break
       set net [[$buffer findITerm A] getNet]
-      set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
-      if {$loads < $fanout_limit} { set target $net }
+      if {[llength [net_loads $net]] < $fanout_limit} { set target $net }
     }
     set net $target
     if {[$net getName] eq $from} continue
@@ -265,27 +269,19 @@ proc tap_bank_clocks {levels fanout_limit} {
   return $moves
 }
 
-# Clock-path slew limit of a mode's constraints, in ns
-proc clock_slew_limit {mode} {
+# Slew limit of a mode's constraints on clock or data paths, in ns
+proc sdc_slew_limit {mode path} {
   set handle [open constraints/$mode.sdc]
   set text [read $handle]
   close $handle
-  if {![regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} $text -> limit]} {
-    error "constraints/$mode.sdc: no clock-path slew limit"
+  if {![regexp "set_max_transition\\s+(\[0-9.\]+)\\s+-${path}_path" $text -> limit]} {
+    error "constraints/$mode.sdc: no $path-path slew limit"
   }
   return $limit
 }
 
-# Data-path slew limit of a mode's constraints, in ns
-proc data_slew_limit {mode} {
-  set handle [open constraints/$mode.sdc]
-  set text [read $handle]
-  close $handle
-  if {![regexp {set_max_transition\s+([0-9.]+)\s+-data_path} $text -> limit]} {
-    error "constraints/$mode.sdc: no data-path slew limit"
-  }
-  return $limit
-}
+proc clock_slew_limit {mode} { sdc_slew_limit $mode clock }
+proc data_slew_limit {mode} { sdc_slew_limit $mode data }
 
 # Input pins off the clock network whose slew in the timing at hand reads
 # over the given value, as {pin slew_ns}
@@ -312,12 +308,7 @@ proc slow_clock_drivers {limit {nets {}}} {
     set inst [$driver getInst]
     set index [lsearch -exact $::clock_buffers [[$inst getMaster] getName]]
     if {$index < 0} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set pin [get_pins [string map {\\ {}} [$iterm getName]]]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
+    set worst [load_slew $net]
     if {$worst <= $limit} continue
     set larger [expr {$index > 0 ? [lindex $::clock_buffers [expr {$index - 1}]] : ""}]
     lappend found [list [$inst getName] $worst $larger]
