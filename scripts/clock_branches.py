@@ -13,6 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_margins import file_digest  # noqa: E402
 from power_units import (CLOCK_PORTS, ROUNDING_MW, ClockNetwork, Layout, PowerError,  # noqa: E402
                          format_table, read_cell_kinds, read_instances, spare_prefix, split, write_csv)
+from relative_paths import relative  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -371,7 +372,7 @@ def measure_window(window, def_file, power_dir, out, kinds, layout, network, tre
     buffers = buffer_rows(tree, instances)
 
     digest = file_digest(def_file)[:16]
-    source = f"{def_file} (SHA-256 {digest}), {table} and {saif}"
+    source = f"{relative(def_file)} (SHA-256 {digest}), {relative(table)} and {relative(saif)}"
     header = ["branch"] + COLUMNS
     text = [f"# clock_branches.py from {source}", "",
             f"Clock network and register power of the {window} window by branch, typical corner, in mW", "",

@@ -14,6 +14,7 @@ from check_margins import (AIM_ROW, CORNER, FINAL, HOLD_CLASSES, HOLD_CORNER, HO
                            MENDED, MODE, PERIOD_SHARE, POPULATION, REPAIRED, ROUTED, STAGES, InputError,
                            aim_parts, aim_summary, hold_class, load_all, load_hold, print_hold_unmatched,
                            percentile, print_unmatched, read_margins)
+from relative_paths import relative  # noqa: E402
 
 # Margins are whole steps of 0.05 ns, so that a rerun of the same layout that
 # moves a slack by a few picoseconds keeps its margin.
@@ -121,6 +122,7 @@ def setup_rows(stages, margins, run):
 
 
 def write_data(path, run, signoff_dir, reports_dir, signoff, population, stages):
+    signoff_dir, reports_dir = relative(signoff_dir), relative(reports_dir)
     with open(path, "w", newline="") as handle:
         handle.write(f"# derive_margins.py from {run}: {signoff_dir} ({MODE}, {CORNER}) and "
                      f"{reports_dir}/*_endpoints.tsv; empty where the stage did not time the endpoint\n")
@@ -198,6 +200,7 @@ def hold_rows(classes, margins, run):
 
 def write_hold_data(path, run, reports_dir, references, populations, stages, cells):
     sessions = ",".join(HOLD_STAGES.values())
+    reports_dir = relative(reports_dir)
     with open(path, "w", newline="") as handle:
         handle.write(f"# derive_margins.py --check hold from {run}: {reports_dir}/{ROUTED}_hold_*_fast.tsv "
                      f"as reference and {reports_dir}/{{{sessions}}}_hold_*_fast.tsv "
@@ -278,6 +281,7 @@ def derive_hold(args):
 # -----------------------------------------------------------------------------
 
 def write_aim_data(path, run, signoff_dir, reports_dir, parts):
+    signoff_dir, reports_dir = relative(signoff_dir), relative(reports_dir)
     with open(path, "w", newline="") as handle:
         handle.write(f"# derive_margins.py --check aim from {run}: {signoff_dir} ({HOLD_CORNER}) against "
                      f"{reports_dir}/{FINAL}_hold_*_fast.tsv (layout tool on the sign-off extraction of "

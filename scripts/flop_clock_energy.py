@@ -13,6 +13,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from liberty_power import LibertyError, condition_holds  # noqa: E402
+from relative_paths import relative  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2"
@@ -326,8 +327,8 @@ def simulate(state, levels, ports, liberty, args):
 
 def report(args, liberty, results):
     slew_rise = liberty["thresholds_rise"]
-    lines = [f"# Written by scripts/flop_clock_energy.py from {args.spice} ({args.cell}), the kit's ngspice "
-             f"models (mos_tt) and {args.liberty}",
+    lines = [f"# Written by scripts/flop_clock_energy.py from {relative(args.spice)} ({args.cell}), the kit's "
+             f"ngspice models (mos_tt) and {relative(args.liberty)}",
              f"# {liberty['supply']:g} V, {liberty['temperature']:g} C, clock period {args.period:g} ns, "
              f"slew {args.slew * 1000:g} ps ({slew_rise[0]:g}-{slew_rise[1]:g}%, derate {liberty['derate']:g}, "
              f"ramp {liberty['ramp_rise'] * 1000:.1f} ps), Q load {args.load:g} fF, "

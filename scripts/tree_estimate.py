@@ -16,6 +16,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from rc_correlation import InputError, plain, read_unannotated  # noqa: E402
+from relative_paths import relative  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 TECH_LEF = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
@@ -789,7 +790,9 @@ def main():
             if not path.is_file():
                 raise InputError(f"{path} is missing")
         stage_def, stage_spef, routed_def, routed_spef, sdc = paths
-        inputs = f"{stage_def}, {stage_spef}, {routed_def}, {routed_spef} and {sdc}"
+        named = [relative(path) for path in (args.stage_def, args.stage_spef, args.routed_def, args.routed_spef,
+                                             args.sdc)]
+        inputs = f"{', '.join(named[:-1])} and {named[-1]}"
 
         # Timing sessions beside the file parsing
         with ThreadPoolExecutor(max_workers=args.threads - 1) as pool:
