@@ -144,19 +144,33 @@ eco-netlist-benches-release:
 	  test $$? -eq 1 || { echo "eco-netlist-benches-release: the release's revision byte was not refused"; exit 1; }
 	@echo "eco-netlist-benches-release: both verdicts refuse the release netlist"
 
-# Paths into the changed register on both layouts, each mode at each corner
-# timed as sign-off reads it, on the layouts' own extraction
-ECO_PATH_PINS := u_ring.read_data?0?*/D
+# Paths into the read registers of the moved revision bits on both layouts,
+# each mode at each corner timed as sign-off reads it, on the layouts' own
+# extraction. The bits come from the revision bytes and must agree with the
+# change stage's report.
+ECO_CHANGE_REPORT ?= $(ECO_PNR)/reports/11_metal_change.rpt
+ECO_PATH_REGISTER ?= u_ring.read_data
+ECO_PATH_LIST     ?= $(ECO_DIR)/paths/moved_registers.txt
+ECO_PATH_JOBS     ?= 4
+ECO_PATH_MODES    := func shift
+ECO_PATH_CORNERS  := slow fast
+ECO_PATH_RUNS     := $(foreach layout,release eco,$(foreach mode,$(ECO_PATH_MODES),$(foreach corner,$(ECO_PATH_CORNERS),$(layout)_$(mode)_$(corner))))
+
 eco-paths:
 	@mkdir -p $(ECO_DIR)/paths
+	rm -f $(ECO_PATH_LIST) $(ECO_DIR)/paths/*_to_*.rpt $(ECO_DIR)/paths/*.log
+	pins=$$($(PYTHON) scripts/eco_path_pins.py list --release-revision $(ID_REVISION) \
+	  --change-revision $(ECO_ID_REVISION) --change-report $(ECO_CHANGE_REPORT) --register $(ECO_PATH_REGISTER) \
+	  --out $(ECO_PATH_LIST)) && test -n "$$pins" || { echo "eco-paths: no list of moved registers"; exit 1; }; \
+	tail -n +2 $(ECO_PATH_LIST); \
 	for layout in release:$(PNR_DIR) eco:$(ECO_PNR); do \
-	  for mode in func shift; do for corner in slow fast; do echo $$layout:$$mode:$$corner; done; done; \
-	done | xargs -P 4 -I{} sh -c 'IFS=:; set -- $$1; \
+	  for mode in $(ECO_PATH_MODES); do for corner in $(ECO_PATH_CORNERS); do echo $$layout:$$mode:$$corner; done; done; \
+	done | FRESH_TO="$$pins" xargs -P $(ECO_PATH_JOBS) -I{} sh -c 'IFS=:; set -- $$1; \
 	  FRESH_DEF=$$2/10_final.def FRESH_SPEF=$$2/10_final_$$4.spef FRESH_MODE=$$3 FRESH_CORNER=$$4 FRESH_STAGE=$$1 \
-	  FRESH_OUT=$(ECO_DIR)/paths/$${1}_$${3}_$$4 FRESH_TO="$(ECO_PATH_PINS)" \
+	  FRESH_OUT=$(ECO_DIR)/paths/$${1}_$${3}_$$4 \
 	  openroad -exit -no_init -no_splash -threads 1 flow/fresh_timing.tcl > $(ECO_DIR)/paths/$${1}_$${3}_$$4.log 2>&1 \
 	  || { echo "eco-paths: $$1 $$3 $$4 failed"; exit 255; }' - {}
-	@grep -H "slack" $(ECO_DIR)/paths/*_to_*.rpt
+	$(PYTHON) scripts/eco_path_pins.py check --list $(ECO_PATH_LIST) --paths $(ECO_DIR)/paths $(ECO_PATH_RUNS)
 
 # -----------------------------------------------------------------------------
 # Sign-off, measurements and views of the change's layout
