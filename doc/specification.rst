@@ -505,7 +505,10 @@ In shift the ring domain is clocked from ``clk`` through the test clock mux
 and every lane stage (A, B, C and D) has its own clock gate in the RTL, and
 the ``ring_clk`` domain has eight, which gives 16 + 4·LANES gates (24 with
 two lanes). Synthesis adds a gate for every group of registers on ``clk``
-that share a load enable, as section 8.5 describes.
+that share a load enable, as section 8.5 describes. Since release 1.9 every
+unit's whole branch on ``clk`` stands behind one unit gate (section 8.8),
+and the flow builds the top of the tree from the clock pin to those gates
+(section 8.9).
 
 8.2 Resets
 ----------
@@ -973,7 +976,9 @@ The plan for the tree is given below.
    * - Gates in series
      - The inferred gates behind the lane stage gates stay: their enables
        differ from the stage's, and taking them off would give back part of
-       the lanes' power saving.
+       the lanes' power saving. Since release 1.9 every gate of a unit
+       stands behind the unit's gate (section 8.8), so up to three gates
+       stand in series in a lane.
    * - Targets
      - Sign-off skew in ``func`` at the typical corner at most 0.15 ns, at
        most 400 hold cells, the hold margin check passing with margins
@@ -1042,6 +1047,1182 @@ domain took 0.52 mW idle: 0.28 mW in its registers, about 0.0219 pJ a
 cycle at each of 514 clock pins at 25 MHz, and 0.24 mW in its tree. The
 measurement splits the two since release 1.5, as "ring domain" and
 "core-side registers".
+
+Release 1.9 sets the targets listed below at the typical corner on the
+corrected measurement, with release 1.8's windows. The branch table of
+``make measure-clock-branches`` gives the always-on part of the tree and
+each unit's subtree before and after the unit gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Target
+     - Release 1.8 (release_1_8d)
+   * - Idle power
+     - at most 1.75 mW
+     - 3.522 mW
+   * - Power in use at 576 kbps
+     - at most 1.75 mW
+     - 3.530 mW
+   * - Workload power
+     - at most 5.56 mW
+     - 5.625 mW
+
+8.8 Unit clock gates
+--------------------
+
+Since release 1.9 the whole clock branch of each unit stands behind one
+unit gate, so that an idle unit's registers, its leaf gates and its share
+of the clock tree stop. In release 1.8 the always-on trunk (166 buffers)
+took 2.215 mW of the 3.52 mW idle power, the 352 ungated registers on it
+0.863 mW and the 258 closed gates on it 0.30 mW (release record 1.8). At
+576 kbps a byte arrives about every 1,600 ``clk`` cycles (section 8.5), so
+the power in use is close to the power at rest, and both are set by what
+stays on the trunk. The leaf gates cannot reduce it further.
+
+The 15 unit gates and the units behind them are listed below, with the
+flip-flops behind each gate and those that stay on ``clk``, counted in the
+synthesis of the gated RTL (``make synth``, two lanes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 10 20
+
+   * - Gate
+     - Unit
+     - Behind the gate
+     - On ``clk``
+     - Idle window
+   * - ``u_writer.u_unit_clkgate``
+     - Input writer
+     - 246
+     - 15
+     - Closed
+   * - ``u_search.u_unit_clkgate``
+     - Superframe search
+     - 220
+     - 0
+     - Closed
+   * - ``u_sched.u_unit_clkgate``
+     - Bank scheduler, hub, job queue
+     - 204
+     - 0
+     - Closed
+   * - ``u_bank[i].u_unit_clkgate``
+     - Bank port i, with the SRAM's gate
+     - 60 each
+     - 0
+     - Closed
+   * - ``u_lane[i].u_unit_clkgate``
+     - RS lane i, with its four stage gates
+     - 1,602 each
+     - 0
+     - Closed
+   * - ``u_reader.u_unit_clkgate``
+     - Output reader
+     - 178
+     - 0
+     - Closed
+   * - ``u_regs.u_core_side.u_unit_clkgate``
+     - Core-side registers of ``u_regs``
+     - 571
+     - 4
+     - Open in about 12% of the cycles, for the status transfer
+
+Every gate is the clock gate wrapper ``sfdec_clkgate`` with ``scan_en`` on
+its ``SCE`` input, so every gate is open in shift. Its gated clock
+``unit_clk`` drives every register of the unit, its RTL gates (the bank's
+SRAM gate and the lane stage gates) and the gates that synthesis infers in
+it, which then stand behind the unit gate. A register of a lane stage can
+so stand behind three gates in series.
+
+Each enable ``unit_enable`` is the OR of terms of three kinds:
+
+* reset: the unit's core reset is asserted. Both clocks run during a
+  reset, and a simulation that starts in reset sees no reset edge, so the
+  gate is open while the reset lasts;
+* busy: the unit's own registers say that it has work, work pending or a
+  pipeline not yet drained (a state machine not idle, valid bits, an
+  outstanding request);
+* wake: a register of another unit, or a register of the unit on ``clk``,
+  presents a request, a start, a result or an event that loads a register
+  of the unit at the next edge.
+
+A closed gate stops only registers that would hold their value: in a cycle
+in which the enable is low, no register behind the gate loads a new value.
+The terms read registers through a few levels of logic and no port, since
+the clock-gating setup check at a unit gate is early by the depth of the
+unit's whole tree. Registers that sample a port or an asynchronous input in
+every cycle, and whose load could only be foreseen from the port, stay on
+``clk`` (section 8.8.8).
+
+The units are described below in the order of the data flow.
+
+8.8.1 Input writer
+~~~~~~~~~~~~~~~~~~
+
+The writer's clock branch stands behind ``u_writer.u_unit_clkgate``, whose
+gated clock ``unit_clk`` drives every register of the writer except its
+input register. The input register samples the Viterbi link in every cycle
+and stays on ``clk``, so ``vit_ready`` and the acceptance of a byte keep
+their timing exactly. The gate wakes from the captured byte (``in_valid``)
+in the cycle after the acceptance, which is the cycle in which the writer
+first looks at the byte, and stays open while the writer pads or writes.
+With no traffic on the link, the gate is closed.
+
+The enable ``unit_enable`` is the OR of the terms below. Every term is read
+from a register, and none passes through a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Term
+     - Signal
+     - True when
+   * - Reset
+     - ``in_reset`` (``~rst_n``)
+     - The core reset is asserted
+   * - Wake
+     - ``wake_byte`` (``in_valid``)
+     - The input register holds a byte, data or CIF strobe, that the writer
+       has not yet written or dropped
+   * - Wake
+     - ``wake_restart`` (OR of ``cfg_restart``)
+     - A subchannel switches to new applied values, for one cycle
+   * - Busy
+     - ``busy_state`` (``state`` not ``IDLE``)
+     - The writer pads frames after a CIF strobe, or holds a bank write
+       until its grant
+   * - Busy
+     - ``busy_frame_done`` (``frame_done_valid``)
+     - A completed frame has not yet been taken by the search
+   * - Busy
+     - ``busy_dropped`` (``ev_dropped``)
+     - The dropped byte strobe is high and must fall at the next edge
+
+The wake-up cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Behaviour
+   * - First byte on the link after an idle period
+     - ``vit_ready`` is high through the idle period, because it is on
+       ``clk``. The byte is accepted at edge E and ``in_valid`` rises. The
+       gate opens for edge E + 1, at which the writer registers its bank
+       write, or the padding state after a CIF strobe, exactly as without
+       the gate. ``vit_ready`` falls at E and rises again when the byte is
+       consumed, as before, because the state that it reads has held its
+       value while the gate was closed.
+   * - Bank write of the writer
+     - The request is registered (E0) and held until its grant with the
+       gate open, so the writer's bank timing is unchanged.
+   * - Frame event
+     - ``frame_done_valid`` keeps the gate open until the search takes the
+       event, and while the event waits the writer holds its next write.
+   * - Subchannel restart
+     - A restart clears the subchannel's flags even while the writer is
+       idle, so its one-cycle strobe is a wake term.
+   * - Core reset
+     - The gate is open while the reset is asserted, and the asynchronous
+       clears act as before. The edge at which the synchronizer releases
+       the reset still clocks the writer, whose registers stay cleared.
+       From the next edge the gate is closed until a term rises.
+   * - First cycle after the core reset
+     - ``vit_ready`` rises at the first edge after the release, as before.
+       A byte presented in the first cycle after ``rst_n`` rises is held by
+       the source, accepted once ``vit_ready`` is high, and wakes the gate
+       one cycle later.
+   * - Ring reset alone
+     - No input of the writer changes, so the gate follows its terms and
+       traffic goes on.
+   * - Scan shift
+     - ``scan_en`` on ``SCE`` holds the gate open, and every register
+       shifts in every cycle.
+
+The registers that stay on ``clk`` are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Registers
+     - Flip-flops
+     - Reason
+   * - ``in_valid``, ``vit_ready``
+     - 2
+     - Sample ``vit_valid`` in every cycle. ``vit_ready`` keeps its timing
+       and ``in_valid`` is the writer's wake term.
+   * - ``in_data``, ``in_erasure``, ``in_subch``, ``in_cif``
+     - 13
+     - Load at the acceptance, which depends on ``vit_valid`` in the same
+       cycle. A wake term for them would put the port on the enable path.
+
+The other 246 of the writer's 261 flip-flops are behind the gate.
+
+8.8.2 Superframe search
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The search's clock branch stands behind ``u_search.u_unit_clkgate``, and
+all 220 of its flip-flops take ``unit_clk``. None stays on ``clk``, because
+every register of the search loads only on a frame event, a check request,
+a restart, its own sequence or its own bank responses. The gate opens when
+the writer completes a frame or the scheduler asks for a header check, and
+stays open for the test or check, which takes about 30 cycles. Between
+frames the search holds its locks, counters and miss counts with the gate
+closed.
+
+The enable ``unit_enable`` is the OR of the terms below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Term
+     - Signal
+     - True when
+   * - Reset
+     - ``in_reset`` (``~rst_n``)
+     - The core reset is asserted
+   * - Wake
+     - ``wake_frame_done`` (``frame_done_valid``)
+     - The writer presents a completed frame
+   * - Wake
+     - ``wake_check`` (``chk_valid``)
+     - The scheduler asks for the header check of a decoded superframe
+   * - Wake
+     - ``wake_restart`` (OR of ``cfg_restart``)
+     - A subchannel switches to new applied values, for one cycle
+   * - Busy
+     - ``busy_sequence`` (``state`` not ``IDLE``)
+     - A test or check is in set-up, header reads or result
+   * - Busy
+     - ``busy_pending`` (OR of ``pending``)
+     - A frame event waits to be tested or counted
+   * - Busy
+     - ``busy_start`` (``sf_start_valid``)
+     - The superframe start strobe is high and must fall
+   * - Busy
+     - ``busy_check_done`` (``chk_done``)
+     - The check result strobe is high and must fall
+
+The wake-up cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Behaviour
+   * - Completed frame
+     - ``frame_done_valid`` opens the gate for the edge at which the event
+       is taken into ``pending``. ``frame_done_ready`` comes from
+       ``pending``, which holds its value while the gate is closed, so the
+       handshake is unchanged.
+   * - Header check
+     - ``chk_valid`` opens the gate for the edge at which the check is
+       taken, and ``chk_ready`` is unchanged for the same reason.
+   * - Header reads
+     - The search's bank requests are issued and their data registered
+       (E0 and E4) in the read state with the gate open, so a read
+       still returns in four cycles.
+   * - Subchannel restart
+     - A restart clears a locked subchannel's lock, frame count and miss
+       count while the search is idle, so its strobe is a wake term.
+   * - Core reset, first cycle after it
+     - As for the writer. After the release every register is at its
+       reset value and the gate is closed until a frame completes.
+   * - Ring reset alone
+     - No input of the search changes. Locks and counts are kept.
+   * - Scan shift
+     - ``scan_en`` on ``SCE`` holds the gate open.
+
+8.8.3 Bank scheduler
+~~~~~~~~~~~~~~~~~~~~
+
+All registers of the bank scheduler, those of the hub, of its eight
+arbiters and of the job queue (204 flip-flops with two lanes), are clocked
+through the unit gate ``u_sched.u_unit_clkgate``. The hub and the job queue
+each form the part of the enable that covers their own registers, and the
+scheduler adds the reset term. The command multiplexer and the return
+crossbar hold no register, so commands and read data pass through the unit
+whether its gate is open or closed. The gate is open while a requester
+waits for a grant, while a grant is registered, and in the cycles in which
+a superframe is started, dispatched, checked, read out or reported. In the
+idle window after configuration no requester requests and no superframe is
+owned, so the gate stays closed.
+
+The terms of the enable are listed below. Each term is a signal of the
+hub or of the job queue, formed from registers of the scheduler or of the
+unit that drives the input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Term
+     - Signal
+     - True when
+   * - reset
+     - ``reset_active``
+     - The scheduler's reset (the synchronized core reset) is asserted
+   * - busy
+     - ``grant_busy``
+     - A grant was registered at the last edge and must clear at the next
+   * - wake
+     - ``request_new``
+     - A requester presents a request that was not granted at the last
+       edge
+   * - wake
+     - ``start_offered``
+     - The search offers a new superframe (``sf_start_valid``)
+   * - busy
+     - ``queue_fresh``
+     - A superframe entered the queue at the last edge, and a restart of
+       its subchannel can still take it back
+   * - wake
+     - ``done_reported``
+     - A lane reports a codeword done
+   * - busy
+     - ``event_pending``
+     - The corrected or uncorrectable event count to the registers is not
+       zero
+   * - busy
+     - ``dispatch_ready``
+     - A queued codeword waits and a lane's job register is free
+   * - wake
+     - ``job_taken``
+     - A lane takes the codeword in its job register
+   * - busy
+     - ``check_start``
+     - No header check is open, and the oldest dispatched superframe has
+       no codeword left to decode
+   * - wake
+     - ``check_taken``
+     - The search takes the offered header check
+   * - wake
+     - ``check_finished``
+     - The search reports the header check done
+   * - busy
+     - ``read_start``
+     - No readout is open, and a checked superframe waits for readout
+   * - wake
+     - ``read_taken``
+     - The reader takes the offered superframe
+   * - wake
+     - ``read_finished``
+     - The reader reports the superframe sent
+
+Some registers need no term of their own. The reader's wait count moves
+only while the reader's request waits without a grant, and an arbiter's
+round-robin pointer only when a lane wins, so ``request_new`` covers both.
+A held offer (``chk_valid``, ``rd_start_valid`` and the job registers)
+changes only when the other side takes it, so the term is that handshake
+and not the valid bit, and the gate stays closed while an offer waits. The
+configuration needs no term either. ``cfg_size`` and ``cfg_base`` are read
+only when a start, a dispatch or a readout loads a register, and
+``cfg_restart`` acts only together with a start or on a fresh queue entry.
+
+The deepest term is ``check_start``: two 8:1 multiplexers (the queue entry
+and its remaining codeword count), a zero test and a pointer comparison,
+about eight levels from the scheduler's own registers. ``request_new`` has
+three levels, but its inputs come from the registers of the five
+requesters over the long wires into the centre of the logic band. No term
+reads a port.
+
+The wake-up cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What the gate does
+   * - First byte on the Viterbi link after an idle period
+     - The writer registers its write request (E0), and ``request_new``
+       opens the gate for E1, at which the hub registers the grant as
+       before. ``grant_busy`` clears the grant at E2. The writer's
+       ``vit_ready`` timing depends on the grant only, which keeps its
+       cycle.
+   * - A lane's uncontended request
+     - ``request_new`` opens the gate for E1 (arbitration and grant), and
+       ``grant_busy`` for E2. The read data returns at E4 through the
+       return crossbar, which has no register, so the four cycles are
+       kept.
+   * - A ring write reaching the core-side registers
+     - An apply changes ``cfg_*`` and may raise ``cfg_restart``. No
+       register of the scheduler loads from these alone, so the gate
+       stays closed. A restart that meets a superframe queued at the last
+       edge takes it back under ``queue_fresh``.
+   * - The reader's stream
+     - The readout is offered under ``read_start``, taken under
+       ``read_taken`` and closed under ``read_finished``. The reader's bank
+       reads wake the hub as any request does.
+   * - Core reset
+     - ``reset_active`` holds the gate open while the reset is asserted.
+       The registers clear asynchronously; the open gate also clears them
+       in a simulation that starts in reset, which sees no reset edge.
+   * - First cycle after the core reset
+     - Every busy term reads a cleared register and every input comes
+       from a unit just out of reset, so the gate closes at the first edge
+       after the release and no register would load there. The first
+       request or start after the reset opens it as usual.
+   * - Ring reset alone
+     - No term reads the ring domain. Decoding goes on with the applied
+       configuration and the gate follows it. After the ring reset nothing
+       changes for the scheduler.
+   * - Scan shift
+     - ``scan_en`` on ``SCE`` holds the gate open, so every flip-flop of
+       the unit shifts.
+
+No register of the scheduler stays on the trunk. None samples a port, none
+is a synchronizer, and every register that samples another unit's signal
+loads under a term of that signal.
+
+8.8.4 Bank ports
+~~~~~~~~~~~~~~~~
+
+Each bank port's registers (command register, read tag and read register,
+60 flip-flops) and the SRAM's own gate ``u_bank[i].u_clkgate`` are clocked
+through the unit gate ``u_bank[i].u_unit_clkgate``. The SRAM's gate keeps
+its enable, the command's valid bit, and takes its clock from the unit
+gate, so the SRAM is clocked only at an edge that both gates pass. The
+unit gate follows one access through the pipeline from E1 to E4 and is
+otherwise closed, in the idle window too.
+
+The terms of the enable are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Term
+     - Signal
+     - True when
+   * - reset
+     - ``reset_active``
+     - The bank port's reset (the synchronized core reset) is asserted
+   * - busy
+     - ``command_busy``
+     - A command stands in the command register (``command_valid``), for
+       the SRAM at the next edge
+   * - busy
+     - ``access_busy``
+     - A read is in the SRAM (``access_read``), and its data are
+       registered at the next edge
+   * - busy
+     - ``return_busy``
+     - Read data stand on the return crossbar (``rd_valid``), and the
+       valid bit must clear at the next edge
+   * - wake
+     - ``command_arrives``
+     - The hub presents a command for this bank (``cmd_valid``)
+
+``command_arrives`` is the hub's ``bank_cmd_valid``, the OR of the
+requests decoded to the bank: the requesters' registers, the bank decode
+(a three-bit sum of address bits), the OR over the requesters and the wire
+from the hub to the bank's strip. The command register's other inputs take
+the same path plus the arbitration and the 5:1 multiplexer, so the enable
+settles ahead of them, less the depth of the bank's tree behind the unit
+gate, by which the clock-gating check is earlier. The other terms are
+single register bits of the bank port.
+
+The wake-up cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What the gate does
+   * - A lane's uncontended request
+     - ``command_arrives`` opens the gate for E1, at which the command
+       register loads. ``command_busy`` passes E2 to the SRAM's gate and
+       the SRAM, and to the read tag. ``access_busy`` passes E3, at which
+       the read register loads, and ``return_busy`` passes E4, at which
+       the valid bit clears while the requester registers the data. The
+       data return within four cycles, as before.
+   * - First byte on the Viterbi link after an idle period
+     - The writer's one-byte write opens the gate for E1 and E2. The SRAM
+       writes at E2, no read follows, and the gate closes after E3.
+   * - The reader's stream
+     - Each of the reader's reads passes the pipeline as a lane's read.
+   * - A ring write reaching the core-side registers
+     - No term reads the configuration, and the gate stays closed.
+   * - Core reset
+     - ``reset_active`` holds the gate open while the reset is asserted.
+       The valid bits clear asynchronously, and the SRAM's gate follows
+       the cleared ``command_valid``, so the memory sees no access.
+   * - First cycle after the core reset
+     - The valid bits are clear and the hub presents no command, so the
+       gate closes at the first edge after the release.
+   * - Ring reset alone
+     - No term reads the ring domain, and the gate follows the accesses.
+   * - Scan shift
+     - ``scan_en`` holds the unit gate and the SRAM's gate open, so every
+       flip-flop shifts. The SRAM's enable is held low by ``scan_en``, so
+       the memory is not disturbed.
+
+No register of a bank port stays on the trunk. The command register
+samples the hub's command only when ``cmd_valid`` is high, and the
+pipeline registers load only behind a valid bit that is a term.
+
+8.8.5 RS lanes
+~~~~~~~~~~~~~~
+
+Each lane ``u_lane[i]`` has one unit gate, ``u_lane[i].u_unit_clkgate``,
+on ``clk``. Its gated clock ``unit_clk`` drives the lane port ``u_port``
+and the clock inputs of the four stage gates (``u_syndrome_clkgate``,
+``u_keyeq_clkgate``, ``u_chien_clkgate`` and ``u_writeback_clkgate``),
+so every register of the lane, every gate that synthesis infers in it and
+the lane's share of the clock tree stop while the lane has no codeword.
+The stage gates keep their enables and their reset terms, and a register
+of a stage can then sit behind three gates in series: the unit gate, its
+stage gate and an inferred gate. A lane works only on a job from the
+scheduler, and every request that it makes to the banks and every word
+returned to it falls within the work of a stage. The enable therefore reads
+the lane's own stage states and the scheduler's job register, and nothing
+of the hub.
+
+The flip-flops behind the unit gate are listed below, counted per lane in
+the netlist of release 1.8 (run release_1_8d).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Group
+     - Clock
+     - Flip-flops
+   * - ``u_port``
+     - ``unit_clk``
+     - 59
+   * - ``u_syndrome``
+     - ``u_syndrome_clkgate``
+     - 221
+   * - ``u_keyeq``
+     - ``u_keyeq_clkgate``
+     - 474
+   * - ``u_chien``
+     - ``u_chien_clkgate``
+     - 606
+   * - ``u_writeback``
+     - ``u_writeback_clkgate``
+     - 242
+   * - Lane
+     -
+     - 1,602
+
+No register of a lane stays on the free clock. The lane samples the
+scheduler's job only on a job offer, and the hub's grant and returned word
+only while one of its stages has a request outstanding, so every input
+that loads a lane register is covered by a term below.
+
+The enable is the OR of the terms listed below. Each stage reports
+``busy`` while its state is not idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Term
+     - Signal
+     - True when
+   * - reset
+     - ``in_reset``
+     - The lane's core reset (``rst_n`` of the lane, the synchronized core
+       reset) is asserted
+   * - wake
+     - ``job_valid``
+     - The scheduler holds a job for the lane in its job register
+       (``u_sched.u_jobs``)
+   * - busy
+     - ``syndrome_busy``
+     - Stage A sets up, reads its column, or holds its result for stage B
+   * - busy
+     - ``keyeq_busy``
+     - Stage B solves, evaluates, or holds its result for stage C
+   * - busy
+     - ``chien_busy``
+     - Stage C searches, drains the Forney pipeline, or holds its
+       corrections for stage D
+   * - busy
+     - ``writeback_busy``
+     - Stage D issues a request, waits for a word read back, or waits for
+       the grant of its last write
+   * - busy
+     - ``done_valid``
+     - The done report is high, for the one cycle before it falls
+
+The load conditions of the lane's registers and the terms that cover them
+are given below. A handover between two stages happens while the sending
+stage is busy, and a stage that holds a result waits only for a stage that
+is busy itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Registers
+     - Load
+     - Term
+   * - Stage A state, column walk, syndromes, erasure list
+     - Job taken, set-up, a word returned, result taken by stage B
+     - ``job_valid``, ``syndrome_busy``
+   * - Stage B
+     - Load from stage A, iterations, evaluation, result taken
+     - ``syndrome_busy``, ``keyeq_busy``
+   * - Stage C, with the Forney pipeline's valid bits
+     - Load from stage B, search, drain, result taken
+     - ``keyeq_busy``, ``chien_busy``
+   * - Stage D and the done fields
+     - Load from stage C, each pop or read-back, last grant
+     - ``chien_busy``, ``writeback_busy``
+   * - ``done_valid``
+     - Falls in the cycle after the report
+     - ``done_valid``
+   * - Port request register
+     - A take by stage A (reading) or stage D (issuing), cleared at the
+       grant
+     - ``syndrome_busy``, ``writeback_busy``
+   * - Owner queue, returned word register (E4)
+     - A granted read, a returned word
+     - ``syndrome_busy``, ``writeback_busy``
+
+Stage A leaves its reading state only after its last word has been folded,
+one cycle after that word returned, and stage D leaves its read-back state
+only when its word has returned. The port's request, owner and returned word
+registers therefore change only while one of these two terms is true. A
+lane assertion on the free clock flags a grant or a returned word in a cycle
+in which the enable is low.
+
+The enable is formed from registers through about three levels of logic:
+a compare of the two or three state bits of each stage and an OR of seven
+inputs. ``job_valid`` comes from the scheduler's job register, ``done_valid``
+from stage D and ``in_reset`` from the core reset synchronizer, which
+``test_mode`` bypasses only in shift. No port reaches the enable in func.
+The clock-gating setup check at the unit gate is early by the depth of the
+lane's whole subtree, stage gates and inferred gates included, which the
+paths from the lane's state registers lose.
+
+The wake-up cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Behaviour
+   * - Job after an idle period
+     - ``job_valid`` rises at an edge, the gate's latch passes the enable
+       in the low phase of that cycle, and the next edge clocks stage A,
+       which takes the job exactly as without the gate. ``job_ready``
+       stays high while the gate is closed, because stage A holds its idle
+       state. No cycle is lost.
+   * - Uncontended request of a lane
+     - A lane requests only while stage A reads or stage D issues, and the
+       gate stays open from the take of the job until the last word has
+       returned. The request register (E0) and the returned word register
+       (E4) are clocked in every cycle of a transfer, so the data arrives
+       four cycles after the request, and the hub sees the same requests
+       in the same cycles. The codeword and correction cycles of section 7
+       are unchanged.
+   * - Done report
+     - ``done_valid`` keeps the gate open for the edge at which it falls,
+       also for a codeword without corrections, whose report stage D
+       raises without leaving its idle state.
+   * - Core reset
+     - While the reset is asserted, ``in_reset`` holds the gate open and
+       the stage gates open, so the registers clear even in a simulation
+       that starts in reset. The synchronized reset rises at a ``clk``
+       edge, so the enable changes only while the latch holds. After the
+       release every stage is idle and the scheduler's job registers are
+       cleared, so the gate is closed from the first cycle after the reset
+       ends until the first job, which wakes the lane as above.
+   * - Ring reset alone
+     - The lanes are on the core reset only. During a ring reset, after it
+       and in the first cycle after it ends, the gate follows its busy and
+       wake terms as in normal operation, and decoding goes on.
+   * - Scan shift
+     - ``scan_en`` on ``SCE`` opens the unit gate and the four stage gates,
+       and the scan stage ties the inferred gates' ``SCE`` to ``scan_en``,
+       so every lane flip-flop shifts. In capture the gates follow their
+       enables, and ``in_reset`` follows the ``rst_n`` pin through the
+       bypass.
+
+The lane's registers and stage gates are one gate deeper in the tree than
+before. A lane's request register launches later and its returned word
+register captures later, so the path from the lane to the bank command
+register (E0 to E1) loses the unit gate's delay and the return path from the
+bank read register (E3 to E4) gains it.
+
+8.8.6 Output reader
+~~~~~~~~~~~~~~~~~~~
+
+All registers of the output reader (178 flip-flops) are clocked through
+the unit gate ``u_reader.u_unit_clkgate``. The gate is open from the
+scheduler's offer of a superframe until the cycle after its last beat is
+taken, and closed between superframes and in the idle window.
+
+The terms of the enable are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Term
+     - Signal
+     - True when
+   * - reset
+     - ``reset_active``
+     - The reader's reset (the synchronized core reset) is asserted
+   * - busy
+     - ``superframe_busy``
+     - The reader's state is SETUP or RUN
+   * - busy
+     - ``done_pending``
+     - The one-cycle done strobe to the scheduler (``rd_done``) is high
+       and must clear at the next edge
+   * - wake
+     - ``start_offered``
+     - The scheduler offers a superframe (``rd_start_valid``)
+
+``m_axis_tready`` is a port, so no term reads it. Every register that
+samples it (the output valid bit, the credit count and the state through
+the last beat) loads only in RUN. A beat waiting for ``m_axis_tready`` is
+held in RUN only, because the state returns to IDLE at the edge at which
+the last beat is taken, so ``superframe_busy`` keeps the gate open while a
+beat is pending. An assertion in the reader checks that an output beat,
+an assembled beat, a byte, a bank request or a read in flight occur only
+in RUN. The terms have one or two levels from registers.
+
+The wake-up cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What the gate does
+   * - The reader's stream
+     - ``start_offered`` opens the gate for the edge at which the reader
+       takes the superframe, and ``superframe_busy`` keeps it open through
+       SETUP and RUN. At the edge at which the last beat is taken, the
+       state returns to IDLE and ``rd_done`` rises, and ``done_pending``
+       passes the next edge, at which it falls.
+   * - Back-pressure by ``m_axis_tready``
+     - The beat stays in the output registers in RUN with the gate open,
+       and the valid bit clears or the next beat loads at the first edge
+       with ``m_axis_tready`` high, in the same cycle as before.
+   * - First byte on the Viterbi link after an idle period, a lane's
+       uncontended request
+     - The reader takes no part, and its gate stays as it is.
+   * - A ring write reaching the core-side registers
+     - No term reads the configuration, and the gate stays closed.
+   * - Core reset
+     - ``reset_active`` holds the gate open while the reset is asserted.
+       ``m_axis_tvalid`` clears asynchronously at the assertion, so a
+       superframe being sent ends without ``m_axis_tlast``, as before.
+   * - First cycle after the core reset
+     - The state is IDLE and the scheduler offers nothing, so the gate
+       closes at the first edge after the release.
+   * - Ring reset alone
+     - No term reads the ring domain. A superframe being sent goes on.
+   * - Scan shift
+     - ``scan_en`` holds the gate open, so every flip-flop shifts.
+
+No register of the reader stays on the trunk. The output registers sample
+``m_axis_tready`` only in RUN, under ``superframe_busy``.
+
+8.8.7 Core-side registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core-side registers of ``u_regs`` (``u_regs.u_core_side``, 575
+flip-flops on ``clk``) hold the applied configuration, check and decide each
+apply, count the core's events and send status snapshots to the ring. Their
+whole clock branch stands behind one unit gate,
+``u_regs.u_core_side.u_unit_clkgate``. Behind it run 571 flip-flops: the
+registers of ``sfdec_regs_core``, the apply check ``u_check``, and every
+register of the apply receiver ``u_apply_rx`` and the status sender
+``u_status_tx`` except their synchronizers, together with the gates that
+synthesis infers for their load enables. The four flip-flops of the two
+synchronizers stay on the trunk.
+
+The handshake blocks are shared with the ring side. They take the unit clock
+through their parameter ``UNIT_CLOCK``, which only the core side sets. With
+it, a block keeps its synchronizer on ``clk``, runs its other registers on
+the unit clock and reports on its output ``active`` the cycles in which they
+load. The ring side sets ``CLOCK_GATE`` as before, so its registers, gates
+and enables do not change.
+
+The enable is the OR of the terms listed below. A term of a handshake block
+is itself the OR of the conditions given in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 28 48
+
+   * - Term
+     - Kind
+     - Signal
+     - True when
+   * - reset
+     - reset
+     - ``~rst_n``
+     - The core reset is asserted, from the assertion of ``rst_n`` until
+       two or three ``clk`` edges after its release
+   * - apply
+     - wake, busy
+     - ``u_apply_rx.active``
+     - The synchronized apply request differs from the acknowledge (a new
+       request, or a fallen request whose acknowledge must fall), the
+       receiver holds a committed bundle until its decision is done, or its
+       commit count is not 0
+   * - status
+     - busy
+     - ``u_status_tx.active``
+     - The sender loads a snapshot, raises its request after the previous
+       acknowledge has fallen, counts the acknowledge, or clears a count
+       that a falling acknowledge cut short
+   * - release
+     - wake
+     - ``|(deferred & ~sf_owned)``
+     - A subchannel with a deferred change owns no superframe, so the
+       change switches at this edge
+   * - restart
+     - busy
+     - ``|cfg_restart``
+     - A restart strobe is high and must end at this edge
+   * - dropped
+     - wake
+     - ``ev_dropped``
+     - The writer dropped a byte
+   * - corrected
+     - wake
+     - ``|ev_corrected``
+     - A lane finished a corrected codeword
+   * - uncorrectable
+     - wake
+     - ``|ev_uncorrectable``
+     - A lane left a codeword as received
+   * - superframe
+     - wake
+     - ``ev_superframe``
+     - The reader's last beat of a superframe was accepted
+
+The receiver's hold bit is set by the commit and cleared in the cycle after
+the decision. It therefore spans the check's 64 steps, its ready strobe, the
+result, the switch or deferral of each subchannel, the miss count,
+CONFIGURED and the first cycle of a restart strobe, and none of these needs
+a term of its own. Each event counter loads in the cycle of its event. The
+snapshot samples the counters, DEFERRED, CONFIGURED and ``lock`` only when
+the sender loads, which the status term covers, so ``lock`` needs no term.
+``sf_owned`` loads a register only at a decision, under hold, and at the
+release of a deferred change, under the release term.
+
+The enable comes from registers through a few levels of logic: the unit's
+own registers, the outputs of its two synchronizers, the core reset
+synchronizer, and registers of ``u_writer`` (``ev_dropped``), ``u_sched``
+(``ev_corrected``, ``ev_uncorrectable`` and the owned bits behind
+``sf_owned``) and ``u_reader`` (the last-beat strobe behind
+``ev_superframe``). No port reaches it in func, since ``rst_n`` arrives
+through the reset synchronizer, whose test bypass the case analysis holds
+off. A trial synthesis of the gated RTL gave five cell levels from these
+registers to the gate's ``GATE`` pin.
+
+The status transfer runs continuously, because the core starts a new
+snapshot as soon as the last one is acknowledged. While a transfer waits for
+the ring side, no register of the unit changes and the gate stays closed. It
+opens for six cycles of each snapshot: the load, the rise of the request,
+and the four cycles of the acknowledge count. A snapshot takes about 51
+``clk`` cycles, set by the ring side's synchronizer and commit window, so in
+an idle window the gate is open in about 12% of the cycles and for the
+status transfer alone. A simulation of the power bench's idle mode on the
+RTL (40,000 cycles from 50 µs) counted 4,743 open cycles (11.9%), all of
+them status steps. The locked testbench's workload run counted 12,877 open
+cycles in 107,385 after the core reset (12.0%), of which 12,740 were status
+steps, 86 events and 71 the apply.
+
+A trial synthesis of the gated RTL puts all 571 flip-flops behind the unit
+gate, 107 of them directly and 464 behind 87 inferred gates in series, and
+leaves the four synchronizer flip-flops on the root. The unit's sinks on
+the root fall from 198 (87 inferred gates and 111 flip-flops in release
+1.8's synthesis) to five. The design then has 922 clock gates against 921
+and 28,824 cells against 28,759.
+
+The wake-up and reset cases are listed below, normal operation first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Gate
+   * - Ring write reaching the core-side registers
+     - The CONTROL write makes the ring side latch the bundle and raise its
+       apply request. The synchronizer on the trunk passes the request in
+       two edges. In the first cycle in which the synchronized request is
+       high, the apply term opens the gate, so the bundle is captured at
+       the same edge as without the gate. The request stays unacknowledged
+       through the four cycles of the commit window, and hold then keeps
+       the gate open through the check, the decision, the switch of the
+       changed subchannels and the rise of the acknowledge, 70 cycles in
+       all. The gate closes while the ring side takes the acknowledge, and
+       opens for one edge when the request falls, to drop the acknowledge.
+   * - Deferred change
+     - The change waits with the gate closed. In the cycle in which its
+       subchannel's ``sf_owned`` falls, the release term opens the gate and
+       the subchannel switches at that edge. In the next cycle the restart
+       term opens it again to end the restart strobe.
+   * - Event from another unit
+     - The event's term opens the gate in the cycle of the event, and its
+       counter loads at that edge. Several events in one cycle share the
+       edge.
+   * - Status transfer
+     - Six edges a snapshot, as described above.
+   * - Core reset
+     - The reset term holds the gate open for the whole reset. The clears
+       act in any case, and the open gate lets a simulation that starts in
+       reset, with no falling reset edge, clear the registers at the clock
+       edges.
+   * - First cycle after the core reset
+     - The status sender is idle, so the status term opens the gate at the
+       first edge after the release, which loads the first snapshot with
+       CONFIGURED 0 and zero counters. An apply request that the ring side
+       held during the reset passes the synchronizer two edges after the
+       release and wakes the gate as for a ring write.
+   * - Ring reset alone
+     - The core side keeps its configuration and counts on. The ring
+       side's request and acknowledge fall, and the synchronizers pass the
+       falls two edges later. An apply acknowledge that is up falls at one
+       open edge. A request cut off in the commit window has its count
+       cleared at one edge. A decision in progress finishes under hold and
+       keeps the apply without an acknowledge. A status acknowledge count
+       that is cut short is cleared at one edge, and a snapshot waiting to
+       be requested raises its request at one edge. The status transfer
+       then waits for the ring side, so for the rest of the ring reset the
+       gate opens only for events and deferred changes.
+   * - First cycle after the ring reset
+     - Nothing changes on the core side in that cycle. The ring side takes
+       the standing status request after its synchronizer and commit
+       window, and the gate opens again for the acknowledge count and the
+       next load.
+   * - Scan shift
+     - ``scan_en`` on the gate's ``SCE`` input opens it, so every register
+       behind it shifts in every cycle. The synchronizers shift on the
+       trunk.
+
+8.8.8 Registers on the trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers that stay on ``clk`` are listed below, with the clock and
+reset cells of ``u_clkrst`` that stay on the trunk with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Registers
+     - Flip-flops
+     - Reason
+   * - ``u_writer``: ``in_valid``, ``vit_ready``
+     - 2
+     - Sample ``vit_valid`` in every cycle. ``vit_ready`` keeps its timing,
+       and ``in_valid`` wakes the writer's gate.
+   * - ``u_writer``: ``in_data``, ``in_erasure``, ``in_subch``, ``in_cif``
+     - 13
+     - Load at the acceptance, which depends on ``vit_valid`` in the same
+       cycle. A wake term for them would put the port on the enable path.
+   * - ``u_regs.u_core_side.u_apply_rx.u_req_sync``
+     - 2
+     - Synchronizer of the ring side's apply request. It samples an
+       asynchronous input in every cycle, and its output wakes the gate.
+   * - ``u_regs.u_core_side.u_status_tx.u_ack_sync``
+     - 2
+     - Synchronizer of the ring side's status acknowledge, for the same
+       reasons
+   * - ``u_clkrst.u_core_rst``
+     - 2
+     - Core reset synchronizer. It releases the reset that every enable
+       reads, and in shift ``test_mode`` bypasses it.
+   * - ``u_clkrst.u_ring_rst``
+     - 2
+     - Ring reset synchronizer, on ``ring_clk`` through the test clock mux.
+       The ``ring_clk`` domain is unchanged (section 8.5).
+   * - ``u_clkrst.u_ring_clk_mux``
+     - 0
+     - Test clock mux. Its ``clk`` input is a sink of the top of the tree,
+       which clocks the ring domain in shift.
+
+Of the 352 ungated registers and 158 inferred gates on release 1.8's trunk,
+19 flip-flops on ``clk`` and the gates that synthesis infers for the
+writer's input register remain. The trunk's other sinks are the 15 unit
+gates and the test clock mux.
+
+8.8.9 Enable timing and open shares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each enable is timed as a clock-gating setup check at its gate's ``CLK``
+pin, which the gate's tree makes early by the depth of the tree behind it,
+up to about 1.2 ns at the slow corner for a lane. The enables read
+registers through three to eight levels of logic, the deepest being the
+scheduler's ``check_start`` (section 8.8.3). The sign-off setup target of
+at least +1.00 ns at the slow corner covers these checks with the gate's
+own clock arrival.
+
+The share of ``clk`` cycles in which each gate was open, counted in RTL
+simulations of the locked testbench's workload run and of the power
+measurement's windows (section 8.7) after the core reset, is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Gate
+     - Workload
+     - Idle window
+     - Rest window
+     - Use window (five CIFs)
+   * - ``u_writer``
+     - 91.8%
+     - 0
+     - 0
+     - 21.6%
+   * - ``u_search``
+     - 1.79%
+     - 0
+     - 0
+     - 0.28%
+   * - ``u_lane[0]``, ``u_lane[1]``
+     - 14.7%, 14.2%
+     - 0
+     - 0
+     - 3.8%
+   * - ``u_regs.u_core_side``
+     - 12.0%
+     - 11.9%
+     - 11.9%
+     - about 12%
+
+The benches send bytes far faster than the broadcast, so the writer has
+work in most of their cycles. At the broadcast's rate of one byte every
+1,584 cycles a byte keeps the writer's gate open for about three cycles.
+
+8.8.10 Checks of the unit gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks of the unit gates are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it shows
+   * - Locked testbench
+     - A gate that stops a clock while work is pending loses a byte, a
+       word, a grant or a report. Each busy and wake term was taken out
+       once on a copy of the RTL and the locked testbench run, which
+       caught the removal of every term of the writer, search, scheduler,
+       banks, reader and lanes but the reset terms. Of the core-side
+       registers' terms it caught the status, event and sender terms; the
+       apply, release, restart, acknowledge and count terms only slow the
+       configuration path by up to one status transfer, which no port
+       timing of the specification bounds.
+   * - Idle window of the second testbench
+     - After its traffic both runs of the second testbench hold the link
+       and the stream idle for an idle window and count the edges of every
+       unit's gated clock: none for the six unit kinds that have no work at
+       rest, and at most the status transfer's share for the core-side
+       registers. A mutant of an enable that only keeps a clock running
+       fails there.
+   * - Assertions
+     - The lane asserts that no grant or returned word arrives while its
+       enable is low, and the reader that no beat, request or read is in
+       flight outside its RUN state.
+   * - Equivalence
+     - The netlist against the RTL with the unit gates in both, as for
+       every gate (section 8.5).
+   * - Power
+     - The idle power, the power in use at 576 kbps and the workload power
+       with the branch table before and after (section 8.7).
+
+8.9 Top of the clock tree
+-------------------------
+
+Since release 1.9 the flow builds the top of ``clk``'s tree itself, from
+the clock port to the unit gates, and the tree builder builds the tree
+below each unit gate. Up to release 1.8 the builder decided the whole tree,
+and on one placement its settings moved the clock group's estimate from 4.7
+to 7.1 mW and the spread of register latencies from 0.17 to 0.40 ns, with
+no setting that held both (release record 1.8, section 5.4).
+
+The loads of the ``clk`` port at the clock tree stage fall into three
+groups: the 15 unit gates, the test clock mux, and the free registers and
+gates that no unit gate clocks (section 8.8). The top is built from them as
+described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Plan
+   * - Unit gate placement
+     - After the timing-driven placement each unit gate moves to the median
+       point of every register and bank clock pin behind it, found by a
+       query through its leaf gates and buffers.
+   * - Root
+     - An ``sg13g2_buf_16`` by the clock pin, on the port's net alone. Its
+       net runs to the centre buffer and is repeated by ``sg13g2_buf_8``
+       every 800 µm (section 8.6, root).
+   * - Centre
+     - An ``sg13g2_buf_16`` at the mean of the branch buffers, which drives
+       them and nothing else, at most eight.
+   * - Branches
+     - The top's loads are grouped by place, at most six to a group and
+       each group within 700 µm of half perimeter, from as few groups as
+       meet both up to the fanout limit of eight. Each group gets an
+       ``sg13g2_buf_8`` at the mean of its loads.
+   * - Free registers
+     - An ``sg13g2_buf_8`` at the median point of the free registers and
+       gates takes them all, and the builder builds their tree below it.
+   * - Builder
+     - The builder leaves the port's net and the top's nets as they are and
+       builds the tree below every unit gate, through the leaf gates there,
+       below the free registers' buffer and the whole tree of ``ring_clk``.
+       Its settings stay as in section 8.6 (leaf gates, cluster of six,
+       skew bound 0.10 ns).
+   * - Balance
+     - The units' trees differ in depth, from a bank's few registers to a
+       lane's thousands. For each unit gate and the free registers' buffer
+       the flow reads the mean arrival of the registers behind it at the
+       slow corner in func, and brings every unit to the latest one by
+       ``sg13g2_buf_2`` padding buffers between the gate's output and its
+       loads, so that they run only while the unit is clocked. A first
+       round pads every unit that lies more than 0.08 ns early by one
+       buffer, which gives the stage's delay, and up to three more rounds
+       fill each unit up to the target at its own measured stage delay.
+       The balance is then within about half a stage, some 45 ps at the
+       slow corner.
+   * - Bank clocks
+     - After the balance each bank's clock gate takes its clock up to three
+       buffer levels higher inside its unit, as in section 8.6, so the
+       bank stays clocked ahead of its command registers.
+   * - Sizing and rules
+     - The top's nets reach no register, so they take the trunk's routing
+       rule, and the tree stage's slew rounds size the top's buffers to the
+       trunk's aim of 177 ps like any other tree buffer. A net that spans
+       over 1,250 µm gets a second driver (section 8.6).
+   * - Reports
+     - ``7_cts_clock_top.rpt`` lists each branch buffer with its place and
+       loads, and each unit's mean register arrival before and after the
+       balance with its padding buffers.
 
 9 Test
 ======
