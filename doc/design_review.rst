@@ -50,6 +50,19 @@ DEF 989be56a41764873), timed on sign-off's extraction with the limit
 added to a copy of the constraints, and from the draft's repeaters put
 into that run's clock tree stage.
 
+The unit clock gates and the top of the clock tree of release 1.9
+(*sfdec specification*, sections 8.8 and 8.9, with 8.1, 8.6 and 8.7) were
+reviewed the same way by one reviewer with no part in the plan, given the
+requirements, the plan, *sfdec interface*, the RTL before the change and
+the build of release 1.8. The reviewer worked every unit's enable through
+its wake-up, reset, ring reset and scan cases, the registers left on the
+trunk, the enable timing at the unit gates, the top's fanout and slew, the
+balance and the bank clocks, the idle power and the power in use, and the
+planned checks, which found two cases (R43 and R44). Their figures come
+from the build of release 1.8 (run release_1_8d, final DEF
+6106bbd09a320008), timed again on sign-off's extraction for the clock
+arrivals, and from its mutant model and power measurement.
+
 2 Results
 =========
 
@@ -523,6 +536,58 @@ below. A case is closed when its covering run or record passes.
        ``ECO_ID_REVISION`` at 22 on the release layout: the change report
        and the except list name bit 1 alone
 
+   * - R43
+     - Section 8.8.10 holds that the core-side release and restart terms
+       only slow the configuration path, which no port timing bounds.
+       Both act only on a deferred change, whose switch *sfdec interface*,
+       section 6.3, places in the first cycle in which the subchannel owns
+       no superframe, that is one to two cycles after its last beat is
+       accepted on the stream. Case: subchannel 0 (s = 2) owns a superframe
+       in readout, an apply changes its base and is deferred, the last
+       beat is taken at edge T, and the bench presents a CIF strobe for
+       every offset from 4 to 60 cycles after T. By the interface the
+       switch is at T + 2, the restart ends at T + 3, and each of these
+       CIFs starts subchannel 0's first frame at the new base. Without the
+       release term the core-side gate next opens for a status step (6
+       edges in about 51 cycles), so the switch lands up to about 45
+       cycles late and clears the frame that the CIF started. Without the
+       restart term the strobe stays high until that edge, and a CIF taken
+       meanwhile starts no frame for the subchannel. Either way up to 48
+       bytes are dropped and counted in DROPPED, lock and the stream come
+       one CIF later, and the mutant ``|(deferred & sf_owned)`` of the
+       release term survives the locked testbench and the idle window.
+     - medium
+     - The locked testbench stays as it is in this release, so the second
+       testbench gets the case above, with its model switching a deferred
+       subchannel in the cycle after its owned bit falls, and compares
+       DROPPED and the stream. Section 8.8.10 names the case and drops the
+       claim for the release and restart terms. A mutant of either term
+       can still pass the locked testbench alone.
+     - Second testbench, with each of the two terms taken out once on a
+       copy of the RTL and seen to fail
+   * - R44
+     - The idle-window count of every unit's gated clock is planned in the
+       second testbench, which sign-off runs as an extra bench in the
+       mutant check. There the bench is built against the flattened
+       mutant model, one module ``sfdec`` whose internal nets are
+       renumbered: in release 1.8's model (``mutants/mutated.v``) the
+       stage gate ``\u_lane[0].u_syndrome_clkgate.u_cell`` drives
+       ``_06682_``, and no ``u_lane[0]`` or ``u_writer`` scope exists. A
+       reference such as ``dut.u_writer.unit_clk`` therefore fails to
+       elaborate, every run fails with no mutant on, and the mutant check
+       fails. Sign-off also replaces a mutant that only keeps a clock
+       running, since its proof finds no changed output, so the count
+       would kill no mutant that sign-off draws.
+     - medium
+     - The edge count moves to the power measurement's bench, which runs
+       the RTL with its hierarchy outside sign-off and already counts the
+       open cycles of section 8.8.7. A project script fails on any edge of
+       the six unit kinds without work in the idle and rest windows and on
+       a core-side share over 12.5%. The second testbench stays at the
+       ports.
+     - ``make measure-power`` idle and rest windows, seen to fail once
+       with a unit enable held at 1 on a copy of the RTL, and sign-off's
+       mutant check with both benches
 
 3 Budgets that held
 ===================

@@ -2060,7 +2060,7 @@ reset cells of ``u_clkrst`` that stay on the trunk with them.
        which clocks the ring domain in shift.
 
 Of the 352 ungated registers and 158 inferred gates on release 1.8's trunk,
-19 flip-flops on ``clk`` and the gates that synthesis infers for the
+21 flip-flops on ``clk`` and the gates that synthesis infers for the
 writer's input register remain. The trunk's other sinks are the 15 unit
 gates and the test clock mux.
 
@@ -2128,19 +2128,33 @@ The checks of the unit gates are listed below.
      - A gate that stops a clock while work is pending loses a byte, a
        word, a grant or a report. Each busy and wake term was taken out
        once on a copy of the RTL and the locked testbench run, which
-       caught the removal of every term of the writer, search, scheduler,
-       banks, reader and lanes but the reset terms. Of the core-side
-       registers' terms it caught the status, event and sender terms; the
-       apply, release, restart, acknowledge and count terms only slow the
-       configuration path by up to one status transfer, which no port
-       timing of the specification bounds.
-   * - Idle window of the second testbench
-     - After its traffic both runs of the second testbench hold the link
-       and the stream idle for an idle window and count the edges of every
-       unit's gated clock: none for the six unit kinds that have no work at
-       rest, and at most the status transfer's share for the core-side
-       registers. A mutant of an enable that only keeps a clock running
-       fails there.
+       caught the removal of every term of the writer, search, banks,
+       reader and lanes but the reset terms, and of the scheduler but
+       ``dispatch_ready`` and ``queue_fresh``. Of the core-side registers'
+       terms it caught the status, event and sender terms. The others slow
+       a unit down or need a rare case, and a mutant of one of them can
+       pass the locked testbench, which this release does not change.
+   * - Second testbench
+     - At the ports, the cases that the locked testbench leaves to timing:
+       a deferred change whose subchannel gets a CIF strobe 4 to 60 cycles
+       after its last beat (the release and restart terms, *sfdec design
+       review*, R43), and an apply that restarts a subchannel in the cycle
+       after its superframe start reaches the scheduler while both job
+       registers are full (``queue_fresh``).
+   * - Idle and rest windows of the power measurement
+     - The power measurement's bench runs the RTL with its hierarchy and
+       counts the edges of every unit's gated clock in its idle and rest
+       windows: none for the six unit kinds that have no work at rest, and
+       at most 12.5% of the cycles for the core-side registers, whose
+       status transfer opens the gate for 6 of about 51 cycles. A project
+       script fails on a miss, so a mutant of an enable that only keeps a
+       clock running fails there. The count cannot stand in the second
+       testbench, which sign-off builds against its flattened mutant model
+       (R44).
+   * - Audit of the enables
+     - A copy of the RTL with every unit gate held open flags each edge at
+       which a unit's enable was low while a register behind its gate
+       changed, over every run of both testbenches.
    * - Assertions
      - The lane asserts that no grant or returned word arrives while its
        enable is low, and the reader that no beat, request or read is in
