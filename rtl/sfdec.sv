@@ -203,6 +203,7 @@ module sfdec
   sfdec_writer u_writer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .vit_valid        (vit_valid),
     .vit_data         (vit_data),
     .vit_erasure      (vit_erasure),
@@ -235,6 +236,7 @@ module sfdec
   sfdec_search u_search (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .cfg_enable       (cfg_enable),
     .cfg_size         (cfg_size),
     .cfg_base         (cfg_base),
@@ -274,6 +276,7 @@ module sfdec
   ) u_sched (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .cfg_size           (cfg_size),
     .cfg_base           (cfg_base),
     .cfg_restart        (cfg_restart),
@@ -385,6 +388,7 @@ module sfdec
   sfdec_reader u_reader (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .rd_start_valid   (rd_start_valid),
     .rd_start_ready   (rd_start_ready),
     .rd_subch         (rd_subch),

@@ -22,17 +22,54 @@ module sfdec_bank
 );
 
   // ---------------------------------------------------------------------------
-  // Command register (E1)
+  // Unit clock
   // ---------------------------------------------------------------------------
 
   logic                  command_valid;
+  logic                  access_read;
+  logic                  unit_clk;
+  logic                  unit_enable;
+  logic                  reset_active;
+  logic                  command_busy;
+  logic                  access_busy;
+  logic                  return_busy;
+  logic                  command_arrives;
+
+  // reset
+  assign reset_active    = ~rst_n;
+
+  // busy: a command for the SRAM
+  assign command_busy    = command_valid;
+
+  // busy: a read in the SRAM
+  assign access_busy     = access_read;
+
+  // busy: read data on the return crossbar
+  assign return_busy     = rd_valid;
+
+  // wake: the hub's command for this bank
+  assign command_arrives = cmd_valid;
+
+  assign unit_enable     = reset_active | command_busy | access_busy | return_busy | command_arrives;
+
+  sfdec_clkgate u_unit_clkgate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Command register (E1)
+  // ---------------------------------------------------------------------------
+
   logic                  command_write;
   logic [ROW_BITS-1:0]   command_row;
   logic [1:0]            command_lane;
   logic [8:0]            command_wdata;
   logic [OWNER_BITS-1:0] command_owner;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
     end else begin
@@ -40,7 +77,7 @@ module sfdec_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (cmd_valid) begin
       command_write <= cmd_write;
       command_row   <= cmd_row;
@@ -60,7 +97,7 @@ module sfdec_bank
   logic [31:0] sram_rdata;
 
   sfdec_clkgate u_clkgate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (command_valid),
     .scan_en (scan_en),
     .gclk    (sram_clk)
@@ -89,10 +126,9 @@ module sfdec_bank
   );
 
   // Read tag travels beside the access
-  logic                  access_read;
   logic [OWNER_BITS-1:0] access_owner;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_read <= 1'b0;
     end else begin
@@ -100,7 +136,7 @@ module sfdec_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (command_valid) begin
       access_owner <= command_owner;
     end
@@ -110,7 +146,7 @@ module sfdec_bank
   // Read register (E3), placed at the SRAM's data pins
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
     end else begin
@@ -118,7 +154,7 @@ module sfdec_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (access_read) begin
       rd_owner <= access_owner;
       rd_data  <= sram_rdata[WORD_BITS-1:0];

@@ -4,9 +4,14 @@
 
 module sfdec_handshake_receiver #(
   parameter int WIDTH      = 1,
-  parameter bit CLOCK_GATE = 1'b0
+  parameter bit CLOCK_GATE = 1'b0,
+  parameter bit UNIT_CLOCK = 1'b0
 ) (
   input  logic             clk,
+  // Owner's unit clock, read only with UNIT_CLOCK and low where left open
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             unit_clk = 1'b0,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             rst_n,
   // Read only with CLOCK_GATE
   /* verilator lint_off UNUSEDSIGNAL */
@@ -21,7 +26,8 @@ module sfdec_handshake_receiver #(
   // Owner
   output logic [WIDTH-1:0] data,
   output logic             commit,
-  input  logic             done
+  input  logic             done,
+  output logic             active
 );
 
   logic       req_sync;
@@ -41,6 +47,24 @@ module sfdec_handshake_receiver #(
   );
 
   // ---------------------------------------------------------------------------
+  // Owner clock
+  // ---------------------------------------------------------------------------
+
+  // With UNIT_CLOCK every register but the synchronizer runs on the owner's
+  // unit clock, whose gate takes active as a term. The registers load only
+  // while the request and acknowledge differ, while a commit waits for its
+  // done, or to clear a count that a falling request cut short.
+  logic owner_clk;
+
+  if (UNIT_CLOCK) begin : gen_unit_clock
+    assign owner_clk = unit_clk;
+  end else begin : gen_free_clock
+    assign owner_clk = clk;
+  end
+
+  assign active = (req_sync ^ ack) | hold | (req_count != 2'd0);
+
+  // ---------------------------------------------------------------------------
   // Capture and commit
   // ---------------------------------------------------------------------------
 
@@ -52,7 +76,7 @@ module sfdec_handshake_receiver #(
   assign capture = listen & req_sync & (req_count == 2'd0);
   assign commit  = listen & req_sync & (req_count == 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge owner_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_count <= 2'd0;
     end else if (listen && req_sync) begin
@@ -63,7 +87,7 @@ module sfdec_handshake_receiver #(
   end
 
   // The data register clocks only in the capture cycle. The counter and the
-  // acknowledge change in most cycles of a transfer and keep the free clock.
+  // acknowledge change in most cycles of a transfer and keep the owner clock.
   logic data_clk;
 
   if (CLOCK_GATE) begin : gen_data_gate
@@ -74,7 +98,7 @@ module sfdec_handshake_receiver #(
       .gclk    (data_clk)
     );
   end else begin : gen_data_free
-    assign data_clk = clk;
+    assign data_clk = owner_clk;
   end
 
   always_ff @(posedge data_clk or negedge rst_n) begin
@@ -92,7 +116,7 @@ module sfdec_handshake_receiver #(
   // A request that fell while the owner was busy belongs to a sender that was
   // reset. It gets no acknowledge, because a new request may already be up and
   // would take this one as its own.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge owner_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold    <= 1'b0;
       dropped <= 1'b0;

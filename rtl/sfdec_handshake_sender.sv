@@ -4,9 +4,14 @@
 
 module sfdec_handshake_sender #(
   parameter int WIDTH      = 1,
-  parameter bit CLOCK_GATE = 1'b0
+  parameter bit CLOCK_GATE = 1'b0,
+  parameter bit UNIT_CLOCK = 1'b0
 ) (
   input  logic             clk,
+  // Owner's unit clock, read only with UNIT_CLOCK and low where left open
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             unit_clk = 1'b0,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             rst_n,
   // Read only with CLOCK_GATE
   /* verilator lint_off UNUSEDSIGNAL */
@@ -19,6 +24,7 @@ module sfdec_handshake_sender #(
   output logic             busy,
   output logic             capture,
   output logic             done,
+  output logic             active,
 
   // Crossing
   output logic             req,
@@ -59,9 +65,21 @@ module sfdec_handshake_sender #(
       .scan_en (scan_en),
       .gclk    (owner_clk)
     );
+  end else if (UNIT_CLOCK) begin : gen_owner_unit
+    assign owner_clk = unit_clk;
   end else begin : gen_owner_free
     assign owner_clk = clk;
   end
+
+  // With UNIT_CLOCK the owner's unit gate takes active as a term. While a
+  // transfer waits for the other side no register here changes, so the gate
+  // opens only for the load, the rise of the request and the acknowledge
+  // count. A count that a falling acknowledge cut short is cleared as well,
+  // which the gate above covers through busy.
+  assign active = load
+                | (pending & ~ack_sync)
+                | (req & ack_sync)
+                | (ack_count != 2'd0);
 
   // ---------------------------------------------------------------------------
   // Request

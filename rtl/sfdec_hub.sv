@@ -29,7 +29,10 @@ module sfdec_hub
   output logic [BANKS-1:0][OWNER_BITS-1:0]      bank_cmd_owner,
   input  logic [BANKS-1:0]                      bank_rd_valid,
   input  logic [BANKS-1:0][OWNER_BITS-1:0]      bank_rd_owner,
-  input  logic [BANKS-1:0][WORD_BITS-1:0]       bank_rd_data
+  input  logic [BANKS-1:0][WORD_BITS-1:0]       bank_rd_data,
+
+  // Clock request
+  output logic                                  clock_enable
 );
 
   // ---------------------------------------------------------------------------
@@ -139,6 +142,24 @@ module sfdec_hub
       req_grant <= grant_next;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Clock request
+  // ---------------------------------------------------------------------------
+
+  // The reader's wait count only moves while the reader has a request that
+  // is not yet granted, and each arbiter's pointer only when a lane wins, so
+  // a new request covers both.
+  logic grant_busy;
+  logic request_new;
+
+  // busy: a grant to clear
+  assign grant_busy   = |req_grant;
+
+  // wake: a request not granted in the cycle before
+  assign request_new  = |(req_valid & ~req_grant);
+
+  assign clock_enable = grant_busy | request_new;
 
   // ---------------------------------------------------------------------------
   // Return crossbar

@@ -54,7 +54,10 @@ module sfdec_jobs
   output logic [SUBCHANNELS-1:0][2:0]           own_slot,
   output logic [SUBCHANNELS-1:0]                sf_owned,
   output logic [1:0]                            ev_corrected,
-  output logic [1:0]                            ev_uncorrectable
+  output logic [1:0]                            ev_uncorrectable,
+
+  // Clock request
+  output logic                                  clock_enable
 );
 
   // Eight entries hold every owned superframe, one per subchannel at most
@@ -355,6 +358,66 @@ module sfdec_jobs
   assign own_valid = owned;
   assign own_slot  = first_slot;
   assign sf_owned  = owned;
+
+  // ---------------------------------------------------------------------------
+  // Clock request
+  // ---------------------------------------------------------------------------
+
+  // Every register above loads only under one of these terms. The register
+  // of a held request changes only when the other side takes it, so that
+  // handshake is the term, not the valid bit.
+  logic start_offered;
+  logic queue_fresh;
+  logic done_reported;
+  logic event_pending;
+  logic dispatch_ready;
+  logic job_taken;
+  logic check_start;
+  logic check_taken;
+  logic check_finished;
+  logic read_start;
+  logic read_taken;
+  logic read_finished;
+
+  // wake: a superframe from the search
+  assign start_offered  = sf_start_valid;
+
+  // busy: a new entry that a restart may take back
+  assign queue_fresh    = fresh;
+
+  // wake: codeword reports of the lanes
+  assign done_reported  = |done_valid;
+
+  // busy: event counts to clear
+  assign event_pending  = |{ev_corrected, ev_uncorrectable};
+
+  // busy: a codeword to dispatch and a job register free
+  assign dispatch_ready = dispatch_pending & ~(&job_valid);
+
+  // wake: a lane takes its job
+  assign job_taken      = |(job_valid & job_ready);
+
+  // busy: a decoded superframe to check
+  assign check_start    = ~check_busy & check_pending;
+
+  // wake: the search takes the check
+  assign check_taken    = chk_valid & chk_ready;
+
+  // wake: the check is done
+  assign check_finished = chk_done;
+
+  // busy: a checked superframe to read out
+  assign read_start     = ~read_busy & read_pending;
+
+  // wake: the reader takes the superframe
+  assign read_taken     = rd_start_valid & rd_start_ready;
+
+  // wake: the readout is done
+  assign read_finished  = rd_done;
+
+  assign clock_enable   = start_offered | queue_fresh | done_reported | event_pending
+                        | dispatch_ready | job_taken | check_start | check_taken
+                        | check_finished | read_start | read_taken | read_finished;
 
   // ---------------------------------------------------------------------------
   // Assertions

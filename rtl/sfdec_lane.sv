@@ -36,6 +36,37 @@ module sfdec_lane
 );
 
   // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+
+  logic unit_clk;
+  logic unit_enable;
+  logic in_reset;
+  logic syndrome_busy;
+  logic keyeq_busy;
+  logic chien_busy;
+  logic writeback_busy;
+
+  assign in_reset = ~rst_n;
+
+  // Every lane register is behind this gate. A lane's requests and the
+  // returned words all fall within a busy stage, so no term watches the port.
+  assign unit_enable = in_reset        // reset asserted
+                     | job_valid       // wake on a job offer
+                     | syndrome_busy   // busy in stage A
+                     | keyeq_busy      // busy in stage B
+                     | chien_busy      // busy in stage C
+                     | writeback_busy  // busy in stage D
+                     | done_valid;     // busy with the done report
+
+  sfdec_clkgate u_unit_clkgate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Stage clocks
   // ---------------------------------------------------------------------------
 
@@ -52,29 +83,29 @@ module sfdec_lane
   // starts with reset already low gives no reset edge, and a stopped clock
   // would then keep the start state of a stage past reset.
   sfdec_clkgate u_syndrome_clkgate (
-    .clk     (clk),
-    .enable  (syndrome_enable | ~rst_n),
+    .clk     (unit_clk),
+    .enable  (syndrome_enable | in_reset),
     .scan_en (scan_en),
     .gclk    (syndrome_clk)
   );
 
   sfdec_clkgate u_keyeq_clkgate (
-    .clk     (clk),
-    .enable  (keyeq_enable | ~rst_n),
+    .clk     (unit_clk),
+    .enable  (keyeq_enable | in_reset),
     .scan_en (scan_en),
     .gclk    (keyeq_clk)
   );
 
   sfdec_clkgate u_chien_clkgate (
-    .clk     (clk),
-    .enable  (chien_enable | ~rst_n),
+    .clk     (unit_clk),
+    .enable  (chien_enable | in_reset),
     .scan_en (scan_en),
     .gclk    (chien_clk)
   );
 
   sfdec_clkgate u_writeback_clkgate (
-    .clk     (clk),
-    .enable  (writeback_enable | ~rst_n),
+    .clk     (unit_clk),
+    .enable  (writeback_enable | in_reset),
     .scan_en (scan_en),
     .gclk    (writeback_clk)
   );
@@ -98,7 +129,7 @@ module sfdec_lane
   logic [WORD_BITS-1:0]  word_data;
 
   sfdec_lane_port u_port (
-    .clk             (clk),
+    .clk             (unit_clk),
     .rst_n           (rst_n),
     .read_want       (read_want),
     .read_addr       (read_addr),
@@ -141,6 +172,7 @@ module sfdec_lane
     .clk           (syndrome_clk),
     .rst_n         (rst_n),
     .clock_enable  (syndrome_enable),
+    .busy          (syndrome_busy),
     .job_valid     (job_valid),
     .job_ready     (job_ready),
     .job_subch     (job_subch),
@@ -188,6 +220,7 @@ module sfdec_lane
     .clk              (keyeq_clk),
     .rst_n            (rst_n),
     .clock_enable     (keyeq_enable),
+    .busy             (keyeq_busy),
     .load             (syndrome_move),
     .ready            (keyeq_ready),
     .syndrome_in      (syndrome),
@@ -233,6 +266,7 @@ module sfdec_lane
     .clk              (chien_clk),
     .rst_n            (rst_n),
     .clock_enable     (chien_enable),
+    .busy             (chien_busy),
     .load             (keyeq_move),
     .ready            (chien_ready),
     .locator_in       (keyeq_locator),
@@ -269,6 +303,7 @@ module sfdec_lane
     .clk                (writeback_clk),
     .rst_n              (rst_n),
     .clock_enable       (writeback_enable),
+    .busy               (writeback_busy),
     .load               (chien_move),
     .ready              (writeback_ready),
     .fix_addr_in        (chien_fix_addr),
@@ -293,5 +328,19 @@ module sfdec_lane
     .done_corrected     (done_corrected),
     .done_uncorrectable (done_uncorrectable)
   );
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // The checks are off during reset. This use of rst_n is no synchronous
+  // reset, so the lint warning on it is waived.
+  /* verilator lint_off SYNCASYNCNET */
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ~unit_enable |-> ~req_grant & ~rsp_valid)
+    else $error("grant or returned word while the lane clock is stopped");
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

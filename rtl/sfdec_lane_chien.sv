@@ -8,6 +8,7 @@ module sfdec_lane_chien
   input  logic                        clk,
   input  logic                        rst_n,
   output logic                        clock_enable,
+  output logic                        busy,
 
   // From the key equation stage
   input  logic                        load,
@@ -58,6 +59,7 @@ module sfdec_lane_chien
 
   assign searching    = (state == SEARCH);
   assign full         = (state == FULL);
+  assign busy         = (state != IDLE);
   assign ready        = (state == IDLE) | (full & take);
   assign clock_enable = load | searching | (state == DRAIN) | (full & take);
 

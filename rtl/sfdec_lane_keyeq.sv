@@ -8,6 +8,7 @@ module sfdec_lane_keyeq
   input  logic                  clk,
   input  logic                  rst_n,
   output logic                  clock_enable,
+  output logic                  busy,
 
   // From the syndrome stage
   input  logic                  load,
@@ -50,6 +51,7 @@ module sfdec_lane_keyeq
 
   assign ready        = (state == IDLE);
   assign full         = (state == FULL);
+  assign busy         = (state != IDLE);
   assign clock_enable = load | (state == SOLVE) | (state == PREPARE) | (state == EVALUATE) | (full & take);
 
   // ---------------------------------------------------------------------------

@@ -8,6 +8,7 @@ module sfdec_lane_syndrome
   input  logic                  clk,
   input  logic                  rst_n,
   output logic                  clock_enable,
+  output logic                  busy,
 
   // Job
   input  logic                  job_valid,
@@ -65,6 +66,7 @@ module sfdec_lane_syndrome
 
   assign job_ready    = (state == IDLE);
   assign full         = (state == FULL);
+  assign busy         = (state != IDLE);
   assign clock_enable = (state == SETUP) | (state == READ) | (job_ready & job_valid) | (full & take);
 
   // ---------------------------------------------------------------------------

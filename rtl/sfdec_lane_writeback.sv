@@ -8,6 +8,7 @@ module sfdec_lane_writeback
   input  logic                        clk,
   input  logic                        rst_n,
   output logic                        clock_enable,
+  output logic                        busy,
 
   // From the Chien stage
   input  logic                        load,
@@ -49,6 +50,7 @@ module sfdec_lane_writeback
   state_t state;
 
   assign ready        = (state == IDLE);
+  assign busy         = (state != IDLE);
   assign clock_enable = load | ~ready | done_valid;
 
   // ---------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module sfdec_reader
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Superframe to send
   input  logic                 rd_start_valid,
@@ -52,6 +53,40 @@ module sfdec_reader
   state_t state;
 
   // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+
+  logic unit_clk;
+  logic unit_enable;
+  logic reset_active;
+  logic superframe_busy;
+  logic done_pending;
+  logic start_offered;
+
+  // reset
+  assign reset_active    = ~rst_n;
+
+  // busy: a superframe in setup or readout
+  assign superframe_busy = (state != IDLE);
+
+  // busy: the done strobe still high
+  assign done_pending    = rd_done;
+
+  // wake: the scheduler offers a superframe
+  assign start_offered   = rd_start_valid;
+
+  assign unit_enable     = reset_active | superframe_busy | done_pending | start_offered;
+
+  // A beat waiting on m_axis_tready only occurs in RUN, so the gate stays
+  // open for it without a path from the port into the enable.
+  sfdec_clkgate u_unit_clkgate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Superframe parameters
   // ---------------------------------------------------------------------------
 
@@ -64,7 +99,7 @@ module sfdec_reader
   assign rd_start_ready = (state == IDLE);
   assign take_start     = rd_start_valid & rd_start_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       base       <= '0;
       size       <= 5'd0;
@@ -123,7 +158,7 @@ module sfdec_reader
   assign issue = (state == RUN) & ~issue_done & (credit != 4'd0) & (tag_count != 3'd4)
                & (~req_valid | req_grant);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_addr <= '0;
       slot       <= 3'd0;
@@ -166,7 +201,7 @@ module sfdec_reader
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       credit <= 4'd0;
     end else if (state == SETUP) begin
@@ -184,7 +219,7 @@ module sfdec_reader
   assign req_lane  = 2'd0;
   assign req_wdata = 9'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
       req_addr  <= '0;
@@ -204,7 +239,7 @@ module sfdec_reader
 
   assign tag_head = tags[tag_read];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tags      <= '0;
       tag_write <= 2'd0;
@@ -230,7 +265,7 @@ module sfdec_reader
   logic       byte_final;
   logic [7:0] byte_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_valid <= 1'b0;
       byte_final <= 1'b0;
@@ -279,7 +314,7 @@ module sfdec_reader
 
   // The credit keeps a byte from arriving while a full beat waits, so the
   // byte path never looks at tready.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_data  <= 32'd0;
       pack_count <= 2'd0;
@@ -289,7 +324,7 @@ module sfdec_reader
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_full <= 1'b0;
       pack_last <= 1'b0;
@@ -309,7 +344,7 @@ module sfdec_reader
   // Stream output registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tdata  <= 32'd0;
@@ -335,7 +370,7 @@ module sfdec_reader
 
   assign sent_last = beat_taken & m_axis_tlast;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state   <= IDLE;
       rd_done <= 1'b0;
@@ -358,5 +393,19 @@ module sfdec_reader
       endcase
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // The checks are off during reset. This use of rst_n is no synchronous
+  // reset, so the lint warning on it is waived.
+  /* verilator lint_off SYNCASYNCNET */
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    m_axis_tvalid | pack_full | byte_valid | req_valid | (tag_count != 3'd0) |-> state == RUN)
+    else $error("stream or read work outside a readout");
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

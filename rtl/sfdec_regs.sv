@@ -5,10 +5,12 @@
 module sfdec_regs
   import sfdec_pkg::*;
 (
+  // Clock gates of both sides
+  input  logic                                scan_en,
+
   // Ring side
   input  logic                                ring_clk,
   input  logic                                ring_rst_n,
-  input  logic                                scan_en,
   input  logic                                reg_write,
   input  logic [7:0]                          reg_addr,
   input  logic [31:0]                         reg_wdata,
@@ -78,6 +80,7 @@ module sfdec_regs
   ) u_core_side (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .apply_req        (apply_req),
     .apply_bundle     (apply_bundle),
     .apply_ack        (apply_ack),

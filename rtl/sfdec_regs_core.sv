@@ -10,6 +10,7 @@ module sfdec_regs_core
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // Apply crossing
   input  logic                                apply_req,
@@ -54,20 +55,26 @@ module sfdec_regs_core
   logic                  decide;
   logic                  decided;
 
-  // Synthesis gates the load enables on this clock, so the handshake blocks
-  // here take no clock gate of their own
+  logic                  unit_clk;
+  logic                  apply_active;
+
+  // The handshake blocks keep their synchronizers on clk and run the rest on
+  // the unit clock. Each reports the cycles in which its registers load.
   sfdec_handshake_receiver #(
-    .WIDTH (APPLY_BITS)
+    .WIDTH      (APPLY_BITS),
+    .UNIT_CLOCK (1'b1)
   ) u_apply_rx (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (1'b0),
-    .req     (apply_req),
-    .bundle  (apply_bundle),
-    .ack     (apply_ack),
-    .data    (apply_data),
-    .commit  (apply_commit),
-    .done    (decided)
+    .clk      (clk),
+    .unit_clk (unit_clk),
+    .rst_n    (rst_n),
+    .scan_en  (1'b0),
+    .req      (apply_req),
+    .bundle   (apply_bundle),
+    .ack      (apply_ack),
+    .data     (apply_data),
+    .commit   (apply_commit),
+    .done     (decided),
+    .active   (apply_active)
   );
 
   logic [SUBCHANNELS-1:0]               new_enable;
@@ -97,7 +104,7 @@ module sfdec_regs_core
   logic [SUBCHANNELS-1:0] release_deferred;
 
   sfdec_regs_check u_check (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .start         (apply_commit),
     .restart       (|release_deferred),
@@ -145,7 +152,7 @@ module sfdec_regs_core
 
   // Result is {accepted, reason}. The acknowledge follows one cycle later, so
   // the result is already stable when the ring sees it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_result <= '0;
     end else if (decide) begin
@@ -153,7 +160,7 @@ module sfdec_regs_core
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       decided <= 1'b0;
     end else begin
@@ -175,7 +182,7 @@ module sfdec_regs_core
   assign defer_new        = {SUBCHANNELS{accept}} & changed & sf_owned;
   assign release_deferred = {SUBCHANNELS{~accept}} & deferred & ~sf_owned;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable  <= '0;
       cfg_size    <= '0;
@@ -199,7 +206,7 @@ module sfdec_regs_core
 
   // A later accepted apply replaces a deferred value, or cancels it when the
   // subchannel is to stay as applied.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       deferred      <= '0;
       target_enable <= '0;
@@ -223,7 +230,7 @@ module sfdec_regs_core
 
   logic configured;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_misses <= '0;
       configured <= 1'b0;
@@ -242,7 +249,7 @@ module sfdec_regs_core
   logic [15:0] count_uncorrectable;
   logic [15:0] count_superframes;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_dropped       <= '0;
       count_corrected     <= '0;
@@ -271,24 +278,61 @@ module sfdec_regs_core
                      configured,
                      lock};
 
+  logic status_active;
+
   // The status transfer returns no data, so the acknowledge capture is unused
   /* verilator lint_off PINCONNECTEMPTY */
   sfdec_handshake_sender #(
-    .WIDTH (STATUS_BITS)
+    .WIDTH      (STATUS_BITS),
+    .UNIT_CLOCK (1'b1)
   ) u_status_tx (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (1'b0),
-    .send    (1'b1),
-    .data    (snapshot),
-    .busy    (),
-    .capture (),
-    .done    (),
-    .req     (status_req),
-    .bundle  (status_bundle),
-    .ack     (status_ack)
+    .clk      (clk),
+    .unit_clk (unit_clk),
+    .rst_n    (rst_n),
+    .scan_en  (1'b0),
+    .send     (1'b1),
+    .data     (snapshot),
+    .busy     (),
+    .capture  (),
+    .done     (),
+    .active   (status_active),
+    .req      (status_req),
+    .bundle   (status_bundle),
+    .ack      (status_ack)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------------------
+  // Unit clock gate
+  // ---------------------------------------------------------------------------
+
+  // Every register of the unit loads only in a cycle in which one of the
+  // terms below is on. The apply receiver holds from its commit until the
+  // decision is done, which spans the check, the result and the switch.
+  // The snapshot samples lock only at its load, so lock needs no term.
+  logic release_due;
+  logic restart_due;
+  logic unit_enable;
+
+  assign release_due = |(deferred & ~sf_owned);
+  assign restart_due = |cfg_restart;
+
+  assign unit_enable = ~rst_n                // reset
+                     | apply_active          // apply transfer and decision
+                     | status_active         // status transfer step
+                     | release_due           // deferred change free to switch
+                     | restart_due           // restart strobe to end
+                     | ev_dropped            // dropped byte
+                     | (|ev_corrected)       // corrected codewords
+                     | (|ev_uncorrectable)   // uncorrectable codewords
+                     | ev_superframe;        // superframe sent
+
+  sfdec_clkgate u_unit_clkgate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Handshake rules

@@ -130,7 +130,8 @@ module sfdec_regs_ring
     .done    (apply_done),
     .req     (apply_req),
     .bundle  (apply_bundle),
-    .ack     (apply_ack)
+    .ack     (apply_ack),
+    .active  ()
   );
 
   // Result registers clock only as the acknowledge is taken and committed
@@ -184,7 +185,8 @@ module sfdec_regs_ring
     .ack     (status_ack),
     .data    (status_data),
     .commit  (status_commit),
-    .done    (1'b1)
+    .done    (1'b1),
+    .active  ()
   );
 
   // Snapshot clocked at its commit

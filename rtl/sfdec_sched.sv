@@ -9,6 +9,7 @@ module sfdec_sched
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // Configuration
   input  logic [SUBCHANNELS-1:0][4:0]            cfg_size,
@@ -84,13 +85,35 @@ module sfdec_sched
 );
 
   // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+
+  logic unit_clk;
+  logic unit_enable;
+  logic reset_active;
+  logic hub_enable;
+  logic jobs_enable;
+
+  // reset
+  assign reset_active = ~rst_n;
+
+  assign unit_enable  = reset_active | hub_enable | jobs_enable;
+
+  sfdec_clkgate u_unit_clkgate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Hub and return crossbar
   // ---------------------------------------------------------------------------
 
   sfdec_hub #(
     .REQUESTERS (LANES + 3)
   ) u_hub (
-    .clk            (clk),
+    .clk            (unit_clk),
     .rst_n          (rst_n),
     .req_valid      (req_valid),
     .req_write      (req_write),
@@ -108,7 +131,8 @@ module sfdec_sched
     .bank_cmd_owner (bank_cmd_owner),
     .bank_rd_valid  (bank_rd_valid),
     .bank_rd_owner  (bank_rd_owner),
-    .bank_rd_data   (bank_rd_data)
+    .bank_rd_data   (bank_rd_data),
+    .clock_enable   (hub_enable)
   );
 
   // ---------------------------------------------------------------------------
@@ -118,7 +142,7 @@ module sfdec_sched
   sfdec_jobs #(
     .LANES (LANES)
   ) u_jobs (
-    .clk                (clk),
+    .clk                (unit_clk),
     .rst_n              (rst_n),
     .cfg_size           (cfg_size),
     .cfg_base           (cfg_base),
@@ -155,7 +179,8 @@ module sfdec_sched
     .own_slot           (own_slot),
     .sf_owned           (sf_owned),
     .ev_corrected       (ev_corrected),
-    .ev_uncorrectable   (ev_uncorrectable)
+    .ev_uncorrectable   (ev_uncorrectable),
+    .clock_enable       (jobs_enable)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module sfdec_search
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // Applied configuration
   input  logic [SUBCHANNELS-1:0]                cfg_enable,
@@ -57,13 +58,69 @@ module sfdec_search
 
   localparam logic [3:0] HEADER_BYTES = 4'd11;
 
-  state_t state;
+  state_t                 state;
+  logic [SUBCHANNELS-1:0] pending;
+
+  // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+
+  logic unit_clk;
+  logic unit_enable;
+  logic in_reset;
+  logic wake_frame_done;
+  logic wake_check;
+  logic wake_restart;
+  logic busy_sequence;
+  logic busy_pending;
+  logic busy_start;
+  logic busy_check_done;
+
+  // Reset asserted. The gate stays open in reset, because a simulation
+  // that starts in reset sees no reset edge to clear the registers.
+  assign in_reset        = ~rst_n;
+
+  // Frame event from the writer
+  assign wake_frame_done = frame_done_valid;
+
+  // Header check request
+  assign wake_check      = chk_valid;
+
+  // Subchannel restart
+  assign wake_restart    = |cfg_restart;
+
+  // Test in progress
+  assign busy_sequence   = state != IDLE;
+
+  // Frame events waiting
+  assign busy_pending    = |pending;
+
+  // Superframe start strobe
+  assign busy_start      = sf_start_valid;
+
+  // Check result strobe
+  assign busy_check_done = chk_done;
+
+  assign unit_enable = in_reset
+                     | wake_frame_done
+                     | wake_check
+                     | wake_restart
+                     | busy_sequence
+                     | busy_pending
+                     | busy_start
+                     | busy_check_done;
+
+  sfdec_clkgate u_unit_clkgate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Frame events
   // ---------------------------------------------------------------------------
 
-  logic [SUBCHANNELS-1:0]      pending;
   logic [SUBCHANNELS-1:0][2:0] pending_slot;
   logic [SUBCHANNELS-1:0][2:0] frame_count;
   logic [SUBCHANNELS-1:0][3:0] misses;
@@ -129,7 +186,7 @@ module sfdec_search
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       test_check  <= 1'b0;
       test_cancel <= 1'b0;
@@ -180,7 +237,7 @@ module sfdec_search
   assign column_inc = column + 5'd1;
 
   // Byte m sits at row m / size, column m mod size
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_count <= 4'd0;
       column      <= 5'd0;
@@ -211,7 +268,7 @@ module sfdec_search
   assign req_lane  = 2'd0;
   assign req_wdata = 9'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
       req_addr  <= '0;
@@ -224,7 +281,7 @@ module sfdec_search
   end
 
   // Lane of every read in flight, in issue order
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_count <= 3'd0;
       tag_lane  <= '0;
@@ -249,7 +306,7 @@ module sfdec_search
   logic       byte_valid;
   logic [8:0] byte_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_valid <= 1'b0;
       byte_data  <= 9'd0;
@@ -280,7 +337,7 @@ module sfdec_search
     .crc_next (crc_next)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_count <= 4'd0;
       header     <= 16'd0;
@@ -316,7 +373,7 @@ module sfdec_search
   // Sequence
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
@@ -341,7 +398,7 @@ module sfdec_search
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       chk_done <= 1'b0;
       chk_pass <= 1'b0;
@@ -365,7 +422,7 @@ module sfdec_search
   assign miss_next   = {1'b0, misses[test_subch]} + 5'd1;
   assign result_live = (state == RESULT) & ~test_cancel & ~cfg_restart[test_subch];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending      <= '0;
       pending_slot <= '0;
@@ -415,7 +472,7 @@ module sfdec_search
   end
 
   // First slot is four frames back from the frame just completed
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sf_start_valid <= 1'b0;
       sf_start_subch <= 3'd0;

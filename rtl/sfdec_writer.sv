@@ -7,6 +7,7 @@ module sfdec_writer
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // Viterbi link
   input  logic                                  vit_valid,
@@ -92,10 +93,58 @@ module sfdec_writer
   end
 
   // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+
+  // The input register above stays on clk, because it samples the link in
+  // every cycle. Every other register of the writer runs on unit_clk.
+  logic       unit_clk;
+  logic       unit_enable;
+  logic       in_reset;
+  logic       wake_byte;
+  logic       wake_restart;
+  logic       busy_state;
+  logic       busy_frame_done;
+  logic       busy_dropped;
+  state_t     state;
+
+  // Reset asserted. The gate stays open in reset, because a simulation
+  // that starts in reset sees no reset edge to clear the registers.
+  assign in_reset        = ~rst_n;
+
+  // Byte captured from the link
+  assign wake_byte       = in_valid;
+
+  // Subchannel restart
+  assign wake_restart    = |cfg_restart;
+
+  // Padding or write in flight
+  assign busy_state      = state != IDLE;
+
+  // Frame event not yet taken
+  assign busy_frame_done = frame_done_valid;
+
+  // Dropped byte strobe
+  assign busy_dropped    = ev_dropped;
+
+  assign unit_enable = in_reset
+                     | wake_byte
+                     | wake_restart
+                     | busy_state
+                     | busy_frame_done
+                     | busy_dropped;
+
+  sfdec_clkgate u_unit_clkgate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Subchannel state
   // ---------------------------------------------------------------------------
 
-  state_t     state;
   logic       padding;
   logic [2:0] held_subch;
 
@@ -246,7 +295,7 @@ module sfdec_writer
   // A write for a subchannel restarted meanwhile moves nothing on
   assign step = (state == WRITE) & req_grant & current_started & ~current_restart;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state   <= IDLE;
       padding <= 1'b0;
@@ -278,7 +327,7 @@ module sfdec_writer
   end
 
   // Subchannel flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       started      <= '0;
       complete     <= '0;
@@ -318,7 +367,7 @@ module sfdec_writer
 
   assign load = init_now | step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       column_addr <= '0;
       column      <= '0;
@@ -344,7 +393,7 @@ module sfdec_writer
 
   assign req_write = 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
     end else if (issue) begin
@@ -355,7 +404,7 @@ module sfdec_writer
   end
 
   // Padding is an erased zero byte
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_addr   <= '0;
       req_lane   <= 2'd0;
@@ -373,7 +422,7 @@ module sfdec_writer
   // Events
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_done_valid <= 1'b0;
       ev_dropped       <= 1'b0;
@@ -383,7 +432,7 @@ module sfdec_writer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_done_subch <= 3'd0;
       frame_done_slot  <= 3'd0;
