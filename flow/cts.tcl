@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/clock_latency.tcl
 source $flow_dir/clock_split.tcl
+source $flow_dir/clock_top.tcl
 load_design 6_place
 load_timing
 
@@ -24,13 +25,38 @@ set leaf_gates [small_clock_gates $cts_leaf_gate_sinks $cts_leaf_gate_span]
 if {[llength $tool_args(cts_leaves)]} { {*}$tool_args(cts_leaves) $leaf_gates }
 puts "cts: [llength $leaf_gates] clock gates are leaves of the tree"
 
-# The trees of clk and ring_clk run through the test clock mux and every
-# clock gate. The kit has no clock buffers and a fanout limit of 8 on every
-# cell, which holds the leaf clusters to eight sinks.
+# The top of clk's tree is the flow's: a root buffer by the pin, a centre
+# buffer and branch buffers, each at the mean of its loads, to every unit
+# gate, the test clock mux and one buffer for the registers and gates that
+# no unit gate clocks. The builder leaves these nets as they are, and builds
+# the tree below each unit gate and below that buffer, through the gates
+# there, and the whole tree of ring_clk.
+set top_nets [build_clock_top clk]
+detailed_placement
+if {[llength $tool_args(cts_skip)]} { {*}$tool_args(cts_skip) [concat clk $top_nets] }
+foreach branch $clock_top_report {
+  lassign $branch name point loads
+  puts [format "cts: %s at (%.1f, %.1f) um drives %s" $name {*}$point [join $loads ", "]]
+}
+
+# The kit has no clock buffers and a fanout limit of 8 on every cell, which
+# holds the leaf clusters to eight sinks.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -apply_ndr none {*}$tool_args(cts)
+detailed_placement
+release_clock_top
+
+# The units' trees differ in depth, from a bank's few registers to a lane's
+# thousands behind the stage gates. Every unit comes to the latest unit's
+# mean register arrival by padding buffers behind its gate, which run only
+# while the unit is clocked.
+set balance [balance_clock_units $clock_pad_buffer $clock_balance_rounds]
+foreach entry $balance {
+  lassign $entry name before after pads
+  puts [format "cts: %s registers at %.3f ns, %.3f ns with %d padding buffers" $name $before $after $pads]
+}
 detailed_placement
 
 # The builder runs the root from the clock port to the first branch point
@@ -159,6 +185,17 @@ while {$slew_rounds < 3} {
 
 set report_dir build/pnr/reports
 file mkdir $report_dir
+set handle [open $report_dir/7_cts_clock_top.rpt w]
+puts $handle "Branch buffers of the top of clk's tree, placed at the mean of their loads"
+foreach branch $clock_top_report {
+  lassign $branch name point loads
+  puts $handle [format "%-22s %8.1f %8.1f  %s" $name {*}$point [join $loads " "]]
+}
+puts $handle ""
+puts $handle "Mean register arrival behind each unit gate, func, slow corner, ns"
+puts $handle [format "%-44s %8s %8s %5s" cell before after pads]
+foreach entry $balance { puts $handle [format "%-44s %8.3f %8.3f %5d" {*}$entry] }
+close $handle
 report_port_references $report_dir/7_cts_port_references.rpt
 report_worst_slack -max -digits 3 >  $report_dir/7_cts_before_repair.rpt
 report_worst_slack -min -digits 3 >> $report_dir/7_cts_before_repair.rpt

@@ -32,9 +32,10 @@ STAGE_INPUT_3_scan       := $(PNR_DIR)/2_grid.odb
 STAGE_INPUT_4_global     := $(PNR_DIR)/3_scan.odb constraints/func.sdc constraints/shift.sdc
 STAGE_INPUT_5_stitch     := $(PNR_DIR)/4_global.odb
 STAGE_INPUT_6_place      := $(PNR_DIR)/5_stitch.odb constraints/func.sdc constraints/shift.sdc \
-                            flow/clock_latency.tcl flow/tech/clock_latency.csv flow/spares.tcl
+                            flow/clock_latency.tcl flow/tech/clock_latency.csv flow/spares.tcl \
+                            flow/clock_split.tcl flow/clock_top.tcl
 STAGE_INPUT_7_cts        := $(PNR_DIR)/6_place.odb constraints/func.sdc constraints/shift.sdc \
-                            flow/clock_latency.tcl flow/clock_split.tcl
+                            flow/clock_latency.tcl flow/clock_split.tcl flow/clock_top.tcl
 STAGE_INPUT_8_groute     := $(PNR_DIR)/7_cts.odb constraints/func.sdc constraints/shift.sdc
 STAGE_INPUT_9_route      := $(PNR_DIR)/8_groute.odb constraints/func.sdc constraints/shift.sdc
 STAGE_INPUT_9_eco        := $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.def constraints/func.sdc constraints/shift.sdc \

@@ -53,14 +53,19 @@ if {[info exists ::env(IMAGE_AROUND)]} {
   }
   save_image -area [list $x0 $y0 $x1 $y1] -width 800 $png_file
 } elseif {[info exists ::env(IMAGE_CLOCK)]} {
-  # The clock trees alone, the nets under a routing rule highlighted
+  # The clock trees alone: the flow's top of clk's tree, from the pin to the
+  # unit gates, over the other nets under the trunk's routing rule
   gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/StdCells/*" visible false
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-      select -type Net -name [$net getName] -highlight 1
+    if {[$net getSigType] ne "CLOCK"} continue
+    set name [$net getName]
+    if {$name eq "clk" || [string match clknet_top_* $name] || [string match clknet_root_* $name]} {
+      select -type Net -name $name -highlight 1
+    } elseif {[$net getNonDefaultRule] ne "NULL"} {
+      select -type Net -name $name -highlight 3
     }
   }
   set die [[ord::get_db_block] getDieArea]

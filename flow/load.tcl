@@ -10,7 +10,7 @@ source $flow_dir/endpoint_slacks.tcl
 
 # Options that only the team's router takes come from a hook kept with the
 # tools, so that these scripts hold OpenROAD's commands alone.
-array set tool_args {design_repair {} cts {} cts_leaves {} route {} estimate {} stage_setup {}
+array set tool_args {design_repair {} cts {} cts_leaves {} cts_skip {} route {} estimate {} stage_setup {}
                      stage_hold {} eco_hold {} signoff_timing {} metal_route {}}
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
 

@@ -4,6 +4,8 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/clock_latency.tcl
+source $flow_dir/clock_split.tcl
+source $flow_dir/clock_top.tcl
 source $flow_dir/spares.tcl
 source $flow_dir/revision.tcl
 load_design 5_stitch
@@ -56,6 +58,10 @@ detailed_placement
 # starts far from the registers that it clocks. A gate whose registers' median
 # point lies farther than gate_move_distance goes there.
 set gate_moves [move_clock_gates $gate_move_distance]
+
+# A unit gate goes to the median point of all the registers behind it,
+# through its leaf gates, where the tree below it starts
+set unit_moves [move_unit_gates]
 detailed_placement
 
 # Electrical repair again after the last move, so that the data transition
@@ -92,6 +98,9 @@ set handle [open $report_dir/6_place_clock_gates.rpt w]
 puts $handle "clock latency table: $latency_pins clock pins set"
 puts $handle [format "%-44s %8s %8s %10s" gate registers distance moved]
 foreach move $gate_moves { puts $handle [format "%-44s %8d %8.1f %10s" {*}$move] }
+puts $handle ""
+puts $handle [format "%-44s %8s %8s" unit_gate registers moved_um]
+foreach move $unit_moves { puts $handle [format "%-44s %8d %8.1f" {*}$move] }
 close $handle
 set handle [open $report_dir/6_place_revision.rpt w]
 puts $handle [format "%-4s %-40s %-5s %9s %9s" bit read_path_cell pin x_um y_um]

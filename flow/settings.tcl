@@ -70,6 +70,15 @@ set cts_root_segment     800.0    ;# um, longest root net between repeaters
 set cts_root_repeater    sg13g2_buf_8  ;# half a buf_16's power on the ungated root
 set cts_bank_levels      3        ;# tree levels that the banks' clock gates move up at most
 set clock_fanout_limit   8        ;# the kit's max_fanout on every cell
+set unit_gate_pattern    *u_unit_clkgate.u_cell  ;# the RTL's unit clock gates
+set clock_top_branch_loads 6      ;# unit gates and other loads on one branch buffer
+set clock_top_branch_span 700.0   ;# um, half perimeter of a branch net's loads
+set clock_top_branch_buffer sg13g2_buf_8
+set clock_top_centre_buffer sg13g2_buf_16
+set clock_top_free_buffer sg13g2_buf_8
+set clock_pad_buffer     sg13g2_buf_2  ;# padding behind a unit gate
+set clock_balance_rounds 5
+set clock_balance_first 0.08     ;# ns early that earns a unit its first padding stage
 set cts_slew_aim_trunk   0.177    ;# ns at the slow corner: the limit less 28 ps, the trunk's routed excess
 set cts_slew_aim_leaf    0.193    ;# ns at the slow corner: the limit less 12 ps, the leaves' routed excess
 set clock_rule           clock_trunk

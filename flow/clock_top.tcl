@@ -1,0 +1,417 @@
+# =============================================================================
+# clock_top.tcl : designed top of the core clock tree and unit balance
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Queries
+# -----------------------------------------------------------------------------
+
+# The unit clock gates of the RTL, found by their instance name
+proc unit_clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::clock_gate_cells [[$inst getMaster] getName]] < 0} continue
+    if {[string match $::unit_gate_pattern [string map {\\ {}} [$inst getName]]]} { lappend gates $inst }
+  }
+  if {![llength $gates]} { error "no unit clock gate matches $::unit_gate_pattern" }
+  return $gates
+}
+
+proc is_clock_gate {inst} {
+  expr {[lsearch -exact $::clock_gate_cells [[$inst getMaster] getName]] >= 0}
+}
+
+# Register and bank clock pins behind a net, through gates and buffers
+proc clock_cone_pins {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || ([$master isSequential] && ![is_clock_gate $inst])} {
+      lappend found $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[clock_cone_pins [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+# Centre of a pin's shapes, in microns
+proc pin_location {iterm} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# Median point of a list of pins, in microns
+proc median_point {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [median $xs] [median $ys]
+}
+
+proc place_at {inst point} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $point x y
+  $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
+  $inst setPlacementStatus PLACED
+}
+
+# -----------------------------------------------------------------------------
+# Unit gates beside their registers
+# -----------------------------------------------------------------------------
+
+# A unit gate goes to the median point of every register and bank clock pin
+# behind it, through its leaf gates. Returns {gate pins distance} for each.
+proc move_unit_gates {} {
+  set moves {}
+  foreach gate [unit_clock_gates] {
+    set pins [clock_cone_pins [[$gate findITerm GCLK] getNet]]
+    if {![llength $pins]} { error "unit gate [$gate getName] clocks nothing" }
+    set point [median_point $pins]
+    lassign [pin_location [$gate findITerm CLK]] x0 y0
+    lassign $point x y
+    place_at $gate $point
+    lappend moves [list [string map {\\ {}} [$gate getName]] [llength $pins] [expr {abs($x - $x0) + abs($y - $y0)}]]
+  }
+  return $moves
+}
+
+# -----------------------------------------------------------------------------
+# Top of the tree
+# -----------------------------------------------------------------------------
+
+# A clock cell on its own new net, placed at the given point
+proc top_buffer {master name point} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  place_at $inst $point
+  return $inst
+}
+
+proc move_pins {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Groups of at most the given size from a list of {x y item}, by distance:
+# seeds spread from the point farthest from the mean, then ten rounds of
+# nearest centre, the farthest members of a full group moving to the next
+proc cluster_points {points count size} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set mean_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set mean_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set centres {}
+  set reference [list $mean_x $mean_y]
+  while {[llength $centres] < $count} {
+    set best ""
+    set best_distance -1
+    foreach point $points {
+      lassign $point x y
+      set distance 1e12
+      foreach centre [expr {[llength $centres] ? $centres : [list $reference]}] {
+        lassign $centre cx cy
+        set distance [expr {min($distance, abs($x - $cx) + abs($y - $cy))}]
+      }
+      if {$distance > $best_distance} {
+        set best [list $x $y]
+        set best_distance $distance
+      }
+    }
+    lappend centres $best
+  }
+
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [lrepeat $count {}]
+    set ranked {}
+    foreach point $points {
+      lassign $point x y
+      set choices {}
+      set index 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        lappend choices [list [expr {abs($x - $cx) + abs($y - $cy)}] $index]
+        incr index
+      }
+      lappend ranked [list [lsort -real -index 0 $choices] $point]
+    }
+
+    # Points with the strongest preference choose first
+    set ranked [lsort -real -decreasing -command {apply {{a b} {
+      set ga [expr {[lindex $a 0 1 0] - [lindex $a 0 0 0]}]
+      set gb [expr {[lindex $b 0 1 0] - [lindex $b 0 0 0]}]
+      expr {$ga < $gb ? -1 : ($ga > $gb ? 1 : 0)}
+    }}} $ranked]
+    foreach entry $ranked {
+      lassign $entry choices point
+      foreach choice $choices {
+        set index [lindex $choice 1]
+        if {[llength [lindex $groups $index]] < $size} {
+          lset groups $index [concat [lindex $groups $index] [list $point]]
+          break
+        }
+      }
+    }
+    set centres [lmap group $groups {
+      if {![llength $group]} { continue }
+      list [expr {[tcl::mathop::+ {*}[lmap p $group { lindex $p 0 }]] / double([llength $group])}] \
+           [expr {[tcl::mathop::+ {*}[lmap p $group { lindex $p 1 }]] / double([llength $group])}]
+    }]
+    set count [llength $centres]
+  }
+  return [lmap group $groups { if {![llength $group]} continue; set group }]
+}
+
+# The tree from the clock port to the unit gates, the free registers and
+# the other loads of the port. A root buffer stands by the pin, a centre
+# buffer at the mean of the branch buffers, and each branch buffer at the
+# mean of its group of loads. The free registers and trunk-level gates get a
+# buffer of their own at their median point, below which the tree builder
+# builds. Returns the nets that the builder leaves as they are.
+proc build_clock_top {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { error "clock top: $port is no port of the block" }
+  set port_net [$bterm getNet]
+  set gates [lmap gate [unit_clock_gates] { $gate getName }]
+
+  set unit_pins {}
+  set free_pins {}
+  set other_pins {}
+  foreach iterm [net_loads $port_net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[lsearch -exact $gates [$inst getName]] >= 0} {
+      lappend unit_pins $iterm
+    } elseif {[is_clock_gate $inst] || [$master isSequential] || [$master getType] eq "BLOCK"} {
+      lappend free_pins $iterm
+    } else {
+      lappend other_pins $iterm
+    }
+  }
+  if {[llength $unit_pins] != [llength $gates]} {
+    error "clock top: [llength $unit_pins] of [llength $gates] unit gates hang on $port"
+  }
+
+  # Free registers and trunk-level gates
+  set sinks [concat $unit_pins $other_pins]
+  if {[llength $free_pins]} {
+    set free [top_buffer $::clock_top_free_buffer clkbuf_top_free [median_point $free_pins]]
+    move_pins $free_pins [[$free findITerm X] getNet]
+    [$free findITerm A] connect $port_net
+    lappend sinks [$free findITerm A]
+  }
+
+  # Branch groups by place, each within the fanout and span limits
+  set points [lmap iterm $sinks { concat [pin_location $iterm] [list $iterm] }]
+  set count [expr {int(ceil([llength $points] / double($::clock_top_branch_loads)))}]
+  while {1} {
+    set groups [cluster_points $points $count $::clock_top_branch_loads]
+    set widest 0.0
+    foreach group $groups {
+      set xs [lmap p $group { lindex $p 0 }]
+      set ys [lmap p $group { lindex $p 1 }]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set widest [expr {max($widest, $span)}]
+    }
+    if {$widest <= $::clock_top_branch_span || $count >= $::clock_fanout_limit} break
+    incr count
+  }
+
+  set branches {}
+  set index 0
+  foreach group $groups {
+    set xs [lmap p $group { lindex $p 0 }]
+    set ys [lmap p $group { lindex $p 1 }]
+    set point [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+                    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+    set branch [top_buffer $::clock_top_branch_buffer clkbuf_top_branch_$index $point]
+    move_pins [lmap p $group { lindex $p 2 }] [[$branch findITerm X] getNet]
+    lappend branches $branch
+    incr index
+  }
+
+  # Centre and root
+  set xs [lmap b $branches { lindex [pin_location [$b findITerm A]] 0 }]
+  set ys [lmap b $branches { lindex [pin_location [$b findITerm A]] 1 }]
+  set centre_point [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+                         [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+  set centre [top_buffer $::clock_top_centre_buffer clkbuf_top_centre $centre_point]
+  foreach branch $branches { [$branch findITerm A] connect [[$centre findITerm X] getNet] }
+
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set root_point [list [expr {max([$box xMin], [$core xMin]) / double($dbu)}] \
+                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set root [top_buffer $::clock_root_buffer clkbuf_top_root $root_point]
+  [$root findITerm A] connect $port_net
+  [$centre findITerm A] connect [[$root findITerm X] getNet]
+
+  set top_cells [concat [list $root $centre] $branches]
+  foreach inst $top_cells { set_dont_touch [get_cells [$inst getName]] }
+  if {[info exists free]} { set_dont_touch [get_cells [$free getName]] }
+
+  set ::clock_top_report {}
+  foreach branch $branches {
+    set net [[$branch findITerm X] getNet]
+    lappend ::clock_top_report [list [$branch getName] [pin_location [$branch findITerm A]] \
+      [lmap iterm [net_loads $net] { string map {\\ {}} [[$iterm getInst] getName] }]]
+  }
+  return [lmap inst $top_cells { [[$inst findITerm X] getNet] getName }]
+}
+
+# The top's cells are sized by the tree stage's slew rounds, like the others
+proc release_clock_top {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_top_* [$inst getName]]} { unset_dont_touch [get_cells [$inst getName]] }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Balance of the units
+# -----------------------------------------------------------------------------
+
+# Mean clock arrival of the registers behind a cell's output, or of the
+# banks where it clocks no register, in ns, in the functional mode at the
+# slow corner
+proc cone_arrival {inst} {
+  set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+  set registers {}
+  set banks {}
+  foreach iterm [clock_cone_pins [$output getNet]] {
+    set latency [sink_latency [get_pins [string map {\\ {}} [$iterm getName]]]]
+    if {$latency eq ""} continue
+    if {[[$iterm getInst] isBlock]} { lappend banks $latency } else { lappend registers $latency }
+  }
+  if {[llength $registers]} { return [mean $registers] }
+  if {[llength $banks]} { return [mean $banks] }
+  error "clock top: no clock arrival behind [$inst getName]"
+
+}
+
+# One padding buffer between a cell's output and all of its loads
+proc pad_clock_output {inst cell count} {
+  set block [ord::get_db_block]
+  set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+  set net [$output getNet]
+  set base [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_pad_${count}_$base]
+  set pad_net [odb::dbNet_create $block clknet_pad_${count}_$base]
+  $pad_net setSigType CLOCK
+  move_pins [net_loads $net] $pad_net
+  [$pad findITerm A] connect $net
+  [$pad findITerm X] connect $pad_net
+  lassign [$inst getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  return $pad
+}
+
+# The last padding buffer behind a cell goes again
+proc unpad_clock_output {inst count} {
+  set block [ord::get_db_block]
+  set base [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+  set pad [$block findInst clkbuf_pad_${count}_$base]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  odb::dbInst_destroy $pad
+  move_pins [net_loads $output] $input
+  odb::dbNet_destroy $output
+}
+
+# Clock arrival at a pin, mean of early and late, func at the slow corner
+proc pin_arrival {name} {
+  set latency [sink_latency [get_pins $name]]
+  if {$latency eq ""} { error "clock top: no clock arrival at $name" }
+  return $latency
+}
+
+# Each unit's registers, and the free registers, come to the latest unit's
+# mean arrival within half a padding stage: padding buffers go behind the
+# unit's gate, where they run only while the unit is clocked. The first
+# round pads an early unit once, or twice where it lies far behind. The
+# first of two padding buffers drives only the second, as every further one
+# will, so its own delay is the stage that the later rounds fill up with;
+# a unit that passes the target by over half a stage loses its last
+# padding buffer again. Returns {name before after pads} for each cell.
+proc balance_clock_units {cell rounds} {
+  set cells [unit_clock_gates]
+  set free [[ord::get_db_block] findInst clkbuf_top_free]
+  if {$free ne "NULL"} { lappend cells $free }
+  set names [lmap inst $cells { $inst getName }]
+  set block [ord::get_db_block]
+
+  estimate_parasitics -placement
+  foreach name $names {
+    dict set before $name [cone_arrival [$block findInst $name]]
+    dict set pads $name 0
+  }
+  set current $before
+  set target [tcl::mathfunc::max {*}[dict values $before]]
+  set stage 0.0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      set deficit [expr {$target - [dict get $current $name]}]
+      if {$round == 0} {
+        set add [expr {$deficit > 2 * $::clock_balance_first ? 2 : ($deficit > $::clock_balance_first ? 1 : 0)}]
+      } else {
+        set add [expr {int(floor($deficit / $stage + 0.5))}]
+      }
+      for {set step 0} {$step < $add} {incr step} {
+        dict incr pads $name
+        pad_clock_output $inst $cell [dict get $pads $name]
+        incr changed
+      }
+      if {$add < 0 && [dict get $pads $name] > 0} {
+        unpad_clock_output $inst [dict get $pads $name]
+        dict incr pads $name -1
+        incr changed
+      }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    foreach name $names { dict set current $name [cone_arrival [$block findInst $name]] }
+
+    # The stage from the first of two padding buffers, input to output
+    if {$round == 0} {
+      set delays {}
+      foreach name $names {
+        if {[dict get $pads $name] < 2} continue
+        set base clkbuf_pad_1_[string map {\\ {} [ _ ] _ . _} $name]
+        lappend delays [expr {[pin_arrival $base/X] - [pin_arrival $base/A]}]
+      }
+      if {![llength $delays]} break
+      set stage [mean $delays]
+      puts [format "cts: a padding %s adds %.4f ns at the slow corner" $cell $stage]
+      if {$stage <= 0.0} { error "clock top: padding adds no delay" }
+    }
+  }
+  set result {}
+  foreach name $names {
+    lappend result [list [string map {\\ {}} $name] [dict get $before $name] [dict get $current $name] [dict get $pads $name]]
+  }
+  return $result
+}
