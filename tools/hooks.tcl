@@ -13,6 +13,9 @@ set tool_args(cts) [list -max_skew $cts_max_skew]
 # Small clock gates are leaves of the tree
 set tool_args(cts_leaves) {set_cts_config -leaf_gates}
 
+# The top of the tree, which the flow builds, stays as it is
+set tool_args(cts_skip) {set_cts_config -skip_nets}
+
 # Wall-time bound on the detailed route besides the iteration limit
 set tool_args(route) [list -droute_time_limit $route_time_limit]
 
