@@ -42,8 +42,10 @@ step early        make early
 # Metal change: the patch applies and the bench passes on the patched RTL with the change's ID byte
 step eco-bench    make eco-bench
 
-# Reset to known control outputs, and a flush of every scan chain
+# Reset to known control outputs, unit gates closed at rest, and a flush of
+# every scan chain
 step reset-x      make measure-reset-x-rtl
+step unit-gates   make measure-unit-gates
 step scan-shift   python3 scripts/scan_shift.py --netlist build/pnr/5_stitch.v
 
 echo

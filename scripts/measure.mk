@@ -15,6 +15,7 @@ PYTHON_KLAYOUT  ?= $(or $(PYTHON_EXE),python3)
 MEASURE_TARGETS := measure-rc measure-margins measure-hold-margins measure-session-spread measure-clock-slew \
                    measure-topmetal2 measure-decap measure-scan-shift measure-reset-x
 MEASURE_TARGETS += measure-spares measure-power measure-clock-branches measure-tree-estimate measure-delay-agreement
+MEASURE_TARGETS += measure-unit-gates
 
 .PHONY: measure $(MEASURE_TARGETS) measure-rc-calibrate measure-antenna-strict measure-flop-energy power-sources \
         clock-slew-ratio

@@ -259,6 +259,115 @@ module tb_power;
     end
   end
 
+`ifdef UNIT_GATE_COUNT
+  // ===========================================================================
+  // Unit gate edges
+  // ===========================================================================
+
+  // These references need the RTL's hierarchy, so the netlist runs leave
+  // UNIT_GATE_COUNT undefined.
+  localparam int UNIT_LANES = 2;
+  localparam int UNIT_BANKS = 8;
+
+  localparam int UNIT_WRITER    = 0;
+  localparam int UNIT_SEARCH    = 1;
+  localparam int UNIT_SCHED     = 2;
+  localparam int UNIT_LANE      = 3;
+  localparam int UNIT_READER    = UNIT_LANE + UNIT_LANES;
+  localparam int UNIT_BANK      = UNIT_READER + 1;
+  localparam int UNIT_CORE_SIDE = UNIT_BANK + UNIT_BANKS;
+  localparam int UNITS          = UNIT_CORE_SIDE + 1;
+
+  int unit_edges [UNITS];
+  int window_clk_edges;
+
+  initial
+    if ($bits(dut.job_valid) != UNIT_LANES || $bits(dut.bank_cmd_valid) != UNIT_BANKS)
+      fail($sformatf("the design has %0d lanes and %0d banks, the edge count %0d and %0d",
+                     $bits(dut.job_valid), $bits(dut.bank_cmd_valid), UNIT_LANES, UNIT_BANKS));
+
+  always @(posedge clk)
+    if (in_window($realtime))
+      window_clk_edges++;
+
+  always @(posedge dut.u_writer.unit_clk)
+    if (in_window($realtime))
+      unit_edges[UNIT_WRITER]++;
+
+  always @(posedge dut.u_search.unit_clk)
+    if (in_window($realtime))
+      unit_edges[UNIT_SEARCH]++;
+
+  always @(posedge dut.u_sched.unit_clk)
+    if (in_window($realtime))
+      unit_edges[UNIT_SCHED]++;
+
+  for (genvar i = 0; i < UNIT_LANES; i++) begin : g_lane_edges
+    always @(posedge dut.u_lane[i].unit_clk)
+      if (in_window($realtime))
+        unit_edges[UNIT_LANE + i]++;
+  end
+
+  always @(posedge dut.u_reader.unit_clk)
+    if (in_window($realtime))
+      unit_edges[UNIT_READER]++;
+
+  for (genvar i = 0; i < UNIT_BANKS; i++) begin : g_bank_edges
+    always @(posedge dut.u_bank[i].unit_clk)
+      if (in_window($realtime))
+        unit_edges[UNIT_BANK + i]++;
+  end
+
+  always @(posedge dut.u_regs.u_core_side.unit_clk)
+    if (in_window($realtime))
+      unit_edges[UNIT_CORE_SIDE]++;
+
+  function automatic string unit_name(int index);
+    if (index == UNIT_WRITER)
+      return "u_writer";
+    if (index == UNIT_SEARCH)
+      return "u_search";
+    if (index == UNIT_SCHED)
+      return "u_sched";
+    if (index < UNIT_READER)
+      return $sformatf("u_lane[%0d]", index - UNIT_LANE);
+    if (index == UNIT_READER)
+      return "u_reader";
+    if (index < UNIT_CORE_SIDE)
+      return $sformatf("u_bank[%0d]", index - UNIT_BANK);
+    return "u_regs.u_core_side";
+  endfunction
+
+  // One row a unit, in the order of the data flow
+  function automatic void write_unit_edges();
+    string path;
+    int    file;
+    real   share;
+
+    if (!$value$plusargs("unit_gate_table=%s", path)) begin
+      fail("+unit_gate_table names no file for the unit gate edges");
+      return;
+    end
+    if (window_clk_edges != window_cycles)
+      fail($sformatf("the window holds %0d clk edges, expected %0d", window_clk_edges, window_cycles));
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      fail($sformatf("cannot write %s", path));
+      return;
+    end
+
+    $fdisplay(file, "# Unit gate edges from tests/power/tb_power.sv on the RTL");
+    $fdisplay(file, "# mode %s, window %0.3f to %0.3f ns", mode, window_start, window_end);
+    $fdisplay(file, "unit\tedges\tcycles\tshare");
+    for (int i = 0; i < UNITS; i++) begin
+      share = window_clk_edges > 0 ? 100.0 * unit_edges[i] / window_clk_edges : 0.0;
+      $fdisplay(file, "%s\t%0d\t%0d\t%0.3f%%", unit_name(i), unit_edges[i], window_clk_edges, share);
+      $display("POWER unit_gate %s %0d %0d", unit_name(i), unit_edges[i], window_clk_edges);
+    end
+    $fclose(file);
+  endfunction
+`endif
+
   // ===========================================================================
   // Traffic
   // ===========================================================================
@@ -452,6 +561,10 @@ module tb_power;
       run_rest();
     else
       fail($sformatf("unknown mode %s", mode));
+
+`ifdef UNIT_GATE_COUNT
+    write_unit_edges();
+`endif
 
     $display("POWER mode %s", mode);
     $display("POWER window_ns %0.3f %0.3f", window_start, window_end);
