@@ -52,7 +52,8 @@ POWER_PLUS_DIRECT := +mode=use $(POWER_TRAFFIC) +window_cycles=$(shell echo $$((
 
 POWER_LAYOUT      := --pnr $(MEASURE_PNR) --signoff $(MEASURE_SIGNOFF)
 
-.PHONY: measure-power power-units power-idle power-rest power-use power-workload power-direct
+.PHONY: measure-power power-units power-idle power-rest power-use power-workload power-direct \
+        measure-unit-gates
 
 # -----------------------------------------------------------------------------
 # Simulation of the final netlist with activity recorded
@@ -116,3 +117,36 @@ power-workload:
 
 measure-power: power-units power-idle power-rest power-use power-workload
 	python3 scripts/power_use.py summary --dir $(POWER_DIR) $(POWER_LAYOUT)
+
+# -----------------------------------------------------------------------------
+# Unit gates in the idle and rest windows, on the RTL
+# -----------------------------------------------------------------------------
+
+# The bench counts each unit's gated clock by its hierarchical name, which
+# the flat netlist does not have. UNIT_GATE_RTL runs a copy of the sources.
+UNIT_GATE_DIR     ?= $(POWER_DIR)/unit_gates
+UNIT_GATE_RTL     ?= rtl
+UNIT_GATE_THREADS ?= 2
+UNIT_GATE_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+UNIT_GATE_SOURCES  = $(patsubst rtl/%,$(UNIT_GATE_RTL)/%,$(UNIT_GATE_FILES))
+
+# Arguments: window, plusargs
+define unit_gate_sim
+	@test -n "$(UNIT_GATE_FILES)" || { echo "measure-unit-gates: design.json lists no source"; exit 1; }
+	@mkdir -p $(UNIT_GATE_DIR)
+	rm -f $(UNIT_GATE_DIR)/$(1).tsv $(UNIT_GATE_DIR)/$(1).log
+	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_GATE_COUNT $(POWER_MODELS) $(UNIT_GATE_SOURCES) \
+	  $(POWER_BENCH) > $(UNIT_GATE_DIR)/$(1).f
+	timeout $(POWER_TIMEOUT) poppy sim -f $(UNIT_GATE_DIR)/$(1).f --top tb_power --seed $(POWER_SEED) \
+	  --threads $(UNIT_GATE_THREADS) -initreg random:$(POWER_SEED) $(2) +unit_gate_table=$(UNIT_GATE_DIR)/$(1).tsv \
+	  > $(UNIT_GATE_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 124 ]; then echo "measure-unit-gates: $(1) simulation ran past $(POWER_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -qx 'POWER PASS' $(UNIT_GATE_DIR)/$(1).log; then \
+	  grep -m 10 -i 'error' $(UNIT_GATE_DIR)/$(1).log; \
+	  echo "measure-unit-gates: $(1) simulation failed (exit $$status), see $(UNIT_GATE_DIR)/$(1).log"; exit 1; fi
+endef
+
+measure-unit-gates:
+	$(call unit_gate_sim,idle,$(POWER_PLUS_IDLE))
+	$(call unit_gate_sim,rest,$(POWER_PLUS_REST))
+	python3 scripts/unit_gate_windows.py --idle $(UNIT_GATE_DIR)/idle.tsv --rest $(UNIT_GATE_DIR)/rest.tsv
