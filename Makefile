@@ -10,6 +10,7 @@ include tools/flow.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/measure.mk
+include scripts/unit_gate_audit.mk
 include tools/enable.mk
 include tools/eco.mk
 include scripts/gds_compare.mk
@@ -30,6 +31,8 @@ help:
 	@echo "make eco-bench  the testbench with the change's ID byte on the patched RTL (no layout needed)"
 	@echo "make design-check  design.json's bench runs against make's, with the release's ID byte"
 	@echo "make mutant-proofs  equivalence proofs of the surviving mutants"
+	@echo "make unit-gate-audit  both testbenches with open unit gates, failing on loads behind closed ones"
+	@echo "make measure-unit-gates  the unit gates at rest, in the power bench's idle and rest windows"
 	@echo "make model      protocol models (outside CI)"
 
 # -----------------------------------------------------------------------------

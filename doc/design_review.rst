@@ -579,15 +579,14 @@ below. A case is closed when its covering run or record passes.
        running, since its proof finds no changed output, so the count
        would kill no mutant that sign-off draws.
      - medium
-     - The edge count moves to the power measurement's bench, which runs
-       the RTL with its hierarchy outside sign-off and already counts the
-       open cycles of section 8.8.7. A project script fails on any edge of
-       the six unit kinds without work in the idle and rest windows and on
-       a core-side share over 12.5%. The second testbench stays at the
-       ports.
-     - ``make measure-power`` idle and rest windows, seen to fail once
-       with a unit enable held at 1 on a copy of the RTL, and sign-off's
-       mutant check with both benches
+     - The second testbench counts the edges at the gate cells, bound by
+       their instance names, which the flattened model keeps, and the
+       power measurement's bench counts them on the RTL in its idle and
+       rest windows, where a project script fails on any edge of the six
+       unit kinds without work and on a core-side share over 12.5%.
+     - Second testbench and ``make measure-unit-gates``, each seen to fail
+       with a unit enable held at 1 on a copy of the RTL; sign-off's mutant
+       check with both benches
 
 3 Budgets that held
 ===================

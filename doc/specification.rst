@@ -2141,20 +2141,28 @@ The checks of the unit gates are listed below.
        review*, R43), and an apply that restarts a subchannel in the cycle
        after its superframe start reaches the scheduler while both job
        registers are full (``queue_fresh``).
+   * - Idle window of the second testbench
+     - After its traffic has drained, both runs of the second testbench
+       hold the link and the stream idle for 4,000 cycles and count the
+       edges of every unit gate, bound to the gate cell by its instance
+       name, which sign-off's flattened mutant model keeps (*sfdec design
+       review*, R44). The six unit kinds without work at rest must show
+       none, and the core-side registers at most six edges for each
+       status snapshot that fits in the window (660). A mutant of an
+       enable that only keeps a clock running fails there, in sign-off's
+       mutant check as well.
    * - Idle and rest windows of the power measurement
-     - The power measurement's bench runs the RTL with its hierarchy and
-       counts the edges of every unit's gated clock in its idle and rest
-       windows: none for the six unit kinds that have no work at rest, and
-       at most 12.5% of the cycles for the core-side registers, whose
-       status transfer opens the gate for 6 of about 51 cycles. A project
-       script fails on a miss, so a mutant of an enable that only keeps a
-       clock running fails there. The count cannot stand in the second
-       testbench, which sign-off builds against its flattened mutant model
-       (R44).
+     - ``make measure-unit-gates`` runs the power measurement's bench on the
+       RTL in its idle and rest windows of 40,000 cycles and counts the
+       same edges. ``scripts/unit_gate_windows.py`` fails on any edge of the
+       six kinds and on a core-side share over 12.5% (6 of about 51
+       cycles).
    * - Audit of the enables
-     - A copy of the RTL with every unit gate held open flags each edge at
-       which a unit's enable was low while a register behind its gate
-       changed, over every run of both testbenches.
+     - ``make unit-gate-audit`` builds a copy of the RTL in which every unit
+       gate is held open and every unit flags a register that loads while
+       its enable is low, and runs both testbenches on it. A term that the
+       testbenches cannot see at the ports, such as ``dispatch_ready``,
+       shows there.
    * - Assertions
      - The lane asserts that no grant or returned word arrives while its
        enable is low, and the reader that no beat, request or read is in

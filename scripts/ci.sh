@@ -46,6 +46,7 @@ step eco-bench    make eco-bench
 # every scan chain
 step reset-x      make measure-reset-x-rtl
 step unit-gates   make measure-unit-gates
+step gate-audit   make unit-gate-audit
 step scan-shift   python3 scripts/scan_shift.py --netlist build/pnr/5_stitch.v
 
 echo

@@ -2,6 +2,39 @@
 // sfdec_uncorrectable_tb.sv : uncorrectable marks on every subchannel
 // =============================================================================
 
+// =============================================================================
+// Edge counts of the clock gate cells
+// =============================================================================
+
+package sfdec_gate_edges_pkg;
+  bit counting;
+  int edges [string];
+endpackage
+
+// Bound to the gate cell rather than to the units, because the mutant runs
+// simulate a flattened netlist in which only the cell instances keep the
+// units' names
+module sfdec_gate_edges (
+  input logic GCLK
+);
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    sfdec_gate_edges_pkg::edges[path] = 0;
+  end
+
+  always @(posedge GCLK)
+    if (sfdec_gate_edges_pkg::counting)
+      sfdec_gate_edges_pkg::edges[path]++;
+endmodule
+
+bind sg13g2_slgcp_1 sfdec_gate_edges u_gate_edges (.GCLK(GCLK));
+
+// =============================================================================
+// Bench
+// =============================================================================
+
 module sfdec_uncorrectable_tb;
   import sfdec_tb_pkg::*;
 
@@ -14,6 +47,7 @@ module sfdec_uncorrectable_tb;
   localparam int CORE_RESET  = 60;    // clk cycles
   localparam int RING_RESET  = 14;    // ring_clk cycles
   localparam int POLLS       = 100;
+  localparam int IDLE_WINDOW = 4000;  // clk cycles
 
   // Odd and even sizes, 36 units in all
   localparam int SIZES [8] = '{3, 1, 6, 2, 5, 8, 4, 7};
@@ -450,6 +484,129 @@ module sfdec_uncorrectable_tb;
   endtask
 
   // ===========================================================================
+  // Unit clock gates in an idle window
+  // ===========================================================================
+
+  // Position of part in text, or -1
+  function automatic int find(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return i;
+    return -1;
+  endfunction
+
+  // Unit of a gate cell, empty for a gate that is not a unit gate. A
+  // flattened netlist escapes the instance name, hence the backslash.
+  function automatic string gate_unit(string path);
+    int top;
+    int gate;
+    string unit;
+
+    top = find(path, ".dut.");
+    gate = find(path, ".u_unit_clkgate");
+    if (top < 0 || gate < top + 5)
+      return "";
+    unit = path.substr(top + 5, gate - 1);
+    if (unit.len() > 0 && unit[0] == "\\")
+      unit = unit.substr(1, unit.len() - 1);
+    return unit;
+  endfunction
+
+  // With the link and the stream idle only the status transfer has work.
+  // Every other unit gate must stay closed for the whole window.
+  task automatic check_idle_gates();
+    string units [$];
+    int    seen [string];
+    bit    known [string];
+    int    status_edges;
+    int    snapshots;
+    int    bound;
+    int    traffic;
+    int    other_edges;
+    int    opened;
+    int    unknown;
+    string unit;
+
+    units = '{"u_writer", "u_search", "u_sched", "u_reader", "u_regs.u_core_side"};
+    for (int b = 0; b < 8; b++)
+      units.push_back($sformatf("u_bank[%0d]", b));
+    for (int l = 0; l < 2; l++)
+      units.push_back($sformatf("u_lane[%0d]", l));
+    foreach (units[i])
+      known[units[i]] = 1;
+
+    // Counted between falling edges, so that every rising edge of the window
+    // is counted once
+    @(negedge clk);
+    foreach (sfdec_gate_edges_pkg::edges[path])
+      sfdec_gate_edges_pkg::edges[path] = 0;
+    sfdec_gate_edges_pkg::counting = 1;
+    traffic = 0;
+    repeat (IDLE_WINDOW) begin
+      @(negedge clk);
+      if (vit_valid !== 1'b0 || m_axis_tvalid !== 1'b0)
+        traffic++;
+    end
+    sfdec_gate_edges_pkg::counting = 0;
+
+    // The core-side gate opens for six edges of each status snapshot: the
+    // load, the rise of the request and four acknowledge counts. A snapshot
+    // takes at least eight ring_clk cycles, six from the request to the
+    // ring side's acknowledge and two for the request's fall to reach it,
+    // so the window holds at most that many snapshots and one cut at its
+    // ends.
+    snapshots = int'($ceil(IDLE_WINDOW * period_ns / (8.0 * ring_period_ns))) + 1;
+    bound = 6 * snapshots;
+
+    // Every unit gate against its limit
+    status_edges = -1;
+    other_edges = 0;
+    opened = 0;
+    unknown = 0;
+    foreach (sfdec_gate_edges_pkg::edges[path]) begin
+      unit = gate_unit(path);
+      if (unit == "")
+        continue;
+      if (!known.exists(unit)) begin
+        unknown++;
+        $display("idle window: unit gate of an unknown unit, %s", path);
+        continue;
+      end
+      seen[unit]++;
+      if (unit == "u_regs.u_core_side") begin
+        status_edges = sfdec_gate_edges_pkg::edges[path];
+        if (status_edges > bound) begin
+          opened++;
+          $display("idle window: %s gated clock rose %0d times in %0d cycles, at most %0d allowed",
+                   unit, status_edges, IDLE_WINDOW, bound);
+        end
+      end else if (sfdec_gate_edges_pkg::edges[path] != 0) begin
+        other_edges += sfdec_gate_edges_pkg::edges[path];
+        opened++;
+        $display("idle window: %s gated clock rose %0d times in %0d cycles, expected none",
+                 unit, sfdec_gate_edges_pkg::edges[path], IDLE_WINDOW);
+      end
+    end
+    $display("IDLE_GATES window=%0d units=%0d core_side_edges=%0d bound=%0d other_edges=%0d",
+             IDLE_WINDOW, seen.size(), status_edges, bound, other_edges);
+
+    if (traffic != 0)
+      mismatch($sformatf("idle window: link or stream busy in %0d cycles", traffic));
+    if (opened != 0)
+      mismatch($sformatf("idle window: %0d unit gates opened, listed above", opened));
+
+    // A gate missing, or no status transfer seen, means that the count failed
+    if (unknown != 0)
+      mismatch($sformatf("idle window: %0d unit gates of unknown units, listed above", unknown));
+    foreach (units[i])
+      if (!seen.exists(units[i]) || seen[units[i]] != 1)
+        mismatch($sformatf("idle window: %0d unit gates found for %s, expected 1",
+                           seen.exists(units[i]) ? seen[units[i]] : 0, units[i]));
+    if (status_edges == 0)
+      mismatch("idle window: no edge of the core-side registers' gate, the status transfer stopped");
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -541,6 +698,8 @@ module sfdec_uncorrectable_tb;
     check_counter(REG_UNCORRECTABLE, "UNCORRECTABLE", bad_codewords);
     check_counter(REG_CORRECTED, "CORRECTED", corrected_codewords);
     check_counter(REG_SUPERFRAMES, "SUPERFRAMES", superframes_planned);
+
+    check_idle_gates();
 
     $display("SUMMARY seed=%0d superframes=%0d marked=%0d beats=%0d mismatches=%0d",
              seed, superframes_planned, marked_planned, beats_checked, mismatches);
