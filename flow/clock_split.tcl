@@ -240,8 +240,9 @@ proc buffer_slow_leaf_gates {limit rule} {
 # Each bank's clock gate takes its clock up to the given number of tree
 # levels above the leaf buffer that the builder hung it on, so that the bank
 # is clocked ahead of its command registers, from the highest of those nets
-# that stays within the fanout limit with the gate on it. Returns {gate
-# from_net to_net} for each gate moved.
+# that stays within the fanout limit with the gate on it and that a tree
+# buffer drives: on a unit gate's own net the bank's gate read 0.341 ns of
+# slew in trial t1. Returns {gate from_net to_net} for each gate moved.
 proc tap_bank_clocks {levels fanout_limit} {
   set moves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -258,6 +259,8 @@ proc tap_bank_clocks {levels fanout_limit} {
       set buffer [$driver getInst]
       if {[lsearch -exact $::clock_buffers [[$buffer getMaster] getName]] < 0} break
       set net [[$buffer findITerm A] getNet]
+      set above [$net getFirstOutput]
+      if {$above eq "NULL" || [lsearch -exact $::clock_buffers [[[$above getInst] getMaster] getName]] < 0} break
       if {[llength [net_loads $net]] < $fanout_limit} { set target $net }
     }
     set net $target
@@ -378,4 +381,53 @@ proc report_clock_pin_slews {file trunk_aim leaf_aim limit} {
   close $handle
   puts [format "cts: worst clock pin slew %.4f ns at %s, %d pins over their aim" $worst $worst_pin $over_aim]
   if {$over_limit} { error "$over_limit clock tree pins over the slew limit of $limit ns, see $file" }
+}
+
+# Tree buffers whose loads read over their level's aim at the slow corner
+# take the next larger size, so that routing keeps the tree as built. Each
+# aim is the limit less the most that a routed net of that level read over
+# the tree stage's estimate at loads from 120 ps up (make
+# measure-tree-estimate). A buffer taken a size down for a gate's sake is
+# not sized up again.
+set clock_lightened {}
+proc size_clock_tree {rounds} {
+  set slew_rounds 0
+  while {$slew_rounds < $rounds} {
+    set changed 0
+    set slow_drivers [concat [slow_clock_drivers $::cts_slew_aim_trunk [clock_trunk_nets]] \
+                        [slow_clock_drivers $::cts_slew_aim_leaf [clock_leaf_nets]]]
+    foreach entry $slow_drivers {
+      lassign $entry name worst larger
+      if {$larger eq "" || [dict exists $::clock_lightened $name]} continue
+      replace_cell $name $larger
+      puts [format "cts: %s drives loads at %.4f ns, now %s" $name $worst $larger]
+      incr changed
+    }
+
+    # A gate or the test clock mux over the trunk's aim drives tree buffers
+    # that the builder sized for their own loads: in trial v3 the mux drove a
+    # buf_16 at 0.178 ns whose two loads read 0.056 ns. Such a buffer takes
+    # the next smaller size where its loads read under the aim less 50 ps.
+    foreach entry [lighten_clock_loads $::cts_slew_aim_trunk [expr {$::cts_slew_aim_trunk - 0.050}] [clock_trunk_nets]] {
+      lassign $entry driver worst name smaller
+      replace_cell $name $smaller
+      dict set ::clock_lightened $name 1
+      puts [format "cts: %s drives loads at %.4f ns, %s now %s" $driver $worst $name $smaller]
+      incr changed
+    }
+
+    # The kit's clock gate has one size: a leaf gate over the aim drives its
+    # registers through a buffer. In trial a3 two such gates read 0.194 and
+    # 0.198 ns here, where the leaves' routed excess reaches 12 ps.
+    foreach entry [buffer_slow_leaf_gates $::cts_slew_aim_leaf $::clock_rule] {
+      lassign $entry gate worst buffer
+      puts [format "cts: %s drives loads at %.4f ns, %s takes them" $gate $worst $buffer]
+      incr changed
+    }
+    if {!$changed} break
+    detailed_placement
+    global_connect
+    estimate_with_port_delays -placement
+    incr slew_rounds
+  }
 }

@@ -288,6 +288,15 @@ proc release_clock_top {} {
   }
 }
 
+# Padding buffers that drive only another padding buffer reach no register,
+# so their nets take the trunk's routing rule before they are estimated
+proc rule_trunk_nets {} {
+  set rule [[ord::get_db_block] findNonDefaultRule $::clock_rule]
+  foreach net [clock_trunk_nets] {
+    if {[$net getNonDefaultRule] eq "NULL"} { $net setNonDefaultRule $rule }
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Balance of the units
 # -----------------------------------------------------------------------------
@@ -310,12 +319,15 @@ proc cone_arrival {inst} {
 
 }
 
-# One padding buffer between a cell's output and all of its loads
+# One padding buffer between a cell's output and all of its loads. The
+# first drives the loads that the cell drove, and the later ones each go
+# in at the cell's output, ahead of the last.
 proc pad_clock_output {inst cell count} {
   set block [ord::get_db_block]
   set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
   set net [$output getNet]
   set base [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+  if {$count == 1} { set cell $::clock_pad_driver }
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_pad_${count}_$base]
   set pad_net [odb::dbNet_create $block clknet_pad_${count}_$base]
   $pad_net setSigType CLOCK
@@ -351,8 +363,8 @@ proc pin_arrival {name} {
 # mean arrival within half a padding stage: padding buffers go behind the
 # unit's gate, where they run only while the unit is clocked. The first
 # round pads an early unit once, or twice where it lies far behind. The
-# first of two padding buffers drives only the second, as every further one
-# will, so its own delay is the stage that the later rounds fill up with;
+# second padding buffer drives only the first, as every further one will,
+# so its own delay is the stage that the later rounds fill up with;
 # a unit that passes the target by over half a stage loses its last
 # padding buffer again. Returns {name before after pads} for each cell.
 proc balance_clock_units {cell rounds} {
@@ -392,19 +404,21 @@ proc balance_clock_units {cell rounds} {
       }
     }
     if {!$changed} break
+    rule_trunk_nets
     estimate_parasitics -placement
     foreach name $names { dict set current $name [cone_arrival [$block findInst $name]] }
 
-    # The stage from the first of two padding buffers, input to output
+    # The stage from the second padding buffer, which drives the first
     if {$round == 0} {
       set delays {}
       foreach name $names {
         if {[dict get $pads $name] < 2} continue
-        set base clkbuf_pad_1_[string map {\\ {} [ _ ] _ . _} $name]
+        set base clkbuf_pad_2_[string map {\\ {} [ _ ] _ . _} $name]
         lappend delays [expr {[pin_arrival $base/X] - [pin_arrival $base/A]}]
       }
       if {![llength $delays]} break
       set stage [mean $delays]
+      set ::clock_pad_stage $stage
       puts [format "cts: a padding %s adds %.4f ns at the slow corner" $cell $stage]
       if {$stage <= 0.0} { error "clock top: padding adds no delay" }
     }
@@ -414,4 +428,148 @@ proc balance_clock_units {cell rounds} {
     lappend result [list [string map {\\ {}} $name] [dict get $before $name] [dict get $current $name] [dict get $pads $name]]
   }
   return $result
+}
+
+# -----------------------------------------------------------------------------
+# Balance of the leaves
+# -----------------------------------------------------------------------------
+
+# Register clock pins of clk's tree, with the net that clocks each: banks,
+# clock gates and the ring domain behind the test clock mux left out
+proc clk_register_pins {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set inst [$iterm getInst]
+    if {[$inst isBlock] || [is_clock_gate $inst]} continue
+    set up $iterm
+    set ring 0
+    while {1} {
+      set driver [[$up getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[string match $::clock_mux_pattern [string map {\\ {}} [$cell getName]]]} {
+        set ring 1
+        break
+      }
+      set up [$cell findITerm A]
+      if {$up eq "NULL"} { set up [$cell findITerm CLK] }
+      if {$up eq "NULL"} break
+    }
+    if {!$ring} { lappend found $iterm }
+  }
+  return $found
+}
+
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {min([llength $sorted] - 1, int($share * [llength $sorted]))}]
+}
+
+# Padding buffers between a net's driver and the given loads of the net,
+# named after the net; returns the net of the loads
+proc pad_clock_loads {net_name iterms cell first count} {
+  set block [ord::get_db_block]
+  set name [string map {\\ {} [ _ ] _ . _} $net_name]
+  set target [[lindex $iterms 0] getNet]
+  for {set step $first} {$step < $first + $count} {incr step} {
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_leafpad_${step}_$name]
+    set pad_net [odb::dbNet_create $block clknet_leafpad_${step}_$name]
+    $pad_net setSigType CLOCK
+    move_pins $iterms $pad_net
+    [$pad findITerm A] connect $target
+    [$pad findITerm X] connect $pad_net
+    place_at $pad [median_point $iterms]
+    set target $pad_net
+  }
+  return $target
+}
+
+# The last padding buffer before the given loads goes again
+proc unpad_clock_loads {iterms} {
+  set net [[lindex $iterms 0] getNet]
+  set pad [[$net getFirstOutput] getInst]
+  set input [[$pad findITerm A] getNet]
+  odb::dbInst_destroy $pad
+  move_pins $iterms $input
+  odb::dbNet_destroy $net
+  return $input
+}
+
+# The tree builder counts a clock gate's own delay short: behind one unit
+# gate of trial t1 the registers on the gate's net came 0.41 ns before
+# those behind a leaf gate at the slow corner, with the builder's delay
+# buffers on the shorter branch. Each leaf net whose registers' mean
+# arrival lies more than half a padding stage under the given percentile of
+# all of clk's register arrivals gets padding buffers before its registers.
+# The later rounds take each leaf's own measured step, add a buffer where
+# the leaf still lies more than half a step early and take one away where
+# it lies more than half a step late. Returns {nets pads target}.
+proc balance_clock_leaves {cell share rounds stage} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set leaves {}
+  set all {}
+  foreach iterm [clk_register_pins] {
+    set latency [sink_latency [get_pins [string map {\\ {}} [$iterm getName]]]]
+    if {$latency eq ""} continue
+    dict lappend leaves [[$iterm getNet] getName] [list $iterm $latency]
+    lappend all $latency
+  }
+  set target [percentile $all $share]
+
+  # Each leaf: its registers, the net that names its pads, the padding
+  # buffers, its mean arrival without them and now
+  set state {}
+  dict for {name entries} $leaves {
+    set mean [mean [lmap entry $entries { lindex $entry 1 }]]
+    dict set state $name [list [lmap entry $entries { lindex $entry 0 }] 0 $mean $mean]
+  }
+
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    dict for {name leaf} $state {
+      lassign $leaf iterms pads before now
+      set step $stage
+      if {$pads} { set step [expr {max(0.5 * $stage, ($now - $before) / $pads)}] }
+      set deficit [expr {$target - $now}]
+      if {$round == 0} {
+        set add [expr {max(0, int(floor($deficit / $step + 0.5)))}]
+      } elseif {$deficit > 0.5 * $step} {
+        set add 1
+      } elseif {$pads && -$deficit > 0.5 * $step} {
+        set add -1
+      } else {
+        set add 0
+      }
+      if {$add > 0} {
+        pad_clock_loads $name $iterms $cell [expr {$pads + 1}] $add
+        dict set state $name [list $iterms [expr {$pads + $add}] $before $now]
+        incr changed
+      } elseif {$add < 0} {
+        unpad_clock_loads $iterms
+        dict set state $name [list $iterms [expr {$pads - 1}] $before $now]
+        incr changed
+      }
+    }
+    puts [format "cts: leaf balance round %d: %d leaf nets changed, target %.3f ns" $round $changed $target]
+    if {!$changed} break
+    rule_trunk_nets
+    estimate_parasitics -placement
+    dict for {name leaf} $state {
+      lassign $leaf iterms pads before now
+      if {!$pads} continue
+      set now [mean [lmap iterm $iterms { sink_latency [get_pins [string map {\\ {}} [$iterm getName]]] }]]
+      dict set state $name [list $iterms $pads $before $now]
+    }
+  }
+
+  set nets 0
+  set total 0
+  dict for {name leaf} $state {
+    set pads [lindex $leaf 1]
+    if {$pads} { incr nets; incr total $pads }
+  }
+  return [list $nets $total $target]
 }

@@ -48,17 +48,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 detailed_placement
 release_clock_top
 
-# The units' trees differ in depth, from a bank's few registers to a lane's
-# thousands behind the stage gates. Every unit comes to the latest unit's
-# mean register arrival by padding buffers behind its gate, which run only
-# while the unit is clocked.
-set balance [balance_clock_units $clock_pad_buffer $clock_balance_rounds]
-foreach entry $balance {
-  lassign $entry name before after pads
-  puts [format "cts: %s registers at %.3f ns, %.3f ns with %d padding buffers" $name $before $after $pads]
-}
-detailed_placement
-
 # The builder runs the root from the clock port to the first branch point
 # with no repeater. On release 1.7's placement clknet_0_clk spanned 1,479 um
 # from the root buffer to its one load and read 150 ps here and 201 ps
@@ -137,51 +126,37 @@ puts "cts: [llength $trunk_nets] trunk nets take the rule $clock_rule"
 # Port delays now count from the registers' mean clock arrival
 estimate_with_port_delays -placement
 
-# Tree buffers whose loads read over their level's aim at the slow corner
-# take the next larger size here, so that routing keeps the tree as built.
-# Each aim is the limit less the most that a routed net of that level read
-# over this stage's estimate at loads from 120 ps up (make
-# measure-tree-estimate).
-set slew_rounds 0
-set lightened {}
-while {$slew_rounds < 3} {
-  set changed 0
-  set slow_drivers [concat [slow_clock_drivers $cts_slew_aim_trunk [clock_trunk_nets]] \
-                      [slow_clock_drivers $cts_slew_aim_leaf [clock_leaf_nets]]]
-  foreach entry $slow_drivers {
-    lassign $entry name worst larger
-    if {$larger eq "" || [dict exists $lightened $name]} continue
-    replace_cell $name $larger
-    puts [format "cts: %s drives loads at %.4f ns, now %s" $name $worst $larger]
-    incr changed
-  }
+# Slews of the tree at the slow corner, against each level's aim
+size_clock_tree 3
 
-  # A gate or the test clock mux over the trunk's aim drives tree buffers
-  # that the builder sized for their own loads: in trial v3 the mux drove a
-  # buf_16 at 0.178 ns whose two loads read 0.056 ns. Such a buffer takes
-  # the next smaller size where its loads read under the aim less 50 ps.
-  foreach entry [lighten_clock_loads $cts_slew_aim_trunk [expr {$cts_slew_aim_trunk - 0.050}] [clock_trunk_nets]] {
-    lassign $entry driver worst name smaller
-    replace_cell $name $smaller
-    dict set lightened $name 1
-    puts [format "cts: %s drives loads at %.4f ns, %s now %s" $driver $worst $name $smaller]
-    incr changed
-  }
+# -----------------------------------------------------------------------------
+# Balance
+# -----------------------------------------------------------------------------
 
-  # The kit's clock gate has one size: a leaf gate over the aim drives its
-  # registers through a buffer. In trial a3 two such gates read 0.194 and
-  # 0.198 ns here, where the leaves' routed excess reaches 12 ps.
-  foreach entry [buffer_slow_leaf_gates $cts_slew_aim_leaf $clock_rule] {
-    lassign $entry gate worst buffer
-    puts [format "cts: %s drives loads at %.4f ns, %s takes them" $gate $worst $buffer]
-    incr changed
-  }
-  if {!$changed} break
-  detailed_placement
-  global_connect
-  estimate_with_port_delays -placement
-  incr slew_rounds
+# The balance comes last, on the tree as routing will take it: sized, ruled
+# and placed. The units' trees differ in depth, from a bank's few registers
+# to a lane's thousands behind the stage gates. Every unit comes to the
+# latest unit's mean register arrival by padding buffers behind its gate,
+# which run only while the unit is clocked.
+set balance [balance_clock_units $clock_pad_buffer $clock_balance_rounds]
+foreach entry $balance {
+  lassign $entry name before after pads
+  puts [format "cts: %s registers at %.3f ns, %.3f ns with %d padding buffers" $name $before $after $pads]
 }
+detailed_placement
+
+# Inside a unit the builder leaves the registers on a gate's own net ahead of
+# those behind its leaf gates, so each early leaf net is padded up to the
+# arrival that most of clk's registers reach
+lassign [balance_clock_leaves $clock_pad_buffer $clock_leaf_share $clock_leaf_rounds $clock_pad_stage] \
+  leaf_nets leaf_pads leaf_target
+puts [format "cts: %d padding buffers on %d leaf nets, up to %.3f ns" $leaf_pads $leaf_nets $leaf_target]
+detailed_placement
+global_connect
+estimate_with_port_delays -placement
+
+# The padding's own slews, under the same aims
+size_clock_tree 2
 
 set report_dir build/pnr/reports
 file mkdir $report_dir
