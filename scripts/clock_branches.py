@@ -26,6 +26,8 @@ RING_MUX_INPUT = "A0"
 
 # The clock gate wrapper's cell; inferred gates are named clockgate$_N
 RTL_GATE = re.compile(r"clkgate\.u_cell$")
+UNIT_GATE = re.compile(r"^(.*)\.u_unit_clkgate\.u_cell$")
+FREE_BUFFER = "clkbuf_top_free"
 SIZE_BINS = [(1, 2), (3, 4), (5, 6), (7, 8), (9, 16), (17, 32), (33, None)]
 BUFFER_CELLS = ["sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"]
 
@@ -33,6 +35,9 @@ TRUNK = "trunk"
 UNGATED = "ungated registers on the trunk"
 RING = "ring domain"
 OFF_NETWORK = "registers off the clock network"
+TOP = "top of the tree"
+FREE = "free registers and their tree"
+OUTSIDE = "gates outside the unit gates"
 
 
 def bin_label(bits):
@@ -146,6 +151,21 @@ class ClockTree:
         place = "behind an RTL gate" if any(name in self.rtl_gates for name in chain) else "on the trunk"
         return f"inferred gates, {bin_label(self.bits[gate])} bits, {place}"
 
+    def unit_of(self, instance):
+        """The unit gate's unit above a cell, the top of the tree, the free
+        registers or the ring domain."""
+        if self.branch[instance] == RING:
+            return RING
+        for name in [instance] + self.ancestors(instance):
+            match = UNIT_GATE.match(name)
+            if match and name in self.gates:
+                return "unit " + re.sub(r"\[\d+\]", "[*]", match.group(1))
+            if name == FREE_BUFFER:
+                return FREE
+        if any(name in self.gates for name in [instance] + self.ancestors(instance)):
+            return OUTSIDE
+        return UNGATED if instance in self.network.sinks else TOP
+
     def buffer_position(self, instance):
         """Place of a buffer: always-on trunk, ring domain, gated subtree root or deeper."""
         branch = self.branch[instance]
@@ -207,7 +227,7 @@ COLUMNS = ["gates", "registers", "macros", "buffers", "gate_activity", "gate_int
 
 def branch_order(titles):
     def key(title):
-        fixed = [TRUNK, UNGATED, RING]
+        fixed = [TRUNK, TOP, FREE, UNGATED, OUTSIDE, RING]
         if title in fixed:
             return (fixed.index(title), 0, "")
         if title.startswith("RTL gate"):
@@ -221,17 +241,18 @@ def branch_order(titles):
     return sorted(titles, key=key)
 
 
-def branch_rows(tree, kinds, instances, activity):
+def branch_rows(tree, kinds, instances, activity, title_of=None):
+    title_of = title_of or (lambda name: tree.branch[name])
     rows = defaultdict(lambda: defaultdict(float))
     activities = defaultdict(list)
     for name, (cell, internal, switching, leakage, total) in instances.items():
         kind = kinds[cell]
         if kind.macro:
             if name in tree.network.sinks:
-                rows[tree.branch[name]]["macros"] += 1
+                rows[title_of(name)]["macros"] += 1
             continue
         if name in tree.branch:
-            title = tree.branch[name]
+            title = title_of(name)
         elif kind.sequential and not kind.clock_gate:
             title = OFF_NETWORK
         else:
@@ -358,9 +379,15 @@ def measure_window(window, def_file, power_dir, out, kinds, layout, network, tre
 
     rows = branch_rows(tree, kinds, instances, activity)
     table_lines = table_rows(rows)
+    unit_lines = table_rows(branch_rows(tree, kinds, instances, activity, tree.unit_of))
+    if abs(unit_lines[-1][-1] - table_lines[-1][-1]) > ROUNDING_MW:
+        failures_units = [f"the unit rows add up to {unit_lines[-1][-1]:.4f} mW, the branch rows to "
+                          f"{table_lines[-1][-1]:.4f} mW"]
+    else:
+        failures_units = []
     row_sum = table_lines[-1][-1]
     reference = (groups["clock"][3] + groups["sequential"][3]) * 1e3
-    failures = []
+    failures = failures_units
     if abs(row_sum - reference) > ROUNDING_MW:
         failures.append(f"the rows add up to {row_sum:.4f} mW, the clock network and registers of the split "
                         f"to {reference:.4f} mW")
@@ -382,6 +409,10 @@ def measure_window(window, def_file, power_dir, out, kinds, layout, network, tre
             "Leakage holds every cell of the row. Macro clock pins are counted, their power is in the macro group.",
             f"The rows add up to {row_sum:.4f} mW. The split gives clock network {groups['clock'][3] * 1e3:.4f} mW "
             f"and registers {groups['sequential'][3] * 1e3:.4f} mW, {reference:.4f} mW together.", "",
+            f"Clock network and register power of the {window} window by unit gate, typical corner, in mW", "",
+            format_table(["unit"] + COLUMNS, format_values(unit_lines)), "",
+            "A unit row holds its unit gate and all below it; the top of the tree runs from the clock pin to "
+            "the unit gates.", "",
             "Clock buffers by position (count and internal plus switching mW)", "",
             format_table(["position"] + BUFFER_CELLS + ["other", "mw"], format_values(buffers)), "",
             "Inferred gates by size, mean branch cost per gate (gate, its output net and buffers below)", "",
@@ -397,6 +428,7 @@ def measure_window(window, def_file, power_dir, out, kinds, layout, network, tre
     (out / f"branches_{window}.txt").write_text("\n".join(text) + "\n")
     note = f"clock_branches.py from {source}"
     write_csv(out / f"branches_{window}.csv", header, table_lines, note)
+    write_csv(out / f"units_{window}.csv", ["unit"] + COLUMNS, unit_lines, note)
     write_csv(out / f"sizes_{window}.csv", ["bits", "gates", "on_trunk", "mean_bits", "gate_activity",
                                             "gate_branch_mw", "gate_branch_pj_per_cycle", "pj_per_cycle_per_bit"],
               bins, note)
