@@ -11,7 +11,9 @@ sfdec interface
 
 The block has a Viterbi link on the west edge, a corrected stream on the
 east edge, and the register ring and the test ports on the south edge. The
-ports are listed below. A reset value is the value while the logic behind
+block stops the clock of each unit that has no work and starts it again in
+time for the next byte, request or transfer, so no port's timing depends on
+whether the block was at rest. The ports are listed below. A reset value is the value while the logic behind
 the port is in reset.
 
 .. list-table::

@@ -2220,22 +2220,39 @@ described below.
        below the free registers' buffer and the whole tree of ``ring_clk``.
        Its settings stay as in section 8.6 (leaf gates, cluster of six,
        skew bound 0.10 ns).
-   * - Balance
+   * - Balance of the units
      - The units' trees differ in depth, from a bank's few registers to a
        lane's thousands. For each unit gate and the free registers' buffer
        the flow reads the mean arrival of the registers behind it at the
        slow corner in func, and brings every unit to the latest one by
        ``sg13g2_buf_2`` padding buffers between the gate's output and its
-       loads, so that they run only while the unit is clocked. A first
-       round pads every unit that lies more than 0.08 ns early by one
-       buffer, which gives the stage's delay, and up to three more rounds
-       fill each unit up to the target at its own measured stage delay.
-       The balance is then within about half a stage, some 45 ps at the
-       slow corner.
+       loads, so that they run only while the unit is clocked. The first
+       of them, which drives the unit's tree, is an ``sg13g2_buf_8``. A
+       first round pads every unit that lies more than 0.08 ns early, which
+       gives the stage's delay, and later rounds fill each unit up to the
+       target at its own measured stage delay.
+   * - Balance of the leaves
+     - The builder counts a clock gate's own delay short: inside one bank
+       unit of trial t1 the registers on the gate's net came 0.41 ns before
+       those behind a leaf gate at the slow corner, with the builder's
+       delay buffers on the shorter branch. After the units, each leaf net
+       whose registers' mean arrival lies more than half a stage under the
+       95th percentile of all of ``clk``'s register arrivals gets
+       ``sg13g2_buf_2`` padding buffers before its registers, and two more
+       rounds add or take away one where a leaf still lies more than half
+       its own measured step off.
+   * - Order
+     - The balance comes after the builder, the root repeaters, the bank
+       clocks, the second drivers, the routing rule and the slew rounds, on
+       the tree as routing will take it, and one more slew round follows
+       it. Padding nets that reach no register take the trunk's rule before
+       they are estimated.
    * - Bank clocks
-     - After the balance each bank's clock gate takes its clock up to three
-       buffer levels higher inside its unit, as in section 8.6, so the
-       bank stays clocked ahead of its command registers.
+     - Each bank's clock gate takes its clock up to three buffer levels
+       higher inside its unit, as in section 8.6, from a net that a tree
+       buffer drives, so the bank stays clocked ahead of its command
+       registers. On the unit gate's own net the bank's gate read 0.341 ns
+       of slew in trial t1.
    * - Sizing and rules
      - The top's nets reach no register, so they take the trunk's routing
        rule, and the tree stage's slew rounds size the top's buffers to the
@@ -2244,7 +2261,8 @@ described below.
    * - Reports
      - ``7_cts_clock_top.rpt`` lists each branch buffer with its place and
        loads, and each unit's mean register arrival before and after the
-       balance with its padding buffers.
+       balance with its padding buffers. The stage's log gives the leaf
+       balance's target and padding.
 
 9 Test
 ======
