@@ -2135,12 +2135,12 @@ The checks of the unit gates are listed below.
        a unit down or need a rare case, and a mutant of one of them can
        pass the locked testbench, which this release does not change.
    * - Second testbench
-     - At the ports, the cases that the locked testbench leaves to timing:
-       a deferred change whose subchannel gets a CIF strobe 4 to 60 cycles
-       after its last beat (the release and restart terms, *sfdec design
-       review*, R43), and an apply that restarts a subchannel in the cycle
-       after its superframe start reaches the scheduler while both job
-       registers are full (``queue_fresh``).
+     - At the ports, the case that the locked testbench leaves to timing:
+       a deferred change whose subchannel gets a CIF strobe at every offset
+       from 4 to 60 cycles after its last beat, with no byte dropped (the
+       release and restart terms, *sfdec design review*, R43). The
+       scheduler's ``queue_fresh`` term has no case at the ports; the
+       audit below shows it.
    * - Idle window of the second testbench
      - After its traffic has drained, both runs of the second testbench
        hold the link and the stream idle for 4,000 cycles and count the

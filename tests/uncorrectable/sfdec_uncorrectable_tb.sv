@@ -1,5 +1,5 @@
 // =============================================================================
-// sfdec_uncorrectable_tb.sv : uncorrectable marks on every subchannel
+// sfdec_uncorrectable_tb.sv : uncorrectable marks and a deferred switch
 // =============================================================================
 
 // =============================================================================
@@ -52,8 +52,22 @@ module sfdec_uncorrectable_tb;
   // Odd and even sizes, 36 units in all
   localparam int SIZES [8] = '{3, 1, 6, 2, 5, 8, 4, 7};
 
+  // Deferred switch of one subchannel. The strobe offsets count clk cycles
+  // after the last beat, and the bases are word addresses / 8. Every move
+  // from the first base to the second overlaps the region that the
+  // subchannel owns.
+  localparam int SWITCH_SUBCH       = 0;
+  localparam int SWITCH_SIZE        = 2;
+  localparam int SWITCH_FIRST       = 4;
+  localparam int SWITCH_LAST        = 60;
+  localparam int SWITCH_BASES [3]   = '{0, 1, 250};
+  localparam int SNAPSHOT_WAIT      = 30;     // ring_clk cycles, two snapshots and margin
+  localparam int SNAPSHOT_POLLS     = 4;
+  localparam int READOUT_WAIT       = 20000;  // clk cycles
+
   localparam logic [7:0] REG_CONTROL       = 8'h01;
   localparam logic [7:0] REG_STATUS        = 8'h03;
+  localparam logic [7:0] REG_DROPPED       = 8'h04;
   localparam logic [7:0] REG_CORRECTED     = 8'h05;
   localparam logic [7:0] REG_UNCORRECTABLE = 8'h06;
   localparam logic [7:0] REG_SUPERFRAMES   = 8'h07;
@@ -172,8 +186,7 @@ module sfdec_uncorrectable_tb;
   // A codeword with more than 10 erasures is left as received whatever its
   // data and errors, so uncorrectable codewords get 11 to 16 erasures and no
   // miscorrection can clear their mark. Correctable ones keep 2e + f <= 10.
-  function automatic void plan_superframe(int c, int bad_list [$]);
-    int         s;
+  function automatic void plan_superframe(int c, int s, int bad_list [$]);
     int         j;
     int         located;
     bit         marked;
@@ -186,7 +199,6 @@ module sfdec_uncorrectable_tb;
     fault_t     fault;
     expect_t    item;
 
-    s = SIZES[c];
     bad = new[s];
     foreach (bad_list[i])
       bad[bad_list[i]] = 1;
@@ -280,10 +292,18 @@ module sfdec_uncorrectable_tb;
 
   // Entry: {cif, subch[2:0], erasure, data[7:0]}
   logic [12:0] link_queue [$];
+  bit          link_steady = 1'b0;
+  int          strobes_taken = 0;
+  realtime     strobe_time = 0.0;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    if (vit_valid === 1'b1 && vit_ready === 1'b1 && vit_cif === 1'b1) begin
+      strobes_taken++;
+      strobe_time = $realtime;
+    end
+
     if (!vit_valid || vit_ready === 1'b1) begin
-      if (rst_n && link_queue.size() > 0 && !rng_link.chance(10)) begin
+      if (rst_n && link_queue.size() > 0 && (link_steady || !rng_link.chance(10))) begin
         vit_valid   <= 1'b1;
         vit_cif     <= link_queue[0][12];
         vit_subch   <= link_queue[0][11:9];
@@ -295,6 +315,7 @@ module sfdec_uncorrectable_tb;
         vit_cif   <= 1'b0;
       end
     end
+  end
 
   // One CIF: every subchannel's next frame, bytes of the subchannels mixed.
   // In the CIF that closes the superframes, each frame goes before the mixed
@@ -347,6 +368,8 @@ module sfdec_uncorrectable_tb;
   int          open_beat;
   bit          stalled;
   logic [40:0] stalled_beat;
+  int          superframes_sent [8] = '{default: 0};
+  realtime     last_beat_time [8] = '{default: 0.0};
 
   always @(posedge clk) begin
     logic [3:0] user;
@@ -404,6 +427,8 @@ module sfdec_uncorrectable_tb;
                                  m_axis_tdata[8 * i +: 8], item.data[4 * open_beat + i]));
           open_beat++;
           if (last) begin
+            superframes_sent[open_subch]++;
+            last_beat_time[open_subch] = $realtime;
             void'(expected[open_subch].pop_front());
             open_subch = -1;
           end
@@ -412,8 +437,12 @@ module sfdec_uncorrectable_tb;
     end
   end
 
+  // Held at a fixed level while ready_forced is set
+  bit ready_forced = 1'b0;
+  bit ready_level = 1'b0;
+
   always @(posedge clk)
-    m_axis_tready <= rng_ready.chance(READY_PCT);
+    m_axis_tready <= ready_forced ? ready_level : rng_ready.chance(READY_PCT);
 
   // ===========================================================================
   // Register ring master
@@ -476,11 +505,46 @@ module sfdec_uncorrectable_tb;
     ring_access(1'b0, address, 32'h0, data);
   endtask
 
+  // Subchannel register: BASE in words / 8, SIZE and ENABLE
+  function automatic logic [31:0] subch_word(int base, int size);
+    return {7'h0, 9'(base), 3'h0, 5'(size), 7'h0, 1'b1};
+  endfunction
+
+  task automatic apply_config();
+    logic [31:0] status;
+    int          polls;
+
+    ring_write(REG_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] && polls < POLLS);
+    if (status[1] || !status[3] || status[2])
+      $fatal(1, "apply not accepted: STATUS %h", status);
+  endtask
+
   task automatic check_counter(logic [7:0] address, string name, int wanted);
     logic [31:0] value;
     ring_read(address, value);
     if (value !== 32'(wanted))
       mismatch($sformatf("%s reads %0d, expected %0d", name, value, wanted));
+  endtask
+
+  // Lock, deferred changes and counters after the snapshots have caught up
+  task automatic check_status(logic [7:0] locked);
+    logic [31:0] status;
+
+    repeat (80)
+      @(posedge ring_clk);
+    ring_read(REG_STATUS, status);
+    if (status[15:8] !== locked || status[23:16] !== 8'h00)
+      mismatch($sformatf("STATUS.LOCK %b DEFERRED %b, expected %b and none", status[15:8],
+                         status[23:16], locked));
+    check_counter(REG_DROPPED, "DROPPED", 0);
+    check_counter(REG_UNCORRECTABLE, "UNCORRECTABLE", bad_codewords);
+    check_counter(REG_CORRECTED, "CORRECTED", corrected_codewords);
+    check_counter(REG_SUPERFRAMES, "SUPERFRAMES", superframes_planned);
   endtask
 
   // ===========================================================================
@@ -607,6 +671,163 @@ module sfdec_uncorrectable_tb;
   endtask
 
   // ===========================================================================
+  // Deferred switch and a CIF strobe after the last beat
+  // ===========================================================================
+
+  // Bytes first to last of a frame, its byte 0 with the strobe
+  task automatic queue_frame(int c, frame_t frame, int first, int last);
+    for (int i = first; i <= last; i++)
+      link_queue.push_back({i == 0, 3'(c), frame.bytes[i]});
+  endtask
+
+  task automatic wait_link_idle();
+    while (link_queue.size() != 0 || vit_valid !== 1'b0)
+      @(negedge clk);
+  endtask
+
+  // A changed subchannel that owns a superframe switches in the first cycle
+  // in which it owns none, at most two cycles after its last beat, and its
+  // restart ends in the next cycle. A strobe taken four or more cycles after
+  // the last beat therefore starts the first frame at the new base, and no
+  // byte of that frame is dropped.
+  task automatic check_deferred_switch();
+    logic [31:0] status;
+    logic [31:0] dropped;
+    frame_t      frame;
+    int          bad_list [$];
+    int          c;
+    int          base_index;
+    int          mismatches_before;
+    int          sent;
+    int          strobes;
+    int          taken;
+    int          waited;
+    int          polls;
+    int          switches;
+
+    c = SWITCH_SUBCH;
+    link_steady = 1;
+    ready_forced = 1;
+    ready_level = 0;
+
+    // Subchannel 0 alone at its new size
+    base_index = 0;
+    for (int k = 0; k < 8; k++)
+      ring_write(REG_SUBCH + 8'(k), k == c ? subch_word(SWITCH_BASES[0], SWITCH_SIZE) : 32'h0);
+    apply_config();
+
+    // First superframe
+    plan_superframe(c, SWITCH_SIZE, bad_list);
+    for (int f = 0; f < 5; f++) begin
+      frame = plan[c].pop_front();
+      queue_frame(c, frame, 0, frame.bytes.size() - 1);
+    end
+
+    switches = 0;
+    for (int offset = SWITCH_FIRST; offset <= SWITCH_LAST; offset++) begin
+      mismatches_before = mismatches;
+
+      // Superframe held in readout
+      waited = 0;
+      while (m_axis_tvalid !== 1'b1 && waited < READOUT_WAIT) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (m_axis_tvalid !== 1'b1) begin
+        mismatch($sformatf("deferred switch, offset %0d: no superframe in readout", offset));
+        break;
+      end
+
+      // New base, deferred
+      base_index = (base_index + 1) % 3;
+      ring_write(REG_SUBCH + 8'(c), subch_word(SWITCH_BASES[base_index], SWITCH_SIZE));
+      apply_config();
+      polls = 0;
+      do begin
+        ring_read(REG_STATUS, status);
+        polls++;
+      end while (!status[16 + c] && polls < SNAPSHOT_POLLS);
+      if (!status[16 + c]) begin
+        mismatch($sformatf("deferred switch, offset %0d: DEFERRED %b with a superframe in readout",
+                           offset, status[23:16]));
+        break;
+      end
+      plan_superframe(c, SWITCH_SIZE, bad_list);
+
+      // Last beat at edge T
+      sent = superframes_sent[c];
+      ready_level = 1;
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+      end while (superframes_sent[c] == sent && waited < READOUT_WAIT);
+      ready_level = 0;
+      if (superframes_sent[c] == sent) begin
+        mismatch($sformatf("deferred switch, offset %0d: readout did not end", offset));
+        break;
+      end
+
+      // Strobe queued before edge T + offset - 1, so taken at T + offset
+      repeat (offset - 2)
+        @(negedge clk);
+      frame = plan[c].pop_front();
+      strobes = strobes_taken;
+      queue_frame(c, frame, 0, 0);
+      wait_link_idle();
+      taken = int'((strobe_time - last_beat_time[c]) / period_ns);
+      if (strobes_taken != strobes + 1 || taken != offset)
+        mismatch($sformatf("deferred switch, offset %0d: strobe taken %0d cycles after the last beat",
+                           offset, taken));
+
+      // Switched, so the lock is cleared while the first frame is open
+      repeat (SNAPSHOT_WAIT)
+        @(posedge ring_clk);
+      ring_read(REG_STATUS, status);
+      if (status[16 + c] !== 1'b0 || status[8 + c] !== 1'b0)
+        mismatch($sformatf("deferred switch, offset %0d: DEFERRED %b LOCK %b after the switch, %s",
+                           offset, status[16 + c], status[8 + c], "expected both clear"));
+
+      // Rest of the first frame, locked on and stored whole
+      queue_frame(c, frame, 1, frame.bytes.size() - 1);
+      wait_link_idle();
+      polls = 0;
+      do begin
+        ring_read(REG_STATUS, status);
+        polls++;
+      end while (!status[8 + c] && polls < SNAPSHOT_POLLS);
+      ring_read(REG_DROPPED, dropped);
+      if (status[8 + c] !== 1'b1 || dropped !== 32'h0)
+        mismatch($sformatf("deferred switch, offset %0d: LOCK %b DROPPED %0d after the first frame, %s",
+                           offset, status[8 + c], dropped, "expected 1 and 0"));
+      if (mismatches != mismatches_before)
+        break;
+
+      // Frames 1 to 4
+      for (int f = 1; f < 5; f++) begin
+        frame = plan[c].pop_front();
+        queue_frame(c, frame, 0, frame.bytes.size() - 1);
+      end
+      switches++;
+    end
+
+    // Drain at random back-pressure
+    ready_forced = 0;
+    waited = 0;
+    while ((open_subch >= 0 || expected[c].size() != 0) && waited < READOUT_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expected[c].size() != 0)
+      mismatch($sformatf("deferred switch: %0d superframes of subchannel %0d never left",
+                         expected[c].size(), c));
+    link_steady = 0;
+
+    $display("DEFERRED_SWITCH subchannel=%0d size=%0d offsets=%0d..%0d switches=%0d",
+             c, SWITCH_SIZE, SWITCH_FIRST, SWITCH_LAST, switches);
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -622,11 +843,9 @@ module sfdec_uncorrectable_tb;
   end
 
   initial begin
-    logic [31:0] status;
-    int          bad_list [$];
-    int          base;
-    int          polls;
-    int          waited;
+    int bad_list [$];
+    int base;
+    int waited;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -641,7 +860,7 @@ module sfdec_uncorrectable_tb;
         bad_list.delete();
         if ((r + c) % 3 != 0)
           pick_bad(c, bad_list);
-        plan_superframe(c, bad_list);
+        plan_superframe(c, SIZES[c], bad_list);
       end
     $display("sfdec_uncorrectable_tb: seed %0d, %0d superframes, %0d marked, %0d uncorrectable codewords",
              seed, superframes_planned, marked_planned, bad_codewords);
@@ -658,17 +877,10 @@ module sfdec_uncorrectable_tb;
     // Consecutive regions, then apply
     base = 0;
     for (int c = 0; c < 8; c++) begin
-      ring_write(REG_SUBCH + 8'(c), {7'h0, 9'(base / 8), 3'h0, 5'(SIZES[c]), 7'h0, 1'b1});
+      ring_write(REG_SUBCH + 8'(c), subch_word(base / 8, SIZES[c]));
       base += 48 * SIZES[c];
     end
-    ring_write(REG_CONTROL, 32'h1);
-    polls = 0;
-    do begin
-      ring_read(REG_STATUS, status);
-      polls++;
-    end while (status[1] && polls < POLLS);
-    if (status[1] || !status[3] || status[2])
-      $fatal(1, "apply not accepted: STATUS %h", status);
+    apply_config();
 
     // Traffic
     for (int f = 0; f < 5 * ROUNDS; f++) begin
@@ -689,17 +901,14 @@ module sfdec_uncorrectable_tb;
       if (expected[c].size() != 0)
         mismatch($sformatf("subchannel %0d: %0d superframes never left", c, expected[c].size()));
 
-    // Counters after the snapshots have caught up
-    repeat (80)
-      @(posedge ring_clk);
-    ring_read(REG_STATUS, status);
-    if (status[15:8] !== 8'hFF)
-      mismatch($sformatf("STATUS.LOCK %b, expected every subchannel locked", status[15:8]));
-    check_counter(REG_UNCORRECTABLE, "UNCORRECTABLE", bad_codewords);
-    check_counter(REG_CORRECTED, "CORRECTED", corrected_codewords);
-    check_counter(REG_SUPERFRAMES, "SUPERFRAMES", superframes_planned);
+    // Every subchannel locked
+    check_status(8'hFF);
 
     check_idle_gates();
+
+    // Subchannel 0 alone, then locked alone
+    check_deferred_switch();
+    check_status(8'h01);
 
     $display("SUMMARY seed=%0d superframes=%0d marked=%0d beats=%0d mismatches=%0d",
              seed, superframes_planned, marked_planned, beats_checked, mismatches);
@@ -709,7 +918,7 @@ module sfdec_uncorrectable_tb;
     $finish;
   end
 
-  // Watchdog, about four times the run
+  // Watchdog, about twice the run
   initial begin
     #(8_000_000.0);
     $fatal(1, "watchdog: 8 ms of simulated time");
