@@ -340,6 +340,15 @@ proc pad_clock_output {inst cell count} {
   return $pad
 }
 
+# Padding buffers that stand behind a cell so far
+proc clock_pads {name} {
+  set block [ord::get_db_block]
+  set base [string map {\\ {} [ _ ] _ . _} $name]
+  set count 0
+  while {[$block findInst clkbuf_pad_[expr {$count + 1}]_$base] ne "NULL"} { incr count }
+  return $count
+}
+
 # The last padding buffer behind a cell goes again
 proc unpad_clock_output {inst count} {
   set block [ord::get_db_block]
@@ -367,7 +376,7 @@ proc pin_arrival {name} {
 # so its own delay is the stage that the later rounds fill up with;
 # a unit that passes the target by over half a stage loses its last
 # padding buffer again. Returns {name before after pads} for each cell.
-proc balance_clock_units {cell rounds} {
+proc balance_clock_units {cell rounds {stage 0.0}} {
   set cells [unit_clock_gates]
   set free [[ord::get_db_block] findInst clkbuf_top_free]
   if {$free ne "NULL"} { lappend cells $free }
@@ -377,17 +386,20 @@ proc balance_clock_units {cell rounds} {
   estimate_parasitics -placement
   foreach name $names {
     dict set before $name [cone_arrival [$block findInst $name]]
-    dict set pads $name 0
+    dict set pads $name [clock_pads $name]
+    dict set first $name [dict get $pads $name]
   }
   set current $before
   set target [tcl::mathfunc::max {*}[dict values $before]]
-  set stage 0.0
   for {set round 0} {$round < $rounds} {incr round} {
     set changed 0
     foreach name $names {
       set inst [$block findInst $name]
       set deficit [expr {$target - [dict get $current $name]}]
-      if {$round == 0} {
+      if {$name eq "clkbuf_top_free"} { set deficit [expr {$deficit - $::clock_port_lead}] }
+      if {$round == 0 && $stage > 0.0} {
+        set add [expr {int(floor($deficit / $stage + 0.5))}]
+      } elseif {$round == 0} {
         set add [expr {$deficit > 2 * $::clock_balance_first ? 2 : ($deficit > $::clock_balance_first ? 1 : 0)}]
       } else {
         set add [expr {int(floor($deficit / $stage + 0.5))}]
@@ -409,7 +421,7 @@ proc balance_clock_units {cell rounds} {
     foreach name $names { dict set current $name [cone_arrival [$block findInst $name]] }
 
     # The stage from the second padding buffer, which drives the first
-    if {$round == 0} {
+    if {$round == 0 && $stage == 0.0} {
       set delays {}
       foreach name $names {
         if {[dict get $pads $name] < 2} continue
@@ -425,7 +437,8 @@ proc balance_clock_units {cell rounds} {
   }
   set result {}
   foreach name $names {
-    lappend result [list [string map {\\ {}} $name] [dict get $before $name] [dict get $current $name] [dict get $pads $name]]
+    lappend result [list [string map {\\ {}} $name] [dict get $before $name] [dict get $current $name] \
+                      [expr {[dict get $pads $name] - [dict get $first $name]}]]
   }
   return $result
 }
@@ -497,6 +510,22 @@ proc unpad_clock_loads {iterms} {
   return $input
 }
 
+# A register whose data input an input port drives through buffers alone
+proc captures_input_port {iterm} {
+  set data [[$iterm getInst] findITerm D]
+  if {$data eq "NULL"} { return 0 }
+  set net [$data getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set cell [$driver getInst]
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} { return 0 }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+
 # The tree builder counts a clock gate's own delay short: behind one unit
 # gate of trial t1 the registers on the gate's net came 0.41 ns before
 # those behind a leaf gate at the slow corner, with the builder's delay
@@ -520,11 +549,18 @@ proc balance_clock_leaves {cell share rounds stage} {
   set target [percentile $all $share]
 
   # Each leaf: its registers, the net that names its pads, the padding
-  # buffers, its mean arrival without them and now
+  # buffers, its mean arrival without them and now, and its own target
   set state {}
+  set aims {}
   dict for {name entries} $leaves {
     set mean [mean [lmap entry $entries { lindex $entry 1 }]]
-    dict set state $name [list [lmap entry $entries { lindex $entry 0 }] 0 $mean $mean]
+    set iterms [lmap entry $entries { lindex $entry 0 }]
+    dict set state $name [list $iterms 0 $mean $mean]
+    set aim $target
+    foreach iterm $iterms {
+      if {[captures_input_port $iterm]} { set aim [expr {$target - $::clock_port_lead}] }
+    }
+    dict set aims $name $aim
   }
 
   for {set round 0} {$round < $rounds} {incr round} {
@@ -533,7 +569,7 @@ proc balance_clock_leaves {cell share rounds stage} {
       lassign $leaf iterms pads before now
       set step $stage
       if {$pads} { set step [expr {max(0.5 * $stage, ($now - $before) / $pads)}] }
-      set deficit [expr {$target - $now}]
+      set deficit [expr {[dict get $aims $name] - $now}]
       if {$round == 0} {
         set add [expr {max(0, int(floor($deficit / $step + 0.5)))}]
       } elseif {$deficit > 0.5 * $step} {

@@ -147,10 +147,23 @@ detailed_placement
 
 # Inside a unit the builder leaves the registers on a gate's own net ahead of
 # those behind its leaf gates, so each early leaf net is padded up to the
-# arrival that most of clk's registers reach
+# arrival that most of clk's registers reach. The registers that capture an
+# input port through buffers alone stay clock_port_lead ahead: the port's
+# minimum delay counts from the reference register's early arrival, and in
+# release run release_1_9a hold repair put a 0.66 ns delay cell on each of
+# the twelve link inputs, which lost 1.04 ns of setup after placement.
 lassign [balance_clock_leaves $clock_pad_buffer $clock_leaf_share $clock_leaf_rounds $clock_pad_stage] \
   leaf_nets leaf_pads leaf_target
 puts [format "cts: %d padding buffers on %d leaf nets, up to %.3f ns" $leaf_pads $leaf_nets $leaf_target]
+detailed_placement
+
+# The leaf padding moves the units' means apart again: in release run
+# release_1_9a two banks ended 0.09 ns under the latest unit at the typical
+# corner. A second pass brings them up at the stage's measured delay.
+foreach entry [balance_clock_units $clock_pad_buffer 2 $clock_pad_stage] {
+  lassign $entry name before after pads
+  if {$pads} { puts [format "cts: %s registers at %.3f ns, %.3f ns with %d more padding buffers" $name $before $after $pads] }
+}
 detailed_placement
 global_connect
 estimate_with_port_delays -placement

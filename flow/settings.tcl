@@ -82,6 +82,7 @@ set clock_balance_rounds 5
 set clock_balance_first 0.08     ;# ns early that earns a unit its first padding stage
 set clock_leaf_share     0.95     ;# share of clk's registers that the leaves are balanced up to
 set clock_leaf_rounds    3
+set clock_port_lead      0.25     ;# ns at the slow corner that input capture registers stay ahead
 set clock_mux_pattern    *ring_clk_mux*  ;# the test clock mux, ahead of the ring domain
 set cts_slew_aim_trunk   0.177    ;# ns at the slow corner: the limit less 28 ps, the trunk's routed excess
 set cts_slew_aim_leaf    0.193    ;# ns at the slow corner: the limit less 12 ps, the leaves' routed excess
