@@ -1,1 +1,1 @@
-e277a8567a8876c72b9310fd77afa09c998a684335e02dda5bb5aabb628ba447  build/pnr/10_final.def
+106ad87e2c4d1c5abed6003a70bc51015ac79575244d140f9c3dea703cbad734  build/pnr/10_final.def
