@@ -245,8 +245,11 @@ proc buffer_slow_leaf_gates {limit rule} {
 # slew in trial t1. Returns {gate from_net to_net} for each gate moved.
 proc tap_bank_clocks {levels fanout_limit} {
   set moves {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set banks [lmap inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $::bank_master} continue
+    set inst
+  }]
+  foreach inst $banks {
     set gate [[[$inst findITerm A_CLK] getNet] getFirstOutput]
     if {$gate eq "NULL"} { error "[$inst getName] has no driver on its clock pin" }
     set clock_pin [[$gate getInst] findITerm CLK]
@@ -265,9 +268,23 @@ proc tap_bank_clocks {levels fanout_limit} {
     }
     set net $target
     if {[$net getName] eq $from} continue
+    set old [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $net
     lappend moves [list [[$gate getInst] getName] $from [$net getName]]
+
+    # A leaf buffer that clocked the bank's gate alone is left with no load,
+    # and so is each buffer above it that drove only that one
+    while {![llength [net_loads $old]]} {
+      set driver [$old getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {[lsearch -exact $::clock_buffers [[$buffer getMaster] getName]] < 0} break
+      set above [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old
+      set old $above
+    }
   }
   return $moves
 }
