@@ -1,1 +1,1 @@
-106ad87e2c4d1c5abed6003a70bc51015ac79575244d140f9c3dea703cbad734  build/pnr/10_final.def
+65929aaea1d57e370abbc7d01bb431879a006d55043cc03a0aa9680a8dca3c50  build/pnr/10_final.def
