@@ -1820,3 +1820,82 @@ specification's targets of 5.56 mW, 3.50 mW and 0.15 ns (*sfdec
 specification*, section 8.6). Not run on release 1.8: LVS of the hand-off
 netlist, timing of the views at the SoC, the stricter antenna deck and the
 direct 120 ms power simulation.
+
+10 Release 1.9
+==============
+
+10.1 Change
+-----------
+
+Release 1.9 is a new layout on all layers, made by the whole flow from its
+RTL in release run release_1_9c (commit 0dde007). Every unit's clock branch
+now stands behind one unit gate, which is closed while the unit has no
+work, and the flow builds the top of ``clk``'s tree from the clock pin to
+those gates (*sfdec specification*, sections 8.8 and 8.9). The ID reads
+0x5FDEC130 (all-layer revision 3, section 4.3); a later metal-only change
+on release 1.9's layout reads 0x5FDEC131 for metal revision 1. Outline,
+keep-out, pins, ports, port budgets and power grid stay as in release 1.8,
+and no port's behaviour changes. For the SoC the points below change.
+
+* The block draws far less power at rest and in use, as given below.
+* The block's clock latency changes with the tree: the reference register
+  of the port delays reads 2.164 to 2.482 ns in func at the slow corner
+  (release 1.8: 2.130 to 2.432 ns).
+* The bounds on the reset inputs and the reference registers of the port
+  delays follow the new layout (section 10.2).
+
+The power at the typical corner on the corrected measurement of release
+1.9 is given below against release 1.8 (section 6.4 gives the windows).
+
+=======================  ===========  ===========
+Window                   Release 1.9  Release 1.8
+=======================  ===========  ===========
+workload                 4.132 mW     5.625 mW
+idle                     0.674 mW     3.522 mW
+in use at 576 kbps       0.682 mW     3.530 mW
+sign-off's reading       4.901 mW     6.826 mW
+=======================  ===========  ===========
+
+10.2 Views
+----------
+
+Every layer is laid out again, so the SoC takes every view of section 7.1
+again, written by ``make handoff`` from the layout of release_1_9c. The
+bounds on the reset inputs (section 7.7) come from that layout as in
+release 1.8: the shares are the receiving period less the slack of the
+block's own bound at the slow corner, 1.03 ns for ``rst_n`` (slack
+7.679 ns) and 0.55 ns for ``ring_rst_n`` (slack
+39.454 ns), and the bounds are rounded down to 10 ps. The lines
+below replace the reset lines of section 7.7. ::
+
+    # Reset assertion up to the block's pins (release 1.9)
+    set_max_delay 7.67 -ignore_clock_latency -to [get_pins sfdec/rst_n]
+    set_max_delay 39.45 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
+    set_false_path -hold -to [get_pins {sfdec/rst_n sfdec/ring_rst_n}]
+
+The registers that the port delays count from in release 1.9 are listed
+below (``10_final_port_references.rpt``).
+
+=========== ========= ======== ======== ====================================================
+Scene       Clock     Early ns Late ns  Reference register
+=========== ========= ======== ======== ====================================================
+func_slow   clk       2.1639   2.4818   ``u_lane[0].u_chien.found_odd[1]``
+func_slow   ring_clk  1.4086   1.6110   ``u_regs.u_ring_side.lock_misses[1]``
+func_fast   clk       0.8956   1.0396   ``u_lane[1].u_chien.erasure[50]``
+func_fast   ring_clk  0.5696   0.6639   ``u_regs.u_ring_side.status[16]``
+shift_slow  clk       2.1447   2.4560   ``u_lane[1].u_chien.erasure[62]``
+shift_fast  clk       0.8925   1.0211   ``u_regs.u_core_side.u_status_tx.bundle[11]``
+=========== ========= ======== ======== ====================================================
+
+10.3 Figures and what was not run
+---------------------------------
+
+Release 1.9's own figures are those of *sfdec release 1.9* (the run
+record) and of the README's table. Setup is +1.906 ns at the slow corner, hold
++0.027 ns, IR drop 0.021%, and the skew in func at the typical corner
+0.2571 ns over every register of ``clk``, 0.1416 ns without the twelve
+registers that capture the Viterbi link's inputs, which the tree clocks
+0.116 ns ahead on purpose (*sfdec specification*, section 8.9). The skew
+misses the specification's target of 0.15 ns as written. Not run on release
+1.9: LVS of the hand-off netlist, timing of the views at the SoC, the
+stricter antenna deck and the direct 120 ms power simulation.

@@ -2240,7 +2240,16 @@ described below.
        95th percentile of all of ``clk``'s register arrivals gets
        ``sg13g2_buf_2`` padding buffers before its registers, and two more
        rounds add or take away one where a leaf still lies more than half
-       its own measured step off.
+       its own measured step off. A second pass over the units follows.
+   * - Input capture
+     - The registers that capture an input port through buffers alone (the
+       writer's input register), and with them the free registers' buffer,
+       stay 0.25 ns ahead of the leaf target at the slow corner. A port's
+       minimum delay counts from the reference register's early arrival,
+       and with the input register clocked as late as the reference, hold
+       repair put a 0.66 ns delay cell on each of the twelve link inputs of
+       release run release_1_9a, whose placement then lost 1.04 ns of setup
+       on them.
    * - Order
      - The balance comes after the builder, the root repeaters, the bank
        clocks, the second drivers, the routing rule and the slew rounds, on
@@ -2252,7 +2261,8 @@ described below.
        higher inside its unit, as in section 8.6, from a net that a tree
        buffer drives, so the bank stays clocked ahead of its command
        registers. On the unit gate's own net the bank's gate read 0.341 ns
-       of slew in trial t1.
+       of slew in trial t1. A leaf buffer that clocked the bank's gate alone
+       goes with the move, with each buffer above it left without a load.
    * - Sizing and rules
      - The top's nets reach no register, so they take the trunk's routing
        rule, and the tree stage's slew rounds size the top's buffers to the

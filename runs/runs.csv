@@ -99,3 +99,7 @@ metal_trial_1_8,metal change,1.33,0.00,0.046,not read,1 (density TM2.c pending a
 trial_t1a,GDS,1.84,0.00,0.058,not read,not read,,"trial on the gated RTL (unit gates) and the flow's top of the tree, placement without a latency table, FLOW_THREADS 8, worktree beside the project's; units balanced behind their gates before the slew rounds (buf_2 padding): tree stage spread of clk's register arrivals 0.51 ns at the slow corner; sign-off (--only timing, power) typical skew 0.318 ns, inside the bank units 0.27 ns (u_bank[0].rd_valid against rd_data); sign-off power reading 4.724 mW; attempt 1"
 trial_t1b,clock tree,,,,,,,"trial_t1a's placement, leaf nets padded to the 95th percentile as well, both before the slew rounds: tree stage spread 0.34 ns at the slow corner, 747 leaf padding buffers; the slew rounds then moved the balanced arrivals; not routed; attempt 2"
 trial_t1,GDS,1.92,0.00,0.056,not read,not read,1326304,"trial_t1a's flow with both balances after the slew rounds, the first unit padding buffer a buf_8 and bank gates tapping only nets that a tree buffer drives; tree stage spread 0.17 ns (slow); 1,136 leaf and 80 unit padding buffers; 211 hold buffers at global route; sign-off (--only timing, power): setup +1.917, hold +0.056, typical skew 0.102 ns; measured workload 4.137, idle 0.612, in use 0.620 mW; hold loss at global route 0.071 ns (margin 0.08 then, 0.10 derived from it); latency table and the global route hold margin derived from it; attempt 3"
+release_1_9a,GDS,1.93,0.00,0.066,not read,1 (density TM2.c pending as a tool row),,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit b864f1e beside the project's checkout with an empty build; final DEF e277a8567a8876c7; SIGNOFF OPEN, 28 pass, drc TM2.c; workload 4.099, idle 0.629, in use 0.637 mW; typical skew 0.1538 ns (miss); placement stage loss 1.037 ns against 0.87 at the twelve link inputs (hold delay cells of 0.66 ns), miss; tree estimate measurement failed on five leaf buffers without a load; a metal trial on it reached SIGNOFF OPEN with 29 pass and was stopped"
+release_1_9b,sign-off,,,,,,,"the same from commit 16e9161 (input capture registers 0.25 ns ahead, a second unit pass); final DEF 106ad87e2c4d1c5a; stopped in its sign-off once its tree showed five leaf buffers without a load, with its metal trial"
+release_1_9c,GDS,1.91,0.00,0.027,not read,1 (density TM2.c pending as a tool row),689096,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit 0dde007 beside the project's checkout with an empty build; release 1.9; final DEF 65929aaea1d57e37, GDS afb879f23b03392a; SIGNOFF OPEN, 28 pass, lock among them, drc TM2.c alone; make signoff exit 2 on the RC correlation and the session spread; handoff 68 PASS; workload 4.132, idle 0.674, in use 0.682 mW; typical skew 0.2571 ns over all (0.1416 without the twelve input capture registers), miss; top branch net 194.6 ps against the trunk aim 177, miss; ECO sized one leaf buffer, miss; stage margins 0.801/0.342/0.200; hold aim 0.008 ns; 269 hold cells; 1,229 leaf and 58 unit padding buffers; mutants 93.3/90 (90.0/85.0 locked alone); coverage 99.5/98.6; area is the cell area"
+metal_trial_1_9,metal change,1.91,0.00,0.027,not read,1 (density TM2.c pending as a tool row),,"trial, not released: metal revision 1 of release 1.9 (ID 0x5FDEC131) on a copy of release_1_9c's build (final DEF 65929aaea1d57e37 checked against eco/release_1_9_def.sha256), commit 6f2d90e, make eco SIGNOFF_ARGS=--record; except list _26045_; bit 0 moved; SIGNOFF OPEN, 29 pass, drc TM2.c; frozen 11/11, goals 12/12; eco-paths timed u_ring.read_data[0] in 8 sessions; GDS comparison PASS (Metal1-3, Via1-2, Metal2 and Metal3 fill), fault copy fails; EQUIVALENT; benches 12/12 pass with byte 31, 12/12 fail on ID reads alone with 30; release netlist refused; eco-handoff not run"
