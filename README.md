@@ -22,10 +22,13 @@ makes below them. The power at rest falls from 3.52 to 0.674 mW and in
 use at 576 kbps from 3.53 to 0.682 mW. The ID reads 0x5FDEC130
 (all-layer revision 3). Outline, pins, port budgets and the power grid are
 those of release 1.5. The final DEF has the SHA-256 digest 65929aaea1d57e37
-and the filled GDS afb879f23b03392a. The block is **not signed off**: the sign-off
-run ends SIGNOFF OPEN (28 checks pass), on the TopMetal2 density rule
-TM2.c in `signoff/pending` as a row that the command cannot judge at block
-level, and the project's RC correlation misses, as do four targets of this release listed below: the typical skew as written, the trunk's aim on one branch net of the top, the ECO's change of one tree buffer and the layout stages' timing against sign-off on one port path.
+and the filled GDS afb879f23b03392a. The block is **not signed off**: the
+sign-off run ends SIGNOFF OPEN (28 checks pass), on the TopMetal2 density
+rule TM2.c in `signoff/pending` as a row that the command cannot judge at
+block level, and the project's RC correlation misses, as do four targets
+listed below: the typical skew as written, the trunk's aim on one branch
+net of the top, the ECO's change of one tree buffer and the layout stages'
+timing against sign-off on one port path.
 
 Release 1.8 is built from its release commit 21b7236 and release 1.7 from
 c53aa46: in a clean checkout of that commit, `make signoff` rebuilds the
