@@ -95,12 +95,23 @@ proc move_unit_gates {} {
 # Top of the tree
 # -----------------------------------------------------------------------------
 
-# A clock cell on its own new net, placed at the given point
-proc top_buffer {master name point} {
+# A new clock cell and the clock net named after it, not yet connected
+proc new_clock_buffer {master name} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  set net [odb::dbNet_create $block [regsub {^clkbuf_} $name clknet_]]
   $net setSigType CLOCK
+  list $inst $net
+}
+
+# Instance and net names of a padding buffer are made from another name
+proc pad_name {name} {
+  string map {\\ {} [ _ ] _ . _} $name
+}
+
+# A clock cell on its own new net, placed at the given point
+proc top_buffer {master name point} {
+  lassign [new_clock_buffer $master $name] inst net
   [$inst findITerm X] connect $net
   place_at $inst $point
   return $inst
@@ -323,14 +334,10 @@ proc cone_arrival {inst} {
 # first drives the loads that the cell drove, and the later ones each go
 # in at the cell's output, ahead of the last.
 proc pad_clock_output {inst cell count} {
-  set block [ord::get_db_block]
   set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
   set net [$output getNet]
-  set base [string map {\\ {} [ _ ] _ . _} [$inst getName]]
   if {$count == 1} { set cell $::clock_pad_driver }
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_pad_${count}_$base]
-  set pad_net [odb::dbNet_create $block clknet_pad_${count}_$base]
-  $pad_net setSigType CLOCK
+  lassign [new_clock_buffer $cell clkbuf_pad_${count}_[pad_name [$inst getName]]] pad pad_net
   move_pins [net_loads $net] $pad_net
   [$pad findITerm A] connect $net
   [$pad findITerm X] connect $pad_net
@@ -343,7 +350,7 @@ proc pad_clock_output {inst cell count} {
 # Padding buffers that stand behind a cell so far
 proc clock_pads {name} {
   set block [ord::get_db_block]
-  set base [string map {\\ {} [ _ ] _ . _} $name]
+  set base [pad_name $name]
   set count 0
   while {[$block findInst clkbuf_pad_[expr {$count + 1}]_$base] ne "NULL"} { incr count }
   return $count
@@ -351,14 +358,8 @@ proc clock_pads {name} {
 
 # The last padding buffer behind a cell goes again
 proc unpad_clock_output {inst count} {
-  set block [ord::get_db_block]
-  set base [string map {\\ {} [ _ ] _ . _} [$inst getName]]
-  set pad [$block findInst clkbuf_pad_${count}_$base]
-  set input [[$pad findITerm A] getNet]
-  set output [[$pad findITerm X] getNet]
-  odb::dbInst_destroy $pad
-  move_pins [net_loads $output] $input
-  odb::dbNet_destroy $output
+  set pad [[ord::get_db_block] findInst clkbuf_pad_${count}_[pad_name [$inst getName]]]
+  unpad_clock_loads [net_loads [[$pad findITerm X] getNet]]
 }
 
 # Clock arrival at a pin, mean of early and late, func at the slow corner
@@ -425,7 +426,7 @@ proc balance_clock_units {cell rounds {stage 0.0}} {
       set delays {}
       foreach name $names {
         if {[dict get $pads $name] < 2} continue
-        set base clkbuf_pad_2_[string map {\\ {} [ _ ] _ . _} $name]
+        set base clkbuf_pad_2_[pad_name $name]
         lappend delays [expr {[pin_arrival $base/X] - [pin_arrival $base/A]}]
       }
       if {![llength $delays]} break
@@ -483,13 +484,10 @@ proc percentile {values share} {
 # Padding buffers between a net's driver and the given loads of the net,
 # named after the net; returns the net of the loads
 proc pad_clock_loads {net_name iterms cell first count} {
-  set block [ord::get_db_block]
-  set name [string map {\\ {} [ _ ] _ . _} $net_name]
+  set name [pad_name $net_name]
   set target [[lindex $iterms 0] getNet]
   for {set step $first} {$step < $first + $count} {incr step} {
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_leafpad_${step}_$name]
-    set pad_net [odb::dbNet_create $block clknet_leafpad_${step}_$name]
-    $pad_net setSigType CLOCK
+    lassign [new_clock_buffer $cell clkbuf_leafpad_${step}_$name] pad pad_net
     move_pins $iterms $pad_net
     [$pad findITerm A] connect $target
     [$pad findITerm X] connect $pad_net
