@@ -246,6 +246,30 @@ DRC and LVS                                TM2.c alone          TM2.c alone, LVS
 cells after synthesis                      about 31,000         28,914                                       28,759
 =========================================  ===================  ===========================================  ===================
 
+Lines from the reports of release_1_9c are quoted below: the sign-off
+verdict and its one open rule, the stage margin check, the hold margin
+check and the clock slew measurement (``make measure``). ::
+
+    OPEN  drc          3 of 4 items passed, 2814 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (971.04, 693.63) in sfdec
+    SIGNOFF OPEN sfdec (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+    placement       0.196   0.398    0.801    0.87     0.87   1.999       1.129  ok
+    clock_tree      0.067   0.196    0.342    0.70     0.70   1.919       1.219  ok
+    global_route    0.041   0.121    0.200    0.60     0.60   1.907       1.307  ok
+
+    aim: ... ECO's own step up to 0.007 ns over the 232 endpoints it mended (u_ring.arrive_data[4]$_DFF_PP0_/D, func); together 0.008 ns  ok
+    global_route  hold           1812   0.001   0.017    0.063    0.10        0.08  ok
+    global_route  hold_bank       188   0.032   0.062    0.081    0.13        0.11  ok
+
+    mode   corner   pins  over  worst ns  limit ns  worst pin
+    func   slow    12446     0    0.1946    0.2050  u_bank[3].u_unit_clkgate.u_cell/CLK
+    func   typ     12446     0    0.1303    0.2050  u_bank[3].u_unit_clkgate.u_cell/CLK
+    func   fast    12446     0    0.0971    0.2050  u_bank[3].u_unit_clkgate.u_cell/CLK
+
+    shift  slow   min    1000   0.0049   2277   0.0056  u_regs.u_ring_side.u_status_clkgate.u_cell/GATE
+    session_spread: FAIL, 10_final beyond 0.005 ns of sign-off run build/signoff/sfdec
+
 6. ID and metal trial
 =====================
 
