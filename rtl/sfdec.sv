@@ -152,6 +152,8 @@ module sfdec
   logic [2:0]  frame_done_subch;
   logic [2:0]  frame_done_slot;
 
+  logic [SUBCHANNELS-1:0]        sf_formed;
+
   logic        sf_start_valid;
   logic        sf_start_ready;
   logic [2:0]  sf_start_subch;
@@ -257,6 +259,7 @@ module sfdec
     .chk_done         (chk_done),
     .chk_pass         (chk_pass),
     .lock             (lock),
+    .sf_formed        (sf_formed),
     .req_valid        (req_valid[REQ_SEARCH]),
     .req_write        (req_write[REQ_SEARCH]),
     .req_addr         (req_addr[REQ_SEARCH]),
@@ -328,10 +331,14 @@ module sfdec
     .rd_done            (rd_done),
     .own_valid          (own_valid),
     .own_slot           (own_slot),
-    .sf_owned           (sf_owned),
     .ev_corrected       (ev_corrected),
     .ev_uncorrectable   (ev_uncorrectable)
   );
+
+  // A superframe is owned from its fifth frame's completion until its last
+  // beat, first while its event waits for the search and then while the
+  // scheduler holds it
+  assign sf_owned = sf_formed | own_valid;
 
   // ---------------------------------------------------------------------------
   // Bank ports

@@ -52,7 +52,6 @@ module sfdec_jobs
   // Ownership and events
   output logic [SUBCHANNELS-1:0]                own_valid,
   output logic [SUBCHANNELS-1:0][2:0]           own_slot,
-  output logic [SUBCHANNELS-1:0]                sf_owned,
   output logic [1:0]                            ev_corrected,
   output logic [1:0]                            ev_uncorrectable,
 
@@ -87,61 +86,26 @@ module sfdec_jobs
   logic [POINTER_BITS-1:0]   check_pointer;
   logic [POINTER_BITS-1:0]   read_pointer;
 
-  logic                      enqueue;
   logic [SUBCHANNELS-1:0]    start_select;
-  logic                      fresh;
-  logic [2:0]                fresh_subch;
-  logic                      cancel;
-  logic [SUBCHANNELS-1:0]    cancel_select;
-  logic [INDEX_BITS-1:0]     write_index;
 
   // The writer can't fill the five slots of a second superframe while the
   // first one holds four of them. A start therefore always finds its
   // subchannel free and room in the queue.
   assign sf_start_ready = 1'b1;
 
-  // A subchannel is restarted one cycle after the configuration saw it own
-  // nothing. The restart can meet an sf_start of the same subchannel in its
-  // own cycle, which is accepted and dropped, or the superframe queued in the
-  // cycle before, which is taken back before any codeword leaves.
-  assign enqueue = sf_start_valid & ~cfg_restart[sf_start_subch];
-  assign cancel  = fresh & cfg_restart[fresh_subch];
-
   always_comb begin
     for (int c = 0; c < SUBCHANNELS; c++) begin
-      start_select[c]  = enqueue & (sf_start_subch == 3'(c));
-      cancel_select[c] = cancel & (fresh_subch == 3'(c));
+      start_select[c] = sf_start_valid & (sf_start_subch == 3'(c));
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fresh       <= 1'b0;
-      fresh_subch <= '0;
-    end else begin
-      fresh <= enqueue;
-      if (enqueue) begin
-        fresh_subch <= sf_start_subch;
-      end
-    end
-  end
-
-  // A new entry takes the place of one taken back in the same cycle
-  assign write_index = accept_pointer[INDEX_BITS-1:0] - INDEX_BITS'(cancel);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_subch    <= '0;
       accept_pointer <= '0;
-    end else begin
-      if (enqueue) begin
-        queue_subch[write_index] <= sf_start_subch;
-      end
-      if (enqueue && !cancel) begin
-        accept_pointer <= accept_pointer + 1'b1;
-      end else if (cancel && !enqueue) begin
-        accept_pointer <= accept_pointer - 1'b1;
-      end
+    end else if (sf_start_valid) begin
+      queue_subch[accept_pointer[INDEX_BITS-1:0]] <= sf_start_subch;
+      accept_pointer                             <= accept_pointer + 1'b1;
     end
   end
 
@@ -210,7 +174,7 @@ module sfdec_jobs
     logic lower;
     lower = 1'b0;
     for (int i = 0; i < LANES; i++) begin
-      lane_load[i] = dispatch_pending & ~cancel & lane_free[i] & ~lower;
+      lane_load[i] = dispatch_pending & lane_free[i] & ~lower;
       lower        = lower | lane_free[i];
     end
   end
@@ -344,9 +308,6 @@ module sfdec_jobs
         end else begin
           remaining[c]     <= remaining[c] - 5'(done_count[c]);
           uncorrectable[c] <= uncorrectable[c] | done_failed[c];
-          if (cancel_select[c]) begin
-            owned[c] <= 1'b0;
-          end
           if (rd_done && read_subch == 3'(c)) begin
             owned[c] <= 1'b0;
           end
@@ -357,7 +318,6 @@ module sfdec_jobs
 
   assign own_valid = owned;
   assign own_slot  = first_slot;
-  assign sf_owned  = owned;
 
   // ---------------------------------------------------------------------------
   // Clock request
@@ -367,7 +327,6 @@ module sfdec_jobs
   // of a held request changes only when the other side takes it, so that
   // handshake is the term, not the valid bit.
   logic start_offered;
-  logic queue_fresh;
   logic done_reported;
   logic event_pending;
   logic dispatch_ready;
@@ -381,9 +340,6 @@ module sfdec_jobs
 
   // wake: a superframe from the search
   assign start_offered  = sf_start_valid;
-
-  // busy: a new entry that a restart may take back
-  assign queue_fresh    = fresh;
 
   // wake: codeword reports of the lanes
   assign done_reported  = |done_valid;
@@ -415,7 +371,7 @@ module sfdec_jobs
   // wake: the readout is done
   assign read_finished  = rd_done;
 
-  assign clock_enable   = start_offered | queue_fresh | done_reported | event_pending
+  assign clock_enable   = start_offered | done_reported | event_pending
                         | dispatch_ready | job_taken | check_start | check_taken
                         | check_finished | read_start | read_taken | read_finished;
 
@@ -433,7 +389,7 @@ module sfdec_jobs
 
   for (genvar c = 0; c < SUBCHANNELS; c++) begin : g_subch_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      cfg_restart[c] |-> !owned[c] || cancel_select[c])
+      cfg_restart[c] |-> !owned[c] && !start_select[c])
       else $error("restart of a subchannel with a superframe in work");
 
     assert property (@(posedge clk) disable iff (!rst_n)

@@ -79,7 +79,6 @@ module sfdec_sched
   // Ownership and events
   output logic [SUBCHANNELS-1:0]                 own_valid,
   output logic [SUBCHANNELS-1:0][2:0]            own_slot,
-  output logic [SUBCHANNELS-1:0]                 sf_owned,
   output logic [1:0]                             ev_corrected,
   output logic [1:0]                             ev_uncorrectable
 );
@@ -177,7 +176,6 @@ module sfdec_sched
     .rd_done            (rd_done),
     .own_valid          (own_valid),
     .own_slot           (own_slot),
-    .sf_owned           (sf_owned),
     .ev_corrected       (ev_corrected),
     .ev_uncorrectable   (ev_uncorrectable),
     .clock_enable       (jobs_enable)

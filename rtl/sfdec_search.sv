@@ -37,6 +37,7 @@ module sfdec_search
   output logic                                  chk_pass,
 
   output logic [SUBCHANNELS-1:0]                lock,
+  output logic [SUBCHANNELS-1:0]                sf_formed,
 
   // Bank request port
   output logic                                  req_valid,
@@ -468,6 +469,30 @@ module sfdec_search
           end
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Formed superframes
+  // ---------------------------------------------------------------------------
+
+  // A superframe is owned from the completion of its fifth frame, but the
+  // scheduler holds it only from the start register on. Until then its fifth
+  // frame's event waits at the writer or in pending, and the configuration's
+  // decision reads it here. With an event pending, the writer's is the next
+  // frame but one of the count.
+  logic [SUBCHANNELS-1:0] writer_event;
+  logic [SUBCHANNELS-1:0] fifth_pending;
+  logic [SUBCHANNELS-1:0] fifth_at_writer;
+  logic [SUBCHANNELS-1:0] start_held;
+
+  always_comb begin
+    for (int c = 0; c < SUBCHANNELS; c++) begin
+      writer_event[c]    = frame_done_valid & (frame_done_subch == 3'(c));
+      fifth_pending[c]   = pending[c] & (frame_count[c] == 3'd4);
+      fifth_at_writer[c] = writer_event[c] & (frame_count[c] == (pending[c] ? 3'd3 : 3'd4));
+      start_held[c]      = sf_start_valid & (sf_start_subch == 3'(c));
+      sf_formed[c]       = (lock[c] & (fifth_pending[c] | fifth_at_writer[c])) | start_held[c];
     end
   end
 
