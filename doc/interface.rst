@@ -255,7 +255,8 @@ later, with ``valid`` and ``first`` as received. The bytes are changed only
 as listed below. In a cycle with ``ring_in_valid`` low, ``ring_in_first``
 and ``ring_in_data`` are forwarded in the same way while ``ring_out_valid``
 is low two cycles later. Such a byte is never served, and with ``first`` = 1
-its hop count or served bit is changed as in a header.
+its hop count or served bit is changed as in a header. An idle cycle with
+``first`` = 1 does not cut a served packet short.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +305,7 @@ is given below. The reset values are those after a ring reset.
    * - 0x00
      - ID
      - R
-     - 0x5FDEC120 (release 1.8)
+     - 0x5FDEC140 (release 1.10)
      - Bits 31:8 constant 0x5FDEC1, bits 7:4 all-layer revision, bits 3:0
        metal revision. See below.
    * - 0x01
@@ -371,10 +372,10 @@ listed below.
      - 0x5FDEC1 in every release
    * - 7:4
      - ALL_LAYER_REVISION
-     - Revision of the layout on all layers, 0x2 in release 1.8
+     - Revision of the layout on all layers, 0x4 in release 1.10
    * - 3:0
      - METAL_REVISION
-     - Metal-only changes made on that layout, 0x0 in release 1.8
+     - Metal-only changes made on that layout, 0x0 in release 1.10
 
 Up to release 1.6 bits 7:0 formed one field, the layout revision, which
 counted the metal-only changes. Release 1.6 is a metal-only change of
@@ -410,10 +411,26 @@ releases are listed below.
      - 0x2
      - 0x0
      - 0x5FDEC120
-   * - First metal-only change of 1.8
+   * - First metal-only change of 1.8 (tried, not released)
      - 0x2
      - 0x1
      - 0x5FDEC121
+   * - 1.9 (new layout on all layers)
+     - 0x3
+     - 0x0
+     - 0x5FDEC130
+   * - First metal-only change of 1.9 (tried, not released)
+     - 0x3
+     - 0x1
+     - 0x5FDEC131
+   * - 1.10 (new layout on all layers)
+     - 0x4
+     - 0x0
+     - 0x5FDEC140
+   * - First metal-only change of 1.10 (tried, not released)
+     - 0x4
+     - 0x1
+     - 0x5FDEC141
 
 The STATUS fields are listed below.
 
@@ -438,7 +455,8 @@ The STATUS fields are listed below.
      - The last apply was accepted
    * - 6:4
      - REFUSE_REASON
-     - Reason of the last refusal (section 6.2), 0 if none
+     - Reason of the last apply's refusal (section 6.2), 0 when it was
+       accepted
    * - 15:8
      - LOCK
      - Bit c is 1 while subchannel c is locked
@@ -456,9 +474,12 @@ SUBCH0 to SUBCH7 and LOCK_MISSES are copies on the ring side. Writing them
 changes nothing in the core until the next apply. CONFIGURED, LOCK,
 DEFERRED and the four counters are the latest snapshot sent by the core,
 which sends snapshots continuously, so a value can lag the core by up to
-two snapshot transfers. APPLY_BUSY, LAST_REFUSED, LAST_ACCEPTED and
-REFUSE_REASON are kept on the ring side. The counters wrap at 2^16 and are
-cleared only by a core reset.
+two snapshot transfers. A transfer takes less than 10 ``ring_clk`` cycles
+and 9 ``clk`` cycles, which is under 480 ns or 55 ``clk`` cycles at the
+periods of *sfdec specification*, section 8.1. APPLY_BUSY, LAST_REFUSED,
+LAST_ACCEPTED and REFUSE_REASON are kept on the ring side. They hold the
+previous apply's result until the result of the apply in flight arrives.
+The counters wrap at 2^16 and are cleared only by a core reset.
 
 4 Viterbi link
 ==============
@@ -483,9 +504,9 @@ stored in arrival order as frame bytes 0 to 24·s − 1. A byte with
 ``vit_cif`` = 1 starts a CIF and is handled in the order below.
 
 1. Every enabled subchannel whose frame was started and is not complete is
-   completed with erased zero bytes (data 0x00, erasure flag set). This
-   includes a subchannel that received no byte in the CIF, whose frame is
-   padded in full.
+   completed with erased zero bytes (data 0x00, erasure flag set), lowest
+   subchannel first. This includes a subchannel that received no byte in
+   the CIF, whose frame is padded in full.
 2. Every enabled subchannel starts a new frame in its next slot. The slots
    of a subchannel are used in the order 0 to 5 and then 0 again.
 3. The byte itself is the first byte of the new CIF.
@@ -601,7 +622,9 @@ most one superframe at a time.
 --------------
 
 An accepted apply sets CONFIGURED, and the miss count takes effect at
-once. A subchannel whose enable, size or base differs from its applied
+once. A subchannel whose count of failed headers already reaches the new
+LOCK_MISSES drops its lock at its next failed corrected header, not at the
+apply. A subchannel whose enable, size or base differs from its applied
 value is changed. A changed subchannel that owns no superframe switches to
 its new values in the same cycle. A changed subchannel that owns a
 superframe is deferred. Its DEFERRED bit is set, it goes on with its old
@@ -713,7 +736,10 @@ each subchannel separately.
      - Switches at once. A frame it was writing is abandoned.
    * - Subchannel changed, owning a superframe
      - The superframe is decoded and sent with the old values, then the
-       subchannel switches. Frames formed meanwhile are abandoned.
+       subchannel switches. Until the switch it runs on its old values. It
+       keeps its lock and counts frames, a failed corrected header can
+       drop the lock, and the search can lock again. The switch clears
+       all of it, and frames formed meanwhile are abandoned.
    * - Switch in the cycle in which the subchannel's fifth frame completes
      - The switch takes priority. The superframe is neither decoded nor
        sent.

@@ -296,7 +296,8 @@ for the strobe, padding and dropped bytes are part of the Viterbi link in
 A subchannel that is not locked is in search. The search then tests bytes
 0 to 10 of every completed frame as received. Testing every frame covers
 all five logical-frame phases. A pass locks the subchannel with that frame
-as the first of a superframe, in slot p.
+as the first of a superframe, in slot p. A new lock starts with the miss
+counter at 0.
 
 In lock, the search counts frames. When the fifth frame (slot p + 4) is
 complete, the superframe is handed to the scheduler, and the next
@@ -2655,8 +2656,10 @@ with the spare cells and the revision cells of section 10.6. It starts
 from the routed database of the release, which the flow rebuilds from that
 release's RTL, constraints and layout scripts, all left as they are. The
 rebuilt final DEF must carry the release's SHA-256, so that the change is
-made on the released layout (``eco/release_1_7_def.sha256``; release 1.6
-started from release 1.5's 0e9544ca32d8adc7). Each
+made on the released layout (``eco/release_1_10_def.sha256``; release 1.6
+started from release 1.5's 0e9544ca32d8adc7). The patch, digest and except
+list of an earlier release's change stand in a folder of that release under
+``eco/``, outside the build. Each
 metal-only change raises the revision of the ID register by one (*sfdec
 interface*, section 3.1).
 
@@ -2801,11 +2804,11 @@ listed below.
      - a4f9b09740116580, 99e68ab8b326e36d
 
 Release 1.7 is a new layout on all layers, and its ID reads 0x5FDEC110
-(all-layer revision 1, metal revision 0). Release 1.8 is again a new layout
-on all layers, and its ID reads 0x5FDEC120 (all-layer revision 2, metal
-revision 0). Later metal-only changes are made on the layout of the current
-release, and each raises the metal revision by one, so the first on
-release 1.8 reads 0x5FDEC121. Such a change sets its revision in the steps
+(all-layer revision 1, metal revision 0). Releases 1.8, 1.9 and 1.10 are
+again new layouts on all layers, with all-layer revisions 2, 3 and 4, and
+the ID of release 1.10 reads 0x5FDEC140. Later metal-only changes are made
+on the layout of the current release, and each raises the metal revision by
+one, so the first on release 1.10 reads 0x5FDEC141. Such a change sets its revision in the steps
 below.
 
 1. Its patch in ``eco/`` sets the metal revision in the RTL. The patch is
@@ -2824,9 +2827,9 @@ below.
    The net keeps its name and its load in the read path, and the cell that
    drove it takes the other cell's net without loads, so that neither cell
    is left without a connection. Every change starts from the release
-   layout, so the first change on release 1.8 (0x20 to 0x21) moves bit 0
+   layout, so the first change on release 1.10 (0x40 to 0x41) moves bit 0
    from its ``sg13g2_tielo`` to its ``sg13g2_tiehi``, and a change to
-   metal revision 2 (0x20 to 0x22) moves bit 1 alone.
+   metal revision 2 (0x40 to 0x42) moves bit 1 alone.
 4. The wires of each moved bit's net are destroyed, and the net is routed
    again in detail on Metal1 to Metal5. Antennas are cured by the routing
    alone.
@@ -2859,13 +2862,13 @@ written from the release's with the change's byte in every run.
 
    * - Setting
      - File
-     - Release 1.8
+     - Release 1.10
    * - ``ID_REVISION``, the release's bits 7:0
      - ``release.mk``
-     - 20
+     - 40
    * - ``ECO_ID_REVISION``, the change's bits 7:0
      - ``tools/eco.mk``
-     - 21
+     - 41
 
 The revision part of the change is checked as listed below.
 
