@@ -1335,6 +1335,11 @@ The wake-up cases are listed below.
    * - Subchannel restart
      - A restart clears a locked subchannel's lock, frame count and miss
        count while the search is idle, so its strobe is a wake term.
+   * - Formed superframe
+     - ``sf_formed`` is decoded from ``lock``, ``frame_count``,
+       ``pending`` and the start register, which hold while the gate is
+       closed, and from the writer's frame event, so the configuration
+       reads a waiting fifth frame with the gate closed (section 8.8.7).
    * - Core reset, first cycle after it
      - As for the writer. After the release every register is at its
        reset value and the gate is closed until a frame completes.
@@ -1382,10 +1387,6 @@ unit that drives the input.
    * - wake
      - ``start_offered``
      - The search offers a new superframe (``sf_start_valid``)
-   * - busy
-     - ``queue_fresh``
-     - A superframe entered the queue at the last edge, and a restart of
-       its subchannel can still take it back
    * - wake
      - ``done_reported``
      - A lane reports a codeword done
@@ -1427,7 +1428,7 @@ changes only when the other side takes it, so the term is that handshake
 and not the valid bit, and the gate stays closed while an offer waits. The
 configuration needs no term either. ``cfg_size`` and ``cfg_base`` are read
 only when a start, a dispatch or a readout loads a register, and
-``cfg_restart`` acts only together with a start or on a fresh queue entry.
+``cfg_restart`` never meets a start or an owned superframe (section 13.1).
 
 The deepest term is ``check_start``: two 8:1 multiplexers (the queue entry
 and its remaining codeword count), a zero test and a pointer comparison,
@@ -1458,8 +1459,7 @@ The wake-up cases are listed below.
    * - A ring write reaching the core-side registers
      - An apply changes ``cfg_*`` and may raise ``cfg_restart``. No
        register of the scheduler loads from these alone, so the gate
-       stays closed. A restart that meets a superframe queued at the last
-       edge takes it back under ``queue_fresh``.
+       stays closed.
    * - The reader's stream
      - The readout is offered under ``read_start``, taken under
        ``read_taken`` and closed under ``read_finished``. The reader's bank
@@ -1928,10 +1928,12 @@ release of a deferred change, under the release term.
 
 The enable comes from registers through a few levels of logic: the unit's
 own registers, the outputs of its two synchronizers, the core reset
-synchronizer, and registers of ``u_writer`` (``ev_dropped``), ``u_sched``
-(``ev_corrected``, ``ev_uncorrectable`` and the owned bits behind
-``sf_owned``) and ``u_reader`` (the last-beat strobe behind
-``ev_superframe``). No port reaches it in func, since ``rst_n`` arrives
+synchronizer, and registers of ``u_writer`` (``ev_dropped`` and the frame
+event), ``u_search`` (``lock``, ``frame_count``, ``pending`` and the start
+register), ``u_sched`` (``ev_corrected``, ``ev_uncorrectable`` and the
+owned bits) and ``u_reader`` (the last-beat strobe behind
+``ev_superframe``). The frame event and the search's registers reach
+``sf_owned`` through ``sf_formed`` (section 13.1). No port reaches it in func, since ``rst_n`` arrives
 through the reset synchronizer, whose test bypass the case analysis holds
 off. A trial synthesis of the gated RTL gave five cell levels from these
 registers to the gate's ``GATE`` pin.
@@ -2128,10 +2130,11 @@ The checks of the unit gates are listed below.
    * - Locked testbench
      - A gate that stops a clock while work is pending loses a byte, a
        word, a grant or a report. Each busy and wake term was taken out
-       once on a copy of the RTL and the locked testbench run, which
-       caught the removal of every term of the writer, search, banks,
-       reader and lanes but the reset terms, and of the scheduler but
-       ``dispatch_ready`` and ``queue_fresh``. Of the core-side registers'
+       once on a copy of release 1.9's RTL and the locked testbench run,
+       which caught the removal of every term of the writer, search,
+       banks, reader and lanes but the reset terms, and of the scheduler
+       but ``dispatch_ready`` and ``queue_fresh`` (since removed with the
+       queue's take-back, section 13.1). Of the core-side registers'
        terms it caught the status, event and sender terms. The others slow
        a unit down or need a rare case, and a mutant of one of them can
        pass the locked testbench, which this release does not change.
@@ -2139,9 +2142,7 @@ The checks of the unit gates are listed below.
      - At the ports, the case that the locked testbench leaves to timing:
        a deferred change whose subchannel gets a CIF strobe at every offset
        from 4 to 60 cycles after its last beat, with no byte dropped (the
-       release and restart terms, *sfdec design review*, R43). The
-       scheduler's ``queue_fresh`` term has no case at the ports; the
-       audit below shows it.
+       release and restart terms, *sfdec design review*, R43).
    * - Idle window of the second testbench
      - After its traffic has drained, both runs of the second testbench
        hold the link and the stream idle for 4,000 cycles and count the
@@ -3126,10 +3127,17 @@ models check.
   by the search (``frame_done_ready``). The search keeps one pending event
   per subchannel, and a short frame can complete while the search tests
   the frames of seven other subchannels padded at the same strobe.
+* A subchannel owns its superframe from the completion of the fifth frame,
+  which is the grant of its last write. ``sf_owned`` is set from the next
+  cycle, first by ``sf_formed`` of the search, while the fifth frame's
+  event waits at the writer or in ``pending`` or the start is in the start
+  register, and then by the scheduler's ``own_valid``. The busy check, the
+  switch or deferral and the release of a deferred change read it.
 * The configuration registers decide a restart from ``sf_owned`` in one cycle
-  and drive ``cfg_restart`` in the next. The job queue therefore also takes
-  back a superframe that it accepted in the cycle between, before any of
-  its codewords leaves for a lane.
+  and drive ``cfg_restart`` in the next. A superframe start in that next
+  cycle comes from an event taken in the decision cycle, which
+  ``sf_formed`` covers, so a restart never meets a start or a queued
+  superframe.
 * A superframe start is always accepted (``sf_start_ready`` is high),
   because a subchannel can never complete a second superframe while it
   owns one. The writer's view of ownership therefore covers every
@@ -3146,7 +3154,7 @@ models check.
 -------------
 
 The slot model holds two subchannels (sizes 2 and 1), six slots, two lanes,
-a miss limit of two and restarts at any moment, and explores 1,143,217
+a miss limit of two and restarts at any moment, and explores 1,246,273
 states. The pipeline model holds two lanes and the reader on two banks of
 one word each, one rule per clock edge from E0 to E4, and explores
 1,065,600 states. Neither leaves anything out to meet the five-minute
@@ -3163,8 +3171,8 @@ The findings and what followed from them are listed below.
      - Outcome
    * - The writer can reach slot p of a superframe before the scheduler
        accepts its start.
-     - The scheduler always accepts a start, so the ownership view covers
-       the superframe from the cycle it is handed over.
+     - The scheduler always accepts a start, so the writer's ownership
+       view covers the superframe from the cycle it is handed over.
    * - With two superframes held, the order of their readout follows the
        order in which the search hands them over.
      - The order between subchannels is free (see the interface
@@ -3172,6 +3180,10 @@ The findings and what followed from them are listed below.
    * - The frame event has no handshake, and a second event of one
        subchannel could overwrite the first.
      - ``frame_done_ready`` added, the writer waits.
+   * - An apply that reads the scheduler's ownership alone restarts a
+       subchannel whose fifth frame is complete but not yet handed over,
+       and the superframe is lost.
+     - The decision reads ``sf_formed`` as well.
    * - Two lanes alternating on one bank hold the reader off without limit.
      - The reader goes ahead of the lanes after three lost cycles.
    * - The grant mask prevents a second grant of a held request, and a write

@@ -75,6 +75,7 @@ var
   formed_slot:   array [sub_t] of slot_t;
   is_formed:     array [sub_t] of boolean;
   answered:      array [sub_t] of boolean;
+  completed:     array [sub_t] of boolean;
 
 function size(c: sub_t): jobs_t;
 begin
@@ -92,6 +93,15 @@ function writer_blocked(c: sub_t; s: slot_t): boolean;
 begin
   return (owned[c] & in_superframe(own_slot[c], s)) |
          (start_pending[c] & in_superframe(start_slot[c], s));
+end;
+
+-- A subchannel owns its superframe from the completion of the fifth frame:
+-- its event waits for the search, its start for the scheduler, or the
+-- scheduler holds it. The configuration's decision reads this.
+function owns(c: sub_t): boolean;
+begin
+  return owned[c] | start_pending[c] |
+         (done_pending[c] & locked[c] & counted[c] = FRAMES - 1);
 end;
 
 procedure formed_remove(c: sub_t);
@@ -151,6 +161,7 @@ end;
 procedure restart(c: sub_t);
 begin
   assert !owned[c] "restart meets an owned superframe";
+  assert !completed[c] "restart meets a superframe whose fifth frame is complete";
   assert phase[c] = P_FREE "restart during decode, check or readout";
   assert !(check_busy & check_subch = c) "restart with a check in flight";
   assert !(reader_busy & reader_subch = c) "restart during readout";
@@ -199,6 +210,7 @@ begin
     is_formed[c] := false;
     undefine formed_slot[c];
     answered[c] := false;
+    completed[c] := false;
   end;
   for i: order_t do
     undefine queue[i];
@@ -242,6 +254,9 @@ ruleset c: sub_t do
   begin
     assert !(is_formed[c] & in_superframe(formed_slot[c], write_slot[c]))
       "writer writes a slot of a formed superframe";
+    if locked[c] & counted[c] = FRAMES - 1 then
+      completed[c] := true;
+    end;
     done_pending[c] := true;
     done_slot[c] := write_slot[c];
     write_slot[c] := (write_slot[c] + 1) % SLOTS;
@@ -441,6 +456,7 @@ begin
   formed_remove(c);
   phase[c] := P_FREE;
   answered[c] := false;
+  completed[c] := false;
   owned[c] := false;
   undefine own_slot[c];
   issued[c] := 0;
@@ -462,7 +478,7 @@ ruleset c: sub_t do
     !deferred[c]
   ==>
   begin
-    if owned[c] then
+    if owns(c) then
       deferred[c] := true;
     else
       restart(c);
@@ -492,5 +508,5 @@ invariant "owned covers every unit holding the subchannel"
 
 invariant "deferred only while owned"
   forall c: sub_t do
-    deferred[c] -> owned[c]
+    deferred[c] -> owns(c)
   end;
