@@ -512,6 +512,8 @@ stored in arrival order as frame bytes 0 to 24·s − 1. A byte with
 3. The byte itself is the first byte of the new CIF.
 
 A frame is complete when its last byte, received or padding, is written.
+With the bank free, the write of a received byte is granted three cycles
+after the cycle in which the byte is transferred.
 The erasure flag of each received byte is stored with it and is cleared
 only by a correction.
 

@@ -3067,7 +3067,14 @@ decodes a lone bad codeword of each subchannel. It counts for the coverage
 and mutant runs, where it catches the mutant that holds one lane's part of
 one subchannel's ``done_failed`` at 0, which the first testbench leaves
 since it marks codewords uncorrectable on subchannels 0 and 1 alone. A
-release run of the sign-off counts the first testbench alone.
+third testbench decides an apply that changes a locked subchannel close to
+the completion of its fifth frame, with the search busy or idle, and sweeps
+the offset between the CONTROL write and the last byte across the decision.
+At the ports it checks that the change is deferred or the apply refused as
+busy up to the byte's write, and that at most the three cycles between the
+byte and its write lose the superframe (*sfdec interface*, sections 4.2,
+6.2 and 7.4). Both count for the coverage and mutant runs, and a release
+run of the sign-off counts the first testbench alone.
 
 The workload run prints two figures, which are held to the limits below.
 

@@ -111,3 +111,16 @@ top       = "sfdec_uncorrectable_tb"
 files     = ["tb/sfdec_tb_pkg.sv", "tests/uncorrectable/sfdec_uncorrectable_tb.sv"]
 plusargs  = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
+
+# -----------------------------------------------------------------------------
+# Third bench: superframe ownership against an apply's decision
+# -----------------------------------------------------------------------------
+
+# Run with one seed, because the bench fixes the timing of every trial and a
+# second seed would change only the bytes. It counts for the coverage and
+# mutant runs, not at a release run.
+[[extra_bench]]
+top       = "sfdec_ownership_tb"
+files     = ["tb/sfdec_tb_pkg.sv", "tests/ownership/sfdec_ownership_tb.sv"]
+plusargs  = ["+seed=1"]
+timescale = "1ns/1ps"
