@@ -1899,3 +1899,84 @@ registers that capture the Viterbi link's inputs, which the tree clocks
 misses the specification's target of 0.15 ns as written. Not run on release
 1.9: LVS of the hand-off netlist, timing of the views at the SoC, the
 stricter antenna deck and the direct 120 ms power simulation.
+
+11 Release 1.10
+===============
+
+11.1 Change
+-----------
+
+Release 1.10 is a new layout on all layers, made by the whole flow from its
+RTL in release run release_1_10b (commit 2495e2a). It mends the ownership
+that an apply's decision reads. A subchannel now owns its superframe from
+the completion of the fifth frame, also while the frame's event waits for
+the search, as *sfdec interface*, section 6.2, gives it. On release 1.9 an
+apply decided in that time switched the subchannel at once, which lost the
+superframe, or accepted a new region over that superframe instead of
+refusing it as busy. The ID reads 0x5FDEC140 (all-layer revision 4,
+section 4.3); a later metal-only change on release 1.10's layout reads
+0x5FDEC141 for metal revision 1. Outline, keep-out, pins, ports, port
+budgets and power grid stay as in release 1.9. For the SoC the points below
+change.
+
+* Software that applies a configuration during traffic sees the deferral
+  or the refusal that the interface gives, whatever the search is doing.
+  No other behaviour at the ports changes.
+* The bounds on the reset inputs and the reference registers of the port
+  delays follow the new layout (section 11.2).
+
+The power at the typical corner on the corrected measurement of release
+1.10 is given below against release 1.9 (section 6.4 gives the windows).
+
+=======================  ============  ===========
+Window                   Release 1.10  Release 1.9
+=======================  ============  ===========
+workload                 4.078 mW      4.132 mW
+idle                     0.615 mW      0.674 mW
+in use at 576 kbps       0.623 mW      0.682 mW
+sign-off's reading       4.854 mW      4.901 mW
+=======================  ============  ===========
+
+11.2 Views
+----------
+
+Every layer is laid out again, so the SoC takes every view of section 7.1
+again, written by ``make handoff`` from the layout of release_1_10b. The
+bounds on the reset inputs (section 7.7) come from that layout as in
+release 1.9: the shares are the receiving period less the slack of the
+block's own bound at the slow corner, 1.07 ns for ``rst_n`` (slack
+7.631 ns) and 0.53 ns for ``ring_rst_n`` (slack 39.480 ns), and the bounds
+are rounded down to 10 ps. The lines below replace the reset lines of
+section 7.7. ::
+
+    # Reset assertion up to the block's pins (release 1.10)
+    set_max_delay 7.63 -ignore_clock_latency -to [get_pins sfdec/rst_n]
+    set_max_delay 39.47 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
+    set_false_path -hold -to [get_pins {sfdec/rst_n sfdec/ring_rst_n}]
+
+The registers that the port delays count from in release 1.10 are listed
+below (``10_final_port_references.rpt``).
+
+=========== ========= ======== ======== ========================================================
+Scene       Clock     Early ns Late ns  Reference register
+=========== ========= ======== ======== ========================================================
+func_slow   clk       2.1649   2.4874   ``u_lane[0].u_chien.fix_value[10]``
+func_slow   ring_clk  1.3687   1.5670   ``u_regs.u_ring_side.subch_base[3]``
+func_fast   clk       0.9031   1.0408   ``u_writer.state[0]``
+func_fast   ring_clk  0.5497   0.6394   ``u_regs.u_ring_side.u_status_rx.data[59]``
+shift_slow  clk       2.1423   2.4529   ``u_lane[0].u_syndrome.row_base[6]``
+shift_fast  clk       0.8869   1.0295   ``u_lane[1].u_writeback.entry_addr[69]``
+=========== ========= ======== ======== ========================================================
+
+11.3 Figures and what was not run
+---------------------------------
+
+Release 1.10's own figures are those of *sfdec release 1.10* (the run
+record) and of the README's table. Setup is +1.906 ns at the slow corner,
+hold +0.066 ns, IR drop 0.028%, and the skew in func at the typical corner
+0.2934 ns over every register of ``clk``, 0.1861 ns without the twelve
+registers that capture the Viterbi link's inputs, which the tree clocks
+ahead on purpose (*sfdec specification*, section 8.9). The skew misses the
+specification's target of 0.15 ns. Not run on release 1.10: LVS of the
+hand-off netlist, timing of the views at the SoC, the stricter antenna deck
+and the direct 120 ms power simulation.

@@ -103,3 +103,7 @@ release_1_9a,GDS,1.93,0.00,0.066,not read,1 (density TM2.c pending as a tool row
 release_1_9b,sign-off,,,,,,,"the same from commit 16e9161 (input capture registers 0.25 ns ahead, a second unit pass); final DEF 106ad87e2c4d1c5a; stopped in its sign-off once its tree showed five leaf buffers without a load, with its metal trial"
 release_1_9c,GDS,1.91,0.00,0.027,not read,1 (density TM2.c pending as a tool row),689096,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit 0dde007 beside the project's checkout with an empty build; release 1.9; final DEF 65929aaea1d57e37, GDS afb879f23b03392a; SIGNOFF OPEN, 28 pass, lock among them, drc TM2.c alone; make signoff exit 2 on the RC correlation and the session spread; handoff 68 PASS; workload 4.132, idle 0.674, in use 0.682 mW; typical skew 0.2571 ns over all (0.1416 without the twelve input capture registers), miss; top branch net 194.6 ps against the trunk aim 177, miss; ECO sized one leaf buffer, miss; stage margins 0.801/0.342/0.200; hold aim 0.008 ns; 269 hold cells; 1,229 leaf and 58 unit padding buffers; mutants 93.3/90 (90.0/85.0 locked alone); coverage 99.5/98.6; area is the cell area"
 metal_trial_1_9,metal change,1.91,0.00,0.027,not read,1 (density TM2.c pending as a tool row),,"trial, not released: metal revision 1 of release 1.9 (ID 0x5FDEC131) on a copy of release_1_9c's build (final DEF 65929aaea1d57e37 checked against eco/release_1_9_def.sha256), commit 6f2d90e, make eco SIGNOFF_ARGS=--record; except list _26045_; bit 0 moved; SIGNOFF OPEN, 29 pass, drc TM2.c; frozen 11/11, goals 12/12; eco-paths timed u_ring.read_data[0] in 8 sessions; GDS comparison PASS (Metal1-3, Via1-2, Metal2 and Metal3 fill), fault copy fails; EQUIVALENT; benches 12/12 pass with byte 31, 12/12 fail on ID reads alone with 30; release netlist refused; eco-handoff not run"
+release_1_10a,placement,,,,,,,"make layout from a clean checkout of commit 79b767e beside the project's checkout with an empty build (release 1.10: ownership from the fifth frame's completion, ID 0x5FDEC140); stopped at placement, since the clock latency table was of release 1.9's netlist (dd3891198481ff9d) and the new netlist is 447f1eec3dac98ce; the same checkout then served as trial_u1"
+trial_u1,clock tree,1.92,0.00,-0.053,,,,"release_1_10a's checkout with the latency table emptied (ideal clocks at placement), make clock-latency-table RUN=trial_u1: tree stage worst pin 176.3 ps, none over its aim; 542 rows written to flow/tech/clock_latency.csv for the release run; hold before repair at the tree stage as the stage reports it"
+release_1_10b,GDS,1.91,0.00,0.066,not read,1 (density TM2.c pending as a tool row),688797,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit 2495e2a beside the project's checkout with an empty build; release 1.10 (ownership from the fifth frame's completion, ID 0x5FDEC140); final DEF 869a605a41f9cc5e, GDS 37a7e2af0cbe3621; SIGNOFF OPEN, 28 pass, lock among them, drc TM2.c alone; make signoff exit 2 on the RC correlation and the session spread (0.0099 ns); handoff 68 PASS; workload 4.078, idle 0.615, in use 0.623 mW; typical skew 0.2934 ns over all (0.1861 without the twelve input capture registers), miss; top nets at most 146.2 ps; ECO sized one leaf buffer, miss; stage margins 0.635/0.370/0.192; hold aim 0.001 ns; 280 hold cells; 933 leaf padding buffers; mutants 93.3/90 (90.0/85.0 locked alone); coverage 99.70/98.86; synthesis 29,452 cells; area is the cell area"
+metal_trial_1_10,metal change,1.91,0.00,0.066,not read,1 (density TM2.c pending as a tool row),,"trial, not released: metal revision 1 of release 1.10 (ID 0x5FDEC141) on a copy of release_1_10b's build (final DEF 869a605a41f9cc5e checked against eco/release_1_10_def.sha256), commit a756891, make eco SIGNOFF_ARGS=--record; except list _26132_; bit 0 moved; SIGNOFF OPEN, 29 pass, drc TM2.c; frozen 11/11, goals 12/12; eco-paths timed u_ring.read_data[0] in 8 sessions; GDS comparison PASS (Metal1-3, Via1-2, Metal2 and Metal3 fill), fault copy fails; EQUIVALENT; benches 12/12 pass with byte 41, 12/12 fail on ID reads alone with 40; release netlist refused; eco-handoff not run"

@@ -3,35 +3,35 @@ sfdec,bench_codeword_cycles,123
 sfdec,bench_correction_cycles,1659
 sfdec,bench_full_load_codeword_cycles,123
 sfdec,bench_full_load_correction_cycles,1676
-sfdec,cell_area_um2,689096
+sfdec,cell_area_um2,688797
 sfdec,core_area_um2,2.66624e+06
 sfdec,die_area_um2,2.69417e+06
 sfdec,die_aspect,1.39994
-sfdec,excepted_endpoints,464
+sfdec,excepted_endpoints,452
 sfdec,exceptions,12
-sfdec,hold_slack_ns,0.027075
+sfdec,hold_slack_ns,0.065683
 sfdec,max_delays_ns,48.7
 sfdec,period_ns,8.7
-sfdec,power_mw,4.90069
-sfdec,setup_slack_ns,1.90584
-sfdec,synth_cells,28914
-sfdec,timed_endpoints,28078
-sfdec,wire_length_um,2.09359e+06
+sfdec,power_mw,4.85439
+sfdec,setup_slack_ns,1.90568
+sfdec,synth_cells,29452
+sfdec,timed_endpoints,28048
+sfdec,wire_length_um,2.0953e+06
 sfdec-eco,bench_codeword_cycles,123
 sfdec-eco,bench_correction_cycles,1659
 sfdec-eco,bench_full_load_codeword_cycles,123
 sfdec-eco,bench_full_load_correction_cycles,1676
-sfdec-eco,cell_area_um2,679255
+sfdec-eco,cell_area_um2,688797
 sfdec-eco,core_area_um2,2.66624e+06
 sfdec-eco,die_area_um2,2.69417e+06
 sfdec-eco,die_aspect,1.39994
-sfdec-eco,excepted_endpoints,456
+sfdec-eco,excepted_endpoints,452
 sfdec-eco,exceptions,12
-sfdec-eco,hold_slack_ns,0.046325
+sfdec-eco,hold_slack_ns,0.065683
 sfdec-eco,max_delays_ns,48.7
 sfdec-eco,period_ns,8.7
-sfdec-eco,power_mw,6.82626
-sfdec-eco,setup_slack_ns,1.33392
-sfdec-eco,synth_cells,28848
+sfdec-eco,power_mw,4.85439
+sfdec-eco,setup_slack_ns,1.90568
+sfdec-eco,synth_cells,28998
 sfdec-eco,timed_endpoints,28048
-sfdec-eco,wire_length_um,2.06255e+06
+sfdec-eco,wire_length_um,2.0953e+06

@@ -13,118 +13,113 @@ registers are in `doc/interface.rst`, and the integration notes in
 
 <img src="runs/routed.png" alt="Routed layout" width="480">
 
-**Release 1.9** is a new layout on all layers from the RTL, made by the
-release run release_1_9c from commit 0dde007 (`runs/release_1_9.rst`).
-Every unit's clock branch now stands behind one unit gate, closed while the
-unit has no work, and the flow builds the top of the clock tree by script,
-from the clock pin to those gates, and balances the trees that the builder
-makes below them. The power at rest falls from 3.52 to 0.674 mW and in
-use at 576 kbps from 3.53 to 0.682 mW. The ID reads 0x5FDEC130
-(all-layer revision 3). Outline, pins, port budgets and the power grid are
-those of release 1.5. The final DEF has the SHA-256 digest 65929aaea1d57e37
-and the filled GDS afb879f23b03392a. The block is **not signed off**: the
-sign-off run ends SIGNOFF OPEN (28 checks pass), on the TopMetal2 density
-rule TM2.c in `signoff/pending` as a row that the command cannot judge at
-block level, and the project's RC correlation misses, as do four targets
-listed below: the typical skew as written, the trunk's aim on one branch
-net of the top, the ECO's change of one tree buffer and the layout stages'
-timing against sign-off on one port path.
+**Release 1.10** is a new layout on all layers from the RTL, made by the
+release run release_1_10b from commit 2495e2a (`runs/release_1_10.rst`).
+It mends the ownership that an apply's decision reads: a subchannel owns
+its superframe from the completion of the fifth frame, also while the
+frame's event waits for the search, so a change in that time is deferred
+and a new region over the superframe is refused as busy, where release 1.9
+switched at once and lost the superframe. A third testbench checks it at
+the ports. The ID reads 0x5FDEC140 (all-layer revision 4). Outline, pins,
+port budgets and the power grid are those of release 1.5. The final DEF
+has the SHA-256 digest 869a605a41f9cc5e and the filled GDS
+37a7e2af0cbe3621. The block is **not signed off**: the sign-off run ends
+SIGNOFF OPEN (28 checks pass), on the TopMetal2 density rule TM2.c in
+`signoff/pending` as a row that the command cannot judge at block level,
+and the project's RC correlation misses, as do three targets listed below:
+the typical skew, the ECO's change of one tree buffer and the layout
+stages' timing against sign-off on the shift paths.
 
-Release 1.8 is built from its release commit 21b7236 and release 1.7 from
-c53aa46: in a clean checkout of that commit, `make signoff` rebuilds the
-layout and `make handoff` writes its views.
+Release 1.9 is built from its release commit 0dde007, release 1.8 from
+21b7236 and release 1.7 from c53aa46: in a clean checkout of that commit,
+`make signoff` rebuilds the layout and `make handoff` writes its views.
+The metal change tried on release 1.9 (`eco/release_1_9`, kept outside
+the build and the landing checks) runs with `make eco` at commit 6f2d90e.
 
 ## Targets and results
 
-The table holds the targets of the specification and of release 1.9
-against the figures of the release run release_1_9c, `make signoff
-SIGNOFF_ARGS=--record` and `make handoff` from a clean checkout of commit
-0dde007 beside the project's checkout, with an empty `build/`
-(`runs/release_1_9.rst`), with release 1.8's figures (release_1_8d). Power
-is at the typical corner on the corrected measurement. `runs/runs.csv`
-lists every run.
+The table holds the targets of the specification against the figures of
+the release run release_1_10b, `make signoff SIGNOFF_ARGS=--record` and
+`make handoff` from a clean checkout of commit 2495e2a beside the
+project's checkout, with an empty `build/` (`runs/release_1_10.rst`), with
+release 1.9's figures (release_1_9c). Power is at the typical corner on
+the corrected measurement. `runs/runs.csv` lists every run.
 
-| Target | Limit | Release 1.9 | Release 1.8 | Source |
+| Target | Limit | Release 1.10 | Release 1.9 | Source |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the lock among them; drc fails only on TM2.c (TopMetal2 density, pending as a `tool:` row, tried again) | SIGNOFF OPEN, 28 pass, drc TM2.c | release_1_9c |
-| Idle power | ≤ 1.75 mW | 0.674 mW | 3.522 mW | `make measure-power` |
-| Power in use at 576 kbps | ≤ 1.75 mW | 0.682 mW | 3.530 mW | `make measure-power` |
-| Workload power | ≤ 5.56 mW | 4.132 mW; sign-off's reading of the kit library 4.901 mW | 5.625 mW (miss) | `make measure-power` |
-| Unit gates at rest, power bench's idle and rest windows on the RTL | no edge of the six unit kinds without work, core side ≤ 12.5% | none; core side 11.86% | no unit gates | `make measure-unit-gates` |
-| Clock skew in func, typical corner | ≤ 0.15 ns | 0.2571 ns, **miss**: the twelve registers that capture the Viterbi link's inputs are clocked 0.116 ns ahead on purpose, for their hold against the port's minimum delay; the other registers span 0.1416 ns (0.440 slow, 0.154 fast over all) | 0.155 ns (miss) | release_1_9c |
-| Clock-path slew at every tree pin, every corner and mode | ≤ 205 ps; root and trunk up to the unit gates ≤ 177 ps at the slow corner | 194.6 ps slow at `u_bank[3].u_unit_clkgate.u_cell/CLK`, 130.3 typical, 97.1 fast; the top's root, centre and branch nets read at most 121 ps except `clknet_top_branch_1`, whose six unit gate pins read 177 to 194.6 ps (170.4 ps at the stage), **miss** | 192.5 ps; 5 trunk pins over 177 ps (miss) | `make measure` |
-| Clock-path slew, the tree stage's own report, slow corner | ≤ 205 ps | 177.2 ps, 6 pins over their aim, none over the limit | 176.3 ps | `7_cts_clock_slew.rpt` |
-| ECO changes no cell of the clock tree | none | one leaf buffer sized up by the ECO's clock slew guard (`clkbuf_leaf_1__00298_`, 0.2009 ns on the sign-off extraction), **miss** | none | `9_eco_changes.rpt` |
-| Hold margin check, the aim | ≤ 0.02 ns | 0.008 ns; global route losses 0.063 and 0.081 ns within 0.08 and 0.11 | 0.001 ns | `make measure` |
-| Hold cells, stages and ECO | ≤ 400 | 269 (placement 15, global route 253, ECO 1) | 228 | release_1_9c |
-| Unit gate enables, setup at the slow corner | inside setup ≥ +1.00 ns | worst +2.558 ns (`u_sched`), func | none | release_1_9c |
-| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | ≥ +1.00 ns at 8.70 ns | +1.906 ns | +1.334 ns | release_1_9c |
-| Hold, every corner, both modes, 50 ps uncertainty | ≥ 0 | +0.027 ns | +0.046 ns | release_1_9c |
-| Setup stage margins, per endpoint over the 1,000 worst at sign-off | largest loss within the margin, margin ≤ 0.87 ns | placement 0.801, clock tree 0.342, global route 0.200 ns within 0.87, 0.70 and 0.60 ns | 0.572, 0.423, 0.182 ns | `make measure` |
-| Layout stages against sign-off, the 1,000 worst endpoints and every port path | ≤ 0.005 ns | 0.0056 ns on the port paths in shift at the slow corner (hold side, `u_regs.u_ring_side.u_status_clkgate.u_cell/GATE`), **miss**; every other endpoint and port path within 0.0050 ns | 0.0075 ns (miss) | `make measure` |
-| Data transition, every data pin, every corner and mode | ≤ 0.35 ns | held: sign-off's electrical group passes | held | release_1_9c |
-| Port budgets (3.5 ns Viterbi link, 3.9 ns stream, 20 ns ring) | in the constraints, met | met | met | release_1_9c |
-| Signal pins | the pin table's | all 96 at their place, layer, size and edge | all 96 | release_1_9c, `make handoff` |
-| Flip-flops behind a clock gate | ≥ 90% | 5,627 of 5,647 register and bank clock pins (99.6%) | 93.6% | `make measure` |
-| Static IR drop per rail, fed at the SoC's TopMetal2 straps | ≤ 2.5% | 0.021% worst rail at sign-off's 4.9 mW | 0.035% | release_1_9c |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the lock among them; drc fails only on TM2.c (TopMetal2 density, pending as a `tool:` row, tried again) | SIGNOFF OPEN, 28 pass, drc TM2.c | release_1_10b |
+| Superframe owned from the fifth frame's completion, third testbench | at most 3 lost offsets in a row, each case | 3 in each of the three cases (d = 76 to 78) | 58, 58 and 6 (fails) | `tests/ownership` in `make check-function`, commit 2e33f3d |
+| Idle power | ≤ 1.75 mW | 0.615 mW | 0.674 mW | `make measure-power` |
+| Power in use at 576 kbps | ≤ 1.75 mW | 0.623 mW | 0.682 mW | `make measure-power` |
+| Workload power | ≤ 5.56 mW | 4.078 mW; sign-off's reading of the kit library 4.854 mW | 4.132 mW | `make measure-power` |
+| Unit gates at rest, power bench's idle and rest windows on the RTL | no edge of the six unit kinds without work, core side ≤ 12.5% | none; core side 11.86% | none; 11.86% | `make measure-unit-gates` |
+| Clock skew in func, typical corner | ≤ 0.15 ns | 0.2934 ns, **miss**: the twelve registers that capture the Viterbi link's inputs are clocked 0.107 ns ahead on purpose, for their hold against the port's minimum delay; the other registers span 0.1861 ns (0.476 slow, 0.178 fast over all) | 0.2571 ns (miss) | release_1_10b |
+| Clock-path slew at every tree pin, every corner and mode | ≤ 205 ps; root and trunk up to the unit gates ≤ 177 ps at the slow corner | 201.6 ps slow at `clkbuf_leaf_4__01181_/A`, 126.3 typical, 85.3 fast; the top's root, centre and branch nets read at most 146.2 ps (`u_bank[0].u_unit_clkgate.u_cell/CLK`) | 194.6 ps; one top branch net over 177 ps (miss) | `make measure` |
+| Clock-path slew, the tree stage's own report, slow corner | ≤ 205 ps | 184.3 ps, 12 pins over their aim, none over the limit | 177.2 ps | `7_cts_clock_slew.rpt` |
+| ECO changes no cell of the clock tree | none | one leaf buffer sized up by the ECO's clock slew guard (`clkbuf_leaf_0__00290_`, 0.2033 ns on the sign-off extraction), **miss** | one leaf buffer (miss) | `9_eco_changes.rpt` |
+| Hold margin check, the aim | ≤ 0.02 ns | 0.001 ns; global route losses 0.045 and 0.079 ns within 0.08 and 0.11 | 0.008 ns | `make measure` |
+| Hold cells, stages and ECO | ≤ 400 | 280 (placement 9, global route 271, ECO 0) | 269 | release_1_10b |
+| Unit gate enables, setup at the slow corner | inside setup ≥ +1.00 ns | worst +2.927 ns (`u_bank[7]`), func | +2.558 ns | release_1_10b |
+| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | ≥ +1.00 ns at 8.70 ns | +1.906 ns | +1.906 ns | release_1_10b |
+| Hold, every corner, both modes, 50 ps uncertainty | ≥ 0 | +0.066 ns | +0.027 ns | release_1_10b |
+| Setup stage margins, per endpoint over the 1,000 worst at sign-off | largest loss within the margin, margin ≤ 0.87 ns | placement 0.635, clock tree 0.370, global route 0.192 ns within 0.87, 0.70 and 0.60 ns | 0.801, 0.342, 0.200 ns | `make measure` |
+| Layout stages against sign-off, the 1,000 worst endpoints and every port path | ≤ 0.005 ns | 0.0099 ns in shift at the slow corner (setup side, `u_bank[7].u_unit_clkgate.u_cell/GATE`) and 0.0051 ns on the hold side, **miss**; in func within 0.0029 ns | 0.0056 ns (miss) | `make measure` |
+| Data transition, every data pin, every corner and mode | ≤ 0.35 ns | held: sign-off's electrical group passes | held | release_1_10b |
+| Port budgets (3.5 ns Viterbi link, 3.9 ns stream, 20 ns ring) | in the constraints, met | met | met | release_1_10b |
+| Signal pins | the pin table's | all 96 at their place, layer, size and edge | all 96 | release_1_10b, `make handoff` |
+| Flip-flops behind a clock gate | ≥ 90% | 5,623 of 5,643 register and bank clock pins (99.6%) | 99.6% | `make measure` |
+| Static IR drop per rail, fed at the SoC's TopMetal2 straps | ≤ 2.5% | 0.028% worst rail at sign-off's 4.85 mW | 0.021% | release_1_10b |
 | Six scan chains, balanced and flushed | within 5% | 939 to 940 flops, all six flushed | the same | `make measure` |
-| DRC (kit deck, extra rules, density), LVS | no marker but TM2.c, pass | LVS pass; one DRC marker, TM2.c | TM2.c alone, LVS pass | release_1_9c |
-| ID register | 0x5FDEC130 | the benches' ID reads pass on the RTL and both netlists with the release's byte | 0x5FDEC120 | release_1_9c |
-| Spare cells | about 1% of the cells after synthesis, every cell within the reach, all sets whole | 357 cells (21 sets), all present, tied and unmoved | 374 cells (22 sets) | `make measure` |
-| Cells after synthesis | about 31,000 (specification, section 7.4) | 28,914 (27,572 without buffers and ties) | 28,759 | `make synth`, sign-off size |
-| RC correlation, each stage's estimate against the sign-off extraction, routed nets over 100 µm | median ±5%, 95th percentile ±15% | median 0.959 / 0.966 / 1.032, 95th percentile 52.7 / 50.3 / 59.6% (placement / clock tree / global route), **miss** | 0.948 / 1.002 / 1.036, 47.9 / 51.4 / 58.8% (miss) | `make measure` |
-| Line and branch coverage | ≥ 90% | 99.5%, 98.6% | 99.5%, 98.6% | release_1_9c |
-| Mutants caught | 85% all, 70% control | 93.3% and 90% with both testbenches, 90.0% and 85.0% by the locked testbench alone | 96.7% and 90%; 93.3% and 90% | release_1_9c |
+| DRC (kit deck, extra rules, density), LVS | no marker but TM2.c, pass | LVS pass; one DRC marker, TM2.c | TM2.c alone, LVS pass | release_1_10b |
+| ID register | 0x5FDEC140 | the benches' ID reads pass on the RTL and both netlists with the release's byte | 0x5FDEC130 | release_1_10b |
+| Spare cells | about 1% of the cells after synthesis, every cell within the reach, all sets whole | 408 cells (24 sets), all present, tied and unmoved | 357 cells (21 sets) | `make measure` |
+| Cells after synthesis | about 31,000 (specification, section 7.4) | 29,452 (28,046 without buffers and ties) | 28,914 | `make synth`, sign-off size |
+| RC correlation, each stage's estimate against the sign-off extraction, routed nets over 100 µm | median ±5%, 95th percentile ±15% | median 0.937 / 0.973 / 1.034, 95th percentile 51.2 / 50.4 / 59.5% (placement / clock tree / global route), **miss** | 0.959 / 0.966 / 1.032, 52.7 / 50.3 / 59.6% (miss) | `make measure` |
+| Line and branch coverage | ≥ 90% | 99.7%, 98.9%, the same with the third testbench in CI | 99.5%, 98.6% | release_1_10b |
+| Mutants caught | 85% all, 70% control | 93.3% and 90% with the first two testbenches and with all three in CI, 90.0% and 85.0% by the locked testbench alone | the same | release_1_10b |
 | Correction time of a 24-codeword superframe, lane interval | ≤ 2,000 cycles, ≤ 128 cycles | 1,659 (1,676 at full load), 123 | the same | bench workload, full_load |
-| Outline fixed at RTL freeze | 2,694,160 to 2,694,180 µm², aspect 1.39 to 1.41 | 1,942.08 × 1,387.26 µm, 1.400 | the same | release_1_9c |
+| Outline fixed at RTL freeze | 2,694,160 to 2,694,180 µm², aspect 1.39 to 1.41 | 1,942.08 × 1,387.26 µm, 1.400 | the same | release_1_10b |
 | Keep-out, TopMetal2 | nothing of the block | none | none | `make measure` |
 
-On the workload the block takes 4.132 mW: 2.03 mW in the clock network,
-1.10 mW in the registers, 0.67 mW in the combinational cells and 0.34 mW in
-the banks. Idle, with both clocks running, it takes 0.674 mW, and in use at
-576 kbps 0.682 mW: the top of the tree takes 0.21 mW of it, the free
-registers and their tree 0.19 mW, the core-side registers' status transfer
-0.11 mW and the ring domain 0.06 mW, where release 1.8's always-on trunk
-alone took 2.21 mW (`runs/release_1_9.rst`, section 4).
+On the workload the block takes 4.078 mW: 1.97 mW in the clock network,
+1.11 mW in the registers, 0.66 mW in the combinational cells and 0.34 mW in
+the banks. Idle, with both clocks running, it takes 0.615 mW, and in use at
+576 kbps 0.623 mW; the core-side registers' status transfer takes 0.17 mW
+of it (`runs/release_1_10.rst`, section 4).
 
-The metal change flow moved onto release 1.9's layout and was tried once,
-not released: metal revision 1 (ID 0x5FDEC131) on release 1.9's database.
-The stage moved bit 0's net from its tie-low to its tie-high cell and
-rerouted that one net; its sign-off ended SIGNOFF OPEN with 29 checks
-passing (drc TM2.c alone), the frozen layout and the goals of no cell
-added, removed, moved or resized held, its path timing timed the one moved
-register, only Metal1 to Metal3, Via1, Via2 and the Metal2 and Metal3 fill
-changed in the GDS, the netlist equals the patched RTL, and the bench passes
-on it with the change's revision byte and fails on ID reads alone with the
-release's (`runs/release_1_9.rst`, section 6).
+The metal change flow moved onto release 1.10's layout and was tried
+once, not released: metal revision 1 (ID 0x5FDEC141) on release 1.10's
+database. The stage moved bit 0's net from its tie-low to its tie-high
+cell and rerouted that one net; its sign-off ended SIGNOFF OPEN with 29
+checks passing (drc TM2.c alone), the frozen layout and the goals of no
+cell added, removed, moved or resized held, its path timing timed the one
+moved register, only Metal1 to Metal3, Via1, Via2 and the Metal2 and
+Metal3 fill changed in the GDS, the netlist equals the patched RTL, and the
+bench passes on it with the change's revision byte and fails on ID reads
+alone with the release's (`runs/release_1_10.rst`, section 5).
 
 ## Closed and open
 
 The RTL is frozen at commit 815531c with two lanes and a die of 1,942.08 ×
-1,387.26 µm (`doc/specification.rst`, section 14), with four changes
+1,387.26 µm (`doc/specification.rst`, section 14), with five changes
 since: release 1.5's ring domain clock gates, release 1.7's ID revision
-fields with their revision cells, release 1.8's all-layer revision, and
-release 1.9's unit clock gates with all-layer revision 3. Closed in
-release 1.9 (`runs/release_1_9.rst`):
+fields with their revision cells, release 1.8's all-layer revision,
+release 1.9's unit clock gates, and release 1.10's ownership mend with
+all-layer revision 4. Closed in release 1.10 (`runs/release_1_10.rst`):
 
-* Power at rest and in use: every unit's clock branch stands behind one
-  unit gate (specification, section 8.8), planned and reviewed before the
-  RTL changed (design review R43 and R44). Idle 0.674 mW and in use
-  0.682 mW against 1.75 mW, the workload 4.132 mW against 5.56 mW. The
-  gates are closed at rest (`make measure-unit-gates`, the second
-  testbench's idle window), and `make unit-gate-audit` shows that no
-  register loads behind a closed gate in any testbench run.
-* The top of the tree is the flow's (`flow/clock_top.tcl`, specification
-  section 8.9): a root buffer by the pin, a centre and four branch buffers
-  to the unit gates, and padding that balances the units and the leaves
-  that the builder makes below them. The clock tree picture shows the top in
-  yellow.
-* Hold aim 0.008 ns, 269 hold cells, setup +1.906 ns, the unit gate
-  enables at least +2.558 ns, the stage margins within theirs, every tree
-  pin within 205 ps.
-* The ID 0x5FDEC130; the metal change's path timing times the registers
-  that the change moves (`scripts/eco_path_pins.py`); committed run data
-  name relative paths (`scripts/relative_paths.py`).
+* Ownership from the fifth frame's completion (interface, section 6.2):
+  the search's `sf_formed` covers the fifth frame's event while it waits
+  at the writer, in the search or in the start register, and the busy
+  check, the switch or deferral and the release of a deferred change read
+  it with the scheduler's ownership. The job queue's take-back, which a
+  restart could then never reach, is removed. The third testbench
+  (`tests/ownership`) fails on release 1.9's RTL in every case and passes
+  on this one; the slot model states the same ownership.
+* The top of the tree's nets within the trunk's aim of 177 ps (at most
+  146.2 ps), which release 1.9 missed on one branch net.
+* Hold +0.066 ns, 280 hold cells, setup +1.906 ns, the unit gate enables
+  at least +2.927 ns, the stage margins within theirs, every tree pin
+  within 205 ps, idle 0.615 mW, in use 0.623 mW, workload 4.078 mW.
 
 Open, with their figures in `signoff/pending` or in the table above:
 
@@ -136,25 +131,29 @@ Open, with their figures in `signoff/pending` or in the table above:
 * TM2.c: TopMetal2 density over the block is the SoC's. The kit's deck
   measures it over the block's outline, and the sign-off command cannot
   judge the block's own layers alone, so the row stands as a `tool:` row,
-  tried again in release_1_9c, and the TopMetal2 check of `make measure`
+  tried again in release_1_10b, and the TopMetal2 check of `make measure`
   stands in. Only SIGNOFF PASS signs the block off.
-* The typical skew as written: 0.2571 ns over every register of `clk`,
-  since the twelve registers that capture the Viterbi link's inputs are
-  clocked 0.116 ns ahead for their hold against the port's minimum delay;
-  the other registers span 0.1416 ns. Without that lead, release run
-  release_1_9a read 0.1538 ns and lost 1.04 ns of setup at placement on
-  those inputs to hold delay cells.
-* The trunk's aim on one branch net of the top (194.6 ps against 177 ps,
-  within the 205 ps limit), the ECO's change of one leaf buffer, and the
-  layout stages' timing against sign-off on one port path (0.0056 ns).
+* The typical skew: 0.2934 ns over every register of `clk`, since the
+  twelve registers that capture the Viterbi link's inputs are clocked
+  0.107 ns ahead for their hold against the port's minimum delay; the other
+  registers span 0.1861 ns (release 1.9: 0.1416 ns). No attempt on it was
+  made in this release.
+* The ECO's change of one leaf buffer, and the layout stages' timing
+  against sign-off on the shift paths (0.0099 ns).
 * Some enable terms pass the locked testbench alone when taken out (the
-  scheduler's `dispatch_ready` and `queue_fresh`, several core-side and
-  every reset term); the second testbench and the audit cover the others,
-  and the locked testbench is unchanged in this release.
+  scheduler's `dispatch_ready`, several core-side and every reset term, on
+  release 1.9's RTL); the second testbench and the audit cover the others,
+  and the locked testbench is unchanged.
+* Weaknesses: a frame event that the writer holds for a subchannel that is
+  restarted in that time enters the search after the restart, against the
+  interface's rule that a restart clears every pending request; found by
+  reading the RTL, not tested, and not mended in this release. The third
+  testbench checks a deferred switch's outcome by LOCK and DEFERRED, not by
+  the new base, and relies on a fixed phase of `ring_clk` to `clk`.
 * The layout picture (`runs/routed.png`), the clock tree
   (`runs/clock_tree.png`) and the placement (`runs/placed.png`, drawn by
   `make layout-image` in the release's checkout after the run) are
-  release 1.9's.
+  release 1.10's.
 * Not run: the inside of the banks (black boxes in DRC and LVS), glitch
   power, the stricter antenna deck, LVS of the hand-off netlist, timing of
   the views at the SoC, the direct 120 ms simulation of the power in use
@@ -174,7 +173,7 @@ with ABC, Verilator, KLayout with its Python module, Python 3, ngspice for
 
 | Command | Work |
 |---|---|
-| `make ci` | the landing checks, and the test command that CI runs: reference-model tests, vector check, testbench with mutants and coverage, mutant proofs, flow to scan stitching with its layout and floorplan checks, equivalence, early sign-off, the metal change's patches and patched testbench, four-state reset check, the unit gates at rest, the unit gate audit and a flush of every scan chain |
+| `make ci` | the landing checks, and the test command that CI runs: reference-model tests, vector check, the three testbenches with mutants and coverage, mutant proofs, flow to scan stitching with its layout and floorplan checks, equivalence, early sign-off, the metal change's patches and patched testbench, four-state reset check, the unit gates at rest, the unit gate audit and a flush of every scan chain |
 | `make sim` | the twelve testbench runs on the RTL, each with the revision byte of `release.mk` |
 | `make flow` | synthesis, floorplan, grid, scan, placement, and the placed picture |
 | `make layout` | every stage to the routed, ECO'd, filled GDS, the routed picture and the clock tree picture |
@@ -206,7 +205,8 @@ Build output goes to `build/`, which is never committed.
 | `tests/cases/` | vectors generated by the reference model |
 | `tests/reset_x/` | the four-state reset check's own testbench |
 | `tests/uncorrectable/` | the second testbench, uncorrectable codewords in every subchannel |
-| `eco/` | the metal change's patch of the RTL (metal revision 1 of release 1.9) and the digest of the layout it starts from |
+| `tests/ownership/` | the third testbench, superframe ownership against an apply's decision |
+| `eco/` | the metal change's patch of the RTL (metal revision 1 of release 1.10) and the digest of the layout it starts from; `eco/release_1_9` holds release 1.9's, outside the build |
 | `constraints/` | SDC of the modes func and shift |
 | `flow/` | the layout stages, the ECO stage, the metal change, fill, hand-off and the technology set-up (guide in `flow/README.rst`) |
 | `tools/` | everything that names the team's tools |
