@@ -1933,10 +1933,12 @@ event), ``u_search`` (``lock``, ``frame_count``, ``pending`` and the start
 register), ``u_sched`` (``ev_corrected``, ``ev_uncorrectable`` and the
 owned bits) and ``u_reader`` (the last-beat strobe behind
 ``ev_superframe``). The frame event and the search's registers reach
-``sf_owned`` through ``sf_formed`` (section 13.1). No port reaches it in func, since ``rst_n`` arrives
-through the reset synchronizer, whose test bypass the case analysis holds
-off. A trial synthesis of the gated RTL gave five cell levels from these
-registers to the gate's ``GATE`` pin.
+``sf_owned`` through ``sf_formed`` (section 13.1). No port reaches it in
+func, since ``rst_n`` arrives through the reset synchronizer, whose test
+bypass the case analysis holds off. A trial synthesis of release 1.9's
+gated RTL gave five cell levels from these registers to the gate's
+``GATE`` pin. In release run release_1_10b the gate's enable has
++3.147 ns of setup slack at the slow corner.
 
 The status transfer runs continuously, because the core starts a new
 snapshot as soon as the last one is acknowledged. While a transfer waits for
