@@ -355,6 +355,20 @@ module sfdec_ownership_tb;
       $fatal(1, "apply still in flight after %0d reads of STATUS", polls);
   endtask
 
+  // STATUS read until the owner's DEFERRED bit, and its LOCK bit where
+  // asked, has the wanted value, since a snapshot can lag the core
+  task automatic read_owner_status(bit deferred, bit check_lock, bit lock,
+                                   output logic [31:0] status);
+    int polls;
+
+    polls = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      polls++;
+    end while ((status[16 + OWNER] != deferred || (check_lock && status[8 + OWNER] != lock)) &&
+               polls < SNAPSHOT_POLLS);
+  endtask
+
   // Next ring_clk edge in the chosen part of the clk period
   task automatic align_ring();
     real phase;
@@ -422,7 +436,6 @@ module sfdec_ownership_tb;
     int         k;
     int         first_beat;
     int         waited;
-    int         polls;
     bit         searching;
     string      trial;
 
@@ -575,11 +588,7 @@ module sfdec_ownership_tb;
         mismatch($sformatf("%s: busy apply accepted while the superframe is held", trial));
         return;
       end
-      polls = 0;
-      do begin
-        ring_read(REG_STATUS, status);
-        polls++;
-      end while (!status[16 + OWNER] && polls < SNAPSHOT_POLLS);
+      read_owner_status(1'b1, 1'b0, 1'b0, status);
       ring_read(REG_DROPPED, dropped);
       if (status[16 + OWNER] !== 1'b1 || dropped !== 32'h0) begin
         mismatch($sformatf("%s: superframe held, but DEFERRED %b DROPPED %0d", trial,
@@ -602,12 +611,7 @@ module sfdec_ownership_tb;
       return;
     end
     // A snapshot can fall between the release and the restart
-    polls = 0;
-    do begin
-      ring_read(REG_STATUS, status);
-      polls++;
-    end while ((status[16 + OWNER] || status[8 + OWNER] != (test == BUSY_REFUSED)) &&
-               polls < SNAPSHOT_POLLS);
+    read_owner_status(1'b0, 1'b1, test == BUSY_REFUSED, status);
     if (status[16 + OWNER] !== 1'b0 || status[8 + OWNER] !== (test == BUSY_REFUSED)) begin
       mismatch($sformatf("%s: after the readout DEFERRED %b LOCK %b", trial, status[23:16],
                          status[15:8]));
