@@ -121,6 +121,35 @@ printed 68 PASS and exited 0).
     SIGNOFF OPEN sfdec (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
     measure: failed: measure-rc measure-session-spread
 
+Lines of the release run's reports that the figures below rest on (the
+sign-off command's log, ``make measure``'s margin checks, session spread
+and clock slew):
+
+::
+
+    PASS  slack        42 of 42 items passed, 169 s
+    PASS  coverage     3 of 3 items passed, 321 s
+    PASS  mutants      2 of 2 items passed, 1617 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+    stage          median     p95  largest  margin  applied   slack less margin  verdict
+    placement       0.236   0.468    0.635    0.87     0.87   1.988       1.118  ok
+    clock_tree      0.072   0.258    0.370    0.70     0.70   1.916       1.216  ok
+    global_route    0.065   0.140    0.192    0.60     0.60   1.910       1.310  ok
+    stage         class     endpoints  median     p95  largest  margin    less aim  verdict
+    global_route  hold           1811   0.004   0.017    0.045    0.10        0.08  ok
+    global_route  hold_bank       189   0.037   0.064    0.079    0.13        0.11  ok
+    mode   corner side  worst   spread  ports   spread  largest
+    shift  slow   max    1000   0.0099   2302   0.0099  u_bank[7].u_unit_clkgate.u_cell/GATE
+    shift  slow   min    1000   0.0008   2272   0.0051  u_regs.u_ring_side.u_status_rx.gen_data_gate.u_clkgate.u_cell/GATE
+    session_spread: FAIL, 10_final beyond 0.005 ns of sign-off run build/signoff/sfdec
+    mode   corner   pins  over  worst ns  limit ns  worst pin
+    func   slow    11882     0    0.2016    0.2050  clkbuf_leaf_4__01181_/A
+    clock_slew: pass
+    placement          4107       1049    0.937      51.2%  FAIL
+    clock_tree         4488        668    0.973      50.4%  FAIL
+    global_route       5156          0    1.034      59.5%  FAIL
+    unit_gate_windows: PASS
+
 Final DEF 869a605a41f9cc5e, filled GDS 37a7e2af0cbe3621. Synthesis gives
 29,452 cells (28,046 without buffers and ties), 538 more than release 1.9's
 28,914 from the same synthesis script (481 more logic cells, 64 more

@@ -75,8 +75,8 @@ the corrected measurement. `runs/runs.csv` lists every run.
 | Spare cells | about 1% of the cells after synthesis, every cell within the reach, all sets whole | 408 cells (24 sets), all present, tied and unmoved | 357 cells (21 sets) | `make measure` |
 | Cells after synthesis | about 31,000 (specification, section 7.4) | 29,452 (28,046 without buffers and ties) | 28,914 | `make synth`, sign-off size |
 | RC correlation, each stage's estimate against the sign-off extraction, routed nets over 100 µm | median ±5%, 95th percentile ±15% | median 0.937 / 0.973 / 1.034, 95th percentile 51.2 / 50.4 / 59.5% (placement / clock tree / global route), **miss** | 0.959 / 0.966 / 1.032, 52.7 / 50.3 / 59.6% (miss) | `make measure` |
-| Line and branch coverage | ≥ 90% | 99.7%, 98.9%, the same with the third testbench in CI | 99.5%, 98.6% | release_1_10b |
-| Mutants caught | 85% all, 70% control | 93.3% and 90% with the first two testbenches and with all three in CI, 90.0% and 85.0% by the locked testbench alone | the same | release_1_10b |
+| Line and branch coverage | ≥ 90% | 99.7%, 98.9%, the same with the third testbench in CI at commit f4d9007 | 99.5%, 98.6% | release_1_10b |
+| Mutants caught | 85% all, 70% control | 93.3% and 90% with the first two testbenches and with all three in CI at commit f4d9007, 90.0% and 85.0% by the locked testbench alone | the same | release_1_10b |
 | Correction time of a 24-codeword superframe, lane interval | ≤ 2,000 cycles, ≤ 128 cycles | 1,659 (1,676 at full load), 123 | the same | bench workload, full_load |
 | Outline fixed at RTL freeze | 2,694,160 to 2,694,180 µm², aspect 1.39 to 1.41 | 1,942.08 × 1,387.26 µm, 1.400 | the same | release_1_10b |
 | Keep-out, TopMetal2 | nothing of the block | none | none | `make measure` |
