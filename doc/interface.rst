@@ -639,11 +639,15 @@ and miss count.
 
 A switch restarts the subchannel. Everything held for it in every unit is
 cleared, which includes its write position, slot, lock, miss count and any
-pending request. Its bytes are then dropped until its first CIF strobe. The
+pending request or frame event. Its bytes are then dropped until its first
+CIF strobe, so it locks only on a frame received at its new values. The
 restart takes priority over every other event of that subchannel in the
 same cycle. A byte for it accepted in that cycle is dropped, and counted if
 the subchannel is enabled under its new values. A CIF strobe in that cycle
-does not start a frame of that subchannel.
+does not start a frame of that subchannel. A bank write issued for it
+before the switch still completes at its old position and moves nothing
+on. It leaves nothing at the ports, because the writer issues its writes in
+order and every frame is written whole before it is tested or decoded.
 
 7 Requests that meet
 ====================

@@ -1225,7 +1225,8 @@ The wake-up cases are listed below.
        gate open, so the writer's bank timing is unchanged.
    * - Frame event
      - ``frame_done_valid`` keeps the gate open until the search takes the
-       event, and while the event waits the writer holds its next write.
+       event or the subchannel restarts, and while the event waits the
+       writer holds its next write.
    * - Subchannel restart
      - A restart clears the subchannel's flags even while the writer is
        idle, so its one-cycle strobe is a wake term.
@@ -3135,7 +3136,9 @@ models check.
 * The writer waits while its frame event for a subchannel has not been taken
   by the search (``frame_done_ready``). The search keeps one pending event
   per subchannel, and a short frame can complete while the search tests
-  the frames of seven other subchannels padded at the same strobe.
+  the frames of seven other subchannels padded at the same strobe. A
+  restart of the subchannel drops the writer's held event in the same cycle
+  as its pending one, so neither is tested at the new values.
 * A subchannel owns its superframe from the completion of the fifth frame,
   which is the grant of its last write. ``sf_owned`` is set from the next
   cycle, first by ``sf_formed`` of the search, while the fifth frame's

@@ -422,12 +422,14 @@ module sfdec_writer
   // Events
   // ---------------------------------------------------------------------------
 
+  // A held event belongs to the subchannel's old values, so its restart
+  // drops it together with the search's pending one.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_done_valid <= 1'b0;
       ev_dropped       <= 1'b0;
     end else begin
-      frame_done_valid <= (step & frame_last) | frame_held;
+      frame_done_valid <= (step & frame_last) | (frame_held & ~cfg_restart[frame_done_subch]);
       ev_dropped       <= byte_ready & byte_dropped;
     end
   end

@@ -144,12 +144,9 @@ Open, with their figures in `signoff/pending` or in the table above:
   scheduler's `dispatch_ready`, several core-side and every reset term, on
   release 1.9's RTL); the second testbench and the audit cover the others,
   and the locked testbench is unchanged.
-* Weaknesses: a frame event that the writer holds for a subchannel that is
-  restarted in that time enters the search after the restart, against the
-  interface's rule that a restart clears every pending request; found by
-  reading the RTL, not tested, and not mended in this release. The third
-  testbench checks a deferred switch's outcome by LOCK and DEFERRED, not by
-  the new base, and relies on a fixed phase of `ring_clk` to `clk`.
+* Weaknesses: the third testbench checks a deferred switch's outcome by
+  LOCK and DEFERRED, not by the new base, and relies on a fixed phase of
+  `ring_clk` to `clk`.
 * The layout picture (`runs/routed.png`), the clock tree
   (`runs/clock_tree.png`) and the placement (`runs/placed.png`, drawn by
   `make layout-image` in the release's checkout after the run) are
