@@ -74,18 +74,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +id_revision=40",
-      "+test=sizes +seed=2 +id_revision=40",
-      "+test=full_load +seed=3 +id_revision=40",
-      "+test=conflicts +seed=4 +id_revision=40",
-      "+test=padding +seed=5 +id_revision=40",
-      "+test=applies +seed=6 +id_revision=40",
-      "+test=resets +seed=7 +id_revision=40",
-      "+test=reset_sweep +seed=8 +id_revision=40",
-      "+test=uncorrectable +seed=9 +id_revision=40",
-      "+test=frames +seed=10 +id_revision=40",
-      "+test=vectors +seed=11 +id_revision=40",
-      "+test=lock_loss +seed=12 +id_revision=40"
+      "+test=workload +id_revision=50",
+      "+test=sizes +seed=2 +id_revision=50",
+      "+test=full_load +seed=3 +id_revision=50",
+      "+test=conflicts +seed=4 +id_revision=50",
+      "+test=padding +seed=5 +id_revision=50",
+      "+test=applies +seed=6 +id_revision=50",
+      "+test=resets +seed=7 +id_revision=50",
+      "+test=reset_sweep +seed=8 +id_revision=50",
+      "+test=uncorrectable +seed=9 +id_revision=50",
+      "+test=frames +seed=10 +id_revision=50",
+      "+test=vectors +seed=11 +id_revision=50",
+      "+test=lock_loss +seed=12 +id_revision=50"
     ],
     "timescale": "1ns/1ps"
   },

@@ -44,7 +44,7 @@ module sfdec_regs_ring
   localparam logic [7:0]  ADDR_SUPERFRAMES   = 8'h07;
   localparam logic [4:0]  ADDR_SUBCH         = 5'b00010;
   localparam logic [23:0] ID_DESIGN          = 24'h5F_DEC1;
-  localparam logic [3:0]  ALL_LAYER_REVISION = 4'h4;
+  localparam logic [3:0]  ALL_LAYER_REVISION = 4'h5;
   localparam logic [3:0]  METAL_REVISION     = 4'h0;
 
   // ---------------------------------------------------------------------------
