@@ -11,9 +11,9 @@ ECO_CONFIG   := signoff/sfdec_eco.toml
 ECO_SIGNOFF  := build/signoff/sfdec-eco
 ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
-# ID bits 7:0 after the change, metal revision 1 on release 1.10; the
+# ID bits 7:0 after the change, metal revision 1 on release 1.11; the
 # release's byte is ID_REVISION of release.mk
-ECO_ID_REVISION := 41
+ECO_ID_REVISION := 51
 
 .PHONY: eco eco-sources eco-except eco-synth eco-layout eco-gds eco-image eco-equiv eco-bench eco-netlist-benches \
         eco-netlist-benches-release eco-paths \
