@@ -3136,9 +3136,7 @@ models check.
 * The writer waits while its frame event for a subchannel has not been taken
   by the search (``frame_done_ready``). The search keeps one pending event
   per subchannel, and a short frame can complete while the search tests
-  the frames of seven other subchannels padded at the same strobe. A
-  restart of the subchannel drops the writer's held event in the same cycle
-  as its pending one, so neither is tested at the new values.
+  the frames of seven other subchannels padded at the same strobe.
 * A subchannel owns its superframe from the completion of the fifth frame,
   which is the grant of its last write. ``sf_owned`` is set from the next
   cycle, first by ``sf_formed`` of the search, while the fifth frame's
@@ -3156,8 +3154,8 @@ models check.
   superframe that the search has handed over.
 * A subchannel is restarted (``cfg_restart``) only in a cycle in which it
   owns no superframe, queued ones included. The restart clears everything
-  held for the subchannel and takes priority over any other event for it
-  in that cycle.
+  held for the subchannel, the frame event waiting at the writer included,
+  and takes priority over any other event for it in that cycle.
 * A changed subchannel that owns a superframe defers its change until the
   readout of that superframe ends. A later accepted apply replaces the
   deferred value.
@@ -3165,13 +3163,14 @@ models check.
 13.2 Findings
 -------------
 
-The slot model holds two subchannels (sizes 2 and 1), six slots, two lanes,
-a miss limit of two and restarts at any moment, and explores 1,246,273
-states. The pipeline model holds two lanes and the reader on two banks of
-one word each, one rule per clock edge from E0 to E4, and explores
-1,065,600 states. Neither leaves anything out to meet the five-minute
-limit. Frame contents, Fire results and check results are free choices,
-and a lane holds one job at a time.
+The slot model holds two subchannels (sizes 2 and 1), six slots, the
+writer's one frame event register and the search's pending event per
+subchannel, two lanes, a miss limit of two and restarts at any moment, and
+explores 2,094,505 states. The pipeline model holds two lanes and the
+reader on two banks of one word each, one rule per clock edge from E0 to
+E4, and explores 1,065,600 states. Neither leaves anything out to meet the
+five-minute limit. Frame contents, Fire results and check results are free
+choices, and a lane holds one job at a time.
 
 The findings and what followed from them are listed below.
 
@@ -3196,6 +3195,12 @@ The findings and what followed from them are listed below.
        subchannel whose fifth frame is complete but not yet handed over,
        and the superframe is lost.
      - The decision reads ``sf_formed`` as well.
+   * - A restart clears the search's pending event but not the frame event
+       held at the writer behind it. The held event enters ``pending`` in
+       the next cycle with its old slot, the search tests that slot at the
+       new values, and the subchannel can lock on a frame that it never
+       received under them.
+     - The writer drops a held event whose subchannel is restarted.
    * - Two lanes alternating on one bank hold the reader off without limit.
      - The reader goes ahead of the lanes after three lost cycles.
    * - The grant mask prevents a second grant of a held request, and a write

@@ -32,11 +32,14 @@ var
   writer:        array [sub_t] of writer_t;
   write_slot:    array [sub_t] of slot_t;
 
-  -- Writer to search: frame_done, one held per subchannel
-  done_pending:  array [sub_t] of boolean;
-  done_slot:     array [sub_t] of slot_t;
+  -- Writer event register, one for all subchannels
+  held_valid:    boolean;
+  held_subch:    sub_t;
+  held_slot:     slot_t;
 
   -- Search
+  done_pending:  array [sub_t] of boolean;
+  done_slot:     array [sub_t] of slot_t;
   locked:        array [sub_t] of boolean;
   first_slot:    array [sub_t] of slot_t;
   counted:       array [sub_t] of count_t;
@@ -77,6 +80,10 @@ var
   answered:      array [sub_t] of boolean;
   completed:     array [sub_t] of boolean;
 
+  -- Ghost: event of a frame written since its subchannel's last restart
+  held_fresh:    boolean;
+  done_fresh:    array [sub_t] of boolean;
+
 function size(c: sub_t): jobs_t;
 begin
   if c = 0 then return 2; else return 1; end;
@@ -95,13 +102,30 @@ begin
          (start_pending[c] & in_superframe(start_slot[c], s));
 end;
 
+function held_for(c: sub_t): boolean;
+begin
+  return held_valid & held_subch = c;
+end;
+
+-- Frames of c that the search has counted or will count before a held event
+function counted_ahead(c: sub_t): 0..FRAMES;
+begin
+  if done_pending[c] then
+    return counted[c] + 1;
+  else
+    return counted[c];
+  end;
+end;
+
 -- A subchannel owns its superframe from the completion of the fifth frame:
--- its event waits for the search, its start for the scheduler, or the
--- scheduler holds it. The configuration's decision reads this.
+-- its event waits at the writer or in pending, its start waits for the
+-- scheduler, or the scheduler holds it. The configuration's decision reads
+-- this.
 function owns(c: sub_t): boolean;
 begin
   return owned[c] | start_pending[c] |
-         (done_pending[c] & locked[c] & counted[c] = FRAMES - 1);
+         (locked[c] & done_pending[c] & counted[c] = FRAMES - 1) |
+         (locked[c] & held_for(c) & counted_ahead(c) = FRAMES - 1);
 end;
 
 procedure formed_remove(c: sub_t);
@@ -171,8 +195,19 @@ begin
 
   writer[c] := W_WAIT;
   undefine write_slot[c];
+
+  -- The writer's held event of c goes too, or it would enter pending with
+  -- its old slot and be tested at the new values
+  if held_for(c) then
+    held_valid := false;
+    undefine held_subch;
+    undefine held_slot;
+    undefine held_fresh;
+  end;
+
   done_pending[c] := false;
   undefine done_slot[c];
+  undefine done_fresh[c];
   locked[c] := false;
   undefine first_slot[c];
   counted[c] := 0;
@@ -186,6 +221,11 @@ begin
   if is_formed[c] then
     formed_remove(c);
   end;
+
+  -- Ghost: an event of c that outlives the restart is stale
+  if held_for(c) then
+    held_fresh := false;
+  end;
 end;
 
 startstate
@@ -195,6 +235,7 @@ begin
     undefine write_slot[c];
     done_pending[c] := false;
     undefine done_slot[c];
+    undefine done_fresh[c];
     locked[c] := false;
     undefine first_slot[c];
     counted[c] := 0;
@@ -220,6 +261,10 @@ begin
   queue_length := 0;
   start_length := 0;
   formed_length := 0;
+  held_valid := false;
+  undefine held_subch;
+  undefine held_slot;
+  undefine held_fresh;
   for l: lane_t do
     lane[l].busy := false;
     undefine lane[l].subch;
@@ -247,18 +292,27 @@ ruleset c: sub_t do
   end;
 
   -- Write the frame (data or padding) and report it; the next frame opens
-  -- in the next slot. The writer waits while its last frame_done is held.
+  -- in the next slot. A second event of c waits in the event register while
+  -- the search holds one, and no subchannel is written until it is taken.
   rule "frame written"
-    writer[c] = W_OPEN & !writer_blocked(c, write_slot[c]) & !done_pending[c]
+    writer[c] = W_OPEN & !writer_blocked(c, write_slot[c]) & !held_valid
   ==>
   begin
     assert !(is_formed[c] & in_superframe(formed_slot[c], write_slot[c]))
       "writer writes a slot of a formed superframe";
-    if locked[c] & counted[c] = FRAMES - 1 then
+    if locked[c] & counted_ahead(c) = FRAMES - 1 then
       completed[c] := true;
     end;
-    done_pending[c] := true;
-    done_slot[c] := write_slot[c];
+    if done_pending[c] then
+      held_valid := true;
+      held_subch := c;
+      held_slot := write_slot[c];
+      held_fresh := true;
+    else
+      done_pending[c] := true;
+      done_slot[c] := write_slot[c];
+      done_fresh[c] := true;
+    end;
     write_slot[c] := (write_slot[c] + 1) % SLOTS;
   end;
 
@@ -267,6 +321,22 @@ end;
 -- =============================================================================
 -- Search
 -- =============================================================================
+
+-- frame_done_ready
+rule "held event taken"
+  held_valid & !done_pending[held_subch]
+==>
+var c: sub_t;
+begin
+  c := held_subch;
+  done_pending[c] := true;
+  done_slot[c] := held_slot;
+  done_fresh[c] := held_fresh;
+  held_valid := false;
+  undefine held_subch;
+  undefine held_slot;
+  undefine held_fresh;
+end;
 
 -- Frame header and check results are free choices
 ruleset c: sub_t; pass: boolean do
@@ -277,12 +347,14 @@ ruleset c: sub_t; pass: boolean do
   begin
     if !locked[c] then
       if pass then
+        assert done_fresh[c] "lock on a frame written before the last restart";
         locked[c] := true;
         first_slot[c] := done_slot[c];
         counted[c] := 1;
         misses[c] := 0;
       end;
     else
+      assert done_fresh[c] "frame written before the last restart counted";
       if counted[c] = FRAMES - 1 then
         if start_pending[c] | is_formed[c] then
           error "second superframe formed while the first is held";
@@ -303,6 +375,7 @@ ruleset c: sub_t; pass: boolean do
     end;
     done_pending[c] := false;
     undefine done_slot[c];
+    undefine done_fresh[c];
   end;
 
   rule "check answered"
