@@ -305,7 +305,7 @@ is given below. The reset values are those after a ring reset.
    * - 0x00
      - ID
      - R
-     - 0x5FDEC140 (release 1.10)
+     - 0x5FDEC150 (release 1.11)
      - Bits 31:8 constant 0x5FDEC1, bits 7:4 all-layer revision, bits 3:0
        metal revision. See below.
    * - 0x01
@@ -372,10 +372,10 @@ listed below.
      - 0x5FDEC1 in every release
    * - 7:4
      - ALL_LAYER_REVISION
-     - Revision of the layout on all layers, 0x4 in release 1.10
+     - Revision of the layout on all layers, 0x5 in release 1.11
    * - 3:0
      - METAL_REVISION
-     - Metal-only changes made on that layout, 0x0 in release 1.10
+     - Metal-only changes made on that layout, 0x0 in release 1.11
 
 Up to release 1.6 bits 7:0 formed one field, the layout revision, which
 counted the metal-only changes. Release 1.6 is a metal-only change of
@@ -431,6 +431,14 @@ releases are listed below.
      - 0x4
      - 0x1
      - 0x5FDEC141
+   * - 1.11 (new layout on all layers)
+     - 0x5
+     - 0x0
+     - 0x5FDEC150
+   * - First metal-only change of 1.11
+     - 0x5
+     - 0x1
+     - 0x5FDEC151
 
 The STATUS fields are listed below.
 

@@ -2660,7 +2660,7 @@ with the spare cells and the revision cells of section 10.6. It starts
 from the routed database of the release, which the flow rebuilds from that
 release's RTL, constraints and layout scripts, all left as they are. The
 rebuilt final DEF must carry the release's SHA-256, so that the change is
-made on the released layout (``eco/release_1_10_def.sha256``; release 1.6
+made on the released layout (``eco/release_1_11_def.sha256``; release 1.6
 started from release 1.5's 0e9544ca32d8adc7). The patch, digest and except
 list of an earlier release's change stand in a folder of that release under
 ``eco/``, outside the build. Each
@@ -2808,12 +2808,12 @@ listed below.
      - a4f9b09740116580, 99e68ab8b326e36d
 
 Release 1.7 is a new layout on all layers, and its ID reads 0x5FDEC110
-(all-layer revision 1, metal revision 0). Releases 1.8, 1.9 and 1.10 are
-again new layouts on all layers, with all-layer revisions 2, 3 and 4, and
-the ID of release 1.10 reads 0x5FDEC140. Later metal-only changes are made
-on the layout of the current release, and each raises the metal revision by
-one, so the first on release 1.10 reads 0x5FDEC141. Such a change sets its revision in the steps
-below.
+(all-layer revision 1, metal revision 0). Releases 1.8 to 1.11 are again
+new layouts on all layers, with all-layer revisions 2 to 5, and the ID of
+release 1.11 reads 0x5FDEC150. Later metal-only changes are made on the
+layout of the current release, and each raises the metal revision by one,
+so the first on release 1.11 reads 0x5FDEC151. Such a change sets its
+revision in the steps below.
 
 1. Its patch in ``eco/`` sets the metal revision in the RTL. The patch is
    applied to a copy of the RTL, as those of release 1.6 are, so the
@@ -2831,9 +2831,9 @@ below.
    The net keeps its name and its load in the read path, and the cell that
    drove it takes the other cell's net without loads, so that neither cell
    is left without a connection. Every change starts from the release
-   layout, so the first change on release 1.10 (0x40 to 0x41) moves bit 0
+   layout, so the first change on release 1.11 (0x50 to 0x51) moves bit 0
    from its ``sg13g2_tielo`` to its ``sg13g2_tiehi``, and a change to
-   metal revision 2 (0x40 to 0x42) moves bit 1 alone.
+   metal revision 2 (0x50 to 0x52) moves bit 1 alone.
 4. The wires of each moved bit's net are destroyed, and the net is routed
    again in detail on Metal1 to Metal5. Antennas are cured by the routing
    alone.
@@ -2866,13 +2866,13 @@ written from the release's with the change's byte in every run.
 
    * - Setting
      - File
-     - Release 1.10
+     - Release 1.11
    * - ``ID_REVISION``, the release's bits 7:0
      - ``release.mk``
-     - 40
+     - 50
    * - ``ECO_ID_REVISION``, the change's bits 7:0
      - ``tools/eco.mk``
-     - 41
+     - 51
 
 The revision part of the change is checked as listed below.
 
