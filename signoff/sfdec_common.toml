@@ -113,7 +113,7 @@ plusargs  = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------
-# Third bench: superframe ownership against an apply's decision
+# Third bench: superframe ownership and restarts against an apply
 # -----------------------------------------------------------------------------
 
 # Run with one seed, because the bench fixes the timing of every trial and a

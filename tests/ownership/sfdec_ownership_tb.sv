@@ -48,6 +48,24 @@ module sfdec_ownership_tb;
   localparam int NEWCOMER_CLEAR    = 64;
   localparam int NEWCOMER_BUSY     = 0;
 
+  // Restart case, s = 1 throughout. The former user leaves frames that pass
+  // the header test in the region that the mover takes.
+  localparam int MOVER           = 7;
+  localparam int MOVER_BASE      = 320;
+  localparam int MOVER_MOVED     = 384;
+  localparam int FORMER          = 5;
+  localparam int QUEUED          = 5;      // subchannels 0 to 4, tested ahead of the mover
+  localparam int QUEUED_STEP     = 64;     // subchannel c at base 64c
+  localparam int NEXT_FIRST      = 4;      // clk cycles from frame X's last byte to the strobe
+  localparam int NEXT_GAP        = 3;      // clk cycles between bytes of frame X + 1
+  localparam int LOCK_WAIT       = 1500;   // clk cycles after the CONTROL write
+  localparam int LATER_FRAMES    = 6;
+
+  // Offsets w, clk cycles from frame X's last byte to the CONTROL write
+  localparam int RESTART_FIRST   = -21;
+  localparam int RESTART_STEP    = 14;
+  localparam int RESTART_LAST    = 77;
+
   localparam logic [7:0] REG_CONTROL     = 8'h01;
   localparam logic [7:0] REG_LOCK_MISSES = 8'h02;
   localparam logic [7:0] REG_STATUS      = 8'h03;
@@ -223,12 +241,17 @@ module sfdec_ownership_tb;
   // Stream monitor
   // ===========================================================================
 
-  // One superframe of the owner at a time
+  // One expected superframe at a time. Where strays are counted, a
+  // superframe that is not expected is counted instead of ending the run.
   logic [7:0]  expected [$];
   bit          expecting;
+  int          stream_subch = OWNER;
   int          beat;
   bit          stalled;
   logic [40:0] stalled_beat;
+  bit          strays_counted = 1'b0;
+  int          strays;
+  logic [3:0]  stray_tuser;
 
   always @(posedge clk) begin
     logic [3:0] keep;
@@ -245,11 +268,17 @@ module sfdec_ownership_tb;
       stalled = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
       stalled_beat = {m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
 
-      if (m_axis_tvalid === 1'b1) begin
-        if (!expecting)
+      if (m_axis_tvalid === 1'b1 && !expecting) begin
+        if (!strays_counted)
           $fatal(1, "superframe with tuser %h on the stream, none expected", m_axis_tuser);
-        if (m_axis_tuser !== 4'(OWNER))
-          mismatch($sformatf("beat %0d: tuser %h, expected %h", beat, m_axis_tuser, 4'(OWNER)));
+        if (m_axis_tready === 1'b1 && m_axis_tlast === 1'b1) begin
+          strays++;
+          stray_tuser = m_axis_tuser;
+        end
+      end else if (m_axis_tvalid === 1'b1) begin
+        if (m_axis_tuser !== 4'(stream_subch))
+          mismatch($sformatf("beat %0d: tuser %h, expected %h", beat, m_axis_tuser,
+                             4'(stream_subch)));
         if (m_axis_tready === 1'b1) begin
           bytes = 110 * OWNER_SIZE;
           keep = 4 * beat + 4 <= bytes ? 4'hF : 4'h3;
@@ -467,6 +496,7 @@ module sfdec_ownership_tb;
     // Core reset and the starting configuration
     m_axis_tready = 1'b0;
     expecting = 0;
+    stream_subch = OWNER;
     core_reset();
     write_subch(OWNER, subch_word(OWNER_BASE, OWNER_SIZE));
     for (int j = 0; j < 2; j++)
@@ -722,6 +752,244 @@ module sfdec_ownership_tb;
   endtask
 
   // ===========================================================================
+  // Restart against a held frame event
+  // ===========================================================================
+
+  // Superframe of s = 1 whose five frames all pass the header test
+  function automatic void header_superframe(output logic [7:0] sf []);
+    cw_t         cw;
+    logic [7:0]  head [11];
+    logic [15:0] crc;
+
+    sfcode::make_superframe(rng, 1, 0, 0, sf);
+    for (int f = 1; f < 5; f++) begin
+      for (int n = 0; n < 11; n++)
+        head[n] = sf[24 * f + n];
+      if (head[3] == 0 && head[4] == 0)
+        head[4] = rng.byte_nonzero();
+      crc = sfcode::fire_crc(head);
+      sf[24 * f]     = crc[15:8];
+      sf[24 * f + 1] = crc[7:0];
+      sf[24 * f + 4] = head[4];
+    end
+    for (int k = 0; k < 110; k++)
+      cw[k] = sf[k];
+    sfcode::rs_encode(cw);
+    for (int k = 110; k < 120; k++)
+      sf[k] = cw[k];
+  endfunction
+
+  function automatic logic [31:0] restart_subch(int c, bit moved);
+    if (c < QUEUED)
+      return subch_word(QUEUED_STEP * c, 1);
+    if (c == MOVER)
+      return subch_word(moved ? MOVER_MOVED : MOVER_BASE, 1);
+    return 32'h0;
+  endfunction
+
+  // Frame X of the mover completes at cycle T and waits in the search behind
+  // the frames of the queued subchannels, so the event of frame X + 1 is
+  // held at the writer. The CONTROL write at T + w moves the mover.
+  task automatic run_restart_trial(int offset, output bit failed);
+    logic [7:0]  former_sf [];
+    logic [7:0]  spare_sf [];
+    sym_t        received [];
+    frame_t      former_frames [$];
+    frame_t      spare_frames [$];
+    frame_t      frames [QUEUED + 1];
+    frame_t      next_frame;
+    frame_t      frame;
+    logic [31:0] status;
+    logic [31:0] result;
+    longint      planned [$];
+    longint      start_cycle;
+    longint      write_cycle;
+    longint      last_cycle;
+    real         start_phase;
+    real         phase;
+    int          subch [QUEUED + 1];
+    int          lead;
+    int          waited;
+    bit          lock_after_switch;
+    string       trial;
+
+    trials++;
+    failed = 1;
+    trial = $sformatf("restart, w = %0d", offset);
+
+    // Core reset and the former user alone
+    m_axis_tready = 1'b0;
+    expecting = 0;
+    strays_counted = 0;
+    core_reset();
+    for (int c = 0; c < 8; c++)
+      write_subch(c, c == FORMER ? subch_word(MOVER_MOVED, 1) : 32'h0);
+    ring_write(REG_CONTROL, 32'h1);
+    wait_apply(status);
+    if (!status[3])
+      $fatal(1, "%s: configuration of subchannel %0d refused, STATUS %h", trial, FORMER, status);
+
+    // Six frames that pass the header test: one superframe, which is sent
+    // whole, and the first frame of the next
+    header_superframe(former_sf);
+    sfcode::inject(rng, 1, former_sf, null, received);
+    sfcode::split_frames(1, received, former_frames);
+    sfcode::make_superframe(rng, 1, 0, 0, spare_sf);
+    sfcode::inject(rng, 1, spare_sf, null, received);
+    sfcode::split_frames(1, received, spare_frames);
+    former_frames.push_back(spare_frames[0]);
+    expected.delete();
+    for (int n = 0; n < 110; n++)
+      expected.push_back(former_sf[n]);
+    stream_subch = FORMER;
+    expecting = 1;
+    m_axis_tready = 1'b1;
+    foreach (former_frames[f])
+      for (int i = 0; i < 24; i++)
+        queue_byte(FORMER, former_frames[f].bytes[i], i == 0, 0, 0);
+    wait_link_idle();
+    waited = 0;
+    while (expecting && waited < SUPERFRAME_WAIT + READOUT_WAIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (expecting) begin
+      mismatch($sformatf("%s: no superframe of subchannel %0d", trial, FORMER));
+      expecting = 0;
+      return;
+    end
+    strays_counted = 1;
+    strays = 0;
+
+    // The former user leaves, and the queued subchannels and the mover start
+    for (int c = 0; c < 8; c++)
+      write_subch(c, restart_subch(c, 0));
+    ring_write(REG_CONTROL, 32'h1);
+    wait_apply(status);
+    if (!status[3])
+      $fatal(1, "%s: starting configuration refused, STATUS %h", trial, status);
+
+    // One CIF with every frame but its last byte, frames that fail the test
+    for (int j = 0; j <= QUEUED; j++) begin
+      subch[j] = j < QUEUED ? j : MOVER;
+      frames[j] = sfcode::junk_frame(rng, 1);
+      for (int i = 0; i < 23; i++)
+        queue_byte(subch[j], frames[j].bytes[i], j == 0 && i == 0, 0, 0);
+    end
+    next_frame = sfcode::junk_frame(rng, 1);
+    wait_link_idle();
+    write_subch(MOVER, restart_subch(MOVER, 1));
+
+    // The CONTROL packet starts on an edge in the chosen part of the clk
+    // period, picked far enough ahead for the last bytes to come before the
+    // write. Both clock periods are exact, so the write's cycle follows from
+    // the phase.
+    align_ring();
+    start_cycle = cycle;
+    start_phase = ($realtime - clk_rise) / period_ns;
+    lead = -1;
+    do begin
+      lead++;
+      phase = start_phase + lead * ring_period_ns / period_ns;
+      phase = phase - $floor(phase);
+      write_cycle = start_cycle + 1 +
+                    longint'($floor(start_phase + (lead + 6) * ring_period_ns / period_ns));
+      last_cycle = write_cycle - offset;
+    end while (phase < PHASE_LOW || phase >= PHASE_HIGH ||
+               last_cycle - LAST_GAP * QUEUED < start_cycle + 3);
+
+    // Last bytes of frame X, then frame X + 1 whole from its CIF strobe.
+    // The strobe keeps the writer one cycle longer than a byte.
+    marked_cycles.delete();
+    for (int j = 0; j <= QUEUED; j++) begin
+      planned.push_back(last_cycle - LAST_GAP * (QUEUED - j));
+      queue_byte(subch[j], frames[j].bytes[23], 0, 1, planned[j]);
+    end
+    for (int i = 0; i < 24; i++) begin
+      planned.push_back(last_cycle + NEXT_FIRST + NEXT_GAP * i + (i > 0 ? 1 : 0));
+      queue_byte(MOVER, next_frame.bytes[i], i == 0, 1, planned[QUEUED + 1 + i]);
+    end
+
+    repeat (lead)
+      @(posedge ring_clk);
+    control_written = 0;
+    fork
+      begin
+        ring_write(REG_CONTROL, 32'h1);
+        control_written = 1;
+      end
+    join_none
+    @(served);
+    control_cycle = served_cycle;
+    wait (control_written);
+    wait_apply(result);
+    wait_link_idle();
+    if (control_cycle != write_cycle || marked_cycles != planned) begin
+      mismatch($sformatf("%s: stimulus off plan, write at %0d (planned %0d), bytes at %p, planned %p",
+                         trial, control_cycle, write_cycle, marked_cycles, planned));
+      return;
+    end
+    if (result[2] || !result[3] || !result[0]) begin
+      mismatch($sformatf("%s: apply not accepted, STATUS %h", trial, result));
+      return;
+    end
+
+    // No lock while no frame arrives after the switch. Meanwhile the queued
+    // subchannels are disabled, which leaves the mover as it is and spares
+    // their padding at the later strobes.
+    for (int c = 0; c < QUEUED; c++)
+      write_subch(c, 32'h0);
+    ring_write(REG_CONTROL, 32'h1);
+    wait_apply(status);
+    if (!status[3])
+      $fatal(1, "%s: apply disabling subchannels 0 to %0d refused, STATUS %h", trial, QUEUED - 1,
+             status);
+    while (cycle < write_cycle + LOCK_WAIT)
+      @(negedge clk);
+    ring_read(REG_STATUS, status);
+    lock_after_switch = status[8 + MOVER];
+    if (status[8 + MOVER] !== 1'b0 || status[16 + MOVER] !== 1'b0)
+      mismatch($sformatf("%s: %0d cycles after the write, LOCK %b DEFERRED %b", trial, LOCK_WAIT,
+                         status[15:8], status[23:16]));
+
+    // Frames after the switch, all failing the test, form no superframe
+    for (int f = 0; f < LATER_FRAMES; f++) begin
+      frame = sfcode::junk_frame(rng, 1);
+      for (int i = 0; i < 24; i++)
+        queue_byte(MOVER, frame.bytes[i], i == 0, 0, 0);
+    end
+    wait_link_idle();
+    repeat (SUPERFRAME_WAIT)
+      @(negedge clk);
+    ring_read(REG_STATUS, status);
+    if (strays != 0)
+      mismatch($sformatf("%s: %0d superframes on the stream after the switch, last with tuser %h",
+                         trial, strays, stray_tuser));
+    if (status[8 + MOVER] !== 1'b0)
+      mismatch($sformatf("%s: after %0d frames, LOCK %b", trial, LATER_FRAMES, status[15:8]));
+    failed = lock_after_switch || strays != 0 || status[8 + MOVER] !== 1'b0;
+    strays_counted = 0;
+    m_axis_tready = 1'b0;
+    $display("TRIAL case=4 w=%0d lock_after_switch=%b lock_after_frames=%b superframes=%0d", offset,
+             lock_after_switch, status[8 + MOVER], strays);
+  endtask
+
+  task automatic sweep_restart();
+    int count;
+    int failures;
+    bit failed;
+
+    count = 0;
+    failures = 0;
+    for (int w = RESTART_FIRST; w <= RESTART_LAST; w += RESTART_STEP) begin
+      run_restart_trial(w, failed);
+      count++;
+      failures += failed;
+    end
+    $display("SWEEP case=4 trials=%0d failed=%0d", count, failures);
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -757,6 +1025,7 @@ module sfdec_ownership_tb;
     sweep(BUSY_DEFERRED);
     sweep(BUSY_REFUSED);
     sweep(IDLE_DEFERRED);
+    sweep_restart();
 
     $display("SUMMARY seed=%0d trials=%0d mismatches=%0d", seed, trials, mismatches);
     if (mismatches != 0)
