@@ -1980,3 +1980,84 @@ ahead on purpose (*sfdec specification*, section 8.9). The skew misses the
 specification's target of 0.15 ns. Not run on release 1.10: LVS of the
 hand-off netlist, timing of the views at the SoC, the stricter antenna deck
 and the direct 120 ms power simulation.
+
+12 Release 1.11
+===============
+
+12.1 Change
+-----------
+
+Release 1.11 is a new layout on all layers, made by the whole flow from its
+RTL in release run release_1_11b (commit df63499). It mends a restart that
+met a frame event held at the writer. When a subchannel completed a second
+frame while the search still held its first, and an apply switched the
+subchannel in that time, the held event reached the search after the
+switch and was tested at the new values. The subchannel could then lock on
+a frame that it never received there and form a superframe from the frames
+after it. A restart now clears that event, as *sfdec interface*, section
+6.3, gives it. The ID reads 0x5FDEC150 (all-layer revision 5, section 4.3);
+a later metal-only change on release 1.11's layout reads 0x5FDEC151 for
+metal revision 1. Outline, keep-out, pins, ports, port budgets and power
+grid stay as in release 1.10. For the SoC the points below change.
+
+* Software that moves a subchannel during traffic no longer sees a lock or
+  a superframe of that subchannel before a frame at its new values passes
+  the header test. No other behaviour at the ports changes.
+* The bounds on the reset inputs and the reference registers of the port
+  delays follow the new layout (section 12.2).
+
+The power at the typical corner on the corrected measurement of release
+1.11 is given below against release 1.10 (section 6.4 gives the windows).
+
+=======================  ============  ============
+Window                   Release 1.11  Release 1.10
+=======================  ============  ============
+workload                 4.314 mW      4.078 mW
+idle                     0.632 mW      0.615 mW
+in use at 576 kbps       0.641 mW      0.623 mW
+sign-off's reading       5.092 mW      4.854 mW
+=======================  ============  ============
+
+12.2 Views
+----------
+
+Every layer is laid out again, so the SoC takes every view of section 7.1
+again, written by ``make handoff`` from the layout of release_1_11b. The
+bounds on the reset inputs (section 7.7) come from that layout as in
+release 1.10: the shares are the receiving period less the slack of the
+block's own bound at the slow corner, 1.00 ns for ``rst_n`` (slack
+7.698 ns) and 0.54 ns for ``ring_rst_n`` (slack 39.462 ns), and the bounds
+are rounded down to 10 ps. The lines below replace the reset lines of
+section 7.7. ::
+
+    # Reset assertion up to the block's pins (release 1.11)
+    set_max_delay 7.69 -ignore_clock_latency -to [get_pins sfdec/rst_n]
+    set_max_delay 39.46 -ignore_clock_latency -to [get_pins sfdec/ring_rst_n]
+    set_false_path -hold -to [get_pins {sfdec/rst_n sfdec/ring_rst_n}]
+
+The registers that the port delays count from in release 1.11 are listed
+below (``10_final_port_references.rpt``).
+
+=========== ========= ======== ======== ========================================================
+Scene       Clock     Early ns Late ns  Reference register
+=========== ========= ======== ======== ========================================================
+func_slow   clk       2.3026   2.6405   ``u_lane[1].u_chien.found_evaluator[7]``
+func_slow   ring_clk  1.4444   1.6560   ``u_regs.u_ring_side.status[52]``
+func_fast   clk       0.9605   1.1148   ``u_lane[0].u_chien.locator_term[16]``
+func_fast   ring_clk  0.5837   0.6749   ``u_regs.u_ring_side.u_apply_tx.bundle[113]``
+shift_slow  clk       2.2697   2.6062   ``u_lane[1].u_keyeq.locator[69]``
+shift_fast  clk       0.9532   1.0889   ``u_regs.u_core_side.count_superframes[6]``
+=========== ========= ======== ======== ========================================================
+
+12.3 Figures and what was not run
+---------------------------------
+
+Release 1.11's own figures are those of *sfdec release 1.11* (the run
+record) and of the README's table. Setup is +1.785 ns at the slow corner,
+hold +0.074 ns, IR drop 0.017%, and the skew in func at the typical corner
+0.2730 ns over every register of ``clk``, 0.1351 ns without the twelve
+registers that capture the Viterbi link's inputs, which the tree clocks
+ahead on purpose (*sfdec specification*, section 8.9). The skew misses the
+specification's target of 0.15 ns. Not run on release 1.11: LVS of the
+hand-off netlist, timing of the views at the SoC, the stricter antenna deck
+and the direct 120 ms power simulation.

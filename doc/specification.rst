@@ -1938,8 +1938,8 @@ owned bits) and ``u_reader`` (the last-beat strobe behind
 func, since ``rst_n`` arrives through the reset synchronizer, whose test
 bypass the case analysis holds off. A trial synthesis of release 1.9's
 gated RTL gave five cell levels from these registers to the gate's
-``GATE`` pin. In release run release_1_10b the gate's enable has
-+3.147 ns of setup slack at the slow corner.
+``GATE`` pin. In release run release_1_11b the gate's enable has
++2.976 ns of setup slack at the slow corner.
 
 The status transfer runs continuously, because the core starts a new
 snapshot as soon as the last one is acknowledged. While a transfer waits for

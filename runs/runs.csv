@@ -107,3 +107,7 @@ release_1_10a,placement,,,,,,,"make layout from a clean checkout of commit 79b76
 trial_u1,clock tree,1.92,0.00,-0.053,,,,"release_1_10a's checkout with the latency table emptied (ideal clocks at placement), make clock-latency-table RUN=trial_u1: tree stage worst pin 176.3 ps, none over its aim; 542 rows written to flow/tech/clock_latency.csv for the release run; hold before repair at the tree stage as the stage reports it"
 release_1_10b,GDS,1.91,0.00,0.066,not read,1 (density TM2.c pending as a tool row),688797,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit 2495e2a beside the project's checkout with an empty build; release 1.10 (ownership from the fifth frame's completion, ID 0x5FDEC140); final DEF 869a605a41f9cc5e, GDS 37a7e2af0cbe3621; SIGNOFF OPEN, 28 pass, lock among them, drc TM2.c alone; make signoff exit 2 on the RC correlation and the session spread (0.0099 ns); handoff 68 PASS; workload 4.078, idle 0.615, in use 0.623 mW; typical skew 0.2934 ns over all (0.1861 without the twelve input capture registers), miss; top nets at most 146.2 ps; ECO sized one leaf buffer, miss; stage margins 0.635/0.370/0.192; hold aim 0.001 ns; 280 hold cells; 933 leaf padding buffers; mutants 93.3/90 (90.0/85.0 locked alone); coverage 99.70/98.86; synthesis 29,452 cells; area is the cell area"
 metal_trial_1_10,metal change,1.91,0.00,0.066,not read,1 (density TM2.c pending as a tool row),,"trial, not released: metal revision 1 of release 1.10 (ID 0x5FDEC141) on a copy of release_1_10b's build (final DEF 869a605a41f9cc5e checked against eco/release_1_10_def.sha256), commit a756891, make eco SIGNOFF_ARGS=--record; except list _26132_; bit 0 moved; SIGNOFF OPEN, 29 pass, drc TM2.c; frozen 11/11, goals 12/12; eco-paths timed u_ring.read_data[0] in 8 sessions; GDS comparison PASS (Metal1-3, Via1-2, Metal2 and Metal3 fill), fault copy fails; EQUIVALENT; benches 12/12 pass with byte 41, 12/12 fail on ID reads alone with 40; release netlist refused; eco-handoff not run"
+trial_v1,clock tree,1.93,0.00,-0.163,,,,"checkout of the mended RTL with ID 0x5FDEC150 (the commits up to 191a594 in one local commit, the same sources) beside the project's checkout, latency table emptied (ideal clocks at placement), make clock-latency-table RUN=trial_v1: netlist 79d36e6a29f36985, 28,944 cells; tree stage worst pin 176.9 ps, none over its aim; 542 rows written to flow/tech/clock_latency.csv (34f267f); hold is the worst over the scenes before its repair at global route (shift, slow corner)"
+release_1_11a,GDS,1.80,0.00,0.076,not read,1 (density TM2.c pending as a tool row),695104,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit 34f267f beside the project's checkout with an empty build; release 1.11 candidate (restart drops a held frame event, ID 0x5FDEC150), placed with trial_v1's latency table; final DEF 24376122603055fb; SIGNOFF OPEN, 28 pass, drc TM2.c alone; make signoff exit 2 on the RC correlation, the placement margin (0.944 ns at clockgate$_299/GATE, margin 0.87) and the session spread (0.0050 ns, 9_eco_before against a fresh session); handoff 68 PASS; top branch net 188.0 ps at u_bank[0]'s unit gate; not released, its clock tree stage gave the latency table of release_1_11b (df63499); area is the cell area"
+release_1_11b,GDS,1.78,0.00,0.074,not read,1 (density TM2.c pending as a tool row),691729,"make signoff SIGNOFF_ARGS=--record then make handoff from a clean checkout of commit df63499 beside the project's checkout with an empty build; release 1.11 (restart drops a held frame event, ID 0x5FDEC150); a first start from the table's commit before its message was reworded was stopped in synthesis after a minute; final DEF b2764e85e3692098, GDS a75fc9ae70a5eced; SIGNOFF OPEN, 28 pass, lock among them, drc TM2.c alone; make signoff exit 2 on the RC correlation alone; session spread 0.0049 ns; ECO nothing to fix; handoff 68 PASS; workload 4.314, idle 0.632, in use 0.641 mW; typical skew 0.2730 ns over all (0.1351 without the twelve input capture registers), miss; top branch net 184.7 ps at u_bank[5]'s unit gate over the trunk aim of 177 ps, miss; stage margins 0.728/0.353/0.243; hold aim 0.001 ns; 293 hold cells; 1006 leaf padding buffers; mutants 93.3/90 (90.0/85.0 locked alone); coverage 99.82/98.97 with case 4 of the third testbench; synthesis 28,944 cells; area is the cell area"
+metal_trial_1_11,metal change,1.78,0.00,0.074,not read,1 (density TM2.c pending as a tool row),,"trial, not released: metal revision 1 of release 1.11 (ID 0x5FDEC151) on a copy of release_1_11b's build (final DEF b2764e85e3692098 checked against eco/release_1_11_def.sha256), commit 16de256, make eco SIGNOFF_ARGS=--record; except list _26308_; bit 0 moved; SIGNOFF OPEN, 29 pass, drc TM2.c; frozen 11/11, goals 12/12; eco-paths timed the one moved register in 8 sessions; GDS comparison PASS (Metal1-3, Via1-2, Metal2 fill), fault copy fails; EQUIVALENT; benches 12/12 pass with byte 51, 12/12 fail on ID reads alone with 50; release netlist refused; eco-handoff not run"

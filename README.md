@@ -13,113 +13,116 @@ registers are in `doc/interface.rst`, and the integration notes in
 
 <img src="runs/routed.png" alt="Routed layout" width="480">
 
-**Release 1.10** is a new layout on all layers from the RTL, made by the
-release run release_1_10b from commit 2495e2a (`runs/release_1_10.rst`).
-It mends the ownership that an apply's decision reads: a subchannel owns
-its superframe from the completion of the fifth frame, also while the
-frame's event waits for the search, so a change in that time is deferred
-and a new region over the superframe is refused as busy, where release 1.9
-switched at once and lost the superframe. A third testbench checks it at
-the ports. The ID reads 0x5FDEC140 (all-layer revision 4). Outline, pins,
-port budgets and the power grid are those of release 1.5. The final DEF
-has the SHA-256 digest 869a605a41f9cc5e and the filled GDS
-37a7e2af0cbe3621. The block is **not signed off**: the sign-off run ends
+**Release 1.11** is a new layout on all layers from the RTL, made by the
+release run release_1_11b from commit df63499 (`runs/release_1_11.rst`).
+It mends a restart that met a frame event held at the writer: the event
+entered the search after the restart and was tested at the subchannel's new
+values, so the subchannel could lock on a frame that it never received
+there. A restart now drops the held event as well, and the third testbench
+checks it at the ports. The ID reads 0x5FDEC150 (all-layer revision 5).
+Outline, pins, port budgets and the power grid are those of release 1.5.
+The final DEF has the SHA-256 digest b2764e85e3692098 and the filled GDS
+a75fc9ae70a5eced. The block is **not signed off**: the sign-off run ends
 SIGNOFF OPEN (28 checks pass), on the TopMetal2 density rule TM2.c in
 `signoff/pending` as a row that the command cannot judge at block level,
-and the project's RC correlation misses, as do three targets listed below:
-the typical skew, the ECO's change of one tree buffer and the layout
-stages' timing against sign-off on the shift paths.
+and the project's RC correlation misses, as do two targets listed below:
+the typical skew and the trunk's slew aim on one branch net.
 
-Release 1.9 is built from its release commit 0dde007, release 1.8 from
-21b7236 and release 1.7 from c53aa46: in a clean checkout of that commit,
-`make signoff` rebuilds the layout and `make handoff` writes its views.
-The metal change tried on release 1.9 (`eco/release_1_9`, kept outside
-the build and the landing checks) runs with `make eco` at commit 6f2d90e.
+Release 1.10 is built from its release commit 2495e2a, release 1.9 from
+0dde007, release 1.8 from 21b7236 and release 1.7 from c53aa46: in a clean
+checkout of that commit, `make signoff` rebuilds the layout and `make
+handoff` writes its views. The metal changes tried on releases 1.9 and
+1.10 (`eco/release_1_9`, `eco/release_1_10`, kept outside the build and the
+landing checks) run with `make eco` at commits 6f2d90e and 4fcf097.
 
 ## Targets and results
 
 The table holds the targets of the specification against the figures of
-the release run release_1_10b, `make signoff SIGNOFF_ARGS=--record` and
-`make handoff` from a clean checkout of commit 2495e2a beside the
-project's checkout, with an empty `build/` (`runs/release_1_10.rst`), with
-release 1.9's figures (release_1_9c). Power is at the typical corner on
+the release run release_1_11b, `make signoff SIGNOFF_ARGS=--record` and
+`make handoff` from a clean checkout of commit df63499 beside the
+project's checkout, with an empty `build/` (`runs/release_1_11.rst`), with
+release 1.10's figures (release_1_10b). Power is at the typical corner on
 the corrected measurement. `runs/runs.csv` lists every run.
 
-| Target | Limit | Release 1.10 | Release 1.9 | Source |
+| Target | Limit | Release 1.11 | Release 1.10 | Source |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the lock among them; drc fails only on TM2.c (TopMetal2 density, pending as a `tool:` row, tried again) | SIGNOFF OPEN, 28 pass, drc TM2.c | release_1_10b |
-| Superframe owned from the fifth frame's completion, third testbench | at most 3 lost offsets in a row, each case | 3 in each of the three cases (d = 76 to 78) | 58, 58 and 6 (fails) | `tests/ownership` in `make check-function`, commit 2e33f3d |
-| Idle power | ≤ 1.75 mW | 0.615 mW | 0.674 mW | `make measure-power` |
-| Power in use at 576 kbps | ≤ 1.75 mW | 0.623 mW | 0.682 mW | `make measure-power` |
-| Workload power | ≤ 5.56 mW | 4.078 mW; sign-off's reading of the kit library 4.854 mW | 4.132 mW | `make measure-power` |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the lock among them; drc fails only on TM2.c (TopMetal2 density, pending as a `tool:` row, tried again) | SIGNOFF OPEN, 28 pass, drc TM2.c | release_1_11b |
+| A restart drops a frame event held at the writer, third testbench case 4 | no lock and no superframe from a frame before the switch | none at all eight offsets | LOCK 7 and a superframe at four of eight (fails) | `tests/ownership` in the sign-off run's function checks, release_1_11b |
+| Superframe owned from the fifth frame's completion, third testbench cases 1 to 3 | at most 3 lost offsets in a row, each case | 3 in each case (d = 76 to 78) | the same | release_1_11b |
+| Idle power | ≤ 1.75 mW | 0.632 mW | 0.615 mW | `make measure-power` |
+| Power in use at 576 kbps | ≤ 1.75 mW | 0.641 mW | 0.623 mW | `make measure-power` |
+| Workload power | ≤ 5.56 mW | 4.314 mW; sign-off's reading of the kit library 5.092 mW | 4.078 mW | `make measure-power` |
 | Unit gates at rest, power bench's idle and rest windows on the RTL | no edge of the six unit kinds without work, core side ≤ 12.5% | none; core side 11.86% | none; 11.86% | `make measure-unit-gates` |
-| Clock skew in func, typical corner | ≤ 0.15 ns | 0.2934 ns, **miss**: the twelve registers that capture the Viterbi link's inputs are clocked 0.107 ns ahead on purpose, for their hold against the port's minimum delay; the other registers span 0.1861 ns (0.476 slow, 0.178 fast over all) | 0.2571 ns (miss) | release_1_10b |
-| Clock-path slew at every tree pin, every corner and mode | ≤ 205 ps; root and trunk up to the unit gates ≤ 177 ps at the slow corner | 201.6 ps slow at `clkbuf_leaf_4__01181_/A`, 126.3 typical, 85.3 fast; the top's root, centre and branch nets read at most 146.2 ps (`u_bank[0].u_unit_clkgate.u_cell/CLK`) | 194.6 ps; one top branch net over 177 ps (miss) | `make measure` |
-| Clock-path slew, the tree stage's own report, slow corner | ≤ 205 ps | 184.3 ps, 12 pins over their aim, none over the limit | 177.2 ps | `7_cts_clock_slew.rpt` |
-| ECO changes no cell of the clock tree | none | one leaf buffer sized up by the ECO's clock slew guard (`clkbuf_leaf_0__00290_`, 0.2033 ns on the sign-off extraction), **miss** | one leaf buffer (miss) | `9_eco_changes.rpt` |
-| Hold margin check, the aim | ≤ 0.02 ns | 0.001 ns; global route losses 0.045 and 0.079 ns within 0.08 and 0.11 | 0.008 ns | `make measure` |
-| Hold cells, stages and ECO | ≤ 400 | 280 (placement 9, global route 271, ECO 0) | 269 | release_1_10b |
-| Unit gate enables, setup at the slow corner | inside setup ≥ +1.00 ns | worst +2.927 ns (`u_bank[7]`), func | +2.558 ns | release_1_10b |
-| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | ≥ +1.00 ns at 8.70 ns | +1.906 ns | +1.906 ns | release_1_10b |
-| Hold, every corner, both modes, 50 ps uncertainty | ≥ 0 | +0.066 ns | +0.027 ns | release_1_10b |
-| Setup stage margins, per endpoint over the 1,000 worst at sign-off | largest loss within the margin, margin ≤ 0.87 ns | placement 0.635, clock tree 0.370, global route 0.192 ns within 0.87, 0.70 and 0.60 ns | 0.801, 0.342, 0.200 ns | `make measure` |
-| Layout stages against sign-off, the 1,000 worst endpoints and every port path | ≤ 0.005 ns | 0.0099 ns in shift at the slow corner (setup side, `u_bank[7].u_unit_clkgate.u_cell/GATE`) and 0.0051 ns on the hold side, **miss**; in func within 0.0029 ns | 0.0056 ns (miss) | `make measure` |
-| Data transition, every data pin, every corner and mode | ≤ 0.35 ns | held: sign-off's electrical group passes | held | release_1_10b |
-| Port budgets (3.5 ns Viterbi link, 3.9 ns stream, 20 ns ring) | in the constraints, met | met | met | release_1_10b |
-| Signal pins | the pin table's | all 96 at their place, layer, size and edge | all 96 | release_1_10b, `make handoff` |
+| Clock skew in func, typical corner | ≤ 0.15 ns | 0.2730 ns, **miss**: the twelve registers that capture the Viterbi link's inputs are clocked 0.137 ns ahead on purpose, for their hold against the port's minimum delay; the other registers span 0.1351 ns (0.442 slow, 0.168 fast over all) | 0.2934 ns (miss) | release_1_11b |
+| Clock-path slew at every tree pin, every corner and mode | ≤ 205 ps; root and trunk up to the unit gates ≤ 177 ps at the slow corner | 196.0 ps slow at `clkbuf_leaf_18__00287_/A`, 128.3 typical, 91.9 fast; one top branch net over the trunk's aim, **miss**: `clknet_top_branch_0` reads 184.7 ps at `u_bank[5].u_unit_clkgate.u_cell/CLK` and over 177 ps at two more unit gates | 201.6 ps; top nets at most 146.2 ps | `make measure` |
+| Clock-path slew, the tree stage's own report, slow corner | ≤ 205 ps | 182.7 ps, none over its aim | 184.3 ps | `7_cts_clock_slew.rpt` |
+| ECO changes no cell of the clock tree | none | none: the ECO found nothing to repair | one leaf buffer (miss) | `9_eco_changes.rpt` |
+| Hold margin check, the aim | ≤ 0.02 ns | 0.001 ns; global route losses 0.040 and 0.069 ns within 0.08 and 0.11 | 0.001 ns | `make measure` |
+| Hold cells, stages and ECO | ≤ 400 | 293 (placement 1, global route 292, ECO 0) | 280 | release_1_11b |
+| Unit gate enables, setup at the slow corner | inside setup ≥ +1.00 ns | worst +2.439 ns (`u_sched`), func | +2.927 ns | release_1_11b |
+| Core clock setup, slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | ≥ +1.00 ns at 8.70 ns | +1.785 ns | +1.906 ns | release_1_11b |
+| Hold, every corner, both modes, 50 ps uncertainty | ≥ 0 | +0.074 ns | +0.066 ns | release_1_11b |
+| Setup stage margins, per endpoint over the 1,000 worst at sign-off | largest loss within the margin, margin ≤ 0.87 ns | placement 0.728, clock tree 0.353, global route 0.243 ns within 0.87, 0.70 and 0.60 ns | 0.635, 0.370, 0.192 ns | `make measure` |
+| Layout stages against sign-off, the 1,000 worst endpoints and every port path | ≤ 0.005 ns | 0.0049 ns (func, slow corner, setup side), the ECO's database against a fresh session as well | 0.0099 ns (miss) | `make measure` |
+| Data transition, every data pin, every corner and mode | ≤ 0.35 ns | held: sign-off's electrical group passes | held | release_1_11b |
+| Port budgets (3.5 ns Viterbi link, 3.9 ns stream, 20 ns ring) | in the constraints, met | met | met | release_1_11b |
+| Signal pins | the pin table's | all 96 at their place, layer, size and edge | all 96 | release_1_11b, `make handoff` |
 | Flip-flops behind a clock gate | ≥ 90% | 5,623 of 5,643 register and bank clock pins (99.6%) | 99.6% | `make measure` |
-| Static IR drop per rail, fed at the SoC's TopMetal2 straps | ≤ 2.5% | 0.028% worst rail at sign-off's 4.85 mW | 0.021% | release_1_10b |
+| Static IR drop per rail, fed at the SoC's TopMetal2 straps | ≤ 2.5% | 0.017% worst rail at sign-off's 5.09 mW | 0.028% | release_1_11b |
 | Six scan chains, balanced and flushed | within 5% | 939 to 940 flops, all six flushed | the same | `make measure` |
-| DRC (kit deck, extra rules, density), LVS | no marker but TM2.c, pass | LVS pass; one DRC marker, TM2.c | TM2.c alone, LVS pass | release_1_10b |
-| ID register | 0x5FDEC140 | the benches' ID reads pass on the RTL and both netlists with the release's byte | 0x5FDEC130 | release_1_10b |
-| Spare cells | about 1% of the cells after synthesis, every cell within the reach, all sets whole | 408 cells (24 sets), all present, tied and unmoved | 357 cells (21 sets) | `make measure` |
-| Cells after synthesis | about 31,000 (specification, section 7.4) | 29,452 (28,046 without buffers and ties) | 28,914 | `make synth`, sign-off size |
-| RC correlation, each stage's estimate against the sign-off extraction, routed nets over 100 µm | median ±5%, 95th percentile ±15% | median 0.937 / 0.973 / 1.034, 95th percentile 51.2 / 50.4 / 59.5% (placement / clock tree / global route), **miss** | 0.959 / 0.966 / 1.032, 52.7 / 50.3 / 59.6% (miss) | `make measure` |
-| Line and branch coverage | ≥ 90% | 99.7%, 98.9%, the same with the third testbench in CI at commit f4d9007 | 99.5%, 98.6% | release_1_10b |
-| Mutants caught | 85% all, 70% control | 93.3% and 90% with the first two testbenches and with all three in CI at commit f4d9007, 90.0% and 85.0% by the locked testbench alone | the same | release_1_10b |
+| DRC (kit deck, extra rules, density), LVS | no marker but TM2.c, pass | LVS pass; one DRC marker, TM2.c | TM2.c alone, LVS pass | release_1_11b |
+| ID register | 0x5FDEC150 | the benches' ID reads pass on the RTL and both netlists with the release's byte | 0x5FDEC140 | release_1_11b |
+| Spare cells | about 1% of the cells after synthesis, every cell within the reach, all sets whole | 391 cells (23 sets), all present, tied and unmoved | 408 cells (24 sets) | `make measure` |
+| Cells after synthesis | about 31,000 (specification, section 7.4) | 28,944 (27,570 without buffers and ties) | 29,452 | `make synth`, sign-off size |
+| RC correlation, each stage's estimate against the sign-off extraction, routed nets over 100 µm | median ±5%, 95th percentile ±15% | median 0.908 / 0.953 / 1.007, 95th percentile 54.6 / 51.9 / 59.4% (placement / clock tree / global route), **miss** | 0.937 / 0.973 / 1.034, 51.2 / 50.4 / 59.5% (miss) | `make measure` |
+| Line and branch coverage | ≥ 90% | 99.8%, 99.0%, with the three testbenches | 99.7%, 98.9% | release_1_11b |
+| Mutants caught | 85% all, 70% control | 93.3% and 90% with the three testbenches, 90.0% and 85.0% by the locked testbench alone | the same | release_1_11b |
 | Correction time of a 24-codeword superframe, lane interval | ≤ 2,000 cycles, ≤ 128 cycles | 1,659 (1,676 at full load), 123 | the same | bench workload, full_load |
-| Outline fixed at RTL freeze | 2,694,160 to 2,694,180 µm², aspect 1.39 to 1.41 | 1,942.08 × 1,387.26 µm, 1.400 | the same | release_1_10b |
+| Outline fixed at RTL freeze | 2,694,160 to 2,694,180 µm², aspect 1.39 to 1.41 | 1,942.08 × 1,387.26 µm, 1.400 | the same | release_1_11b |
 | Keep-out, TopMetal2 | nothing of the block | none | none | `make measure` |
 
-On the workload the block takes 4.078 mW: 1.97 mW in the clock network,
-1.11 mW in the registers, 0.66 mW in the combinational cells and 0.34 mW in
-the banks. Idle, with both clocks running, it takes 0.615 mW, and in use at
-576 kbps 0.623 mW; the core-side registers' status transfer takes 0.17 mW
-of it (`runs/release_1_10.rst`, section 4).
+On the workload the block takes 4.314 mW: 2.20 mW in the clock network,
+1.12 mW in the registers, 0.66 mW in the combinational cells and 0.34 mW in
+the banks. Idle, with both clocks running, it takes 0.632 mW, and in use at
+576 kbps 0.641 mW; the core-side registers' status transfer takes 0.19 mW
+of it (`runs/release_1_11.rst`, section 4). The clock network takes 0.235
+mW more than release 1.10's on the workload, with 318 more tree buffers;
+this was not investigated further.
 
-The metal change flow moved onto release 1.10's layout and was tried
-once, not released: metal revision 1 (ID 0x5FDEC141) on release 1.10's
+The metal change flow moved onto release 1.11's layout and was tried
+once, not released: metal revision 1 (ID 0x5FDEC151) on release 1.11's
 database. The stage moved bit 0's net from its tie-low to its tie-high
 cell and rerouted that one net; its sign-off ended SIGNOFF OPEN with 29
 checks passing (drc TM2.c alone), the frozen layout and the goals of no
 cell added, removed, moved or resized held, its path timing timed the one
-moved register, only Metal1 to Metal3, Via1, Via2 and the Metal2 and
-Metal3 fill changed in the GDS, the netlist equals the patched RTL, and the
-bench passes on it with the change's revision byte and fails on ID reads
-alone with the release's (`runs/release_1_10.rst`, section 5).
+moved register, only Metal1 to Metal3, Via1, Via2 and the Metal2 fill
+changed in the GDS, the netlist equals the patched RTL, and the bench
+passes on it with the change's revision byte and fails on ID reads alone
+with the release's (`runs/release_1_11.rst`, section 5).
 
 ## Closed and open
 
 The RTL is frozen at commit 815531c with two lanes and a die of 1,942.08 ×
-1,387.26 µm (`doc/specification.rst`, section 14), with five changes
+1,387.26 µm (`doc/specification.rst`, section 14), with six changes
 since: release 1.5's ring domain clock gates, release 1.7's ID revision
 fields with their revision cells, release 1.8's all-layer revision,
-release 1.9's unit clock gates, and release 1.10's ownership mend with
-all-layer revision 4. Closed in release 1.10 (`runs/release_1_10.rst`):
+release 1.9's unit clock gates, release 1.10's ownership mend and release
+1.11's restart mend with all-layer revision 5. Closed in release 1.11
+(`runs/release_1_11.rst`):
 
-* Ownership from the fifth frame's completion (interface, section 6.2):
-  the search's `sf_formed` covers the fifth frame's event while it waits
-  at the writer, in the search or in the start register, and the busy
-  check, the switch or deferral and the release of a deferred change read
-  it with the scheduler's ownership. The job queue's take-back, which a
-  restart could then never reach, is removed. The third testbench
-  (`tests/ownership`) fails on release 1.9's RTL in every case and passes
-  on this one; the slot model states the same ownership.
-* The top of the tree's nets within the trunk's aim of 177 ps (at most
-  146.2 ps), which release 1.9 missed on one branch net.
-* Hold +0.066 ns, 280 hold cells, setup +1.906 ns, the unit gate enables
-  at least +2.927 ns, the stage margins within theirs, every tree pin
-  within 205 ps, idle 0.615 mW, in use 0.623 mW, workload 4.078 mW.
+* A restart clears the frame event that the writer holds for the
+  subchannel behind the one pending in the search (interface, section
+  6.3), so a subchannel locks only on a frame received at its new values.
+  Case 4 of the third testbench (`tests/ownership`) fails on release 1.10's
+  RTL and passes on this one, and the slot model now holds the writer's
+  event register and checks that a lock and every counted frame come from
+  a frame written since the last restart.
+* The layout stages' timing within 0.005 ns of sign-off (0.0049 ns), and
+  the ECO left the clock tree as routed, both missed in release 1.10. The
+  skew without the twelve input capture registers is 0.1351 ns.
+* Hold +0.074 ns, 293 hold cells, setup +1.785 ns, the unit gate enables
+  at least +2.439 ns, the stage margins within theirs, every tree pin
+  within 205 ps, idle 0.632 mW, in use 0.641 mW, workload 4.314 mW.
 
 Open, with their figures in `signoff/pending` or in the table above:
 
@@ -131,26 +134,30 @@ Open, with their figures in `signoff/pending` or in the table above:
 * TM2.c: TopMetal2 density over the block is the SoC's. The kit's deck
   measures it over the block's outline, and the sign-off command cannot
   judge the block's own layers alone, so the row stands as a `tool:` row,
-  tried again in release_1_10b, and the TopMetal2 check of `make measure`
+  tried again in release_1_11b, and the TopMetal2 check of `make measure`
   stands in. Only SIGNOFF PASS signs the block off.
-* The typical skew: 0.2934 ns over every register of `clk`, since the
+* The typical skew: 0.2730 ns over every register of `clk`, since the
   twelve registers that capture the Viterbi link's inputs are clocked
-  0.107 ns ahead for their hold against the port's minimum delay; the other
-  registers span 0.1861 ns (release 1.9: 0.1416 ns). No attempt on it was
-  made in this release.
-* The ECO's change of one leaf buffer, and the layout stages' timing
-  against sign-off on the shift paths (0.0099 ns).
+  0.137 ns ahead for their hold against the port's minimum delay.
+* The trunk's aim of 177 ps, met in release 1.10, is missed again on one
+  top branch net (184.7 ps at `u_bank[5].u_unit_clkgate.u_cell/CLK`, the
+  tree stage estimated 162.0 ps). The tree's top was not changed in this
+  release.
 * Some enable terms pass the locked testbench alone when taken out (the
   scheduler's `dispatch_ready`, several core-side and every reset term, on
-  release 1.9's RTL); the second testbench and the audit cover the others,
-  and the locked testbench is unchanged.
+  release 1.9's RTL, not repeated since); the second testbench and the
+  audit cover the others, and the locked testbench is unchanged.
 * Weaknesses: the third testbench checks a deferred switch's outcome by
   LOCK and DEFERRED, not by the new base, and relies on a fixed phase of
-  `ring_clk` to `clk`.
+  `ring_clk` to `clk` in every case. Its stream monitor sizes every
+  superframe as s = 1, which all its subchannels use. A bank write that the
+  writer issued before a restart still lands at the subchannel's old
+  position (interface, section 6.3); that it leaves nothing at the ports
+  rests on reasoning, not on a test.
 * The layout picture (`runs/routed.png`), the clock tree
   (`runs/clock_tree.png`) and the placement (`runs/placed.png`, drawn by
   `make layout-image` in the release's checkout after the run) are
-  release 1.10's.
+  release 1.11's.
 * Not run: the inside of the banks (black boxes in DRC and LVS), glitch
   power, the stricter antenna deck, LVS of the hand-off netlist, timing of
   the views at the SoC, the direct 120 ms simulation of the power in use
@@ -202,8 +209,8 @@ Build output goes to `build/`, which is never committed.
 | `tests/cases/` | vectors generated by the reference model |
 | `tests/reset_x/` | the four-state reset check's own testbench |
 | `tests/uncorrectable/` | the second testbench, uncorrectable codewords in every subchannel |
-| `tests/ownership/` | the third testbench, superframe ownership against an apply's decision |
-| `eco/` | the metal change's patch of the RTL (metal revision 1 of release 1.10) and the digest of the layout it starts from; `eco/release_1_9` holds release 1.9's, outside the build |
+| `tests/ownership/` | the third testbench, superframe ownership and restarts against an apply |
+| `eco/` | the metal change's patch of the RTL (metal revision 1 of release 1.11) and the digest of the layout it starts from; `eco/release_1_9` and `eco/release_1_10` hold those of releases 1.9 and 1.10, outside the build |
 | `constraints/` | SDC of the modes func and shift |
 | `flow/` | the layout stages, the ECO stage, the metal change, fill, hand-off and the technology set-up (guide in `flow/README.rst`) |
 | `tools/` | everything that names the team's tools |
