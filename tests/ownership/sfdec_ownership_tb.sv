@@ -368,6 +368,20 @@ module sfdec_ownership_tb;
     ring_access(1'b0, address, 32'h0, data);
   endtask
 
+  // CONTROL = 1 written in the background; returns once the node serves it,
+  // with its cycle in control_cycle
+  task automatic start_control_write();
+    control_written = 0;
+    fork
+      begin
+        ring_write(REG_CONTROL, 32'h1);
+        control_written = 1;
+      end
+    join_none
+    @(served);
+    control_cycle = served_cycle;
+  endtask
+
   function automatic logic [31:0] subch_word(int base, int size);
     return {7'h0, 9'(base), 3'h0, 5'(size), 7'h0, 1'b1};
   endfunction
@@ -530,15 +544,7 @@ module sfdec_ownership_tb;
     // CONTROL write, and the last bytes timed from its cycle: the searched
     // subchannels first, the owner last at d
     align_ring();
-    control_written = 0;
-    fork
-      begin
-        ring_write(REG_CONTROL, 32'h1);
-        control_written = 1;
-      end
-    join_none
-    @(served);
-    control_cycle = served_cycle;
+    start_control_write();
     marked_cycles.delete();
     for (int p = 0; p < count; p++) begin
       k = (p + 1) % count;
@@ -912,15 +918,7 @@ module sfdec_ownership_tb;
 
     repeat (lead)
       @(posedge ring_clk);
-    control_written = 0;
-    fork
-      begin
-        ring_write(REG_CONTROL, 32'h1);
-        control_written = 1;
-      end
-    join_none
-    @(served);
-    control_cycle = served_cycle;
+    start_control_write();
     wait (control_written);
     wait_apply(result);
     wait_link_idle();
